@@ -1,0 +1,17 @@
+package mcol_pkg;
+
+  // sizes
+  localparam int TILES = 8;
+  localparam int GENERATORS = 4;
+  localparam int BANKS = 8;
+  localparam int BANK_DEPTH = 32;
+  localparam int WORD_BITS = 16;
+  localparam int QUEUE_DEPTH = 4;
+
+  // descriptor word 1 control bits
+  localparam int CTL_STORE = 48;
+  localparam int CTL_LAST = 49;
+  localparam int CTL_NEXT_LSB = 56;
+  localparam int CTL_NEXT_MSB = 62;
+
+endpackage
