@@ -8,6 +8,11 @@ package mcol_pkg;
   localparam int WORD_BITS = 16;
   localparam int QUEUE_DEPTH = 4;
 
+  // scan chains, at most 400 flops each
+  localparam int TILE_SCAN_CHAINS = 24;
+  localparam int ROW_SCAN_CHAINS = 10;
+  localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + ROW_SCAN_CHAINS;
+
   // descriptor word 1 control bits
   localparam int CTL_STORE = 48;
   localparam int CTL_LAST = 49;
