@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by working concrete cases
+through it. Findings R1 to R9 come from that review, and R10 to R13 from a
+second reading of the plan and the requirements. Every finding below changed
+the plan or the specification as stated under Fix, except R5, which has no
+fix within the requirements. R13 changes the plan's rule that every clock
+gate is open while reset is asserted: the AXI clock gate is the one
+exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Load ports 0 and 1 of a tile, unit stride, bases 0 and 8. Port 1 is
+       refused on bank 0 in cycle *c*. In *c* + 1 port 0 reads word 1 of
+       bank 1 into a bank-side register. In *c* + 2 the freeze holds the
+       lanes while bank 1 serves port 1's word 9 and overwrites word 1. A
+       frozen bank register instead never serves word 9, and the stall never
+       falls. A drain read during another tile's stall does the same.
+     - Serious
+     - Each load port has a return buffer with a slot for each cycle of
+       return latency, taken at issue and written by tag through stages that
+       are never frozen. The third frozen-time condition is added.
+     - Tile pipeline model; testbench run with two load ports on bases equal
+       modulo 8 and a drain running
+   * - R2
+     - The row divided ``clk`` with its own divider, phased by reset. With the
+       chip's divider one cycle apart, AXI inputs arrive at 943 + 1,040 ps
+       against a capture at 1,858 ps, and outputs have -125 ps, while timing
+       passes.
+     - Serious
+     - Input ``clk_axi_en`` from the chip's clock controller drives the AXI
+       clock gate, so ``clk_axi`` has the master's phase. ``clk_axi`` is
+       generated with ``-edges {1 2 5}``, and ``clk_axi_en`` is timed against
+       ``clk``.
+     - Testbench AXI run with the master on the same enable and reset
+       released on both phases; constraint and slack checks in both modes
+   * - R3
+     - After reset no generator runs, so the tile gate is shut and the first
+       descriptor on ``ctx_`` is never captured. With gates shut in reset,
+       registers behind them keep a random start state.
+     - Serious
+     - Every gate is open while reset is asserted; ``ctx_valid``, a cycle
+       ahead of the data, opens the tile gate; the reset register and the
+       gate enable state are on the ungated clock.
+     - Testbench idle run with descriptors loaded after reset; gate-level
+       runs from random starts; four-state reset check
+   * - R4
+     - Generators on banks 0 to 3 (inner stride 8) with both streams running.
+       Fill requests on busy banks win after aging, refuse a generator and
+       stall the row about every 20 cycles, giving 28.8 to 29.1 accesses per
+       cycle.
+     - Serious
+     - The fill port never refuses a generator. It takes free banks, waits in
+       its queue otherwise, and holds the stream back through its ready. The
+       stream's address step is programmable.
+     - Testbench full-load workload with a bank-stationary pattern and both
+       streams, ``accesses_per_cycle`` at least 31
+   * - R5
+     - A full-width strip as tall as the SRAM (about 10,900 um2) holds about
+       1,700 um2 of row logic and the 702 um2 SRAM, about 22% against the
+       54% target. Reaching it would take about 30,000 row cells.
+     - Serious (target)
+     - None within the requirements. The strip keeps the SRAM's height, the
+       figure is measured and listed as a miss with this cause, and the
+       outline is neither padded nor given dead space.
+     - Floorplan utilization measurement per level
+   * - R6
+     - 32 generators with 32-access descriptors need 64 SRAM reads every 32
+       cycles, so they wait half the time, about 16 accesses per cycle.
+     - Minor
+     - A minimum descriptor length is specified, and the workload keeps
+       above it. R12 raises it to 128 cycles.
+     - Testbench short-descriptor run, checking data and the stated waiting
+   * - R7
+     - ``fakeram_256x64`` has no write mask, and the platform's model ORs a
+       write into the old word, so 32-bit AXI writes corrupt the other half.
+     - Minor
+     - The low half is staged and the whole word written with the high
+       half; the project's SRAM model writes plainly.
+     - Testbench window run: write, rewrite and read back descriptors
+   * - R8
+     - A clear-on-read sticky bit loses an event that sets it at the edge
+       after the read is sampled.
+     - Minor
+     - Write 1 to clear; a set in the same cycle wins.
+     - Testbench case with an event in the cycle of its clear
+   * - R9
+     - About 230 ps of row tree over 360 um of M7 trunk, against 220 ps left
+       when the tile takes its full 350 ps.
+     - Minor
+     - The tile tree targets 300 ps, leaving the row tree 270 ps with 25 ps
+       margin.
+     - Insertion and skew measurement at the first clock tree
+   * - R10
+     - A write-1-to-clear from ``clk_axi`` lasts two ``clk`` cycles. An event
+       in the first cycle wins, but the clear in the second cycle erases it.
+       A command that ``clk`` logic acts on directly runs twice.
+     - Serious
+     - ``clk`` logic acts on a register write only in the first ``clk``
+       cycle of its ``clk_axi`` cycle, so commands also run once.
+     - Testbench case with events in both ``clk`` cycles of a clear, and a
+       command counted once
+   * - R11
+     - Four load generators, stride 1, bases 0, 2, 4 and 6, each started when
+       its descriptor arrives, two cycles apart. Every generator then asks
+       for the same bank in every cycle, and the stall freezes them
+       together, so the offset never changes: 1.33 accesses per cycle instead
+       of 4.
+     - Serious
+     - The sequencer loads the first descriptors of all selected generators,
+       then starts them in the same cycle with ``ctx_start`` at every tile.
+       The rule is stated in the *Interface* document.
+     - Testbench common-start run with bases 0, 2, 4 and 6
+   * - R12
+     - All 32 generators run 64-cycle descriptors while software reads the
+       SRAM window. The last shadow is refilled late, and its store
+       generator ends with no descriptor while a store beat is valid. Store
+       lanes have no ready, so the beat is lost and later beats land one
+       word early.
+     - Serious
+     - Window accesses are served only between descriptor loads, at most
+       three SRAM cycles per descriptor, which sets the minimum descriptor
+       length to 128 cycles with any AXI traffic. A beat with no descriptor
+       is dropped and recorded in ``DROP_STICKY``.
+     - Testbench run with continuous window accesses during 128-cycle
+       descriptors on all 32 generators
+   * - R13
+     - Reset during an AXI read with the master running. A gate forced open
+       in reset gives ``clk_axi`` every ``clk`` edge, which the constraints
+       never define, so AXI outputs can change 943 ps before the master
+       samples them, while timing and zero-delay simulation pass.
+     - Serious
+     - The AXI clock gate follows ``clk_axi_en`` during reset too. The
+       minimum reset of 16 ``clk`` cycles gives eight ``clk_axi`` edges to
+       clear every AXI register.
+     - Testbench reset during an AXI read with the master running, asserting
+       that no AXI output changes at a ``clk`` edge that is not a
+       ``clk_axi`` edge
+
+None of the tests named under Covered by has been run yet. Each entry is
+updated with its result when its run is recorded.

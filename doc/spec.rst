@@ -1,0 +1,656 @@
+Specification
+=============
+
+The memory row ``mcol_row`` sits under the compute columns of one
+signal-processing array. It contains eight identical memory-column tiles
+(``mcol_tile``), hardened once and placed eight times in one row along the
+north edge, and a strip of row logic along the south edge with one 256 x 64
+SRAM (``fakeram_256x64``). Each tile serves the compute column above it
+through four load lanes and four store lanes. The row logic contains the
+AXI4-Lite register block, the context sequencer with its descriptor SRAM, the
+fill and drain engine, and the stall reduction and broadcast.
+
+The row runs at 1.0604 GHz (943 ps) at the slow corner (SS, 0.63 V, 100 C).
+Conflict-free strides give four accesses per tile per cycle, 32 across the
+row, and the sustained workload must reach at least 31. The port list,
+register map, descriptor fields and access ordering are given in the
+*Interface* document, and are not repeated here. The results of the protocol
+models are given in the *Protocol* document.
+
+Every figure marked *estimate* rests on the plan's assumptions (about
+28,000 cells per tile, about 12,000 for the row logic, about 0.14 um2 per
+cell) and is replaced by a measured one at trial synthesis.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Levels
+     - ``mcol_tile``, ``mcol_row``
+   * - Modes
+     - ``func``, ``shift``
+   * - Clocks in ``func``
+     - ``clk`` on port ``clk``; ``clk_axi``, generated on the output pin of
+       the AXI clock gate
+   * - Clock in ``shift``
+     - ``clk_scan`` on port ``clk``
+   * - Reset
+     - ``rst_n``, active low, synchronous to ``clk``
+   * - Sizing parameter
+     - ``BANK_DEPTH``, words per bank, 16 to 48, planned 32
+   * - Row port prefixes
+     - ``col_`` and ``stall_out`` (north), ``fill_``, ``drain_`` and
+       ``scan_`` (south), ``axi_`` (west), ``clk``, ``rst_n`` and
+       ``clk_axi_en`` (north centre)
+   * - Tile port prefixes
+     - ``col_`` (north); ``fp_``, ``ctx_``, ``stall_in``, ``conflict_out``,
+       ``scan_``, ``clk`` and ``rst_n`` (south)
+
+Tile
+----
+
+Address generators
+~~~~~~~~~~~~~~~~~~
+
+A tile contains four affine address generators. Each runs one descriptor at a
+time: a 16-bit base, three signed 16-bit strides and three 16-bit bounds,
+with three nested loop counters. The address is
+``base + i0*stride0 + i1*stride1 + i2*stride2`` modulo 2^16. It is computed
+incrementally, so that a new address is ready in every cycle, loop wraps
+included. Each generator keeps an active and a shadow descriptor, and the
+sequencer loads the next descriptor into the shadow while the active one
+runs. When the active descriptor ends, the shadow becomes active in the next
+cycle with no gap.
+
+A descriptor is a load or a store. A load generator issues one read in every
+unstalled cycle while it runs. A store generator issues one write for each
+store-lane beat that is taken, with that beat's data. A beat is taken at the
+end of an unstalled cycle in which its valid is high, and store lanes are
+ignored in stalled cycles because the array holds the same beat and offers
+it again.
+
+Banks and address decoding
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile contains eight single-port banks of ``BANK_DEPTH`` x 16 bits, built
+from flip-flops. Word address *a* selects bank ``a[2:0]`` and row
+``a[15:3]``. A row at or above ``BANK_DEPTH`` is out of range. An
+out-of-range write is dropped and an out-of-range read returns zero, for a
+generator and for the fill port alike. A generator's out-of-range access
+pulses its ``ctx_range`` bit, which sets its bit in ``RANGE_STICKY``. A fill
+port access out of range pulses ``fp_range``, which sets the fill or drain
+bit of ``STREAM_STICKY``. Four generators on distinct banks are served in one
+cycle, which gives the four accesses per tile per cycle.
+
+Pipeline
+~~~~~~~~
+
+The five ports of a tile are generators 0 to 3 and the fill port (port 4).
+Each generator has an issue register, which is frozen and presents a request
+only in unstalled cycles. Each port has a conflict queue of four entries. A
+port presents its queue head when its queue is not empty, and its issue
+register otherwise. A new request joins the tail of a queue that is not
+empty, so every port keeps its own order.
+
+Cycles are counted from the cycle *c* in which a request meets the arbiter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Cycle
+     - Tile
+     - Row
+   * - *c*
+     - Request crossbar and per-bank arbitration. A granted request reads or
+       writes its bank at the end of *c*, and read data goes into the bank's
+       read register. A refused request is written into its port's queue.
+     -
+   * - *c* + 1
+     - The response crossbar writes the read data into the load port's
+       return slot, selected by the request's tag. ``conflict_out`` is high
+       because a queue is not empty.
+     - The eight ``conflict_out`` bits are ORed into the stall register at
+       the end of *c* + 1.
+   * - *c* + 2
+     - The lane shows the oldest return slot. Every frozen register holds at
+       the end of *c* + 2.
+     - ``stall_out`` and every ``stall_in`` are high.
+
+The stall latency, from a refusal to every frozen register held, is therefore
+two cycles, within the four cycles that the specification allows. The stall
+stays high while any conflict queue of the row is not empty, and falls two
+cycles after the last one empties. While it is high the issue registers
+present nothing and the banks serve the queue heads.
+
+Each load port has a return buffer of two slots and one lane pointer. A read
+takes the slot that its issue cycle selects, and its data is written into
+that slot in the cycle after the bank serves it, whether the row is stalled
+or not. The pointer advances in every unstalled cycle, and the lane shows
+the slot that it selects. In frozen time a read issued in unstalled cycle
+*c* is on its lane in the second unstalled cycle after *c*, so the return
+latency is two unstalled cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Register
+     - Behaviour during a stall
+   * - Generator loop counters and address registers, issue registers,
+       return buffer lane pointers
+     - Frozen: held at the end of every cycle in which ``stall_in`` is high
+   * - Banks and their read registers, conflict queues, response crossbar,
+       return slots, fill port and fill queue
+     - Never frozen
+
+The stall reaches the hold condition of every frozen register through its
+buffer tree and at most two gates of logic, with no extra register stage.
+
+Frozen time
+~~~~~~~~~~~
+
+The compute array sees only unstalled cycles, and in each of them the load
+lanes carry what a conflict-free memory would give. Three conditions keep
+this true. Every change to the tile or row pipeline must keep all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Condition
+     - Values
+     - Reason
+   * - Stall latency at most the return latency
+     - 2 <= 2
+     - A refused read's lane cycle falls after the freeze, so the lane never
+       shows a slot before its data is written.
+   * - Queue depth at least the stall latency
+     - 4 >= 2
+     - A port issues in *c* and *c* + 1 before the freeze, and both
+       requests can be refused.
+   * - A return slot for every read between issue and lane
+     - 2 slots, 2 reads
+     - Reads issued in two consecutive unstalled cycles are in flight
+       together, and data written by tag into a slot is never overwritten
+       before the lane has shown it.
+
+Because the stall falls only two cycles after the last queue empties, every
+queue is empty in the first unstalled cycle after a stall, and a read served
+in the last stalled cycle but one has reached its slot by then.
+
+Arbitration and the fill port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has a round-robin arbiter among the four generator ports. The fill
+port never refuses a generator: it is granted a bank only when no generator
+port asks for that bank in the same cycle. A fill request that is not
+granted waits in the fill queue. The fill queue does not drive
+``conflict_out``, so a waiting fill request never raises the stall, and the
+stall never freezes the fill port. When the fill queue is full, ``fp_ready``
+is low and the row holds the stream back. A stream can therefore wait for as
+long as the generators keep its bank busy, and its address step is
+programmable, so that software can keep it in banks that the generators
+leave free. Order between different ports on one word is free (*Interface*,
+section Access ordering).
+
+Row logic
+---------
+
+AXI4-Lite register block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block is clocked by ``clk_axi``. The register map is given in
+the *Interface* document, section Registers. An access to an offset that is
+not in the map gets SLVERR, a write there changes nothing and a read
+returns zero.
+
+A register written from ``clk_axi`` holds its value for a whole ``clk_axi``
+cycle, which is two ``clk`` cycles. Logic on ``clk`` acts on a register write
+in the first ``clk`` cycle of that ``clk_axi`` cycle alone, so every command
+runs once and every write-1-to-clear clears once. The first cycle is marked
+by a ``clk`` register that holds ``clk_axi_en`` delayed by one cycle. An event
+from ``clk`` sets its sticky bit, and a set wins over a clear in the same
+cycle. An event in the second ``clk`` cycle of a clear sets the bit after the
+clear, so no event is lost.
+
+Paths between ``clk`` and ``clk_axi`` are ordinary single-cycle paths of
+943 ps in both directions, and need no exception.
+
+Context sequencer
+~~~~~~~~~~~~~~~~~
+
+The descriptor SRAM holds 128 descriptors of two 64-bit words. The field
+layout is given in the *Interface* document, section Descriptors. The
+sequencer reads each generator's next descriptor and sends it over the
+pipelined ``ctx_`` bus to the generator's shadow register, word 0 first. The
+bus's valid arrives one cycle ahead of its data, so that it can open the
+tile's clock gate in time. The SRAM's chip enable and write enable are
+asserted only for an access. The SRAM has no write mask, so the low half of a
+window write is staged in a register and the whole 64-bit word is written
+with the high half.
+
+At ``CTRL.START`` the sequencer loads the first descriptor of every selected
+generator, and only then starts all of them in the same cycle by raising
+``ctx_start`` at every tile at once. A common start keeps the bank offsets
+between generators that software chose. Generators started one after another
+as their descriptors arrive can fall into the same bank in every cycle, and
+the stall then freezes them together, so the collision never ends.
+
+An AXI window access waits for a descriptor load in progress and is served
+between two loads, so that a load of two SRAM words is never split. Each
+descriptor therefore takes at most three SRAM cycles: two reads and one
+window access. After a common start all 32 shadows are empty, and refilling
+them takes at most 32 x 3 = 96 SRAM cycles, plus the SRAM read and the
+``ctx_`` bus latency of a few cycles. The minimum descriptor length is
+therefore 128 unstalled cycles, with any AXI traffic. Without AXI traffic 64
+cycles would suffice, but only the 128-cycle figure is specified. A
+generator whose next descriptor has not arrived when its active one ends
+waits and sets its ``WAIT_STICKY`` bit. A store generator without a
+descriptor drops the beats offered to it and sets its ``DROP_STICKY`` bit,
+because store lanes have no ready.
+
+Fill and drain engine
+~~~~~~~~~~~~~~~~~~~~~
+
+A 128-bit beat holds one 16-bit word for each tile, all at the same word
+address, which starts at a programmed base and steps by a programmed step
+for a programmed count. The fill and drain streams share each tile's fill
+port and alternate when both have a word ready. Each tile has a slice of the
+engine in the strip below it, with a small buffer for words that wait in the
+tile's fill queue and for drain reads that return out of step between tiles.
+The stall does not stop either stream.
+
+Stall reduction and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight ``conflict_out`` bits are ORed into one stall register at the
+centre of the strip. That register alone drives ``stall_out`` and the eight
+``stall_in`` pins through a buffer tree, with no extra stage. This is the
+row's critical path, and it is budgeted under Budgets below.
+
+Clocks, reset and modes
+-----------------------
+
+Clocks
+~~~~~~
+
+``clk`` enters at the north centre from the array spine. ``clk_axi`` is
+``clk`` through the AXI clock gate, whose enable is the input ``clk_axi_en``.
+The chip's clock controller drives ``clk_axi_en`` from the divider that also
+clocks the AXI master, so the row's AXI clock has the master's phase and
+takes it at the boundary. When ``clk_axi_en`` is high in cycle *t*, the rising
+edge of ``clk`` at the end of *t* is a rising edge of ``clk_axi``. The enable
+must be high in every second cycle. ``clk_axi`` therefore runs at 530 MHz with
+a high phase of half a ``clk`` period, and is constrained as a generated clock
+on the gate's output with ``-edges {1 2 5}`` (1,886 ps). ``clk_axi_en`` is
+timed against ``clk``, and the AXI ports against ``clk_axi``. Nothing in the
+row is asynchronous.
+
+Clock gating
+~~~~~~~~~~~~
+
+Gating is at two levels, to stay within the tile's insertion budget. The
+tile gate at the tile's clock root is open while the tile's reset is
+asserted, while ``ctx_valid`` is high, while a generator runs, while a queue
+or return slot holds an entry, and while the fill port is busy. Unit gates
+serve each generator, each queue, the lane registers and each bank word row,
+and a write opens one word row. The tile's reset register and the state that
+drives the tile gate's enable are on the ungated clock.
+
+Every gate is open while its level's reset is asserted, so that synchronous
+reset reaches every register, with one exception. The AXI clock gate follows
+``clk_axi_en`` during reset too, so that the AXI registers see only the edges
+that timing checks, and no AXI output changes between the master's edges.
+In ``shift`` every gate, the AXI gate included, is open through its test
+enable.
+
+Reset
+~~~~~
+
+There is one reset, ``rst_n``, for both clocks, so neither clock domain is
+reset alone. It is registered at the strip centre and again in each tile, so
+the tile logic enters and leaves reset two cycles after the port. Reset
+clears every register of the row and every bank word of every tile. The
+descriptor SRAM is not cleared. While reset is asserted, and for the first two
+cycles after ``rst_n`` rises, no port accepts a transfer (*Interface*, section
+Clocks and reset).
+
+The minimum reset length is 16 cycles of ``clk`` with ``clk_axi_en``
+toggling. The ``clk`` logic needs one edge with its registered reset
+asserted, two cycles behind the port. The AXI logic sees only every second
+edge, so 16 cycles give it eight ``clk_axi`` edges, of which at least seven
+fall while the strip's registered reset is asserted. That covers every AXI
+register and handshake, with margin for the ``clk`` pipeline between the
+port and the tiles.
+
+Scan
+~~~~
+
+The design has full scan. In ``shift``, ``scan_en`` is 1, every clock gate is
+open through its test enable, and ``clk`` carries ``clk_scan`` at 10 ns.
+Chains hold at most 400 flip-flops and stay within one level. The tile has 24
+chains and the row logic 10, so the row has 8 x 24 + 10 = 202 chains, and
+``scan_in`` and ``scan_out`` are 202 bits wide at the row and 24 at the tile.
+ASAP7 scan flip-flops have only an inverted output, so a chain may invert.
+Scan outputs are low in ``func``.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Plan
+   * - Tile
+     - Outline from the cell area at 58% utilization, 1:2 (width to height)
+   * - Row
+     - Eight tiles in one row along the north edge, channels 10 um at most;
+       a port-buffer band about 3 um high above the tiles; the strip below
+       them
+   * - Strip
+     - As tall as the SRAM on its side plus its pin band; the SRAM at the
+       west end next to the AXI block, pins facing north into the band of
+       rows under the tiles; stall and reset registers at the centre; each
+       tile's fill and drain slice and ``ctx_`` slice under its tile
+   * - Tile pins
+     - Lanes on the north edge in front of the tile's own logic; clock,
+       reset, stall, conflict, fill port, ``ctx_`` bus and scan on the south
+       edge, clock at its centre
+   * - Row pins
+     - Lanes above their tile; ``clk``, ``rst_n``, ``clk_axi_en`` and
+       ``stall_out`` at the north centre; stream bits for tile *k* below
+       tile *k*; AXI on the west edge; scan on the south edge
+   * - Inside a tile
+     - Generators and lane registers along the north edge, banks around a
+       central crossbar spine, fill port and ``ctx_`` logic along the south
+       edge
+   * - Layers
+     - Tile signals M1 to M6; row signals up to M7; M8 and M9 power only
+   * - Power grid
+     - Tile: M1 and M2 rails with M5 and M6 straps, its M6 straps as pins.
+       Row: M7 straps over the tiles, M8 and M9 wide straps. VDD and VSS
+       bumps on a 50 um array over the row, alternating, each modelled as a
+       16 um square pad on M9
+   * - Clock tree
+     - Row: from the north-centre port down the centre channel, then east
+       and west along the strip band to the tile clock pins and the strip's
+       registers. Tile: from the south-centre pin
+
+Outlines
+~~~~~~~~
+
+The tile's outline follows from its cell area at 58% and an aspect of 1:2.
+The strip's height is set by the SRAM on its side. The SRAM is 16.72 x 42 um
+in its own frame, so on its side it is 42 um wide and 16.7 um tall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Item
+     - Value
+     - Derivation
+   * - Tile cell area
+     - 3,920 um2
+     - 28,000 x 0.14 um2 (estimate)
+   * - Tile core
+     - 6,760 um2
+     - 3,920 / 0.58 (estimate)
+   * - Tile outline
+     - 58 x 116 um
+     - *w* x 2 *w* = 6,760 (estimate)
+   * - Row width
+     - 545 um
+     - 8 x 58 + 7 x 10 um of channel, about 5 um at each end (estimate)
+   * - Row height
+     - 140 um
+     - 116 (tile) + 3 (port band) + 20 (strip) (estimate)
+   * - Row aspect
+     - 3.9:1
+     - 545 / 140 (estimate)
+   * - Strip
+     - 545 x 20 um, 10,900 um2
+     - 16.7 um of SRAM plus a pin band of about 3 um (estimate)
+   * - Strip contents
+     - 2,380 um2
+     - 12,000 x 0.14 = 1,680 um2 of row logic plus the SRAM's 702 um2
+       (estimate)
+   * - Strip utilization
+     - 22%
+     - 2,380 / 10,900 (estimate)
+
+The strip will miss its 54% utilization unless trial synthesis finds far more
+row logic than estimated (54% would need about 30,000 row cells). The strip
+is kept to the SRAM's height, the figure is measured and listed as a miss
+with that cause, and the outline is neither padded nor given dead space to
+reach it.
+
+Pin counts
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Edge
+     - Pins
+     - Length
+     - Contents
+   * - Tile north
+     - 136
+     - 58 um
+     - Four load and four store lanes with valid
+   * - Tile south
+     - 202
+     - 58 um
+     - ``fp_`` 53, ``ctx_`` 96, ``clk``, ``rst_n``, ``stall_in``,
+       ``conflict_out``, scan 49
+   * - Row north
+     - 1,092
+     - 545 um
+     - Lanes 1,088 in groups of 136 above each tile, ``stall_out``,
+       ``clk``, ``rst_n``, ``clk_axi_en``
+   * - Row south
+     - 665
+     - 545 um
+     - Streams 260, scan 405
+   * - Row west
+     - 98
+     - 140 um
+     - AXI4-Lite
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Periods
+     - ``clk`` 943 ps; ``clk_axi`` 1,886 ps; ``clk_scan`` 10 ns
+   * - Uncertainty
+     - Setup 28 ps, hold 8 ps, in every mode
+   * - Derates
+     - 5% early and late on cells and nets; 10% on the SRAM, which has a
+       typical view only
+   * - Corners
+     - Setup at SS; hold at SS and FF
+   * - Drivers and loads
+     - ``BUFx4_ASAP7_75t_R`` on every input, ``clk`` included; 4 fF on lane
+       outputs and 8 fF on every other output; at both levels
+
+Port delays count from the mean clock arrival at the level's registers.
+The row's ports in ``func`` are budgeted as follows, all with minimum
+delays of 0. In ``shift`` every port of both levels has 3 ns in and out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Row ports
+     - Delay
+     - Clock
+   * - ``col_*`` in and out
+     - 377 ps
+     - ``clk``
+   * - ``stall_out``
+     - 472 ps
+     - ``clk``
+   * - ``fill_*``, ``drain_*`` in and out
+     - 472 ps
+     - ``clk``
+   * - ``axi_*`` in and out
+     - 1,040 ps
+     - ``clk_axi``
+   * - ``rst_n``, ``clk_axi_en``, ``scan_*``
+     - 472 ps
+     - ``clk``
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile is timed on its own with port budgets that follow from the row's.
+The row's clock tree balances the strip's registers against the mean arrival
+at the tiles' flops, so a tile port's delay is the time that the row spends
+on the other side of the tile pin. All minimum delays are 0, and drivers and
+loads are as for the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 14 52
+
+   * - Tile ports
+     - Dir
+     - Delay
+     - Derivation
+   * - ``col_*``
+     - in, out
+     - 400 ps
+     - The row's 377 ps plus about 23 ps for the row's port buffer and the
+       short wire through the 3 um band above the tile
+   * - ``stall_in``
+     - in
+     - 380 ps
+     - The stall register to the tile pin takes about 40% of the period over
+       up to 270 um of the row's trunk, which leaves the tile
+       943 - 380 - 28 = 535 ps from its pin to the hold condition
+   * - ``conflict_out``
+     - out
+     - 520 ps
+     - From the tile pin to the OR and the stall register at the strip
+       centre, up to 270 um away; the tile keeps 395 ps
+   * - ``ctx_*``, ``fp_*``
+     - in
+     - 300 ps
+     - From the row's slice registers under the tile
+   * - ``ctx_*``, ``fp_*``
+     - out
+     - 470 ps
+     - Into the row's slice registers or centre registers
+   * - ``rst_n``
+     - in
+     - 400 ps
+     - From the row's reset register at the strip centre; the tile
+       registers it again
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 550 ps
+     - The row's 472 ps at its south ports plus the strip's scan enable tree
+       and wire
+   * - ``scan_out``
+     - out
+     - 300 ps
+     - Scan outputs are low in ``func`` and change only in ``shift``
+   * - Every port in ``shift``
+     - in, out
+     - 3 ns
+     - The row's figure; the row's wires add well under 1 ns to paths in a
+       10 ns period
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows 350 ps of clock insertion delay from the tile's
+clock pin to any of its flops, and 595 ps from the row's clock port to any
+flop, at SS. The tile tree targets 300 ps. With the tile at 300 ps the row
+tree to the tile pins gets 595 - 300 - 25 = 270 ps, keeping 25 ps of
+margin. About 230 ps is expected over the 360 um of M7 trunk from the north
+centre to the outer tiles' clock pins (estimate). A tile at its full 350 ps
+would leave the row only 220 ps with that margin, which is why the tile
+targets 300.
+
+Skew may be 80 ps within a tile and 100 ps across the row. The eight tiles
+are one hardened block with one tree, so the row tree must bring the tile
+clock pins within 20 ps of each other, and clock the strip's registers within
+the range of the tiles' flop arrivals, widened by the same 20 ps.
+
+IR drop
+~~~~~~~
+
+Static IR drop must stay within 3% per rail at 1.25 times full-load power.
+Static drop scales with current, so the limit is 3 / 1.25 = 2.4% at full
+load. The tile's drop comes on top of the row's, since the tile's M6 strap
+pins hang off the row's M7 straps. The row's grid carries the current of the
+whole row from bumps 50 um apart, so it takes the larger share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Level
+     - Static drop at full load
+   * - ``mcol_tile``
+     - 0.5%
+   * - ``mcol_row``
+     - 1.9%
+
+Full load is the row at 32 accesses per cycle with both streams running. The
+SRAM counts as 4 mW when read in every cycle (estimate).
+
+Power and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Idle standard-cell power, with descriptors loaded and no requests, is at most
+15% of full load. With two tiles streaming and six idle it is at most 40%.
+Both figures use testbench activity and rest on the clock gates and on the
+enables of every bank and the descriptor SRAM. SLVT cells are at most 28% of
+the cells at each level.
+
+Size
+~~~~
+
+The tile is about 28,000 cells and the row logic about 12,000 (estimates).
+``BANK_DEPTH`` is set at trial synthesis as the tile's default, to bring the
+tile nearest 28,000 cells, and the row never overrides it. Throughput does
+not depend on it.
+
+Verification
+------------
+
+The row testbench is written from this specification and the *Interface*
+document, and checks the row against the reference model. The tile is
+tested where it stands, through the row testbench. One run is the full-load
+workload: 32 accesses per cycle on conflict-free strides with both streams
+running, including a bank-stationary pattern (inner stride 8, generators on
+banks 0 to 3). It prints the figure ``accesses_per_cycle`` and supplies the
+power activity. Other runs cover conflicts and the stall latency, queues at
+depth, frozen-time lane data, reset in mid-traffic and at its minimum length
+from a random start, AXI with the master on ``clk_axi_en`` and reset on both
+phases, descriptor loads into idle tiles, short descriptors, the SRAM window,
+sticky events in both cycles of a clear, out-of-range addresses, fill and
+drain, an idle row with descriptors loaded, and two tiles streaming with six
+idle. The findings of the design review and the test that covers each are
+listed in the *Design review* document.
