@@ -24,3 +24,5 @@ $(SYNTH_DIR)/mcol_row/synth.v: tools/synth.tcl constraints/mcol_row_func.sdc $(R
 	  $(GATESYN) tools/synth.tcl mcol_row $(@D) constraints/mcol_row_func.sdc $(ROW_SOURCES) > $(@D)/synth.log 2>&1 \
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/flavours.rpt
+
+-include tools/eq/eq.mk
