@@ -8,6 +8,13 @@ package mcol_pkg;
   localparam int WORD_BITS = 16;
   localparam int QUEUE_DEPTH = 4;
 
+  // tile ports: generators 0 to 3, then the fill port
+  localparam int PORTS = GENERATORS + 1;
+  localparam int FILL_PORT = GENERATORS;
+  localparam int ADDR_BITS = 16;
+  localparam int BANK_BITS = 3;
+  localparam int RETURN_SLOTS = 2;
+
   // scan chains, at most 400 flops each
   localparam int TILE_SCAN_CHAINS = 24;
   localparam int ROW_SCAN_CHAINS = 10;
