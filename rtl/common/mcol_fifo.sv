@@ -12,6 +12,7 @@ module mcol_fifo #(
   input  logic             pop,
   output logic [WIDTH-1:0] head,
   output logic             nonempty,
+  output logic             nonempty_next,
   output logic             full
 );
 
@@ -55,13 +56,21 @@ module mcol_fifo #(
       end
       if (push && !pop) begin
         count <= count + 1'b1;
-        nonempty <= 1'b1;
         full <= count == COUNT_BITS'(DEPTH - 1);
       end else if (pop && !push) begin
         count <= count - 1'b1;
-        nonempty <= count != COUNT_BITS'(1);
         full <= 1'b0;
       end
+      nonempty <= nonempty_next;
+    end
+  end
+
+  always_comb begin
+    nonempty_next = nonempty;
+    if (push && !pop) begin
+      nonempty_next = 1'b1;
+    end else if (pop && !push) begin
+      nonempty_next = count != COUNT_BITS'(1);
     end
   end
 

@@ -47,6 +47,8 @@ module mcol_agen #(
   logic [15:0] stride2;
   logic [15:0] bound0;
   logic [15:0] bound1;
+  logic        bound0_zero;
+  logic        bound1_zero;
   logic        store_mode;
   logic        last_descriptor;
   logic        active;
@@ -55,6 +57,9 @@ module mcol_agen #(
   logic [15:0] count0;
   logic [15:0] count1;
   logic [15:0] count2;
+  logic        zero0;
+  logic        zero1;
+  logic        zero2;
   logic [15:0] address;
   logic [15:0] inner_base;
   logic [15:0] outer_base;
@@ -63,8 +68,6 @@ module mcol_agen #(
 
   logic        take;
   logic        advance;
-  logic        wrap0;
-  logic        wrap1;
   logic        final_access;
   logic        finish;
   logic        switch_now;
@@ -83,9 +86,7 @@ module mcol_agen #(
   // step control
   assign take = active && (!store_mode || store_valid);
   assign advance = take && !stall_in;
-  assign wrap0 = count0 == '0;
-  assign wrap1 = count1 == '0;
-  assign final_access = wrap0 && wrap1 && (count2 == '0);
+  assign final_access = zero0 && zero1 && zero2;
   assign finish = advance && final_access;
   assign switch_now = !stall_in && shadow_valid && ((take && final_access) || waiting);
   assign start_now = start && !running && shadow_valid;
@@ -133,6 +134,8 @@ module mcol_agen #(
   end
 
   // loop counters and address, frozen
+  // each counter carries a registered zero flag, so that the wrap selects
+  // come straight from flops and not from a 16-bit compare
   assign inner_next = inner_base + stride1;
   assign outer_next = outer_base + stride2;
 
@@ -143,27 +146,38 @@ module mcol_agen #(
       stride2 <= shadow_stride2;
       bound0 <= shadow_bound0;
       bound1 <= shadow_bound1;
+      bound0_zero <= shadow_bound0 == '0;
+      bound1_zero <= shadow_bound1 == '0;
       store_mode <= shadow_store;
       last_descriptor <= shadow_last;
       count0 <= shadow_bound0;
       count1 <= shadow_bound1;
       count2 <= shadow_bound2;
+      zero0 <= shadow_bound0 == '0;
+      zero1 <= shadow_bound1 == '0;
+      zero2 <= shadow_bound2 == '0;
       address <= shadow_base;
       inner_base <= shadow_base;
       outer_base <= shadow_base;
     end else if (advance) begin
-      if (!wrap0) begin
+      if (!zero0) begin
         count0 <= count0 - 1'b1;
+        zero0 <= count0 == 16'd1;
         address <= address + stride0;
-      end else if (!wrap1) begin
+      end else if (!zero1) begin
         count0 <= bound0;
+        zero0 <= bound0_zero;
         count1 <= count1 - 1'b1;
+        zero1 <= count1 == 16'd1;
         inner_base <= inner_next;
         address <= inner_next;
       end else begin
         count0 <= bound0;
+        zero0 <= bound0_zero;
         count1 <= bound1;
+        zero1 <= bound1_zero;
         count2 <= count2 - 1'b1;
+        zero2 <= count2 == 16'd1;
         outer_base <= outer_next;
         inner_base <= outer_next;
         address <= outer_next;

@@ -20,7 +20,8 @@ module mcol_conflict_queue (
   output logic        port_tag,
   input  logic        port_granted,
 
-  output logic        nonempty
+  output logic        nonempty,
+  output logic        nonempty_next
 );
 
   localparam int WIDTH = 35;
@@ -54,6 +55,7 @@ module mcol_conflict_queue (
     .pop(pop),
     .head(head),
     .nonempty(nonempty),
+    .nonempty_next(nonempty_next),
     .full()
   );
 

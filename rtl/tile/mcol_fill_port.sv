@@ -51,6 +51,7 @@ module mcol_fill_port #(
     .pop(port_valid && port_granted),
     .head(head),
     .nonempty(port_valid),
+    .nonempty_next(),
     .full(full)
   );
 

@@ -62,6 +62,7 @@ module mcol_tile #(
   logic [GENERATORS-1:0]           issue_in_range;
   logic [GENERATORS-1:0]           lane_pointer;
   logic [GENERATORS-1:0]           queue_nonempty;
+  logic [GENERATORS-1:0]           queue_nonempty_next;
 
   logic [PORTS-1:0]                port_valid;
   logic [PORTS-1:0]                port_write;
@@ -171,7 +172,8 @@ module mcol_tile #(
       .port_in_range(port_in_range[gen]),
       .port_tag(port_tag[gen]),
       .port_granted(port_granted[gen]),
-      .nonempty(queue_nonempty[gen])
+      .nonempty(queue_nonempty[gen]),
+      .nonempty_next(queue_nonempty_next[gen])
     );
 
     mcol_return_buffer u_return (
@@ -275,7 +277,14 @@ module mcol_tile #(
   );
 
   // status
-  assign conflict_out = queue_nonempty != '0;
+  // conflict_out gets a register of its own, so the port sees a flop and no gate
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      conflict_out <= 1'b0;
+    end else begin
+      conflict_out <= queue_nonempty_next != '0;
+    end
+  end
 
   always_comb begin
     access_count = '0;
