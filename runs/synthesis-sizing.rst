@@ -1,0 +1,58 @@
+Tile sizing by bank depth
+=========================
+
+The tile was synthesized at three bank depths to set ``BANK_DEPTH``, the
+words per bank, which the specification lets range from 16 to 48 and sets
+to bring the tile nearest its estimate of 28,000 cells. The RTL was that of
+commit 313906b, the first complete tile. Each run used the slow-corner
+libraries in three threshold flavours, scan-capable flops and the
+functional constraints at 943 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 16 14 26
+
+   * - ``BANK_DEPTH``
+     - Cells
+     - Flops
+     - Area (um2)
+     - SLVT share
+     - Setup by synthesis estimate
+   * - 16
+     - 12,956
+     - 4,160
+     - 2,145
+     - 5.7%
+     - missed by 7 ps
+   * - 32
+     - 16,397
+     - 6,240
+     - 2,964
+     - 5.9%
+     - missed by 6 ps
+   * - 48
+     - 20,198
+     - 8,320
+     - 3,796
+     - 5.0%
+     - missed by 6 ps
+
+Cells grow linearly at about 226 per word of depth: each word adds 130 flops
+(eight banks of 16 bits and the row's clock gate), its write decode and the
+read multiplexers. The remaining 9,300 cells (generators, crossbars,
+arbiters, queues and return buffers) do not depend on the depth. On that
+line 28,000 cells would need about 82 words, outside the accepted range, so
+the depth is set to its upper bound.
+
+``BANK_DEPTH`` is 48. The tile is then about 20,200 cells, 28% below the
+estimate, and its outline follows from that measured area rather than from
+the estimate. The counts are synthesis counts. The scan flops, port and
+repair buffers, clock tree and taps of the layout are not included.
+
+The worst path that synthesis reports at every depth runs from a conflict
+queue's non-empty register to ``conflict_out``, within 7 ps of the clock by
+the synthesis estimate. With ideal clocks and unbuffered nets its timing
+report also shows ``stall_in`` reaching bank write data through the
+arbitration, 15 gates deep after the 380 ps input budget, with a 48-pin net
+at its end that is left to the layout to buffer. Neither path was timed
+after placement in these runs.
