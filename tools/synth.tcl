@@ -26,6 +26,7 @@ read_lef [glob $platform/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef] $platform/l
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DHL* DLL* SDF* ICG* ASYNC_DFF* *DFFHQNV* *DFFHQNH*}
 
 # registers keep the source's names and polarity until the outline is frozen
+set_reset_inputs rst_n
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

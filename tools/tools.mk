@@ -13,7 +13,7 @@ synth-row: $(SYNTH_DIR)/mcol_row/synth.v
 
 $(SYNTH_DIR)/mcol_tile/synth.v: tools/synth.tcl constraints/mcol_tile_func.sdc $(TILE_SOURCES)
 	mkdir -p $(@D)
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS="$(TILE_PARAMETERS)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
 	  $(GATESYN) tools/synth.tcl mcol_tile $(@D) constraints/mcol_tile_func.sdc $(TILE_SOURCES) > $(@D)/synth.log 2>&1 \
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/flavours.rpt
@@ -26,3 +26,14 @@ $(SYNTH_DIR)/mcol_row/synth.v: tools/synth.tcl constraints/mcol_row_func.sdc $(R
 	@cat $(@D)/flavours.rpt
 
 -include tools/eq/eq.mk
+
+# sizing runs at another bank depth, e.g. make synth-tile-depth24
+synth-tile-depth%: $(SYNTH_DIR)/mcol_tile_depth%/synth.v ;
+.PRECIOUS: $(SYNTH_DIR)/mcol_tile_depth%/synth.v
+
+$(SYNTH_DIR)/mcol_tile_depth%/synth.v: tools/synth.tcl constraints/mcol_tile_func.sdc $(TILE_SOURCES)
+	mkdir -p $(@D)
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS="BANK_DEPTH=$*" \
+	  $(GATESYN) tools/synth.tcl mcol_tile $(@D) constraints/mcol_tile_func.sdc $(TILE_SOURCES) > $(@D)/synth.log 2>&1 \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/flavours.rpt
