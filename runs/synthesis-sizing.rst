@@ -37,9 +37,9 @@ functional constraints at 943 ps.
      - 5.0%
      - missed by 6 ps
 
-Cells grow linearly at about 226 per word of depth: each word adds 130 flops
-(eight banks of 16 bits and the row's clock gate), its write decode and the
-read multiplexers. The remaining 9,300 cells (generators, crossbars,
+Cells grow linearly at about 226 per word of depth. Each word adds 130 flops
+(128 of them bank bits), eight word-row clock gates, its write decode and
+the read multiplexers. The remaining 9,300 cells (generators, crossbars,
 arbiters, queues and return buffers) do not depend on the depth. On that
 line 28,000 cells would need about 82 words, outside the accepted range, so
 the depth is set to its upper bound.
