@@ -1,0 +1,77 @@
+# shared set-up of every stage: libraries, the level's settings and checkpoints
+
+set flow_dir [file dirname [file normalize [info script]]]
+set design $::env(DESIGN)
+set out_dir $::env(OUT_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $out_dir
+
+source $flow_dir/$design.cfg.tcl
+
+set_thread_count $::env(THREADS)
+
+proc read_libraries {} {
+    global platform lib_vts macro_lefs macro_libs
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $lib_vts {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+
+    # slow corner only while the layout is placed
+    set tag [dict create R RVT L LVT SL SLVT]
+    foreach vt $lib_vts {
+        set v [dict get $tag $vt]
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${v}_SS_nldm_2*.lib*] 0]
+        }
+    }
+    foreach lib $macro_libs {
+        read_liberty $lib
+    }
+}
+
+proc load_stage {stage} {
+    global out_dir
+    read_libraries
+    read_db $out_dir/$stage.odb
+    read_sdc $::env(SDC)
+    source $::platform/setRC.tcl
+}
+
+proc save_stage {stage} {
+    global out_dir
+    write_db $out_dir/$stage.odb
+    write_def $out_dir/$stage.def
+}
+
+# area of the standard cells, taps and fill left out
+proc standard_cell_area {{swap {}}} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master getType] eq "CORE_SPACER"} continue
+        set name [$master getName]
+        if {[dict exists $swap $name]} {
+            set master [[ord::get_db] findMaster [dict get $swap $name]]
+        }
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# steps that only the installed router has stand in tools/hooks
+proc run_hook {name} {
+    if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne "" && [file exists $::env(PNR_HOOKS)/$name.tcl]} {
+        source $::env(PNR_HOOKS)/$name.tcl
+    }
+}
+
+proc report_line {file text} {
+    puts $text
+    set channel [open $file a]
+    puts $channel $text
+    close $channel
+}

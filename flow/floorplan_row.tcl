@@ -1,0 +1,135 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scan.tcl
+
+file delete $out_dir/floorplan.rpt
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+proc snap {value step} {
+    expr {$step * ceil($value / $step - 1e-6)}
+}
+proc master_size {inst} {
+    set master [$inst getMaster]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# tiles in the order of the lanes that they serve
+proc lane_of {inst} {
+    set net [[$inst findITerm {col_load_valid[0]}] getNet]
+    foreach port [$net getBTerms] {
+        if {[regexp {^col_load_valid\[(\d+)\]$} [$port getName] -> bit]} {
+            return [expr {$bit / 4}]
+        }
+    }
+    error "[$inst getName] drives no load lane port"
+}
+set tile_insts {}
+set sram_insts {}
+foreach inst [$block getInsts] {
+    switch -glob [[$inst getMaster] getName] {
+        mcol_tile { lappend tile_insts [list [lane_of $inst] $inst] }
+        fakeram_* { lappend sram_insts $inst }
+    }
+}
+set tile_insts [lmap item [lsort -integer -index 0 $tile_insts] { lindex $item 1 }]
+if {[llength $tile_insts] != $tiles || [llength $sram_insts] != 1} {
+    error "expected $tiles tiles and one SRAM, found [llength $tile_insts] and [llength $sram_insts]"
+}
+set sram [lindex $sram_insts 0]
+lassign [master_size [lindex $tile_insts 0]] tile_width tile_height
+lassign [master_size $sram] sram_width sram_height
+if {$sram_orientation in {R90 R270 MXR90 MYR90}} {
+    lassign [list $sram_height $sram_width] sram_width sram_height
+}
+
+# outline: the strip as tall as the SRAM and its pin band, the tiles above it, the port band on top
+set margin_x [expr {$core_margin_sites * $site_width}]
+set margin_y [expr {$core_margin_rows * $row_height}]
+set tile_pitch [snap [expr {$tile_width + $channel}] $site_width]
+set strip_height [snap [expr {$sram_height + $sram_pin_rows * $row_height}] [expr {2 * $row_height}]]
+set band_height [expr {$band_rows * $row_height}]
+set core_width [snap [expr {($tiles - 1) * $tile_pitch + $tile_width}] $site_width]
+set core_height [snap [expr {$strip_height + $tile_height + $band_height}] $row_height]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set tile_y [expr {$margin_y + $strip_height}]
+report_line $out_dir/floorplan.rpt [format "outline %.3f x %.3f um, strip %.3f um, tiles %.3f x %.3f um at a pitch of %.3f um, band %.3f um" \
+    $die_width $die_height $strip_height $tile_width $tile_height $tile_pitch $band_height]
+
+# tiles side by side along the north edge, unmirrored, pins south to the strip
+set tile_x {}
+foreach inst $tile_insts {
+    set x [expr {$margin_x + [llength $tile_x] * $tile_pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $tile_y] -orientation R0 -exact
+    lappend tile_x $x
+}
+
+# SRAM at the west end of the strip, turned so that its pins face north
+place_macro -macro_name [$sram getName] -location [list $margin_x $margin_y] -orientation $sram_orientation -exact
+
+# lanes above their tile
+proc bits {name first count} {
+    set names {}
+    for {set bit $first} {$bit < $first + $count} {incr bit} {
+        lappend names "$name\[$bit\]"
+    }
+    return $names
+}
+proc span {edge from to} {
+    format "%s:%.3f-%.3f" $edge $from $to
+}
+for {set tile 0} {$tile < $tiles} {incr tile} {
+    set x [lindex $tile_x $tile]
+    set lanes [concat [bits col_load_data [expr {64 * $tile}] 64] [bits col_store_data [expr {64 * $tile}] 64] \
+        [bits col_load_valid [expr {4 * $tile}] 4] [bits col_store_valid [expr {4 * $tile}] 4]]
+    set_io_pin_constraint -pin_names $lanes -region [span top [expr {$x + 0.5}] [expr {$x + $tile_width - 0.5}]]
+    set south [concat [bits fill_data [expr {16 * $tile}] 16] [bits drain_data [expr {16 * $tile}] 16] \
+        [bits scan_in [expr {$tile_scan_chains * $tile}] $tile_scan_chains] \
+        [bits scan_out [expr {$tile_scan_chains * $tile}] $tile_scan_chains]]
+    set_io_pin_constraint -pin_names $south -region [span bottom [expr {$x + 0.5}] [expr {$x + $tile_width - 0.5}]]
+}
+
+# clock, reset, AXI clock enable and stall at the north centre, over the centre channel
+set centre [expr {$die_width / 2}]
+set track [expr {4 * 0.048}]
+set offset [expr {-1.5 * $track}]
+foreach name {rst_n clk stall_out clk_axi_en} {
+    place_pin -pin_name $name -layer $pin_layer -location [list [expr {$centre + $offset}] $die_height] -force_to_die_boundary
+    set offset [expr {$offset + $track}]
+}
+
+# stream handshakes and the row's own scan chains at the south centre, AXI on the west edge by the strip
+set_io_pin_constraint -pin_names {fill_valid fill_ready drain_valid drain_ready scan_en} \
+    -region [span bottom [expr {$centre - 10}] [expr {$centre + 10}]]
+set_io_pin_constraint -pin_names [concat [bits scan_in $scan_first $scan_chains] [bits scan_out $scan_first $scan_chains]] \
+    -region [span bottom $margin_x [expr {$die_width - $margin_x}]]
+set_io_pin_constraint -pin_names [lmap port [get_ports axi_*] { get_full_name $port }] \
+    -region [span left $margin_y [expr {$margin_y + $strip_height}]]
+place_pins -hor_layers $side_pin_layers -ver_layers $pin_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+    -corner_avoidance [expr {2 * $margin_x}]
+
+# Rows stop at the tiles' sides, so the channels hold no cells and need no taps. One row is left free above
+# and below each tile, because the rails on a row edge would lie on the tile's M1 and M2 obstructions.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x [expr {$channel / 2}] -halo_width_y $row_height
+
+set swapped [swap_scan_flops scan_en]
+
+# utilization of the strip, the band and the core
+set strip_area [expr {$core_width * $strip_height}]
+set cell_area [standard_cell_area]
+report_line $out_dir/floorplan.rpt [format "scan flops %d, row cell area %.1f um2, SRAM %.1f um2, strip %.1f um2, strip utilization %.1f%%" \
+    $swapped $cell_area [expr {$sram_width * $sram_height}] $strip_area \
+    [expr {100 * ($cell_area + $sram_width * $sram_height) / $strip_area}]]
+
+save_stage 1_floorplan

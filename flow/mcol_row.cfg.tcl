@@ -1,0 +1,43 @@
+# libraries
+set lib_vts {R L SL}
+set macro_lefs [list $::env(TILE_LEF) $platform/lef/fakeram_256x64.lef]
+set macro_libs [list $::env(TILE_LIB) $platform/lib/NLDM/fakeram_256x64.lib]
+
+# floorplan
+set tiles 8
+set channel 4.0
+set band_rows 12
+set sram_pin_rows 12
+set core_margin_rows 2
+set core_margin_sites 10
+set sram_orientation R270
+set pin_layer M5
+set side_pin_layers {M4 M6}
+set pin_spacing_tracks 2
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_straps {-width 0.544 -spacing 0.544 -pitch 5.44 -offset 1.0}
+set m8_straps {-width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0}
+set m9_straps {-width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0}
+set bump_pitch 50.0
+set bump_size 16.0
+
+# scan
+set package [read [open [file join $flow_dir .. rtl mcol_pkg.sv]]]
+regexp {\mTILE_SCAN_CHAINS\s*=\s*(\d+)} $package -> tile_scan_chains
+regexp {\mROW_SCAN_CHAINS\s*=\s*(\d+)} $package -> scan_chains
+set scan_first [expr {$tiles * $tile_scan_chains}]
+set scan_limit 400
+set scan_band 2.16
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set density 0.60
+set max_utilization 80

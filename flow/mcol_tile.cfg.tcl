@@ -1,0 +1,39 @@
+# libraries
+set lib_vts {R L SL}
+set macro_lefs {}
+set macro_libs {}
+
+# floorplan
+set utilization 0.58
+set aspect 2.0
+set core_margin_rows 2
+set core_margin_sites 10
+set pin_layer M5
+set pin_spacing_tracks 2
+set south_segments {
+    ctx     {0.03 0.44}
+    control {0.45 0.55}
+    fp      {0.56 0.80}
+    scan    {0.03 0.97}
+}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# scan
+set package [read [open [file join $flow_dir .. rtl mcol_pkg.sv]]]
+regexp {TILE_SCAN_CHAINS\s*=\s*(\d+)} $package -> scan_chains
+set scan_first 0
+set scan_limit 400
+set scan_band 2.16
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set density 0.70
+set max_utilization 80

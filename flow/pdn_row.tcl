@@ -1,0 +1,83 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_db $out_dir/1_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# rails and M5 and M6 straps under the strip and the band, M7 over everything, M8 and M9 for the bumps
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 {*}$m5_straps
+add_pdn_stripe -grid core -layer M6 {*}$m6_straps
+add_pdn_stripe -grid core -layer M7 {*}$m7_straps -extend_to_core_ring
+add_pdn_stripe -grid core -layer M8 {*}$m8_straps
+add_pdn_stripe -grid core -layer M9 {*}$m9_straps
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Cuts between M6 and M7 and between M8 and M9 are spread to a wider pitch than the default via arrays,
+# which break the cut spacing rules on those layers.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# the tiles' M6 supply pins meet the M7 straps
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mcol_tile -halo 0
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# the SRAM's M4 supply pins meet the M6 straps that cross them
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_.*} -halo 0
+add_pdn_connect -grid sram -layers {M4 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_pdn
+
+# Bumps sit on a 50 um array from the die's corner, VDD and VSS alternating like a checkerboard. Each is
+# modelled as a 16 um square pad on M9: its sources are the points on its own net's M9 straps under the pad.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set straps [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            dict lappend straps $net_name [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+                [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+        }
+    }
+}
+set sources [dict create VDD {} VSS {}]
+set half [expr {$bump_size / 2}]
+for {set column 0} {($column + 0.5) * $bump_pitch < $die_width} {incr column} {
+    for {set row 0} {($row + 0.5) * $bump_pitch < $die_height} {incr row} {
+        set x [expr {($column + 0.5) * $bump_pitch}]
+        set y [expr {($row + 0.5) * $bump_pitch}]
+        set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+        foreach strap [dict get $straps $net_name] {
+            lassign $strap x0 x1 y0 y1
+            set centre [expr {($x0 + $x1) / 2}]
+            if {$centre < $x - $half || $centre > $x + $half} continue
+            foreach along [list [expr {$y - $half}] $y [expr {$y + $half}]] {
+                if {$along >= $y0 && $along <= $y1} {
+                    dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre $along]
+                }
+            }
+        }
+    }
+}
+set channel [open $out_dir/bumps.toml w]
+dict for {net_name points} $sources {
+    puts $channel "sources.$net_name = \[[join $points {, }]\]"
+}
+close $channel
