@@ -1,0 +1,135 @@
+module mcol_row_stream
+  import mcol_row_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       row_rst_n,
+  input  logic                       ports_open,
+
+  // stream handshakes
+  input  logic                       fill_valid,
+  output logic                       fill_ready,
+  output logic                       drain_valid,
+  input  logic                       drain_ready,
+
+  // commands and settings
+  input  logic                       fill_start_command,
+  input  logic                       drain_start_command,
+  input  logic [15:0]                fill_count,
+  input  logic [15:0]                drain_count,
+
+  // to every slice
+  output logic                       fill_take,
+  output logic                       fill_start,
+  output logic                       drain_token,
+  output logic                       drain_start,
+  output logic                       drain_load,
+
+  // from the slices
+  input  logic [mcol_pkg::TILES-1:0] fill_room,
+  input  logic [mcol_pkg::TILES-1:0] fill_idle,
+  input  logic [mcol_pkg::TILES-1:0] drain_room,
+  input  logic [mcol_pkg::TILES-1:0] drain_arrive,
+  input  logic [mcol_pkg::TILES-1:0] fill_range,
+  input  logic [mcol_pkg::TILES-1:0] drain_range,
+
+  output logic                       fill_busy,
+  output logic                       drain_busy,
+  output logic [1:0]                 stream_range_event
+);
+
+  localparam int TILES = mcol_pkg::TILES;
+  localparam int AVAIL_BITS = $clog2(RETURN_DEPTH + 1);
+
+  logic [15:0]                 fill_left;
+  logic                        fill_accept;
+  logic                        fill_beat;
+  logic                        fill_more;
+  logic [TILES-1:0]            fill_idle_q;
+
+  logic [15:0]                 drain_tokens;
+  logic [15:0]                 drain_beats;
+  logic                        drain_accept;
+  logic                        drain_taken;
+  logic [TILES-1:0]            arrive_q;
+  logic [TILES-1:0][AVAIL_BITS-1:0] avail;
+  logic [TILES-1:0]            word_ready;
+
+  // fill: ready is a register, so it leaves room in every slice for the beat that may still come
+  assign fill_busy = fill_left != '0 || fill_take || fill_start || fill_idle_q != '1;
+  assign fill_accept = fill_start_command && !fill_busy;
+  assign fill_beat = fill_valid && fill_ready;
+
+  always_comb begin
+    if (fill_accept) begin
+      fill_more = fill_count != '0;
+    end else begin
+      fill_more = fill_left > 16'd1 || (fill_left == 16'd1 && !fill_beat);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!row_rst_n) begin
+      fill_left <= '0;
+      fill_ready <= 1'b0;
+      fill_take <= 1'b0;
+      fill_start <= 1'b0;
+      fill_idle_q <= '1;
+    end else begin
+      if (fill_accept) begin
+        fill_left <= fill_count;
+      end else if (fill_beat) begin
+        fill_left <= fill_left - 16'd1;
+      end
+      fill_ready <= ports_open && fill_more && fill_room == '1;
+      fill_take <= fill_beat;
+      fill_start <= fill_accept;
+      fill_idle_q <= fill_idle;
+    end
+  end
+
+  // drain: one token per beat to every slice, beats leave when every slice holds its word
+  assign drain_busy = drain_beats != '0 || drain_start;
+  assign drain_accept = drain_start_command && !drain_busy;
+  assign drain_taken = drain_valid && drain_ready;
+
+  always_comb begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      word_ready[tile] = avail[tile] != '0 || arrive_q[tile];
+    end
+  end
+
+  assign drain_load = word_ready == '1 && (!drain_valid || drain_ready);
+
+  always_ff @(posedge clk) begin
+    if (!row_rst_n) begin
+      drain_tokens <= '0;
+      drain_beats <= '0;
+      drain_token <= 1'b0;
+      drain_start <= 1'b0;
+      drain_valid <= 1'b0;
+      arrive_q <= '0;
+      avail <= '0;
+    end else begin
+      drain_start <= drain_accept;
+      if (drain_accept) begin
+        drain_beats <= drain_count;
+      end else if (drain_taken) begin
+        drain_beats <= drain_beats - 16'd1;
+      end
+      drain_token <= !drain_start && drain_tokens != '0 && drain_room == '1;
+      if (drain_accept) begin
+        drain_tokens <= drain_count;
+      end else if (!drain_start && drain_tokens != '0 && drain_room == '1) begin
+        drain_tokens <= drain_tokens - 16'd1;
+      end
+      drain_valid <= drain_load || (drain_valid && !drain_ready);
+      arrive_q <= drain_arrive;
+      for (int tile = 0; tile < TILES; tile++) begin
+        avail[tile] <= avail[tile] + AVAIL_BITS'(arrive_q[tile]) - AVAIL_BITS'(drain_load);
+      end
+    end
+  end
+
+  assign stream_range_event = {|drain_range, |fill_range};
+
+endmodule

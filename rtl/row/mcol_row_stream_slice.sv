@@ -1,0 +1,180 @@
+module mcol_row_stream_slice
+  import mcol_row_pkg::*;
+(
+  input  logic        clk,
+  input  logic        row_rst_n,
+  input  logic        scan_en,
+
+  // stream port bits of this tile
+  input  logic [15:0] fill_data,
+  output logic [15:0] drain_data,
+
+  // from the stream control
+  input  logic        fill_take,
+  input  logic        fill_open,
+  input  logic        fill_start,
+  input  logic [15:0] fill_base,
+  input  logic [15:0] fill_step,
+  input  logic        drain_token,
+  input  logic        drain_start,
+  input  logic [15:0] drain_base,
+  input  logic [15:0] drain_step,
+  input  logic        drain_load,
+
+  // to the stream control
+  output logic        fill_room,
+  output logic        fill_idle,
+  output logic        drain_room,
+  output logic        drain_arrive,
+  output logic        fill_range,
+  output logic        drain_range,
+
+  // tile fill port
+  output logic        fp_valid,
+  output logic        fp_write,
+  output logic [15:0] fp_addr,
+  output logic [15:0] fp_wdata,
+  input  logic        fp_ready,
+  input  logic        fp_rdata_valid,
+  input  logic [15:0] fp_rdata
+);
+
+  localparam int FILL_BITS = $clog2(FILL_DEPTH);
+  localparam int RETURN_BITS = $clog2(RETURN_DEPTH);
+
+  logic                              slice_clk;
+  logic                              slice_enable;
+
+  logic [15:0]                       fill_word;
+  logic [FILL_DEPTH-1:0][15:0]       fill_queue;
+  logic [FILL_BITS-1:0]              fill_write_pointer;
+  logic [FILL_BITS-1:0]              fill_read_pointer;
+  logic [FILL_BITS:0]                fill_used;
+  logic [15:0]                       fill_address;
+
+  logic [RETURN_DEPTH-1:0][15:0]     return_buffer;
+  logic [RETURN_BITS-1:0]            return_write_pointer;
+  logic [RETURN_BITS-1:0]            return_read_pointer;
+  logic [RETURN_BITS:0]              drain_owed;
+  logic [RETURN_BITS:0]              drain_used;
+  logic [15:0]                       drain_address;
+
+  logic                              prefer_drain;
+  logic                              port_free;
+  logic                              have_fill;
+  logic                              have_drain;
+  logic                              issue_fill;
+  logic                              issue_drain;
+
+  // clocked only while this slice has stream work
+  assign slice_enable = !row_rst_n
+                     || fill_open
+                     || fill_take
+                     || fill_start
+                     || drain_token
+                     || drain_start
+                     || fill_used != '0
+                     || drain_used != '0
+                     || fp_valid;
+
+  mcol_clock_gate u_slice_clock_gate (
+    .clk(clk),
+    .enable(slice_enable),
+    .test_enable(scan_en),
+    .gated_clk(slice_clk)
+  );
+
+  // fill and drain take turns on the fill port when both have a word
+  assign port_free = !fp_valid || fp_ready;
+  assign have_fill = fill_used != '0;
+  assign have_drain = drain_owed != '0;
+  assign issue_fill = port_free && have_fill && (!have_drain || !prefer_drain);
+  assign issue_drain = port_free && have_drain && (!have_fill || prefer_drain);
+
+  always_ff @(posedge slice_clk) begin
+    if (!row_rst_n) begin
+      fp_valid <= 1'b0;
+      fp_write <= 1'b0;
+      fp_addr <= '0;
+      fp_wdata <= '0;
+      prefer_drain <= 1'b0;
+      fill_range <= 1'b0;
+      drain_range <= 1'b0;
+    end else begin
+      if (port_free) begin
+        fp_valid <= issue_fill || issue_drain;
+        fp_write <= issue_fill;
+        fp_addr <= issue_fill ? fill_address : drain_address;
+        fp_wdata <= fill_queue[fill_read_pointer];
+      end
+      if (issue_fill || issue_drain) begin
+        prefer_drain <= issue_fill;
+      end
+      fill_range <= issue_fill && out_of_range(fill_address);
+      drain_range <= issue_drain && out_of_range(drain_address);
+    end
+  end
+
+  // fill queue, fed from the port register one cycle after the handshake
+  always_ff @(posedge slice_clk) begin
+    if (!row_rst_n) begin
+      fill_word <= '0;
+      fill_queue <= '0;
+      fill_write_pointer <= '0;
+      fill_read_pointer <= '0;
+      fill_used <= '0;
+      fill_address <= '0;
+    end else begin
+      fill_word <= fill_data;
+      if (fill_take) begin
+        fill_queue[fill_write_pointer] <= fill_word;
+        fill_write_pointer <= fill_write_pointer + 1'b1;
+      end
+      if (issue_fill) begin
+        fill_read_pointer <= fill_read_pointer + 1'b1;
+      end
+      fill_used <= fill_used + (FILL_BITS + 1)'(fill_take) - (FILL_BITS + 1)'(issue_fill);
+      if (fill_start) begin
+        fill_address <= fill_base;
+      end else if (issue_fill) begin
+        fill_address <= fill_address + fill_step;
+      end
+    end
+  end
+
+  assign fill_room = 32'(fill_used) + 32'(fill_take) + 32'(fill_open) <= FILL_DEPTH - 1;
+  assign fill_idle = fill_used == '0 && !fill_take && !(fp_valid && fp_write);
+
+  // drain reads: a token reserves a return slot until the beat leaves
+  always_ff @(posedge slice_clk) begin
+    if (!row_rst_n) begin
+      drain_owed <= '0;
+      drain_used <= '0;
+      drain_address <= '0;
+      return_buffer <= '0;
+      return_write_pointer <= '0;
+      return_read_pointer <= '0;
+      drain_data <= '0;
+    end else begin
+      drain_owed <= drain_owed + (RETURN_BITS + 1)'(drain_token) - (RETURN_BITS + 1)'(issue_drain);
+      drain_used <= drain_used + (RETURN_BITS + 1)'(drain_token) - (RETURN_BITS + 1)'(drain_load);
+      if (drain_start) begin
+        drain_address <= drain_base;
+      end else if (issue_drain) begin
+        drain_address <= drain_address + drain_step;
+      end
+      if (fp_rdata_valid) begin
+        return_buffer[return_write_pointer] <= fp_rdata;
+        return_write_pointer <= return_write_pointer + 1'b1;
+      end
+      if (drain_load) begin
+        drain_data <= return_buffer[return_read_pointer];
+        return_read_pointer <= return_read_pointer + 1'b1;
+      end
+    end
+  end
+
+  assign drain_room = 32'(drain_used) + 32'(drain_token) <= RETURN_DEPTH - 1;
+  assign drain_arrive = fp_rdata_valid;
+
+endmodule
