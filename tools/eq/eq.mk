@@ -3,6 +3,7 @@ EQ_THREADS ?= 4
 EQ_BUDGET_S ?= 1500
 EQ_TILE_NETLIST ?= $(SYNTH_DIR)/mcol_tile/synth.v
 EQ_TILE_STAGES ?= $(SYNTH_DIR)/mcol_tile/stages
+EQ_TILE_PLACED ?= build/mcol_tile/3_gpl.odb
 ASAP7_SS_LIBS = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))
 
@@ -30,6 +31,7 @@ eq-tile: $(EQ_TILE_NETLIST)
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: ['TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL']"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(EQ_THREADS)"; \
 	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
@@ -37,3 +39,11 @@ eq-tile: $(EQ_TILE_NETLIST)
 	  echo "log_file: 'eq.log'"; } > $(EQ_DIR)/mcol_tile/job.yaml
 	cd $$(realpath $(EQ_DIR)/mcol_tile) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
+
+# the placed tile, written out as a netlist
+.PHONY: eq-tile-placed
+eq-tile-placed:
+	mkdir -p $(EQ_DIR)/placed
+	ODB=$(EQ_TILE_PLACED) NETLIST=$(EQ_DIR)/placed/mcol_tile.v laypnr -exit tools/eq/write_netlist.tcl \
+	  > $(EQ_DIR)/placed/write.log 2>&1 || { tail -20 $(EQ_DIR)/placed/write.log; exit 1; }
+	$(MAKE) --no-print-directory eq-tile EQ_TILE_NETLIST=$(EQ_DIR)/placed/mcol_tile.v
