@@ -73,7 +73,6 @@ module mcol_agen #(
   logic        switch_now;
   logic        start_now;
 
-  assign running = active || waiting;
   assign shadow_free = !shadow_valid;
 
   mcol_clock_gate u_gate (
@@ -88,21 +87,23 @@ module mcol_agen #(
   assign advance = take && !stall_in;
   assign final_access = zero0 && zero1 && zero2;
   assign finish = advance && final_access;
-  assign switch_now = !stall_in && shadow_valid && ((take && final_access) || waiting);
   assign start_now = start && !running && shadow_valid;
+  assign switch_now = (!stall_in && shadow_valid && ((take && final_access) || waiting)) || start_now;
 
+  // running is active or waiting, kept as a flop of its own for the status port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
       waiting <= 1'b0;
+      running <= 1'b0;
     end else if (switch_now) begin
       active <= 1'b1;
       waiting <= 1'b0;
+      running <= 1'b1;
     end else if (finish) begin
       active <= 1'b0;
       waiting <= !last_descriptor;
-    end else if (start_now) begin
-      waiting <= 1'b1;
+      running <= !last_descriptor;
     end
   end
 
