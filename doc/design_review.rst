@@ -29,8 +29,8 @@ exception.
      - Each load port has a return buffer with a slot for each cycle of
        return latency, taken at issue and written by tag through stages that
        are never frozen. The third frozen-time condition is added.
-     - Tile pipeline model; testbench run with two load ports on bases equal
-       modulo 8 and a drain running
+     - Tile pipeline model; testbench run ``conflicts`` (tile 0: two load
+       ports on bases equal modulo 8, with a drain running under the stall)
    * - R2
      - The row divided ``clk`` with its own divider, phased by reset. With the
        chip's divider one cycle apart, AXI inputs arrive at 943 + 1,040 ps
@@ -41,8 +41,8 @@ exception.
        clock gate, so ``clk_axi`` has the master's phase. ``clk_axi`` is
        generated with ``-edges {1 2 5}``, and ``clk_axi_en`` is timed against
        ``clk``.
-     - Testbench AXI run with the master on the same enable and reset
-       released on both phases; constraint and slack checks in both modes
+     - Testbench runs ``axi`` and ``reset`` (master on ``clk_axi_en``, reset
+       on both phases); constraint and slack checks in both modes
    * - R3
      - After reset no generator runs, so the tile gate is shut and the first
        descriptor on ``ctx_`` is never captured. With gates shut in reset,
@@ -51,8 +51,8 @@ exception.
      - Every gate is open while reset is asserted; ``ctx_valid``, a cycle
        ahead of the data, opens the tile gate; the reset register and the
        gate enable state are on the ungated clock.
-     - Testbench idle run with descriptors loaded after reset; gate-level
-       runs from random starts; four-state reset check
+     - Testbench run ``idle`` (descriptors loaded into idle tiles after
+       reset); gate-level runs from random starts; four-state reset check
    * - R4
      - Generators on banks 0 to 3 (inner stride 8) with both streams running.
        Fill requests on busy banks win after aging, refuse a generator and
@@ -62,8 +62,8 @@ exception.
      - The fill port never refuses a generator. It takes free banks, waits in
        its queue otherwise, and holds the stream back through its ready. The
        stream's address step is programmable.
-     - Testbench full-load workload with a bank-stationary pattern and both
-       streams, ``accesses_per_cycle`` at least 31
+     - Testbench run ``workload`` (bank-stationary pattern, both streams),
+       ``accesses_per_cycle`` at least 31
    * - R5
      - A full-width strip as tall as the SRAM (about 10,900 um2) holds about
        1,700 um2 of row logic and the 702 um2 SRAM, about 22% against the
@@ -79,20 +79,23 @@ exception.
      - Minor
      - A minimum descriptor length is specified, and the workload keeps
        above it. R12 raises it to 128 cycles.
-     - Testbench short-descriptor run, checking data and the stated waiting
+     - Testbench run ``short`` (32-cycle descriptors: data and
+       ``WAIT_STICKY``)
    * - R7
      - ``fakeram_256x64`` has no write mask, and the platform's model ORs a
        write into the old word, so 32-bit AXI writes corrupt the other half.
      - Minor
      - The low half is staged and the whole word written with the high
        half; the project's SRAM model writes plainly.
-     - Testbench window run: write, rewrite and read back descriptors
+     - Testbench run ``axi`` (window write, rewrite with the complement,
+       read back)
    * - R8
      - A clear-on-read sticky bit loses an event that sets it at the edge
        after the read is sampled.
      - Minor
      - Write 1 to clear; a set in the same cycle wins.
-     - Testbench case with an event in the cycle of its clear
+     - Testbench run ``axi`` (a ``DROP_STICKY`` event swept over 21
+       cycles around its clear)
    * - R9
      - About 230 ps of row tree over 360 um of M7 trunk, against 220 ps left
        when the tile takes its full 350 ps.
@@ -107,8 +110,8 @@ exception.
      - Serious
      - ``clk`` logic acts on a register write only in the first ``clk``
        cycle of its ``clk_axi`` cycle, so commands also run once.
-     - Testbench case with events in both ``clk`` cycles of a clear, and a
-       command counted once
+     - Testbench run ``axi`` (the same sweep, which covers both ``clk``
+       cycles of the clear)
    * - R11
      - Four load generators, stride 1, bases 0, 2, 4 and 6, each started when
        its descriptor arrives, two cycles apart. Every generator then asks
@@ -119,7 +122,8 @@ exception.
      - The sequencer loads the first descriptors of all selected generators,
        then starts them in the same cycle with ``ctx_start`` at every tile.
        The rule is stated in the *Interface* document.
-     - Testbench common-start run with bases 0, 2, 4 and 6
+     - Testbench run ``common_start`` (bases 0, 2, 4 and 6 in every tile,
+       and in one tile alone)
    * - R12
      - All 32 generators run 64-cycle descriptors while software reads the
        SRAM window. The last shadow is refilled late, and its store
@@ -131,8 +135,8 @@ exception.
        three SRAM cycles per descriptor, which sets the minimum descriptor
        length to 128 cycles with any AXI traffic. A beat with no descriptor
        is dropped and recorded in ``DROP_STICKY``.
-     - Testbench run with continuous window accesses during 128-cycle
-       descriptors on all 32 generators
+     - Testbench run ``short`` (128-cycle descriptors on all 32 generators,
+       loads and stores, with window reads and writes throughout)
    * - R13
      - Reset during an AXI read with the master running. A gate forced open
        in reset gives ``clk_axi`` every ``clk`` edge, which the constraints
@@ -142,9 +146,10 @@ exception.
      - The AXI clock gate follows ``clk_axi_en`` during reset too. The
        minimum reset of 16 ``clk`` cycles gives eight ``clk_axi`` edges to
        clear every AXI register.
-     - Testbench reset during an AXI read with the master running, asserting
-       that no AXI output changes at a ``clk`` edge that is not a
-       ``clk_axi`` edge
+     - Testbench run ``reset`` (reset during an AXI read with the master
+       running), with the testbench's check in every run that no AXI output
+       changes at a ``clk`` edge that is not a ``clk_axi`` edge
 
-None of the tests named under Covered by has been run yet. Each entry is
-updated with its result when its run is recorded.
+No result is recorded yet for the entries under Covered by. The testbench
+runs need the row's top level, which is not complete. Each entry is updated
+with its result when its run is recorded.

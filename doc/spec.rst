@@ -17,9 +17,10 @@ register map, descriptor fields and access ordering are given in the
 *Interface* document, and are not repeated here. The results of the protocol
 models are given in the *Protocol* document.
 
-Every figure marked *estimate* rests on the plan's assumptions (about
-28,000 cells per tile, about 12,000 for the row logic, about 0.14 um2 per
-cell) and is replaced by a measured one at trial synthesis.
+A figure marked as an estimate rests on the plan's assumptions (about 28,000
+cells per tile, about 12,000 for the row logic, about 0.14 um2 per cell) or
+on trial synthesis before layout, and is replaced by the figure measured on
+the layout.
 
 Names
 -----
@@ -42,7 +43,8 @@ Names
    * - Reset
      - ``rst_n``, active low, synchronous to ``clk``
    * - Sizing parameter
-     - ``BANK_DEPTH``, words per bank, 16 to 48, planned 32
+     - ``BANK_DEPTH``, words per bank, 16 to 48, set to 48 at trial
+       synthesis
    * - Row port prefixes
      - ``col_`` and ``stall_out`` (north), ``fill_``, ``drain_`` and
        ``scan_`` (south), ``axi_`` (west), ``clk``, ``rst_n`` and
@@ -107,20 +109,27 @@ Cycles are counted from the cycle *c* in which a request meets the arbiter.
      - Tile
      - Row
    * - *c*
-     - Request crossbar and per-bank arbitration. A granted request reads or
-       writes its bank at the end of *c*, and read data goes into the bank's
-       read register. A refused request is written into its port's queue.
+     - Request crossbar and per-bank arbitration. A granted write is written
+       into its bank at the end of *c*. A granted read loads the bank's read
+       register with its row, port and tag. A refused request is written
+       into its port's queue.
      -
    * - *c* + 1
-     - The response crossbar writes the read data into the load port's
-       return slot, selected by the request's tag. ``conflict_out`` is high
-       because a queue is not empty.
+     - The bank selects the word of the registered row, and the response
+       crossbar writes it into the load port's return slot that the tag
+       names. ``conflict_out``, a register fed by the queues' next state, is
+       high because a queue is not empty.
      - The eight ``conflict_out`` bits are ORed into the stall register at
        the end of *c* + 1.
    * - *c* + 2
      - The lane shows the oldest return slot. Every frozen register holds at
        the end of *c* + 2.
      - ``stall_out`` and every ``stall_in`` are high.
+
+The word is selected in *c* + 1 rather than at the end of *c*. This gives
+the same data, because a bank serves one request a cycle, so no write lands
+at the end of a read's own cycle, and a write at the end of *c* + 1 comes after
+the selection.
 
 The stall latency, from a refusal to every frozen register held, is therefore
 two cycles, within the four cycles that the specification allows. The stall
@@ -129,10 +138,11 @@ cycles after the last one empties. While it is high the issue registers
 present nothing and the banks serve the queue heads.
 
 Each load port has a return buffer of two slots and one lane pointer. A read
-takes the slot that its issue cycle selects, and its data is written into
-that slot in the cycle after the bank serves it, whether the row is stalled
-or not. The pointer advances in every unstalled cycle, and the lane shows
-the slot that it selects. In frozen time a read issued in unstalled cycle
+takes the slot that the pointer selects when it is presented, and carries
+the pointer as its tag. Its data is written into that slot in the cycle after
+the bank serves it, whether the row is stalled or not. The pointer advances
+in every unstalled cycle, and the lane shows the slot that it selects, with
+the slot's valid bit as ``col_load_valid``. In frozen time a read issued in unstalled cycle
 *c* is on its lane in the second unstalled cycle after *c*, so the return
 latency is two unstalled cycles.
 
@@ -143,7 +153,7 @@ latency is two unstalled cycles.
    * - Register
      - Behaviour during a stall
    * - Generator loop counters and address registers, issue registers,
-       return buffer lane pointers
+       return buffer lane pointers and slot valid bits
      - Frozen: held at the end of every cycle in which ``stall_in`` is high
    * - Banks and their read registers, conflict queues, response crossbar,
        return slots, fill port and fill queue
@@ -151,6 +161,16 @@ latency is two unstalled cycles.
 
 The stall reaches the hold condition of every frozen register through its
 buffer tree and at most two gates of logic, with no extra register stage.
+Because an issue register presents its request only in unstalled cycles,
+``stall_in`` also masks the requests at the request crossbar, and from there
+it reaches the arbiters, the queue pushes and the bank word-row clock gate
+enables in the same cycle. This path is much deeper than the hold
+conditions, and is the tile's longest path from an input. It must fit in
+the time that the ``stall_in`` budget leaves inside the tile.
+
+A ``ctx_start`` takes effect in a stalled cycle too, so that every generator
+selected by a common start begins in the same cycle. A generator started in
+a stalled cycle issues its first request in the first unstalled cycle.
 
 Frozen time
 ~~~~~~~~~~~
@@ -187,13 +207,18 @@ in the last stalled cycle but one has reached its slot by then.
 Arbitration and the fill port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank has a round-robin arbiter among the four generator ports. The fill
-port never refuses a generator: it is granted a bank only when no generator
+Each bank has a round-robin arbiter among the four generator ports. It grants
+the first requesting port at or after its pointer, and moves the pointer to
+the port after the winner in every cycle in which a generator asks for the
+bank. The fill port never refuses a generator: it is granted a bank only when no generator
 port asks for that bank in the same cycle. A fill request that is not
-granted waits in the fill queue. The fill queue does not drive
+granted waits in the fill queue, which holds four requests and serves them
+in order, so fill port reads return in request order. The fill queue does
+not drive
 ``conflict_out``, so a waiting fill request never raises the stall, and the
-stall never freezes the fill port. When the fill queue is full, ``fp_ready``
-is low and the row holds the stream back. A stream can therefore wait for as
+stall never freezes the fill port. When the fill queue is full, ``fp_ready``,
+which comes from the queue's registered full flag, is low and the row holds
+the stream back. A stream can therefore wait for as
 long as the generators keep its bank busy, and its address step is
 programmable, so that software can keep it in banks that the generators
 leave free. Order between different ports on one word is free (*Interface*,
@@ -206,21 +231,31 @@ AXI4-Lite register block
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register block is clocked by ``clk_axi``. The register map is given in
-the *Interface* document, section Registers. An access to an offset that is
-not in the map gets SLVERR, a write there changes nothing and a read
-returns zero.
+the *Interface* document, section Registers. Registers are decoded from
+address bits 7:2. An access to an offset that is not in the map (0x4C, 0x5C,
+0x6C and 0x7C to 0xFC) gets SLVERR, a write there changes nothing and a read
+returns zero. A write to a read-only register is answered OKAY and changes
+nothing. A write is executed once both its address and its data have been
+taken, and its response follows in the next ``clk_axi`` cycle, or once the
+SRAM write has been done for ``WIN_HI``. A window read is answered once the
+sequencer has read the SRAM word.
 
 A register written from ``clk_axi`` holds its value for a whole ``clk_axi``
 cycle, which is two ``clk`` cycles. Logic on ``clk`` acts on a register write
 in the first ``clk`` cycle of that ``clk_axi`` cycle alone, so every command
 runs once and every write-1-to-clear clears once. The first cycle is marked
-by a ``clk`` register that holds ``clk_axi_en`` delayed by one cycle. An event
+by a ``clk`` register that holds ``clk_axi_en`` delayed by one cycle, and a
+write is passed to the ``clk`` logic as a one-cycle event of ``clk_axi`` with
+its register select, data and strobes. An event
 from ``clk`` sets its sticky bit, and a set wins over a clear in the same
 cycle. An event in the second ``clk`` cycle of a clear sets the bit after the
 clear, so no event is lost.
 
 Paths between ``clk`` and ``clk_axi`` are ordinary single-cycle paths of
-943 ps in both directions, and need no exception.
+943 ps in both directions, and need no exception. Window accesses pass
+between the register block and the sequencer by toggle handshakes, a
+request bit on ``clk_axi`` and an acknowledge bit on ``clk``, which reset
+clears on both sides.
 
 Context sequencer
 ~~~~~~~~~~~~~~~~~
@@ -235,21 +270,32 @@ asserted only for an access. The SRAM has no write mask, so the low half of a
 window write is staged in a register and the whole 64-bit word is written
 with the high half.
 
-At ``CTRL.START`` the sequencer loads the first descriptor of every selected
-generator, and only then starts all of them in the same cycle by raising
-``ctx_start`` at every tile at once. A common start keeps the bank offsets
+At ``CTRL.START`` the sequencer takes ``START_MASK`` and the ``GEN_PTR``
+registers, loads the first descriptor of every selected generator, and only
+then starts all of them in the same cycle by raising ``ctx_start`` at every
+tile at once. The start is sent on the ``ctx_`` bus to all tiles together,
+with the mask as its data, after the last word 1 of the first descriptors. A common start keeps the bank offsets
 between generators that software chose. Generators started one after another
 as their descriptors arrive can fall into the same bank in every cycle, and
 the stall then freezes them together, so the collision never ends.
 
-An AXI window access waits for a descriptor load in progress and is served
-between two loads, so that a load of two SRAM words is never split. Each
-descriptor therefore takes at most three SRAM cycles: two reads and one
-window access. After a common start all 32 shadows are empty, and refilling
-them takes at most 32 x 3 = 96 SRAM cycles, plus the SRAM read and the
-``ctx_`` bus latency of a few cycles. The minimum descriptor length is
-therefore 128 unstalled cycles, with any AXI traffic. Without AXI traffic 64
-cycles would suffice, but only the 128-cycle figure is specified. A
+Generators with an empty shadow and a chain to follow are refilled in
+round-robin order. The SRAM is shared by the refills and the AXI window in
+SRAM cycles with this priority: the second word of a load under way, a
+start, a window write, a window read, a refill. An AXI window access is
+never taken twice in a row while a refill waits, and never between the two
+words of one load. Each descriptor therefore takes at most three SRAM
+cycles: two reads and one window access. A refill takes about ten cycles
+from the cycle in which a shadow empties to its word 1 in the tile: the
+tile's status output, two registers on the status path, the round-robin
+pick, the SRAM address register and the SRAM read, the bus register, the
+tile's slice register, and one more cycle for word 1. After a common start
+all 32 shadows are empty, and refilling them takes at most 32 x 3 = 96 SRAM
+cycles plus that latency, about 106 cycles. The minimum descriptor length is
+therefore 128 unstalled cycles, with any AXI traffic, which leaves about 20
+cycles of margin. Without AXI traffic 64 cycles plus the latency would
+suffice, but only the 128-cycle figure is specified. The sequencer is not
+frozen by the stall, so stalled cycles only add to the margin. A
 generator whose next descriptor has not arrived when its active one ends
 waits and sets its ``WAIT_STICKY`` bit. A store generator without a
 descriptor drops the beats offered to it and sets its ``DROP_STICKY`` bit,
@@ -295,13 +341,46 @@ row is asynchronous.
 Clock gating
 ~~~~~~~~~~~~
 
-Gating is at two levels, to stay within the tile's insertion budget. The
-tile gate at the tile's clock root is open while the tile's reset is
-asserted, while ``ctx_valid`` is high, while a generator runs, while a queue
-or return slot holds an entry, and while the fill port is busy. Unit gates
-serve each generator, each queue, the lane registers and each bank word row,
-and a write opens one word row. The tile's reset register and the state that
-drives the tile gate's enable are on the ungated clock.
+Gating is at two levels in the tile, to stay within its insertion budget: a
+tile gate at the clock root, and unit gates behind it. The row logic has
+unit gates on ``clk`` and on ``clk_axi``. Every gate is an ASAP7 integrated
+clock gate behind the project's clock gate wrapper, with ``scan_en`` on its
+test enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gate
+     - Open while
+   * - Tile root
+     - Reset; a descriptor word or start arrives (``ctx_valid`` of the
+       previous cycle); the fill port has a request offered or queued; a
+       generator runs; an issue register, conflict queue, return slot or bank
+       read register holds an entry
+   * - Generator
+     - Reset; a descriptor word or start arrives; the generator runs
+   * - Queue entries (each conflict queue and the fill queue)
+     - Reset; a request arrives at the queue
+   * - Return buffer
+     - Reset; a read is issued; a slot holds a read
+   * - Bank word row
+     - Reset; a write to that row
+   * - Sequencer, and its chain pointers
+     - Reset; a start, a refill, a window access or a descriptor word is
+       pending or under way
+   * - ``ctx_`` data in each tile's slice
+     - Reset; a word for that tile follows
+   * - AXI settings, on ``clk_axi``
+     - Reset; a register write is executed
+   * - AXI clock gate, on ``clk``
+     - ``clk_axi_en``, in reset too
+
+A write opens one bank word row, so it clocks 16 flip-flops. The tile's reset
+register, the registered ``ctx_valid``, the queue pointers and counts, the
+valid bits of the issue registers, return slots and bank read registers, and
+the generators' state bits are on the ungated root clock, because they drive
+the tile gate's enable.
 
 Every gate is open while its level's reset is asserted, so that synchronous
 reset reaches every register, with one exception. The AXI clock gate follows
@@ -315,19 +394,28 @@ Reset
 
 There is one reset, ``rst_n``, for both clocks, so neither clock domain is
 reset alone. It is registered at the strip centre and again in each tile, so
-the tile logic enters and leaves reset two cycles after the port. Reset
-clears every register of the row and every bank word of every tile. The
-descriptor SRAM is not cleared. While reset is asserted, and for the first two
-cycles after ``rst_n`` rises, no port accepts a transfer (*Interface*, section
-Clocks and reset).
+the row logic enters and leaves reset one cycle after the port and the tile
+logic two cycles after it. A further register at the strip centre keeps
+every port closed for one more cycle, so that no port accepts a transfer
+while reset is asserted or in the first two cycles after ``rst_n`` rises
+(*Interface*, section Clocks and reset). Every register has a synchronous
+reset, applied by one edge of its own clock.
+
+Reset clears every control register of the row and the tiles, every AXI
+register and every bank word. Data registers that are always written before
+they are used are not reset: the shadow and active descriptors, the loop
+counters and addresses, the issue registers' address and data, the queue
+entries, the bank read registers and the return slots. No output depends on
+them while its valid is low, but ``col_load_data`` is unknown in four-state
+simulation until a lane's first read. The descriptor SRAM is not cleared.
 
 The minimum reset length is 16 cycles of ``clk`` with ``clk_axi_en``
-toggling. The ``clk`` logic needs one edge with its registered reset
-asserted, two cycles behind the port. The AXI logic sees only every second
-edge, so 16 cycles give it eight ``clk_axi`` edges, of which at least seven
-fall while the strip's registered reset is asserted. That covers every AXI
-register and handshake, with margin for the ``clk`` pipeline between the
-port and the tiles.
+toggling, which gives the AXI logic eight ``clk_axi`` edges. The logic
+itself needs less. The ``clk`` logic needs one edge with its registered
+reset asserted, and the AXI logic one ``clk_axi`` edge with the strip's
+registered reset asserted, which any two consecutive cycles of reset give.
+Both sides of the window handshakes are then cleared together. The rest of
+the 16 cycles is margin.
 
 Scan
 ~~~~
@@ -337,8 +425,10 @@ open through its test enable, and ``clk`` carries ``clk_scan`` at 10 ns.
 Chains hold at most 400 flip-flops and stay within one level. The tile has 24
 chains and the row logic 10, so the row has 8 x 24 + 10 = 202 chains, and
 ``scan_in`` and ``scan_out`` are 202 bits wide at the row and 24 at the tile.
-ASAP7 scan flip-flops have only an inverted output, so a chain may invert.
-Scan outputs are low in ``func``.
+At ``BANK_DEPTH`` 48 the tile has 8,320 flip-flops at trial synthesis, at
+most 347 a chain. The scan ports are declared in the RTL with the outputs tied low,
+and the chains are stitched by location after placement. ASAP7 scan
+flip-flops have only an inverted output, so a chain may invert.
 
 Floorplan
 ---------
@@ -389,43 +479,58 @@ Outlines
 
 The tile's outline follows from its cell area at 58% and an aspect of 1:2.
 The strip's height is set by the SRAM on its side. The SRAM is 16.72 x 42 um
-in its own frame, so on its side it is 42 um wide and 16.7 um tall.
+in its own frame, so on its side it is 42 um wide and 16.7 um tall, and the
+strip adds a pin band of 12 placement rows (3.24 um) in front of its pins.
+The plan's column rests on the estimates above. The trial column takes the
+tile's cell area from the trial synthesis at ``BANK_DEPTH`` 48, before scan
+flip-flops, port and repair buffers, clock tree and taps are added, so it is
+still an estimate of the final outline. Row logic has no trial figure yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 22 42
+   :widths: 22 18 18 42
 
    * - Item
-     - Value
+     - Plan
+     - Trial
      - Derivation
    * - Tile cell area
      - 3,920 um2
-     - 28,000 x 0.14 um2 (estimate)
+     - 3,796 um2
+     - Plan: 28,000 x 0.14 um2
    * - Tile core
      - 6,760 um2
-     - 3,920 / 0.58 (estimate)
+     - 6,545 um2
+     - Cell area / 0.58
    * - Tile outline
      - 58 x 116 um
-     - *w* x 2 *w* = 6,760 (estimate)
+     - 57.2 x 114.4 um
+     - *w* x 2 *w* = core
    * - Row width
      - 545 um
-     - 8 x 58 + 7 x 10 um of channel, about 5 um at each end (estimate)
+     - 528 um
+     - 8 tiles and 7 channels of at most 10 um; the plan adds about 5 um at
+       each end
    * - Row height
      - 140 um
-     - 116 (tile) + 3 (port band) + 20 (strip) (estimate)
+     - 137.6 um
+     - Tile, port band (3.24 um) and strip (20 um)
    * - Row aspect
      - 3.9:1
-     - 545 / 140 (estimate)
+     - 3.8:1
+     - Width / height
    * - Strip
-     - 545 x 20 um, 10,900 um2
-     - 16.7 um of SRAM plus a pin band of about 3 um (estimate)
+     - 10,900 um2
+     - 10,560 um2
+     - Row width x 20 um
    * - Strip contents
      - 2,380 um2
+     - 2,380 um2
      - 12,000 x 0.14 = 1,680 um2 of row logic plus the SRAM's 702 um2
-       (estimate)
    * - Strip utilization
      - 22%
-     - 2,380 / 10,900 (estimate)
+     - 23%
+     - Contents / strip
 
 The strip will miss its 54% utilization unless trial synthesis finds far more
 row logic than estimated (54% would need about 30,000 row cells). The strip
@@ -573,7 +678,9 @@ loads are as for the row.
    * - ``scan_out``
      - out
      - 300 ps
-     - Scan outputs are low in ``func`` and change only in ``shift``
+     - Looser than the row's side of the path, which is its 472 ps at the
+       ``scan_out`` ports plus the strip's wire, so the row's own timing
+       bounds these paths
    * - Every port in ``shift``
      - in, out
      - 3 ns
@@ -632,10 +739,37 @@ the cells at each level.
 Size
 ~~~~
 
-The tile is about 28,000 cells and the row logic about 12,000 (estimates).
-``BANK_DEPTH`` is set at trial synthesis as the tile's default, to bring the
-tile nearest 28,000 cells, and the row never overrides it. Throughput does
-not depend on it.
+The plan estimates the tile at about 28,000 cells and the row logic at
+about 12,000. ``BANK_DEPTH`` is set at trial synthesis as the tile's default,
+to bring the tile nearest 28,000 cells, and the row never overrides it.
+Throughput does not depend on it. The tile was synthesized at three depths
+(run record *Tile sizing by bank depth*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``BANK_DEPTH``
+     - Cells
+     - Flip-flops
+     - Cell area
+   * - 16
+     - 12,956
+     - 4,160
+     - 2,145 um2
+   * - 32
+     - 16,397
+     - 6,240
+     - 2,964 um2
+   * - 48
+     - 20,198
+     - 8,320
+     - 3,796 um2
+
+Each word of depth adds about 226 cells, so 28,000 cells would need about 82
+words, outside the accepted range. ``BANK_DEPTH`` is therefore 48, and the
+tile is about 28% below the plan's estimate. A bank then holds 48 rows, and
+word addresses from 384 upwards are out of range.
 
 Verification
 ------------
