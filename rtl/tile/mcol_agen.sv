@@ -67,7 +67,9 @@ module mcol_agen #(
   logic [15:0] outer_next;
 
   logic        take;
-  logic        advance;
+  logic        step;
+  logic        update;
+  logic        switch_select;
   logic        final_access;
   logic        finish;
   logic        switch_now;
@@ -83,12 +85,17 @@ module mcol_agen #(
   );
 
   // step control
+  // every choice below is made as if unstalled, and stall_in only gates the
+  // final enable, so that the stall reaches the frozen registers through two
+  // gates
   assign take = active && (!store_mode || store_valid);
-  assign advance = take && !stall_in;
   assign final_access = zero0 && zero1 && zero2;
-  assign finish = advance && final_access;
   assign start_now = start && !running && shadow_valid;
-  assign switch_now = (!stall_in && shadow_valid && ((take && final_access) || waiting)) || start_now;
+  assign switch_select = start_now || (shadow_valid && ((take && final_access) || waiting));
+  assign step = take || (waiting && shadow_valid);
+  assign update = start_now || (step && !stall_in);
+  assign switch_now = update && switch_select;
+  assign finish = update && take && final_access && !shadow_valid;
 
   // running is active or waiting, kept as a flop of its own for the status port
   always_ff @(posedge clk) begin
@@ -96,14 +103,16 @@ module mcol_agen #(
       active <= 1'b0;
       waiting <= 1'b0;
       running <= 1'b0;
-    end else if (switch_now) begin
-      active <= 1'b1;
-      waiting <= 1'b0;
-      running <= 1'b1;
-    end else if (finish) begin
-      active <= 1'b0;
-      waiting <= !last_descriptor;
-      running <= !last_descriptor;
+    end else if (update) begin
+      if (switch_select) begin
+        active <= 1'b1;
+        waiting <= 1'b0;
+        running <= 1'b1;
+      end else if (take && final_access) begin
+        active <= 1'b0;
+        waiting <= !last_descriptor;
+        running <= !last_descriptor;
+      end
     end
   end
 
@@ -141,27 +150,27 @@ module mcol_agen #(
   assign outer_next = outer_base + stride2;
 
   always_ff @(posedge gen_clk) begin
-    if (switch_now) begin
-      stride0 <= shadow_stride0;
-      stride1 <= shadow_stride1;
-      stride2 <= shadow_stride2;
-      bound0 <= shadow_bound0;
-      bound1 <= shadow_bound1;
-      bound0_zero <= shadow_bound0 == '0;
-      bound1_zero <= shadow_bound1 == '0;
-      store_mode <= shadow_store;
-      last_descriptor <= shadow_last;
-      count0 <= shadow_bound0;
-      count1 <= shadow_bound1;
-      count2 <= shadow_bound2;
-      zero0 <= shadow_bound0 == '0;
-      zero1 <= shadow_bound1 == '0;
-      zero2 <= shadow_bound2 == '0;
-      address <= shadow_base;
-      inner_base <= shadow_base;
-      outer_base <= shadow_base;
-    end else if (advance) begin
-      if (!zero0) begin
+    if (update) begin
+      if (switch_select) begin
+        stride0 <= shadow_stride0;
+        stride1 <= shadow_stride1;
+        stride2 <= shadow_stride2;
+        bound0 <= shadow_bound0;
+        bound1 <= shadow_bound1;
+        bound0_zero <= shadow_bound0 == '0;
+        bound1_zero <= shadow_bound1 == '0;
+        store_mode <= shadow_store;
+        last_descriptor <= shadow_last;
+        count0 <= shadow_bound0;
+        count1 <= shadow_bound1;
+        count2 <= shadow_bound2;
+        zero0 <= shadow_bound0 == '0;
+        zero1 <= shadow_bound1 == '0;
+        zero2 <= shadow_bound2 == '0;
+        address <= shadow_base;
+        inner_base <= shadow_base;
+        outer_base <= shadow_base;
+      end else if (!zero0) begin
         count0 <= count0 - 1'b1;
         zero0 <= count0 == 16'd1;
         address <= address + stride0;
