@@ -84,9 +84,10 @@ from flip-flops. Word address *a* selects bank ``a[2:0]`` and row
 ``a[15:3]``. A row at or above ``BANK_DEPTH`` is out of range. An
 out-of-range write is dropped and an out-of-range read returns zero, for a
 generator and for the fill port alike. A generator's out-of-range access
-pulses its ``ctx_range`` bit, which sets its bit in ``RANGE_STICKY``. A fill
-port access out of range pulses ``fp_range``, which sets the fill or drain
-bit of ``STREAM_STICKY``. Four generators on distinct banks are served in one
+pulses its ``ctx_range`` bit, which sets its bit in ``RANGE_STICKY``. The
+row's stream slices check the addresses that they send to the fill port, and
+set the fill or drain bit of ``STREAM_STICKY`` themselves. The tile's
+``fp_range`` pulse is left unconnected in the row. Four generators on distinct banks are served in one
 cycle, which gives the four accesses per tile per cycle.
 
 Pipeline
@@ -142,9 +143,9 @@ takes the slot that the pointer selects when it is presented, and carries
 the pointer as its tag. Its data is written into that slot in the cycle after
 the bank serves it, whether the row is stalled or not. The pointer advances
 in every unstalled cycle, and the lane shows the slot that it selects, with
-the slot's valid bit as ``col_load_valid``. In frozen time a read issued in unstalled cycle
-*c* is on its lane in the second unstalled cycle after *c*, so the return
-latency is two unstalled cycles.
+the slot's valid bit as ``col_load_valid``. In frozen time a read issued in
+unstalled cycle *c* is on its lane in the second unstalled cycle after *c*, so
+the return latency is two unstalled cycles.
 
 .. list-table::
    :header-rows: 1
@@ -210,19 +211,17 @@ Arbitration and the fill port
 Each bank has a round-robin arbiter among the four generator ports. It grants
 the first requesting port at or after its pointer, and moves the pointer to
 the port after the winner in every cycle in which a generator asks for the
-bank. The fill port never refuses a generator: it is granted a bank only when no generator
-port asks for that bank in the same cycle. A fill request that is not
-granted waits in the fill queue, which holds four requests and serves them
-in order, so fill port reads return in request order. The fill queue does
-not drive
-``conflict_out``, so a waiting fill request never raises the stall, and the
-stall never freezes the fill port. When the fill queue is full, ``fp_ready``,
-which comes from the queue's registered full flag, is low and the row holds
-the stream back. A stream can therefore wait for as
-long as the generators keep its bank busy, and its address step is
-programmable, so that software can keep it in banks that the generators
-leave free. Order between different ports on one word is free (*Interface*,
-section Access ordering).
+bank. The fill port never refuses a generator: it is granted a bank only when
+no generator port asks for that bank in the same cycle. A fill request that is
+not granted waits in the fill queue, which holds four requests and serves them
+in order, so fill port reads return in request order. The fill queue does not
+drive ``conflict_out``, so a waiting fill request never raises the stall, and
+the stall never freezes the fill port. When the fill queue is full,
+``fp_ready``, which comes from the queue's registered full flag, is low and
+the row holds the stream back. A stream can therefore wait for as long as the
+generators keep its bank busy, and its address step is programmable, so that
+software can keep it in banks that the generators leave free. Order between
+different ports on one word is free (*Interface*, section Access ordering).
 
 Row logic
 ---------
@@ -274,10 +273,11 @@ At ``CTRL.START`` the sequencer takes ``START_MASK`` and the ``GEN_PTR``
 registers, loads the first descriptor of every selected generator, and only
 then starts all of them in the same cycle by raising ``ctx_start`` at every
 tile at once. The start is sent on the ``ctx_`` bus to all tiles together,
-with the mask as its data, after the last word 1 of the first descriptors. A common start keeps the bank offsets
-between generators that software chose. Generators started one after another
-as their descriptors arrive can fall into the same bank in every cycle, and
-the stall then freezes them together, so the collision never ends.
+with the mask as its data, after the last word 1 of the first descriptors. A
+common start keeps the bank offsets between generators that software chose.
+Generators started one after another as their descriptors arrive can fall into
+the same bank in every cycle, and the stall then freezes them together, so the
+collision never ends.
 
 Generators with an empty shadow and a chain to follow are refilled in
 round-robin order. The SRAM is shared by the refills and the AXI window in
@@ -306,10 +306,25 @@ Fill and drain engine
 
 A 128-bit beat holds one 16-bit word for each tile, all at the same word
 address, which starts at a programmed base and steps by a programmed step
-for a programmed count. The fill and drain streams share each tile's fill
-port and alternate when both have a word ready. Each tile has a slice of the
-engine in the strip below it, with a small buffer for words that wait in the
-tile's fill queue and for drain reads that return out of step between tiles.
+for a programmed count. A ``FILL_START`` or ``DRAIN_START`` is taken only
+while that stream is idle. The engine has a control unit at the strip centre
+and a slice under each tile.
+
+``fill_ready`` is a register. It is high while beats of the transfer remain
+and every slice's fill buffer has room for the beats already taken and one
+more. A taken beat is
+registered in every slice and then written into the slice's fill buffer of
+four words. A drain transfer sends a token per beat to every slice while
+every slice has a free place in its return buffer of eight words. Each token
+becomes a read on the fill port, and the read data is written into the return
+buffer in arrival order. A beat is loaded into the ``drain_data`` registers
+once every slice holds its word, so reads that return out of step between
+tiles are lined up there. ``drain_ready`` reaches the eight slices as the
+enable of the clock gate of their output registers, so that it meets only
+two gates on its way.
+
+Each slice sends fill writes and drain reads to its tile's fill port, one
+request per cycle, and alternates between them when both have a word ready.
 The stall does not stop either stream.
 
 Stall reduction and broadcast
@@ -425,10 +440,10 @@ open through its test enable, and ``clk`` carries ``clk_scan`` at 10 ns.
 Chains hold at most 400 flip-flops and stay within one level. The tile has 24
 chains and the row logic 10, so the row has 8 x 24 + 10 = 202 chains, and
 ``scan_in`` and ``scan_out`` are 202 bits wide at the row and 24 at the tile.
-At ``BANK_DEPTH`` 48 the tile has 8,320 flip-flops at trial synthesis, at
-most 347 a chain. The scan ports are declared in the RTL with the outputs tied low,
-and the chains are stitched by location after placement. ASAP7 scan
-flip-flops have only an inverted output, so a chain may invert.
+At ``BANK_DEPTH`` 48 the tile has 8,320 flip-flops at trial synthesis, at most
+347 a chain. The scan ports are declared in the RTL with the outputs tied low,
+and the chains are stitched by location after placement. ASAP7 scan flip-flops
+have only an inverted output, so a chain may invert.
 
 Floorplan
 ---------
