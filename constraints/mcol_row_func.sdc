@@ -5,6 +5,9 @@ create_clock -name clk -period 943 [get_ports clk]
 # it is generated on the gate's output so that the axi registers are timed at 1886 ps in the phase that the enable gives
 create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} [get_pins u_axi_clock_gate.u_icg/GCLK]
 
+# clk itself stops at the axi gate's output, which passes only the edges of clk_axi, so that the axi registers are not also timed at 943 ps
+set_sense -type clock -stop_propagation -clocks [get_clocks clk] [get_pins u_axi_clock_gate.u_icg/GCLK]
+
 set_clock_uncertainty -setup 28 [get_clocks {clk clk_axi}]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_axi}]
 
