@@ -80,14 +80,14 @@ Banks and address decoding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A tile contains eight single-port banks of ``BANK_DEPTH`` x 16 bits, built
-from flip-flops. Word address *a* selects bank ``a[2:0]`` and row
-``a[15:3]``. A row at or above ``BANK_DEPTH`` is out of range. An
-out-of-range write is dropped and an out-of-range read returns zero, for a
-generator and for the fill port alike. A generator's out-of-range access
-pulses its ``ctx_range`` bit, which sets its bit in ``RANGE_STICKY``. The
-row's stream slices check the addresses that they send to the fill port, and
-set the fill or drain bit of ``STREAM_STICKY`` themselves. The tile's
-``fp_range`` pulse is left unconnected in the row. Four generators on distinct banks are served in one
+from flip-flops. Word address *a* selects bank ``a[2:0]`` and row ``a[15:3]``.
+A row at or above ``BANK_DEPTH`` is out of range. An out-of-range write is
+dropped and an out-of-range read returns zero, for a generator and for the
+fill port alike. A generator's out-of-range access pulses its ``ctx_range``
+bit, which sets its bit in ``RANGE_STICKY``. The row's stream slices check the
+addresses that they send to the fill port, and set the fill or drain bit of
+``STREAM_STICKY`` themselves. The tile's ``fp_range`` pulse is left
+unconnected in the row. Four generators on distinct banks are served in one
 cycle, which gives the four accesses per tile per cycle.
 
 Pipeline
