@@ -3,8 +3,8 @@ design = "designs/mcol_row.json"
 
 [files]
 synth = "build/synth/mcol_row/synth.v"
-def = "build/layout/mcol_row/final.def"
-gds = "build/layout/mcol_row/final.gds"
+def = "build/mcol_row/final.def"
+gds = "build/mcol_row/final.gds"
 
 [[mode]]
 name = "func"
@@ -20,9 +20,9 @@ model = ["models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "mcol_tile"
-lef = "build/layout/mcol_tile/mcol_tile.lef"
-gds = "build/layout/mcol_tile/final.gds"
-lib = { slow = "build/layout/mcol_tile/mcol_tile_slow.lib", typical = "build/layout/mcol_tile/mcol_tile_typical.lib", fast = "build/layout/mcol_tile/mcol_tile_fast.lib" }
+lef = "build/mcol_tile/mcol_tile.lef"
+gds = "build/mcol_tile/final.gds"
+lib = { slow = "build/mcol_tile/mcol_tile_slow.lib", typical = "build/mcol_tile/mcol_tile_typical.lib", fast = "build/mcol_tile/mcol_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,8 +3,8 @@ design = "designs/mcol_tile.json"
 
 [files]
 synth = "build/synth/mcol_tile/synth.v"
-def = "build/layout/mcol_tile/final.def"
-gds = "build/layout/mcol_tile/final.gds"
+def = "build/mcol_tile/final.def"
+gds = "build/mcol_tile/final.gds"
 
 [[mode]]
 name = "func"
