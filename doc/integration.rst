@@ -49,6 +49,16 @@ port leaves on the west edge. The outline is about 530 x 140 um, near 3.8:1
 
 The row uses signal layers up to M7, and M8 and M9 carry its power grid.
 
+Lanes and stall
+---------------
+
+The compute columns abut the row, so the lanes have 377 ps outside the row in
+each direction. ``stall_out`` comes from the row's stall register with 472 ps
+outside the row. The array must hold all its registers at the end of every
+cycle in which ``stall_out`` is high, in the same cycle as the tiles, and
+keep offering the same store beat, because the row ignores the store lanes
+in stalled cycles.
+
 Clock and reset
 ---------------
 
