@@ -4,7 +4,7 @@ package mcol_pkg;
   localparam int TILES = 8;
   localparam int GENERATORS = 4;
   localparam int BANKS = 8;
-  localparam int BANK_DEPTH = 32;
+  localparam int BANK_DEPTH = 48;
   localparam int WORD_BITS = 16;
   localparam int QUEUE_DEPTH = 4;
 

@@ -16,44 +16,53 @@ module mcol_fifo #(
   output logic             full
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic                                entry_clk;
-  logic [DEPTH-1:0][WIDTH-1:0]         entries;
-  logic [POINTER_BITS-1:0]             head_pointer;
-  logic [POINTER_BITS-1:0]             tail_pointer;
-  logic [COUNT_BITS-1:0]               count;
+  logic                        entry_clk;
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
+  logic [COUNT_BITS-1:0]       count;
 
-  // entries change only on a push, which needs an arriving request
+  // entries change on a push, which needs an arriving request, and on a pop
   mcol_clock_gate u_gate (
     .clk(tile_clk),
-    .enable(!rst_n || arriving),
+    .enable(!rst_n || arriving || nonempty),
     .test_enable(scan_en),
     .gated_clk(entry_clk)
   );
 
+  // entries shift toward the head, so the head is a register and not a mux
   always_ff @(posedge entry_clk) begin
-    if (push) begin
-      entries[tail_pointer] <= push_data;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (pop) begin
+        if (push && (count == COUNT_BITS'(index + 1))) begin
+          entries[index] <= push_data;
+        end else if (index < DEPTH - 1) begin
+          entries[index] <= entries[index + 1];
+        end
+      end else if (push && (count == COUNT_BITS'(index))) begin
+        entries[index] <= push_data;
+      end
     end
   end
 
-  // pointers and count stay on the root clock, they open the tile gate
+  assign head = entries[0];
+
+  // count and flags stay on the root clock, they open the tile gate
+  always_comb begin
+    nonempty_next = nonempty;
+    if (push && !pop) begin
+      nonempty_next = 1'b1;
+    end else if (pop && !push) begin
+      nonempty_next = count != COUNT_BITS'(1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_pointer <= '0;
-      tail_pointer <= '0;
       count <= '0;
       nonempty <= 1'b0;
       full <= 1'b0;
     end else begin
-      if (push) begin
-        tail_pointer <= (tail_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : tail_pointer + 1'b1;
-      end
-      if (pop) begin
-        head_pointer <= (head_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : head_pointer + 1'b1;
-      end
       if (push && !pop) begin
         count <= count + 1'b1;
         full <= count == COUNT_BITS'(DEPTH - 1);
@@ -64,16 +73,5 @@ module mcol_fifo #(
       nonempty <= nonempty_next;
     end
   end
-
-  always_comb begin
-    nonempty_next = nonempty;
-    if (push && !pop) begin
-      nonempty_next = 1'b1;
-    end else if (pop && !push) begin
-      nonempty_next = count != COUNT_BITS'(1);
-    end
-  end
-
-  assign head = entries[head_pointer];
 
 endmodule
