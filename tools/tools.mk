@@ -4,7 +4,8 @@ SYNTH_THREADS ?= 4
 
 SYNTH_DIR = build/synth
 TILE_SOURCES = rtl/mcol_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv)
-ROW_SOURCES = $(TILE_SOURCES) $(filter-out rtl/mcol_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/row/*.sv)
+ROW_SOURCES = rtl/mcol_pkg.sv rtl/row/mcol_row_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv) \
+  $(filter-out %_pkg.sv,$(wildcard rtl/row/*.sv)) rtl/mcol_row.sv
 
 .PHONY: synth synth-tile synth-row
 synth: synth-tile synth-row
@@ -20,7 +21,7 @@ $(SYNTH_DIR)/mcol_tile/synth.v: tools/synth.tcl constraints/mcol_tile_func.sdc $
 
 $(SYNTH_DIR)/mcol_row/synth.v: tools/synth.tcl constraints/mcol_row_func.sdc $(ROW_SOURCES)
 	mkdir -p $(@D)
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOX=mcol_tile SYNTH_MACRO_LIBS="$(TILE_LIB)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOX=mcol_tile SYNTH_MACRO_LIBS="$(wildcard $(TILE_LIB))" \
 	  $(GATESYN) tools/synth.tcl mcol_row $(@D) constraints/mcol_row_func.sdc $(ROW_SOURCES) > $(@D)/synth.log 2>&1 \
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/flavours.rpt
