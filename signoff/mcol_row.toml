@@ -30,42 +30,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# bumps on a 50 um array from (25, 25) um, VDD where column plus row is even, each a 16 um square on M9
+# bumps on a 50 um array from the die's corner, VDD and VSS alternating, each a 16 um square pad on M9;
+# the points are the pads' own net's M9 straps under each pad in the 530.982 x 149.040 um outline
 [power]
 sources.VDD = [
-  ["M9", 25.0, 25.0], ["M9", 19.0, 19.0], ["M9", 31.0, 19.0], ["M9", 19.0, 31.0], ["M9", 31.0, 31.0],
-  ["M9", 125.0, 25.0], ["M9", 119.0, 19.0], ["M9", 131.0, 19.0], ["M9", 119.0, 31.0], ["M9", 131.0, 31.0],
-  ["M9", 225.0, 25.0], ["M9", 219.0, 19.0], ["M9", 231.0, 19.0], ["M9", 219.0, 31.0], ["M9", 231.0, 31.0],
-  ["M9", 325.0, 25.0], ["M9", 319.0, 19.0], ["M9", 331.0, 19.0], ["M9", 319.0, 31.0], ["M9", 331.0, 31.0],
-  ["M9", 425.0, 25.0], ["M9", 419.0, 19.0], ["M9", 431.0, 19.0], ["M9", 419.0, 31.0], ["M9", 431.0, 31.0],
-  ["M9", 525.0, 25.0], ["M9", 519.0, 19.0], ["M9", 531.0, 19.0], ["M9", 519.0, 31.0], ["M9", 531.0, 31.0],
-  ["M9", 75.0, 75.0], ["M9", 69.0, 69.0], ["M9", 81.0, 69.0], ["M9", 69.0, 81.0], ["M9", 81.0, 81.0],
-  ["M9", 175.0, 75.0], ["M9", 169.0, 69.0], ["M9", 181.0, 69.0], ["M9", 169.0, 81.0], ["M9", 181.0, 81.0],
-  ["M9", 275.0, 75.0], ["M9", 269.0, 69.0], ["M9", 281.0, 69.0], ["M9", 269.0, 81.0], ["M9", 281.0, 81.0],
-  ["M9", 375.0, 75.0], ["M9", 369.0, 69.0], ["M9", 381.0, 69.0], ["M9", 369.0, 81.0], ["M9", 381.0, 81.0],
-  ["M9", 475.0, 75.0], ["M9", 469.0, 69.0], ["M9", 481.0, 69.0], ["M9", 469.0, 81.0], ["M9", 481.0, 81.0],
-  ["M9", 25.0, 125.0], ["M9", 19.0, 119.0], ["M9", 31.0, 119.0], ["M9", 19.0, 131.0], ["M9", 31.0, 131.0],
-  ["M9", 125.0, 125.0], ["M9", 119.0, 119.0], ["M9", 131.0, 119.0], ["M9", 119.0, 131.0], ["M9", 131.0, 131.0],
-  ["M9", 225.0, 125.0], ["M9", 219.0, 119.0], ["M9", 231.0, 119.0], ["M9", 219.0, 131.0], ["M9", 231.0, 131.0],
-  ["M9", 325.0, 125.0], ["M9", 319.0, 119.0], ["M9", 331.0, 119.0], ["M9", 319.0, 131.0], ["M9", 331.0, 131.0],
-  ["M9", 425.0, 125.0], ["M9", 419.0, 119.0], ["M9", 431.0, 119.0], ["M9", 419.0, 131.0], ["M9", 431.0, 131.0],
-  ["M9", 525.0, 125.0], ["M9", 519.0, 119.0], ["M9", 531.0, 119.0], ["M9", 519.0, 131.0], ["M9", 531.0, 131.0],
+  ["M9", 21.290, 17.000], ["M9", 21.290, 25.000], ["M9", 21.290, 33.000],
+  ["M9", 21.290, 117.000], ["M9", 21.290, 125.000], ["M9", 21.290, 133.000],
+  ["M9", 71.290, 67.000], ["M9", 71.290, 75.000], ["M9", 71.290, 83.000],
+  ["M9", 121.290, 17.000], ["M9", 121.290, 25.000], ["M9", 121.290, 33.000],
+  ["M9", 121.290, 117.000], ["M9", 121.290, 125.000], ["M9", 121.290, 133.000],
+  ["M9", 171.290, 67.000], ["M9", 171.290, 75.000], ["M9", 171.290, 83.000],
+  ["M9", 221.290, 17.000], ["M9", 221.290, 25.000], ["M9", 221.290, 33.000],
+  ["M9", 221.290, 117.000], ["M9", 221.290, 125.000], ["M9", 221.290, 133.000],
+  ["M9", 271.290, 67.000], ["M9", 271.290, 75.000], ["M9", 271.290, 83.000],
+  ["M9", 321.290, 17.000], ["M9", 321.290, 25.000], ["M9", 321.290, 33.000],
+  ["M9", 321.290, 117.000], ["M9", 321.290, 125.000], ["M9", 321.290, 133.000],
+  ["M9", 371.290, 67.000], ["M9", 371.290, 75.000], ["M9", 371.290, 83.000],
+  ["M9", 421.290, 17.000], ["M9", 421.290, 25.000], ["M9", 421.290, 33.000],
+  ["M9", 421.290, 117.000], ["M9", 421.290, 125.000], ["M9", 421.290, 133.000],
+  ["M9", 471.290, 67.000], ["M9", 471.290, 75.000], ["M9", 471.290, 83.000],
+  ["M9", 521.290, 17.000], ["M9", 521.290, 25.000], ["M9", 521.290, 33.000],
+  ["M9", 521.290, 117.000], ["M9", 521.290, 125.000], ["M9", 521.290, 133.000],
 ]
 sources.VSS = [
-  ["M9", 75.0, 25.0], ["M9", 69.0, 19.0], ["M9", 81.0, 19.0], ["M9", 69.0, 31.0], ["M9", 81.0, 31.0],
-  ["M9", 175.0, 25.0], ["M9", 169.0, 19.0], ["M9", 181.0, 19.0], ["M9", 169.0, 31.0], ["M9", 181.0, 31.0],
-  ["M9", 275.0, 25.0], ["M9", 269.0, 19.0], ["M9", 281.0, 19.0], ["M9", 269.0, 31.0], ["M9", 281.0, 31.0],
-  ["M9", 375.0, 25.0], ["M9", 369.0, 19.0], ["M9", 381.0, 19.0], ["M9", 369.0, 31.0], ["M9", 381.0, 31.0],
-  ["M9", 475.0, 25.0], ["M9", 469.0, 19.0], ["M9", 481.0, 19.0], ["M9", 469.0, 31.0], ["M9", 481.0, 31.0],
-  ["M9", 25.0, 75.0], ["M9", 19.0, 69.0], ["M9", 31.0, 69.0], ["M9", 19.0, 81.0], ["M9", 31.0, 81.0],
-  ["M9", 125.0, 75.0], ["M9", 119.0, 69.0], ["M9", 131.0, 69.0], ["M9", 119.0, 81.0], ["M9", 131.0, 81.0],
-  ["M9", 225.0, 75.0], ["M9", 219.0, 69.0], ["M9", 231.0, 69.0], ["M9", 219.0, 81.0], ["M9", 231.0, 81.0],
-  ["M9", 325.0, 75.0], ["M9", 319.0, 69.0], ["M9", 331.0, 69.0], ["M9", 319.0, 81.0], ["M9", 331.0, 81.0],
-  ["M9", 425.0, 75.0], ["M9", 419.0, 69.0], ["M9", 431.0, 69.0], ["M9", 419.0, 81.0], ["M9", 431.0, 81.0],
-  ["M9", 525.0, 75.0], ["M9", 519.0, 69.0], ["M9", 531.0, 69.0], ["M9", 519.0, 81.0], ["M9", 531.0, 81.0],
-  ["M9", 75.0, 125.0], ["M9", 69.0, 119.0], ["M9", 81.0, 119.0], ["M9", 69.0, 131.0], ["M9", 81.0, 131.0],
-  ["M9", 175.0, 125.0], ["M9", 169.0, 119.0], ["M9", 181.0, 119.0], ["M9", 169.0, 131.0], ["M9", 181.0, 131.0],
-  ["M9", 275.0, 125.0], ["M9", 269.0, 119.0], ["M9", 281.0, 119.0], ["M9", 269.0, 131.0], ["M9", 281.0, 131.0],
-  ["M9", 375.0, 125.0], ["M9", 369.0, 119.0], ["M9", 381.0, 119.0], ["M9", 369.0, 131.0], ["M9", 381.0, 131.0],
-  ["M9", 475.0, 125.0], ["M9", 469.0, 119.0], ["M9", 481.0, 119.0], ["M9", 469.0, 131.0], ["M9", 481.0, 131.0],
+  ["M9", 27.540, 67.000], ["M9", 27.540, 75.000], ["M9", 27.540, 83.000],
+  ["M9", 77.540, 17.000], ["M9", 77.540, 25.000], ["M9", 77.540, 33.000],
+  ["M9", 77.540, 117.000], ["M9", 77.540, 125.000], ["M9", 77.540, 133.000],
+  ["M9", 127.540, 67.000], ["M9", 127.540, 75.000], ["M9", 127.540, 83.000],
+  ["M9", 177.540, 17.000], ["M9", 177.540, 25.000], ["M9", 177.540, 33.000],
+  ["M9", 177.540, 117.000], ["M9", 177.540, 125.000], ["M9", 177.540, 133.000],
+  ["M9", 227.540, 67.000], ["M9", 227.540, 75.000], ["M9", 227.540, 83.000],
+  ["M9", 277.540, 17.000], ["M9", 277.540, 25.000], ["M9", 277.540, 33.000],
+  ["M9", 277.540, 117.000], ["M9", 277.540, 125.000], ["M9", 277.540, 133.000],
+  ["M9", 327.540, 67.000], ["M9", 327.540, 75.000], ["M9", 327.540, 83.000],
+  ["M9", 377.540, 17.000], ["M9", 377.540, 25.000], ["M9", 377.540, 33.000],
+  ["M9", 377.540, 117.000], ["M9", 377.540, 125.000], ["M9", 377.540, 133.000],
+  ["M9", 427.540, 67.000], ["M9", 427.540, 75.000], ["M9", 427.540, 83.000],
+  ["M9", 477.540, 17.000], ["M9", 477.540, 25.000], ["M9", 477.540, 33.000],
+  ["M9", 477.540, 117.000], ["M9", 477.540, 125.000], ["M9", 477.540, 133.000],
+  ["M9", 527.540, 67.000], ["M9", 527.540, 75.000], ["M9", 527.540, 83.000],
 ]
