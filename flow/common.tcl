@@ -7,6 +7,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
 
 source $flow_dir/$design.cfg.tcl
+if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
+    source $::env(SETTINGS)
+}
 
 set_thread_count $::env(THREADS)
 
@@ -31,6 +34,9 @@ proc read_libraries {} {
     foreach lib $macro_libs {
         read_liberty $lib
     }
+
+    # cells that synthesis leaves out stay out of repairs too, but scan flops and clock gates may be resized
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DHL* DLL* SDFL* ASYNC_DFF* *DFFHQNV* *DFFHQNH*}
 }
 
 proc load_stage {stage} {

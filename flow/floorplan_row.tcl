@@ -115,8 +115,12 @@ set_io_pin_constraint -pin_names [concat [bits scan_in $scan_first $scan_chains]
     -region [span bottom $margin_x [expr {$die_width - $margin_x}]]
 set_io_pin_constraint -pin_names [lmap port [get_ports axi_*] { get_full_name $port }] \
     -region [span left $margin_y [expr {$margin_y + $strip_height}]]
+set chain_pins {}
+for {set chain 0} {$chain < $scan_first + $scan_chains} {incr chain} {
+    lappend chain_pins -group_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
 place_pins -hor_layers $side_pin_layers -ver_layers $pin_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-    -corner_avoidance [expr {2 * $margin_x}]
+    -corner_avoidance [expr {2 * $margin_x}] {*}$chain_pins
 
 # Rows stop at the tiles' sides, so the channels hold no cells and need no taps. One row is left free above
 # and below each tile, because the rails on a row edge would lie on the tile's M1 and M2 obstructions.

@@ -58,13 +58,39 @@ set south_ports [dict create \
 dict for {group span} $south_segments {
     set_io_pin_constraint -pin_names [dict get $south_ports $group] -region [edge_span bottom {*}$span]
 }
+set chain_pins {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend chain_pins -group_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-    -corner_avoidance [expr {2 * $margin_x}]
+    -corner_avoidance [expr {2 * $margin_x}] {*}$chain_pins
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
 # scan flops after the outline is set
 set swapped [swap_scan_flops scan_en]
+# after the swap, which makes new instances: registers that the placer would otherwise take elsewhere, held in regions given as fractions of the core
+set block [ord::get_db_block]
+foreach {pattern box} $guides {
+    lassign $box x0 y0 x1 y1
+    set name "guide[llength [$block getRegions]]"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu [expr {$margin_x + $x0 * $core_width}]] \
+        [ord::microns_to_dbu [expr {$margin_y + $y0 * $core_height}]] \
+        [ord::microns_to_dbu [expr {$margin_x + $x1 * $core_width}]] \
+        [ord::microns_to_dbu [expr {$margin_y + $y1 * $core_height}]]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    report_line $out_dir/floorplan.rpt "guide $pattern: $count registers in $box"
+}
+
 set cell_area [standard_cell_area]
 report_line $out_dir/floorplan.rpt [format "scan flops %d, cell area %.1f um2, utilization %.1f%%" \
     $swapped $cell_area [expr {100 * $cell_area / ($core_width * $core_height)}]]

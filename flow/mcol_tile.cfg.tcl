@@ -16,6 +16,9 @@ set south_segments {
     fp      {0.56 0.80}
     scan    {0.03 0.97}
 }
+# Placement guides, as register patterns and core fractions {x0 y0 x1 y1}. None are set: generators held
+# along the north edge crowded the wires at the edge of their regions (layout run record on the tile's guides).
+set guides {}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 

@@ -9,16 +9,15 @@ if {$::env(DESIGN) eq "mcol_row"} {
 }
 read_def $::env(DEF)
 
-# cells and macros over a faint grid, without the routing layers that hide them
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M5 M6 M7 M8 M9} {
-    gui::set_display_controls "Layers/$layer" visible true
+# cells and macros with the M5 and M6 straps, without the rails, the signal wires and the straps above M6
+set options {}
+foreach {control value} {
+    Layers/M1 false Layers/M2 false Layers/M3 false Layers/M4 false Layers/V1 false Layers/V2 false
+    Layers/V3 false Layers/V4 false Layers/V5 false Layers/V6 false
+    Layers/M7 false Layers/M8 false Layers/M9 false Layers/V7 false Layers/V8 false Layers/V9 false
+    Nets/Signal false Nets/Clock false Misc/Instances/Names false Misc/Instances/Pins false
+} {
+    lappend options -display_option [list $control $value]
 }
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-set width [expr {$::env(DESIGN) eq "mcol_row" ? 1800 : 600}]
-save_image -width $width $::env(IMAGE)
+set width [expr {$::env(DESIGN) eq "mcol_row" ? 1400 : 500}]
+save_image -width $width {*}$options $::env(IMAGE)

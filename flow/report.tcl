@@ -23,6 +23,15 @@ proc report_stage {stage} {
         [picoseconds [sta::worst_slack_cmd min]]]
     report_line $file [format "cells %d, cell area %.1f um2, macro area %.1f um2, core %.1f um2, utilization %.1f%%" \
         [llength [$block getInsts]] $cells $macros $core_area [expr {100 * ($cells + $macros) / $core_area}]]
+    set flavours [dict create R 0 L 0 SL 0]
+    foreach inst [$block getInsts] {
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+            dict incr flavours $flavour
+        }
+    }
+    set standard [tcl::mathop::+ {*}[dict values $flavours]]
+    report_line $file [format "threshold share: RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%" \
+        {*}[lmap flavour {R L SL} { expr {100.0 * [dict get $flavours $flavour] / $standard} }]]
     with_output_to_variable paths {
         report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
     }

@@ -150,18 +150,19 @@ proc output_net {inst} {
     return $net
 }
 
-# chain k runs from scan_in[first + k] to scan_out[first + k]; ports pair with stripes in order of x
+# chain k runs from scan_in[first + k] to scan_out[first + k]; the chains take the stripes in the order of their inputs
 proc stitch_scan_chains {first chains limit band buffer_master} {
     set block [ord::get_db_block]
     set flops [scan_flops]
     set ordered [order_chains $flops $chains [ord::microns_to_dbu $band]]
-    set inputs [lsort -integer -index 0 [lmap k [list_range $first $chains] { list [port_x "scan_in\[$k\]"] $k }]]
-    set outputs [lsort -integer -index 0 [lmap k [list_range $first $chains] { list [port_x "scan_out\[$k\]"] $k }]]
+    set indexes [lmap item [lsort -integer -index 0 [lmap k [list_range $first $chains] { list [port_x "scan_in\[$k\]"] $k }]] {
+        lindex $item 1
+    }]
     set buffer [[ord::get_db] findMaster $buffer_master]
     set lengths {}
-    foreach chain $ordered in_item $inputs out_item $outputs {
-        set in_name "scan_in\[[lindex $in_item 1]\]"
-        set out_name "scan_out\[[lindex $out_item 1]\]"
+    foreach chain $ordered index $indexes {
+        set in_name "scan_in\[$index\]"
+        set out_name "scan_out\[$index\]"
         if {[llength $chain] > $limit} {
             error "chain to $out_name holds [llength $chain] flops, over $limit"
         }
@@ -178,7 +179,7 @@ proc stitch_scan_chains {first chains limit band buffer_master} {
             set net [output_net $flop]
         }
         set port_net [free_output_port $out_name]
-        set drive [odb::dbInst_create $block $buffer "scan_out_buffer_[lindex $out_item 1]"]
+        set drive [odb::dbInst_create $block $buffer "scan_out_buffer_$index"]
         [$drive findITerm A] connect $net
         [$drive findITerm Y] connect $port_net
         lassign [inst_centre [lindex $chain end]] x y
