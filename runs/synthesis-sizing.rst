@@ -1,5 +1,8 @@
-Tile sizing by bank depth
+Sizing at first synthesis
 =========================
+
+Tile
+----
 
 The tile was synthesized at three bank depths to set ``BANK_DEPTH``, the
 words per bank, which the specification lets range from 16 to 48 and sets
@@ -56,3 +59,39 @@ report also shows ``stall_in`` reaching bank write data through the
 arbitration, 15 gates deep after the 380 ps input budget, with a 48-pin net
 at its end that is left to the layout to buffer. Neither path was timed
 after placement in these runs.
+
+Row logic
+---------
+
+The row was first synthesized at commit d271419, with the tile (now at
+``BANK_DEPTH`` = 48) as a black box and the descriptor SRAM as a macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Figure
+     - Estimate
+     - Synthesis
+     - Difference
+   * - Standard cells
+     - 12,000
+     - 16,753
+     - 40% over
+   * - Flops
+     -
+     - 4,752
+     -
+   * - Standard-cell area (um2)
+     - 1,700
+     - 2,521
+     - 48% over
+   * - SLVT share
+     - at most 28%
+     - 2.1%
+     -
+
+The row logic is well over its estimate. Flops are 28% of its cells, most of
+them in the eight fill and drain slices and the AXI register block. Even at
+this size the strip stays far below its 54% utilization, as the plan
+expected, so the difference changes no outline.
