@@ -91,7 +91,8 @@ The row was first synthesized at commit d271419, with the tile (now at
      - 2.1%
      -
 
-The row logic is well over its estimate. Flops are 28% of its cells, most of
-them in the eight fill and drain slices and the AXI register block. Even at
+The row logic is well over its estimate. Flops are 28% of its cells. Of them,
+2,512 are in the eight fill and drain slices and 768 in the eight
+descriptor slices. Even at
 this size the strip stays far below its 54% utilization, as the plan
 expected, so the difference changes no outline.
