@@ -46,6 +46,7 @@ module mcol_row_status
   logic        count_clear;
   logic [5:0]  access_sum;
   logic [5:0]  access_sum_q;
+  logic        stalled;
 
   // a write lasts two clk cycles; act on it in the first alone
   always_ff @(posedge clk) begin
@@ -90,17 +91,19 @@ module mcol_row_status
   always_ff @(posedge clk) begin
     if (!row_rst_n) begin
       access_sum_q <= '0;
+      stalled <= 1'b0;
       stall_count <= '0;
       access_count <= '0;
       cycle_count <= '0;
     end else begin
       access_sum_q <= access_sum;
+      stalled <= stall;
       if (count_clear) begin
         stall_count <= '0;
         access_count <= '0;
         cycle_count <= '0;
       end else begin
-        stall_count <= stall_count + 32'(stall);
+        stall_count <= stall_count + 32'(stalled);
         access_count <= access_count + 32'(access_sum_q);
         cycle_count <= cycle_count + 32'd1;
       end

@@ -52,7 +52,10 @@ module mcol_row_stream
   logic                        drain_taken;
   logic [TILES-1:0]            arrive_q;
   logic [TILES-1:0][AVAIL_BITS-1:0] avail;
-  logic [TILES-1:0]            word_ready;
+  logic [TILES-1:0][AVAIL_BITS-1:0] avail_sum;
+  logic [TILES-1:0]            keep_ready;
+  logic [TILES-1:0]            pop_ready;
+  logic                        beat_ready;
 
   // fill: ready is a register, so it leaves room in every slice for the beat that may still come
   assign fill_busy = fill_left != '0 || fill_take || fill_start || fill_idle_q != '1;
@@ -92,13 +95,17 @@ module mcol_row_stream
   assign drain_accept = drain_start_command && !drain_busy;
   assign drain_taken = drain_valid && drain_ready;
 
+  // drain_ready reaches every slice's output register, so it meets only two gates on the way
+  assign drain_load = beat_ready && (!drain_valid || drain_ready);
+
+  // every term that drain_load selects is prepared without it
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
-      word_ready[tile] = avail[tile] != '0 || arrive_q[tile];
+      avail_sum[tile] = avail[tile] + AVAIL_BITS'(arrive_q[tile]);
+      keep_ready[tile] = avail_sum[tile] != '0;
+      pop_ready[tile] = avail_sum[tile] > AVAIL_BITS'(1);
     end
   end
-
-  assign drain_load = word_ready == '1 && (!drain_valid || drain_ready);
 
   always_ff @(posedge clk) begin
     if (!row_rst_n) begin
@@ -109,6 +116,7 @@ module mcol_row_stream
       drain_valid <= 1'b0;
       arrive_q <= '0;
       avail <= '0;
+      beat_ready <= 1'b0;
     end else begin
       drain_start <= drain_accept;
       if (drain_accept) begin
@@ -125,8 +133,9 @@ module mcol_row_stream
       drain_valid <= drain_load || (drain_valid && !drain_ready);
       arrive_q <= drain_arrive;
       for (int tile = 0; tile < TILES; tile++) begin
-        avail[tile] <= avail[tile] + AVAIL_BITS'(arrive_q[tile]) - AVAIL_BITS'(drain_load);
+        avail[tile] <= drain_load ? avail_sum[tile] - AVAIL_BITS'(1) : avail_sum[tile];
       end
+      beat_ready <= drain_load ? pop_ready == '1 : keep_ready == '1;
     end
   end
 

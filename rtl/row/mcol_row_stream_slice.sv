@@ -44,6 +44,7 @@ module mcol_row_stream_slice
 
   logic                              slice_clk;
   logic                              slice_enable;
+  logic                              drain_clk;
 
   logic [15:0]                       fill_word;
   logic [FILL_DEPTH-1:0][15:0]       fill_queue;
@@ -57,6 +58,8 @@ module mcol_row_stream_slice
   logic [RETURN_BITS-1:0]            return_read_pointer;
   logic [RETURN_BITS:0]              drain_owed;
   logic [RETURN_BITS:0]              drain_used;
+  logic [RETURN_BITS:0]              drain_reserved;
+  logic                              drain_loaded;
   logic [15:0]                       drain_address;
 
   logic                              prefer_drain;
@@ -145,19 +148,21 @@ module mcol_row_stream_slice
   assign fill_room = 32'(fill_used) + 32'(fill_take) + 32'(fill_open) <= FILL_DEPTH - 1;
   assign fill_idle = fill_used == '0 && !fill_take && !(fp_valid && fp_write);
 
-  // drain reads: a token reserves a return slot until the beat leaves
+  // drain reads: a token reserves a return slot until the cycle after its beat leaves
+  assign drain_reserved = drain_used + (RETURN_BITS + 1)'(drain_token);
+
   always_ff @(posedge slice_clk) begin
     if (!row_rst_n) begin
       drain_owed <= '0;
+      drain_loaded <= 1'b0;
       drain_used <= '0;
       drain_address <= '0;
       return_buffer <= '0;
       return_write_pointer <= '0;
-      return_read_pointer <= '0;
-      drain_data <= '0;
     end else begin
       drain_owed <= drain_owed + (RETURN_BITS + 1)'(drain_token) - (RETURN_BITS + 1)'(issue_drain);
-      drain_used <= drain_used + (RETURN_BITS + 1)'(drain_token) - (RETURN_BITS + 1)'(drain_load);
+      drain_loaded <= drain_load;
+      drain_used <= drain_reserved - (RETURN_BITS + 1)'(drain_loaded);
       if (drain_start) begin
         drain_address <= drain_base;
       end else if (issue_drain) begin
@@ -167,10 +172,25 @@ module mcol_row_stream_slice
         return_buffer[return_write_pointer] <= fp_rdata;
         return_write_pointer <= return_write_pointer + 1'b1;
       end
-      if (drain_load) begin
-        drain_data <= return_buffer[return_read_pointer];
-        return_read_pointer <= return_read_pointer + 1'b1;
-      end
+    end
+  end
+
+  // drain_ready arrives late and reaches all eight slices, so it gates the clock of the
+  // output word instead of selecting each of its bits
+  mcol_clock_gate u_drain_clock_gate (
+    .clk(clk),
+    .enable(!row_rst_n || drain_load),
+    .test_enable(scan_en),
+    .gated_clk(drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    if (!row_rst_n) begin
+      drain_data <= '0;
+      return_read_pointer <= '0;
+    end else begin
+      drain_data <= return_buffer[return_read_pointer];
+      return_read_pointer <= return_read_pointer + 1'b1;
     end
   end
 
