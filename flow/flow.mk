@@ -31,7 +31,7 @@ define run_stage
 endef
 
 .PHONY: FORCE layout tile-floorplan tile-pdn tile-gpl tile-place tile-abstract \
-	row-floorplan row-pdn row-gpl row-place layout-pictures floorplan-check
+	row-floorplan row-pdn row-gpl row-place layout-pictures tile-check row-check
 
 layout: tile-place tile-abstract row-place
 tile-floorplan: $(TILE_DIR)/1_floorplan.odb
@@ -100,7 +100,9 @@ layout-pictures: $(TILE_DIR)/4_place.odb $(ROW_DIR)/4_place.odb
 	QT_QPA_PLATFORM=offscreen DESIGN=mcol_row DEF=$(ROW_DIR)/4_place.def IMAGE=doc/images/mcol_row.png TILE_LEF=$(TILE_LEF) \
 	  $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(ROW_DIR)/picture.log 2>&1
 
-# floorplan and scan targets held against the placed design and the flow's settings
-floorplan-check: $(TILE_DIR)/4_place.odb
-	DESIGN=mcol_tile ODB=$(TILE_DIR)/4_place.odb THREADS=$(LAYOUT_THREADS) \
-	  $(PNR) scripts/check_floorplan.tcl
+# floorplan and scan targets held against the placed design and the flow's settings; the tile's
+# check runs after global placement, as far as CI takes the flow
+tile-check: $(TILE_DIR)/3_gpl.odb
+	DESIGN=mcol_tile ODB=$(TILE_DIR)/3_gpl.odb $(PNR) scripts/check_floorplan.tcl
+row-check: $(ROW_DIR)/4_place.odb
+	DESIGN=mcol_row ODB=$(ROW_DIR)/4_place.odb TILE_LEF=$(TILE_LEF) $(PNR) scripts/check_floorplan.tcl

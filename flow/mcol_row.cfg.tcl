@@ -40,4 +40,4 @@ set scan_buffer BUFx2_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers M4-M7
 set density 0.60
-set max_utilization 80
+set max_utilization 95

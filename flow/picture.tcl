@@ -19,5 +19,5 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-set width [expr {$::env(DESIGN) eq "mcol_row" ? 1400 : 500}]
+set width [expr {$::env(DESIGN) eq "mcol_row" ? 1000 : 280}]
 save_image -width $width {*}$options $::env(IMAGE)

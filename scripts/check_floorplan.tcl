@@ -88,8 +88,9 @@ proc pin_x {port} {
 }
 
 # settings against the specification
-item utilization_setting [expr {$design ne "mcol_tile" || abs($utilization - $target_utilization) < 1e-6}] \
-    "floorplan utilization [expr {$design eq "mcol_tile" ? $utilization : "n/a"}]"
+if {$design eq "mcol_tile"} {
+    item utilization_setting [expr {abs($utilization - $target_utilization) < 1e-6}] "floorplan utilization $utilization"
+}
 item signal_layer_setting [expr {[layer_number [lindex [split $signal_layers -] 1]] <= [layer_number $top_signal_layer]}] \
     "signal layers $signal_layers, top allowed $top_signal_layer"
 if {$design eq "mcol_row"} {

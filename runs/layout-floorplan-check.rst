@@ -1,0 +1,22 @@
+Floorplan and scan check on a wrong setting
+===========================================
+
+The floorplan check was run on the placed tile at bank depth 32 (run 1 of the
+tile placement record) with a settings file that named M7 as the tile's top
+signal layer and a floorplan utilization of 65%. It failed both settings and
+exited with 1::
+
+   FAIL utilization_setting: floorplan utilization 0.65
+   FAIL signal_layer_setting: signal layers M2-M7, top allowed M6
+   PASS placed: 0 cells unplaced, 0 outside the core
+   PASS aspect: core height over width 2.004
+   PASS utilization: placed cells and taps 60.8% of the core, floorplan at 58%
+   PASS pin_sides: every port on its edge
+   PASS layers: signals on M6 and below
+   PASS chains: 24 chains of 24 ports, 6261 of 6261 scan flops chained
+   PASS chain_length: longest chain 261 flops, at most 400
+   floorplan check of mcol_tile: 7 passed, 2 failed
+
+With the flow's own settings the same layout passes all nine items. On the
+row, the check fails the strip utilization (36.8% against 54%) and the chain
+length (476 flops against 400), as the row placement record explains.
