@@ -20,3 +20,26 @@ exited with 1::
 With the flow's own settings the same layout passes all nine items. On the
 row, the check fails the strip utilization (36.8% against 54%) and the chain
 length (476 flops against 400), as the row placement record explains.
+
+Hand-off checks after global placement
+--------------------------------------
+
+The global placement stage, which CI runs on the tile, ends with checks of
+its own: every constraint query matches an object, no endpoint is
+unconstrained, every macro is fixed, inside the core, on the manufacturing
+grid and clear of the others, and every supply pin is joined. Two runs on the
+tile with wrong constraints stopped the stage with exit code 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraints
+     - Stage report
+   * - the functional SDC with an input delay on ``no_such_port``
+     - ``constraint matches nothing: get_ports no_such_port``
+   * - the functional SDC without the lines of ``conflict_out``
+     - ``unconstrained endpoints: There is 1 unconstrained endpoint.``
+
+The first version of the stage also stopped on the scan output buffers,
+whose supply pins were not joined until a global connection was added after
+stitching.
