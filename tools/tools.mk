@@ -1,5 +1,6 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
 SYNTH_THREADS ?= 4
 
 SYNTH_DIR = build/synth

@@ -44,6 +44,6 @@ eq-tile: $(EQ_TILE_NETLIST)
 .PHONY: eq-tile-placed
 eq-tile-placed:
 	mkdir -p $(EQ_DIR)/placed
-	ODB=$(EQ_TILE_PLACED) NETLIST=$(EQ_DIR)/placed/mcol_tile.v laypnr -exit tools/eq/write_netlist.tcl \
+	ODB=$(EQ_TILE_PLACED) NETLIST=$(EQ_DIR)/placed/mcol_tile.v $(LAYPNR) -exit tools/eq/write_netlist.tcl \
 	  > $(EQ_DIR)/placed/write.log 2>&1 || { tail -20 $(EQ_DIR)/placed/write.log; exit 1; }
 	$(MAKE) --no-print-directory eq-tile EQ_TILE_NETLIST=$(EQ_DIR)/placed/mcol_tile.v
