@@ -4,17 +4,20 @@ read_libraries
 read_db $out_dir/4_place.odb
 
 # the row routes over the tile on M7 only, so every layer that the tile uses is closed
-write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+}
 
 # The model is written from a copy of the constraints without set_driving_cell, because the model would
 # otherwise count the clock port's driver into every arc. One corner is loaded, so arcs are not mixed.
 set source [open $::env(SDC)]
 set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell}]
 close $source
-set copy [open $out_dir/abstract.sdc w]
+set copy [open $out_dir/abstract_$corner.sdc w]
 puts $copy [join $lines \n]
 close $copy
-read_sdc $out_dir/abstract.sdc
+read_sdc $out_dir/abstract_$corner.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
-write_timing_model -library_name ${design}_slow $out_dir/${design}_slow.lib
+write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib

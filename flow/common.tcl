@@ -23,12 +23,13 @@ proc read_libraries {} {
         read_lef $lef
     }
 
-    # slow corner only while the layout is placed
+    # one corner a session, the slow one unless CORNER names the fast one
     set tag [dict create R RVT L LVT SL SLVT]
+    set process [expr {[info exists ::env(CORNER)] && $::env(CORNER) eq "fast" ? "FF" : "SS"}]
     foreach vt $lib_vts {
         set v [dict get $tag $vt]
         foreach group {AO INVBUF OA SIMPLE SEQ} {
-            read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${v}_SS_nldm_2*.lib*] 0]
+            read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${v}_${process}_nldm_2*.lib*] 0]
         }
     }
     foreach lib $macro_libs {

@@ -11,6 +11,7 @@ TILE_DIR = build/mcol_tile
 ROW_DIR = build/mcol_row
 TILE_LEF = $(TILE_DIR)/mcol_tile.lef
 TILE_LIB = $(TILE_DIR)/mcol_tile_slow.lib
+TILE_FAST_LIB = $(TILE_DIR)/mcol_tile_fast.lib
 
 FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/report.tcl flow/flow.mk
 
@@ -24,10 +25,10 @@ endef
 
 define run_stage
 	@mkdir -p $(@D)
-	DESIGN=$(1) OUT_DIR=$(@D) THREADS=$(LAYOUT_THREADS) SDC=constraints/$(1)_func.sdc NETLIST=$(2) \
+	DESIGN=$(1) OUT_DIR=$(@D) THREADS=$(LAYOUT_THREADS) CORNER=$(or $(4),slow) SDC=constraints/$(1)_func.sdc NETLIST=$(2) \
 	  PNR_HOOKS=$(PNR_HOOKS) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
-	  $(PNR) $(3) > $(@D)/$(notdir $(basename $@)).log 2>&1 \
-	  || { tail -30 $(@D)/$(notdir $(basename $@)).log; exit 1; }
+	  $(PNR) $(3) > $(basename $@).log 2>&1 \
+	  || { tail -30 $(basename $@).log; exit 1; }
 endef
 
 .PHONY: FORCE layout tile-floorplan tile-pdn tile-gpl tile-place tile-abstract \
@@ -38,7 +39,7 @@ tile-floorplan: $(TILE_DIR)/1_floorplan.odb
 tile-pdn: $(TILE_DIR)/2_pdn.odb
 tile-gpl: $(TILE_DIR)/3_gpl.odb
 tile-place: $(TILE_DIR)/4_place.odb
-tile-abstract: $(TILE_LEF) $(TILE_LIB)
+tile-abstract: $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB)
 row-floorplan: $(ROW_DIR)/1_floorplan.odb
 row-pdn: $(ROW_DIR)/2_pdn.odb
 row-gpl: $(ROW_DIR)/3_gpl.odb
@@ -70,6 +71,10 @@ $(TILE_DIR)/5_abstract.stamp: flow/abstract.tcl $(TILE_DIR)/4_place.stamp FORCE
 	$(stamp)
 $(TILE_LEF) $(TILE_LIB) &: $(TILE_DIR)/5_abstract.stamp $(TILE_DIR)/4_place.odb
 	$(call run_stage,mcol_tile,,flow/abstract.tcl)
+
+# the fast view in a session of its own, so that no arc takes the slow corner's delays
+$(TILE_FAST_LIB): $(TILE_DIR)/5_abstract.stamp $(TILE_DIR)/4_place.odb
+	$(call run_stage,mcol_tile,,flow/abstract.tcl,fast)
 
 # row, on the tile's abstract and timing model
 $(ROW_DIR)/1_floorplan.stamp: flow/floorplan_row.tcl flow/mcol_row.cfg.tcl $(FLOW_COMMON) rtl/mcol_pkg.sv \

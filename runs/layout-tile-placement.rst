@@ -53,6 +53,8 @@ Figures
 Hold is read before the clock tree and only shows that no path is shorter
 than the hold uncertainty. Run 3 has 8,325 scan flops on 24 chains of at most
 347 flops, and a threshold share of 79.0% RVT, 12.2% LVT and 8.9% SLVT.
+Design repair gave ``scan_en`` its own tree of 348 buffers and inverters to
+8,723 pins (8,325 flops and 398 clock gates), with a largest fanout of 64.
 
 Generator placement
 -------------------
