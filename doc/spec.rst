@@ -376,7 +376,7 @@ test enable.
    * - Generator
      - Reset; a descriptor word or start arrives; the generator runs
    * - Queue entries (each conflict queue and the fill queue)
-     - Reset; a request arrives at the queue
+     - Reset; a request arrives at the queue, or the queue holds an entry
    * - Return buffer
      - Reset; a read is issued; a slot holds a read
    * - Bank word row
@@ -440,10 +440,13 @@ open through its test enable, and ``clk`` carries ``clk_scan`` at 10 ns.
 Chains hold at most 400 flip-flops and stay within one level. The tile has 24
 chains and the row logic 10, so the row has 8 x 24 + 10 = 202 chains, and
 ``scan_in`` and ``scan_out`` are 202 bits wide at the row and 24 at the tile.
-At ``BANK_DEPTH`` 48 the tile has 8,320 flip-flops at trial synthesis, at most
-347 a chain. The scan ports are declared in the RTL with the outputs tied low,
-and the chains are stitched by location after placement. ASAP7 scan flip-flops
-have only an inverted output, so a chain may invert.
+At ``BANK_DEPTH`` 48 the tile's placement has 8,325 scan flip-flops, at most
+347 a chain. The row logic has 4,754 flip-flops at placement, so it needs at
+least 12 chains. The RTL package declares 10 so far, which would hold up to
+476 flip-flops each, above the limit. The scan ports are declared in the RTL
+with the outputs tied low, and the chains are stitched by location after
+placement. ASAP7 scan flip-flops have only an inverted output, so a chain may
+invert.
 
 Floorplan
 ---------
@@ -474,9 +477,10 @@ Floorplan
        ``stall_out`` at the north centre; stream bits for tile *k* below
        tile *k*; AXI on the west edge; scan on the south edge
    * - Inside a tile
-     - Generators and lane registers along the north edge, banks around a
-       central crossbar spine, fill port and ``ctx_`` logic along the south
-       edge
+     - Placed by the tool without region guides: banks in a ring around the
+       arbiters near the centre, return buffers in the upper middle in front
+       of the lanes, generators and fill port in the south third next to the
+       ``ctx_`` and ``stall_in`` pins
    * - Layers
      - Tile signals M1 to M6; row signals up to M7; M8 and M9 power only
    * - Power grid
@@ -492,66 +496,68 @@ Floorplan
 Outlines
 ~~~~~~~~
 
-The tile's outline follows from its cell area at 58% and an aspect of 1:2.
-The strip's height is set by the SRAM on its side. The SRAM is 16.72 x 42 um
-in its own frame, so on its side it is 42 um wide and 16.7 um tall, and the
-strip adds a pin band of 12 placement rows (3.24 um) in front of its pins.
-The plan's column rests on the estimates above. The trial column takes the
-tile's cell area from the trial synthesis at ``BANK_DEPTH`` 48, before scan
-flip-flops, port and repair buffers, clock tree and taps are added, so it is
-still an estimate of the final outline. Row logic has no trial figure yet.
+The tile's outline follows from its cell area with scan flip-flops at 58% and
+an aspect of 1:2. The row's width is eight tiles, seven channels of at most
+10 um and the core margins. Its height is the strip, the tiles and the port
+band above them. The strip's height is set by the SRAM on its side: the
+SRAM is 16.72 x 42 um in its own frame, so turned it is 42 um wide and
+16.7 um tall, and the strip adds a pin band of 12 placement rows in front of
+its pins. The plan's column rests on its estimates. The placement column
+gives the floorplans of the first placement at ``BANK_DEPTH`` 48 (run records
+*Tile placement at the slow corner* and *Row placement with the tile's
+abstract and timing model*). Clock tree, routing and fill are not yet in
+them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 18 42
+   :widths: 30 25 45
 
    * - Item
      - Plan
-     - Trial
-     - Derivation
+     - Placement
+   * - Tile utilization
+     - 58%
+     - 57.7% at floorplan, 60.0% placed
    * - Tile cell area
-     - 3,920 um2
-     - 3,796 um2
-     - Plan: 28,000 x 0.14 um2
-   * - Tile core
-     - 6,760 um2
-     - 6,545 um2
-     - Cell area / 0.58
+     - 3,920 um2 (28,000 x 0.14)
+     - 4,572 um2 placed
    * - Tile outline
      - 58 x 116 um
-     - 57.2 x 114.4 um
-     - *w* x 2 *w* = core
-   * - Row width
-     - 545 um
-     - 528 um
-     - 8 tiles and 7 channels of at most 10 um; the plan adds about 5 um at
-       each end
-   * - Row height
-     - 140 um
-     - 137.6 um
-     - Tile, port band (3.24 um) and strip (20 um)
+     - 62.694 x 124.740 um
+   * - Channel between tiles
+     - 10 um at most
+     - 4.05 um
+   * - Port band
+     - about 3 um
+     - 3.240 um
+   * - Strip height
+     - about 20 um
+     - 19.980 um
+   * - Row outline
+     - 545 x 140 um
+     - 530.982 x 149.040 um
    * - Row aspect
      - 3.9:1
-     - 3.8:1
-     - Width / height
-   * - Strip
+     - 3.6:1
+   * - Strip area
      - 10,900 um2
-     - 10,560 um2
-     - Row width x 20 um
+     - 10,587 um2
    * - Strip contents
-     - 2,380 um2
-     - 2,380 um2
-     - 12,000 x 0.14 = 1,680 um2 of row logic plus the SRAM's 702 um2
+     - 2,380 um2 (1,680 of row logic, 702 of SRAM)
+     - 3,896 um2 (3,194 of row logic, 702 of SRAM)
    * - Strip utilization
      - 22%
-     - 23%
-     - Contents / strip
+     - 36.8%
 
-The strip will miss its 54% utilization unless trial synthesis finds far more
-row logic than estimated (54% would need about 30,000 row cells). The strip
-is kept to the SRAM's height, the figure is measured and listed as a miss
-with that cause, and the outline is neither padded nor given dead space to
-reach it.
+The strip misses its 54% utilization, as the plan expected: a strip as tall
+as the SRAM across the full width of the row holds far more area than the row
+logic needs. The strip is kept to the SRAM's height, the figure is listed as
+a miss with that cause, and the outline is neither padded nor given dead
+space to reach it. The tile is larger than planned although it has fewer
+cells, because 41% of its cells are flip-flops and its cells average about
+0.22 um2 against the plan's 0.14. The row is
+therefore taller, and with 4 um channels its aspect is 3.6:1. Channels at
+the 10 um limit would give about 3.8:1.
 
 Pin counts
 ~~~~~~~~~~
@@ -666,7 +672,9 @@ loads are as for the row.
      - 380 ps
      - The stall register to the tile pin takes about 40% of the period over
        up to 270 um of the row's trunk, which leaves the tile
-       943 - 380 - 28 = 535 ps from its pin to the hold condition
+       943 - 380 - 28 = 535 ps from its pin to the hold condition. At the
+       row's first placement the stall reached the farthest tile pin at
+       308 ps
    * - ``conflict_out``
      - out
      - 520 ps
@@ -754,9 +762,9 @@ the cells at each level.
 Size
 ~~~~
 
-The plan estimates the tile at about 28,000 cells and the row logic at
-about 12,000. ``BANK_DEPTH`` is set at trial synthesis as the tile's default,
-to bring the tile nearest 28,000 cells, and the row never overrides it.
+The plan estimates the tile at about 28,000 cells and the row logic at about
+12,000. ``BANK_DEPTH`` is set at trial synthesis as the tile's default, to
+bring the tile nearest 28,000 cells, and the row never overrides it.
 Throughput does not depend on it. The tile was synthesized at three depths
 (run record *Tile sizing by bank depth*):
 
@@ -782,9 +790,15 @@ Throughput does not depend on it. The tile was synthesized at three depths
      - 3,796 um2
 
 Each word of depth adds about 226 cells, so 28,000 cells would need about 82
-words, outside the accepted range. ``BANK_DEPTH`` is therefore 48, and the
-tile is about 28% below the plan's estimate. A bank then holds 48 rows, and
-word addresses from 384 upwards are out of range.
+words, outside the accepted range. ``BANK_DEPTH`` is therefore 48. A bank
+then holds 48 rows, and word addresses from 384 upwards are out of range.
+The current tile RTL gives 20,316 cells at that depth, about 27% below the
+plan's estimate.
+
+The row logic's first synthesis, with the tiles as black boxes, gave 16,753
+cells, 4,752 of them flip-flops, and 2,521 um2, which is 40% over the plan's
+12,000 cells. The fill and drain slices hold 2,512 of those flip-flops and
+the descriptor slices 768.
 
 Verification
 ------------
