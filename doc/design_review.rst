@@ -72,7 +72,8 @@ exception.
      - None within the requirements. The strip keeps the SRAM's height, the
        figure is measured and listed as a miss with this cause, and the
        outline is neither padded nor given dead space.
-     - Floorplan utilization measurement per level
+     - Floorplan check per level. At the first row placement the strip
+       reached 36.8%, which the check fails and which stands as a miss
    * - R6
      - 32 generators with 32-access descriptors need 64 SRAM reads every 32
        cycles, so they wait half the time, about 16 accesses per cycle.
@@ -150,6 +151,7 @@ exception.
        running), with the testbench's check in every run that no AXI output
        changes at a ``clk`` edge that is not a ``clk_axi`` edge
 
-No result is recorded yet for the entries under Covered by. The testbench
-runs need the row's top level, which is not complete. Each entry is updated
-with its result when its run is recorded.
+Apart from R5, no result is recorded yet for the entries under Covered by.
+The testbench, the protocol model, gate-level runs and the clock tree
+measurement have not been run on the design. Each entry is updated with its
+result when its run is recorded.
