@@ -17,7 +17,7 @@ package mcol_pkg;
 
   // scan chains, at most 400 flops each
   localparam int TILE_SCAN_CHAINS = 24;
-  localparam int ROW_SCAN_CHAINS = 10;
+  localparam int ROW_SCAN_CHAINS = 14;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + ROW_SCAN_CHAINS;
 
   // descriptor word 1 control bits
