@@ -151,7 +151,7 @@ exception.
        running), with the testbench's check in every run that no AXI output
        changes at a ``clk`` edge that is not a ``clk_axi`` edge
 
-Apart from R5, no result is recorded yet for the entries under Covered by.
-The testbench, the protocol model, gate-level runs and the clock tree
-measurement have not been run on the design. Each entry is updated with its
-result when its run is recorded.
+Apart from R5, no entry under Covered by has a recorded result yet: the
+testbench runs, the protocol model, the gate-level runs and the clock tree
+measurement are still to be recorded. Each entry is updated with its result
+when its run is recorded.
