@@ -713,9 +713,9 @@ loads are as for the row.
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification allows 350 ps of clock insertion delay from the tile's
-clock pin to any of its flops, and 595 ps from the row's clock port to any
-flop, at SS. The tile tree targets 300 ps. With the tile at 300 ps the row
+Clock insertion delay at SS is at most 350 ps from the tile's clock pin to
+any of its flops, and at most 595 ps from the row's clock port to any flop.
+The tile tree targets 300 ps. With the tile at 300 ps the row
 tree to the tile pins gets 595 - 300 - 25 = 270 ps, keeping 25 ps of
 margin. About 230 ps is expected over the 360 um of M7 trunk from the north
 centre to the outer tiles' clock pins (estimate). A tile at its full 350 ps
