@@ -97,8 +97,8 @@ it. The chip's own drop from package to bump is outside both.
 Scan
 ----
 
-The row has 202 scan chains of at most 400 flip-flops, 24 in each tile and
-10 in the row logic, with one ``scan_en``. In ``shift`` the chip holds
+The row has 206 scan chains of at most 400 flip-flops, 24 in each tile and
+14 in the row logic, with one ``scan_en``. In ``shift`` the chip holds
 ``scan_en`` high and drives ``clk`` at 10 ns. Chains may invert, because the
 ASAP7 scan flip-flops have only an inverted output.
 

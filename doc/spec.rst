@@ -437,16 +437,15 @@ Scan
 
 The design has full scan. In ``shift``, ``scan_en`` is 1, every clock gate is
 open through its test enable, and ``clk`` carries ``clk_scan`` at 10 ns.
-Chains hold at most 400 flip-flops and stay within one level. The tile has 24
-chains and the row logic 10, so the row has 8 x 24 + 10 = 202 chains, and
-``scan_in`` and ``scan_out`` are 202 bits wide at the row and 24 at the tile.
-At ``BANK_DEPTH`` 48 the tile's placement has 8,325 scan flip-flops, at most
-347 a chain. The row logic has 4,754 flip-flops at placement, so it needs at
-least 12 chains. The RTL package declares 10 so far, which would hold up to
-476 flip-flops each, above the limit. The scan ports are declared in the RTL
-with the outputs tied low, and the chains are stitched by location after
-placement. ASAP7 scan flip-flops have only an inverted output, so a chain may
-invert.
+Chains hold at most 400 flip-flops and stay within one level. At
+``BANK_DEPTH`` 48 the tile's placement has 8,325 scan flip-flops, so its 24
+chains hold at most 347 each. The row logic has 4,754 flip-flops at placement,
+which needs at least 12 chains, and has 14 to leave room for growth, about 340
+each. The row therefore has 8 x 24 + 14 = 206 chains, and ``scan_in`` and
+``scan_out`` are 206 bits wide at the row and 24 at the tile. The scan ports
+are declared in the RTL with the outputs tied low, and the chains are stitched
+by location after placement. ASAP7 scan flip-flops have only an inverted
+output, so a chain may invert.
 
 Floorplan
 ---------
@@ -572,25 +571,25 @@ Pin counts
      - Contents
    * - Tile north
      - 136
-     - 58 um
+     - 62.7 um
      - Four load and four store lanes with valid
    * - Tile south
      - 202
-     - 58 um
+     - 62.7 um
      - ``fp_`` 53, ``ctx_`` 96, ``clk``, ``rst_n``, ``stall_in``,
        ``conflict_out``, scan 49
    * - Row north
      - 1,092
-     - 545 um
+     - 531 um
      - Lanes 1,088 in groups of 136 above each tile, ``stall_out``,
        ``clk``, ``rst_n``, ``clk_axi_en``
    * - Row south
-     - 665
-     - 545 um
-     - Streams 260, scan 405
+     - 673
+     - 531 um
+     - Streams 260, scan 413
    * - Row west
      - 98
-     - 140 um
+     - 149 um
      - AXI4-Lite
 
 Budgets
