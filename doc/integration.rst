@@ -44,8 +44,8 @@ tile *k*, in front of compute column *k*, and ``clk``, ``rst_n``,
 ``clk_axi_en`` and ``stall_out`` are at the north centre, where the array
 spine enters. The fill and drain streams leave on the south edge towards
 the network on chip, the bits of tile *k* below tile *k*, and the AXI4-Lite
-port leaves on the west edge. The outline is about 530 x 140 um, near 3.8:1
-(estimate), and is fixed when the layouts are measured.
+port leaves on the west edge. The outline at the first placement is
+530.982 x 149.040 um, about 3.6:1, and is fixed once the layouts are routed.
 
 The row uses signal layers up to M7, and M8 and M9 carry its power grid.
 
@@ -107,11 +107,11 @@ Estimates
 
 The following figures are estimates until the layouts are measured:
 
-* the outlines of the tile (about 57 x 114 um) and the row (about
-  530 x 140 um), from the tile's trial synthesis before scan flip-flops,
-  buffers, clock tree and taps;
-* the cell counts (about 20,200 per tile at trial synthesis, and the plan's
-  12,000 for the row logic);
+* the outlines of the tile (62.694 x 124.740 um) and the row
+  (530.982 x 149.040 um), taken from the first placements, before clock
+  tree and routing;
+* the cell counts (20,316 per tile and 16,753 for the row logic, at
+  synthesis);
 * the row tree's insertion delay (about 230 ps to the tile pins);
 * the SRAM's power (4 mW when read every cycle);
 * full-load, idle and partial-load power, and with them the IR drop.
