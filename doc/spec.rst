@@ -386,6 +386,11 @@ test enable.
        pending or under way
    * - ``ctx_`` data in each tile's slice
      - Reset; a word for that tile follows
+   * - Stream slice under each tile
+     - Reset; the slice has a fill beat, drain token, buffered word or fill
+       port request, or the fill stream is open
+   * - Drain output word in each slice
+     - Reset; a drain beat is loaded
    * - AXI settings, on ``clk_axi``
      - Reset; a register write is executed
    * - AXI clock gate, on ``clk``
