@@ -37,13 +37,17 @@ Clocks and reset
 
 There is one reset for both clocks. The reset must be held low for at least
 **16** cycles of ``clk`` with ``clk_axi_en`` toggling, which gives the AXI
-registers eight edges of ``clk_axi``. Reset clears every register of the row
-and every bank word of every tile. Descriptor SRAM contents are not cleared.
-While reset is low and for the first two cycles after ``rst_n`` rises, no
-port accepts a transfer: ``fill_ready``, ``drain_valid``, ``axi_awready``,
-``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``,
-``col_load_valid`` and ``stall_out`` are low, and ``col_store_valid`` is
-ignored. Scan outputs are low in functional mode.
+registers eight edges of ``clk_axi``. Reset clears every control register of
+the row and the tiles, every register in the map and every bank word of
+every tile. Registers that only carry data (descriptors, addresses, queue
+entries, read registers and return slots) are not cleared, so a data output
+is not defined while its valid is low. Descriptor SRAM contents are not
+cleared. While reset is low and for the first two cycles after ``rst_n``
+rises, no port accepts a transfer: ``fill_ready``, ``drain_valid``,
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
+``axi_rvalid``, ``col_load_valid`` and ``stall_out`` are low, and
+``col_store_valid`` is ignored. In functional mode the scan outputs carry
+the last flip-flop of each chain and have no meaning.
 
 Column lanes (north)
 --------------------
@@ -166,8 +170,8 @@ Scan
      - Chain outputs. ASAP7 scan flip-flops have only an inverted output,
        so a chain may invert.
 
-The number of chains *N* is set from the trial netlist and stated in the
-specification.
+There are *N* = 206 chains: 24 in each tile (row bits ``24k+23:24k`` belong
+to tile *k*) and 14 in the row logic (bits 205:192).
 
 Registers
 ---------
@@ -188,7 +192,8 @@ Registers
      - ``CTRL``
      - WO
      - Commands, written as 1, read as 0: 0 ``START``, 1 ``FILL_START``,
-       2 ``DRAIN_START``, 3 ``COUNT_CLEAR``
+       2 ``DRAIN_START``, 3 ``COUNT_CLEAR``. A stream command is ignored
+       while that stream is busy.
    * - 0x08
      - ``START_MASK``
      - RW
@@ -449,7 +454,9 @@ one.
        response.
    * - ``fp_range``
      - out
-     - One-cycle pulse: a fill port request addressed a row out of range
+     - One-cycle pulse: a fill port request addressed a row out of range.
+       The row checks stream addresses itself for ``STREAM_STICKY`` and
+       leaves this pin unread.
    * - ``ctx_valid``
      - in
      - A descriptor word or a start for this tile follows in the next cycle.
