@@ -105,12 +105,12 @@ module mcol_row (
   logic                                 drain_token;
   logic                                 drain_start;
   logic                                 drain_load;
+  logic                                 drain_open;
   logic                                 fill_busy;
   logic                                 drain_busy;
   logic [1:0]                           stream_range_event;
   logic [TILES-1:0]                     fill_room;
   logic [TILES-1:0]                     fill_idle;
-  logic [TILES-1:0]                     drain_room;
   logic [TILES-1:0]                     drain_arrive;
   logic [TILES-1:0]                     fill_range;
   logic [TILES-1:0]                     drain_range;
@@ -281,9 +281,9 @@ module mcol_row (
     .drain_token(drain_token),
     .drain_start(drain_start),
     .drain_load(drain_load),
+    .drain_open(drain_open),
     .fill_room(fill_room),
     .fill_idle(fill_idle),
-    .drain_room(drain_room),
     .drain_arrive(drain_arrive),
     .fill_range(fill_range),
     .drain_range(drain_range),
@@ -364,9 +364,9 @@ module mcol_row (
       .drain_base(drain_base),
       .drain_step(drain_step),
       .drain_load(drain_load),
+      .drain_open(drain_open),
       .fill_room(fill_room[tile]),
       .fill_idle(fill_idle[tile]),
-      .drain_room(drain_room[tile]),
       .drain_arrive(drain_arrive[tile]),
       .fill_range(fill_range[tile]),
       .drain_range(drain_range[tile]),

@@ -23,11 +23,11 @@ module mcol_row_stream
   output logic                       drain_token,
   output logic                       drain_start,
   output logic                       drain_load,
+  output logic                       drain_open,
 
   // from the slices
   input  logic [mcol_pkg::TILES-1:0] fill_room,
   input  logic [mcol_pkg::TILES-1:0] fill_idle,
-  input  logic [mcol_pkg::TILES-1:0] drain_room,
   input  logic [mcol_pkg::TILES-1:0] drain_arrive,
   input  logic [mcol_pkg::TILES-1:0] fill_range,
   input  logic [mcol_pkg::TILES-1:0] drain_range,
@@ -50,7 +50,9 @@ module mcol_row_stream
   logic [15:0]                 drain_beats;
   logic                        drain_accept;
   logic                        drain_taken;
-  logic [TILES-1:0]            arrive_q;
+  logic [AVAIL_BITS-1:0]       drain_used;
+  logic [AVAIL_BITS-1:0]       drain_used_next;
+  logic                        token_next;
   logic [TILES-1:0][AVAIL_BITS-1:0] avail;
   logic [TILES-1:0][AVAIL_BITS-1:0] avail_sum;
   logic [TILES-1:0]            keep_ready;
@@ -90,10 +92,17 @@ module mcol_row_stream
     end
   end
 
-  // drain: one token per beat to every slice, beats leave when every slice holds its word
+  // drain: one token per beat to every slice, beats leave when every slice holds its word;
+  // every slice takes the same tokens and gives up its word with the same beat, so one
+  // count of words reserved covers all return buffers
   assign drain_busy = drain_beats != '0 || drain_start;
   assign drain_accept = drain_start_command && !drain_busy;
   assign drain_taken = drain_valid && drain_ready;
+
+  assign token_next = !drain_start
+                   && drain_tokens != '0
+                   && 32'(drain_used) + 32'(drain_token) <= RETURN_DEPTH - 1;
+  assign drain_used_next = drain_used + AVAIL_BITS'(drain_token) - AVAIL_BITS'(drain_load);
 
   // drain_ready reaches every slice's output register, so it meets only two gates on the way
   assign drain_load = beat_ready && (!drain_valid || drain_ready);
@@ -101,7 +110,7 @@ module mcol_row_stream
   // every term that drain_load selects is prepared without it
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
-      avail_sum[tile] = avail[tile] + AVAIL_BITS'(arrive_q[tile]);
+      avail_sum[tile] = avail[tile] + AVAIL_BITS'(drain_arrive[tile]);
       keep_ready[tile] = avail_sum[tile] != '0;
       pop_ready[tile] = avail_sum[tile] > AVAIL_BITS'(1);
     end
@@ -114,7 +123,8 @@ module mcol_row_stream
       drain_token <= 1'b0;
       drain_start <= 1'b0;
       drain_valid <= 1'b0;
-      arrive_q <= '0;
+      drain_used <= '0;
+      drain_open <= 1'b0;
       avail <= '0;
       beat_ready <= 1'b0;
     end else begin
@@ -124,14 +134,15 @@ module mcol_row_stream
       end else if (drain_taken) begin
         drain_beats <= drain_beats - 16'd1;
       end
-      drain_token <= !drain_start && drain_tokens != '0 && drain_room == '1;
+      drain_token <= token_next;
       if (drain_accept) begin
         drain_tokens <= drain_count;
-      end else if (!drain_start && drain_tokens != '0 && drain_room == '1) begin
+      end else if (token_next) begin
         drain_tokens <= drain_tokens - 16'd1;
       end
+      drain_used <= drain_used_next;
+      drain_open <= drain_used_next != '0;
       drain_valid <= drain_load || (drain_valid && !drain_ready);
-      arrive_q <= drain_arrive;
       for (int tile = 0; tile < TILES; tile++) begin
         avail[tile] <= drain_load ? avail_sum[tile] - AVAIL_BITS'(1) : avail_sum[tile];
       end

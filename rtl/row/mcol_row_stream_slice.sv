@@ -20,11 +20,11 @@ module mcol_row_stream_slice
   input  logic [15:0] drain_base,
   input  logic [15:0] drain_step,
   input  logic        drain_load,
+  input  logic        drain_open,
 
   // to the stream control
   output logic        fill_room,
   output logic        fill_idle,
-  output logic        drain_room,
   output logic        drain_arrive,
   output logic        fill_range,
   output logic        drain_range,
@@ -57,9 +57,6 @@ module mcol_row_stream_slice
   logic [RETURN_BITS-1:0]            return_write_pointer;
   logic [RETURN_BITS-1:0]            return_read_pointer;
   logic [RETURN_BITS:0]              drain_owed;
-  logic [RETURN_BITS:0]              drain_used;
-  logic [RETURN_BITS:0]              drain_reserved;
-  logic                              drain_loaded;
   logic [15:0]                       drain_address;
 
   logic                              prefer_drain;
@@ -77,7 +74,8 @@ module mcol_row_stream_slice
                      || drain_token
                      || drain_start
                      || fill_used != '0
-                     || drain_used != '0
+                     || drain_open
+                     || drain_owed != '0
                      || fp_valid;
 
   mcol_clock_gate u_slice_clock_gate (
@@ -90,7 +88,7 @@ module mcol_row_stream_slice
   // fill and drain take turns on the fill port when both have a word
   assign port_free = !fp_valid || fp_ready;
   assign have_fill = fill_used != '0;
-  assign have_drain = drain_owed != '0;
+  assign have_drain = drain_owed != '0 || drain_token;
   assign issue_fill = port_free && have_fill && (!have_drain || !prefer_drain);
   assign issue_drain = port_free && have_drain && (!have_fill || prefer_drain);
 
@@ -148,21 +146,15 @@ module mcol_row_stream_slice
   assign fill_room = 32'(fill_used) + 32'(fill_take) + 32'(fill_open) <= FILL_DEPTH - 1;
   assign fill_idle = fill_used == '0 && !fill_take && !(fp_valid && fp_write);
 
-  // drain reads: a token reserves a return slot until the cycle after its beat leaves
-  assign drain_reserved = drain_used + (RETURN_BITS + 1)'(drain_token);
-
+  // drain reads, one for each token
   always_ff @(posedge slice_clk) begin
     if (!row_rst_n) begin
       drain_owed <= '0;
-      drain_loaded <= 1'b0;
-      drain_used <= '0;
       drain_address <= '0;
       return_buffer <= '0;
       return_write_pointer <= '0;
     end else begin
       drain_owed <= drain_owed + (RETURN_BITS + 1)'(drain_token) - (RETURN_BITS + 1)'(issue_drain);
-      drain_loaded <= drain_load;
-      drain_used <= drain_reserved - (RETURN_BITS + 1)'(drain_loaded);
       if (drain_start) begin
         drain_address <= drain_base;
       end else if (issue_drain) begin
@@ -194,7 +186,6 @@ module mcol_row_stream_slice
     end
   end
 
-  assign drain_room = 32'(drain_used) + 32'(drain_token) <= RETURN_DEPTH - 1;
   assign drain_arrive = fp_rdata_valid;
 
 endmodule
