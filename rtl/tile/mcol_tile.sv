@@ -286,10 +286,11 @@ module mcol_tile #(
     end
   end
 
+  // an out-of-range access reaches no word, so it is not counted
   always_comb begin
     access_count = '0;
     for (int gen = 0; gen < GENERATORS; gen++) begin
-      access_count += 3'(port_granted[gen]);
+      access_count += 3'(port_granted[gen] && port_in_range[gen]);
     end
   end
 
