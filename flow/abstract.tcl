@@ -1,10 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 read_libraries
-read_db $out_dir/4_place.odb
+read_db $out_dir/final.odb
 
 # the row routes over the tile on M7 only, so every layer that the tile uses is closed
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }
@@ -17,7 +17,10 @@ close $source
 set copy [open $out_dir/abstract_$corner.sdc w]
 puts $copy [join $lines \n]
 close $copy
+
+# the routed tree and its extracted wires give the model its clock latency at the clock pin
+set ::clock_tree_built 1
 read_sdc $out_dir/abstract_$corner.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $out_dir/final.spef
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib

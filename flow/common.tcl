@@ -13,7 +13,8 @@ if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
 
 set_thread_count $::env(THREADS)
 
-proc read_libraries {} {
+# one corner unless a stage names several; CORNER picks the single one, the slow one by default
+proc read_libraries {{corners {}}} {
     global platform lib_vts macro_lefs macro_libs
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt $lib_vts {
@@ -23,26 +24,34 @@ proc read_libraries {} {
         read_lef $lef
     }
 
-    # one corner a session, the slow one unless CORNER names the fast one
-    set tag [dict create R RVT L LVT SL SLVT]
-    set process [expr {[info exists ::env(CORNER)] && $::env(CORNER) eq "fast" ? "FF" : "SS"}]
-    foreach vt $lib_vts {
-        set v [dict get $tag $vt]
-        foreach group {AO INVBUF OA SIMPLE SEQ} {
-            read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${v}_${process}_nldm_2*.lib*] 0]
-        }
+    if {![llength $corners]} {
+        set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
     }
-    foreach lib $macro_libs {
-        read_liberty $lib
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    set tag [dict create R RVT L LVT SL SLVT]
+    set process [dict create slow SS fast FF typical TT]
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach vt $lib_vts {
+            set v [dict get $tag $vt]
+            foreach group {AO INVBUF OA SIMPLE SEQ} {
+                read_liberty {*}$option [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${v}_[dict get $process $corner]_nldm_2*.lib*] 0]
+            }
+        }
+        foreach lib [dict get $macro_libs $corner] {
+            read_liberty {*}$option $lib
+        }
     }
 
     # cells that synthesis leaves out stay out of repairs too, but scan flops and clock gates may be resized
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* DHL* DLL* SDFL* ASYNC_DFF* *DFFHQNV* *DFFHQNH*}
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners {}}} {
     global out_dir
-    read_libraries
+    read_libraries $corners
     read_db $out_dir/$stage.odb
     read_sdc $::env(SDC)
     source $::platform/setRC.tcl

@@ -12,6 +12,11 @@ ROW_DIR = build/mcol_row
 TILE_LEF = $(TILE_DIR)/mcol_tile.lef
 TILE_LIB = $(TILE_DIR)/mcol_tile_slow.lib
 TILE_FAST_LIB = $(TILE_DIR)/mcol_tile_fast.lib
+TILE_TYPICAL_LIB = $(TILE_DIR)/mcol_tile_typical.lib
+PYTHON_EXE ?= python3
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/report.tcl flow/flow.mk
 
@@ -31,19 +36,28 @@ define run_stage
 	  || { tail -30 $(basename $@).log; exit 1; }
 endef
 
-.PHONY: FORCE layout tile-floorplan tile-pdn tile-gpl tile-place tile-abstract \
-	row-floorplan row-pdn row-gpl row-place layout-pictures tile-check row-check
+.PHONY: FORCE layout tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-final \
+	tile-abstract row-floorplan row-pdn row-gpl row-place row-cts row-grt row-route row-final \
+	layout-pictures tile-check row-check clock-check tile-clock-check row-clock-check
 
-layout: tile-place tile-abstract row-place
+layout: tile-final tile-abstract row-final
 tile-floorplan: $(TILE_DIR)/1_floorplan.odb
 tile-pdn: $(TILE_DIR)/2_pdn.odb
 tile-gpl: $(TILE_DIR)/3_gpl.odb
 tile-place: $(TILE_DIR)/4_place.odb
-tile-abstract: $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB)
+tile-cts: $(TILE_DIR)/5_cts.odb
+tile-grt: $(TILE_DIR)/6_grt.odb
+tile-route: $(TILE_DIR)/7_route.odb
+tile-final: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
+tile-abstract: $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB)
 row-floorplan: $(ROW_DIR)/1_floorplan.odb
 row-pdn: $(ROW_DIR)/2_pdn.odb
 row-gpl: $(ROW_DIR)/3_gpl.odb
 row-place: $(ROW_DIR)/4_place.odb
+row-cts: $(ROW_DIR)/5_cts.odb
+row-grt: $(ROW_DIR)/6_grt.odb
+row-route: $(ROW_DIR)/7_route.odb
+row-final: $(ROW_DIR)/final.odb $(ROW_DIR)/final.gds
 
 # tile
 $(TILE_DIR)/1_floorplan.stamp: flow/floorplan_tile.tcl flow/mcol_tile.cfg.tcl $(FLOW_COMMON) rtl/mcol_pkg.sv \
@@ -67,18 +81,43 @@ $(TILE_DIR)/4_place.stamp: flow/place.tcl $(TILE_DIR)/3_gpl.stamp FORCE
 $(TILE_DIR)/4_place.odb: $(TILE_DIR)/4_place.stamp $(TILE_DIR)/3_gpl.odb
 	$(call run_stage,mcol_tile,,flow/place.tcl)
 
-$(TILE_DIR)/5_abstract.stamp: flow/abstract.tcl $(TILE_DIR)/4_place.stamp FORCE
+$(TILE_DIR)/5_cts.stamp: flow/cts.tcl $(TILE_DIR)/4_place.stamp FORCE
 	$(stamp)
-$(TILE_LEF) $(TILE_LIB) &: $(TILE_DIR)/5_abstract.stamp $(TILE_DIR)/4_place.odb
-	$(call run_stage,mcol_tile,,flow/abstract.tcl)
+$(TILE_DIR)/5_cts.odb: $(TILE_DIR)/5_cts.stamp $(TILE_DIR)/4_place.odb
+	$(call run_stage,mcol_tile,,flow/cts.tcl)
 
-# the fast view in a session of its own, so that no arc takes the slow corner's delays
-$(TILE_FAST_LIB): $(TILE_DIR)/5_abstract.stamp $(TILE_DIR)/4_place.odb
+$(TILE_DIR)/6_grt.stamp: flow/grt.tcl $(TILE_DIR)/5_cts.stamp FORCE
+	$(stamp)
+$(TILE_DIR)/6_grt.odb: $(TILE_DIR)/6_grt.stamp $(TILE_DIR)/5_cts.odb
+	$(call run_stage,mcol_tile,,flow/grt.tcl)
+
+$(TILE_DIR)/7_route.stamp: flow/route.tcl $(TILE_DIR)/6_grt.stamp FORCE
+	$(stamp)
+$(TILE_DIR)/7_route.odb: $(TILE_DIR)/7_route.stamp $(TILE_DIR)/6_grt.odb
+	$(call run_stage,mcol_tile,,flow/route.tcl)
+
+$(TILE_DIR)/final.stamp: flow/finish.tcl $(TILE_DIR)/7_route.stamp FORCE
+	$(stamp)
+$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/final.stamp $(TILE_DIR)/7_route.odb
+	$(call run_stage,mcol_tile,,flow/finish.tcl)
+
+$(TILE_DIR)/final.gds: flow/gds.py $(TILE_DIR)/final.def
+	$(PYTHON_EXE) flow/gds.py --tech $(ASAP7)/KLayout/asap7.lyt --lef $(CELL_LEFS) --gds $(CELL_GDS) \
+	  --top mcol_tile $(TILE_DIR)/final.def $@ > $(TILE_DIR)/gds.log 2>&1 || { tail -20 $(TILE_DIR)/gds.log; exit 1; }
+
+# views of the routed tile for the row, each corner in a session of its own so that no arc takes another corner's delays
+$(TILE_DIR)/views.stamp: flow/abstract.tcl $(TILE_DIR)/final.stamp FORCE
+	$(stamp)
+$(TILE_LEF) $(TILE_LIB) &: $(TILE_DIR)/views.stamp $(TILE_DIR)/final.odb
+	$(call run_stage,mcol_tile,,flow/abstract.tcl,slow)
+$(TILE_FAST_LIB): $(TILE_DIR)/views.stamp $(TILE_DIR)/final.odb
 	$(call run_stage,mcol_tile,,flow/abstract.tcl,fast)
+$(TILE_TYPICAL_LIB): $(TILE_DIR)/views.stamp $(TILE_DIR)/final.odb
+	$(call run_stage,mcol_tile,,flow/abstract.tcl,typical)
 
 # row, on the tile's abstract and timing model
 $(ROW_DIR)/1_floorplan.stamp: flow/floorplan_row.tcl flow/mcol_row.cfg.tcl $(FLOW_COMMON) rtl/mcol_pkg.sv \
-		constraints/mcol_row_func.sdc $(ROW_NETLIST) $(TILE_LEF) $(TILE_LIB) FORCE
+		constraints/mcol_row_func.sdc $(ROW_NETLIST) $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) FORCE
 	$(stamp)
 $(ROW_DIR)/1_floorplan.odb: $(ROW_DIR)/1_floorplan.stamp
 	$(call run_stage,mcol_row,$(ROW_NETLIST),flow/floorplan_row.tcl)
@@ -97,6 +136,32 @@ $(ROW_DIR)/4_place.stamp: flow/place.tcl $(ROW_DIR)/3_gpl.stamp FORCE
 	$(stamp)
 $(ROW_DIR)/4_place.odb: $(ROW_DIR)/4_place.stamp $(ROW_DIR)/3_gpl.odb
 	$(call run_stage,mcol_row,,flow/place.tcl)
+
+$(ROW_DIR)/5_cts.stamp: flow/cts.tcl $(ROW_DIR)/4_place.stamp FORCE
+	$(stamp)
+$(ROW_DIR)/5_cts.odb: $(ROW_DIR)/5_cts.stamp $(ROW_DIR)/4_place.odb
+	$(call run_stage,mcol_row,,flow/cts.tcl)
+
+$(ROW_DIR)/6_grt.stamp: flow/grt.tcl $(ROW_DIR)/5_cts.stamp FORCE
+	$(stamp)
+$(ROW_DIR)/6_grt.odb: $(ROW_DIR)/6_grt.stamp $(ROW_DIR)/5_cts.odb
+	$(call run_stage,mcol_row,,flow/grt.tcl)
+
+$(ROW_DIR)/7_route.stamp: flow/route.tcl $(ROW_DIR)/6_grt.stamp FORCE
+	$(stamp)
+$(ROW_DIR)/7_route.odb: $(ROW_DIR)/7_route.stamp $(ROW_DIR)/6_grt.odb
+	$(call run_stage,mcol_row,,flow/route.tcl)
+
+$(ROW_DIR)/final.stamp: flow/finish.tcl $(ROW_DIR)/7_route.stamp FORCE
+	$(stamp)
+$(ROW_DIR)/final.odb $(ROW_DIR)/final.def $(ROW_DIR)/final.v $(ROW_DIR)/final.spef &: $(ROW_DIR)/final.stamp $(ROW_DIR)/7_route.odb
+	$(call run_stage,mcol_row,,flow/finish.tcl)
+
+# the tiles' layouts come from the tile's own GDS; the SRAM ships a LEF view only and stays an abstract
+$(ROW_DIR)/final.gds: flow/gds.py $(ROW_DIR)/final.def $(TILE_DIR)/final.gds
+	$(PYTHON_EXE) flow/gds.py --tech $(ASAP7)/KLayout/asap7.lyt --lef $(CELL_LEFS) $(TILE_LEF) $(ASAP7)/lef/fakeram_256x64.lef \
+	  --gds $(CELL_GDS) $(TILE_DIR)/final.gds --allow-empty fakeram_256x64 \
+	  --top mcol_row $(ROW_DIR)/final.def $@ > $(ROW_DIR)/gds.log 2>&1 || { tail -20 $(ROW_DIR)/gds.log; exit 1; }
 
 # pictures, drawn by OpenROAD from the placed DEF
 layout-pictures: $(TILE_DIR)/4_place.odb $(ROW_DIR)/4_place.odb

@@ -1,7 +1,12 @@
 # libraries
 set lib_vts {R L SL}
 set macro_lefs [list $::env(TILE_LEF) $platform/lef/fakeram_256x64.lef]
-set macro_libs [list $::env(TILE_LIB) $platform/lib/NLDM/fakeram_256x64.lib]
+set tile_views [file dirname $::env(TILE_LEF)]
+set sram_lib $platform/lib/NLDM/fakeram_256x64.lib
+set macro_libs [dict create \
+    slow [list $tile_views/mcol_tile_slow.lib $sram_lib] \
+    fast [list $tile_views/mcol_tile_fast.lib $sram_lib] \
+    typical [list $tile_views/mcol_tile_typical.lib $sram_lib]]
 
 # floorplan
 set tiles 8

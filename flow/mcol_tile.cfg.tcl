@@ -1,7 +1,7 @@
 # libraries
 set lib_vts {R L SL}
 set macro_lefs {}
-set macro_libs {}
+set macro_libs {slow {} fast {} typical {}}
 
 # floorplan
 set utilization 0.58
@@ -40,3 +40,21 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set density 0.70
 set max_utilization 80
+
+# clock tree
+set clock_rc_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 50
+set clock_max_slew 60
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set hold_margin 10
+
+# routing
+set route_layers M1-M6
+set route_iterations 64
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set hold_margin_routed 5

@@ -4,7 +4,7 @@ proc picoseconds {seconds} {
     expr {$seconds * 1e12}
 }
 
-proc report_stage {stage} {
+proc report_stage {stage {congestion 1}} {
     global out_dir design
     set file $out_dir/$stage.rpt
     set block [ord::get_db_block]
@@ -38,6 +38,8 @@ proc report_stage {stage} {
     set channel [open $out_dir/$stage.paths.rpt w]
     puts $channel $paths
     close $channel
+
+    if {!$congestion} return
 
     # routing demand on a throw-away global route; the report lists each crowded gcell
     set congestion $out_dir/$stage.congestion.rpt

@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/report.tcl
+
+file delete $out_dir/final.rpt
+load_stage 7_route {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# every gap in the rows gets a filler; decap cells are left out, because their metal can break spacing to routed wires
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# the database and DEF are written ahead of extraction, which drops the router's patches
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/final.spef
+report_stage final 0

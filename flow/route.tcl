@@ -1,0 +1,19 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/report.tcl
+
+file delete $out_dir/route.rpt
+load_stage 6_grt {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the saved design keeps no guides, so the global route is made again from the repaired placement
+global_route -congestion_report_file $out_dir/route.congestion.rpt
+detailed_route -output_drc $out_dir/route.drc.rpt -droute_end_iter $route_iterations -verbose 1
+run_hook post_route
+
+save_stage 7_route
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage route 0
