@@ -22,7 +22,7 @@ module mcol_fifo #(
   logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [COUNT_BITS-1:0]       count;
 
-  // entries change on a push, which needs an arriving request, and on a pop
+  // entries change on a push, which needs an arriving request, or a pop
   mcol_clock_gate u_gate (
     .clk(tile_clk),
     .enable(!rst_n || arriving || nonempty),
@@ -30,7 +30,7 @@ module mcol_fifo #(
     .gated_clk(entry_clk)
   );
 
-  // entries shift toward the head, so the head is a register and not a mux
+  // shift toward the head, which is then a flop and not a mux
   always_ff @(posedge entry_clk) begin
     for (int index = 0; index < DEPTH; index++) begin
       if (pop) begin
@@ -47,7 +47,7 @@ module mcol_fifo #(
 
   assign head = entries[0];
 
-  // count and flags stay on the root clock, they open the tile gate
+  // count and flags on the root clock, because they feed the tile gate
   always_comb begin
     nonempty_next = nonempty;
     if (push && !pop) begin

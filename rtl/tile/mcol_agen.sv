@@ -85,9 +85,8 @@ module mcol_agen #(
   );
 
   // step control
-  // every choice below is made as if unstalled, and stall_in only gates the
-  // final enable, so that the stall reaches the frozen registers through two
-  // gates
+  // Every choice is made as if unstalled and stall_in gates only the final
+  // enable, which keeps the stall within two gates of the frozen registers.
   assign take = active && (!store_mode || store_valid);
   assign final_access = zero0 && zero1 && zero2;
   assign start_now = start && !running && shadow_valid;
@@ -97,7 +96,7 @@ module mcol_agen #(
   assign switch_now = update && switch_select;
   assign finish = update && take && final_access && !shadow_valid;
 
-  // running is active or waiting, kept as a flop of its own for the status port
+  // running duplicates active or waiting for the status port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -144,8 +143,7 @@ module mcol_agen #(
   end
 
   // loop counters and address, frozen
-  // each counter carries a registered zero flag, so that the wrap selects
-  // come straight from flops and not from a 16-bit compare
+  // Registered zero flags drive the wrap selects in place of 16-bit compares.
   assign inner_next = inner_base + stride1;
   assign outer_next = outer_base + stride2;
 

@@ -31,7 +31,7 @@ module mcol_bank #(
   assign write_enable = access_valid && access_write && access_in_range;
   assign read_enable = access_valid && !access_write;
 
-  // one gate per word row, so a write clocks 16 flops
+  // one clock gate per word row
   for (genvar row = 0; row < BANK_DEPTH; row++) begin : g_row
     mcol_clock_gate u_gate (
       .clk(tile_clk),
@@ -53,8 +53,9 @@ module mcol_bank #(
     assign words[row] = word;
   end
 
-  // the read register holds the row, and the word is selected in the next
-  // cycle; no write lands at the end of a read cycle, so the word is the same
+  // The read register holds the row and the word is selected in the next
+  // cycle. A bank that served a read takes no write at the end of that cycle,
+  // which leaves the word unchanged.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;

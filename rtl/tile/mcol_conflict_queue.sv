@@ -32,7 +32,7 @@ module mcol_conflict_queue (
   logic [WIDTH-1:0] issue_entry;
   logic [WIDTH-1:0] head;
 
-  // queue head first, so the port keeps its order
+  // queue head ahead of the issue register
   assign presented = issue_valid && !stall_in;
   assign issue_entry = {issue_write, issue_addr, issue_wdata, issue_in_range, issue_tag};
   assign port_valid = nonempty || presented;

@@ -13,7 +13,8 @@ module mcol_response_crossbar (
   localparam int BANKS = mcol_pkg::BANKS;
   localparam int GENERATORS = mcol_pkg::GENERATORS;
 
-  // a port has at most one read in flight per cycle, so or-ing is a select
+  // A port has at most one read arriving per cycle, and the or acts as a
+  // select.
   always_comb begin
     fill_valid = 1'b0;
     fill_data = '0;

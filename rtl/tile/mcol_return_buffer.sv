@@ -19,7 +19,8 @@ module mcol_return_buffer (
   logic [1:0]       slot_valid;
   logic [1:0][15:0] slot_word;
 
-  // the pointer must step in every unstalled cycle while a read is in flight
+  // The pointer must step in every unstalled cycle while a read is in flight,
+  // and the gate stays open for that time.
   mcol_clock_gate u_gate (
     .clk(tile_clk),
     .enable(!rst_n || issue_read || busy),
@@ -29,7 +30,7 @@ module mcol_return_buffer (
 
   assign busy = slot_valid != '0;
 
-  // lane pointer, frozen; it is also the tag of the read issued now
+  // lane pointer, frozen, and the tag of the read presented now
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       pointer <= 1'b0;

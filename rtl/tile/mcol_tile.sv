@@ -277,7 +277,6 @@ module mcol_tile #(
   );
 
   // status
-  // conflict_out gets a register of its own, so the port sees a flop and no gate
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       conflict_out <= 1'b0;
@@ -286,7 +285,7 @@ module mcol_tile #(
     end
   end
 
-  // an out-of-range access reaches no word, so it is not counted
+  // accesses that reached a word
   always_comb begin
     access_count = '0;
     for (int gen = 0; gen < GENERATORS; gen++) begin
