@@ -52,7 +52,7 @@ module mcol_row_ctx_slice #(
     end
   end
 
-  // descriptor data, clocked only for a word to this tile
+  // descriptor fields, read only with ctx_load, clocked only for a word to this tile
   mcol_clock_gate u_data_clock_gate (
     .clk(clk),
     .enable(!row_rst_n || ctx_valid),
@@ -61,15 +61,9 @@ module mcol_row_ctx_slice #(
   );
 
   always_ff @(posedge data_clk) begin
-    if (!row_rst_n) begin
-      ctx_gen <= '0;
-      ctx_word <= 1'b0;
-      ctx_data <= '0;
-    end else begin
-      ctx_gen <= bus_gen;
-      ctx_word <= bus_word;
-      ctx_data <= bus_data;
-    end
+    ctx_gen <= bus_gen;
+    ctx_word <= bus_word;
+    ctx_data <= bus_data;
   end
 
   always_ff @(posedge clk) begin

@@ -319,22 +319,23 @@ module mcol_row_sequencer
       bus_tile <= '0;
       bus_load <= 1'b0;
       bus_start <= 1'b0;
-      bus_gen <= '0;
-      bus_word <= 1'b0;
-      bus_data <= '0;
     end else begin
       bus_valid <= op == OP_WORD0 || op == OP_WORD1 || op == OP_START;
       bus_all <= op == OP_START;
       bus_tile <= op_gen[4:2];
       bus_load <= data_op == OP_WORD0 || data_op == OP_WORD1;
       bus_start <= data_op == OP_START;
-      bus_gen <= data_gen[1:0];
-      bus_word <= data_op == OP_WORD1;
-      if (data_op == OP_START) begin
-        bus_data <= 64'(start_set);
-      end else if (data_op == OP_WORD0 || data_op == OP_WORD1) begin
-        bus_data <= sram_rdata;
-      end
+    end
+  end
+
+  // bus fields, read only behind bus_valid; the SRAM output is taken only in a read's data cycle
+  always_ff @(posedge sequencer_clk) begin
+    bus_gen <= data_gen[1:0];
+    bus_word <= data_op == OP_WORD1;
+    if (data_op == OP_START) begin
+      bus_data <= 64'(start_set);
+    end else if (data_op == OP_WORD0 || data_op == OP_WORD1) begin
+      bus_data <= sram_rdata;
     end
   end
 

@@ -95,18 +95,12 @@ module mcol_row_stream_slice
   always_ff @(posedge slice_clk) begin
     if (!row_rst_n) begin
       fp_valid <= 1'b0;
-      fp_write <= 1'b0;
-      fp_addr <= '0;
-      fp_wdata <= '0;
       prefer_drain <= 1'b0;
       fill_range <= 1'b0;
       drain_range <= 1'b0;
     end else begin
       if (port_free) begin
         fp_valid <= issue_fill || issue_drain;
-        fp_write <= issue_fill;
-        fp_addr <= issue_fill ? fill_address : drain_address;
-        fp_wdata <= fill_queue[fill_read_pointer];
       end
       if (issue_fill || issue_drain) begin
         prefer_drain <= issue_fill;
@@ -116,30 +110,41 @@ module mcol_row_stream_slice
     end
   end
 
+  // request fields, read only with fp_valid
+  always_ff @(posedge slice_clk) begin
+    if (port_free) begin
+      fp_write <= issue_fill;
+      fp_addr <= issue_fill ? fill_address : drain_address;
+      fp_wdata <= fill_queue[fill_read_pointer];
+    end
+  end
+
   // fill queue, fed from the port register one cycle after the handshake
   always_ff @(posedge slice_clk) begin
     if (!row_rst_n) begin
-      fill_word <= '0;
-      fill_queue <= '0;
       fill_write_pointer <= '0;
       fill_read_pointer <= '0;
       fill_used <= '0;
-      fill_address <= '0;
     end else begin
-      fill_word <= fill_data;
       if (fill_take) begin
-        fill_queue[fill_write_pointer] <= fill_word;
         fill_write_pointer <= fill_write_pointer + 1'b1;
       end
       if (issue_fill) begin
         fill_read_pointer <= fill_read_pointer + 1'b1;
       end
       fill_used <= fill_used + (FILL_BITS + 1)'(fill_take) - (FILL_BITS + 1)'(issue_fill);
-      if (fill_start) begin
-        fill_address <= fill_base;
-      end else if (issue_fill) begin
-        fill_address <= fill_address + fill_step;
-      end
+    end
+  end
+
+  always_ff @(posedge slice_clk) begin
+    fill_word <= fill_data;
+    if (fill_take) begin
+      fill_queue[fill_write_pointer] <= fill_word;
+    end
+    if (fill_start) begin
+      fill_address <= fill_base;
+    end else if (issue_fill) begin
+      fill_address <= fill_address + fill_step;
     end
   end
 
@@ -150,20 +155,23 @@ module mcol_row_stream_slice
   always_ff @(posedge slice_clk) begin
     if (!row_rst_n) begin
       drain_owed <= '0;
-      drain_address <= '0;
-      return_buffer <= '0;
       return_write_pointer <= '0;
     end else begin
       drain_owed <= drain_owed + (RETURN_BITS + 1)'(drain_token) - (RETURN_BITS + 1)'(issue_drain);
-      if (drain_start) begin
-        drain_address <= drain_base;
-      end else if (issue_drain) begin
-        drain_address <= drain_address + drain_step;
-      end
       if (fp_rdata_valid) begin
-        return_buffer[return_write_pointer] <= fp_rdata;
         return_write_pointer <= return_write_pointer + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge slice_clk) begin
+    if (drain_start) begin
+      drain_address <= drain_base;
+    end else if (issue_drain) begin
+      drain_address <= drain_address + drain_step;
+    end
+    if (fp_rdata_valid) begin
+      return_buffer[return_write_pointer] <= fp_rdata;
     end
   end
 
@@ -178,12 +186,14 @@ module mcol_row_stream_slice
 
   always_ff @(posedge drain_clk) begin
     if (!row_rst_n) begin
-      drain_data <= '0;
       return_read_pointer <= '0;
     end else begin
-      drain_data <= return_buffer[return_read_pointer];
       return_read_pointer <= return_read_pointer + 1'b1;
     end
+  end
+
+  always_ff @(posedge drain_clk) begin
+    drain_data <= return_buffer[return_read_pointer];
   end
 
   assign drain_arrive = fp_rdata_valid;
