@@ -1,0 +1,174 @@
+`timescale 1ns/1ps
+
+module mcol_axi_master (
+  input  logic        clk,
+  input  logic        clk_axi_en,
+
+  output logic        axi_awvalid,
+  input  logic        axi_awready,
+  output logic [7:0]  axi_awaddr,
+  output logic        axi_wvalid,
+  input  logic        axi_wready,
+  output logic [31:0] axi_wdata,
+  output logic [3:0]  axi_wstrb,
+  input  logic        axi_bvalid,
+  output logic        axi_bready,
+  input  logic [1:0]  axi_bresp,
+  output logic        axi_arvalid,
+  input  logic        axi_arready,
+  output logic [7:0]  axi_araddr,
+  input  logic        axi_rvalid,
+  output logic        axi_rready,
+  input  logic [31:0] axi_rdata,
+  input  logic [1:0]  axi_rresp
+);
+
+  real period_ns = 0.943;
+
+  // chance in percent of an idle clk_axi cycle before a channel moves
+  int unsigned gap_pct = 0;
+
+  // a pending transfer gives up at its next edge
+  bit abandon = 0;
+
+  // keeps rready low, so read data waits at the row's outputs
+  bit hold_rready = 0;
+
+  // sampled at the falling edge before each rising edge of clk
+  logic edge_next = 0;
+  logic aw_taken = 0;
+  logic w_taken = 0;
+  logic b_taken = 0;
+  logic ar_taken = 0;
+  logic r_taken = 0;
+  logic [1:0] b_resp = '0;
+  logic [1:0] r_resp = '0;
+  logic [31:0] r_data = '0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    axi_awvalid = 0;
+    axi_awaddr = '0;
+    axi_wvalid = 0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1;
+    axi_arvalid = 0;
+    axi_araddr = '0;
+    axi_rready = 1;
+  end
+
+  always @(negedge clk) begin
+    edge_next = clk_axi_en;
+    aw_taken = axi_awvalid && axi_awready;
+    w_taken = axi_wvalid && axi_wready;
+    b_taken = axi_bvalid && axi_bready;
+    ar_taken = axi_arvalid && axi_arready;
+    r_taken = axi_rvalid && axi_rready;
+    b_resp = axi_bresp;
+    r_resp = axi_rresp;
+    r_data = axi_rdata;
+  end
+
+  // returns a quarter period after the next clk_axi edge, which is where the
+  // master changes its outputs; the sampled flags describe that edge
+  task automatic next_edge();
+    do @(posedge clk); while (!edge_next);
+    #(period_ns / 4.0);
+  endtask
+
+  function automatic bit idle_cycle();
+    return gap_pct != 0 && $urandom_range(99) < gap_pct;
+  endfunction
+
+  task automatic write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                       output logic [1:0] response, output bit completed);
+    bit address_done = 0;
+    bit data_done = 0;
+    response = 2'bxx;
+    completed = 0;
+    next_edge();
+
+    // address and data in either order or together
+    while (!(address_done && data_done)) begin
+      if (!address_done && !axi_awvalid && !idle_cycle()) begin
+        axi_awvalid = 1;
+        axi_awaddr = address;
+      end
+      if (!data_done && !axi_wvalid && !idle_cycle()) begin
+        axi_wvalid = 1;
+        axi_wdata = data;
+        axi_wstrb = strobe;
+      end
+      next_edge();
+      if (abandon) begin
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        return;
+      end
+      if (axi_awvalid && aw_taken) begin
+        address_done = 1;
+        axi_awvalid = 0;
+      end
+      if (axi_wvalid && w_taken) begin
+        data_done = 1;
+        axi_wvalid = 0;
+      end
+    end
+
+    // response
+    axi_bready = !idle_cycle();
+    forever begin
+      next_edge();
+      if (abandon) begin
+        axi_bready = 1;
+        return;
+      end
+      if (axi_bready && b_taken) begin
+        response = b_resp;
+        completed = 1;
+        axi_bready = 1;
+        return;
+      end
+      axi_bready = !idle_cycle();
+    end
+  endtask
+
+  task automatic read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                      output bit completed);
+    data = 'x;
+    response = 2'bxx;
+    completed = 0;
+    next_edge();
+    while (idle_cycle()) next_edge();
+    axi_arvalid = 1;
+    axi_araddr = address;
+    forever begin
+      next_edge();
+      if (abandon) begin
+        axi_arvalid = 0;
+        return;
+      end
+      if (ar_taken) break;
+    end
+    axi_arvalid = 0;
+
+    axi_rready = !hold_rready && !idle_cycle();
+    forever begin
+      next_edge();
+      if (abandon) begin
+        axi_rready = 1;
+        return;
+      end
+      if (axi_rready && r_taken) begin
+        data = r_data;
+        response = r_resp;
+        completed = 1;
+        axi_rready = 1;
+        return;
+      end
+      axi_rready = !hold_rready && !idle_cycle();
+    end
+  endtask
+
+endmodule

@@ -1,0 +1,663 @@
+  // contents for every word of every tile
+  task automatic fill_everything();
+    fill_start(16'd0, 16'd1, 8 * depth);
+    fill_wait(64 * depth);
+    wait_streams_idle();
+  endtask
+
+  task automatic drain_check(logic [15:0] base, logic [15:0] step, int count);
+    drain_start(base, step, count);
+    drain_wait(64 * count + 200);
+  endtask
+
+  function automatic logic [31:0] tile_mask(int first, int count);
+    logic [31:0] mask = '0;
+    for (int tile = first; tile < first + count; tile++) mask[4*tile +: 4] = 4'hF;
+    return mask;
+  endfunction
+
+  task automatic open_window();
+    window_accesses = 0;
+    window_cycles = 0;
+    window_open = 1;
+  endtask
+
+  task automatic close_window(string name);
+    window_open = 0;
+    $display("FIGURE %s_start_ns %0.1f", name, $realtime - window_cycles * period_ns);
+    $display("FIGURE %s_end_ns %0.1f", name, $realtime);
+  endtask
+
+  // banks 0 and 1 are loaded and banks 2 and 3 stored by generators 0 to 3,
+  // so banks 4 to 7 are free for the streams
+  task automatic stationary_chains(int minimum, int chain_base);
+    for (int generator = 0; generator < GENERATORS; generator++) begin
+      bit store = generator >= 2;
+      int index = chain_base + 4 * generator;
+      put_descriptor(index + 0, linked(stationary(generator, store, 0, minimum), index + 1));
+      put_descriptor(index + 1, linked(stationary(generator, store, 1, minimum), -1));
+      put_descriptor(index + 2, linked(stationary(generator, store, 1, minimum), index + 3));
+      put_descriptor(index + 3, linked(stationary(generator, store, 0, minimum), -1));
+    end
+  endtask
+
+  function automatic void stationary_pointers(ref logic [6:0] pointers [LANES], input int chain_base);
+    for (int lane = 0; lane < LANES; lane++)
+      pointers[lane] = 7'(chain_base + 4 * (lane % GENERATORS) + ((lane / GENERATORS) % 2 == 0 ? 0 : 2));
+  endfunction
+
+  task automatic wait_first_word(int limit);
+    int waited = 0;
+    while (group_first_cycle < 0 && waited < limit) begin
+      drive_point();
+      waited++;
+    end
+    if (group_first_cycle < 0) fail($sformatf("no load word within %0d cycles of START", limit));
+  endtask
+
+  // sustained full load with both streams running
+  task automatic test_workload();
+    logic [6:0] pointers [LANES];
+    int window_length = 384;
+    real rate;
+
+    fill_everything();
+    stationary_chains(256, 0);
+    stationary_pointers(pointers, 0);
+    set_pointers(pointers);
+    axi_write(REG_FILL_BASE, 32'd4);
+    axi_write(REG_FILL_STEP, 32'd8);
+    axi_write(REG_FILL_COUNT, 32'(depth));
+    axi_write(REG_DRAIN_BASE, 32'd5);
+    axi_write(REG_DRAIN_STEP, 32'd8);
+    axi_write(REG_DRAIN_COUNT, 32'(depth));
+    stall_allowed = 0;
+
+    axi_write(REG_START_MASK, '1);
+    command(CMD_START);
+    wait_first_word(400);
+    feed_store_lanes('1);
+    cycles(8);
+    open_window();
+
+    // restart each stream as soon as its transfer ends
+    while (window_cycles < window_length) begin
+      if (!fill_active && u_fill.pending() == 0) begin
+        repeat (depth) u_fill.push({$urandom, $urandom, $urandom, $urandom});
+        command(CMD_FILL_START);
+      end
+      if (!drain_active) command(CMD_DRAIN_START);
+      drive_point();
+    end
+    rate = real'(window_accesses) / real'(window_cycles);
+    close_window("workload");
+    $display("FIGURE accesses_per_cycle %0.2f", rate);
+    if (rate < 31.0) fail($sformatf("workload: %0.2f accesses per cycle, at least 31 required", rate));
+
+    wait_generators(4000);
+    fill_wait(64 * depth);
+    drain_wait(64 * depth);
+    wait_streams_idle();
+    stall_allowed = 1;
+
+    for (int bank = 2; bank < 5; bank++) drain_check(16'(bank), 16'd8, depth);
+    check_stickies();
+    check_counters();
+  endtask
+
+  // two tiles at full load, six idle, no streams
+  task automatic test_two_tiles();
+    logic [6:0] pointers [LANES];
+    fill_everything();
+    stationary_chains(256, 0);
+    stationary_pointers(pointers, 0);
+    set_pointers(pointers);
+    stall_allowed = 0;
+    axi_write(REG_START_MASK, tile_mask(0, 2));
+    command(CMD_START);
+    wait_first_word(400);
+    feed_store_lanes(tile_mask(0, 2));
+    cycles(8);
+    open_window();
+    cycles(384);
+    $display("FIGURE two_tiles_accesses_per_cycle %0.2f", real'(window_accesses) / real'(window_cycles));
+    close_window("two_tiles");
+    wait_generators(4000);
+    stall_allowed = 1;
+    drain_check(16'd2, 16'd8, depth);
+    drain_check(16'd3, 16'd8, depth);
+    check_stickies();
+    check_counters();
+  endtask
+
+  // descriptors loaded into idle tiles, which must capture them; then a
+  // window with descriptors loaded and no requests
+  task automatic test_idle();
+    logic [6:0] pointers [LANES];
+    stall_allowed = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      put_descriptor(lane, linked(linear(16'(lane % GENERATORS + 8 * $urandom_range(depth - 16)), 8, 16), -1));
+      pointers[lane] = 7'(lane);
+    end
+    set_pointers(pointers);
+
+    // banks were cleared by the reset
+    run_generators('1, 400);
+    wait_generators_idle();
+
+    open_window();
+    cycles(1200);
+    close_window("idle");
+
+    fill_everything();
+    for (int lane = 0; lane < LANES; lane++) pointers[lane] = 7'(LANES - 1 - lane);
+    set_pointers(pointers);
+    run_generators('1, 400);
+    wait_generators_idle();
+    check_stickies();
+    check_counters();
+  endtask
+
+  // stride 1 from bases 0, 2, 4 and 6 never meets if the four start together
+  task automatic test_common_start();
+    logic [6:0] pointers [LANES];
+    int bases [GENERATORS] = '{0, 2, 4, 6};
+    int count = 8 * depth - 8;
+    fill_everything();
+    for (int generator = 0; generator < GENERATORS; generator++) begin
+      put_descriptor(2 * generator, linked(linear(16'(bases[generator]), 1, count), 2 * generator + 1));
+      put_descriptor(2 * generator + 1, linked(linear(16'(bases[generator]), 1, count), -1));
+    end
+    // every tile takes the bases in another order
+    for (int lane = 0; lane < LANES; lane++)
+      pointers[lane] = 7'(2 * (((lane % GENERATORS) + lane / GENERATORS) % GENERATORS));
+    set_pointers(pointers);
+    stall_allowed = 0;
+    run_generators('1, 4 * count);
+    stall_allowed = 1;
+    check_stickies();
+    check_counters();
+
+    // the same in one tile alone
+    stall_allowed = 0;
+    run_generators(tile_mask(3, 1), 4 * count);
+    stall_allowed = 1;
+    check_stickies();
+    check_counters();
+  endtask
+
+  // load ports that collide from the first access, queues at depth, stores
+  // held through stalls, and a drain running under the stall
+  task automatic test_conflicts();
+    logic [6:0] pointers [LANES];
+    int count = 8 * depth - 32;
+    fill_everything();
+
+    // tile 0: two loads on bases equal mod 8
+    put_descriptor(0, linked(linear(16'd0, 1, count), -1));
+    put_descriptor(1, linked(linear(16'd8, 1, count), -1));
+    // tile 1: four loads on one bank at every access
+    put_descriptor(2, linked(linear(16'd16, 1, count), -1));
+    put_descriptor(3, linked(linear(16'd24, 1, count), -1));
+    // tile 2: four loads that stay on bank 0
+    put_descriptor(4, linked(linear(16'd0, 8, depth - 3), -1));
+    put_descriptor(5, linked(linear(16'd8, 8, depth - 3), -1));
+    put_descriptor(6, linked(linear(16'd16, 8, depth - 3), -1));
+    put_descriptor(7, linked(linear(16'd24, 8, depth - 3), -1));
+    // tile 3: two stores on bank 0, two loads on bank 1
+    put_descriptor(8, linked(linear(16'd0, 16, depth / 2, 1), -1));
+    put_descriptor(9, linked(linear(16'd8, 16, depth / 2, 1), -1));
+    put_descriptor(10, linked(linear(16'd1, 16, depth / 2), -1));
+    put_descriptor(11, linked(linear(16'd9, 16, depth / 2), -1));
+    // tile 4: a store and three loads on bank 6, on rows of their own
+    put_descriptor(12, linked(linear(16'd6, 32, depth / 4, 1), -1));
+    put_descriptor(13, linked(linear(16'd14, 32, depth / 4), -1));
+    put_descriptor(14, linked(linear(16'd22, 32, depth / 4), -1));
+    put_descriptor(15, linked(linear(16'd30, 32, depth / 4), -1));
+
+    foreach (pointers[lane]) pointers[lane] = 7'd0;
+    pointers[0] = 0;
+    pointers[1] = 1;
+    pointers[4] = 0;
+    pointers[5] = 1;
+    pointers[6] = 2;
+    pointers[7] = 3;
+    for (int generator = 0; generator < GENERATORS; generator++) begin
+      pointers[8 + generator] = 7'(4 + generator);
+      pointers[12 + generator] = 7'(8 + generator);
+      pointers[16 + generator] = 7'(12 + generator);
+    end
+    set_pointers(pointers);
+
+    // the drain reads bank 7, which only the stream touches, under the stall
+    expect_collision = 1;
+    start_generators(32'h000F_FFF3);
+    wait_first_word(400);
+    drain_start(16'd7, 16'd8, depth);
+    wait_generators(16 * count);
+    expect_collision = 0;
+    drain_wait(64 * depth);
+    wait_streams_idle();
+    if (stall_total == 0) fail("conflicts: the colliding generators never raised stall_out");
+
+    drain_check(16'd0, 16'd16, depth / 2);
+    drain_check(16'd8, 16'd16, depth / 2);
+    drain_check(16'd6, 16'd32, depth / 4);
+    check_stickies();
+    check_counters();
+  endtask
+
+  // 32 short descriptors outrun the refill; at the minimum length with
+  // window traffic throughout, no generator waits and no beat is dropped
+  task automatic test_short();
+    logic [6:0] pointers [LANES];
+    bit any_wait = 0;
+    bit done = 0;
+    fill_everything();
+
+    for (int generator = 0; generator < GENERATORS; generator++)
+      for (int link = 0; link < 4; link++)
+        put_descriptor(4 * generator + link, linked(stationary(generator, 0, link % 2, 32), link == 3 ? -1 : 4 * generator + link + 1));
+    for (int lane = 0; lane < LANES; lane++) pointers[lane] = 7'(4 * (lane % GENERATORS));
+    set_pointers(pointers);
+    waits_allowed = 1;
+    run_generators('1, 4000);
+    for (int lane = 0; lane < LANES; lane++) any_wait |= gap_seen[lane];
+    if (!any_wait) fail("short descriptors: no lane waited although 32 generators switch every 32 cycles");
+    check_stickies();
+    waits_allowed = 0;
+
+    // three descriptors of the minimum length per generator
+    for (int generator = 0; generator < GENERATORS; generator++)
+      for (int link = 0; link < 3; link++)
+        put_descriptor(16 + 3 * generator + link,
+                       linked(stationary(generator, generator >= 2, link % 2, MIN_DESCRIPTOR_CYCLES),
+                              link == 2 ? -1 : 16 + 3 * generator + link + 1));
+    for (int word = 200; word < SRAM_WORDS; word++) put_sram_word(word, {$urandom, $urandom});
+    for (int lane = 0; lane < LANES; lane++) pointers[lane] = 7'(16 + 3 * (lane % GENERATORS));
+    set_pointers(pointers);
+    u_column.gap_pct = 0;
+    start_generators('1);
+    fork
+      wait_generators(4000);
+      begin
+        // window reads and writes for as long as the generators run
+        while (pending_accesses() != 0) begin
+          int word = 200 + $urandom_range(SRAM_WORDS - 201);
+          axi_write(REG_WIN_ADDR, 32'(word));
+          axi_check(REG_WIN_LO);
+          axi_check(REG_WIN_HI);
+          if ($urandom_range(3) == 0) begin
+            axi_write(REG_WIN_LO, $urandom);
+            axi_write(REG_WIN_HI, $urandom);
+          end
+        end
+      end
+    join
+    if (gaps) u_column.gap_pct = 20;
+    for (int bank = 2; bank < 4; bank++) drain_check(16'(bank), 16'd8, depth);
+    check_stickies();
+  endtask
+
+  // out-of-range rows read zero, drop writes and set the sticky bits
+  task automatic test_range();
+    logic [6:0] pointers [LANES];
+    int top = 8 * depth;
+    fill_everything();
+
+    put_descriptor(0, linked(linear(16'(top - 4), 1, 8), -1));
+    put_descriptor(1, linked(linear(16'd3, -1, 8), -1));
+    put_descriptor(2, linked(linear(16'(top), 1, 8, 1), -1));
+    put_descriptor(3, linked(linear(16'd40, 1, 16), -1));
+    put_descriptor(4, linked(linear(16'h8000, 8, 4), -1));
+    put_descriptor(5, linked(linear(16'hFFF8, 1, 8, 1), -1));
+    put_descriptor(6, linked(linear(16'(top - 8), 8, 3, 1), -1));
+    foreach (pointers[lane]) pointers[lane] = 7'(lane < 7 ? lane : 0);
+    set_pointers(pointers);
+    run_generators(32'h0000_007F, 2000);
+
+    // nothing aliased into rows in range
+    drain_check(16'd0, 16'd1, 16);
+    drain_check(16'(top - 16), 16'd1, 16);
+    check_stickies();
+
+    // streams past the last row
+    fill_start(16'(top - 2), 16'd1, 4);
+    fill_wait(400);
+    wait_streams_idle();
+    check_stickies();
+    drain_check(16'(top - 2), 16'd1, 4);
+    wait_streams_idle();
+    check_stickies();
+    drain_check(16'hFFFF, 16'd1, 3);
+    wait_streams_idle();
+    check_stickies();
+  endtask
+
+  // fill and drain with the programmed base, step and count
+  task automatic test_streams();
+    int top = 8 * depth;
+
+    // a count of 0 takes nothing
+    fill_start(16'd0, 16'd1, 0, 4);
+    cycles(40);
+    u_fill.flush();
+    wait_streams_idle();
+
+    // beats beyond the count are refused
+    fill_start(16'd0, 16'd1, top, 3);
+    fill_wait(64 * depth);
+    cycles(20);
+    u_fill.flush();
+    wait_streams_idle();
+    drain_check(16'd0, 16'd1, top);
+
+    // a step that wraps at 2^16 and one across banks and rows
+    fill_start(16'(top - 1), 16'hFFFF, top);
+    fill_wait(64 * depth);
+    fill_start(16'd3, 16'd5, (top - 3) / 5);
+    fill_wait(64 * depth);
+    wait_streams_idle();
+    drain_check(16'd0, 16'd1, top);
+
+    // both at once on different words
+    fill_start(16'd4, 16'd8, depth);
+    drain_start(16'd1, 16'd8, depth);
+    fill_wait(64 * depth);
+    drain_wait(64 * depth);
+    wait_streams_idle();
+
+    // a drain held back keeps its beat
+    u_drain.hold = 1;
+    drain_start(16'd4, 16'd8, depth);
+    cycles(60);
+    repeat (8) begin
+      u_drain.hold = 0;
+      cycles($urandom_range(1, 4));
+      u_drain.hold = 1;
+      cycles($urandom_range(1, 12));
+    end
+    u_drain.hold = 0;
+    drain_wait(64 * depth);
+    wait_streams_idle();
+    drain_check(16'(top - 8), 16'hFFFF, top / 2);
+    wait_streams_idle();
+    check_stickies();
+  endtask
+
+  // chains linked out of order, a store then a load of the same words in one
+  // generator, and a start of a few generators while others run
+  task automatic test_chains();
+    logic [6:0] pointers [LANES];
+    fill_everything();
+
+    put_descriptor(10, linked(stationary(0, 0, 0, MIN_DESCRIPTOR_CYCLES), 77));
+    put_descriptor(77, linked(stationary(0, 0, 1, MIN_DESCRIPTOR_CYCLES), 3));
+    put_descriptor(3, linked(linear(16'd0, 8, depth), -1));
+    put_descriptor(20, linked(stationary(1, 1, 0, MIN_DESCRIPTOR_CYCLES), 21));
+    put_descriptor(21, linked(stationary(1, 0, 0, MIN_DESCRIPTOR_CYCLES), -1));
+    put_descriptor(30, linked(stationary(2, 0, 1, MIN_DESCRIPTOR_CYCLES), 31));
+    put_descriptor(31, linked(stationary(2, 0, 0, MIN_DESCRIPTOR_CYCLES), 32));
+    put_descriptor(32, linked(stationary(2, 0, 1, MIN_DESCRIPTOR_CYCLES), -1));
+    put_descriptor(40, linked(stationary(3, 1, 0, MIN_DESCRIPTOR_CYCLES), -1));
+    foreach (pointers[lane]) begin
+      case (lane % GENERATORS)
+        0: pointers[lane] = 7'd10;
+        1: pointers[lane] = 7'd20;
+        2: pointers[lane] = 7'd30;
+        default: pointers[lane] = 7'd40;
+      endcase
+    end
+    set_pointers(pointers);
+
+    run_generators(tile_mask(2, 1) | tile_mask(5, 1), 4000);
+    wait_generators_idle();
+    check_stickies();
+    check_counters();
+    drain_check(16'd1, 16'd8, depth);
+    drain_check(16'd3, 16'd8, depth);
+
+    // tiles 0 to 3 run while tile 6 is started on its own
+    axi_write(REG_START_MASK, tile_mask(0, 4));
+    command(CMD_START);
+    wait_first_word(400);
+    feed_store_lanes(tile_mask(0, 4));
+    cycles(100);
+    run_generators(tile_mask(6, 1), 4000);
+    wait_generators(4000);
+    wait_generators_idle();
+    check_stickies();
+    drain_check(16'd1, 16'd8, depth);
+    drain_check(16'd3, 16'd8, depth);
+  endtask
+
+  // a store beat offered when no descriptor runs sets its DROP_STICKY bit;
+  // it is offered at a swept offset from a write that clears the bit
+  task automatic sticky_clear_sweep();
+    int first_kept = 1000;
+    int last_lost = -1000;
+    int axi_gaps = u_axi.gap_pct;
+    int column_gaps = u_column.gap_pct;
+    logic [31:0] data;
+    u_axi.gap_pct = 0;
+    u_column.gap_pct = 0;
+    for (int offset = -8; offset <= 12; offset++) begin
+      u_column.push(0, 16'hA5A5);
+      cycles(24);
+      axi_expect(REG_DROP_STICKY, 32'h1, "DROP_STICKY before its clear");
+
+      // start on a known clk_axi phase
+      @(negedge clk);
+      while (clk_axi_en) @(negedge clk);
+      fork
+        axi_write(REG_DROP_STICKY, 32'h1);
+        begin
+          repeat (offset + 8) @(posedge clk);
+          u_column.push(0, 16'h5A5A);
+        end
+      join
+      cycles(24);
+      axi_read(REG_DROP_STICKY, data);
+      if (data[0]) begin
+        if (offset < first_kept) first_kept = offset;
+        axi_write(REG_DROP_STICKY, 32'h1);
+      end else if (offset > last_lost) last_lost = offset;
+      cycles(8);
+    end
+    u_axi.gap_pct = axi_gaps;
+    u_column.gap_pct = column_gaps;
+    for (int lane = 0; lane < LANES; lane++) drop_expected[lane] = 0;
+    $display("sticky clear: first event kept at offset %0d, last event lost at offset %0d", first_kept, last_lost);
+    if (first_kept > 12) fail("DROP_STICKY: no event near its clear was kept");
+    if (last_lost < -8) fail("DROP_STICKY: the clear removed no event before it");
+    if (last_lost > first_kept)
+      fail($sformatf("DROP_STICKY: an event at offset %0d was lost after one at offset %0d was kept", last_lost, first_kept));
+  endtask
+
+  task automatic test_axi();
+    logic [7:0] writable [$] = '{REG_START_MASK, REG_FILL_BASE, REG_FILL_STEP, REG_FILL_COUNT, REG_DRAIN_BASE,
+                                 REG_DRAIN_STEP, REG_DRAIN_COUNT, REG_WIN_ADDR};
+    logic [7:0] unmapped [$] = '{8'h4C, 8'h5C, 8'h6C, 8'h7C, 8'h80, 8'hA4, 8'hFC};
+    logic [7:0] read_only [$] = '{REG_ID, REG_STATUS, REG_STALL_COUNT, REG_ACCESS_COUNT, REG_CYCLE_COUNT};
+    logic [31:0] data;
+    logic [31:0] cycle_first;
+    for (int tile = 0; tile < TILES; tile++) writable.push_back(REG_GEN_PTR0 + 8'(4 * tile));
+
+    // values after reset
+    foreach (writable[index]) axi_check(writable[index]);
+    axi_expect(REG_STATUS, 32'h0, "STATUS after reset");
+    axi_expect(REG_CTRL, 32'h0, "CTRL");
+    for (logic [7:0] address = REG_RANGE_STICKY; address <= REG_STREAM_STICKY; address += 4)
+      axi_expect(address, 32'h0, "sticky register after reset");
+
+    // writes with random strobes, read back, also with address bits 1:0 set
+    repeat (6) begin
+      foreach (writable[index]) begin
+        axi_write(writable[index] | 8'($urandom_range(3)), $urandom, 4'($urandom_range(1, 15)));
+        axi_check(writable[index] | 8'($urandom_range(3)));
+      end
+    end
+
+    // read-only and unmapped writes change nothing
+    foreach (read_only[index]) axi_write(read_only[index], $urandom);
+    foreach (unmapped[index]) begin
+      axi_write(unmapped[index], $urandom);
+      axi_expect(unmapped[index], 32'h0, "unmapped read");
+    end
+    axi_check(REG_ID);
+    foreach (writable[index]) axi_check(writable[index]);
+
+    // a write and a read at the same time
+    repeat (8) begin
+      int first = $urandom_range(writable.size() - 1);
+      int second = $urandom_range(writable.size() - 1);
+      if (first == second) continue;
+      fork
+        axi_write(writable[first], $urandom);
+        axi_check(writable[second]);
+      join
+      axi_check(writable[first]);
+    end
+
+    // descriptor SRAM window: write, rewrite with the complement, read back
+    for (int word = 0; word < 32; word++) put_sram_word(word * 8 + $urandom_range(7), {$urandom, $urandom});
+    for (int word = 0; word < SRAM_WORDS; word++) begin
+      if (!model.sram_known[word]) continue;
+      axi_write(REG_WIN_ADDR, 32'(word));
+      axi_check(REG_WIN_LO);
+      axi_check(REG_WIN_HI);
+      put_sram_word(word, ~model.sram[word]);
+    end
+    for (int word = 0; word < SRAM_WORDS; word++) begin
+      if (!model.sram_known[word]) continue;
+      axi_write(REG_WIN_ADDR, 32'(word));
+      axi_check(REG_WIN_HI);
+      axi_check(REG_WIN_LO);
+    end
+
+    // counters
+    command(CMD_COUNT_CLEAR);
+    axi_read(REG_CYCLE_COUNT, cycle_first);
+    cycles(200);
+    axi_read(REG_CYCLE_COUNT, data);
+    if (data <= cycle_first || data - cycle_first < 200 || data - cycle_first > 260)
+      fail($sformatf("CYCLE_COUNT went from %0d to %0d over about 210 cycles", cycle_first, data));
+    axi_expect(REG_STALL_COUNT, 32'h0, "STALL_COUNT");
+    axi_expect(REG_ACCESS_COUNT, 32'h0, "ACCESS_COUNT");
+
+    sticky_clear_sweep();
+    check_stickies();
+  endtask
+
+  // reset alone in mid-traffic, during an AXI read, at its minimum length on
+  // both clk_axi phases, with accesses offered in the first cycles after it
+  task automatic test_reset();
+    logic [6:0] pointers [LANES];
+    logic [31:0] data;
+    logic [63:0] kept_word;
+    bit read_done = 0;
+    fill_everything();
+    stationary_chains(256, 0);
+    stationary_pointers(pointers, 0);
+    set_pointers(pointers);
+    kept_word = model.sram[5];
+
+    // generators, both streams and the store lanes busy
+    axi_write(REG_FILL_BASE, 32'd4);
+    axi_write(REG_FILL_STEP, 32'd8);
+    axi_write(REG_FILL_COUNT, 32'(depth));
+    axi_write(REG_DRAIN_BASE, 32'd5);
+    axi_write(REG_DRAIN_STEP, 32'd8);
+    axi_write(REG_DRAIN_COUNT, 32'(depth));
+    repeat (depth) u_fill.push({$urandom, $urandom, $urandom, $urandom});
+    axi_write(REG_START_MASK, '1);
+    command(CMD_START);
+    command(CMD_FILL_START);
+    command(CMD_DRAIN_START);
+    wait_first_word(400);
+    feed_store_lanes('1);
+    cycles(60 + $urandom_range(20));
+
+    // the column and the fill stream keep offering through the reset, and a
+    // read is offered from its middle; a store beat one cycle after the
+    // reset is ignored and one two cycles after it is dropped
+    fork
+      begin
+        reset_row(MIN_RESET_CYCLES, 0);
+        u_column.flush();
+        @(posedge clk);
+        u_column.push(1, 16'h1111);
+        @(posedge clk);
+        u_column.push(2, 16'h2222);
+      end
+      begin
+        cycles(6);
+        axi_check(REG_START_MASK);
+      end
+    join
+    cycles(20);
+    u_fill.flush();
+    for (int tile = 0; tile < TILES; tile++) axi_check(REG_GEN_PTR0 + 8'(4 * tile));
+    axi_check(REG_FILL_COUNT);
+    axi_check(REG_DRAIN_COUNT);
+    axi_check(REG_WIN_ADDR);
+    check_counters();
+    axi_write(REG_WIN_ADDR, 32'd5);
+    axi_expect(REG_WIN_LO, kept_word[31:0], "descriptor SRAM word 5 after reset");
+    axi_expect(REG_WIN_HI, kept_word[63:32], "descriptor SRAM word 5 after reset");
+    check_stickies();
+
+    // banks were cleared
+    drain_check(16'd0, 16'd1, 8 * depth);
+    wait_streams_idle();
+
+    // a read held at the outputs when reset comes, on the other phase; the
+    // master keeps its clock and offers the next read during the reset
+    u_axi.hold_rready = 1;
+    fork
+      begin
+        logic [1:0] response;
+        bit completed;
+        u_axi.read(REG_ID, data, response, completed);
+        if (completed) fail("a read held through a reset completed");
+      end
+      begin
+        cycles(20);
+        fork
+          reset_row(MIN_RESET_CYCLES, 1);
+          begin
+            cycles(5);
+            u_axi.abandon = 1;
+            cycles(5);
+            u_axi.abandon = 0;
+            u_axi.hold_rready = 0;
+            read_id();
+          end
+        join
+      end
+    join
+    axi_check(REG_START_MASK);
+
+    // a reset in the middle of a stall
+    fill_everything();
+    put_descriptor(0, linked(linear(16'd0, 8, depth - 3), -1));
+    put_descriptor(1, linked(linear(16'd8, 8, depth - 3), -1));
+    put_descriptor(2, linked(linear(16'd16, 8, depth - 3), -1));
+    put_descriptor(3, linked(linear(16'd24, 8, depth - 3), -1));
+    foreach (pointers[lane]) pointers[lane] = 7'(lane % GENERATORS);
+    set_pointers(pointers);
+    axi_write(REG_START_MASK, '1);
+    command(CMD_START);
+    wait_first_word(400);
+    cycles(10);
+    reset_row(MIN_RESET_CYCLES, $urandom_range(1));
+    fork
+      read_id();
+      cycles(40);
+    join
+    check_counters();
+    set_pointers(pointers);
+    fill_everything();
+    run_generators(tile_mask(0, 2), 4000);
+    check_stickies();
+  endtask
