@@ -783,7 +783,7 @@ module mcol_row_tb;
     item.base = 16'(downward ? bank + 8 * (depth - 1) : bank);
     item.stride[0] = 16'(downward ? -8 : 8);
     item.bound[0] = 16'(depth - 1);
-    item.stride[1] = 16'(downward ? 8 * (depth - 1) : -8 * (depth - 1));
+    item.stride[1] = 16'd0;
     item.bound[1] = 16'(repeats - 1);
     item.store = store;
     return item;

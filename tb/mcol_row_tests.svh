@@ -80,13 +80,17 @@
     cycles(8);
     open_window();
 
-    // restart each stream as soon as its transfer ends
+    // restart each stream once STATUS shows its last transfer done
     while (window_cycles < window_length) begin
-      if (!fill_active && u_fill.pending() == 0) begin
-        repeat (depth) u_fill.push({$urandom, $urandom, $urandom, $urandom});
-        command(CMD_FILL_START);
+      logic [31:0] status;
+      if (!fill_active || !drain_active) begin
+        axi_read(REG_STATUS, status);
+        if (!fill_active && !status[STATUS_FILL_BUSY]) begin
+          repeat (depth) u_fill.push({$urandom, $urandom, $urandom, $urandom});
+          command(CMD_FILL_START);
+        end
+        if (!drain_active && !status[STATUS_DRAIN_BUSY]) command(CMD_DRAIN_START);
       end
-      if (!drain_active) command(CMD_DRAIN_START);
       drive_point();
     end
     rate = real'(window_accesses) / real'(window_cycles);
