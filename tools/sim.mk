@@ -1,12 +1,13 @@
-# four-state simulator for the row testbench, from a random start state
-SIM_THREADS ?= 3
+# simulator command lines for the row testbench
 
-define sim_four_state
-poppy sim --top $(BENCH_TOP) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
-  --seed 1 --two-state=random:1 --two-state-module mcol_row -Itb \
-  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_FILES) \
-  $(patsubst %,+%,$(subst $(comma), +,$(1))) +period_ns=$(BENCH_PERIOD) \
-  > $(BENCH_DIR)/four_state/$(1).log 2>&1; \
-tail -1 $(BENCH_DIR)/four_state/$(1).log | grep -q "^BENCH PASS"
-endef
-comma := ,
+SIM_THREADS ?= 1
+SIM_START_SEED ?= 1
+
+# compiles and runs in one step, in four states
+SIM_RUN = poppy sim --top $(BENCH_TOP) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+  --seed 1 -Itb $(BENCH_SOURCES)
+
+# registers of the design start from random values instead of X
+SIM_RANDOM_START = --two-state=random:$(SIM_START_SEED) --two-state-module $(BENCH_DUT)
+
+SIM_VERSION = poppy --version
