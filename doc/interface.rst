@@ -257,7 +257,8 @@ Registers
    * - 0x64
      - ``ACCESS_COUNT``
      - RO
-     - Bank accesses by generators since reset or ``COUNT_CLEAR``
+     - Bank accesses by generators since reset or ``COUNT_CLEAR``. An
+       access to a row out of range is not counted.
    * - 0x68
      - ``CYCLE_COUNT``
      - RO
@@ -471,7 +472,10 @@ one.
      - in
      - In the cycle after ``ctx_valid``: start each selected generator that
        is stopped and holds a shadow descriptor. The row raises it in the
-       same cycle at every tile.
+       same cycle at every tile. The shadow becomes active at the end of
+       that cycle, stalled or not. A load generator's first read meets the
+       arbiter two cycles later, and a store generator takes beats from the
+       next cycle.
    * - ``ctx_shadow_free[3:0]``
      - out
      - Generator *g*'s shadow register is empty.
@@ -484,8 +488,8 @@ one.
        ``WAIT_STICKY``
    * - ``ctx_access[2:0]``
      - out
-     - Generator accesses that the banks served in the previous cycle (0
-       to 4)
+     - Generator accesses to rows in range that the banks served in the
+       previous cycle (0 to 4)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - The tile's own scan chains
