@@ -2,9 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/report.tcl
 
 file delete $out_dir/final.rpt
-load_stage 7_route {slow fast}
+# the constraints are read once, with port budgets on the built tree's mean arrival
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+load_stage 7_route {slow fast}
 set_propagated_clock [all_clocks]
 
 # every gap in the rows gets a filler; decap cells are left out, because their metal can break spacing to routed wires
@@ -17,6 +17,10 @@ write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 
+# ASAP7 has one set of extraction rules, so both corners read the same parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/final.spef
+}
 report_stage final 0

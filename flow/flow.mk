@@ -176,3 +176,30 @@ tile-check: $(TILE_DIR)/3_gpl.odb
 	DESIGN=mcol_tile ODB=$(TILE_DIR)/3_gpl.odb $(PNR) scripts/check_floorplan.tcl
 row-check: $(ROW_DIR)/4_place.odb
 	DESIGN=mcol_row ODB=$(ROW_DIR)/4_place.odb TILE_LEF=$(TILE_LEF) $(PNR) scripts/check_floorplan.tcl
+
+# Clock insertion, skew and slew of the final layouts at every corner and mode. Insertion and skew limits are the
+# specification's; the slew limit is the sign-off's for clock pins at the typical corner, held here at every corner.
+TILE_INSERTION_LIMIT ?= 350
+TILE_SKEW_LIMIT ?= 80
+ROW_INSERTION_LIMIT ?= 595
+ROW_SKEW_LIMIT ?= 100
+CLOCK_SLEW_LIMIT ?= 60
+CLOCK_CORNERS = slow typical fast
+
+define clock_check
+	@rm -f $(2)/clock_check.rpt
+	@status=0; \
+	for mode in func shift; do for corner in $(CLOCK_CORNERS); do \
+	  DESIGN=$(1) OUT_DIR=$(2) THREADS=$(LAYOUT_THREADS) CORNER=$$corner MODE=$$mode SDC=constraints/$(1)_$$mode.sdc \
+	    REPORT=$(2)/clock_check.rpt INSERTION_LIMIT=$(3) SKEW_LIMIT=$(4) SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) TILE_LEF=$(TILE_LEF) \
+	    $(PNR) scripts/check_clock.tcl > $(2)/clock_check_$${mode}_$${corner}.log 2>&1 \
+	    || { status=1; echo "clock check of $(1) failed in $$mode at $$corner"; tail -3 $(2)/clock_check_$${mode}_$${corner}.log; }; \
+	done; done; \
+	cat $(2)/clock_check.rpt; exit $$status
+endef
+
+clock-check: tile-clock-check row-clock-check
+tile-clock-check: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef
+	$(call clock_check,mcol_tile,$(TILE_DIR),$(TILE_INSERTION_LIMIT),$(TILE_SKEW_LIMIT))
+row-clock-check: $(ROW_DIR)/final.odb $(ROW_DIR)/final.spef $(TILE_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB)
+	$(call clock_check,mcol_row,$(ROW_DIR),$(ROW_INSERTION_LIMIT),$(ROW_SKEW_LIMIT))

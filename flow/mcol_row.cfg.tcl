@@ -46,3 +46,21 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set density 0.60
 set max_utilization 95
+
+# clock tree
+set clock_rc_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 50
+set clock_max_slew 35
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set clock_detached_pins {fakeram_256x64 clk}
+set hold_margin 10
+
+# routing
+set route_iterations 64
+set hold_margin_routed 5
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -44,17 +44,17 @@ set max_utilization 80
 # clock tree
 set clock_rc_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 50
-set clock_max_slew 60
+set clock_max_slew 35
 set clock_cluster_size 24
 set clock_cluster_diameter 20
+set clock_detached_pins {}
 set hold_margin 10
 
 # routing
-set route_layers M1-M6
 set route_iterations 64
 
 # finish
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set hold_margin_routed 5

@@ -25,6 +25,7 @@ proc report_stage {stage {congestion 1}} {
         [llength [$block getInsts]] $cells $macros $core_area [expr {100 * ($cells + $macros) / $core_area}]]
     set flavours [dict create R 0 L 0 SL 0]
     foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} continue
         if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
             dict incr flavours $flavour
         }

@@ -2,9 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/report.tcl
 
 file delete $out_dir/route.rpt
-load_stage 6_grt {slow fast}
+# the constraints are read once, with port budgets on the built tree's mean arrival
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+load_stage 6_grt {slow fast}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

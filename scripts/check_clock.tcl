@@ -1,0 +1,150 @@
+# clock insertion, skew and slew of a final layout, one corner and mode a session; exits 1 where a limit is broken
+
+source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set report $::env(REPORT)
+set insertion_limit $::env(INSERTION_LIMIT)
+set skew_limit $::env(SKEW_LIMIT)
+set slew_limit $::env(SLEW_LIMIT)
+
+read_libraries
+read_db $out_dir/final.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1, so in shift mode scan_en is
+# left free here. The gates pass the clock either way, and the tree is the same in both modes.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+set_propagated_clock [all_clocks]
+read_spef $out_dir/final.spef
+
+# the tree is judged as built, without the derates that the timing checks add
+unset_timing_derate
+
+# latency of a pin's rising edge of clock, early and late
+proc rise_arrival {pin clock} {
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    set head "([get_name $clock] ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return {}
+    }
+    list $early $late
+}
+
+# clock tree latency of a hardened block at a given slew at its clock pin, from its timing model of this corner
+proc model_latency {lib_file slew} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set latency {}
+    foreach kind {min max} {
+        set start [string first "timing_type : ${kind}_clock_tree_path" $text]
+        if {$start < 0 || ![regexp {cell_rise\(([^)]*)\)\s*\{\s*values\("([^"]*)"\)} \
+                [string range $text $start [expr {$start + 1000}]] -> template numbers]} {
+            error "no ${kind}_clock_tree_path in $lib_file"
+        }
+        set values [split [string map {" " ""} $numbers] ,]
+        if {[llength $values] == 1} {
+            lappend latency [lindex $values 0]
+            continue
+        }
+        set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
+        regexp $pattern $text -> slews
+        set slews [split [string map {" " ""} $slews] ,]
+        set index 0
+        while {$index < [llength $slews] - 2 && $slew > [lindex $slews $index + 1]} {
+            incr index
+        }
+        lassign [lrange $slews $index $index+1] x0 x1
+        lassign [lrange $values $index $index+1] y0 y1
+        lappend latency [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+    return $latency
+}
+
+set failures 0
+proc verdict {text pass} {
+    global report failures
+    if {!$pass} {
+        incr failures
+    }
+    report_line $report "[expr {$pass ? {PASS} : {FAIL}}] $text"
+}
+
+set tile_model {}
+if {[info exists ::env(TILE_LEF)]} {
+    set tile_model [file dirname $::env(TILE_LEF)]/mcol_tile_$corner.lib
+}
+
+# Latency counts from the clock port, so the delay of the driving cell that the constraints put on the port
+# stays out; a generated clock counts from its master's port.
+set port_arrival 0.0
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_property $source is_port]} {
+            set port_arrival [lindex [rise_arrival $source $clock] 1]
+        }
+    }
+}
+
+foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    set name [get_name $clock]
+    set sinks {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+        set arrival [rise_arrival $pin $clock]
+        if {[get_property $cell is_macro]} {
+            # a tile's flops lie behind its clock pin by the latency of its model; other macros are no flops
+            if {[get_property [get_lib_cells -of_objects $cell] name] ne "mcol_tile" || ![llength $arrival]} continue
+            lassign [model_latency $tile_model [get_property $pin slew_max]] inner_min inner_max
+            set arrival [list [expr {[lindex $arrival 0] + $inner_min}] [expr {[lindex $arrival 1] + $inner_max}]]
+        }
+        if {![llength $arrival]} {
+            verdict "$design $mode $corner $name: no clock arrival at [get_full_name $pin]" 0
+            continue
+        }
+        lappend sinks [list [get_full_name $pin] {*}[lmap time $arrival { expr {$time - $port_arrival} }]]
+    }
+    if {![llength $sinks]} continue
+    set latest [lindex [lsort -real -decreasing -index 2 $sinks] 0]
+    set earliest [lindex [lsort -real -increasing -index 1 $sinks] 0]
+    set skew [expr {[lindex $latest 2] - [lindex $earliest 1]}]
+    verdict [format "%s %s %s %s: insertion %.1f ps at %s, limit %.1f" $design $mode $corner $name \
+        [lindex $latest 2] [lindex $latest 0] $insertion_limit] [expr {[lindex $latest 2] <= $insertion_limit}]
+    verdict [format "%s %s %s %s: skew %.1f ps over %d sinks, earliest %.1f ps at %s, limit %.1f" $design $mode $corner $name \
+        $skew [llength $sinks] [lindex $earliest 1] [lindex $earliest 0] $skew_limit] [expr {$skew <= $skew_limit}]
+}
+
+# slew at every pin of the clock network: the port, buffers, gates and clock pins of registers and macros
+set worst {0 {}}
+set over 0
+set count 0
+set clock_pins [lsearch -all -inline -not [lmap pin [get_pins -hierarchical *] { expr {[sta::is_clock $pin] ? $pin : ""} }] {}]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_property $source is_port]} {
+            lappend clock_pins $source
+        }
+    }
+}
+foreach pin $clock_pins {
+    incr count
+    set slew [get_property $pin slew_max]
+    if {$slew > [lindex $worst 0]} {
+        set worst [list $slew [get_full_name $pin]]
+    }
+    if {$slew > $slew_limit} {
+        incr over
+    }
+}
+verdict [format "%s %s %s: clock slew at most %.1f ps at %s over %d pins, %d over the limit of %.1f" $design $mode $corner \
+    {*}$worst $count $over $slew_limit] [expr {$over == 0}]
+
+exit [expr {$failures ? 1 : 0}]
