@@ -34,6 +34,10 @@ module mcol_axi_master (
   // keeps rready low, so read data waits at the row's outputs
   bit hold_rready = 0;
 
+  // clk_axi cycles by which a write's address or data comes late
+  int unsigned address_lag = 0;
+  int unsigned data_lag = 0;
+
   // sampled at the falling edge before each rising edge of clk
   logic edge_next = 0;
   logic aw_taken = 0;
@@ -85,17 +89,21 @@ module mcol_axi_master (
                        output logic [1:0] response, output bit completed);
     bit address_done = 0;
     bit data_done = 0;
+    int unsigned address_wait = address_lag;
+    int unsigned data_wait = data_lag;
     response = 2'bxx;
     completed = 0;
     next_edge();
 
     // address and data in either order or together
     while (!(address_done && data_done)) begin
-      if (!address_done && !axi_awvalid && !idle_cycle()) begin
+      if (!address_done && !axi_awvalid && address_wait != 0) address_wait--;
+      else if (!address_done && !axi_awvalid && !idle_cycle()) begin
         axi_awvalid = 1;
         axi_awaddr = address;
       end
-      if (!data_done && !axi_wvalid && !idle_cycle()) begin
+      if (!data_done && !axi_wvalid && data_wait != 0) data_wait--;
+      else if (!data_done && !axi_wvalid && !idle_cycle()) begin
         axi_wvalid = 1;
         axi_wdata = data;
         axi_wstrb = strobe;

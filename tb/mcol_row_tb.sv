@@ -188,6 +188,8 @@ module mcol_row_tb;
   bit align_pending [LANES];
   longint group_first_cycle = -1;
   bit waits_allowed = 0;
+  bit start_appends = 0;
+  bit start_ignored = 0;
   bit gap_seen [LANES];
   bit range_expected [LANES];
   bit drop_expected [LANES];
@@ -258,12 +260,18 @@ module mcol_row_tb;
   // a START as the row takes it
   function automatic void start_lanes(logic [31:0] mask);
     access_t list [$];
+    bit running;
+    if (start_ignored) begin
+      start_ignored = 0;
+      return;
+    end
     stall_since_start = 0;
     first_word_cycle = -1;
     group_first_cycle = -1;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!mask[lane]) continue;
-      if (load_expected[lane].size() != 0 || store_expected[lane].size() != 0) begin
+      running = load_expected[lane].size() != 0 || store_expected[lane].size() != 0;
+      if (running && !start_appends) begin
         fail($sformatf("bench: START selects lane %0d while its generator still runs", lane));
         continue;
       end
@@ -272,7 +280,7 @@ module mcol_row_tb;
         continue;
       end
       model.chain(lane, list);
-      load_only[lane] = 1;
+      if (!running) load_only[lane] = 1;
       foreach (list[index]) begin
         if (list[index].store) begin
           store_expected[lane].push_back(list[index]);
@@ -281,6 +289,7 @@ module mcol_row_tb;
           load_expected[lane].push_back(list[index]);
         end
       end
+      if (running) continue;
       load_started[lane] = 0;
       align_pending[lane] = list.size() > 0 && !list[0].store;
     end
@@ -457,6 +466,15 @@ module mcol_row_tb;
     end
   endfunction
 
+  function automatic void check_known();
+    if ($isunknown({col_load_valid, stall_out, fill_ready, drain_valid}))
+      fail($sformatf("unknown lane or stream control: col_load_valid 0x%08h stall_out %b fill_ready %b drain_valid %b",
+                     col_load_valid, stall_out, fill_ready, drain_valid));
+    if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
+      fail($sformatf("unknown AXI control: awready %b wready %b bvalid %b arready %b rvalid %b",
+                     axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
+  endfunction
+
   function automatic void check_reset_outputs();
     if (fill_ready !== 1'b0) fail($sformatf("fill_ready is %b in reset", fill_ready));
     if (drain_valid !== 1'b0) fail($sformatf("drain_valid is %b in reset", drain_valid));
@@ -493,17 +511,23 @@ module mcol_row_tb;
     stalled = stall_out === 1'b1;
 
     if (armed && reset_window) check_reset_outputs();
+    if (armed && rst_n && !reset_window) check_known();
     check_axi(reset_window, axi_edge);
 
     if (armed && rst_n && !reset_window) begin
       if (stall_out !== 1'b0 && stall_out !== 1'b1) fail("stall_out is unknown");
       if (stalled) begin
+        if (expect_collision && !stall_since_start) $display("stall latency: stall_out first high in cycle %0d", cycle);
         stall_total++;
         stall_cycles++;
         stall_since_start = 1;
         if (!stall_allowed) fail("stall_out high in a conflict-free run");
       end
-      if (expect_collision && first_word_cycle < 0 && col_load_valid != '0) first_word_cycle = cycle;
+      if (expect_collision && first_word_cycle < 0 && col_load_valid != '0) begin
+        first_word_cycle = cycle;
+        $display("stall latency: first load word in cycle %0d, stall_out %s", cycle,
+                 stall_since_start ? "already high" : "not yet high");
+      end
       if (expect_collision && first_word_cycle >= 0 && cycle == first_word_cycle + 2 && !stall_since_start)
         fail($sformatf("stall_out not high within two cycles of the first load word (cycle %0d) although the requests collide",
                        first_word_cycle));

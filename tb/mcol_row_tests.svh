@@ -342,6 +342,14 @@
   task automatic test_streams();
     int top = 8 * depth;
 
+    // a transfer that waits for its beats shows busy
+    fill_start(16'd8, 16'd8, 8);
+    u_fill.flush();
+    axi_expect(REG_STATUS, 32'(1) << STATUS_FILL_BUSY, "STATUS with a fill waiting for beats");
+    repeat (fill_total - fill_beat) u_fill.push({$urandom, $urandom, $urandom, $urandom});
+    fill_wait(400);
+    wait_streams_idle();
+
     // a count of 0 takes nothing
     fill_start(16'd0, 16'd1, 0, 4);
     cycles(40);
@@ -375,6 +383,7 @@
     u_drain.hold = 1;
     drain_start(16'd4, 16'd8, depth);
     cycles(60);
+    axi_expect(REG_STATUS, 32'(1) << STATUS_DRAIN_BUSY, "STATUS with a drain held back");
     repeat (8) begin
       u_drain.hold = 0;
       cycles($urandom_range(1, 4));
@@ -433,6 +442,38 @@
     check_stickies();
     drain_check(16'd1, 16'd8, depth);
     drain_check(16'd3, 16'd8, depth);
+
+    // a second START while the first is pending is ignored
+    axi_write(REG_START_MASK, '1);
+    command(CMD_START);
+    start_ignored = 1;
+    command(CMD_START);
+    if (start_ignored) fail("bench: the second START was not seen");
+    start_ignored = 0;
+    wait_first_word(400);
+    feed_store_lanes('1);
+    wait_generators(4000);
+    wait_generators_idle();
+    check_stickies();
+
+    // a running generator selected again takes the new chain as its next,
+    // and store beats on a load lane are dropped
+    put_descriptor(50, linked(linear(16'd0, 1, 8 * depth), -1));
+    put_descriptor(51, linked(linear(16'd5, 8, depth), -1));
+    foreach (pointers[lane]) pointers[lane] = 7'd50;
+    set_pointers(pointers);
+    axi_write(REG_START_MASK, tile_mask(0, 1));
+    command(CMD_START);
+    wait_first_word(400);
+    cycles(20);
+    repeat (3) u_column.push(1, 16'($urandom));
+    foreach (pointers[lane]) pointers[lane] = 7'd51;
+    set_pointers(pointers);
+    start_appends = 1;
+    run_generators(tile_mask(0, 2), 4000);
+    start_appends = 0;
+    wait_generators_idle();
+    check_stickies();
   endtask
 
   // a store beat offered when no descriptor runs sets its DROP_STICKY bit;
@@ -510,6 +551,16 @@
     end
     axi_check(REG_ID);
     foreach (writable[index]) axi_check(writable[index]);
+
+    // address well ahead of data, and data well ahead of address
+    foreach (writable[index]) begin
+      u_axi.address_lag = index % 2 == 0 ? 0 : 3;
+      u_axi.data_lag = index % 2 == 0 ? 3 : 0;
+      axi_write(writable[index], $urandom);
+      u_axi.address_lag = 0;
+      u_axi.data_lag = 0;
+      axi_check(writable[index]);
+    end
 
     // a write and a read at the same time
     repeat (8) begin
