@@ -666,32 +666,34 @@
     drain_check(16'd0, 16'd1, 8 * depth);
     wait_streams_idle();
 
-    // a read held at the outputs when reset comes, on the other phase; the
-    // master keeps its clock and offers the next read during the reset
-    u_axi.hold_rready = 1;
-    fork
-      begin
-        logic [1:0] response;
-        bit completed;
-        u_axi.read(REG_ID, data, response, completed);
-        if (completed) fail("a read held through a reset completed");
-      end
-      begin
-        cycles(20);
-        fork
-          reset_row(MIN_RESET_CYCLES, 1);
-          begin
-            cycles(5);
-            u_axi.abandon = 1;
-            cycles(5);
-            u_axi.abandon = 0;
-            u_axi.hold_rready = 0;
-            read_id();
-          end
-        join
-      end
-    join
-    axi_check(REG_START_MASK);
+    // a read held at the outputs when reset comes, on each clk_axi phase;
+    // the master keeps its clock and offers the next read during the reset
+    for (int phase = 1; phase >= 0; phase--) begin
+      u_axi.hold_rready = 1;
+      fork
+        begin
+          logic [1:0] response;
+          bit completed;
+          u_axi.read(REG_ID, data, response, completed);
+          if (completed) fail("a read held through a reset completed");
+        end
+        begin
+          cycles(20);
+          fork
+            reset_row(MIN_RESET_CYCLES, phase);
+            begin
+              cycles(5);
+              u_axi.abandon = 1;
+              cycles(5);
+              u_axi.abandon = 0;
+              u_axi.hold_rready = 0;
+              read_id();
+            end
+          join
+        end
+      join
+      axi_check(REG_START_MASK);
+    end
 
     // a reset in the middle of a stall
     fill_everything();
