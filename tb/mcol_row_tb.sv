@@ -190,6 +190,7 @@ module mcol_row_tb;
   bit waits_allowed = 0;
   bit start_appends = 0;
   bit start_ignored = 0;
+  bit fill_start_ignored = 0;
   bit gap_seen [LANES];
   bit range_expected [LANES];
   bit drop_expected [LANES];
@@ -300,7 +301,9 @@ module mcol_row_tb;
     logic [3:0] commands;
     commands = model.write(address, data, strobe, response);
     if (commands[CMD_START]) start_lanes(model.start_mask);
-    if (commands[CMD_FILL_START]) begin
+    if (commands[CMD_FILL_START] && fill_start_ignored) begin
+      fill_start_ignored = 0;
+    end else if (commands[CMD_FILL_START]) begin
       fill_active = model.fill_count != 0;
       fill_beat = 0;
       fill_total = int'(model.fill_count);
@@ -694,7 +697,19 @@ module mcol_row_tb;
     cycles(8);
   endtask
 
+  // a stream command is ignored while that stream is busy
+  task automatic wait_stream_idle(int busy_bit);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      axi_read(REG_STATUS, status);
+      polls++;
+    end while (status[busy_bit] && polls < 100);
+    if (status[busy_bit]) fail($sformatf("STATUS bit %0d still busy after 100 reads", busy_bit));
+  endtask
+
   task automatic fill_start(logic [15:0] base, logic [15:0] step, int count, int extra = 0);
+    wait_stream_idle(STATUS_FILL_BUSY);
     axi_write(REG_FILL_BASE, 32'(base));
     axi_write(REG_FILL_STEP, 32'(step));
     axi_write(REG_FILL_COUNT, 32'(count));
@@ -715,6 +730,7 @@ module mcol_row_tb;
   endtask
 
   task automatic drain_start(logic [15:0] base, logic [15:0] step, int count);
+    wait_stream_idle(STATUS_DRAIN_BUSY);
     axi_write(REG_DRAIN_BASE, 32'(base));
     axi_write(REG_DRAIN_STEP, 32'(step));
     axi_write(REG_DRAIN_COUNT, 32'(count));

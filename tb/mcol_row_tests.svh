@@ -346,6 +346,9 @@
     fill_start(16'd8, 16'd8, 8);
     u_fill.flush();
     axi_expect(REG_STATUS, 32'(1) << STATUS_FILL_BUSY, "STATUS with a fill waiting for beats");
+    fill_start_ignored = 1;
+    command(CMD_FILL_START);
+    if (fill_start_ignored) fail("bench: the FILL_START sent while busy was not seen");
     repeat (fill_total - fill_beat) u_fill.push({$urandom, $urandom, $urandom, $urandom});
     fill_wait(400);
     wait_streams_idle();
