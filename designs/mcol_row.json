@@ -76,6 +76,10 @@
     {
       "name": "fakeram_256x64",
       "model": "models/fakeram_256x64.sv"
+    },
+    {
+      "name": "mcol_tile",
+      "model": null
     }
   ],
   "platform": "asap7",

@@ -9,7 +9,7 @@ BENCH_TOP = $(call bench_query,d["bench"]["top"])
 BENCH_DUT = $(call bench_query,d["top"])
 BENCH_PERIOD = $(call bench_query,d["clocks"][0]["period_ns"])
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_SOURCES = $(call bench_query," ".join(d["files"] + [m["model"] for m in d["macros"]])) \
+BENCH_SOURCES = $(call bench_query," ".join(d["files"] + [m["model"] for m in d["macros"] if m["model"]])) \
   $(BENCH_CELLS) $(call bench_query," ".join(d["bench"]["files"]))
 
 # a run is named by its plusargs, such as test=conflicts,seed=3,gaps
