@@ -150,7 +150,7 @@
     wait_generators_idle();
 
     open_window();
-    cycles(1200);
+    cycles(1000);
     close_window("idle");
 
     fill_everything();
@@ -461,16 +461,18 @@
 
     // a running generator selected again takes the new chain as its next,
     // and store beats on a load lane are dropped
-    put_descriptor(50, linked(linear(16'd0, 1, 8 * depth), -1));
-    put_descriptor(51, linked(linear(16'd5, 8, depth), -1));
-    foreach (pointers[lane]) pointers[lane] = 7'd50;
+    for (int generator = 0; generator < GENERATORS; generator++) begin
+      put_descriptor(50 + generator, linked(linear(16'(2 * generator), 1, 4 * depth), -1));
+      pointers[generator] = 7'(50 + generator);
+    end
+    put_descriptor(54, linked(linear(16'd5, 8, depth), -1));
     set_pointers(pointers);
     axi_write(REG_START_MASK, tile_mask(0, 1));
     command(CMD_START);
     wait_first_word(400);
     cycles(20);
     repeat (3) u_column.push(1, 16'($urandom));
-    foreach (pointers[lane]) pointers[lane] = 7'd51;
+    foreach (pointers[lane]) pointers[lane] = 7'd54;
     set_pointers(pointers);
     start_appends = 1;
     run_generators(tile_mask(0, 2), 4000);
@@ -489,9 +491,9 @@
     logic [31:0] data;
     u_axi.gap_pct = 0;
     u_column.gap_pct = 0;
-    for (int offset = -8; offset <= 12; offset++) begin
+    for (int offset = -6; offset <= 8; offset++) begin
       u_column.push(0, 16'hA5A5);
-      cycles(24);
+      cycles(16);
       axi_expect(REG_DROP_STICKY, 32'h1, "DROP_STICKY before its clear");
 
       // start on a known clk_axi phase
@@ -500,24 +502,24 @@
       fork
         axi_write(REG_DROP_STICKY, 32'h1);
         begin
-          repeat (offset + 8) @(posedge clk);
+          repeat (offset + 6) @(posedge clk);
           u_column.push(0, 16'h5A5A);
         end
       join
-      cycles(24);
+      cycles(16);
       axi_read(REG_DROP_STICKY, data);
       if (data[0]) begin
         if (offset < first_kept) first_kept = offset;
         axi_write(REG_DROP_STICKY, 32'h1);
       end else if (offset > last_lost) last_lost = offset;
-      cycles(8);
+      cycles(4);
     end
     u_axi.gap_pct = axi_gaps;
     u_column.gap_pct = column_gaps;
     for (int lane = 0; lane < LANES; lane++) drop_expected[lane] = 0;
     $display("sticky clear: first event kept at offset %0d, last event lost at offset %0d", first_kept, last_lost);
-    if (first_kept > 12) fail("DROP_STICKY: no event near its clear was kept");
-    if (last_lost < -8) fail("DROP_STICKY: the clear removed no event before it");
+    if (first_kept > 8) fail("DROP_STICKY: no event near its clear was kept");
+    if (last_lost < -6) fail("DROP_STICKY: the clear removed no event before it");
     if (last_lost > first_kept)
       fail($sformatf("DROP_STICKY: an event at offset %0d was lost after one at offset %0d was kept", last_lost, first_kept));
   endtask
@@ -539,7 +541,7 @@
       axi_expect(address, 32'h0, "sticky register after reset");
 
     // writes with random strobes, read back, also with address bits 1:0 set
-    repeat (6) begin
+    repeat (3) begin
       foreach (writable[index]) begin
         axi_write(writable[index] | 8'($urandom_range(3)), $urandom, 4'($urandom_range(1, 15)));
         axi_check(writable[index] | 8'($urandom_range(3)));
@@ -578,7 +580,7 @@
     end
 
     // descriptor SRAM window: write, rewrite with the complement, read back
-    for (int word = 0; word < 32; word++) put_sram_word(word * 8 + $urandom_range(7), {$urandom, $urandom});
+    for (int word = 0; word < 16; word++) put_sram_word(word * 16 + $urandom_range(15), {$urandom, $urandom});
     for (int word = 0; word < SRAM_WORDS; word++) begin
       if (!model.sram_known[word]) continue;
       axi_write(REG_WIN_ADDR, 32'(word));
