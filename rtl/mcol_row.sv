@@ -101,7 +101,7 @@ module mcol_row (
   logic                                 start_pending;
 
   logic                                 fill_take;
-  logic                                 fill_start;
+  logic [15:0]                          fill_address;
   logic                                 drain_token;
   logic                                 drain_start;
   logic                                 drain_load;
@@ -110,9 +110,7 @@ module mcol_row (
   logic                                 drain_busy;
   logic [1:0]                           stream_range_event;
   logic [TILES-1:0]                     fill_room;
-  logic [TILES-1:0]                     fill_idle;
   logic [TILES-1:0]                     drain_arrive;
-  logic [TILES-1:0]                     fill_range;
   logic [TILES-1:0]                     drain_range;
 
   logic [TILES-1:0]                     conflict;
@@ -274,18 +272,18 @@ module mcol_row (
     .drain_ready(drain_ready),
     .fill_start_command(fill_start_command),
     .drain_start_command(drain_start_command),
+    .fill_base(fill_base),
+    .fill_step(fill_step),
     .fill_count(fill_count),
     .drain_count(drain_count),
     .fill_take(fill_take),
-    .fill_start(fill_start),
+    .fill_address(fill_address),
     .drain_token(drain_token),
     .drain_start(drain_start),
     .drain_load(drain_load),
     .drain_open(drain_open),
     .fill_room(fill_room),
-    .fill_idle(fill_idle),
     .drain_arrive(drain_arrive),
-    .fill_range(fill_range),
     .drain_range(drain_range),
     .fill_busy(fill_busy),
     .drain_busy(drain_busy),
@@ -355,10 +353,8 @@ module mcol_row (
       .fill_data(fill_data[16 * tile +: 16]),
       .drain_data(drain_data[16 * tile +: 16]),
       .fill_take(fill_take),
+      .fill_address(fill_address),
       .fill_open(fill_ready),
-      .fill_start(fill_start),
-      .fill_base(fill_base),
-      .fill_step(fill_step),
       .drain_token(drain_token),
       .drain_start(drain_start),
       .drain_base(drain_base),
@@ -366,9 +362,7 @@ module mcol_row (
       .drain_load(drain_load),
       .drain_open(drain_open),
       .fill_room(fill_room[tile]),
-      .fill_idle(fill_idle[tile]),
       .drain_arrive(drain_arrive[tile]),
-      .fill_range(fill_range[tile]),
       .drain_range(drain_range[tile]),
       .fp_valid(fp_valid),
       .fp_write(fp_write),

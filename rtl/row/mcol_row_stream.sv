@@ -14,12 +14,14 @@ module mcol_row_stream
   // commands and settings
   input  logic                       fill_start_command,
   input  logic                       drain_start_command,
+  input  logic [15:0]                fill_base,
+  input  logic [15:0]                fill_step,
   input  logic [15:0]                fill_count,
   input  logic [15:0]                drain_count,
 
   // to every slice
   output logic                       fill_take,
-  output logic                       fill_start,
+  output logic [15:0]                fill_address,
   output logic                       drain_token,
   output logic                       drain_start,
   output logic                       drain_load,
@@ -27,9 +29,7 @@ module mcol_row_stream
 
   // from the slices
   input  logic [mcol_pkg::TILES-1:0] fill_room,
-  input  logic [mcol_pkg::TILES-1:0] fill_idle,
   input  logic [mcol_pkg::TILES-1:0] drain_arrive,
-  input  logic [mcol_pkg::TILES-1:0] fill_range,
   input  logic [mcol_pkg::TILES-1:0] drain_range,
 
   output logic                       fill_busy,
@@ -44,7 +44,7 @@ module mcol_row_stream
   logic                        fill_accept;
   logic                        fill_beat;
   logic                        fill_more;
-  logic [TILES-1:0]            fill_idle_q;
+  logic                        fill_range;
 
   logic [15:0]                 drain_tokens;
   logic [15:0]                 drain_beats;
@@ -59,8 +59,9 @@ module mcol_row_stream
   logic [TILES-1:0]            pop_ready;
   logic                        beat_ready;
 
-  // fill: ready is a register, so it leaves room in every slice for the beat that may still come
-  assign fill_busy = fill_left != '0 || fill_take || fill_start || fill_idle_q != '1;
+  // fill: ready is a register, so it leaves room in every slice for the beat that may still come;
+  // each queued word keeps its own address, so a new transfer may start behind the last beat
+  assign fill_busy = fill_left != '0;
   assign fill_accept = fill_start_command && !fill_busy;
   assign fill_beat = fill_valid && fill_ready;
 
@@ -77,8 +78,7 @@ module mcol_row_stream
       fill_left <= '0;
       fill_ready <= 1'b0;
       fill_take <= 1'b0;
-      fill_start <= 1'b0;
-      fill_idle_q <= '1;
+      fill_range <= 1'b0;
     end else begin
       if (fill_accept) begin
         fill_left <= fill_count;
@@ -87,8 +87,16 @@ module mcol_row_stream
       end
       fill_ready <= ports_open && fill_more && fill_room == '1;
       fill_take <= fill_beat;
-      fill_start <= fill_accept;
-      fill_idle_q <= fill_idle;
+      fill_range <= fill_take && out_of_range(fill_address);
+    end
+  end
+
+  // address of the beat that fill_take hands to the slices
+  always_ff @(posedge clk) begin
+    if (fill_accept) begin
+      fill_address <= fill_base;
+    end else if (fill_take) begin
+      fill_address <= fill_address + fill_step;
     end
   end
 
@@ -150,6 +158,6 @@ module mcol_row_stream
     end
   end
 
-  assign stream_range_event = {|drain_range, |fill_range};
+  assign stream_range_event = {|drain_range, fill_range};
 
 endmodule

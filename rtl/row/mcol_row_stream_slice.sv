@@ -11,10 +11,8 @@ module mcol_row_stream_slice
 
   // from the stream control
   input  logic        fill_take,
+  input  logic [15:0] fill_address,
   input  logic        fill_open,
-  input  logic        fill_start,
-  input  logic [15:0] fill_base,
-  input  logic [15:0] fill_step,
   input  logic        drain_token,
   input  logic        drain_start,
   input  logic [15:0] drain_base,
@@ -24,9 +22,7 @@ module mcol_row_stream_slice
 
   // to the stream control
   output logic        fill_room,
-  output logic        fill_idle,
   output logic        drain_arrive,
-  output logic        fill_range,
   output logic        drain_range,
 
   // tile fill port
@@ -47,11 +43,11 @@ module mcol_row_stream_slice
   logic                              drain_clk;
 
   logic [15:0]                       fill_word;
-  logic [FILL_DEPTH-1:0][15:0]       fill_queue;
+  logic [FILL_DEPTH-1:0][31:0]       fill_queue;
+  logic [31:0]                       fill_head;
   logic [FILL_BITS-1:0]              fill_write_pointer;
   logic [FILL_BITS-1:0]              fill_read_pointer;
   logic [FILL_BITS:0]                fill_used;
-  logic [15:0]                       fill_address;
 
   logic [RETURN_DEPTH-1:0][15:0]     return_buffer;
   logic [RETURN_BITS-1:0]            return_write_pointer;
@@ -70,7 +66,6 @@ module mcol_row_stream_slice
   assign slice_enable = !row_rst_n
                      || fill_open
                      || fill_take
-                     || fill_start
                      || drain_token
                      || drain_start
                      || fill_used != '0
@@ -96,7 +91,6 @@ module mcol_row_stream_slice
     if (!row_rst_n) begin
       fp_valid <= 1'b0;
       prefer_drain <= 1'b0;
-      fill_range <= 1'b0;
       drain_range <= 1'b0;
     end else begin
       if (port_free) begin
@@ -105,7 +99,6 @@ module mcol_row_stream_slice
       if (issue_fill || issue_drain) begin
         prefer_drain <= issue_fill;
       end
-      fill_range <= issue_fill && out_of_range(fill_address);
       drain_range <= issue_drain && out_of_range(drain_address);
     end
   end
@@ -114,12 +107,14 @@ module mcol_row_stream_slice
   always_ff @(posedge slice_clk) begin
     if (port_free) begin
       fp_write <= issue_fill;
-      fp_addr <= issue_fill ? fill_address : drain_address;
-      fp_wdata <= fill_queue[fill_read_pointer];
+      fp_addr <= issue_fill ? fill_head[31:16] : drain_address;
+      fp_wdata <= fill_head[15:0];
     end
   end
 
-  // fill queue, fed from the port register one cycle after the handshake
+  // fill queue of address and word, fed from the port register one cycle after the handshake
+  assign fill_head = fill_queue[fill_read_pointer];
+
   always_ff @(posedge slice_clk) begin
     if (!row_rst_n) begin
       fill_write_pointer <= '0;
@@ -139,17 +134,11 @@ module mcol_row_stream_slice
   always_ff @(posedge slice_clk) begin
     fill_word <= fill_data;
     if (fill_take) begin
-      fill_queue[fill_write_pointer] <= fill_word;
-    end
-    if (fill_start) begin
-      fill_address <= fill_base;
-    end else if (issue_fill) begin
-      fill_address <= fill_address + fill_step;
+      fill_queue[fill_write_pointer] <= {fill_address, fill_word};
     end
   end
 
   assign fill_room = 32'(fill_used) + 32'(fill_take) + 32'(fill_open) <= FILL_DEPTH - 1;
-  assign fill_idle = fill_used == '0 && !fill_take && !(fp_valid && fp_write);
 
   // drain reads, one for each token
   always_ff @(posedge slice_clk) begin
