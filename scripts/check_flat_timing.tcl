@@ -1,0 +1,117 @@
+# Flat timing of the row with every tile copy as its own netlist and parasitics, one corner and mode a session.
+# Usage: MODE=func CORNER=slow ROW_NETLIST=... ROW_SPEF=... TILE_NETLIST=... TILE_SPEF=... REPORT=...
+# With ESTIMATE_DEF set it instead writes the row's netlist and placement-estimated parasitics from that DEF.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set process [dict get {slow SS fast FF typical TT} $corner]
+set sram_lib $platform/lib/NLDM/fakeram_256x64.lib
+
+proc fail {text} {
+    puts "FAIL flat_timing: $text"
+    exit 1
+}
+
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*] 0]
+    }
+}
+read_liberty $sram_lib
+
+# row netlist and estimated parasitics, until the row is routed
+if {[info exists ::env(ESTIMATE_DEF)]} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $::env(TILE_LEF)
+    read_lef $platform/lef/fakeram_256x64.lef
+    read_liberty $::env(TILE_LIB)
+    if {![file readable $::env(ESTIMATE_DEF)]} { fail "cannot read $::env(ESTIMATE_DEF)" }
+    read_def $::env(ESTIMATE_DEF)
+    source $platform/setRC.tcl
+    # clock nets as the tree was built, on M5
+    set_wire_rc -clock -layer M5
+    write_verilog $::env(ROW_NETLIST)
+    estimate_parasitics -placement -spef_file $::env(ROW_SPEF)
+    exit 0
+}
+
+foreach name {ROW_NETLIST ROW_SPEF TILE_NETLIST TILE_SPEF MODE REPORT} {
+    if {![info exists ::env($name)]} { fail "$name is not set" }
+}
+foreach name {ROW_NETLIST ROW_SPEF TILE_NETLIST TILE_SPEF} {
+    if {![file readable $::env($name)]} { fail "cannot read $::env($name)" }
+}
+set mode $::env(MODE)
+set tag "$mode $corner"
+
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(ROW_NETLIST)
+if {[catch {link_design mcol_row} message]} { fail "$tag: link: $message" }
+
+set tiles [get_cells -filter "ref_name == mcol_tile" *]
+if {[llength $tiles] != 8} { fail "$tag: [llength $tiles] tile instances, 8 expected" }
+
+# the port budgets follow the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/mcol_row_$mode.sdc
+set_propagated_clock [all_clocks]
+
+read_spef $::env(ROW_SPEF)
+foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+}
+
+# nets that no parasitics cover would be timed as ideal wires
+# Unannotated drivers on nets without loads (unread address bits, spare adder outputs) are left out,
+# and any other one fails, since it would be timed as an ideal wire.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+    fail "$tag: no parasitic annotation summary"
+}
+set unannotated {}
+foreach line [lrange [split [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found} $annotation] 1] \n] 0 end] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set object [expr {[string match */* $name] ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
+    if {$object eq ""} { fail "$tag: unparsed annotation line: $name" }
+    set net [expr {[string match */* $name] ? [get_nets -quiet -of_objects $object] : [get_nets -quiet $name]}]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend unannotated $name
+    }
+}
+
+set report [open $::env(REPORT) w]
+puts $report "flat timing, $tag, [llength $unannotated] loaded drivers without parasitics of $listed listed"
+foreach delay {max min} {
+    sta::with_output_to_variable paths {
+        report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+    }
+    puts $report $paths
+}
+close $report
+
+set failed 0
+foreach {check delay} {setup max hold min} {
+    set worst [expr {[sta::worst_slack_cmd $delay] * 1e12}]
+    set total [expr {[sta::total_negative_slack_cmd $delay] * 1e12}]
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
+    set endpoint [expr {$path eq "" ? "none" : [get_full_name [get_property $path endpoint]]}]
+    set startpoint [expr {$path eq "" ? "none" : [get_full_name [get_property $path startpoint]]}]
+    set line [format "%s %s %s: WNS %.1f ps, TNS %.1f ps, worst %s to %s" $check $mode $corner $worst $total $startpoint $endpoint]
+    if {$path eq "" || $worst < 0} {
+        puts "FAIL flat_timing: $line"
+        incr failed
+    } else {
+        puts "PASS flat_timing: $line"
+    }
+}
+if {[llength $unannotated]} {
+    puts "FAIL flat_timing: parasitics $tag: [llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
+    incr failed
+} else {
+    puts "PASS flat_timing: parasitics $tag: every loaded driver annotated ($listed unloaded left out)"
+}
+exit [expr {$failed ? 1 : 0}]

@@ -1,0 +1,96 @@
+# the project's own checks of targets that the sign-off command does not measure
+
+CHECKS_DIR = build/checks
+CHECK_THREADS ?= 3
+CHECK_PNR ?= $(PNR) -threads $(CHECK_THREADS)
+CHECK_ASAP7 = $(FLOW_HOME)/platforms/asap7
+CHECK_CELL_LEFS = $(foreach vt,R L SL,$(CHECK_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_TILE_LEF ?= build/mcol_tile/mcol_tile.lef
+CHECK_TILE_LIB ?= build/mcol_tile/mcol_tile_slow.lib
+
+-include tools/checks.mk
+
+# Each check takes the final layout of a level where it exists, and otherwise the latest stage.
+check_latest = $(or $(wildcard $(1)/final.$(2)),$(lastword $(wildcard $(foreach stage,4_place 5_cts 6_grt 7_route,$(1)/$(stage).$(2)))))
+CHECK_TILE_DEF ?= $(call check_latest,build/mcol_tile,def)
+CHECK_ROW_DEF ?= $(call check_latest,build/mcol_row,def)
+CHECK_TILE_NETLIST ?= build/mcol_tile/final.v
+CHECK_TILE_SPEF ?= build/mcol_tile/final.spef
+
+# Until the row is finished its netlist and parasitics are written from its latest DEF, with wires estimated from placement.
+ifneq ($(wildcard build/mcol_row/final.v),)
+CHECK_ROW_NETLIST ?= build/mcol_row/final.v
+CHECK_ROW_SPEF ?= build/mcol_row/final.spef
+else
+CHECK_ROW_NETLIST ?= $(CHECKS_DIR)/row/mcol_row.v
+CHECK_ROW_SPEF ?= $(CHECKS_DIR)/row/mcol_row_estimated.spef
+endif
+
+.PHONY: checks check-vt check-scan check-scan-tile check-scan-row check-flat-timing check-row-netlist
+
+checks: check-vt check-scan check-flat-timing
+
+$(CHECKS_DIR)/row/mcol_row.v $(CHECKS_DIR)/row/mcol_row_estimated.spef &: $(CHECK_ROW_DEF) scripts/check_flat_timing.tcl
+	@mkdir -p $(@D)
+	ESTIMATE_DEF=$(CHECK_ROW_DEF) TILE_LEF=$(CHECK_TILE_LEF) TILE_LIB=$(CHECK_TILE_LIB) \
+	  ROW_NETLIST=$(CHECKS_DIR)/row/mcol_row.v ROW_SPEF=$(CHECKS_DIR)/row/mcol_row_estimated.spef \
+	  $(CHECK_PNR) scripts/check_flat_timing.tcl > $(@D)/estimate.log 2>&1 || { tail -20 $(@D)/estimate.log; exit 1; }
+
+check-row-netlist: $(CHECK_ROW_NETLIST) $(CHECK_ROW_SPEF)
+
+# threshold voltage share, per level
+check-vt:
+	@mkdir -p $(CHECKS_DIR)/vt
+	@status=0; \
+	DESIGN=mcol_tile DEF=$(CHECK_TILE_DEF) $(CHECK_PNR) scripts/check_vt.tcl > $(CHECKS_DIR)/vt/mcol_tile.log 2>&1 || status=1; \
+	DESIGN=mcol_row DEF=$(CHECK_ROW_DEF) MACRO_LEFS="$(CHECK_TILE_LEF) $(CHECK_ASAP7)/lef/fakeram_256x64.lef" \
+	  $(CHECK_PNR) scripts/check_vt.tcl > $(CHECKS_DIR)/vt/mcol_row.log 2>&1 || status=1; \
+	grep -h "^PASS\|^FAIL" $(CHECKS_DIR)/vt/mcol_tile.log $(CHECKS_DIR)/vt/mcol_row.log || { echo "FAIL slvt_share: no result"; status=1; }; \
+	exit $$status
+
+# scan shift through every chain of the stitched netlists
+CHECK_SCAN_CYCLES ?= 1000
+CHECK_SIM_CELLS = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SIMPLE,$(CHECKS_DIR)/cells/$(group)_$(vt).v))
+CHECK_TILE_CHAINS = $(shell sed -n 's/.*TILE_SCAN_CHAINS *= *\([0-9]*\).*/\1/p' rtl/mcol_pkg.sv)
+CHECK_ROW_CHAINS = $(shell echo $$(( $(shell sed -n 's/.*\<TILES *= *\([0-9]*\).*/\1/p' rtl/mcol_pkg.sv) * $(CHECK_TILE_CHAINS) \
+  + $(shell sed -n 's/.*ROW_SCAN_CHAINS *= *\([0-9]*\).*/\1/p' rtl/mcol_pkg.sv) )))
+
+# run-time copies of the kit's gate models under each flavour's cell names
+$(CHECKS_DIR)/cells/%_R.v:
+	@mkdir -p $(@D)
+	cp $(wildcard $(CHECK_ASAP7)/verilog/stdcell/asap7sc7p5t_$*_RVT_TT_*.v) $@
+$(CHECKS_DIR)/cells/%_L.v:
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e '/^primitive/,/^endprimitive/d' $(wildcard $(CHECK_ASAP7)/verilog/stdcell/asap7sc7p5t_$*_RVT_TT_*.v) > $@
+$(CHECKS_DIR)/cells/%_SL.v:
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' -e '/^primitive/,/^endprimitive/d' $(wildcard $(CHECK_ASAP7)/verilog/stdcell/asap7sc7p5t_$*_RVT_TT_*.v) > $@
+
+define scan_check
+	@mkdir -p $(CHECKS_DIR)/scan/$(1)
+	@$(SCAN_SIM) $(call check_sim_define,SCAN_CHAINS=$(2)) $(call check_sim_define,SCAN_CYCLES=$(CHECK_SCAN_CYCLES)) $(4) \
+	  tests/scan/scan_shift_tb.sv tests/scan/scan_cells.sv $(CHECK_SIM_CELLS) $(3) > $(CHECKS_DIR)/scan/$(1)/sim.log 2>&1; \
+	python3 scripts/check_scan_shift.py --top $(1) --chains $(2) --netlist $(filter-out %.sv,$(3)) \
+	  --lef $(CHECK_CELL_LEFS) $(CHECK_ASAP7)/lef/fakeram_256x64.lef --log $(CHECKS_DIR)/scan/$(1)/sim.log --status $$?
+endef
+
+check-scan: check-scan-tile check-scan-row
+check-scan-tile: $(CHECK_SIM_CELLS)
+	$(call scan_check,mcol_tile,$(CHECK_TILE_CHAINS),$(CHECK_TILE_NETLIST))
+check-scan-row: $(CHECK_SIM_CELLS) $(CHECK_ROW_NETLIST)
+	$(call scan_check,mcol_row,$(CHECK_ROW_CHAINS),models/fakeram_256x64.sv $(CHECK_TILE_NETLIST) $(CHECK_ROW_NETLIST),$(call check_sim_define,SCAN_ROW))
+
+# setup and hold of the row with every tile as its own netlist and parasitics
+CHECK_FLAT_MODES ?= func shift
+CHECK_FLAT_CORNERS ?= slow fast
+
+check-flat-timing: $(CHECK_ROW_NETLIST) $(CHECK_ROW_SPEF)
+	@mkdir -p $(CHECKS_DIR)/flat
+	@status=0; \
+	for mode in $(CHECK_FLAT_MODES); do for corner in $(CHECK_FLAT_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner ROW_NETLIST=$(CHECK_ROW_NETLIST) ROW_SPEF=$(CHECK_ROW_SPEF) \
+	    TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF) REPORT=$(CHECKS_DIR)/flat/$${mode}_$$corner.rpt \
+	    $(CHECK_PNR) scripts/check_flat_timing.tcl > $(CHECKS_DIR)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h "^PASS\|^FAIL" $(CHECKS_DIR)/flat/$${mode}_$$corner.log || { echo "FAIL flat_timing: $$mode $$corner gave no result"; status=1; }; \
+	done; done; \
+	exit $$status
