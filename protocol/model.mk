@@ -9,6 +9,7 @@ model: model-messages model-pipeline model-pipeline-faults
 
 model-messages:
 	$(MODEL_RUN) messages $(MESSAGES) pass
+	$(MODEL_RUN) fault_frozen_read_register $(MESSAGES) "deadlock" DELIVER_WHEN_FROZEN false
 
 model-pipeline:
 	$(MODEL_RUN) pipeline $(PIPELINE) pass
