@@ -26,9 +26,10 @@ CHECK_ROW_NETLIST ?= $(CHECKS_DIR)/row/mcol_row.v
 CHECK_ROW_SPEF ?= $(CHECKS_DIR)/row/mcol_row_estimated.spef
 endif
 
-.PHONY: checks check-vt check-scan check-scan-tile check-scan-row check-flat-timing check-row-netlist
+.PHONY: checks check-vt check-scan check-scan-tile check-scan-row check-reset-x check-stall check-flat-timing \
+	check-row-netlist
 
-checks: check-vt check-scan check-flat-timing
+checks: check-vt check-scan check-reset-x check-stall check-flat-timing
 
 $(CHECKS_DIR)/row/mcol_row.v $(CHECKS_DIR)/row/mcol_row_estimated.spef &: $(CHECK_ROW_DEF) scripts/check_flat_timing.tcl
 	@mkdir -p $(@D)
@@ -79,6 +80,21 @@ check-scan-tile: $(CHECK_SIM_CELLS)
 	$(call scan_check,mcol_tile,$(CHECK_TILE_CHAINS),$(CHECK_TILE_NETLIST))
 check-scan-row: $(CHECK_SIM_CELLS) $(CHECK_ROW_NETLIST)
 	$(call scan_check,mcol_row,$(CHECK_ROW_CHAINS),models/fakeram_256x64.sv $(CHECK_TILE_NETLIST) $(CHECK_ROW_NETLIST),$(call check_sim_define,SCAN_ROW))
+
+# four-state runs of the row RTL; the clock gate wrapper instantiates the kit's gate cell
+CHECK_RTL_SOURCES = $(shell python3 -c 'import json; d = json.load(open("designs/mcol_row.json")); \
+  print(" ".join(d["files"] + [m["model"] for m in d["macros"] if m.get("model")]))') \
+  $(wildcard $(CHECK_ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+
+check-reset-x:
+	@mkdir -p $(CHECKS_DIR)/reset_x
+	@$(RESET_SIM) $(CHECK_RTL_SOURCES) tb/mcol_axi_master.sv tests/reset_x/reset_x_tb.sv > $(CHECKS_DIR)/reset_x/sim.log 2>&1; \
+	python3 scripts/check_reset_x.py --log $(CHECKS_DIR)/reset_x/sim.log --status $$?
+
+check-stall:
+	@mkdir -p $(CHECKS_DIR)/stall
+	@$(STALL_SIM) $(CHECK_RTL_SOURCES) tb/mcol_axi_master.sv tests/stall/stall_latency_tb.sv > $(CHECKS_DIR)/stall/sim.log 2>&1; \
+	python3 scripts/check_stall_latency.py --log $(CHECKS_DIR)/stall/sim.log --status $$?
 
 # setup and hold of the row with every tile as its own netlist and parasitics
 CHECK_FLAT_MODES ?= func shift
