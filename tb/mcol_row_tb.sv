@@ -129,6 +129,9 @@ module mcol_row_tb;
   // failures
   int errors = 0;
 
+  // far above any stall that a queue of four entries per port can make
+  localparam int STALL_WATCHDOG = 64;
+
   function automatic void fail(string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
@@ -201,6 +204,11 @@ module mcol_row_tb;
   bit expect_collision = 0;
   bit stall_since_start = 0;
   longint first_word_cycle = -1;
+  longint first_stall_cycle = -1;
+  longint first_stall_end = -1;
+  longint lane_first_cycle [LANES];
+  int stall_run = 0;
+  int longest_stall = 0;
   longint stall_cycles = 0;
   longint stall_total = 0;
 
@@ -268,6 +276,8 @@ module mcol_row_tb;
     end
     stall_since_start = 0;
     first_word_cycle = -1;
+    first_stall_cycle = -1;
+    first_stall_end = -1;
     group_first_cycle = -1;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!mask[lane]) continue;
@@ -292,6 +302,7 @@ module mcol_row_tb;
       end
       if (running) continue;
       load_started[lane] = 0;
+      lane_first_cycle[lane] = -1;
       align_pending[lane] = list.size() > 0 && !list[0].store;
     end
   endfunction
@@ -351,6 +362,10 @@ module mcol_row_tb;
                          lane, item.address, expected, seen));
         if (!load_started[lane]) begin
           load_started[lane] = 1;
+          lane_first_cycle[lane] = cycle;
+          if (expect_collision && !stall_since_start)
+            fail($sformatf("lane %0d shows a word in an unstalled cycle before the stall, although the first accesses collide",
+                           lane));
           if (align_pending[lane]) begin
             align_pending[lane] = 0;
             if (group_first_cycle < 0) group_first_cycle = cycle;
@@ -521,6 +536,10 @@ module mcol_row_tb;
       if (stall_out !== 1'b0 && stall_out !== 1'b1) fail("stall_out is unknown");
       if (stalled) begin
         if (expect_collision && !stall_since_start) $display("stall latency: stall_out first high in cycle %0d", cycle);
+        if (first_stall_cycle < 0) first_stall_cycle = cycle;
+        stall_run++;
+        if (stall_run > longest_stall) longest_stall = stall_run;
+        if (stall_run == STALL_WATCHDOG) fail($sformatf("stall_out high for %0d cycles in a row", STALL_WATCHDOG));
         stall_total++;
         stall_cycles++;
         stall_since_start = 1;
@@ -535,6 +554,8 @@ module mcol_row_tb;
         fail($sformatf("stall_out not high within two cycles of the first load word (cycle %0d) although the requests collide",
                        first_word_cycle));
       if (!stalled) begin
+        stall_run = 0;
+        if (first_stall_cycle >= 0 && first_stall_end < 0) first_stall_end = cycle;
         check_loads(reset_window);
         check_stores();
       end
@@ -877,8 +898,8 @@ module mcol_row_tb;
     endcase
 
     cycles(8);
-    $display("run %s ended at cycle %0d: bank depth %0d, %0d load words, %0d store beats, %0d stalled cycles, %0d fill and %0d drain beats",
-             test, cycle, depth, lane_words, store_beats, stall_total, fill_taken, drain_taken);
+    $display("run %s ended at cycle %0d: bank depth %0d, %0d load words, %0d store beats, %0d stalled cycles (longest %0d), %0d fill and %0d drain beats",
+             test, cycle, depth, lane_words, store_beats, stall_total, longest_stall, fill_taken, drain_taken);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test, errors);
     $finish;

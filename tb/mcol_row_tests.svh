@@ -194,7 +194,7 @@
   // held through stalls, and a drain running under the stall
   task automatic test_conflicts();
     logic [6:0] pointers [LANES];
-    int count = 8 * depth - 32;
+    int count = 8 * (depth / 2) - 32;
     fill_everything();
 
     // tile 0: two loads on bases equal mod 8
@@ -219,7 +219,25 @@
     put_descriptor(14, linked(linear(16'd22, 32, depth / 4), -1));
     put_descriptor(15, linked(linear(16'd30, 32, depth / 4), -1));
 
-    foreach (pointers[lane]) pointers[lane] = 7'd0;
+    // tile 5: one load at unit stride that never collides, beside the drain
+    pointers[20] = 0;
+    // tile 6: stores on bank 2, one of them then loading its last word
+    // back, with a fill waiting on the upper rows of bank 2
+    put_descriptor(16, linked(linear(16'd2, 16, depth / 4, 1), -1));
+    put_descriptor(17, linked(linear(16'd10, 16, depth / 4, 1), 18));
+    put_descriptor(18, linked(linear(16'(10 + 16 * (depth / 4 - 1)), -16, depth / 4), -1));
+    // tile 7: two stores on bank 1 whose generators then load bank 0 and
+    // the word they stored last
+    put_descriptor(19, linked(linear(16'd9, 8, 8, 1), 20));
+    put_descriptor(20, linked(linear(16'(9 + 8 * 7), -1, 16), -1));
+    put_descriptor(21, linked(linear(16'(9 + 8 * 10), 8, 8, 1), 22));
+    put_descriptor(22, linked(linear(16'(9 + 8 * 17), -1, 16), -1));
+
+    foreach (pointers[lane]) if (lane != 20) pointers[lane] = 7'd0;
+    pointers[24] = 16;
+    pointers[25] = 17;
+    pointers[28] = 19;
+    pointers[29] = 21;
     pointers[0] = 0;
     pointers[1] = 1;
     pointers[4] = 0;
@@ -234,21 +252,46 @@
     set_pointers(pointers);
 
     // the drain reads bank 7, which only the stream touches, under the stall
+    fill_start(16'(2 + 16 * (depth / 4)), 16'd8, depth / 2);
     expect_collision = 1;
-    start_generators(32'h000F_FFF3);
+    start_generators(32'h331F_FFF3);
     wait_first_word(400);
     drain_start(16'd7, 16'd8, depth);
     wait_generators(16 * count);
     expect_collision = 0;
+    fill_wait(64 * depth);
     drain_wait(64 * depth);
     wait_streams_idle();
     if (stall_total == 0) fail("conflicts: the colliding generators never raised stall_out");
 
-    drain_check(16'd0, 16'd16, depth / 2);
-    drain_check(16'd8, 16'd16, depth / 2);
+    drain_check(16'd0, 16'd8, depth);
     drain_check(16'd6, 16'd32, depth / 4);
+    drain_check(16'd1, 16'd8, depth);
+    drain_check(16'd2, 16'd8, depth);
     check_stickies();
     check_counters();
+
+    // one read each of two generators on bank 0: one stalled cycle, after
+    // which both words show together
+    put_descriptor(30, linked(linear(16'd0, 1, 1), -1));
+    put_descriptor(31, linked(linear(16'd8, 1, 1), -1));
+    pointers[0] = 30;
+    pointers[1] = 31;
+    set_pointers(pointers);
+    expect_collision = 1;
+    run_generators(32'h0000_0003, 400);
+    expect_collision = 0;
+    if (first_stall_cycle < 0) fail("single reads on one bank: stall_out never rose");
+    else begin
+      $display("single reads on one bank: stall_out high in cycles %0d to %0d, words in cycles %0d and %0d",
+               first_stall_cycle, first_stall_end - 1, lane_first_cycle[0], lane_first_cycle[1]);
+      if (first_stall_end - first_stall_cycle != 1)
+        fail($sformatf("single reads on one bank: stall_out high for %0d cycles, expected 1", first_stall_end - first_stall_cycle));
+      if (lane_first_cycle[0] != first_stall_end || lane_first_cycle[1] != first_stall_end)
+        fail($sformatf("single reads on one bank: words in cycles %0d and %0d, expected both in %0d, the first unstalled cycle after the stall",
+                       lane_first_cycle[0], lane_first_cycle[1], first_stall_end));
+    end
+    check_stickies();
   endtask
 
   // 32 short descriptors outrun the refill; at the minimum length with
