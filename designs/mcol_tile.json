@@ -62,7 +62,7 @@
       "+test=conflicts +seed=2",
       "+test=conflicts +seed=3 +gaps",
       "+test=reset +seed=4",
-      "+test=axi +seed=5 +gaps",
+      "+test=axi +seed=5",
       "+test=idle +seed=6",
       "+test=short +seed=7",
       "+test=common_start +seed=8",

@@ -23,7 +23,6 @@ module mcol_axi_master (
   input  logic [1:0]  axi_rresp
 );
 
-  real period_ns = 0.943;
 
   // chance in percent of an idle clk_axi cycle before a channel moves
   int unsigned gap_pct = 0;
@@ -50,7 +49,6 @@ module mcol_axi_master (
   logic [31:0] r_data = '0;
 
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
     axi_awvalid = 0;
     axi_awaddr = '0;
     axi_wvalid = 0;
@@ -74,11 +72,19 @@ module mcol_axi_master (
     r_data = axi_rdata;
   end
 
-  // returns a quarter period after the next clk_axi edge, which is where the
-  // master changes its outputs; the sampled flags describe that edge
+  // returns 100 ps after the next clk_axi edge, which is where the master
+  // changes its outputs; the sampled flags describe that edge
+  realtime edge_time = -1.0;
+
   task automatic next_edge();
     do @(posedge clk); while (!edge_next);
-    #(period_ns / 4.0);
+    #0.1;
+    edge_time = $realtime;
+  endtask
+
+  // a transfer may start at once where the last one ended
+  task automatic align();
+    if ($realtime != edge_time) next_edge();
   endtask
 
   function automatic bit idle_cycle();
@@ -93,7 +99,7 @@ module mcol_axi_master (
     int unsigned data_wait = data_lag;
     response = 2'bxx;
     completed = 0;
-    next_edge();
+    align();
 
     // address and data in either order or together
     while (!(address_done && data_done)) begin
@@ -147,7 +153,7 @@ module mcol_axi_master (
     data = 'x;
     response = 2'bxx;
     completed = 0;
-    next_edge();
+    align();
     while (idle_cycle()) next_edge();
     axi_arvalid = 1;
     axi_araddr = address;

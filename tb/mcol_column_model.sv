@@ -9,13 +9,11 @@ module mcol_column_model (
 
   localparam int LANES = 32;
 
-  real period_ns = 0.943;
   int unsigned gap_pct = 0;
   logic [15:0] beats [LANES][$];
   logic stalled = 0;
 
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
     store_valid = '0;
     store_data = '0;
   end
@@ -25,7 +23,7 @@ module mcol_column_model (
   // the array holds its lanes through a stalled cycle and moves on after an
   // unstalled one, in which every offered beat was taken
   always @(posedge clk) begin
-    #(period_ns / 4.0);
+    #0.1;
     if (!stalled) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (store_valid[lane]) void'(beats[lane].pop_front());

@@ -147,10 +147,10 @@ module mcol_row_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // inputs change a quarter period after the rising edge
+  // inputs change 100 ps after the rising edge
   task automatic drive_point();
     @(posedge clk);
-    #(period_ns / 4.0);
+    #0.1;
   endtask
 
   task automatic cycles(int count);
@@ -158,7 +158,7 @@ module mcol_row_tb;
   endtask
 
   always @(posedge clk) begin
-    #(period_ns / 4.0);
+    #0.1;
     clk_axi_en = ~clk_axi_en;
   end
 

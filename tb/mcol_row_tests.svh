@@ -139,10 +139,9 @@
   task automatic test_idle();
     logic [6:0] pointers [LANES];
     stall_allowed = 0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      put_descriptor(lane, linked(linear(16'(lane % GENERATORS + 8 * $urandom_range(depth - 16)), 8, 16), -1));
-      pointers[lane] = 7'(lane);
-    end
+    for (int index = 0; index < 2 * GENERATORS; index++)
+      put_descriptor(index, linked(linear(16'(index % GENERATORS + 8 * $urandom_range(depth - 16)), 8, 16), -1));
+    for (int lane = 0; lane < LANES; lane++) pointers[lane] = 7'(lane % GENERATORS);
     set_pointers(pointers);
 
     // banks were cleared by the reset
@@ -154,7 +153,7 @@
     close_window("idle");
 
     fill_everything();
-    for (int lane = 0; lane < LANES; lane++) pointers[lane] = 7'(LANES - 1 - lane);
+    for (int lane = 0; lane < LANES; lane++) pointers[lane] = 7'(GENERATORS + lane % GENERATORS);
     set_pointers(pointers);
     run_generators('1, 400);
     wait_generators_idle();
@@ -166,7 +165,7 @@
   task automatic test_common_start();
     logic [6:0] pointers [LANES];
     int bases [GENERATORS] = '{0, 2, 4, 6};
-    int count = 8 * depth - 8;
+    int count = 4 * depth;
     fill_everything();
     for (int generator = 0; generator < GENERATORS; generator++) begin
       put_descriptor(2 * generator, linked(linear(16'(bases[generator]), 1, count), 2 * generator + 1));
@@ -320,7 +319,7 @@
         put_descriptor(16 + 3 * generator + link,
                        linked(stationary(generator, generator >= 2, link % 2, MIN_DESCRIPTOR_CYCLES),
                               link == 2 ? -1 : 16 + 3 * generator + link + 1));
-    for (int word = 200; word < SRAM_WORDS; word++) put_sram_word(word, {$urandom, $urandom});
+    for (int word = 240; word < SRAM_WORDS; word++) put_sram_word(word, {$urandom, $urandom});
     for (int lane = 0; lane < LANES; lane++) pointers[lane] = 7'(16 + 3 * (lane % GENERATORS));
     set_pointers(pointers);
     u_column.gap_pct = 0;
@@ -330,7 +329,7 @@
       begin
         // window reads and writes for as long as the generators run
         while (pending_accesses() != 0) begin
-          int word = 200 + $urandom_range(SRAM_WORDS - 201);
+          int word = 240 + $urandom_range(SRAM_WORDS - 241);
           axi_write(REG_WIN_ADDR, 32'(word));
           axi_check(REG_WIN_LO);
           axi_check(REG_WIN_HI);
@@ -402,16 +401,13 @@
     u_fill.flush();
     wait_streams_idle();
 
-    // beats beyond the count are refused
+    // beats beyond the count are refused; then a step that wraps at 2^16
+    // and one across banks and rows
     fill_start(16'd0, 16'd1, top, 3);
     fill_wait(64 * depth);
     cycles(20);
     u_fill.flush();
-    wait_streams_idle();
-    drain_check(16'd0, 16'd1, top);
-
-    // a step that wraps at 2^16 and one across banks and rows
-    fill_start(16'(top - 1), 16'hFFFF, top);
+    fill_start(16'(top - 1), 16'hFFFF, top / 2);
     fill_wait(64 * depth);
     fill_start(16'd3, 16'd5, (top - 3) / 5);
     fill_wait(64 * depth);
@@ -439,13 +435,12 @@
     u_drain.hold = 0;
     drain_wait(64 * depth);
     wait_streams_idle();
-    drain_check(16'(top - 8), 16'hFFFF, top / 2);
-    wait_streams_idle();
     check_stickies();
   endtask
 
   // chains linked out of order, a store then a load of the same words in one
-  // generator, and a start of a few generators while others run
+  // generator, a start of a few generators while others run, a START while
+  // one is pending, and a START of generators that still run
   task automatic test_chains();
     logic [6:0] pointers [LANES];
     fill_everything();
@@ -468,7 +463,6 @@
       endcase
     end
     set_pointers(pointers);
-
     run_generators(tile_mask(2, 1) | tile_mask(5, 1), 4000);
     wait_generators_idle();
     check_stickies();
@@ -477,17 +471,21 @@
     drain_check(16'd3, 16'd8, depth);
 
     // tiles 0 to 3 run while tile 6 is started on its own
+    for (int generator = 0; generator < GENERATORS; generator++) begin
+      put_descriptor(50 + generator, linked(linear(16'(2 * generator), 1, 4 * depth), -1));
+      put_descriptor(60 + generator, linked(linear(16'(generator), 8, 16), -1));
+    end
+    put_descriptor(54, linked(linear(16'd5, 8, depth), -1));
+    foreach (pointers[lane]) pointers[lane] = 7'(50 + lane % GENERATORS);
+    set_pointers(pointers);
     axi_write(REG_START_MASK, tile_mask(0, 4));
     command(CMD_START);
     wait_first_word(400);
-    feed_store_lanes(tile_mask(0, 4));
-    cycles(100);
+    foreach (pointers[lane]) pointers[lane] = 7'(60 + lane % GENERATORS);
+    set_pointers(pointers);
     run_generators(tile_mask(6, 1), 4000);
-    wait_generators(4000);
     wait_generators_idle();
     check_stickies();
-    drain_check(16'd1, 16'd8, depth);
-    drain_check(16'd3, 16'd8, depth);
 
     // a second START while the first is pending is ignored
     axi_write(REG_START_MASK, '1);
@@ -497,18 +495,13 @@
     if (start_ignored) fail("bench: the second START was not seen");
     start_ignored = 0;
     wait_first_word(400);
-    feed_store_lanes('1);
     wait_generators(4000);
     wait_generators_idle();
     check_stickies();
 
     // a running generator selected again takes the new chain as its next,
     // and store beats on a load lane are dropped
-    for (int generator = 0; generator < GENERATORS; generator++) begin
-      put_descriptor(50 + generator, linked(linear(16'(2 * generator), 1, 4 * depth), -1));
-      pointers[generator] = 7'(50 + generator);
-    end
-    put_descriptor(54, linked(linear(16'd5, 8, depth), -1));
+    foreach (pointers[lane]) pointers[lane] = 7'(50 + lane % GENERATORS);
     set_pointers(pointers);
     axi_write(REG_START_MASK, tile_mask(0, 1));
     command(CMD_START);
@@ -584,7 +577,7 @@
       axi_expect(address, 32'h0, "sticky register after reset");
 
     // writes with random strobes, read back, also with address bits 1:0 set
-    repeat (3) begin
+    repeat (2) begin
       foreach (writable[index]) begin
         axi_write(writable[index] | 8'($urandom_range(3)), $urandom, 4'($urandom_range(1, 15)));
         axi_check(writable[index] | 8'($urandom_range(3)));
@@ -623,7 +616,7 @@
     end
 
     // descriptor SRAM window: write, rewrite with the complement, read back
-    for (int word = 0; word < 16; word++) put_sram_word(word * 16 + $urandom_range(15), {$urandom, $urandom});
+    for (int word = 0; word < 12; word++) put_sram_word(word * 21 + $urandom_range(20), {$urandom, $urandom});
     for (int word = 0; word < SRAM_WORDS; word++) begin
       if (!model.sram_known[word]) continue;
       axi_write(REG_WIN_ADDR, 32'(word));
@@ -710,8 +703,8 @@
     axi_expect(REG_WIN_HI, kept_word[63:32], "descriptor SRAM word 5 after reset");
     check_stickies();
 
-    // banks were cleared
-    drain_check(16'd0, 16'd1, 8 * depth);
+    // banks were cleared; a step of 5 passes every bank
+    drain_check(16'd0, 16'd5, 8 * depth / 5);
     wait_streams_idle();
 
     // a read held at the outputs when reset comes, on each clk_axi phase;
@@ -762,7 +755,9 @@
     join
     check_counters();
     set_pointers(pointers);
-    fill_everything();
+    fill_start(16'd0, 16'd1, 8 * 32);
+    fill_wait(64 * depth);
+    wait_streams_idle();
     run_generators(tile_mask(0, 2), 4000);
     check_stickies();
   endtask

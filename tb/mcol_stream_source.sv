@@ -7,13 +7,11 @@ module mcol_stream_source (
   input  logic         ready
 );
 
-  real period_ns = 0.943;
   int unsigned gap_pct = 0;
   logic [127:0] beats [$];
   logic taken = 0;
 
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
     valid = 0;
     data = '0;
   end
@@ -22,7 +20,7 @@ module mcol_stream_source (
 
   // a beat once offered stays until it is taken
   always @(posedge clk) begin
-    #(period_ns / 4.0);
+    #0.1;
     if (valid && taken) begin
       void'(beats.pop_front());
       valid = 0;
