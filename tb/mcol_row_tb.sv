@@ -7,7 +7,7 @@ module mcol_row_tb;
   string test = "workload";
   int unsigned seed = 1;
   bit gaps = 0;
-  longint watchdog_cycles = 40000;
+  longint watchdog_cycles = 12000;
 
   logic         clk = 0;
   logic         rst_n = 0;
@@ -338,7 +338,7 @@ module mcol_row_tb;
     return base + 16'(beat) * step;
   endfunction
 
-  function automatic void check_loads(bit reset_window);
+  function automatic void check_loads();
     logic [15:0] seen;
     logic [15:0] expected;
     access_t item;
@@ -556,7 +556,7 @@ module mcol_row_tb;
       if (!stalled) begin
         stall_run = 0;
         if (first_stall_cycle >= 0 && first_stall_end < 0) first_stall_end = cycle;
-        check_loads(reset_window);
+        check_loads();
         check_stores();
       end
       check_streams();
@@ -739,7 +739,6 @@ module mcol_row_tb;
   endtask
 
   task automatic fill_wait(int limit);
-    bit done;
     int waited = 0;
     while (fill_active && waited < limit) begin
       drive_point();
