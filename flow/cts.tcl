@@ -11,31 +11,57 @@ set_wire_rc -clock -layer $clock_rc_layer
 estimate_parasitics -placement
 
 # The builder would put a macro's clock pin on a tree of its own ahead of the registers, so such pins are taken
-# off the clock for the build and hung on the leaf net of the nearest register afterwards.
+# off the clock for the build and hung on the leaf net of the nearest register of the same clock afterwards.
 set block [ord::get_db_block]
 set detached {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $clock_detached_pins $master]} {
         set iterm [$inst findITerm [dict get $clock_detached_pins $master]]
-        lappend detached $iterm
+        set clocks [lmap clock [get_property [sta::db_to_sta_pin $iterm] clocks] { get_name $clock }]
+        lappend detached [list $iterm $clocks]
         $iterm disconnect
     }
 }
 
+# A generated clock on a clock gate's output gets a tree of its own, which the builder does not balance against
+# its master's. The tree is therefore built on the port clocks alone, with every gate as a branch of its clock.
+set port_clocks {}
+foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {[llength $sources] && [get_property [lindex $sources 0] is_port]} {
+        lappend port_clocks [list [get_name $clock] [get_property $clock period] [lmap pin $sources { get_full_name $pin }]]
+    }
+}
+if {[llength $port_clocks] < [llength [all_clocks]]} {
+    delete_clock -all
+    foreach clock $port_clocks {
+        lassign $clock name period ports
+        create_clock -name $name -period $period [get_ports $ports]
+    }
+}
+
 run_hook pre_cts
+set spacing [expr {$clock_buffer_distance eq "" ? {} : [list -distance_between_buffers $clock_buffer_distance]}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+    -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$spacing
 run_hook post_cts
 
-foreach iterm $detached {
+# port budgets move to the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+foreach item $detached {
+    lassign $item iterm clocks
     lassign [$iterm getAvgXY] found x y
     set nearest {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set clock_pin [sta::sta_to_db_pin $pin]
+        set inst [$clock_pin getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[lsort [lmap clock [get_property $pin clocks] { get_name $clock }]] ne [lsort $clocks]} continue
         lassign [$inst getLocation] inst_x inst_y
         set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
         if {![llength $nearest] || $distance < [lindex $nearest 0]} {
@@ -45,11 +71,9 @@ foreach iterm $detached {
     $iterm connect [lindex $nearest 1]
     report_line $out_dir/cts.rpt "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[lindex $nearest 1] getName] with [lindex $nearest 2]"
 }
-
-# port budgets move to the mean arrival of the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+if {[llength $detached]} {
+    repair_clock_nets
+}
 estimate_parasitics -placement
 
 run_hook pre_repair

@@ -48,13 +48,16 @@ if {$sram_orientation in {R90 R270 MXR90 MYR90}} {
     lassign [list $sram_height $sram_width] sram_width sram_height
 }
 
-# outline: the strip as tall as the SRAM and its pin band, the tiles above it, the port band on top
+# Outline: the strip under the tiles, the port band on top, and a column at the west end that holds the SRAM
+# upright with its pins facing east. The SRAM's pins are M4 squares on one edge of an M4 obstruction, which the
+# router can only leave along M4, so the SRAM is not turned on its side.
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 set tile_pitch [snap [expr {$tile_width + $channel}] $site_width]
-set strip_height [snap [expr {$sram_height + $sram_pin_rows * $row_height}] [expr {2 * $row_height}]]
+set strip_height [expr {$strip_rows * $row_height}]
 set band_height [expr {$band_rows * $row_height}]
-set core_width [snap [expr {($tiles - 1) * $tile_pitch + $tile_width}] $site_width]
+set column_width [snap [expr {$sram_width + $sram_gap}] $site_width]
+set core_width [snap [expr {$column_width + ($tiles - 1) * $tile_pitch + $tile_width}] $site_width]
 set core_height [snap [expr {$strip_height + $tile_height + $band_height}] $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -63,19 +66,27 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 set tile_y [expr {$margin_y + $strip_height}]
-report_line $out_dir/floorplan.rpt [format "outline %.3f x %.3f um, strip %.3f um, tiles %.3f x %.3f um at a pitch of %.3f um, band %.3f um" \
-    $die_width $die_height $strip_height $tile_width $tile_height $tile_pitch $band_height]
+report_line $out_dir/floorplan.rpt [format "outline %.3f x %.3f um, strip %.3f um, SRAM column %.3f um, tiles %.3f x %.3f um at a pitch of %.3f um, band %.3f um" \
+    $die_width $die_height $strip_height $column_width $tile_width $tile_height $tile_pitch $band_height]
 
-# tiles side by side along the north edge, unmirrored, pins south to the strip
+# Tiles side by side along the north edge, unmirrored, pins south to the strip. The tile's tracks have the
+# same offset from its origin as the row's from theirs, so each tile starts on a whole number of track pitches
+# of the pin layer; pins off the row's tracks give the router no access to them. The first tile starts on the
+# first such point in the core and the pitch is taken down to the track pitch, so that the last tile stays
+# inside the core.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]] getGridPatternX 0] track_origin tracks track_step
+set first_x [expr {int(ceil(double([ord::microns_to_dbu [expr {$margin_x + $column_width}]]) / $track_step)) * $track_step}]
+set tile_step [expr {[ord::microns_to_dbu $tile_pitch] / $track_step * $track_step}]
 set tile_x {}
 foreach inst $tile_insts {
-    set x [expr {$margin_x + [llength $tile_x] * $tile_pitch}]
-    place_macro -macro_name [$inst getName] -location [list $x $tile_y] -orientation R0 -exact
-    lappend tile_x $x
+    set x [expr {$first_x + [llength $tile_x] * $tile_step}]
+    place_macro -macro_name [$inst getName] -location [list [ord::dbu_to_microns $x] $tile_y] -orientation R0 -exact
+    lappend tile_x [ord::dbu_to_microns $x]
 }
 
-# SRAM at the west end of the strip, turned so that its pins face north
-place_macro -macro_name [$sram getName] -location [list $margin_x $margin_y] -orientation $sram_orientation -exact
+# SRAM at the foot of the west column, snapped so that its pins lie on the tracks
+place_macro -macro_name [$sram getName] -location [list $margin_x $margin_y] -orientation $sram_orientation
+set sram_top [ord::dbu_to_microns [[$sram getBBox] yMax]]
 
 # lanes above their tile
 proc bits {name first count} {
@@ -100,7 +111,7 @@ for {set tile 0} {$tile < $tiles} {incr tile} {
 }
 
 # clock, reset, AXI clock enable and stall at the north centre, over the centre channel
-set centre [expr {$die_width / 2}]
+set centre [expr {([lindex $tile_x [expr {$tiles / 2 - 1}]] + $tile_width + [lindex $tile_x [expr {$tiles / 2}]]) / 2}]
 set track [expr {4 * 0.048}]
 set offset [expr {-1.5 * $track}]
 foreach name {rst_n clk stall_out clk_axi_en} {
@@ -108,13 +119,13 @@ foreach name {rst_n clk stall_out clk_axi_en} {
     set offset [expr {$offset + $track}]
 }
 
-# stream handshakes and the row's own scan chains at the south centre, AXI on the west edge by the strip
+# stream handshakes and the row's own scan chains at the south centre, AXI on the west edge above the SRAM
 set_io_pin_constraint -pin_names {fill_valid fill_ready drain_valid drain_ready scan_en} \
     -region [span bottom [expr {$centre - 10}] [expr {$centre + 10}]]
 set_io_pin_constraint -pin_names [concat [bits scan_in $scan_first $scan_chains] [bits scan_out $scan_first $scan_chains]] \
     -region [span bottom $margin_x [expr {$die_width - $margin_x}]]
 set_io_pin_constraint -pin_names [lmap port [get_ports axi_*] { get_full_name $port }] \
-    -region [span left $margin_y [expr {$margin_y + $strip_height}]]
+    -region [span left [expr {$sram_top + 1}] [expr {$tile_y + $tile_height}]]
 set chain_pins {}
 for {set chain 0} {$chain < $scan_first + $scan_chains} {incr chain} {
     lappend chain_pins -group_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
@@ -129,8 +140,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 set swapped [swap_scan_flops scan_en]
 
-# utilization of the strip, the band and the core
-set strip_area [expr {$core_width * $strip_height}]
+# utilization of the row logic's rows: the strip and the west column
+set strip_area [expr {$core_width * $strip_height + $column_width * ($core_height - $strip_height - $band_height)}]
 set cell_area [standard_cell_area]
 report_line $out_dir/floorplan.rpt [format "scan flops %d, row cell area %.1f um2, SRAM %.1f um2, strip %.1f um2, strip utilization %.1f%%" \
     $swapped $cell_area [expr {$sram_width * $sram_height}] $strip_area \

@@ -18,6 +18,8 @@ ASAP7 = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS = $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+TILE_SDC ?= constraints/mcol_tile_func.sdc
+ROW_SDC ?= constraints/mcol_row_func.sdc
 FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/report.tcl flow/flow.mk
 
 # A stage reruns only when the content of its inputs changes: each stamp holds their hashes
@@ -30,7 +32,7 @@ endef
 
 define run_stage
 	@mkdir -p $(@D)
-	DESIGN=$(1) OUT_DIR=$(@D) THREADS=$(LAYOUT_THREADS) CORNER=$(or $(4),slow) SDC=constraints/$(1)_func.sdc NETLIST=$(2) \
+	DESIGN=$(1) OUT_DIR=$(@D) THREADS=$(LAYOUT_THREADS) CORNER=$(or $(4),slow) SDC=$(if $(filter mcol_row,$(1)),$(ROW_SDC),$(TILE_SDC)) NETLIST=$(2) \
 	  PNR_HOOKS=$(PNR_HOOKS) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
 	  $(PNR) $(3) > $(basename $@).log 2>&1 \
 	  || { tail -30 $(basename $@).log; exit 1; }
@@ -61,7 +63,7 @@ row-final: $(ROW_DIR)/final.odb $(ROW_DIR)/final.gds
 
 # tile
 $(TILE_DIR)/1_floorplan.stamp: flow/floorplan_tile.tcl flow/mcol_tile.cfg.tcl $(FLOW_COMMON) rtl/mcol_pkg.sv \
-		constraints/mcol_tile_func.sdc $(TILE_NETLIST) FORCE
+		$(TILE_SDC) $(TILE_NETLIST) FORCE
 	$(stamp)
 $(TILE_DIR)/1_floorplan.odb: $(TILE_DIR)/1_floorplan.stamp
 	$(call run_stage,mcol_tile,$(TILE_NETLIST),flow/floorplan_tile.tcl)
@@ -117,7 +119,7 @@ $(TILE_TYPICAL_LIB): $(TILE_DIR)/views.stamp $(TILE_DIR)/final.odb
 
 # row, on the tile's abstract and timing model
 $(ROW_DIR)/1_floorplan.stamp: flow/floorplan_row.tcl flow/mcol_row.cfg.tcl $(FLOW_COMMON) rtl/mcol_pkg.sv \
-		constraints/mcol_row_func.sdc $(ROW_NETLIST) $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) FORCE
+		$(ROW_SDC) $(ROW_NETLIST) $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) FORCE
 	$(stamp)
 $(ROW_DIR)/1_floorplan.odb: $(ROW_DIR)/1_floorplan.stamp
 	$(call run_stage,mcol_row,$(ROW_NETLIST),flow/floorplan_row.tcl)
@@ -164,10 +166,10 @@ $(ROW_DIR)/final.gds: flow/gds.py $(ROW_DIR)/final.def $(TILE_DIR)/final.gds
 	  --top mcol_row $(ROW_DIR)/final.def $@ > $(ROW_DIR)/gds.log 2>&1 || { tail -20 $(ROW_DIR)/gds.log; exit 1; }
 
 # pictures, drawn by OpenROAD from the placed DEF
-layout-pictures: $(TILE_DIR)/4_place.odb $(ROW_DIR)/4_place.odb
-	QT_QPA_PLATFORM=offscreen DESIGN=mcol_tile DEF=$(TILE_DIR)/4_place.def IMAGE=doc/images/mcol_tile.png \
+layout-pictures: $(TILE_DIR)/final.def $(ROW_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen DESIGN=mcol_tile DEF=$(TILE_DIR)/final.def IMAGE=doc/images/mcol_tile.png \
 	  $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(TILE_DIR)/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen DESIGN=mcol_row DEF=$(ROW_DIR)/4_place.def IMAGE=doc/images/mcol_row.png TILE_LEF=$(TILE_LEF) \
+	QT_QPA_PLATFORM=offscreen DESIGN=mcol_row DEF=$(ROW_DIR)/final.def IMAGE=doc/images/mcol_row.png TILE_LEF=$(TILE_LEF) \
 	  $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(ROW_DIR)/picture.log 2>&1
 
 # floorplan and scan targets held against the placed design and the flow's settings; the tile's
@@ -190,7 +192,8 @@ define clock_check
 	@rm -f $(2)/clock_check.rpt
 	@status=0; \
 	for mode in func shift; do for corner in $(CLOCK_CORNERS); do \
-	  DESIGN=$(1) OUT_DIR=$(2) THREADS=$(LAYOUT_THREADS) CORNER=$$corner MODE=$$mode SDC=constraints/$(1)_$$mode.sdc \
+	  DESIGN=$(1) OUT_DIR=$(2) THREADS=$(LAYOUT_THREADS) CORNER=$$corner MODE=$$mode \
+	    SDC=$$(if [ $$mode = func ]; then echo $(5); else echo constraints/$(1)_shift.sdc; fi) \
 	    REPORT=$(2)/clock_check.rpt INSERTION_LIMIT=$(3) SKEW_LIMIT=$(4) SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) TILE_LEF=$(TILE_LEF) \
 	    $(PNR) scripts/check_clock.tcl > $(2)/clock_check_$${mode}_$${corner}.log 2>&1 \
 	    || { status=1; echo "clock check of $(1) failed in $$mode at $$corner"; tail -3 $(2)/clock_check_$${mode}_$${corner}.log; }; \
@@ -200,6 +203,6 @@ endef
 
 clock-check: tile-clock-check row-clock-check
 tile-clock-check: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef
-	$(call clock_check,mcol_tile,$(TILE_DIR),$(TILE_INSERTION_LIMIT),$(TILE_SKEW_LIMIT))
+	$(call clock_check,mcol_tile,$(TILE_DIR),$(TILE_INSERTION_LIMIT),$(TILE_SKEW_LIMIT),$(TILE_SDC))
 row-clock-check: $(ROW_DIR)/final.odb $(ROW_DIR)/final.spef $(TILE_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB)
-	$(call clock_check,mcol_row,$(ROW_DIR),$(ROW_INSERTION_LIMIT),$(ROW_SKEW_LIMIT))
+	$(call clock_check,mcol_row,$(ROW_DIR),$(ROW_INSERTION_LIMIT),$(ROW_SKEW_LIMIT),$(ROW_SDC))

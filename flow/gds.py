@@ -40,18 +40,21 @@ def main():
     for path in args.gds:
         library = db.Layout()
         library.read(path)
-        for name in sorted(placed - found):
-            source = library.cell(name)
-            if source is None:
-                continue
-            target = layout.cell(name)
-            target.clear()
-            target.copy_tree(source)
-            found.add(name)
+        found.update(name for name in placed if library.cell(name) is not None)
 
     missing = sorted(placed - found - set(args.allow_empty))
     if missing:
         raise SystemExit("no layout for: " + " ".join(missing[:20]))
+
+    # Reading a library into the layout replaces each cell of the same name, the LEF views included, so that a
+    # block's cells and the design's own share one copy; the library's unused cells are dropped after.
+    reader = db.LoadLayoutOptions()
+    reader.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for path in reversed(args.gds):
+        layout.read(path, reader)
+    for cell in list(layout.top_cells()):
+        if cell.name != args.top:
+            cell.prune_cell()
 
     layout.write(args.out)
     print(f"wrote {args.out}: {len(found)} cells from their layouts, {len(placed - found)} left as abstracts")

@@ -12,10 +12,11 @@ set macro_libs [dict create \
 set tiles 8
 set channel 4.0
 set band_rows 12
-set sram_pin_rows 12
+set strip_rows 74
+set sram_gap 8.0
 set core_margin_rows 2
 set core_margin_sites 10
-set sram_orientation R270
+set sram_orientation MY
 set pin_layer M5
 set side_pin_layers {M4 M6}
 set pin_spacing_tracks 2
@@ -55,6 +56,7 @@ set clock_max_skew 50
 set clock_max_slew 35
 set clock_cluster_size 24
 set clock_cluster_diameter 20
+set clock_buffer_distance 60
 set clock_detached_pins {fakeram_256x64 clk}
 set hold_margin 10
 

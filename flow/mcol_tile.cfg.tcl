@@ -49,12 +49,13 @@ set clock_max_skew 50
 set clock_max_slew 35
 set clock_cluster_size 24
 set clock_cluster_diameter 20
+set clock_buffer_distance {}
 set clock_detached_pins {}
 set hold_margin 10
 
 # routing
 set route_iterations 64
+set hold_margin_routed 5
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set hold_margin_routed 5

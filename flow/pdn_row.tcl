@@ -31,9 +31,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mcol_tile -halo 0
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# the SRAM's M4 supply pins meet the M6 straps that cross them
+# the upright SRAM's M4 supply pins run east and west, so they meet the M5 straps that cross them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_.*} -halo 0
-add_pdn_connect -grid sram -layers {M4 M6}
+add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 check_power_grid -net VDD

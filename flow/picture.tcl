@@ -9,13 +9,13 @@ if {$::env(DESIGN) eq "mcol_row"} {
 }
 read_def $::env(DEF)
 
-# cells and macros with the M5 and M6 straps, without the rails, the signal wires and the straps above M6
+# cells, macros and the routed clock tree; signal wires, supplies and fill are left out
 set options {}
 foreach {control value} {
-    Layers/M1 false Layers/M2 false Layers/M3 false Layers/M4 false Layers/V1 false Layers/V2 false
-    Layers/V3 false Layers/V4 false Layers/V5 false Layers/V6 false
-    Layers/M7 false Layers/M8 false Layers/M9 false Layers/V7 false Layers/V8 false Layers/V9 false
-    Nets/Signal false Nets/Clock false Misc/Instances/Names false Misc/Instances/Pins false
+    Layers/M1 false Layers/V1 false Layers/M2 false Layers/V2 false
+    Nets/Signal false Nets/Power false Nets/Ground false
+    Misc/Instances/Names false Misc/Instances/Pins false
+    Instances/Physical/Fill false
 } {
     lappend options -display_option [list $control $value]
 }

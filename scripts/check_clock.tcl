@@ -57,7 +57,7 @@ proc model_latency {lib_file slew} {
         regexp $pattern $text -> slews
         set slews [split [string map {" " ""} $slews] ,]
         set index 0
-        while {$index < [llength $slews] - 2 && $slew > [lindex $slews $index + 1]} {
+        while {$index < [llength $slews] - 2 && $slew > [lindex $slews [expr {$index + 1}]]} {
             incr index
         }
         lassign [lrange $slews $index $index+1] x0 x1
@@ -100,9 +100,10 @@ foreach clock [all_clocks] {
         set cell [$pin instance]
         if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
         set arrival [rise_arrival $pin $clock]
-        if {[get_property $cell is_macro]} {
+        set master [[sta::sta_to_db_inst $cell] getMaster]
+        if {[$master isBlock]} {
             # a tile's flops lie behind its clock pin by the latency of its model; other macros are no flops
-            if {[get_property [get_lib_cells -of_objects $cell] name] ne "mcol_tile" || ![llength $arrival]} continue
+            if {[$master getName] ne "mcol_tile" || ![llength $arrival]} continue
             lassign [model_latency $tile_model [get_property $pin slew_max]] inner_min inner_max
             set arrival [list [expr {[lindex $arrival 0] + $inner_min}] [expr {[lindex $arrival 1] + $inner_max}]]
         }

@@ -213,20 +213,20 @@ if {$design eq "mcol_row"} {
         if {$master eq "mcol_tile" && $orient ne "R0"} { lappend bad "[$inst getName] $orient" }
         if {[string match fakeram* $master]} {
             set sram_area [area_of [$inst getMaster]]
-            set centre_y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
-            set above 0
+            set centre_x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+            set east 0
             foreach iterm [$inst getITerms] {
                 if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
                 set box [$iterm getBBox]
-                if {([$box yMin] + [$box yMax]) / 2 > $centre_y} { incr above }
+                if {([$box xMin] + [$box xMax]) / 2 > $centre_x} { incr east }
             }
             set signals [llength [lsearch -all [lmap iterm [$inst getITerms] { [$iterm getMTerm] getSigType }] SIGNAL]]
-            if {$above < $signals} { lappend bad "[$inst getName] pins not facing north ($above of $signals)" }
+            if {$east < $signals} { lappend bad "[$inst getName] pins not facing east ($east of $signals)" }
             set sram_box [$inst getBBox]
         }
     }
     item macro_orientation [expr {[llength $bad] == 0}] \
-        [expr {[llength $bad] ? [join $bad {, }] : "[llength $tiles] tiles R0, SRAM pins north"}]
+        [expr {[llength $bad] ? [join $bad {, }] : "[llength $tiles] tiles R0, SRAM pins east"}]
 
     set gaps {}
     for {set k 1} {$k < [llength $tiles]} {incr k} {
@@ -235,13 +235,14 @@ if {$design eq "mcol_row"} {
     item channels [expr {[tcl::mathfunc::max {*}$gaps] <= $channel_limit}] \
         [format "channels %.2f to %.2f um" [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
 
+    set tile_x0 [lindex $tiles 0 0]
     set tile_y0 [um [[[lindex $tiles 0 2] getBBox] yMin]]
     set tile_y1 [um [[[lindex $tiles 0 2] getBBox] yMax]]
     set strip_height [expr {$tile_y0 - [lindex $core_box 1]}]
     set band_height [expr {[lindex $core_box 3] - $tile_y1}]
-    set sram_height [um [$sram_box dy]]
-    item strip_height [expr {$strip_height <= $sram_height + 4.0}] \
-        [format "strip %.2f um for an SRAM of %.2f um and its pin band" $strip_height $sram_height]
+    set sram_side [tcl::mathfunc::min [um [$sram_box dx]] [um [$sram_box dy]]]
+    item strip_height [expr {$strip_height <= $sram_side + 4.0}] \
+        [format "strip %.2f um, at most the SRAM's short side of %.2f um and a pin band" $strip_height $sram_side]
     item band_height [expr {$band_height >= 2.5 && $band_height <= 3.5}] [format "port band %.2f um" $band_height]
 
     set intruders 0
@@ -251,14 +252,16 @@ if {$design eq "mcol_row"} {
         set box [$inst getBBox]
         set x [expr {[um [$box xMin]] + [um [$box dx]] / 2}]
         set y [expr {[um [$box yMin]] + [um [$box dy]] / 2}]
-        if {$y > $tile_y0 && $y < $tile_y1} { incr intruders }
-        if {$y < $tile_y0 && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        set column [expr {$x < $tile_x0}]
+        if {$y > $tile_y0 && $y < $tile_y1 && !$column} { incr intruders }
+        if {($y < $tile_y0 || $column) && [[$inst getMaster] getType] ne "CORE_SPACER"} {
             set strip_cells [expr {$strip_cells + [area_of [$inst getMaster]]}]
         }
     }
     item keep_outs [expr {$intruders == 0}] "$intruders cells beside or between the tiles"
 
-    set strip_area [expr {[um [$core dx]] * $strip_height}]
+    set column_width [expr {$tile_x0 - [lindex $core_box 0]}]
+    set strip_area [expr {[um [$core dx]] * $strip_height + $column_width * ($tile_y1 - $tile_y0)}]
     set used [expr {($strip_cells + $sram_area) / $strip_area}]
     item strip_utilization [expr {$used >= $strip_target}] \
         [format "strip %.1f%% (cells %.0f um2 and SRAM %.0f um2 over %.0f um2), target %.0f%%" \
