@@ -9,7 +9,7 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
-  // a write replaces the word; the read port shows the old word, and nothing valid after an idle cycle
+  // a write replaces the whole word and reads the old one, and read data is valid only after an access
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin

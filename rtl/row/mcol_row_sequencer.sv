@@ -107,7 +107,7 @@ module mcol_row_sequencer
   assign write_pending = window_write_request != window_write_ack && !write_issued;
   assign start_ready = start_waiting && !apply_pending && op != OP_APPLY && first == '0;
 
-  // slot choice: an AXI access only between descriptors, and not twice in a row while refills wait
+  // an AXI access goes only between descriptors, and not twice in a row while refills wait
   always_comb begin
     if (op == OP_WORD0) begin
       next_op = OP_WORD1;
@@ -217,7 +217,7 @@ module mcol_row_sequencer
     end
   end
 
-  // start: apply the pointers between loads, load every first descriptor, then one start beat
+  // start: pointers applied between loads, every first descriptor loaded, then one start beat
   always_ff @(posedge sequencer_clk) begin
     if (!row_rst_n) begin
       start_waiting <= 1'b0;
@@ -254,7 +254,9 @@ module mcol_row_sequencer
     .gated_clk(chain_clk)
   );
 
-  // a start overrides the word 1 of an older chain that returns in the same cycle
+  // a start overrides the word 1 of an older chain that returns in the same cycle. GEN_PTR is
+  // read live, because the start is applied within two clk_axi cycles of its command, before
+  // the AXI block can complete another write.
   always_ff @(posedge chain_clk) begin
     if (!row_rst_n) begin
       chain <= '0;
@@ -328,7 +330,7 @@ module mcol_row_sequencer
     end
   end
 
-  // bus fields, read only behind bus_valid; the SRAM output is taken only in a read's data cycle
+  // bus fields, read only behind bus_valid, and the SRAM word taken only in its data cycle
   always_ff @(posedge sequencer_clk) begin
     bus_gen <= data_gen[1:0];
     bus_word <= data_op == OP_WORD1;

@@ -48,7 +48,7 @@ module mcol_row_status
   logic [5:0]  access_sum_q;
   logic        stalled;
 
-  // a write lasts two clk cycles; act on it in the first alone
+  // a write lasts two clk cycles and is acted on in the first
   always_ff @(posedge clk) begin
     if (!row_rst_n) begin
       axi_first <= 1'b0;

@@ -59,8 +59,7 @@ module mcol_row_stream
   logic [TILES-1:0]            pop_ready;
   logic                        beat_ready;
 
-  // fill: ready is a register, so it leaves room in every slice for the beat that may still come;
-  // each queued word keeps its own address, so a new transfer may start behind the last beat
+  // fill transfer, with fill_ready a register that leaves every slice room for one more beat
   assign fill_busy = fill_left != '0;
   assign fill_accept = fill_start_command && !fill_busy;
   assign fill_beat = fill_valid && fill_ready;
@@ -91,7 +90,7 @@ module mcol_row_stream
     end
   end
 
-  // address of the beat that fill_take hands to the slices
+  // each queued word carries its own address, so a new transfer can start behind the last beat
   always_ff @(posedge clk) begin
     if (fill_accept) begin
       fill_address <= fill_base;
@@ -100,9 +99,8 @@ module mcol_row_stream
     end
   end
 
-  // drain: one token per beat to every slice, beats leave when every slice holds its word;
-  // every slice takes the same tokens and gives up its word with the same beat, so one
-  // count of words reserved covers all return buffers
+  // drain transfer, one token per beat to every slice. Every slice takes the same tokens and
+  // releases its word with the same beat, so one count of reserved words covers all return buffers.
   assign drain_busy = drain_beats != '0 || drain_start;
   assign drain_accept = drain_start_command && !drain_busy;
   assign drain_taken = drain_valid && drain_ready;
