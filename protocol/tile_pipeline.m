@@ -12,7 +12,7 @@ const
   FILL_TRAFFIC : true;
   UNIT_STRIDE_LOADS : false;
   OTHER_LIMIT : 2;
-  STALL_BOUND : 8;
+  STALL_BOUND : 4;
   TRACKED : 0;
   QUEUE_USE : 2;
 
