@@ -1,5 +1,3 @@
--- tile request protocol as messages between ports, bank arbiters and the row
-
 const
   GENS : 2;
   BANKS : 2;

@@ -1,5 +1,3 @@
--- tile pipeline, one clock rule per cycle after the inputs are chosen
-
 const
   GENS : 2;
   BANKS : 2;
