@@ -22,22 +22,29 @@ ifneq ($(wildcard build/mcol_row/final.v),)
 CHECK_ROW_NETLIST ?= build/mcol_row/final.v
 CHECK_ROW_SPEF ?= build/mcol_row/final.spef
 else
-CHECK_ROW_NETLIST ?= $(CHECKS_DIR)/row/mcol_row.v
-CHECK_ROW_SPEF ?= $(CHECKS_DIR)/row/mcol_row_estimated.spef
+CHECK_ROW_NETLIST ?= $(CHECKS_DIR)/row/$(basename $(notdir $(CHECK_ROW_DEF))).v
+CHECK_ROW_SPEF ?= $(CHECKS_DIR)/row/$(basename $(notdir $(CHECK_ROW_DEF))).spef
 endif
 
-.PHONY: checks check-vt check-scan check-scan-tile check-scan-row check-reset-x check-stall check-flat-timing \
+.PHONY: checks check-vt check-scan check-scan-tile check-scan-row check-reset-x check-stall check-power check-flat-timing \
 	check-row-netlist
 
-checks: check-vt check-scan check-reset-x check-stall check-flat-timing
+checks: check-vt check-scan check-reset-x check-stall check-power check-flat-timing
 
-$(CHECKS_DIR)/row/mcol_row.v $(CHECKS_DIR)/row/mcol_row_estimated.spef &: $(CHECK_ROW_DEF) scripts/check_flat_timing.tcl
-	@mkdir -p $(@D)
-	ESTIMATE_DEF=$(CHECK_ROW_DEF) TILE_LEF=$(CHECK_TILE_LEF) TILE_LIB=$(CHECK_TILE_LIB) \
-	  ROW_NETLIST=$(CHECKS_DIR)/row/mcol_row.v ROW_SPEF=$(CHECKS_DIR)/row/mcol_row_estimated.spef \
-	  $(CHECK_PNR) scripts/check_flat_timing.tcl > $(@D)/estimate.log 2>&1 || { tail -20 $(@D)/estimate.log; exit 1; }
+# The row's files are written in the recipes rather than by rules, so that no check ever starts a stage of the flow.
+define check_row_netlist
+	@if [ "$(CHECK_ROW_NETLIST)" = "$(CHECKS_DIR)/row/$(basename $(notdir $(CHECK_ROW_DEF))).v" ] \
+	    && ! [ "$(CHECK_ROW_NETLIST)" -nt "$(CHECK_ROW_DEF)" -a "$(CHECK_ROW_SPEF)" -nt "$(CHECK_ROW_DEF)" ]; then \
+	  mkdir -p $(CHECKS_DIR)/row; \
+	  ESTIMATE_DEF=$(CHECK_ROW_DEF) TILE_LEF=$(CHECK_TILE_LEF) TILE_LIB=$(CHECK_TILE_LIB) \
+	    ROW_NETLIST=$(CHECK_ROW_NETLIST) ROW_SPEF=$(CHECK_ROW_SPEF) \
+	    $(CHECK_PNR) scripts/check_flat_timing.tcl > $(CHECKS_DIR)/row/estimate.log 2>&1 \
+	    || { echo "FAIL row netlist: cannot write it from $(CHECK_ROW_DEF)"; tail -5 $(CHECKS_DIR)/row/estimate.log; exit 1; }; \
+	fi
+endef
 
-check-row-netlist: $(CHECK_ROW_NETLIST) $(CHECK_ROW_SPEF)
+check-row-netlist:
+	$(check_row_netlist)
 
 # threshold voltage share, per level
 check-vt:
@@ -78,7 +85,8 @@ endef
 check-scan: check-scan-tile check-scan-row
 check-scan-tile: $(CHECK_SIM_CELLS)
 	$(call scan_check,mcol_tile,$(CHECK_TILE_CHAINS),$(CHECK_TILE_NETLIST))
-check-scan-row: $(CHECK_SIM_CELLS) $(CHECK_ROW_NETLIST)
+check-scan-row: $(CHECK_SIM_CELLS)
+	$(check_row_netlist)
 	$(call scan_check,mcol_row,$(CHECK_ROW_CHAINS),models/fakeram_256x64.sv $(CHECK_TILE_NETLIST) $(CHECK_ROW_NETLIST),$(call check_sim_define,SCAN_ROW))
 
 # four-state runs of the row RTL; the clock gate wrapper instantiates the kit's gate cell
@@ -96,11 +104,23 @@ check-stall:
 	@$(STALL_SIM) $(CHECK_RTL_SOURCES) tb/mcol_axi_master.sv tests/stall/stall_latency_tb.sv > $(CHECKS_DIR)/stall/sim.log 2>&1; \
 	python3 scripts/check_stall_latency.py --log $(CHECKS_DIR)/stall/sim.log --status $$?
 
+# idle and two-tile power against the workload, from the testbench's activity on the netlists
+CHECK_BENCH_SOURCES = rtl/mcol_pkg.sv rtl/row/mcol_row_pkg.sv $(shell python3 -c 'import json; \
+  print(" ".join(json.load(open("designs/mcol_row.json"))["bench"]["files"]))')
+
+check-power: $(CHECK_SIM_CELLS)
+	$(check_row_netlist)
+	@python3 scripts/check_power_ratio.py --dir $(CHECKS_DIR)/power --pnr "$(CHECK_PNR)" \
+	  --sim "$(POWER_SIM) -Itb $(CHECK_BENCH_SOURCES) tests/scan/scan_cells.sv $(CHECK_SIM_CELLS) models/fakeram_256x64.sv \
+	    $(CHECK_TILE_NETLIST) $(CHECK_ROW_NETLIST) scripts/check_power_ratio.sv" \
+	  --row-netlist $(CHECK_ROW_NETLIST) --row-spef $(CHECK_ROW_SPEF) --tile-netlist $(CHECK_TILE_NETLIST) --tile-spef $(CHECK_TILE_SPEF)
+
 # setup and hold of the row with every tile as its own netlist and parasitics
 CHECK_FLAT_MODES ?= func shift
 CHECK_FLAT_CORNERS ?= slow fast
 
-check-flat-timing: $(CHECK_ROW_NETLIST) $(CHECK_ROW_SPEF)
+check-flat-timing:
+	$(check_row_netlist)
 	@mkdir -p $(CHECKS_DIR)/flat
 	@status=0; \
 	for mode in $(CHECK_FLAT_MODES); do for corner in $(CHECK_FLAT_CORNERS); do \
