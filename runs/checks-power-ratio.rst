@@ -1,0 +1,107 @@
+Idle and partial-load power ratios
+==================================
+
+``make check-power`` takes the three runs of the row testbench that measure
+power (``idle``, ``two_tiles`` and ``workload``, with their seeds from the
+design file) and simulates each on the netlists, the row's own and the tile's
+in all eight instances, from a random start as the sign-off's netlist runs
+start. The testbench runs unchanged inside a harness
+(``scripts/check_power_ratio.sv``) that dumps the design's activity from the
+cycle in which the bench opens its measurement window to the one in which it
+closes it. The timer then reads each dump on the netlists with their
+parasitics at the typical corner and reports power, and the check takes the
+total less the macros (the descriptor SRAM) as standard-cell power. Idle must
+be at most 15% of the workload, and two tiles streaming with six idle at most
+40%. A run in which the bench reports an error fails the check, because its
+activity is not the design's.
+
+Results
+-------
+
+The figures rest on the routed tile (``final.v`` with its extracted
+parasitics) and the row after placement (``4_place.def``, with wires
+estimated from placement), so they are an estimate. The windows are the
+bench's own (``FIGURE idle_start_ns 521.7`` to ``idle_end_ns 1464.7`` in the
+RTL run, and the same on the netlists)::
+
+   $ make check-power CHECK_ROW_DEF=build/mcol_row/4_place.def
+   PASS power_ratio: idle: 13.86 mW of standard cells over 520.7 to 1464.7 ns, 14.9% of the workload's 92.78 mW, at most 15%
+   PASS power_ratio: two_tiles: 28.76 mW of standard cells over 1186.2 to 1548.7 ns, 31.0% of the workload's 92.78 mW, at most 40%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Idle
+     - Two tiles
+     - Workload
+   * - Sequential
+     - 7.85
+     - 14.05
+     - 45.01
+   * - Combinational
+     - 0.47
+     - 2.58
+     - 14.21
+   * - Clock
+     - 5.55
+     - 12.13
+     - 33.56
+   * - Standard cells
+     - 13.86
+     - 28.76
+     - 92.78
+   * - Macro (left out)
+     - 2.98
+     - 2.98
+     - 2.99
+
+The idle figure is 0.1 points under its limit. Most of it is the flops'
+clock pins and the clock tree, which run in idle where a gate is open: the
+row logic's ungated registers, and each tile's root branch while a
+descriptor slice or status register keeps it open. The check takes about 80
+seconds: three netlist runs of 11 to 14 seconds and one timer session of 40.
+
+Routed row: testbench fails
+---------------------------
+
+On the routed row (``build/mcol_row/final.v``) and on every stage from clock
+tree synthesis on, the testbench fails on the netlist, so the check fails
+there without a figure::
+
+   FAIL power_ratio: idle: the testbench failed on the netlist: ERROR cycle 536: col_load_valid[2] high with no load outstanding
+
+The synthesized, globally placed and placed netlists of the row run the same
+test to its end. The cause is the clock of the descriptor SRAM. In the RTL
+and up to placement it is on the ungated ``clk``. Clock tree synthesis takes
+the SRAM's clock pin off the clock for the build and then hangs it on the
+leaf net of the nearest register of the same SDC clock, which in the final
+layout is a branch behind a clock gate::
+
+   u_sequencer.u_sram.u_ram/clk <- clkbuf_leaf_0__05513_ <- g_tile[0].u_ctx_slice.u_data_clock_gate.u_icg/GCLK
+
+The SRAM then sees an edge only while the descriptor slice of tile 0 is
+enabled, so descriptor reads return stale words and generators start on
+garbage. The register picked for the SRAM must share its clock net before
+gating, not only its SDC clock.
+
+Bad input
+---------
+
+In a copy of the routed tile netlist the test enable of the tile's root
+clock gate (``u_tile_gate``) was tied high, which keeps every tile's clock
+tree running up to its unit gates without changing the function. Both
+ratios then fail::
+
+   $ make check-power CHECK_ROW_DEF=build/mcol_row/4_place.def CHECK_TILE_NETLIST=build/checks/bad/tile_root_gate_open.v
+   FAIL power_ratio: idle: 28.32 mW of standard cells over 520.7 to 1464.7 ns, 30.5% of the workload's 92.78 mW, at most 15%
+   FAIL power_ratio: two_tiles: 39.59 mW of standard cells over 1186.2 to 1548.7 ns, 42.7% of the workload's 92.78 mW, at most 40%
+
+The same copy with every clock gate held open broke the function of the
+banks, and the check failed on the bench's error instead.
+
+Not checked
+-----------
+
+The row's routed parasitics are not yet in these figures, and the SRAM's
+power is left out by definition. Power is read at the typical corner.
