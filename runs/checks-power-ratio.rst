@@ -56,10 +56,8 @@ RTL run, and the same on the netlists)::
      - 2.98
      - 2.99
 
-The idle figure is 0.1 points under its limit. Most of it is the flops'
-clock pins and the clock tree, which run in idle where a gate is open: the
-row logic's ungated registers, and each tile's root branch while a
-descriptor slice or status register keeps it open. The check takes about 80
+The idle figure is 0.1 points under its limit. Sequential and clock power
+make up 97% of it, and no analysis of where it goes has been made yet. The check takes about 80
 seconds: three netlist runs of 11 to 14 seconds and one timer session of 40.
 
 Routed row: testbench fails
@@ -71,8 +69,8 @@ there without a figure::
 
    FAIL power_ratio: idle: the testbench failed on the netlist: ERROR cycle 536: col_load_valid[2] high with no load outstanding
 
-The synthesized, globally placed and placed netlists of the row run the same
-test to its end. The cause is the clock of the descriptor SRAM. In the RTL
+The synthesized, globally placed and placed netlists of the row run the idle
+test through its window without an error. The cause is the clock of the descriptor SRAM. In the RTL
 and up to placement it is on the ungated ``clk``. Clock tree synthesis takes
 the SRAM's clock pin off the clock for the build and then hangs it on the
 leaf net of the nearest register of the same SDC clock, which in the final

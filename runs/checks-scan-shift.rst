@@ -16,10 +16,10 @@ reaches.
 
 The simulation runs the netlists from X with the kit's gate models and with
 models of its own for the scan flops and clock gates
-(``tests/scan/scan_cells.sv``). The kit's flop models change their output in
-the same step as the clock edge reaches them, so in a zero-delay run a flop
-behind a deeper clock branch took its neighbour's new value and the chain
-lost bits. The project's models update by nonblocking assignment instead.
+(``tests/scan/scan_cells.sv``). The kit's flop models update their output in the same step as the clock edge
+reaches them, so in a zero-delay run a flop behind a deeper clock branch can
+take its neighbour's new value. The project's models update by nonblocking
+assignment instead.
 
 Results
 -------
