@@ -57,8 +57,9 @@ RTL run, and the same on the netlists)::
      - 2.99
 
 The idle figure is 0.1 points under its limit. Sequential and clock power
-make up 97% of it, and no analysis of where it goes has been made yet. The check takes about 80
-seconds: three netlist runs of 11 to 14 seconds and one timer session of 40.
+make up 97% of it, and where it goes has not been analysed yet. The check
+takes about 80 seconds: three netlist runs of 11 to 14 seconds and one timer
+session of 40.
 
 Routed row: testbench fails
 ---------------------------
