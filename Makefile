@@ -7,3 +7,4 @@ all: signoff
 -include protocol/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include scripts/checks.mk
