@@ -13,7 +13,7 @@ ports, two banks and the fill port.
 on one for the fault runs so that their traces repeat. It compiles each
 generated verifier with ``-O2 -mcx16`` and fails on any error, a missed
 cover, a time-out after five minutes, or a fault configuration that no
-longer reaches its counterexample. The whole target takes about eight
+longer reaches its counterexample. The whole target takes about nine
 minutes. It runs outside CI. The models are in
 ``protocol/`` and their logs and traces in ``build/protocol/``.
 
