@@ -70,6 +70,10 @@ foreach item $detached {
     }
     $iterm connect [lindex $nearest 1]
     report_line $out_dir/cts.rpt "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[lindex $nearest 1] getName] with [lindex $nearest 2]"
+
+    # the macro's clock pin gets a buffer of its own, so that the leaf's slew and load stay as the tree built them
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [sta::db_to_sta_pin $iterm] \
+        -buffer_name macro_clock_buffer -net_name macro_clock
 }
 if {[llength $detached]} {
     repair_clock_nets
