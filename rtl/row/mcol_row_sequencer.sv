@@ -54,7 +54,6 @@ module mcol_row_sequencer
   logic [ROW_GENERATORS-1:0]             request;
   logic                                  grant_valid;
   logic [4:0]                            grant;
-  logic                                  pick_valid;
   logic [4:0]                            pick_gen;
   logic [4:0]                            last_gen;
   logic                                  pick_ok;
@@ -102,7 +101,6 @@ module mcol_row_sequencer
     .grant(grant)
   );
 
-  assign pick_ok = pick_valid && request[pick_gen];
   assign read_pending = window_read_request != window_read_ack && !read_issued;
   assign write_pending = window_write_request != window_write_ack && !write_issued;
   assign start_ready = start_waiting && !apply_pending && op != OP_APPLY && first == '0;
@@ -150,7 +148,7 @@ module mcol_row_sequencer
 
   always_ff @(posedge sequencer_clk) begin
     if (!row_rst_n) begin
-      pick_valid <= 1'b0;
+      pick_ok <= 1'b0;
       pick_gen <= '0;
       last_gen <= '0;
       op <= OP_NONE;
@@ -163,7 +161,8 @@ module mcol_row_sequencer
       sram_write <= 1'b0;
       sram_address <= '0;
     end else begin
-      pick_valid <= grant_valid;
+      // a grant stays good for the next cycle unless its generator is loaded in this one
+      pick_ok <= grant_valid && !(next_op == OP_WORD0 && pick_gen == grant);
       pick_gen <= grant;
       op <= next_op;
       data_op <= op;

@@ -45,6 +45,7 @@ module mcol_row_stream
   logic                        fill_beat;
   logic                        fill_more;
   logic                        fill_range;
+  logic [15:0]                 fill_increment;
 
   logic [15:0]                 drain_tokens;
   logic [15:0]                 drain_beats;
@@ -90,12 +91,14 @@ module mcol_row_stream
     end
   end
 
-  // each queued word carries its own address, so a new transfer can start behind the last beat
+  // each queued word carries its own address, so a new transfer can start behind the last beat.
+  // FILL_STEP comes from the AXI block at the west end and is copied next to the adder.
   always_ff @(posedge clk) begin
+    fill_increment <= fill_step;
     if (fill_accept) begin
       fill_address <= fill_base;
     end else if (fill_take) begin
-      fill_address <= fill_address + fill_step;
+      fill_address <= fill_address + fill_increment;
     end
   end
 

@@ -54,6 +54,7 @@ module mcol_row_stream_slice
   logic [RETURN_BITS-1:0]            return_read_pointer;
   logic [RETURN_BITS:0]              drain_owed;
   logic [15:0]                       drain_address;
+  logic [15:0]                       drain_increment;
 
   logic                              prefer_drain;
   logic                              port_free;
@@ -153,11 +154,13 @@ module mcol_row_stream_slice
     end
   end
 
+  // DRAIN_STEP comes from the AXI block at the west end, so each slice adds a local copy
   always_ff @(posedge slice_clk) begin
+    drain_increment <= drain_step;
     if (drain_start) begin
       drain_address <= drain_base;
     end else if (issue_drain) begin
-      drain_address <= drain_address + drain_step;
+      drain_address <= drain_address + drain_increment;
     end
     if (fp_rdata_valid) begin
       return_buffer[return_write_pointer] <= fp_rdata;
