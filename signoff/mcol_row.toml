@@ -31,7 +31,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # bumps on a 50 um array from the die's corner, VDD and VSS alternating, each a 16 um square pad on M9;
-# the points are the pads' own net's M9 straps under each pad in the 530.982 x 149.040 um outline
+# the points are the pads' own net's M9 straps under each pad in the 555.714 x 149.040 um outline
 [power]
 sources.VDD = [
   ["M9", 21.290, 17.000], ["M9", 21.290, 25.000], ["M9", 21.290, 33.000],
