@@ -9,13 +9,12 @@ if {$::env(DESIGN) eq "mcol_row"} {
 }
 read_def $::env(DEF)
 
-# cells, macros and the routed clock tree; signal wires, supplies and fill are left out
+# cells, macros and the routed clock tree; signal wires and supplies are left out
 set options {}
 foreach {control value} {
     Layers/M1 false Layers/V1 false Layers/M2 false Layers/V2 false
     Nets/Signal false Nets/Power false Nets/Ground false
     Misc/Instances/Names false Misc/Instances/Pins false
-    Instances/Physical/Fill false
 } {
     lappend options -display_option [list $control $value]
 }
