@@ -31,13 +31,13 @@ set top_signal_layer [dict get {mcol_tile M6 mcol_row M7} $design]
 
 set pending {}
 if {[file exists signoff/pending]} {
-    set channel [open signoff/pending]
-    foreach line [split [read $channel] \n] {
+    set pending_file [open signoff/pending]
+    foreach line [split [read $pending_file] \n] {
         if {[regexp {^\s*(\S+)} $line -> key]} {
             lappend pending $key
         }
     }
-    close $channel
+    close $pending_file
 }
 set passed 0
 set failed 0
@@ -113,9 +113,11 @@ foreach inst [$block getInsts] {
         incr unplaced
         continue
     }
+    # A global placement leaves cells a few nanometres off the core edge, while a legal one is off by a whole
+    # site or not at all, so 10 nm are allowed.
     set box [$inst getBBox]
-    if {[um [$box xMin]] < [lindex $core_box 0] - 1e-3 || [um [$box yMin]] < [lindex $core_box 1] - 1e-3 ||
-        [um [$box xMax]] > [lindex $core_box 2] + 1e-3 || [um [$box yMax]] > [lindex $core_box 3] + 1e-3} {
+    if {[um [$box xMin]] < [lindex $core_box 0] - 0.01 || [um [$box yMin]] < [lindex $core_box 1] - 0.01 ||
+        [um [$box xMax]] > [lindex $core_box 2] + 0.01 || [um [$box yMax]] > [lindex $core_box 3] + 0.01} {
         incr outside
     }
     if {[$master getType] ne "CORE_SPACER"} {
@@ -142,6 +144,11 @@ foreach inst $macros {
 }
 set tiles [lsort -real -index 0 $tiles]
 set tiles_scan_bits [expr {$design eq "mcol_row" ? $tiles_count * $tile_scan_chains : 0}]
+# the row's north-centre pins stand over the channel between the middle tiles
+if {[llength $tiles] >= 2} {
+    set middle [expr {[llength $tiles] / 2}]
+    set centre_channel [expr {([lindex $tiles [expr {$middle - 1}] 1] + [lindex $tiles $middle 0]) / 2}]
+}
 foreach port [$block getBTerms] {
     set name [$port getName]
     if {[$port getSigType] in {POWER GROUND}} continue
@@ -164,8 +171,8 @@ foreach port [$block getBTerms] {
         default { set want south }
     }
     if {$edge ne $want} { lappend misplaced "$name $edge" }
-    if {$name in {clk rst_n clk_axi_en stall_out} && abs([pin_x $port] - $die_width / 2) > 5.0} {
-        lappend misplaced "$name off the north centre"
+    if {$name in {clk rst_n clk_axi_en stall_out} && abs([pin_x $port] - $centre_channel) > 5.0} {
+        lappend misplaced "$name off the centre channel"
     }
     set tile -1
     if {[regexp {^col_(load|store)_data\[} $name]} { set tile [expr {$bit / 64}] }
