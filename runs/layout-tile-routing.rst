@@ -57,13 +57,9 @@ floorplan, and the threshold share is 76.0% RVT, 9.8% LVT and 14.2% SLVT.
 Pins on the supply straps
 -------------------------
 
-The first detailed route ended with 73 markers, all within 0.1 um of the
-north and south edges::
-
-   16 at ( 49.32 0.00 ) - ( 49.69 0.08 ): pins or wires hemmed in by obstructions or supply wires
-   15 at ( 49.14 124.66 ) - ( 49.86 124.74 ): pins or wires hemmed in by obstructions or supply wires
-
-The M5 straps ran to the die edge, and the M5 pins, placed before the power
+The first detailed route ended with 73 markers (metal spacing, shorts and
+end-of-line rules on M4 to M6), all within 0.1 um of the north and south
+edges, in clusters at x = 11.7, 17.0, 38.6 and 49.3 um. The M5 straps ran to the die edge, and the M5 pins, placed before the power
 grid, sat on their ends (a strap at x = 49.38 to 49.50 um, a pin at 49.32 to
 49.69 um). The tile's supply pins are its M6 straps, so the M5 straps now
 stop at the core, 0.54 um inside the edge. The next route closed with no
