@@ -1,6 +1,6 @@
 # cabrera-mcol: memory row of the signal-processing array
 
-.PHONY: all
+.PHONY: all signoff signoff-tile signoff-row
 all: signoff
 
 -include tools/tools.mk
@@ -8,3 +8,32 @@ all: signoff
 -include tb/bench.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+
+SIGNOFF_THREADS ?= 8
+SIGNOFF_OUT = build/signoff
+
+# Every level is built to GDS, the sign-off command judges the tile and then the row, and the
+# own checks follow. Each step runs even when an earlier one failed; the target fails unless
+# both levels say SIGNOFF PASS and every own check passes.
+signoff: tile-final tile-abstract row-final
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	signoff run -j $(SIGNOFF_THREADS) signoff/mcol_tile.toml > $(SIGNOFF_OUT)/mcol_tile.log 2>&1; \
+	tail -1 $(SIGNOFF_OUT)/mcol_tile.log; \
+	tail -1 $(SIGNOFF_OUT)/mcol_tile.log | grep -q 'SIGNOFF PASS' || status=1; \
+	signoff run -j $(SIGNOFF_THREADS) signoff/mcol_row.toml > $(SIGNOFF_OUT)/mcol_row.log 2>&1; \
+	tail -1 $(SIGNOFF_OUT)/mcol_row.log; \
+	tail -1 $(SIGNOFF_OUT)/mcol_row.log | grep -q 'SIGNOFF PASS' || status=1; \
+	for check in checks clock-check tile-check row-check; do \
+	  if $(MAKE) -k $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then echo "PASS  $$check"; \
+	  else echo "FAIL  $$check, see $(SIGNOFF_OUT)/$$check.log"; status=1; fi; \
+	done; \
+	exit $$status
+
+signoff-tile: tile-final tile-abstract
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run -j $(SIGNOFF_THREADS) signoff/mcol_tile.toml
+
+signoff-row: row-final
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run -j $(SIGNOFF_THREADS) signoff/mcol_row.toml
