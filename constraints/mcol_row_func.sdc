@@ -5,8 +5,10 @@ create_clock -name clk -period 943 [get_ports clk]
 # it is generated on the gate's output so that the axi registers are timed at 1886 ps in the phase that the enable gives
 create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} [get_pins u_axi_clock_gate.u_icg/GCLK]
 
-# clk itself stops at the axi gate's output, which passes only the edges of clk_axi, so that the axi registers are not also timed at 943 ps
-set_sense -type clock -stop_propagation -clocks [get_clocks clk] [get_pins u_axi_clock_gate.u_icg/GCLK]
+# clk itself stops at the loads of the axi gate's output, which pass only the edges of clk_axi, so that the axi registers are not
+# also timed at 943 ps. Stopping it on the gate's own output pin instead drops the source latency of clk_axi ahead of the gate.
+set_sense -type clock -stop_propagation -clocks [get_clocks clk] \
+  [get_pins -of_objects [get_nets -of_objects [get_pins u_axi_clock_gate.u_icg/GCLK]] -filter "direction == input"]
 
 set_clock_uncertainty -setup 28 [get_clocks {clk clk_axi}]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_axi}]
