@@ -4,7 +4,7 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 read_libraries
 read_db $out_dir/final.odb
 
-# the row routes over the tile on M7 only, so every layer that the tile uses is closed
+# the level above routes over the block only on layers that it leaves free, so every layer in use is closed
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }

@@ -13,6 +13,7 @@ TILE_LEF = $(TILE_DIR)/mcol_tile.lef
 TILE_LIB = $(TILE_DIR)/mcol_tile_slow.lib
 TILE_FAST_LIB = $(TILE_DIR)/mcol_tile_fast.lib
 TILE_TYPICAL_LIB = $(TILE_DIR)/mcol_tile_typical.lib
+ROW_VIEWS = $(ROW_DIR)/mcol_row.lef $(foreach corner,slow fast typical,$(ROW_DIR)/mcol_row_$(corner).lib)
 PYTHON_EXE ?= python3
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -39,10 +40,10 @@ define run_stage
 endef
 
 .PHONY: FORCE layout tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-final \
-	tile-abstract row-floorplan row-pdn row-gpl row-place row-cts row-grt row-route row-final \
+	tile-abstract row-floorplan row-pdn row-gpl row-place row-cts row-grt row-route row-final row-abstract \
 	layout-pictures tile-check row-check clock-check tile-clock-check row-clock-check
 
-layout: tile-final tile-abstract row-final
+layout: tile-final tile-abstract row-final row-abstract
 tile-floorplan: $(TILE_DIR)/1_floorplan.odb
 tile-pdn: $(TILE_DIR)/2_pdn.odb
 tile-gpl: $(TILE_DIR)/3_gpl.odb
@@ -60,6 +61,7 @@ row-cts: $(ROW_DIR)/5_cts.odb
 row-grt: $(ROW_DIR)/6_grt.odb
 row-route: $(ROW_DIR)/7_route.odb
 row-final: $(ROW_DIR)/final.odb $(ROW_DIR)/final.gds
+row-abstract: $(ROW_VIEWS)
 
 # tile
 $(TILE_DIR)/1_floorplan.stamp: flow/floorplan_tile.tcl flow/mcol_tile.cfg.tcl $(FLOW_COMMON) rtl/mcol_pkg.sv \
@@ -164,6 +166,16 @@ $(ROW_DIR)/final.gds: flow/gds.py $(ROW_DIR)/final.def $(TILE_DIR)/final.gds
 	$(PYTHON_EXE) flow/gds.py --tech $(ASAP7)/KLayout/asap7.lyt --lef $(CELL_LEFS) $(TILE_LEF) $(ASAP7)/lef/fakeram_256x64.lef \
 	  --gds $(CELL_GDS) $(TILE_DIR)/final.gds --allow-empty fakeram_256x64 \
 	  --top mcol_row $(ROW_DIR)/final.def $@ > $(ROW_DIR)/gds.log 2>&1 || { tail -20 $(ROW_DIR)/gds.log; exit 1; }
+
+# views of the routed row for chip integration, one corner a session
+$(ROW_DIR)/views.stamp: flow/abstract.tcl $(ROW_DIR)/final.stamp FORCE
+	$(stamp)
+$(ROW_DIR)/mcol_row.lef $(ROW_DIR)/mcol_row_slow.lib &: $(ROW_DIR)/views.stamp $(ROW_DIR)/final.odb
+	$(call run_stage,mcol_row,,flow/abstract.tcl,slow)
+$(ROW_DIR)/mcol_row_fast.lib: $(ROW_DIR)/views.stamp $(ROW_DIR)/final.odb
+	$(call run_stage,mcol_row,,flow/abstract.tcl,fast)
+$(ROW_DIR)/mcol_row_typical.lib: $(ROW_DIR)/views.stamp $(ROW_DIR)/final.odb
+	$(call run_stage,mcol_row,,flow/abstract.tcl,typical)
 
 # pictures, drawn by OpenROAD from the placed DEF
 layout-pictures: $(TILE_DIR)/final.def $(ROW_DIR)/final.def
