@@ -37,14 +37,13 @@ Results
      - 23.8
      - 41.7
    * - row, slow
-     - 470.6
-     - 65.0
-     - 45.5
+     - 490.5
+     - 59.3
+     - 49.6
 
 Both modes give the same figures, since they share the tree. The row's
-figures are those of run 7 of the row routing record, built from the
-committed constraints; that record explains why its AXI clock insertion
-(146.4 ps as read) is not the layout's.
+figures are those of run 8 of the row routing record; its AXI registers
+reach 488.7 ps with 34.7 ps of skew among them.
 
 Failing on a lower limit
 ------------------------

@@ -77,11 +77,22 @@ Runs
      - 0
      - 0
      - 4,819.6
+   * - 8, committed constraints with the stop on the gate's loads
+     - final, and row views
+     - +5.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,223.1
 
-Runs 1 to 5 used the netlist with 4,719 scan flops, runs 6 and 7 the one
-with 5,247. Runs 3 to 6 read the functional constraints with one change,
-described below, that the committed constraints do not have yet. Run 7 is
-what ``make row-final`` builds from the committed files today.
+Runs 1 to 5 used the netlist with 4,719 scan flops, runs 6 to 8 the one
+with 5,247. Runs 3 to 6 read the functional constraints with the change
+described below, which the committed constraints took after run 7. Run 8
+is the hand-off, built by ``make layout`` from the committed files. A
+rebuild of run 7 that was under way when the constraints changed read the
+new ones only in its final session and reported -426.2 ps there; it is
+not counted.
 
 The AXI clock's latency
 -----------------------
@@ -113,9 +124,10 @@ and lets the timer carry the source latency through the gate::
 With that line the gate's output reads 289 to 334 ps and the AXI registers
 382 to 445 ps, against 385 to 449 ps for the sequencer's. On the same
 netlist, run 6 needs 4,864 hold buffers and closes, while run 7, with the
-committed line, takes 12,169 hold buffers, 675 um2 more cell area, and still
+old line, takes 12,169 hold buffers, 675 um2 more cell area, and still
 misses setup and hold by 112 ps on the AXI window into the sequencer. The
-change belongs in the functional constraints of the row.
+functional constraints of the row now stop ``clk`` on the gate's loads, and
+run 8 closes with 5,518 hold buffers.
 
 Macro pin access
 ----------------
@@ -158,31 +170,39 @@ arrival plus the model's delay at that pin's slew:
    * - Figure (slow corner)
      - Run 6
      - Run 7
+     - Run 8
      - Limit
    * - insertion, port to latest register
      - 453.3 ps
      - 470.6 ps
+     - 490.5 ps
      - 595 ps
    * - skew across the row, tiles' registers included
      - 54.9 ps
      - 65.0 ps
+     - 59.3 ps
      - 100 ps
    * - skew of the AXI registers
      - 30.0 ps
      - 24.6 ps
+     - 34.7 ps
      -
    * - AXI clock insertion as the timer reads it
      - 450.3 ps
      - 146.4 ps
+     - 488.7 ps
      - 595 ps
    * - largest clock slew
      - 58.5 ps
      - 45.5 ps
+     - 49.6 ps
      - 60 ps
 
 The AXI insertion of run 7 leaves out about 300 ps ahead of the gate, for the
-reason above, so that run's clock check passes on a figure that is not the
-layout's.
+reason above, so that run's clock check passed on a figure that was not the
+layout's. The tree is built on the port clocks alone, so it is built the same way
+under either line; runs 7 and 8 differ by the repairs that follow, which
+also move a few clock cells.
 
 Not checked
 -----------
