@@ -43,6 +43,7 @@
     "top": "mcol_row_tb",
     "files": [
       "model/mcol_model_pkg.sv",
+      "tb/mcol_tb_pkg.sv",
       "tb/mcol_axi_master.sv",
       "tb/mcol_stream_source.sv",
       "tb/mcol_stream_sink.sv",

@@ -44,6 +44,7 @@
       "rtl/mcol_row.sv",
       "models/fakeram_256x64.sv",
       "model/mcol_model_pkg.sv",
+      "tb/mcol_tb_pkg.sv",
       "tb/mcol_axi_master.sv",
       "tb/mcol_stream_source.sv",
       "tb/mcol_stream_sink.sv",

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module mcol_axi_master (
+module mcol_axi_master
+  import mcol_tb_pkg::*;
+(
   input  logic        clk,
   input  logic        clk_axi_en,
 
@@ -91,8 +93,8 @@ module mcol_axi_master (
     return gap_pct != 0 && $urandom_range(99) < gap_pct;
   endfunction
 
-  task automatic write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                       output logic [1:0] response, output bit completed);
+  task automatic perform_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                               output logic [1:0] response, output bit completed);
     bit address_done = 0;
     bit data_done = 0;
     int unsigned address_wait = address_lag;
@@ -148,8 +150,8 @@ module mcol_axi_master (
     end
   endtask
 
-  task automatic read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
-                      output bit completed);
+  task automatic perform_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                              output bit completed);
     data = 'x;
     response = 2'bxx;
     completed = 0;
@@ -183,6 +185,66 @@ module mcol_axi_master (
       end
       axi_rready = !hold_rready && !idle_cycle();
     end
+  endtask
+
+  // One process serves each channel and callers wait on its count of
+  // finished transfers. Callers stay small, so the simulator does not copy
+  // a whole transfer into every place that asks for one.
+  logic [45:0] write_requests [$];
+  logic [9:0] read_requests [$];
+  logic [31:0] read_results [int];
+  int write_tickets = 0;
+  int read_tickets = 0;
+  int writes_done = 0;
+  int reads_done = 0;
+  int abandoned = 0;
+
+  // a transfer abandoned at a reset is not judged
+  initial begin
+    logic [45:0] request;
+    logic [1:0] response;
+    bit completed;
+    forever begin
+      wait (write_requests.size() != 0);
+      request = write_requests[0];
+      perform_write(request[43:36], request[35:4], request[3:0], response, completed);
+      if (!completed) abandoned++;
+      if (!abandon) report::expect_response("write to", request[43:36], request[45:44], response, completed);
+      void'(write_requests.pop_front());
+      writes_done++;
+    end
+  end
+
+  initial begin
+    logic [9:0] request;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    forever begin
+      wait (read_requests.size() != 0);
+      request = read_requests[0];
+      perform_read(request[7:0], data, response, completed);
+      if (!completed) abandoned++;
+      if (!abandon) report::expect_response("read of", request[7:0], request[9:8], response, completed);
+      read_results[reads_done] = completed ? data : 'x;
+      void'(read_requests.pop_front());
+      reads_done++;
+    end
+  end
+
+  task automatic write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                       input logic [1:0] expected_response);
+    int ticket = write_tickets++;
+    write_requests.push_back({expected_response, address, data, strobe});
+    wait (writes_done > ticket);
+  endtask
+
+  task automatic read(input logic [7:0] address, input logic [1:0] expected_response, output logic [31:0] data);
+    int ticket = read_tickets++;
+    read_requests.push_back({expected_response, address});
+    wait (reads_done > ticket);
+    data = read_results[ticket];
+    read_results.delete(ticket);
   endtask
 
 endmodule

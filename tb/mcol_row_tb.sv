@@ -2,6 +2,7 @@
 
 module mcol_row_tb;
   import mcol_model_pkg::*;
+  import mcol_tb_pkg::*;
 
   real period_ns = 0.943;
   string test = "workload";
@@ -126,19 +127,11 @@ module mcol_row_tb;
   row_model model = new(32);
   int depth = 32;
 
-  // failures
-  int errors = 0;
-
   // far above any stall that a queue of four entries per port can make
   localparam int STALL_WATCHDOG = 64;
 
   function automatic void fail(string message);
-    errors++;
-    $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors >= 20) begin
-      $display("BENCH FAIL %s: %0d errors", test, errors);
-      $finish;
-    end
+    report::fail(message);
   endfunction
 
   // clocks
@@ -510,6 +503,7 @@ module mcol_row_tb;
     bit axi_edge;
     bit stalled;
     cycle++;
+    report::cycle = cycle;
     axi_edge = clk_axi_en;
 
     if (!rst_n) begin
@@ -599,40 +593,26 @@ module mcol_row_tb;
   endtask
 
   task automatic axi_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
-    logic [1:0] response;
-    bit completed;
-    u_axi.write(address, data, strobe, response, completed);
-    if (!completed) fail($sformatf("AXI write to 0x%02h did not complete", address));
-    else if (response !== (model.mapped(address) ? RESP_OKAY : RESP_SLVERR))
-      fail($sformatf("AXI write to 0x%02h: expected response %02b, seen %02b", address,
-                     model.mapped(address) ? RESP_OKAY : RESP_SLVERR, response));
+    u_axi.write(address, data, strobe, model.mapped(address) ? RESP_OKAY : RESP_SLVERR);
   endtask
 
   task automatic axi_read(logic [7:0] address, output logic [31:0] data);
-    logic [1:0] response;
-    bit completed;
-    u_axi.read(address, data, response, completed);
-    if (!completed) fail($sformatf("AXI read of 0x%02h did not complete", address));
-    else if (response !== (model.mapped(address) ? RESP_OKAY : RESP_SLVERR))
-      fail($sformatf("AXI read of 0x%02h: expected response %02b, seen %02b", address,
-                     model.mapped(address) ? RESP_OKAY : RESP_SLVERR, response));
+    u_axi.read(address, model.mapped(address) ? RESP_OKAY : RESP_SLVERR, data);
   endtask
 
   task automatic axi_check(logic [7:0] address);
     logic [31:0] data;
-    logic [31:0] expected;
     logic [1:0] response;
     bit exact;
     axi_read(address, data);
-    expected = model.read(address, response, exact);
-    if (exact && data !== expected)
-      fail($sformatf("register 0x%02h: expected 0x%08h, seen 0x%08h", address, expected, data));
+    if (model.read(address, response, exact) !== data && exact)
+      report::expect_value($sformatf("register 0x%02h", address), model.read(address, response, exact), data);
   endtask
 
   task automatic axi_expect(logic [7:0] address, logic [31:0] expected, string name);
     logic [31:0] data;
     axi_read(address, data);
-    if (data !== expected) fail($sformatf("%s: expected 0x%08h, seen 0x%08h", name, expected, data));
+    report::expect_value(name, expected, data);
   endtask
 
   task automatic read_id();
@@ -649,17 +629,29 @@ module mcol_row_tb;
   endtask
 
   task automatic put_sram_word(int word, logic [63:0] value);
-    axi_write(REG_WIN_ADDR, 32'(word));
-    axi_write(REG_WIN_LO, value[31:0]);
-    axi_write(REG_WIN_HI, value[63:32]);
+    logic [7:0] addresses [3] = '{REG_WIN_ADDR, REG_WIN_LO, REG_WIN_HI};
+    logic [31:0] values [3] = '{32'(word), value[31:0], value[63:32]};
+    foreach (addresses[index]) axi_write(addresses[index], values[index]);
   endtask
 
-  task automatic put_descriptor(int index, descriptor item);
-    put_sram_word(2 * index, item.word0());
-    put_sram_word(2 * index + 1, item.word1());
+  // descriptors are written to the SRAM when the pointers are next set
+  logic [71:0] descriptor_words [$];
+
+  function automatic void put_descriptor(int index, descriptor item);
+    descriptor_words.push_back({8'(2 * index), item.word0()});
+    descriptor_words.push_back({8'(2 * index + 1), item.word1()});
+  endfunction
+
+  task automatic write_descriptors();
+    logic [71:0] word;
+    while (descriptor_words.size() != 0) begin
+      word = descriptor_words.pop_front();
+      put_sram_word(int'(word[71:64]), word[63:0]);
+    end
   endtask
 
   task automatic set_pointers(logic [6:0] pointers [LANES]);
+    write_descriptors();
     for (int tile = 0; tile < TILES; tile++)
       axi_write(REG_GEN_PTR0 + 8'(4 * tile), {1'b0, pointers[4*tile+3], 1'b0, pointers[4*tile+2],
                                                1'b0, pointers[4*tile+1], 1'b0, pointers[4*tile]});
@@ -827,32 +819,15 @@ module mcol_row_tb;
   // descriptors
 
   function automatic descriptor linear(logic [15:0] base, int stride0, int count, bit store = 0);
-    descriptor item = new();
-    item.base = base;
-    item.stride[0] = 16'(stride0);
-    item.bound[0] = 16'(count - 1);
-    item.store = store;
-    return item;
+    return pattern::linear(base, stride0, count, store);
   endfunction
 
-  // every row of one bank, repeated until the descriptor holds at least
-  // the given number of accesses
   function automatic descriptor stationary(int bank, bit store, bit downward, int minimum);
-    descriptor item = new();
-    int repeats = (minimum + depth - 1) / depth;
-    item.base = 16'(downward ? bank + 8 * (depth - 1) : bank);
-    item.stride[0] = 16'(downward ? -8 : 8);
-    item.bound[0] = 16'(depth - 1);
-    item.stride[1] = 16'd0;
-    item.bound[1] = 16'(repeats - 1);
-    item.store = store;
-    return item;
+    return pattern::stationary(depth, bank, store, downward, minimum);
   endfunction
 
   function automatic descriptor linked(descriptor item, int next);
-    item.last = next < 0;
-    item.next = next < 0 ? 7'd0 : 7'(next);
-    return item;
+    return pattern::linked(item, next);
   endfunction
 
   // runs
@@ -866,8 +841,26 @@ module mcol_row_tb;
 
   `include "mcol_row_tests.svh"
 
+  // Each run is a process of its own, which keeps every one a separate
+  // routine for the simulator's compiler.
+  bit run_started = 0;
+  bit run_done = 0;
+
+  initial begin wait (run_started); if (test == "workload") begin test_workload(); run_done = 1; end end
+  initial begin wait (run_started); if (test == "conflicts") begin test_conflicts(); run_done = 1; end end
+  initial begin wait (run_started); if (test == "reset") begin test_reset(); run_done = 1; end end
+  initial begin wait (run_started); if (test == "axi") begin test_axi(); run_done = 1; end end
+  initial begin wait (run_started); if (test == "idle") begin test_idle(); run_done = 1; end end
+  initial begin wait (run_started); if (test == "short") begin test_short(); run_done = 1; end end
+  initial begin wait (run_started); if (test == "common_start") begin test_common_start(); run_done = 1; end end
+  initial begin wait (run_started); if (test == "range") begin test_range(); run_done = 1; end end
+  initial begin wait (run_started); if (test == "streams") begin test_streams(); run_done = 1; end end
+  initial begin wait (run_started); if (test == "two_tiles") begin test_two_tiles(); run_done = 1; end end
+  initial begin wait (run_started); if (test == "chains") begin test_chains(); run_done = 1; end end
+
   initial begin
     void'($value$plusargs("test=%s", test));
+    report::run = test;
     void'($value$plusargs("seed=%d", seed));
     gaps = $test$plusargs("gaps");
     void'($urandom(seed));
@@ -881,26 +874,19 @@ module mcol_row_tb;
     $display("run %s seed %0d%s", test, seed, gaps ? " with gaps" : "");
 
     begin_run();
-    case (test)
-      "workload": test_workload();
-      "conflicts": test_conflicts();
-      "reset": test_reset();
-      "axi": test_axi();
-      "idle": test_idle();
-      "short": test_short();
-      "common_start": test_common_start();
-      "range": test_range();
-      "streams": test_streams();
-      "two_tiles": test_two_tiles();
-      "chains": test_chains();
-      default: fail($sformatf("no run named %s", test));
-    endcase
+    run_started = 1;
+    if (!(test inside {"workload", "conflicts", "reset", "axi", "idle", "short", "common_start", "range", "streams",
+                       "two_tiles", "chains"})) begin
+      fail($sformatf("no run named %s", test));
+      run_done = 1;
+    end
+    wait (run_done);
 
     cycles(8);
     $display("run %s ended at cycle %0d: bank depth %0d, %0d load words, %0d store beats, %0d stalled cycles (longest %0d), %0d fill and %0d drain beats",
              test, cycle, depth, lane_words, store_beats, stall_total, longest_stall, fill_taken, drain_taken);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %s: %0d errors", test, errors);
+    if (report::errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test, report::errors);
     $finish;
   end
 

@@ -713,10 +713,9 @@
       u_axi.hold_rready = 1;
       fork
         begin
-          logic [1:0] response;
-          bit completed;
-          u_axi.read(REG_ID, data, response, completed);
-          if (completed) fail("a read held through a reset completed");
+          int abandoned = u_axi.abandoned;
+          u_axi.read(REG_ID, RESP_OKAY, data);
+          if (u_axi.abandoned == abandoned) fail("a read held through a reset completed");
         end
         begin
           cycles(20);
