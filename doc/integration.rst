@@ -43,9 +43,17 @@ north edge abutting them. The lanes of tile *k* sit on the north edge above
 tile *k*, in front of compute column *k*, and ``clk``, ``rst_n``,
 ``clk_axi_en`` and ``stall_out`` are at the north centre, where the array
 spine enters. The fill and drain streams leave on the south edge towards
-the network on chip, the bits of tile *k* below tile *k*, and the AXI4-Lite
-port leaves on the west edge. The outline at the first placement is
-530.982 x 149.040 um, about 3.6:1, and is fixed once the layouts are routed.
+the network on chip, the bits of tile *k* below tile *k*. The AXI4-Lite port
+leaves on the west edge between y = 43.6 and 145.2 um, above the descriptor
+SRAM, which stands upright at the foot of a 24.7 um column at the west end.
+
+The routed outline is 555.714 x 149.040 um, 3.73:1 (run record *Row clock
+tree, routing and GDS*, run 8). The tiles start at x = 25.296 um on a pitch of
+66.720 um, both on the 48 nm M5 track pitch, with channels of 4.026 um, and
+the strip under them is 19.98 um tall. The requirement's aspect of about 4:1
+is not reached, because the tile's 1:2 outline at 58% sets the row's height,
+and 4:1 would need channels at their 10 um limit with nothing in them. The
+derivation is in the *Specification*, section Outlines.
 
 The row uses signal layers up to M7, and M8 and M9 carry its power grid.
 
@@ -63,9 +71,17 @@ Clock and reset
 ---------------
 
 ``clk`` must be driven from the array spine at the north centre, with the
-same insertion as the compute columns: the row allows at most 595 ps from its
+same insertion as the compute columns. The row allows at most 595 ps from its
 clock port to any flop at SS, and its port budgets count from the mean
-arrival at its registers. Skew across the row is 100 ps at most.
+arrival at its registers. Skew across the row is 100 ps at most. The routed
+row reaches its latest register at 490.5 ps with 59.3 ps of skew at SS,
+without derates (run record *Clock check on the final layouts*). One tree
+serves ``clk`` and ``clk_scan``, and the AXI clock gate is a branch of it.
+
+The row's functional constraints stop ``clk`` at the loads of the AXI gate's
+output, not on the gate's output pin, so that ``clk_axi`` keeps its source
+latency through the gate. Chip-level timing that reads the row's netlist
+and constraints must keep that stop as it is.
 
 ``rst_n`` is active low and synchronous to ``clk``, with no synchronizer in
 the row. The chip's reset controller must hold it low for at least 16
@@ -102,16 +118,27 @@ The row has 206 scan chains of at most 400 flip-flops, 24 in each tile and
 ``scan_en`` high and drives ``clk`` at 10 ns. Chains may invert, because the
 ASAP7 scan flip-flops have only an inverted output.
 
-Estimates
----------
+Estimates and open items
+------------------------
 
-The following figures are estimates until the layouts are measured:
+The following figures are still estimates:
 
-* the outlines of the tile (62.694 x 124.740 um) and the row
-  (530.982 x 149.040 um), taken from the first placements, before clock
-  tree and routing;
-* the cell counts (20,316 per tile and 16,753 for the row logic, at
-  synthesis);
-* the row tree's insertion delay (about 230 ps to the tile pins);
+* the row tree's share of the insertion up to the tile pins (about 230 ps),
+  which the clock check does not report apart from the whole 490.5 ps;
 * the SRAM's power (4 mW when read every cycle);
-* full-load, idle and partial-load power, and with them the IR drop.
+* full-load, idle and partial-load power, which rest on the row's placement
+  parasitics (run record *Idle and partial-load power ratios*), and with them
+  the IR drop.
+
+The hand-off layout of the row has these open items:
+
+* the descriptor SRAM's clock pin hangs on a leaf behind the clock gate of
+  tile 0's stream slice, so the SRAM is clocked only while that slice is
+  enabled (*Specification*, section Clock trees), the fault under which the
+  testbench failed on an earlier routed row;
+* the latest recorded flat timing across the routed row misses setup at the slow corner by
+  16.2 ps in the sequencer and hold by up to 11.5 ps on scan paths of the row
+  logic (run record *Flat timing across the row*);
+* DRC and LVS of the merged GDS, static IR drop on the routed outline and the
+  sign-off timing have no recorded result, and the SRAM ships no GDS, so it
+  stays an abstract in the merged layout.

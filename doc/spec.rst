@@ -163,11 +163,15 @@ the return latency is two unstalled cycles.
 The stall reaches the hold condition of every frozen register through its
 buffer tree and at most two gates of logic, with no extra register stage.
 Because an issue register presents its request only in unstalled cycles,
-``stall_in`` also masks the requests at the request crossbar, and from there
-it reaches the arbiters, the queue pushes and the bank word-row clock gate
-enables in the same cycle. This path is much deeper than the hold
-conditions, and is the tile's longest path from an input. It must fit in
-the time that the ``stall_in`` budget leaves inside the tile.
+``stall_in`` also masks the requests into the request crossbar, and from
+there it reaches the arbiters, the queue pushes and the bank word-row clock
+gate enables in the same cycle, about 17 cells deep. This path, not the hold
+conditions, is the tile's longest path from an input. It must fit in the
+535 ps that the ``stall_in`` budget leaves inside the tile (Tile port
+budgets below). Every worst path of the tile starts at ``stall_in``. In the
+routed tile the worst of them ends at a conflict queue entry with +22.0 ps,
+and the row gate enables keep more than that (run record *Tile clock tree,
+routing and views*, run 3).
 
 A ``ctx_start`` takes effect in a stalled cycle too, so that every generator
 selected by a common start begins in the same cycle. A generator started in
@@ -333,7 +337,12 @@ Stall reduction and broadcast
 The eight ``conflict_out`` bits are ORed into one stall register at the
 centre of the strip. That register alone drives ``stall_out`` and the eight
 ``stall_in`` pins through a buffer tree, with no extra stage. This is the
-row's critical path, and it is budgeted under Budgets below.
+path to watch across the row, and it is budgeted under Budgets below. At the
+row's first placement the stall reached the farthest tile pin at 307.6 ps and
+kept +101.7 ps against the tile model's setup (run record *Row placement with
+the tile's abstract and timing model*). In the flat timing of the routed
+levels none of the worst paths crosses a tile boundary (run record *Flat
+timing across the row*).
 
 Clocks, reset and modes
 -----------------------
@@ -352,6 +361,18 @@ a high phase of half a ``clk`` period, and is constrained as a generated clock
 on the gate's output with ``-edges {1 2 5}`` (1,886 ps). ``clk_axi_en`` is
 timed against ``clk``, and the AXI ports against ``clk_axi``. Nothing in the
 row is asynchronous.
+
+In ``func`` the propagation of ``clk`` is stopped at the loads of the AXI
+gate's output net, so that the AXI registers are timed on ``clk_axi`` alone
+and not also at 943 ps. The stop is not put on the gate's output pin,
+because there the timer gives ``clk_axi`` no source latency. It then starts
+at 0 ps on the gate's output while ``clk`` reaches the gate's input at 267
+to 307 ps, and the AXI registers read about 300 ps early. With the stop on
+the loads, ``clk_axi`` keeps its source latency through the gate, and the AXI
+registers read 382 to 445 ps against 385 to 449 ps for the sequencer's. The
+row then closes with 5,518 hold buffers (run 8), where the stop on the pin
+took 12,169 and still missed setup and hold by 112 ps on the AXI window into
+the sequencer (run 7, run record *Row clock tree, routing and GDS*).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -460,26 +481,30 @@ Floorplan
    :widths: 20 80
 
    * - Item
-     - Plan
+     - As built
    * - Tile
      - Outline from the cell area at 58% utilization, 1:2 (width to height)
    * - Row
-     - Eight tiles in one row along the north edge, channels 10 um at most;
-       a port-buffer band about 3 um high above the tiles; the strip below
-       them
+     - Eight tiles in one row along the north edge, channels of 4 um against
+       the limit of 10 um; a port-buffer band of 3.24 um above the tiles; the
+       strip below them; a column at the west end for the SRAM
    * - Strip
-     - As tall as the SRAM on its side plus its pin band; the SRAM at the
-       west end next to the AXI block, pins facing north into the band of
-       rows under the tiles; stall and reset registers at the centre; each
-       tile's fill and drain slice and ``ctx_`` slice under its tile
+     - 19.98 um, as tall as the SRAM on its side plus its pin band; stall
+       and reset registers at the centre; each tile's fill and drain slice
+       and ``ctx_`` slice under its tile
+   * - SRAM column
+     - 24.732 um wide at the west end, from the foot of the strip to the
+       port band; the SRAM stands upright (MY) at its foot, pins facing east
+       into the column's rows
    * - Tile pins
      - Lanes on the north edge in front of the tile's own logic; clock,
        reset, stall, conflict, fill port, ``ctx_`` bus and scan on the south
        edge, clock at its centre
    * - Row pins
      - Lanes above their tile; ``clk``, ``rst_n``, ``clk_axi_en`` and
-       ``stall_out`` at the north centre; stream bits for tile *k* below
-       tile *k*; AXI on the west edge; scan on the south edge
+       ``stall_out`` at the north centre, over the centre channel; stream
+       bits for tile *k* below tile *k*; AXI on the west edge above the
+       SRAM; scan on the south edge
    * - Inside a tile
      - Placed by the tool without region guides: banks in a ring around the
        arbiters near the centre, return buffers in the upper middle in front
@@ -492,76 +517,199 @@ Floorplan
        Row: M7 straps over the tiles, M8 and M9 wide straps. VDD and VSS
        bumps on a 50 um array over the row, alternating, each modelled as a
        16 um square pad on M9
-   * - Clock tree
+   * - Clock trees
      - Row: from the north-centre port down the centre channel, then east
        and west along the strip band to the tile clock pins and the strip's
-       registers. Tile: from the south-centre pin
+       registers. Tile: from the south-centre pin (Clock trees below)
+
+The SRAM's place departs from the plan, which lays it on its side in the
+strip with its pins facing north. Its pins are 24 nm squares of M4 on the
+edge of an M4 obstruction that covers the whole macro. On a north edge the
+router can neither leave such a pin along M4 nor drop a via on it, so on its
+side the SRAM had 139 pins without an access point, and no orientation on its
+side gives them one (run record *Row clock tree, routing and GDS*, run 4).
+Upright the SRAM is 42 um tall, more than twice the strip, so it stands in a
+column of its own at the west end with its pins facing east, where they leave
+along M4 into the column's rows. Its supply pins run east and west and meet
+the M5 straps. The AXI pins sit on the west edge above it (y = 43.6 to
+145.2 um), next to the AXI block. The strip keeps its 19.98 um.
 
 Outlines
 ~~~~~~~~
 
 The tile's outline follows from its cell area with scan flip-flops at 58% and
-an aspect of 1:2. The row's width is eight tiles, seven channels of at most
-10 um and the core margins. Its height is the strip, the tiles and the port
-band above them. The strip's height is set by the SRAM on its side: the
-SRAM is 16.72 x 42 um in its own frame, so turned it is 42 um wide and
-16.7 um tall, and the strip adds a pin band of 12 placement rows in front of
-its pins. The plan's column rests on its estimates. The placement column
-gives the floorplans of the first placement at ``BANK_DEPTH`` 48 (run records
-*Tile placement at the slow corner* and *Row placement with the tile's
-abstract and timing model*). Clock tree, routing and fill are not yet in
-them.
+an aspect of 1:2, which gives 62.694 x 124.740 um.
+
+The row's height is the strip (74 placement rows, 19.980 um), the tiles
+(124.740 um), the port band (12 rows, 3.240 um) and a core margin of two rows
+at top and bottom, 149.040 um in all. Its width is the core margins of
+0.540 um, the SRAM column (the SRAM's 16.72 um and an 8 um gap, 24.732 um) and
+the eight tiles with seven channels, 555.714 um in all. The tiles' pins lie on
+the 48 nm M5 track pitch, and a pin off the row's tracks has no access point,
+so every tile starts on a whole number of track pitches. The first tile is
+placed at x = 25.296 um and the others follow at a pitch of 66.720 um
+(1,390 tracks), which leaves channels of 4.026 um. At the first pitch of
+66.744 um, off the track pitch, 2,835 macro pins had no access point.
+
+The requirement asks for an aspect of about 4:1, and the row is 3.73:1. The
+tile's outline, fixed by its cell area at 58% and its 1:2 aspect, sets the
+row's height, and at 149.040 um a 4:1 row would be 596 um wide. The channel
+limit of 10 um allows that width only just (597.4 um, 4.01:1), and only as
+42 um of empty channel, since the channels hold no placement rows. The
+channels are kept at 4 um, which the row routes through with no overflow and
+no marker left by the detailed route (run 8), and the outline is not padded
+to reach the ratio.
+
+The plan's column rests on its estimates. The placement column gives the
+first placements at ``BANK_DEPTH`` 48 (run records *Tile placement at the
+slow corner*, run 3, and *Row placement with the tile's abstract and timing
+model*). The routed column gives the hand-off layouts (run records *Tile
+clock tree, routing and views*, run 3, and *Row clock tree, routing and
+GDS*, run 8). The row's strip figures in that column come from the
+floorplan of run 8, before placement and repair.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 24 22 27 27
 
    * - Item
      - Plan
      - Placement
+     - Routed
    * - Tile utilization
      - 58%
      - 57.7% at floorplan, 60.0% placed
+     - 62.8%
    * - Tile cell area
      - 3,920 um2 (28,000 x 0.14)
-     - 4,572 um2 placed
+     - 4,572 um2
+     - 4,783 um2
    * - Tile outline
      - 58 x 116 um
      - 62.694 x 124.740 um
+     - 62.694 x 124.740 um
+   * - SRAM
+     - On its side in the strip
+     - On its side (R270) in the strip
+     - Upright (MY) in the west column
+   * - Tile pitch
+     -
+     - 66.744 um
+     - 66.720 um
    * - Channel between tiles
      - 10 um at most
      - 4.05 um
+     - 4.026 um
    * - Port band
      - about 3 um
+     - 3.240 um
      - 3.240 um
    * - Strip height
      - about 20 um
      - 19.980 um
+     - 19.980 um
    * - Row outline
      - 545 x 140 um
      - 530.982 x 149.040 um
+     - 555.714 x 149.040 um
    * - Row aspect
      - 3.9:1
      - 3.6:1
-   * - Strip area
+     - 3.73:1
+   * - Strip area (with the column when built)
      - 10,900 um2
      - 10,587 um2
+     - 14,167 um2
    * - Strip contents
      - 2,380 um2 (1,680 of row logic, 702 of SRAM)
      - 3,896 um2 (3,194 of row logic, 702 of SRAM)
+     - 3,777 um2 (3,075 of row logic, 702 of SRAM)
    * - Strip utilization
      - 22%
      - 36.8%
+     - 26.7%
 
 The strip misses its 54% utilization, as the plan expected: a strip as tall
 as the SRAM across the full width of the row holds far more area than the row
-logic needs. The strip is kept to the SRAM's height, the figure is listed as
-a miss with that cause, and the outline is neither padded nor given dead
-space to reach it. The tile is larger than planned although it has fewer
-cells, because 41% of its cells are flip-flops and its cells average about
-0.22 um2 against the plan's 0.14. The row is
-therefore taller, and with 4 um channels its aspect is 3.6:1. Channels at
-the 10 um limit would give about 3.8:1.
+logic needs, and the column adds 3,085 um2 of rows above the strip. The strip
+is kept to the SRAM's height, the figure is listed as a miss with that cause,
+and the outline is neither padded nor given dead space to reach it. With the
+routed row logic of run 8 (4,223 um2, hold buffers included) the same area
+is about 34.8% full. The tile is larger than planned although it has fewer cells,
+because 41% of its cells are flip-flops and its cells average about 0.22 um2
+against the plan's 0.14. The row is therefore taller than planned.
+
+Clock trees
+~~~~~~~~~~~
+
+The tile's tree starts at the south-centre pin and reaches the tile gate,
+which is placed near the centre of the core, then the 397 unit gates and
+their registers. The tile gate and the 73 registers on the ungated clock
+share the root. The root buffer is a BUFx24, and the tree is built from
+BUFx16f and BUFx24 cells with a slew aim of 35 ps. Leaves of BUFx12f drove up
+to 21 unit gates each and left 330 gate clock pins over 60 ps of slew (run
+record *Tile clock tree, routing and views*, run 2), so that cell is not used.
+
+The row has one tree, built on the port clocks, which ``clk`` and
+``clk_scan`` share. The AXI clock gate is a branch of ``clk``, so the AXI
+registers are balanced against the rest of the row. A tree of its own for
+``clk_axi``, started from the gate's output, left the crossings into the
+sequencer 212 ps short of hold (run 1 of the row routing record). The tree
+runs from the north-centre port down the centre channel, which holds no
+rows, as a trunk of 126 um, and then east and west along the strip band to
+the eight tile clock pins and the strip's registers. Clock repeaters stand at
+most 60 um apart, except on that trunk. With leaves up to 200 um apart, four
+leaf inputs on the strip band reached 68.1 ps of slew at the slow corner
+(run 5). The builder balances the tiles by the clock tree delay of their
+timing model.
+
+The SRAM's clock pin is taken off the clock while the tree is built, because
+the builder would give it a tree of its own ahead of the registers. It is
+then hung on the leaf of the nearest register on ``clk``, through a BUFx16f
+of its own, so that the leaf keeps the load and slew that the tree built.
+Note that the register is chosen by its constraint clock alone. In run 8 it
+is a return buffer register of tile 0's stream slice, so the SRAM's clock
+(``u_sequencer.u_sram.u_ram/clk``) comes through the slice's clock gate
+(``g_tile[0].u_stream_slice.u_slice_clock_gate``) and has edges only while
+that slice is enabled. This is the fault under which the testbench failed on
+an earlier routed row (run record *Idle and partial-load power ratios*), and
+no run of the testbench on the netlist of run 8 is recorded. The fault is
+open until the SRAM's leaf is taken from the ungated ``clk``.
+
+Figures from the clock check on the final layouts at the slow corner, without
+derates (run record *Clock check on the final layouts*, on run 3 of the tile
+and run 8 of the row). At the row a tile's registers count as the arrival at
+its clock pin plus the clock tree delay of the tile's model at that pin's
+slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (slow corner)
+     - Tile
+     - Row
+     - Limit
+   * - Insertion, clock pin or port to latest register
+     - 216.5 ps
+     - 490.5 ps
+     - 350 ps (tile), 595 ps (row)
+   * - Skew
+     - 32.6 ps
+     - 59.3 ps
+     - 80 ps (tile), 100 ps (row)
+   * - AXI clock insertion
+     -
+     - 488.7 ps
+     - 595 ps
+   * - Skew among the AXI registers
+     -
+     - 34.7 ps
+     -
+   * - Largest clock slew
+     - 52.4 ps
+     - 49.6 ps
+     - 60 ps
 
 Pin counts
 ~~~~~~~~~~
@@ -585,16 +733,16 @@ Pin counts
        ``conflict_out``, scan 49
    * - Row north
      - 1,092
-     - 531 um
+     - 555.7 um
      - Lanes 1,088 in groups of 136 above each tile, ``stall_out``,
        ``clk``, ``rst_n``, ``clk_axi_en``
    * - Row south
      - 673
-     - 531 um
+     - 555.7 um
      - Streams 260, scan 413
    * - Row west
      - 98
-     - 149 um
+     - 101.6 um above the SRAM
      - AXI4-Lite
 
 Budgets
@@ -676,9 +824,7 @@ loads are as for the row.
      - 380 ps
      - The stall register to the tile pin takes about 40% of the period over
        up to 270 um of the row's trunk, which leaves the tile
-       943 - 380 - 28 = 535 ps from its pin to the hold condition. At the
-       row's first placement the stall reached the farthest tile pin at
-       308 ps
+       943 - 380 - 28 = 535 ps from its pin to the hold condition
    * - ``conflict_out``
      - out
      - 520 ps
@@ -724,7 +870,10 @@ tree to the tile pins gets 595 - 300 - 25 = 270 ps, keeping 25 ps of
 margin. About 230 ps is expected over the 360 um of M7 trunk from the north
 centre to the outer tiles' clock pins (estimate). A tile at its full 350 ps
 would leave the row only 220 ps with that margin, which is why the tile
-targets 300.
+targets 300. The built tile tree takes 216.5 ps, and the row reaches its
+latest register at 490.5 ps, 104.5 ps inside the limit (Clock trees above).
+The clock check reports from the port to the registers, so the row tree's
+own share up to the tile pins stays an estimate.
 
 Skew may be 80 ps within a tile and 100 ps across the row. The eight tiles
 are one hardened block with one tree, so the row tree must bring the tile
