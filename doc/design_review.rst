@@ -3,11 +3,18 @@ Design review
 
 The plan was reviewed before design work began, by working concrete cases
 through it. Findings R1 to R9 come from that review, and R10 to R13 from a
-second reading of the plan and the requirements. Every finding below changed
-the plan or the specification as stated under Fix, except R5, which has no
-fix within the requirements. R13 changes the plan's rule that every clock
-gate is open while reset is asserted: the AXI clock gate is the one
-exception.
+second reading of the plan and the requirements. R14 comes from the row's
+routing and changes the plan's floorplan, which puts the SRAM on its side in
+the strip. Every finding below changed the plan or the specification as
+stated under Fix, except R5, which has no fix within the requirements. R13
+changes the plan's rule that every clock gate is open while reset is
+asserted, because the AXI clock gate is the one exception.
+
+Under Covered by, a run with a recorded result names its record. A testbench
+run is named as it stands in the bench's list of runs. No testbench run on
+the RTL has a recorded result, so those runs are marked as planned. The
+power check's record shows the ``idle``, ``two_tiles`` and ``workload`` runs
+on the netlists.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +36,13 @@ exception.
      - Each load port has a return buffer with a slot for each cycle of
        return latency, taken at issue and written by tag through stages that
        are never frozen. The third frozen-time condition is added.
-     - Tile pipeline model; testbench run ``conflicts`` (tile 0: two load
-       ports on bases equal modulo 8, with a drain running under the stall)
+     - Protocol models (*Protocol*): ``pipeline_r1`` gives no error, and
+       ``fault_no_return_buffer_r1`` (no return buffer) loses the data,
+       which became the case ``protocol_r1_unit_stride``. The stall latency
+       check reads at most 2 cycles over 2,880 refusals (run record *Stall
+       latency from refusal to freeze*). Planned: testbench run
+       ``conflicts`` (tile 0: two load ports on bases equal modulo 8, with a
+       drain running under the stall)
    * - R2
      - The row divided ``clk`` with its own divider, phased by reset. With the
        chip's divider one cycle apart, AXI inputs arrive at 943 + 1,040 ps
@@ -41,8 +53,14 @@ exception.
        clock gate, so ``clk_axi`` has the master's phase. ``clk_axi`` is
        generated with ``-edges {1 2 5}``, and ``clk_axi_en`` is timed against
        ``clk``.
-     - Testbench runs ``axi`` and ``reset`` (master on ``clk_axi_en``, reset
-       on both phases); constraint and slack checks in both modes
+     - Row routing run 8 closes setup (+5.2 ps) and hold (+10.2 ps) in the
+       router's timer with ``clk_axi`` generated on the gate (run record
+       *Row clock tree, routing and GDS*). Flat timing across the routed
+       row fails setup by 16.2 ps in the sequencer and hold by up to
+       11.5 ps on scan paths of the row logic (run record *Flat timing
+       across the row*). Planned: testbench runs ``axi`` and
+       ``reset`` (master on ``clk_axi_en``, reset on both phases) and the
+       sign-off timing in both modes, not yet recorded
    * - R3
      - After reset no generator runs, so the tile gate is shut and the first
        descriptor on ``ctx_`` is never captured. With gates shut in reset,
@@ -51,8 +69,12 @@ exception.
      - Every gate is open while reset is asserted; ``ctx_valid``, a cycle
        ahead of the data, opens the tile gate; the reset register and the
        gate enable state are on the ungated clock.
-     - Testbench run ``idle`` (descriptors loaded into idle tiles after
-       reset); gate-level runs from random starts; four-state reset check
+     - Four-state reset check on the RTL, 24 of 24 items (run record
+       *Four-state reset check*). The testbench's ``idle`` run on the
+       netlists from a random start runs without an error up to placement
+       and fails on the routed row, whose SRAM clock leaf is gated (run
+       record *Idle and partial-load power ratios*). Planned: testbench run
+       ``idle`` on the RTL, and the four-state check on a netlist
    * - R4
      - Generators on banks 0 to 3 (inner stride 8) with both streams running.
        Fill requests on busy banks win after aging, refuse a generator and
@@ -62,8 +84,9 @@ exception.
      - The fill port never refuses a generator. It takes free banks, waits in
        its queue otherwise, and holds the stream back through its ready. The
        stream's address step is programmable.
-     - Testbench run ``workload`` (bank-stationary pattern, both streams),
-       ``accesses_per_cycle`` at least 31
+     - Planned: testbench run ``workload`` (bank-stationary pattern, both
+       streams), ``accesses_per_cycle`` at least 31. The run serves the power
+       check as activity, but no ``accesses_per_cycle`` figure is recorded
    * - R5
      - A full-width strip as tall as the SRAM (about 10,900 um2) holds about
        1,700 um2 of row logic and the 702 um2 SRAM, about 22% against the
@@ -72,15 +95,17 @@ exception.
      - None within the requirements. The strip keeps the SRAM's height, the
        figure is measured and listed as a miss with this cause, and the
        outline is neither padded nor given dead space.
-     - Floorplan check per level. At the first row placement the strip
-       reached 36.8%, which the check fails and which stands as a miss
+     - Floorplan check per level. The strip reached 36.8% at the first row
+       placement (run record *Row placement with the tile's abstract and
+       timing model*) and 26.7% with the SRAM column at the floorplan of
+       routing run 8. It stands as a miss on the pending list
    * - R6
      - 32 generators with 32-access descriptors need 64 SRAM reads every 32
        cycles, so they wait half the time, about 16 accesses per cycle.
      - Minor
      - A minimum descriptor length is specified, and the workload keeps
        above it. R12 raises it to 128 cycles.
-     - Testbench run ``short`` (32-cycle descriptors: data and
+     - Planned: testbench run ``short`` (32-cycle descriptors: data and
        ``WAIT_STICKY``)
    * - R7
      - ``fakeram_256x64`` has no write mask, and the platform's model ORs a
@@ -88,22 +113,24 @@ exception.
      - Minor
      - The low half is staged and the whole word written with the high
        half; the project's SRAM model writes plainly.
-     - Testbench run ``axi`` (window write, rewrite with the complement,
-       read back)
+     - Planned: testbench run ``axi`` (window write, rewrite with the
+       complement, read back)
    * - R8
      - A clear-on-read sticky bit loses an event that sets it at the edge
        after the read is sampled.
      - Minor
      - Write 1 to clear; a set in the same cycle wins.
-     - Testbench run ``axi`` (a ``DROP_STICKY`` event swept over 21
-       cycles around its clear)
+     - Planned: testbench run ``axi`` (a ``DROP_STICKY`` event swept over
+       21 cycles around its clear)
    * - R9
      - About 230 ps of row tree over 360 um of M7 trunk, against 220 ps left
        when the tile takes its full 350 ps.
      - Minor
      - The tile tree targets 300 ps, leaving the row tree 270 ps with 25 ps
        margin.
-     - Insertion and skew measurement at the first clock tree
+     - Clock check on the final layouts at the slow corner: tile 216.5 ps
+       of insertion and 32.6 ps of skew, row 490.5 ps and 59.3 ps against
+       595 ps and 100 ps (run record *Clock check on the final layouts*)
    * - R10
      - A write-1-to-clear from ``clk_axi`` lasts two ``clk`` cycles. An event
        in the first cycle wins, but the clear in the second cycle erases it.
@@ -111,8 +138,8 @@ exception.
      - Serious
      - ``clk`` logic acts on a register write only in the first ``clk``
        cycle of its ``clk_axi`` cycle, so commands also run once.
-     - Testbench run ``axi`` (the same sweep, which covers both ``clk``
-       cycles of the clear)
+     - Planned: testbench run ``axi`` (the same sweep, which covers both
+       ``clk`` cycles of the clear)
    * - R11
      - Four load generators, stride 1, bases 0, 2, 4 and 6, each started when
        its descriptor arrives, two cycles apart. Every generator then asks
@@ -123,8 +150,8 @@ exception.
      - The sequencer loads the first descriptors of all selected generators,
        then starts them in the same cycle with ``ctx_start`` at every tile.
        The rule is stated in the *Interface* document.
-     - Testbench run ``common_start`` (bases 0, 2, 4 and 6 in every tile,
-       and in one tile alone)
+     - Planned: testbench run ``common_start`` (bases 0, 2, 4 and 6 in
+       every tile, and in one tile alone)
    * - R12
      - All 32 generators run 64-cycle descriptors while software reads the
        SRAM window. The last shadow is refilled late, and its store
@@ -136,8 +163,9 @@ exception.
        three SRAM cycles per descriptor, which sets the minimum descriptor
        length to 128 cycles with any AXI traffic. A beat with no descriptor
        is dropped and recorded in ``DROP_STICKY``.
-     - Testbench run ``short`` (128-cycle descriptors on all 32 generators,
-       loads and stores, with window reads and writes throughout)
+     - Planned: testbench run ``short`` (128-cycle descriptors on all 32
+       generators, loads and stores, with window reads and writes
+       throughout)
    * - R13
      - Reset during an AXI read with the master running. A gate forced open
        in reset gives ``clk_axi`` every ``clk`` edge, which the constraints
@@ -147,11 +175,29 @@ exception.
      - The AXI clock gate follows ``clk_axi_en`` during reset too. The
        minimum reset of 16 ``clk`` cycles gives eight ``clk_axi`` edges to
        clear every AXI register.
-     - Testbench run ``reset`` (reset during an AXI read with the master
-       running), with the testbench's check in every run that no AXI output
-       changes at a ``clk`` edge that is not a ``clk_axi`` edge
+     - The four-state reset check holds reset for the minimum 16 cycles
+       with ``clk_axi_en`` toggling from an all-X start, and finds every
+       AXI control output known and three AXI accesses answered OKAY (run
+       record *Four-state reset check*). Planned: testbench run ``reset``
+       (reset during an AXI read with the master running), with the
+       testbench's check in every run that no AXI output changes at a
+       ``clk`` edge that is not a ``clk_axi`` edge
+   * - R14
+     - The SRAM on its side in the strip, turned R270 so that its pins face
+       north, with the tiles on the M5 track pitch. The detailed route stops
+       with no access point on 139 SRAM pins. The pins are 24 nm M4 squares
+       on the edge of an M4 obstruction over the whole macro, and on a north
+       edge the router can neither leave them along M4 nor drop a via on
+       them. No orientation on its side gives access.
+     - Serious
+     - The SRAM stands upright (MY) at the foot of a 24.7 um column at the
+       west end, pins facing east into the column's rows, with the AXI pins
+       on the west edge above it. The strip keeps 19.98 um, and the outline
+       grows to 555.714 x 149.040 um (3.73:1). This changes the plan's
+       floorplan.
+     - Row routing runs 5 to 8 reach the final stage with no overflow and
+       no marker left by the detailed route (run record *Row clock tree,
+       routing and GDS*). The floorplan check holds the SRAM to its column,
+       and no run of it on this floorplan is recorded
 
-Apart from R5, no entry under Covered by has a recorded result yet: the
-testbench runs, the protocol model, the gate-level runs and the clock tree
-measurement are still to be recorded. Each entry is updated with its result
-when its run is recorded.
+Each entry is updated with its result when its planned run is recorded.
