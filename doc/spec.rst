@@ -532,7 +532,7 @@ Upright the SRAM is 42 um tall, more than twice the strip, so it stands in a
 column of its own at the west end with its pins facing east, where they leave
 along M4 into the column's rows. Its supply pins run east and west and meet
 the M5 straps. The AXI pins sit on the west edge above it (y = 43.6 to
-145.2 um), next to the AXI block. The strip keeps its 19.98 um.
+145.2 um). The strip keeps its 19.98 um.
 
 Outlines
 ~~~~~~~~
