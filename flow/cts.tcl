@@ -11,7 +11,7 @@ set_wire_rc -clock -layer $clock_rc_layer
 estimate_parasitics -placement
 
 # The builder would put a macro's clock pin on a tree of its own ahead of the registers, so such pins are taken
-# off the clock for the build and hung on the leaf net of the nearest register of the same clock afterwards.
+# off the clock for the build and hung on the ungated leaf net of the nearest register of the same clock afterwards.
 set block [ord::get_db_block]
 set detached {}
 foreach inst [$block getInsts] {
@@ -53,6 +53,32 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# A leaf behind a clock gate passes edges only while its gate is open, so a macro's clock pin goes on a leaf that
+# reaches the clock port through buffers and inverters alone.
+proc ungated_leaf {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [expr {[llength [$net getBTerms]] > 0}]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set input ""
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal]} {
+                set input [$term getNet]
+            }
+        }
+        if {$input eq "" || $input eq "NULL"} {
+            return 0
+        }
+        set net $input
+    }
+    return 0
+}
+
 foreach item $detached {
     lassign $item iterm clocks
     lassign [$iterm getAvgXY] found x y
@@ -62,11 +88,15 @@ foreach item $detached {
         set inst [$clock_pin getInst]
         if {[[$inst getMaster] isBlock]} continue
         if {[lsort [lmap clock [get_property $pin clocks] { get_name $clock }]] ne [lsort $clocks]} continue
+        if {![ungated_leaf [$clock_pin getNet]]} continue
         lassign [$inst getLocation] inst_x inst_y
         set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
         if {![llength $nearest] || $distance < [lindex $nearest 0]} {
             set nearest [list $distance [$clock_pin getNet] [$inst getName]]
         }
+    }
+    if {![llength $nearest]} {
+        error "no register on an ungated leaf of [join $clocks] for [[$iterm getInst] getName]"
     }
     $iterm connect [lindex $nearest 1]
     report_line $out_dir/cts.rpt "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[lindex $nearest 1] getName] with [lindex $nearest 2]"
