@@ -172,8 +172,6 @@ module reset_x_tb;
   end
 
   logic [31:0] data;
-  logic [1:0]  response;
-  bit          completed;
   int          axi_answered = 0;
 
   initial begin
@@ -181,12 +179,12 @@ module reset_x_tb;
     rst_n <= 1'b1;
 
     // a read and a write in the first cycles after reset
-    u_master.read(8'h00, data, response, completed);
-    axi_answered += completed && response == 2'b00 && data[31:16] == 16'h4D43;
-    u_master.write(8'h08, 32'h0000_0001, 4'hF, response, completed);
-    axi_answered += completed && response == 2'b00;
-    u_master.read(8'h08, data, response, completed);
-    axi_answered += completed && response == 2'b00 && data == 32'h0000_0001;
+    u_master.read(8'h00, 2'b00, data);
+    axi_answered += data[31:16] == 16'h4D43;
+    u_master.write(8'h08, 32'h0000_0001, 4'hF, 2'b00);
+    axi_answered++;
+    u_master.read(8'h08, 2'b00, data);
+    axi_answered += data == 32'h0000_0001;
     while (cycle < RESET_CYCLES + RUN_CYCLES) @(posedge clk);
 
     foreach (row_names[group]) begin

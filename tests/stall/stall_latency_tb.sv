@@ -161,13 +161,10 @@ module stall_latency_tb;
     cycle++;
   end
 
-  logic [1:0] response;
-  bit         completed;
   int         errors = 0;
 
   task automatic write(logic [7:0] address, logic [31:0] data);
-    u_master.write(address, data, 4'hF, response, completed);
-    if (!completed || response != 2'b00) errors++;
+    u_master.write(address, data, 4'hF, 2'b00);
   endtask
 
   task automatic put_word(int word, logic [63:0] value);
@@ -199,7 +196,7 @@ module stall_latency_tb;
     monitor = 1;
     write(8'h04, 32'h0000_0001);
     repeat (RUN_CYCLES) @(posedge clk);
-    $display("STALL DONE %0d cycles, %0d AXI errors", RUN_CYCLES, errors);
+    $display("STALL DONE %0d cycles, %0d AXI errors", RUN_CYCLES, errors + mcol_tb_pkg::report::errors);
     $finish;
   end
 
