@@ -42,8 +42,11 @@ the row and the tiles, every register in the map and every bank word of
 every tile. Registers that only carry data (descriptors, addresses, queue
 entries, read registers and return slots) are not cleared, so a data output
 is not defined while its valid is low. Descriptor SRAM contents are not
-cleared. While reset is low and for the first two cycles after ``rst_n``
-rises, no port accepts a transfer: ``fill_ready``, ``drain_valid``,
+cleared. ``rst_n`` is registered at the strip centre and again in each
+tile, so the row enters reset two cycles after ``rst_n`` falls (AXI outputs
+at the next ``clk_axi`` edge after that, three cycles at most) and leaves it
+two cycles after ``rst_n`` rises. From two cycles after ``rst_n`` falls
+until two cycles after it rises, no port accepts a transfer: ``fill_ready``, ``drain_valid``,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
 ``axi_rvalid``, ``col_load_valid`` and ``stall_out`` are low, and
 ``col_store_valid`` is ignored. In functional mode the scan outputs carry
@@ -193,7 +196,8 @@ Registers
      - WO
      - Commands, written as 1, read as 0: 0 ``START``, 1 ``FILL_START``,
        2 ``DRAIN_START``, 3 ``COUNT_CLEAR``. A stream command is ignored
-       while that stream is busy.
+       while that stream is busy, that is while beats of its transfer
+       remain to be taken (fill) or offered (drain).
    * - 0x08
      - ``START_MASK``
      - RW
@@ -202,7 +206,8 @@ Registers
      - ``STATUS``
      - RO
      - 0 fill busy; 1 drain busy; 2 sequencer busy; 3 any generator
-       running; 4 start pending
+       running; 4 start pending. The bits are registered and follow the
+       state one cycle late.
    * - 0x10 to 0x2C
      - ``GEN_PTR0`` to ``GEN_PTR7``
      - RW
@@ -276,7 +281,10 @@ Registers
      - ``WIN_HI``
      - RW
      - Write: write SRAM word ``WIN_ADDR`` with this value in 63:32 and the
-       staged value in 31:0. Read: bits 63:32 of SRAM word ``WIN_ADDR``
+       staged value in 31:0. Read: bits 63:32 of SRAM word ``WIN_ADDR``.
+       Both halves are staged under the byte strobes, so a byte of 63:32
+       that a write leaves out keeps the value of the last ``WIN_HI``
+       write
 
 Counters wrap at 2^32. Every field that is not listed reads as zero, and
 writes to it are ignored.
