@@ -85,6 +85,14 @@ Runs
      - 0
      - 0
      - 4,223.1
+   * - 9, SRAM clock on an ungated leaf
+     - final
+     - +3.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 4,251.4
 
 Runs 1 to 5 used the netlist with 4,719 scan flops, runs 6 to 8 the one
 with 5,247. Runs 3 to 6 read the functional constraints with the change
@@ -211,3 +219,19 @@ DRC and LVS of the merged GDS, IR drop with the new outline's bumps, and the
 sign-off timing were not run on these layouts here. The SRAM ships no GDS,
 so it stays an abstract in the merged GDS. The strip and column reach 29.1%
 utilization against 54% (design review finding R5).
+
+The SRAM's clock pin on a gated leaf
+------------------------------------
+
+In run 8 the SRAM's clock pin went back onto the leaf of the nearest
+``clk`` register, ``g_tile[0].u_stream_slice``, which is behind that
+slice's clock gate. The SRAM then saw edges only while the slice was busy,
+descriptor reads returned stale words, and the row testbench failed on every
+netlist from the clock tree on (``col_load_valid[2] high with no load
+outstanding``), while the placed netlist ran clean. The clock tree stage
+now traces a candidate leaf back to the clock port and takes it only if the
+path holds buffers and inverters alone. Run 9 hangs the pin on
+``clknet_leaf_27_clk`` with ``g_tile[0].u_ctx_slice.running[0]``, an
+ungated register, and closes with +3.1 ps of setup and +10.7 ps of hold.
+Run 9 is the hand-off layout; the sign-off run on it is recorded in the
+runs table.
