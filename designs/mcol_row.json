@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=conflicts +seed=2",
-      "+test=conflicts +seed=3 +gaps",
+      "+test=random +seed=3 +gaps",
       "+test=reset +seed=4",
       "+test=axi +seed=5",
       "+test=idle +seed=6",

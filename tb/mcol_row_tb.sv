@@ -857,6 +857,7 @@ module mcol_row_tb;
   initial begin wait (run_started); if (test == "streams") begin test_streams(); run_done = 1; end end
   initial begin wait (run_started); if (test == "two_tiles") begin test_two_tiles(); run_done = 1; end end
   initial begin wait (run_started); if (test == "chains") begin test_chains(); run_done = 1; end end
+  initial begin wait (run_started); if (test == "random") begin test_random(); run_done = 1; end end
 
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -876,7 +877,7 @@ module mcol_row_tb;
     begin_run();
     run_started = 1;
     if (!(test inside {"workload", "conflicts", "reset", "axi", "idle", "short", "common_start", "range", "streams",
-                       "two_tiles", "chains"})) begin
+                       "two_tiles", "chains", "random"})) begin
       fail($sformatf("no run named %s", test));
       run_done = 1;
     end

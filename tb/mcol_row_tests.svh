@@ -367,6 +367,16 @@
     drain_check(16'(top - 16), 16'd1, 16);
     check_stickies();
 
+    // every generator past the last row, and in range at the same bank
+    for (int generator = 0; generator < GENERATORS; generator++) begin
+      put_descriptor(8 + generator, linked(linear(16'(top + generator), 8 * depth, 4), -1));
+      put_descriptor(12 + generator, linked(linear(16'(generator + 4), -8, 2), -1));
+    end
+    foreach (pointers[lane]) pointers[lane] = 7'(8 + lane % GENERATORS + (lane / GENERATORS % 2 == 0 ? 0 : 4));
+    set_pointers(pointers);
+    run_generators('1, 2000);
+    check_stickies();
+
     // streams past the last row
     fill_start(16'(top - 2), 16'd1, 4);
     fill_wait(400);
@@ -517,6 +527,55 @@
     check_stickies();
   endtask
 
+  // random loads over all three loop levels in every tile, with a drain
+  // beside them and beats dropped on idle lanes; every access is a read, so
+  // the order between generators is free and every word is known
+  function automatic int random_stride();
+    case ($urandom_range(4))
+      0, 1: return $urandom_range(40) - 20;
+      2: return 8 * ($urandom_range(12) - 6);
+      3: return 8 * depth * ($urandom_range(2) - 1) + $urandom_range(7);
+      default: return $urandom;
+    endcase
+  endfunction
+
+  function automatic descriptor random_load();
+    descriptor item = new();
+    item.base = $urandom_range(3) == 0 ? 16'($urandom) : 16'($urandom_range(8 * depth - 1));
+    foreach (item.stride[level]) item.stride[level] = 16'(random_stride());
+    item.bound[0] = 16'($urandom_range(15));
+    item.bound[1] = 16'($urandom_range(3));
+    item.bound[2] = 16'($urandom_range(2));
+    return item;
+  endfunction
+
+  task automatic test_random();
+    logic [6:0] pointers [LANES];
+    logic [31:0] mask;
+    fill_everything();
+    waits_allowed = 1;
+    repeat (2) begin
+      // sixteen descriptors, each linked only to a later one
+      for (int index = 0; index < 16; index++)
+        put_descriptor(index, linked(random_load(), index == 15 || $urandom_range(1) ? -1 : $urandom_range(index + 1, 15)));
+      mask = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        pointers[lane] = 7'($urandom_range(15));
+        mask[lane] = $urandom_range(7) != 0;
+      end
+      set_pointers(pointers);
+      start_generators(mask);
+      for (int lane = 0; lane < LANES; lane++) if (!mask[lane] && $urandom_range(1)) u_column.push(lane, 16'($urandom));
+      drain_start(16'($urandom_range(8 * depth - 1)), 16'($urandom_range(1, 9)), 24);
+      wait_generators(3000);
+      drain_wait(64 * depth);
+      wait_generators_idle();
+      wait_streams_idle();
+      check_stickies();
+      check_counters();
+    end
+  endtask
+
   // a store beat offered when no descriptor runs sets its DROP_STICKY bit;
   // it is offered at a swept offset from a write that clears the bit
   task automatic sticky_clear_sweep();
@@ -576,12 +635,20 @@
     for (logic [7:0] address = REG_RANGE_STICKY; address <= REG_STREAM_STICKY; address += 4)
       axi_expect(address, 32'h0, "sticky register after reset");
 
-    // writes with random strobes, read back, also with address bits 1:0 set
-    repeat (2) begin
-      foreach (writable[index]) begin
-        axi_write(writable[index] | 8'($urandom_range(3)), $urandom, 4'($urandom_range(1, 15)));
-        axi_check(writable[index] | 8'($urandom_range(3)));
+    // one register of each width takes each byte strobe alone over ones and
+    // over zeros; every register takes random data and strobes, read back
+    // also with address bits 1:0 set
+    foreach (writable[index]) begin
+      bit every_strobe = writable[index] inside {REG_START_MASK, REG_GEN_PTR0 + 8'h04, REG_DRAIN_STEP, REG_WIN_ADDR};
+      for (int strobe = 1; strobe < 16 && every_strobe; strobe <<= 1) begin
+        axi_write(writable[index], '1);
+        axi_write(writable[index], '0, 4'(15 - strobe));
+        axi_check(writable[index]);
+        axi_write(writable[index], '1, 4'(strobe));
+        axi_check(writable[index]);
       end
+      axi_write(writable[index] | 8'($urandom_range(3)), $urandom, 4'($urandom_range(1, 15)));
+      axi_check(writable[index] | 8'($urandom_range(3)));
     end
 
     // read-only and unmapped writes change nothing
@@ -642,6 +709,10 @@
     axi_expect(REG_ACCESS_COUNT, 32'h0, "ACCESS_COUNT");
 
     sticky_clear_sweep();
+    check_stickies();
+
+    // a dropped beat on every lane
+    for (int lane = 0; lane < LANES; lane++) u_column.push(lane, 16'($urandom));
     check_stickies();
   endtask
 
@@ -757,6 +828,6 @@
     fill_start(16'd0, 16'd1, 8 * 32);
     fill_wait(64 * depth);
     wait_streams_idle();
-    run_generators(tile_mask(0, 2), 4000);
+    run_generators('1, 4000);
     check_stickies();
   endtask
