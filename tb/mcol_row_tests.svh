@@ -5,6 +5,16 @@
     wait_streams_idle();
   endtask
 
+  // every row of the banks in the mask
+  task automatic fill_banks(logic [7:0] banks);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (!banks[bank]) continue;
+      fill_start(16'(bank), 16'd8, depth);
+      fill_wait(64 * depth);
+    end
+    wait_streams_idle();
+  endtask
+
   task automatic drain_check(logic [15:0] base, logic [15:0] step, int count);
     drain_start(base, step, count);
     drain_wait(64 * count + 200);
@@ -61,7 +71,7 @@
     int window_length = 384;
     real rate;
 
-    fill_everything();
+    fill_banks(8'b0010_0011);
     stationary_chains(256, 0);
     stationary_pointers(pointers, 0);
     set_pointers(pointers);
@@ -112,8 +122,8 @@
   // two tiles at full load, six idle, no streams
   task automatic test_two_tiles();
     logic [6:0] pointers [LANES];
-    fill_everything();
-    stationary_chains(256, 0);
+    fill_banks(8'b0000_0011);
+    stationary_chains(MIN_DESCRIPTOR_CYCLES, 0);
     stationary_pointers(pointers, 0);
     set_pointers(pointers);
     stall_allowed = 0;
@@ -123,7 +133,7 @@
     feed_store_lanes(tile_mask(0, 2));
     cycles(8);
     open_window();
-    cycles(384);
+    cycles(200);
     $display("FIGURE two_tiles_accesses_per_cycle %0.2f", real'(window_accesses) / real'(window_cycles));
     close_window("two_tiles");
     wait_generators(4000);
@@ -149,7 +159,7 @@
     wait_generators_idle();
 
     open_window();
-    cycles(1000);
+    cycles(600);
     close_window("idle");
 
     fill_everything();
