@@ -30,6 +30,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# AXI4-Lite addresses are byte addresses, and every register is a 32-bit word, so bits 1:0 select nothing
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "byte address bits below the 32-bit register word, which the interface ignores"
+
 # bumps on a 50 um array from the die's corner, VDD and VSS alternating, each a 16 um square pad on M9;
 # the points are the pads' own net's M9 straps under each pad in the 555.714 x 149.040 um outline
 [power]

@@ -1,0 +1,41 @@
+name,figure,value
+mcol_row,bench_accesses_per_cycle,32
+mcol_row,bench_idle_end_ns,1464.7
+mcol_row,bench_idle_start_ns,521.7
+mcol_row,bench_two_tiles_accesses_per_cycle,8
+mcol_row,bench_two_tiles_end_ns,1548.7
+mcol_row,bench_two_tiles_start_ns,1186.6
+mcol_row,bench_workload_end_ns,1628
+mcol_row,bench_workload_start_ns,1265.9
+mcol_row,cell_area_um2,4251.43
+mcol_row,core_area_um2,82063.6
+mcol_row,die_area_um2,82823.6
+mcol_row,excepted_endpoints,0
+mcol_row,exceptions,3
+mcol_row,hold_slack_ns,0.009888
+mcol_row,period_ns,0.943
+mcol_row,power_mw,40.2102
+mcol_row,setup_slack_ns,0.012038
+mcol_row,synth_cells,17767
+mcol_row,timed_endpoints,26252
+mcol_row,wire_length_um,247152
+mcol_tile,bench_accesses_per_cycle,32
+mcol_tile,bench_idle_end_ns,1464.7
+mcol_tile,bench_idle_start_ns,521.7
+mcol_tile,bench_two_tiles_accesses_per_cycle,8
+mcol_tile,bench_two_tiles_end_ns,1548.7
+mcol_tile,bench_two_tiles_start_ns,1186.6
+mcol_tile,bench_workload_end_ns,1628
+mcol_tile,bench_workload_start_ns,1265.9
+mcol_tile,cell_area_um2,4783.25
+mcol_tile,core_area_um2,7619.19
+mcol_tile,die_area_um2,7820.45
+mcol_tile,excepted_endpoints,0
+mcol_tile,exceptions,2
+mcol_tile,hold_slack_ns,0.006962
+mcol_tile,period_ns,0.943
+mcol_tile,power_mw,3.25497
+mcol_tile,setup_slack_ns,0.021985
+mcol_tile,synth_cells,20274
+mcol_tile,timed_endpoints,34366
+mcol_tile,wire_length_um,133651
