@@ -1,0 +1,167 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at the slow corner for
+setup and the worse of the slow and fast corners for hold, in ps. Overflow
+counts crowded gcells at global route; DRC counts router markers after
+detailed routing; area is standard-cell area in um2. Each run has its record,
+named in the last column, with the failing paths or report lines, the cause
+and the fix that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 9 9 9 8 7 10 20
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - tile synthesis, depth 16, 32, 48
+     - synthesis
+     - -7, -6, -6 (estimate)
+     -
+     -
+     -
+     -
+     - 2,145, 2,964, 3,796
+     - Tile sizing by bank depth
+   * - tile place 1, depth 32
+     - placement
+     - +24.7
+     - 0
+     - +15.8
+     - 0
+     -
+     - 3,590.5
+     - Tile placement at the slow corner
+   * - tile place 2, generators held north
+     - placement
+     - +24.9
+     - 0
+     - +15.8
+     - 637
+     -
+     - 3,588.4
+     - Tile placement at the slow corner
+   * - tile place 3, depth 48
+     - placement
+     - +27.1
+     - 0
+     - +16.4
+     - 0
+     -
+     - 4,572.3
+     - Tile placement at the slow corner
+   * - row place 1
+     - placement
+     - +52.1
+     - 0
+     - +19.7
+     - 0
+     -
+     - 3,249
+     - Row placement with the tile's abstract and timing model
+   * - tile route 1
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 73
+     - 4,778.8
+     - Tile clock tree, routing and views
+   * - tile route 2
+     - final
+     - -6.9
+     - -18.8
+     - +7.9
+     - 0
+     - 0
+     - 4,759.1
+     - Tile clock tree, routing and views
+   * - tile route 3 (hand-off)
+     - final
+     - +22.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,783.2
+     - Tile clock tree, routing and views
+   * - row route 1 and 2
+     - clock tree
+     - -7.1, -6.3
+     - -18.8, -10.7
+     - -212.3, -294.9
+     - 0
+     -
+     - 3,682.9, 3,659.6
+     - Row clock tree, routing and GDS
+   * - row route 3 and 4
+     - detailed route, no pin access
+     - +22.3 (global route)
+     - 0
+     - +11.1
+     - 0
+     - not routed
+     - 4,032.8
+     - Row clock tree, routing and GDS
+   * - row route 5 to 7
+     - final
+     - +20.5, +2.7, -112.9
+     - 0, 0, -5,520.9
+     - +10.6, +5.4, -111.4
+     - 0
+     - 0
+     - 4,264.3, 4,144.8, 4,819.6
+     - Row clock tree, routing and GDS
+   * - row route 8
+     - final, row views
+     - +5.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,223.1
+     - Row clock tree, routing and GDS
+   * - row route 9 (hand-off)
+     - final
+     - +3.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 4,251.4
+     - Row clock tree, routing and GDS
+   * - tile sign-off 1, stale synthesized netlist
+     - sign-off
+     - +22.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 4,783.2
+     - Sign-off runs
+   * - tile sign-off 2 and 3
+     - sign-off
+     - +22.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 4,783.2
+     - Sign-off runs
+   * - row sign-off 1
+     - sign-off
+     - +12.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 4,251.4
+     - Sign-off runs

@@ -1,0 +1,85 @@
+Sign-off runs
+=============
+
+``signoff run`` was run on the tile and then on the row, each on the whole
+configuration with ``--record``. The layouts were built by ``make`` from the
+RTL, constraints and flow of commit 799455c, and the testbench was that of
+commit 3b6ac41.
+
+Tile 1, stale synthesized netlist
+---------------------------------
+
+The first run judged a routed tile of bank depth 48 against a synthesized
+netlist of bank depth 32 that an earlier synthesis had left in the build
+folder. Every layout and timing check passed, and equivalence and the gate
+simulation of the synthesized netlist failed on the missing rows::
+
+   FAIL  equiv        3 of 5 items passed
+   FAIL  gatesim      13 of 24 items passed
+         fail synth/test=workload,seed=1: ... expected 0x351a, seen 0x0000
+   SIGNOFF FAIL mcol_tile (not signed off): 23 passed; failed: mutants, gatesim, equiv, record
+
+The build was made again from synthesis, which left the layout as it was.
+
+Tile 2 and 3
+------------
+
+Run 3 is on the layout that the row uses. Run 2 was the same before the row
+flow's clock stage changed, which made the tile's GDS anew with a new time
+stamp, so the tile was judged again::
+
+   PASS  equiv        5 of 5 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+         fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   SIGNOFF OPEN mcol_tile (not signed off): 25 passed; open: mutants
+
+Setup slack is +22.0 ps and hold slack +7.0 ps. The drop is 0.20% on VDD and
+0.23% on VSS, against the tile's share of 0.5%.
+
+Row 1
+-----
+
+The row was judged on run 9 of the row routing record::
+
+   FAIL  structure    5 of 6 items passed
+         fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input": axi_araddr[0], axi_araddr[1], axi_awaddr[0], axi_awaddr[1]
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 39 pins over; worst u_sequencer.window_read_data[25]$_SDFFE_PP0P_/SE 0.3445 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  ir           1 of 2 items passed
+         fail drop/VSS: 2.3343 % (at most 1.9), 16.3 mV at u_sequencer.u_sram.u_ram (8.9, 21.36)
+   PASS  drc          3 of 3 items passed
+         fail all: 70 % (at least 85), 21 of 30 caught (2 others proved equivalent)
+         fail mcol_tile: build/signoff/mcol_tile/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF FAIL mcol_row (not signed off): 24 passed; failed: structure, ir, electrical; open: mutants, levels
+
+Setup slack is +12.0 ps and hold slack +9.9 ps, and the gate simulation
+passes on the routed netlist with the SRAM's clock on an ungated leaf.
+
+The AXI address bits 1:0 select a byte inside a 32-bit register, which the
+interface ignores, so they are now allowed as unread inputs with that reason.
+
+The slew misses are all on the scan enable tree of the row logic (the
+``SE`` pins of the sequencer's, the AXI block's and a stream slice's flops,
+and the buffers that feed them). Design repair met the library's 320 ps on
+the wires estimated from global routing, and the extracted wires add about
+8%. They stand in ``signoff/pending``; the cure is a round of design repair
+on the extracted routed row, as a scripted ECO stage, which was not written
+in this run.
+
+The VSS drop is highest at the descriptor SRAM, which stands at the foot of
+the west column and draws its 4 mW (an estimate) 54 um from the nearest VSS
+bump. The drop falls to about 11 mV 25 um east of it and to 3 to 5 mV along
+the rest of the strip. VDD, whose bump is 16 um from the SRAM, reads 1.55%.
+The grid over the column and the M8 and M9 straps between it and the bumps
+need strengthening. The miss stands in ``signoff/pending``.
+
+Not run
+-------
+
+No run of the row was made after the pending rows and the allowed inputs
+were added, so the row's verdict with them is not recorded here.
