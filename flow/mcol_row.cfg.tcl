@@ -64,5 +64,9 @@ set hold_margin 10
 set route_iterations 64
 set hold_margin_routed 5
 
+# The routed repair prices every net exactly here, because the quick estimate of the large scan enable nets read
+# their slew about 8% low and left 39 pins over the library's limit after extraction.
+set routed_extract_exact 1
+
 # finish
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
