@@ -64,9 +64,9 @@ set hold_margin 10
 set route_iterations 64
 set hold_margin_routed 5
 
-# The routed repair prices every net exactly here, because the quick estimate of the large scan enable nets read
-# their slew about 8% low and left 39 pins over the library's limit after extraction.
-set routed_extract_exact 1
+# The scan enable tree is kept as placement built it: case analysis holds the enable in both modes, so the later
+# repairs saw no timing on it and shrank a BUFx8 of the tree to a BUFx2, which left 39 enable pins at 344.5 ps.
+set keep_scan_enable_tree 1
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
