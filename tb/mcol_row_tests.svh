@@ -816,28 +816,30 @@
       axi_check(REG_START_MASK);
     end
 
-    // a reset in the middle of a stall
-    fill_everything();
+    // resets in the middle of a stall, a cycle apart, so that the return
+    // buffers hold either slot when the reset comes; each start after a
+    // reset reads bank 0, filled again, through every lane
     put_descriptor(0, linked(linear(16'd0, 8, depth - 3), -1));
     put_descriptor(1, linked(linear(16'd8, 8, depth - 3), -1));
     put_descriptor(2, linked(linear(16'd16, 8, depth - 3), -1));
     put_descriptor(3, linked(linear(16'd24, 8, depth - 3), -1));
     foreach (pointers[lane]) pointers[lane] = 7'(lane % GENERATORS);
+    for (int offset = 10; offset < 13; offset++) begin
+      fill_banks(8'b0000_0001);
+      set_pointers(pointers);
+      axi_write(REG_START_MASK, '1);
+      command(CMD_START);
+      wait_first_word(400);
+      cycles(offset);
+      reset_row(MIN_RESET_CYCLES, offset % 2);
+      fork
+        read_id();
+        cycles(40);
+      join
+      check_counters();
+    end
+    fill_banks(8'b0000_0001);
     set_pointers(pointers);
-    axi_write(REG_START_MASK, '1);
-    command(CMD_START);
-    wait_first_word(400);
-    cycles(10);
-    reset_row(MIN_RESET_CYCLES, $urandom_range(1));
-    fork
-      read_id();
-      cycles(40);
-    join
-    check_counters();
-    set_pointers(pointers);
-    fill_start(16'd0, 16'd1, 8 * 32);
-    fill_wait(64 * depth);
-    wait_streams_idle();
     run_generators('1, 4000);
     check_stickies();
   endtask
