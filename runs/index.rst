@@ -129,7 +129,7 @@ and the fix that followed.
      - 0
      - 4,223.1
      - Row clock tree, routing and GDS
-   * - row route 9 (hand-off)
+   * - row route 9
      - final
      - +3.1
      - 0
@@ -137,6 +137,15 @@ and the fix that followed.
      - 0
      - 0
      - 4,251.4
+     - Row clock tree, routing and GDS
+   * - row route 10 (hand-off)
+     - final
+     - +3.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 4,189.0
      - Row clock tree, routing and GDS
    * - tile sign-off 1, stale synthesized netlist
      - sign-off
@@ -164,4 +173,22 @@ and the fix that followed.
      - 0
      - 0
      - 4,251.4
+     - Sign-off runs
+   * - row sign-off 2
+     - sign-off
+     - +3.3
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 4,189.0
+     - Sign-off runs
+   * - tile sign-off 4
+     - sign-off
+     - +22.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 4,783.2
      - Sign-off runs

@@ -93,6 +93,14 @@ Runs
      - 0
      - 0
      - 4,251.4
+   * - 10, scan enable tree kept from the clock tree stage on
+     - final
+     - +3.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 4,189.0
 
 Runs 1 to 5 used the netlist with 4,719 scan flops, runs 6 to 8 the one
 with 5,247. Runs 3 to 6 read the functional constraints with the change
@@ -233,5 +241,17 @@ now traces a candidate leaf back to the clock port and takes it only if the
 path holds buffers and inverters alone. Run 9 hangs the pin on
 ``clknet_leaf_27_clk`` with ``g_tile[0].u_ctx_slice.running[0]``, an
 ungated register, and closes with +3.1 ps of setup and +10.7 ps of hold.
-Run 9 is the hand-off layout; the sign-off run on it is recorded in the
-runs table.
+The first sign-off run of the row judged run 9.
+
+The scan enable tree
+--------------------
+
+That run found 39 pins of the row logic's scan enable tree at 344.5 ps
+against the library's 320 ps at the slow corner. In the placed row
+``rebuffer35`` is a BUFx8 that drives 38 enable pins; in run 9's final
+layout it is a BUFx2. Case analysis holds the enable in both modes, so the
+repairs after placement saw no transition on the tree and took its
+buffers for area. A first try priced every net exactly in the routed repair,
+which changed nothing, because the timer still saw a constant net. Run 10
+marks the tree's 236 cells to be kept from the clock tree stage on, and the
+buffer stays a BUFx8. Run 10 is the hand-off layout.

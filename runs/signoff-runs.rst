@@ -2,9 +2,10 @@ Sign-off runs
 =============
 
 ``signoff run`` was run on the tile and then on the row, each on the whole
-configuration with ``--record``. The layouts were built by ``make`` from the
-RTL, constraints and flow of commit 799455c, and the testbench was that of
-commit 3b6ac41.
+configuration. Tile runs 1 to 3 and row run 1 judged layouts built by
+``make`` from commit 799455c with the testbench of commit 3b6ac41. Row run 2
+and tile run 4 judged the layouts of commit af018ac with the testbench of
+commit 6649c4a, whose runs catch more mutants.
 
 Tile 1, stale synthesized netlist
 ---------------------------------
@@ -78,8 +79,33 @@ the rest of the strip. VDD, whose bump is 16 um from the SRAM, reads 1.55%.
 The grid over the column and the M8 and M9 straps between it and the bumps
 need strengthening. The miss stands in ``signoff/pending``.
 
-Not run
--------
+Row 2
+-----
 
-No run of the row was made after the pending rows and the allowed inputs
-were added, so the row's verdict with them is not recorded here.
+Row run 2 judged run 10 of the row routing record, in which the scan enable
+tree keeps the buffers that placement gave it, with the address bits 1:0
+allowed and the VSS drop listed in ``signoff/pending``::
+
+   PASS  structure    7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   OPEN  ir           1 of 2 items passed
+         fail drop/VSS: 2.3269 % (at most 1.9), 16.3 mV at u_sequencer.u_sram.u_ram (8.9, 21.36)
+   PASS  drc          3 of 3 items passed
+   OPEN  mutants      1 of 2 items passed
+         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   OPEN  levels       0 of 1 items passed
+   SIGNOFF OPEN mcol_row (not signed off): 26 passed; open: mutants, ir, levels
+
+Setup slack is +3.3 ps and hold slack +9.3 ps. VDD drops 1.54%. The run was
+made first with the slew row still in ``signoff/pending``, which the
+command failed because nothing failed under it, so the row was removed and
+the run made again.
+
+Tile 4
+------
+
+The tile was judged again with the testbench of commit 6649c4a, on the same
+layout as run 3. The mutant bar moved from 24 to 25 of 30 caught, with the
+control mutants passing.
