@@ -183,7 +183,7 @@ and the fix that followed.
      - 0
      - 4,189.0
      - Sign-off runs
-   * - tile sign-off 4
+   * - tile sign-off 4 and 5
      - sign-off
      - +22.0
      - 0

@@ -103,9 +103,12 @@ made first with the slew row still in ``signoff/pending``, which the
 command failed because nothing failed under it, so the row was removed and
 the run made again.
 
-Tile 4
-------
+Tile 4 and 5
+------------
 
-The tile was judged again with the testbench of commit 6649c4a, on the same
-layout as run 3. The mutant bar moved from 24 to 25 of 30 caught, with the
-control mutants passing.
+The tile was judged again on the same layout as run 3, in run 4 with the
+testbench of commit 6649c4a and in run 5, with ``--record``, with that of
+commit 33fa898, which adds resets to the reset run. Both give SIGNOFF OPEN
+with 25 of 30 mutants caught (24 in run 3) and the control mutants passing.
+Commit 33fa898 landed while row run 2 was under way, so that run's bench may
+have been built from either commit; the two differ only in the reset run.

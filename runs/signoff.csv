@@ -20,13 +20,13 @@ mcol_row,synth_cells,17767
 mcol_row,timed_endpoints,26252
 mcol_row,wire_length_um,245297
 mcol_tile,bench_accesses_per_cycle,32
-mcol_tile,bench_idle_end_ns,1464.7
-mcol_tile,bench_idle_start_ns,521.7
+mcol_tile,bench_idle_end_ns,1087.1
+mcol_tile,bench_idle_start_ns,521.3
 mcol_tile,bench_two_tiles_accesses_per_cycle,8
-mcol_tile,bench_two_tiles_end_ns,1548.7
-mcol_tile,bench_two_tiles_start_ns,1186.6
-mcol_tile,bench_workload_end_ns,1628
-mcol_tile,bench_workload_start_ns,1265.9
+mcol_tile,bench_two_tiles_end_ns,1135.3
+mcol_tile,bench_two_tiles_start_ns,946.7
+mcol_tile,bench_workload_end_ns,1465.7
+mcol_tile,bench_workload_start_ns,1103.5
 mcol_tile,cell_area_um2,4783.25
 mcol_tile,core_area_um2,7619.19
 mcol_tile,die_area_um2,7820.45
@@ -34,7 +34,7 @@ mcol_tile,excepted_endpoints,0
 mcol_tile,exceptions,2
 mcol_tile,hold_slack_ns,0.006962
 mcol_tile,period_ns,0.943
-mcol_tile,power_mw,3.25497
+mcol_tile,power_mw,3.12894
 mcol_tile,setup_slack_ns,0.021985
 mcol_tile,synth_cells,20274
 mcol_tile,timed_endpoints,34366
