@@ -18,12 +18,11 @@ SIGNOFF_OUT = build/signoff
 signoff: tile-final tile-abstract row-final
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run -j $(SIGNOFF_THREADS) signoff/mcol_tile.toml > $(SIGNOFF_OUT)/mcol_tile.log 2>&1; \
-	tail -1 $(SIGNOFF_OUT)/mcol_tile.log; \
-	tail -1 $(SIGNOFF_OUT)/mcol_tile.log | grep -q 'SIGNOFF PASS' || status=1; \
-	signoff run -j $(SIGNOFF_THREADS) signoff/mcol_row.toml > $(SIGNOFF_OUT)/mcol_row.log 2>&1; \
-	tail -1 $(SIGNOFF_OUT)/mcol_row.log; \
-	tail -1 $(SIGNOFF_OUT)/mcol_row.log | grep -q 'SIGNOFF PASS' || status=1; \
+	for level in mcol_tile mcol_row; do \
+	  signoff run -j $(SIGNOFF_THREADS) signoff/$$level.toml > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q 'SIGNOFF PASS' || status=1; \
+	done; \
 	for check in checks clock-check tile-check row-check; do \
 	  if $(MAKE) -k $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then echo "PASS  $$check"; \
 	  else echo "FAIL  $$check, see $(SIGNOFF_OUT)/$$check.log"; status=1; fi; \
