@@ -136,3 +136,14 @@ check-flat-timing:
 	  grep -h "^PASS\|^FAIL" $(CHECKS_DIR)/flat/$${mode}_$$corner.log || { echo "FAIL flat_timing: $$mode $$corner gave no result"; status=1; }; \
 	done; done; \
 	exit $$status
+
+# signal nets across each vertical cut of the row's strip against its free horizontal tracks, from a placed DEF
+CUT_REPORT_DEF ?= build/mcol_row/4_place.def
+CUT_REPORT_LEFS = $(CHECK_ASAP7)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS) $(CHECK_TILE_LEF) $(CHECK_ASAP7)/lef/fakeram_256x64.lef
+CUT_REPORT_FLAGS ?=
+
+.PHONY: row-cut-report
+row-cut-report:
+	@mkdir -p $(CHECKS_DIR)/cut
+	@python3 scripts/cut_report.py --def $(CUT_REPORT_DEF) --lef $(CUT_REPORT_LEFS) $(CUT_REPORT_FLAGS) \
+	  --report $(CHECKS_DIR)/cut/$(basename $(notdir $(CUT_REPORT_DEF))).rpt
