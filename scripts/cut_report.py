@@ -672,7 +672,8 @@ def main():
                 continue
             if max(position[1] for position in positions) > strip_top + EDGE_PINS:
                 reaching_up += 1
-            counted.append((min(p[0] for p in positions), max(p[0] for p in positions)))
+            low = [p[0] for p in positions if p[1] <= strip_top + EDGE_PINS]
+            counted.append((min(p[0] for p in positions), max(p[0] for p in positions), min(low), max(low)))
     except ReadError as error:
         emit(f"FAIL strip_cut: {error}")
         return finish(1)
@@ -734,11 +735,17 @@ def main():
             free[layer] = len(column) - len(taken)
         return free
 
-    starts = sorted(low for low, _ in counted)
-    ends = sorted(high for _, high in counted)
+    starts = sorted(net[0] for net in counted)
+    ends = sorted(net[1] for net in counted)
+    strip_starts = sorted(net[2] for net in counted)
+    strip_ends = sorted(net[3] for net in counted)
 
-    def crossing(x):
-        return bisect.bisect_left(starts, x) - bisect.bisect_right(ends, x)
+    # Where no tile closes the layers above the strip, a net can cross the cut above it, so only the pins in
+    # the strip count there.
+    def crossing(x, covered):
+        if covered:
+            return bisect.bisect_left(starts, x) - bisect.bisect_right(ends, x)
+        return bisect.bisect_left(strip_starts, x) - bisect.bisect_right(strip_ends, x)
 
     above_starts = sorted(low for low, _ in above)
     above_ends = sorted(high for _, high in above)
@@ -748,7 +755,7 @@ def main():
         under = [name for name, _, box, _ in tiles if box[0] < x < box[2]]
         macros = [name for name, _, box, _ in in_strip if box[0] < x < box[2]]
         free = free_tracks(x)
-        nets = crossing(x)
+        nets = crossing(x, bool(under))
         clock_count = sum(1 for _, low, high in clocks if low < x < high)
         above_count = bisect.bisect_left(above_starts, x) - bisect.bisect_right(above_ends, x)
         total = sum(free.values())
@@ -765,7 +772,8 @@ def main():
     for name, master_name, box, orientation in in_strip:
         emit(f"macro in the strip: {name} ({master_name} {orientation}) x {box[0]:.3f} to {box[2]:.3f} um, "
              f"y {box[1]:.3f} to {box[3]:.3f} um")
-    emit(f"nets: {len(counted)} signal nets counted by their pins' x-extent ({reaching_up} of them also reach "
+    emit(f"nets: {len(counted)} signal nets counted by their pins' x-extent under a tile and by their strip pins' "
+         f"elsewhere ({reaching_up} of them also reach "
          f"above the strip), {len(above)} with every pin above the strip left out, {len(clocks)} clock nets listed "
          f"apart, {single} with one pin, {supply} supply nets")
     emit("cells are taken at the centre of their placement box, macro pins at the centre of their LEF shapes")
