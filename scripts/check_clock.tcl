@@ -22,6 +22,19 @@ if {$mode eq "shift"} {
 set_propagated_clock [all_clocks]
 read_spef $out_dir/final.spef
 
+# axi clock gate enable
+# Its path is timed before the derates come off, so that the slack is the one that sign-off judges. The
+# gate's arrival is read with the rest of the tree below.
+set axi_gate u_axi_clock_gate.u_icg
+set axi_gate_checked [expr {$design eq "mcol_row" && $mode eq "func" && $corner eq "slow"}]
+set axi_enable_path {}
+if {$axi_gate_checked} {
+    set enable_pin [get_pins -quiet $axi_gate/ENA]
+    if {[llength $enable_pin]} {
+        set axi_enable_path [lindex [find_timing_paths -from [get_ports clk_axi_en] -to $enable_pin -path_delay max] 0]
+    }
+}
+
 # the tree is judged as built, without the derates that the timing checks add
 unset_timing_derate
 
@@ -147,5 +160,20 @@ foreach pin $clock_pins {
 }
 verdict [format "%s %s %s: clock slew at most %.1f ps at %s over %d pins, %d over the limit of %.1f" $design $mode $corner \
     {*}$worst $count $over $slew_limit] [expr {$over == 0}]
+
+# axi clock gate arrival and enable slack
+if {$axi_gate_checked} {
+    set axi_gate_floor 190.0
+    set gate_clock [get_pins -quiet $axi_gate/CLK]
+    set arrival [expr {[llength $gate_clock] ? [rise_arrival $gate_clock [get_clocks clk]] : {}}]
+    set slack [expr {$axi_enable_path eq "" ? "" : [get_property $axi_enable_path slack]}]
+    if {![llength $arrival] || ![string is double -strict $slack] || abs($slack) > 1e6} {
+        verdict "$design $mode $corner clk_axi_en: no clock arrival at $axi_gate/CLK or no constrained path from clk_axi_en to $axi_gate/ENA" 0
+    } else {
+        lassign [lmap time $arrival { expr {$time - $port_arrival} }] early late
+        verdict [format "%s %s %s clk_axi_en: setup slack %.1f ps at %s/ENA, gate clocked at %.1f to %.1f ps, floor %.1f" \
+            $design $mode $corner $slack $axi_gate $early $late $axi_gate_floor] [expr {$slack >= 0}]
+    }
+}
 
 exit [expr {$failures ? 1 : 0}]
