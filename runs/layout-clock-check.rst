@@ -61,3 +61,69 @@ fails and make stops with an error::
 The typical and fast corners passed at 161.8 and 132.4 ps. Before the row
 was rebuilt with buffered strip leaves, the row's check failed in the same
 way on its slew, at 68.1 ps on four leaf inputs of the strip band.
+
+AXI clock gate
+--------------
+
+The AXI clock gate (``u_axi_clock_gate.u_icg``) takes its enable from the
+input ``clk_axi_en``, whose 472 ps budget counts from the mean clock
+arrival. A gate clocked early therefore leaves its enable less time. In
+``func`` at the slow corner the row's check also reads the gate's clock
+arrival, from the clock port and without derates like the insertion
+figures, and the setup slack of the path from ``clk_axi_en`` to the gate's
+enable pin. The slack is taken before the derates are removed, so that it is
+the one that sign-off judges. The check fails on a negative slack and when
+the gate, its clock arrival or a constrained enable path is missing. The
+arrival is printed beside the floor of 190 ps, below which the enable would
+have to arrive earlier than its port budget allows, and is not judged.
+
+The row of today is the hand-off layout of commit c908e15. ``make
+row-clock-check`` passes all 25 items, and ``make tile-clock-check`` all 18.
+The row's lines at the slow corner in ``func``::
+
+   PASS mcol_row func slow clk: insertion 494.6 ps at g_tile[3].u_stream_slice.return_read_pointer[0]$_SDFF_PP0_/CLK, limit 595.0
+   PASS mcol_row func slow clk: skew 63.9 ps over 4684 sinks, earliest 430.7 ps at g_tile[4].u_tile/clk, limit 100.0
+   PASS mcol_row func slow clk_axi: insertion 491.3 ps at u_axi.win_hi[25]$_SDFFE_PP0P_/CLK, limit 595.0
+   PASS mcol_row func slow clk_axi: skew 34.2 ps over 571 sinks, earliest 457.1 ps at u_axi.w_data[21]$_SDFFE_PP0P_/CLK, limit 100.0
+   PASS mcol_row func slow: clock slew at most 52.0 ps at clkbuf_1_0_0_clk/A over 6103 pins, 0 over the limit of 60.0
+   PASS mcol_row func slow clk_axi_en: setup slack 40.8 ps at u_axi_clock_gate.u_icg/ENA, gate clocked at 335.9 to 347.9 ps, floor 190.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - AXI clock gate, row of today, slow corner
+     - Figure
+   * - Clock arrival at the gate, early and late
+     - 335.9 to 347.9 ps
+   * - Floor
+     - 190 ps
+   * - Enable setup slack
+     - +40.8 ps
+
+In this layout the gate is placed in the strip under tile 0 (x = 72.4 um,
+y = 12.7 um) and is clocked from a strip leaf (``clkbuf_leaf_8_clk``), well
+past the floor. The path, reported on its own from the same layout and
+constraints, starts 472 ps after the register that the constraints take for
+the mean arrival, which the derated tree clocks at 505.7 ps. The enable
+arrives at the gate at 1,110.1 ps through four buffers across the row, and
+is required at 1,150.9 ps: the gate's clock at 1,262.1 ps (319.1 ps with the
+early derate), less 28 ps of uncertainty and 83.2 ps of the gate's setup.
+
+Failing on a later enable
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of the row's functional constraints with a further line
+``set_input_delay {*}$core -max 560 [get_ports clk_axi_en]`` moves the
+enable 88 ps later, and the check fails. The ``-o`` options keep make from
+rebuilding the row, whose stage stamps hash the constraints::
+
+   $ make row-clock-check ROW_SDC=build/checks/bad/mcol_row_func_late_enable.sdc \
+       -o build/mcol_row/final.odb -o build/mcol_row/final.spef
+   clock check of mcol_row failed in func at slow
+   FAIL mcol_row func slow clk_axi_en: setup slack -47.2 ps at u_axi_clock_gate.u_icg/ENA, gate clocked at 335.9 to 347.9 ps, floor 190.0
+   make: *** [flow/flow.mk:230: row-clock-check] Error 1
+
+A copy of the script with the gate's name changed also failed, with no
+clock arrival and no path found. The gate's arrival and slack are read at
+the slow corner in ``func`` alone. Hold on the enable path is left to the
+sign-off timing at the slow and fast corners.
