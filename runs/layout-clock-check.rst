@@ -77,8 +77,9 @@ the gate, its clock arrival or a constrained enable path is missing. The
 arrival is printed beside the floor of 190 ps, below which the enable would
 have to arrive earlier than its port budget allows, and is not judged.
 
-The row of today is the hand-off layout of commit c908e15. ``make
-row-clock-check`` passes all 25 items, and ``make tile-clock-check`` all 18.
+The row of today is the hand-off layout, which ``make`` found current at
+commit c908e15. ``make row-clock-check`` passes all 25 items, and ``make
+tile-clock-check`` all 18.
 The row's lines at the slow corner in ``func``::
 
    PASS mcol_row func slow clk: insertion 494.6 ps at g_tile[3].u_stream_slice.return_read_pointer[0]$_SDFF_PP0_/CLK, limit 595.0

@@ -35,9 +35,11 @@ and any DEF statement of a section it reads that it cannot parse.
 The row of today
 ----------------
 
-The layouts in ``build/`` are those of the branch's base, commit c908e15,
-with the hand-off outline of 555.714 x 149.040 um and a 74-row strip, and
-``make`` held them current. The report on the placed row::
+The layouts in ``build/`` have the hand-off outline of 555.714 x
+149.040 um with a 74-row strip. At commit c908e15 ``make tile-final
+tile-abstract row-final`` found every layout stage current, after it had
+synthesized both levels again to the same netlists. The report on the
+placed row::
 
    strip from the core's bottom at 0.540 um to the tiles' south edge at 20.520 um (74 rows), core x 0.540 to 555.174 um, tiles' north edge 145.260 um
    horizontal tracks in the strip: M2 517, M4 416, M6 312; power shapes taken within 5.40 um about each cut
