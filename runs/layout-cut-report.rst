@@ -12,18 +12,19 @@ horizontal tracks there.
 The strip runs from the core's bottom to the tiles' south edge. Under a
 tile a net crosses a cut when its pins' x-extent spans it. Elsewhere a net
 can cross above the strip, so only its pins in the strip count there, the
-tiles' south-edge pins included. Macro pins are placed at the
-centre of their LEF shapes and standard cells at the centre of their
-placement box. Clock nets (a pin of use ``CLOCK`` or the ``clk`` pin of a
-tile or the SRAM) are listed in a column of their own and not counted.
-Nets whose pins all lie above the strip run in the west column, a channel
-or the port band, and are also listed apart. Supply nets are not counted. The free tracks are the M2,
-M4 and M6 tracks inside the strip less those that a power rail, strap or
-via, a macro obstruction or a routing blockage covers, a track being lost
-where its wire would come within the layer's minimum spacing of the shape.
-Power vias stand on every rail at each M5 strap, 5.4 um apart, so power
-shapes are taken over a 5.4 um window about the cut. Obstructions are taken
-at the cut itself.
+tiles' south-edge pins included. Macro pins are taken at the centre of their
+LEF shapes and standard cells at the centre of their placement box. Clock
+nets (a pin of use ``CLOCK`` or the ``clk`` pin of a tile or the SRAM) are
+listed in a column of their own and not counted. Nets whose pins all lie
+above the strip run in the west column, a channel or the port band, and are
+also listed apart. Supply nets are not counted.
+
+The free tracks are the M2, M4 and M6 tracks inside the strip less those
+that a power rail, strap or via, a macro obstruction or a routing blockage
+covers. A track is lost where its wire would come within the layer's
+minimum spacing of the shape. Power vias stand on every rail at each M5
+strap, 5.4 um apart, so power shapes are taken over a 5.4 um window about
+the cut. Obstructions are taken at the cut itself.
 
 Cuts lie every 5 um across the core and 0.1 um inside each tile's west and
 east edge. Only cuts under a tile and cuts through a macro that stands in
@@ -55,10 +56,10 @@ placed row::
 
 The worst cut of today's row lies under tile 1, not at the column's mouth.
 On the 74-row strip the mouth (x = 25.4 to 45 um) carries 209 to 307 nets.
-Placement has spread the sequencer and the slices of tiles 0 and 1 along
-the strip under tile 1, and most of the 581 nets at x = 115 um join cells of
-that logic to one another, as a listing of those nets (made by hand, not by
-the check) showed. The three cuts through the SRAM see M6 alone and carry
+The nets there are mostly short. Of the 591 nets with a strip pin that span
+x = 115 um, clock nets included, 299 span less than 50 um, and most join
+cells that synthesis left unnamed, the sequencer, and the slices of tiles 0
+and 1 (a listing of those nets made by hand, not by the check). The three cuts through the SRAM see M6 alone and carry
 no net, because the strip holds no pin west of the SRAM. Of the nets that
 span them, 40 lie wholly above the strip (the AXI ports and logic in the
 column over the SRAM), and 54 more join that logic to the strip down the
@@ -99,8 +100,9 @@ did. The check fails on it, at the column's mouth::
    make: *** [scripts/checks.mk:148: row-cut-report] Error 1
 
 The 26 crowded cuts run from tile 0's west edge to x = 115 um, with a few
-more between 154 and 200 um. The plan's figure of about 350 tracks in the
-8.1 um strip compares with the 394 counted here.
+more between 154 and 200 um. The run record *Row outline at the area goal*
+estimated about 350 horizontal tracks in the 8.1 um strip, against the 394
+free tracks counted here.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +138,7 @@ Counting against the earlier figure
 The earlier figures (738 nets across x = 22 um on the 30-row strip, 207 on
 the hand-off layout) counted every net with pins on both sides of the cut.
 Counted that way, with each cell at its placement origin, the rebuilt 30-row
-placement gives exactly 738, and the hand-off placement in ``build/`` gives
+placement gives 738, and the hand-off placement in ``build/`` gives
 213, against the 207 recorded. That difference is not explained. The cut at
 x = 22 um lies in the west column, where a net can cross above the strip,
 so this report counts only the nets with strip pins on both sides of it,
