@@ -111,6 +111,26 @@ if {[llength $detached]} {
 }
 estimate_parasitics -placement
 
+# The tree builder balances a gated branch below its gate, so the AXI clock gate is clocked about 300 ps ahead
+# of the registers, while its enable comes from the north centre at the port budget after their mean arrival.
+# Delay buffers ahead of the gate's clock pin move the whole AXI clock later until the enable meets its setup
+# check with the margin below; the AXI ports follow, since their budgets are on the AXI clock's own mean arrival.
+if {[info exists gate_delay_pattern]} {
+    set gate_clock [get_pins -quiet $gate_delay_pattern/CLK]
+    set gate_enable [get_pins -quiet $gate_delay_pattern/ENA]
+    if {[llength $gate_clock] != 1 || [llength $gate_enable] != 1} {
+        error "no single clock gate matches $gate_delay_pattern"
+    }
+    for {set step 0} {$step <= $gate_delay_steps} {incr step} {
+        set slack [get_property [find_timing_paths -to $gate_enable -path_delay max] slack]
+        report_line $out_dir/cts.rpt [format "AXI clock gate enable slack %.1f ps with %d delay buffers" $slack $step]
+        if {$slack >= $gate_delay_margin || $step == $gate_delay_steps} break
+        insert_buffer -buffer_cell $gate_delay_buffer -load_pins $gate_clock \
+            -buffer_name axi_gate_delay_$step -net_name axi_gate_clock_$step
+        estimate_parasitics -placement
+    }
+}
+
 if {[info exists keep_scan_enable_tree] && $keep_scan_enable_tree} {
     report_line $out_dir/cts.rpt "kept [keep_scan_enable_tree scan_en] cells of the scan enable tree"
 }

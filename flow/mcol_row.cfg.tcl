@@ -10,9 +10,10 @@ set macro_libs [dict create \
 
 # floorplan
 set tiles 8
-set channel 4.0
+set channel 2.0
 set band_rows 12
-set strip_rows 74
+set strip_rows 45
+set sram_spacing 1.0
 set sram_gap 8.0
 set core_margin_rows 2
 set core_margin_sites 10
@@ -59,6 +60,10 @@ set clock_cluster_diameter 20
 set clock_buffer_distance 60
 set clock_detached_pins {fakeram_256x64 clk}
 set hold_margin 10
+set gate_delay_pattern u_axi_clock_gate*
+set gate_delay_buffer BUFx4_ASAP7_75t_R
+set gate_delay_margin 15
+set gate_delay_steps 4
 
 # routing
 set route_iterations 64

@@ -144,7 +144,7 @@ foreach inst $macros {
 }
 set tiles [lsort -real -index 0 $tiles]
 set tiles_scan_bits [expr {$design eq "mcol_row" ? $tiles_count * $tile_scan_chains : 0}]
-# the row's north-centre pins stand over the channel between the middle tiles
+# the row's north-centre pins stand over the gap between the middle tiles
 if {[llength $tiles] >= 2} {
     set middle [expr {[llength $tiles] / 2}]
     set centre_channel [expr {([lindex $tiles [expr {$middle - 1}] 1] + [lindex $tiles $middle 0]) / 2}]
@@ -172,7 +172,7 @@ foreach port [$block getBTerms] {
     }
     if {$edge ne $want} { lappend misplaced "$name $edge" }
     if {$name in {clk rst_n clk_axi_en stall_out} && abs([pin_x $port] - $centre_channel) > 5.0} {
-        lappend misplaced "$name off the centre channel"
+        lappend misplaced "$name off the centre gap"
     }
     set tile -1
     if {[regexp {^col_(load|store)_data\[} $name]} { set tile [expr {$bit / 64}] }
@@ -235,16 +235,28 @@ if {$design eq "mcol_row"} {
     item macro_orientation [expr {[llength $bad] == 0}] \
         [expr {[llength $bad] ? [join $bad {, }] : "[llength $tiles] tiles R0, SRAM pins east"}]
 
+    # six plain channels and the centre gap, which holds the SRAM clear of the strip
+    set middle [expr {[llength $tiles] / 2}]
     set gaps {}
     for {set k 1} {$k < [llength $tiles]} {incr k} {
-        lappend gaps [expr {[lindex $tiles $k 0] - [lindex $tiles [expr {$k - 1}] 1]}]
+        if {$k != $middle} {
+            lappend gaps [expr {[lindex $tiles $k 0] - [lindex $tiles [expr {$k - 1}] 1]}]
+        }
     }
     item channels [expr {[tcl::mathfunc::max {*}$gaps] <= $channel_limit}] \
         [format "channels %.2f to %.2f um" [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
 
-    set tile_x0 [lindex $tiles 0 0]
+    set gap_x0 [lindex $tiles [expr {$middle - 1}] 1]
+    set gap_x1 [lindex $tiles $middle 0]
     set tile_y0 [um [[[lindex $tiles 0 2] getBBox] yMin]]
     set tile_y1 [um [[[lindex $tiles 0 2] getBBox] yMax]]
+    set sram_x0 [um [$sram_box xMin]]
+    set sram_x1 [um [$sram_box xMax]]
+    set sram_y0 [um [$sram_box yMin]]
+    item sram_place [expr {$sram_x0 >= $gap_x0 && $sram_x1 <= $gap_x1 && $sram_y0 >= $tile_y0}] \
+        [format "SRAM %.2f to %.2f um in the gap %.2f to %.2f um, foot %.2f um over the strip's top %.2f um" \
+            $sram_x0 $sram_x1 $gap_x0 $gap_x1 $sram_y0 $tile_y0]
+
     set strip_height [expr {$tile_y0 - [lindex $core_box 1]}]
     set band_height [expr {[lindex $core_box 3] - $tile_y1}]
     set sram_side [tcl::mathfunc::min [um [$sram_box dx]] [um [$sram_box dy]]]
@@ -259,19 +271,18 @@ if {$design eq "mcol_row"} {
         set box [$inst getBBox]
         set x [expr {[um [$box xMin]] + [um [$box dx]] / 2}]
         set y [expr {[um [$box yMin]] + [um [$box dy]] / 2}]
-        set column [expr {$x < $tile_x0}]
-        if {$y > $tile_y0 && $y < $tile_y1 && !$column} { incr intruders }
-        if {($y < $tile_y0 || $column) && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        set in_gap [expr {$x > $gap_x0 && $x < $gap_x1}]
+        if {$y > $tile_y0 && $y < $tile_y1 && !$in_gap} { incr intruders }
+        if {($y < $tile_y0 || $in_gap) && [[$inst getMaster] getType] ne "CORE_SPACER"} {
             set strip_cells [expr {$strip_cells + [area_of [$inst getMaster]]}]
         }
     }
-    item keep_outs [expr {$intruders == 0}] "$intruders cells beside or between the tiles"
+    item keep_outs [expr {$intruders == 0}] "$intruders cells beside or between the tiles outside the gap"
 
-    set column_width [expr {$tile_x0 - [lindex $core_box 0]}]
-    set strip_area [expr {[um [$core dx]] * $strip_height + $column_width * ($tile_y1 - $tile_y0)}]
+    set strip_area [expr {[um [$core dx]] * $strip_height + ($gap_x1 - $gap_x0) * ($tile_y1 - $tile_y0)}]
     set used [expr {($strip_cells + $sram_area) / $strip_area}]
     item strip_utilization [expr {$used >= $strip_target}] \
-        [format "strip %.1f%% (cells %.0f um2 and SRAM %.0f um2 over %.0f um2), target %.0f%%" \
+        [format "strip and gap %.1f%% (cells %.0f um2 and SRAM %.0f um2 over %.0f um2), target %.0f%%" \
             [expr {100 * $used}] $strip_cells $sram_area $strip_area [expr {100 * $strip_target}]]
 }
 
