@@ -13,6 +13,9 @@ if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
 
 set_thread_count $::env(THREADS)
 
+# setup margin of the repairs once the tree is built, where a level's settings ask for one
+set setup_margin_option [expr {[info exists setup_margin] ? [list -setup_margin $setup_margin] : {}}]
+
 # one corner unless a stage names several; CORNER picks the single one, the slow one by default
 proc read_libraries {{corners {}}} {
     global platform lib_vts macro_lefs macro_libs

@@ -42,6 +42,23 @@ if {[llength $port_clocks] < [llength [all_clocks]]} {
     }
 }
 
+# The AXI clock gate is clocked about 300 ps ahead of the registers, because the builder balances a gated branch
+# below its gate, while the gate's enable comes from the north centre at the port budget after their mean
+# arrival. Delay buffers put ahead of its clock pin before the tree are balanced by the builder, which keeps
+# the AXI registers in step with the rest; those put in after the tree, below, only add margin to the enable.
+if {[info exists gate_delay_pattern]} {
+    set gate_clock [get_pins -quiet $gate_delay_pattern/CLK]
+    set gate_enable [get_pins -quiet $gate_delay_pattern/ENA]
+    if {[llength $gate_clock] != 1 || [llength $gate_enable] != 1} {
+        error "no single clock gate matches $gate_delay_pattern"
+    }
+    for {set step 0} {$step < $gate_delay_before_tree} {incr step} {
+        insert_buffer -buffer_cell $gate_delay_buffer -load_pins $gate_clock \
+            -buffer_name axi_gate_tree_delay_$step -net_name axi_gate_tree_clock_$step
+    }
+    detailed_placement
+}
+
 run_hook pre_cts
 set spacing [expr {$clock_buffer_distance eq "" ? {} : [list -distance_between_buffers $clock_buffer_distance]}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -111,19 +128,11 @@ if {[llength $detached]} {
 }
 estimate_parasitics -placement
 
-# The tree builder balances a gated branch below its gate, so the AXI clock gate is clocked about 300 ps ahead
-# of the registers, while its enable comes from the north centre at the port budget after their mean arrival.
-# Delay buffers ahead of the gate's clock pin move the whole AXI clock later until the enable meets its setup
-# check with the margin below; the AXI ports follow, since their budgets are on the AXI clock's own mean arrival.
+# margin for the AXI clock gate's enable, one delay buffer at a time
 if {[info exists gate_delay_pattern]} {
-    set gate_clock [get_pins -quiet $gate_delay_pattern/CLK]
-    set gate_enable [get_pins -quiet $gate_delay_pattern/ENA]
-    if {[llength $gate_clock] != 1 || [llength $gate_enable] != 1} {
-        error "no single clock gate matches $gate_delay_pattern"
-    }
     for {set step 0} {$step <= $gate_delay_steps} {incr step} {
         set slack [get_property [find_timing_paths -to $gate_enable -path_delay max] slack]
-        report_line $out_dir/cts.rpt [format "AXI clock gate enable slack %.1f ps with %d delay buffers" $slack $step]
+        report_line $out_dir/cts.rpt [format "AXI clock gate enable slack %.1f ps with %d delay buffers after the tree" $slack $step]
         if {$slack >= $gate_delay_margin || $step == $gate_delay_steps} break
         insert_buffer -buffer_cell $gate_delay_buffer -load_pins $gate_clock \
             -buffer_name axi_gate_delay_$step -net_name axi_gate_clock_$step
@@ -136,7 +145,7 @@ if {[info exists keep_scan_enable_tree] && $keep_scan_enable_tree} {
 }
 run_hook pre_repair
 repair_design -max_utilization $max_utilization
-repair_timing -setup -max_utilization $max_utilization
+repair_timing -setup {*}$setup_margin_option -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement

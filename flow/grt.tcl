@@ -13,9 +13,38 @@ global_route -congestion_report_file $out_dir/grt.congestion.rpt
 estimate_parasitics -global_routing
 
 global_route -start_incremental
+
+# The tree is balanced on placement's wire estimate, and on the global route the tiles' clock pins come out up to
+# 50 ps apart. A tile clocked early loses that much of its lanes' input budget, which is set against the row
+# registers' mean arrival, so a tile further than the tolerance ahead of the latest gets one delay buffer.
+if {[info exists tile_clock_tolerance]} {
+    set tile_clocks [get_pins -of_objects [get_cells -filter "ref_name == mcol_tile" *] -filter "name == clk"]
+    set arrivals {}
+    foreach pin $tile_clocks {
+        with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+        if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+            error "no clock arrival at [get_full_name $pin]"
+        }
+        lappend arrivals $late
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set delayed 0
+    foreach pin $tile_clocks time $arrivals {
+        if {$time < $latest - $tile_clock_tolerance} {
+            set name [regsub -all {\W} [get_full_name [get_cells -of_objects $pin]] _]
+            insert_buffer -buffer_cell $tile_clock_buffer -load_pins $pin \
+                -buffer_name tile_clock_delay_$name -net_name tile_clock_$name
+            incr delayed
+        }
+    }
+    report_line $out_dir/grt.rpt [format "tile clock pins %.1f to %.1f ps at the slow corner, %d delayed" \
+        [tcl::mathfunc::min {*}$arrivals] $latest $delayed]
+    estimate_parasitics -global_routing
+}
+
 run_hook pre_repair
 repair_design -max_utilization $max_utilization
-repair_timing -setup -max_utilization $max_utilization
+repair_timing -setup {*}$setup_margin_option -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/grt.congestion.rpt

@@ -62,8 +62,13 @@ set clock_detached_pins {fakeram_256x64 clk}
 set hold_margin 10
 set gate_delay_pattern u_axi_clock_gate*
 set gate_delay_buffer BUFx4_ASAP7_75t_R
+set gate_delay_before_tree 2
 set gate_delay_margin 15
 set gate_delay_steps 4
+set tile_clock_buffer BUFx4_ASAP7_75t_R
+set tile_clock_tolerance 20
+# the router's parasitics after the tree read about 10 ps kinder than sign-off's extraction on the row's port paths
+set setup_margin 10
 
 # routing
 set route_iterations 64
