@@ -40,8 +40,8 @@ define run_stage
 	  || { tail -30 $(basename $@).log; exit 1; }
 endef
 
-.PHONY: FORCE layout tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-final \
-	tile-abstract row-floorplan row-pdn row-gpl row-place row-cts row-grt row-route row-final row-abstract \
+.PHONY: FORCE layout tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-eco tile-final \
+	tile-abstract row-floorplan row-pdn row-gpl row-place row-cts row-grt row-route row-eco row-final row-abstract \
 	layout-pictures tile-check row-check clock-check tile-clock-check row-clock-check
 
 layout: tile-final tile-abstract row-final row-abstract
@@ -52,6 +52,7 @@ tile-place: $(TILE_DIR)/4_place.odb
 tile-cts: $(TILE_DIR)/5_cts.odb
 tile-grt: $(TILE_DIR)/6_grt.odb
 tile-route: $(TILE_DIR)/7_route.odb
+tile-eco: $(TILE_DIR)/8_eco.odb
 tile-final: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
 tile-abstract: $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB)
 row-floorplan: $(ROW_DIR)/1_floorplan.odb
@@ -61,6 +62,7 @@ row-place: $(ROW_DIR)/4_place.odb
 row-cts: $(ROW_DIR)/5_cts.odb
 row-grt: $(ROW_DIR)/6_grt.odb
 row-route: $(ROW_DIR)/7_route.odb
+row-eco: $(ROW_DIR)/8_eco.odb
 row-final: $(ROW_DIR)/final.odb $(ROW_DIR)/final.gds
 row-abstract: $(ROW_VIEWS)
 
@@ -101,9 +103,14 @@ $(TILE_DIR)/7_route.stamp: flow/route.tcl $(TILE_DIR)/6_grt.stamp FORCE
 $(TILE_DIR)/7_route.odb: $(TILE_DIR)/7_route.stamp $(TILE_DIR)/6_grt.odb
 	$(call run_stage,mcol_tile,,flow/route.tcl)
 
-$(TILE_DIR)/final.stamp: flow/finish.tcl $(TILE_DIR)/7_route.stamp FORCE
+$(TILE_DIR)/8_eco.stamp: flow/eco.tcl $(TILE_DIR)/7_route.stamp FORCE
 	$(stamp)
-$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/final.stamp $(TILE_DIR)/7_route.odb
+$(TILE_DIR)/8_eco.odb: $(TILE_DIR)/8_eco.stamp $(TILE_DIR)/7_route.odb
+	$(call run_stage,mcol_tile,,flow/eco.tcl)
+
+$(TILE_DIR)/final.stamp: flow/finish.tcl $(TILE_DIR)/8_eco.stamp FORCE
+	$(stamp)
+$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/final.stamp $(TILE_DIR)/8_eco.odb
 	$(call run_stage,mcol_tile,,flow/finish.tcl)
 
 $(TILE_DIR)/final.gds: flow/gds.py $(TILE_DIR)/final.def
@@ -157,9 +164,14 @@ $(ROW_DIR)/7_route.stamp: flow/route.tcl $(ROW_DIR)/6_grt.stamp FORCE
 $(ROW_DIR)/7_route.odb: $(ROW_DIR)/7_route.stamp $(ROW_DIR)/6_grt.odb
 	$(call run_stage,mcol_row,,flow/route.tcl)
 
-$(ROW_DIR)/final.stamp: flow/finish.tcl $(ROW_DIR)/7_route.stamp FORCE
+$(ROW_DIR)/8_eco.stamp: flow/eco.tcl $(ROW_DIR)/7_route.stamp FORCE
 	$(stamp)
-$(ROW_DIR)/final.odb $(ROW_DIR)/final.def $(ROW_DIR)/final.v $(ROW_DIR)/final.spef &: $(ROW_DIR)/final.stamp $(ROW_DIR)/7_route.odb
+$(ROW_DIR)/8_eco.odb: $(ROW_DIR)/8_eco.stamp $(ROW_DIR)/7_route.odb
+	$(call run_stage,mcol_row,,flow/eco.tcl)
+
+$(ROW_DIR)/final.stamp: flow/finish.tcl $(ROW_DIR)/8_eco.stamp FORCE
+	$(stamp)
+$(ROW_DIR)/final.odb $(ROW_DIR)/final.def $(ROW_DIR)/final.v $(ROW_DIR)/final.spef &: $(ROW_DIR)/final.stamp $(ROW_DIR)/8_eco.odb
 	$(call run_stage,mcol_row,,flow/finish.tcl)
 
 # the tiles' layouts come from the tile's own GDS; the SRAM ships a LEF view only and stays an abstract

@@ -70,3 +70,6 @@ set keep_scan_enable_tree 1
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# eco
+set eco_setup_margin 0

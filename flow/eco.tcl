@@ -1,0 +1,179 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set report $out_dir/eco.rpt
+file delete $report $out_dir/eco.drc.rpt
+# the constraints are read once, with port budgets on the built tree's mean arrival
+set ::clock_tree_built 1
+load_stage 7_route {slow fast}
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ASAP7 has one set of extraction rules, so both corners read the same parasitics
+proc extract_corners {} {
+    global platform out_dir
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/8_eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out_dir/8_eco.spef
+    }
+}
+
+# setup at the slow corner, hold at the fast one, and the slew, load and fanout limits
+proc eco_figures {label} {
+    global design report eco_setup_margin
+    set under 0
+    foreach pin [sta::endpoints] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $eco_setup_margin} {
+            incr under
+        }
+    }
+    set figures [dict create \
+        setup [worst_slack -max -corner slow] setup_total [total_negative_slack -max -corner slow] under $under \
+        hold [worst_slack -min -corner fast] hold_total [total_negative_slack -min -corner fast] \
+        hold_slow [worst_slack -min -corner slow] \
+        slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]]
+    report_line $report [format "%s %-6s setup %.1f ps, TNS %.1f ps, %d endpoints under %.1f ps (slow); hold %.1f ps, TNS %.1f ps (fast), %.1f ps (slow); slew %d, cap %d, fanout %d" \
+        $design $label [dict get $figures setup] [dict get $figures setup_total] $under $eco_setup_margin \
+        [dict get $figures hold] [dict get $figures hold_total] [dict get $figures hold_slow] \
+        [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
+    return $figures
+}
+
+extract_corners
+set before [eco_figures before]
+
+# A clean layout is passed on as routed, byte for byte, so that its DEF and GDS do not change.
+set hold_worst [expr {min([dict get $before hold], [dict get $before hold_slow])}]
+if {[dict get $before setup] >= $eco_setup_margin && $hold_worst >= $hold_margin_routed
+        && [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] == 0} {
+    file copy -force $out_dir/7_route.odb $out_dir/8_eco.odb
+    file copy -force $out_dir/7_route.def $out_dir/8_eco.def
+    report_line $report "$design eco: nothing to repair, the routed database is kept"
+    return
+}
+
+# state of every cell and the pins of every net before the repair
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+proc net_pins {net} {
+    set pins [lmap term [$net getITerms] { $term getName }]
+    lsort [concat $pins [lmap term [$net getBTerms] { $term getName }]]
+}
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+}
+proc unrouted_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+set unrouted_before [unrouted_nets]
+
+global_route -start_incremental
+run_hook pre_repair
+repair_design -max_utilization $max_utilization
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin_routed -max_utilization $max_utilization
+
+# only new and resized cells are legalized; the others are held where they were routed
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+            && [dict get $cells_before $name] eq [cell_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# changed cells
+set changed [dict create]
+set counts [dict create added 0 resized 0 moved 0 removed 0]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        dict incr counts added
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        dict incr counts resized
+    } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+        dict incr counts moved
+    } else {
+        continue
+    }
+    dict set changed $name 1
+}
+dict for {name state} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+        dict incr counts removed
+    }
+}
+
+# every net whose pins changed or moved is routed again
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    foreach term [$net getITerms] {
+        if {$touched} break
+        set touched [dict exists $changed [[$term getInst] getName]]
+    }
+    if {$touched} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
+
+set rerouted {}
+foreach name [unrouted_nets] {
+    if {$name ni $unrouted_before} {
+        lappend rerouted $name
+    }
+}
+
+# The router can stop on a pin that lost its access next to a new cell, on a net that was not touched
+# (DRT-1231). The wires of the nets named in the message are then removed too and the route is run once more.
+if {[catch {detailed_route -output_drc $out_dir/eco.drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    foreach pin [regexp -all -inline {[^\s]+/[^\s/]+} $message] {
+        set term [$block findITerm $pin]
+        if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
+            odb::dbWire_destroy [[$term getNet] getWire]
+            lappend rerouted [[$term getNet] getName]
+        }
+    }
+    detailed_route -output_drc $out_dir/eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+set markers 0
+if {[file exists $out_dir/eco.drc.rpt]} {
+    set channel [open $out_dir/eco.drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+}
+
+save_stage 8_eco
+
+extract_corners
+eco_figures after
+report_line $report [format "%s eco: cells %d added, %d resized, %d moved, %d removed; %d nets rerouted; %d router markers" \
+    $design [dict get $counts added] [dict get $counts resized] [dict get $counts moved] [dict get $counts removed] \
+    [llength [lsort -unique $rerouted]] $markers]
