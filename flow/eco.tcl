@@ -51,7 +51,7 @@ if {[dict get $before setup] >= $eco_setup_margin && $hold_worst >= $hold_margin
     file copy -force $out_dir/7_route.odb $out_dir/8_eco.odb
     file copy -force $out_dir/7_route.def $out_dir/8_eco.def
     report_line $report "$design eco: nothing to repair, the routed database is kept"
-    return
+    exit
 }
 
 # state of every cell and the pins of every net before the repair
