@@ -18,7 +18,8 @@ proc extract_corners {} {
     }
 }
 
-# setup at the slow corner, hold at the fast one, and the slew, load and fanout limits
+# Setup is read at the slow corner and hold at the fast one, with the slow corner's hold beside it. Endpoints
+# under the margin count each endpoint's worse corner.
 proc eco_figures {label} {
     global design report eco_setup_margin
     set under 0
@@ -34,7 +35,7 @@ proc eco_figures {label} {
         hold_slow [worst_slack -min -corner slow] \
         slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
         fanout [sta::max_fanout_violation_count]]
-    report_line $report [format "%s %-6s setup %.1f ps, TNS %.1f ps, %d endpoints under %.1f ps (slow); hold %.1f ps, TNS %.1f ps (fast), %.1f ps (slow); slew %d, cap %d, fanout %d" \
+    report_line $report [format "%s %-6s setup %.1f ps, TNS %.1f ps (slow), %d endpoints under %.1f ps; hold %.1f ps, TNS %.1f ps (fast), %.1f ps (slow); slew %d, cap %d, fanout %d" \
         $design $label [dict get $figures setup] [dict get $figures setup_total] $under $eco_setup_margin \
         [dict get $figures hold] [dict get $figures hold_total] [dict get $figures hold_slow] \
         [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
