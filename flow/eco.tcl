@@ -49,8 +49,11 @@ set before [eco_figures before]
 set hold_worst [expr {min([dict get $before hold], [dict get $before hold_slow])}]
 if {[dict get $before setup] >= $eco_setup_margin && $hold_worst >= $hold_margin_routed
         && [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] == 0} {
-    file copy -force $out_dir/7_route.odb $out_dir/8_eco.odb
-    file copy -force $out_dir/7_route.def $out_dir/8_eco.def
+    # the copies take the time of now, which make compares with the stage's stamp
+    foreach suffix {odb def} {
+        file copy -force $out_dir/7_route.$suffix $out_dir/8_eco.$suffix
+        file mtime $out_dir/8_eco.$suffix [clock seconds]
+    }
     report_line $report "$design eco: nothing to repair, the routed database is kept"
     exit
 }
