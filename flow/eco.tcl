@@ -45,10 +45,13 @@ proc eco_figures {label} {
 extract_corners
 set before [eco_figures before]
 
+proc hold_worst {} {
+    expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}
+}
+
 # A clean layout is passed on as routed, byte for byte, so that its DEF and GDS do not change.
-set hold_worst [expr {min([dict get $before hold], [dict get $before hold_slow])}]
-if {[dict get $before setup] >= $eco_setup_margin && $hold_worst >= $hold_margin_routed
-        && [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] == 0} {
+set limits [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]}]
+if {$limits == 0 && [dict get $before setup] >= $eco_setup_margin && [hold_worst] >= $hold_margin_routed} {
     # the copies take the time of now, which make compares with the stage's stamp
     foreach suffix {odb def} {
         file copy -force $out_dir/7_route.$suffix $out_dir/8_eco.$suffix
@@ -86,11 +89,19 @@ foreach net [$block getNets] {
 }
 set unrouted_before [unrouted_nets]
 
+# Each repair runs only where its own figure misses, because hold repair also pads endpoints that meet the
+# margin narrowly. That costs setup and reroutes nets that need no change.
 global_route -start_incremental
 run_hook pre_repair
-repair_design -max_utilization $max_utilization
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin_routed -max_utilization $max_utilization
+if {$limits > 0} {
+    repair_design -max_utilization $max_utilization
+}
+if {[worst_slack -max -corner slow] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+}
+if {[hold_worst] < $hold_margin_routed} {
+    repair_timing -hold -hold_margin $hold_margin_routed -max_utilization $max_utilization
+}
 
 # only new and resized cells are legalized; the others are held where they were routed
 set held {}
