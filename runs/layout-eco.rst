@@ -121,8 +121,8 @@ A scratch run of the same script on a copy of the tile's ``7_route.odb``,
 with a margin of 40 ps given through ``SETTINGS``, resized 168 cells and
 moved 9, rerouted 651 nets and ended with no marker. Setup was +22.6 ps on
 the repair's own estimate, but +21.1 ps after extraction, against +22.0 ps
-before, while the endpoints under 40 ps went from 624 to 564. On extracted
-wires the tile gains nothing from sizing alone.
+before, while the endpoints under 40 ps went from 624 to 564. In this run
+the sizing gained nothing on the tile once its wires were extracted.
 
 An earlier version of the stage (commit 14704c4) ran every repair. On the
 same copy, hold repair found no violation but padded 417 endpoints that met
