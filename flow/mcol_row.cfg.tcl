@@ -82,4 +82,5 @@ set keep_scan_enable_tree 1
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # eco
-set eco_setup_margin 0
+# the ECO stage reads its own extraction, within about 3 ps of sign-off on the row, and keeps 10 ps in hand
+set eco_setup_margin 10
