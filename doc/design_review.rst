@@ -5,7 +5,8 @@ The plan was reviewed before design work began, by working concrete cases
 through it. Findings R1 to R9 come from that review, and R10 to R13 from a
 second reading of the plan and the requirements. R14 comes from the row's
 routing and changes the plan's floorplan, which puts the SRAM on its side in
-the strip. Every finding below changed the plan or the specification as
+the strip. R15 and R16 come from the review of the second row floorplan,
+which moves the SRAM from the west end to a gap at the centre of the row. Every finding below changed the plan or the specification as
 stated under Fix, except R5, which has no fix within the requirements. R13
 changes the plan's rule that every clock gate is open while reset is
 asserted, because the AXI clock gate is the one exception.
@@ -97,20 +98,18 @@ of the release). The power check's record shows the ``idle``,
        1,700 um2 of row logic and the 702 um2 SRAM, about 22% against the
        54% target. Reaching it would take about 30,000 row cells.
      - Serious (target)
-     - R14 removed this cause: the SRAM stands in a column of its own, so
-       the strip no longer needs its height. The strip was derived again at
-       54% over the strip and the column, 30 rows (8.10 um) in a 76,222 um2
-       outline, and did not route, because every signal between the column
-       and the tiles turns into the strip at the column's mouth. Two outlines
-       within the area goal with a taller strip routed globally and missed
-       setup. The strip keeps 19.98 um, and the figure and the die area are
-       listed as misses with this cause.
-     - Floorplan check per level. The strip reached 36.8% at the first row
-       placement (run record *Row placement with the tile's abstract and
-       timing model*) and 28.7% placed on the hand-off outline (run 24 of
-       the run record *Row outline at the area goal*, which also gives runs
-       11 to 23 at the derived strip). It stands as a miss on the pending
-       list
+     - R14 removed this cause: the SRAM stands upright in a gap of its own,
+       so the strip no longer needs its height. The strip was derived again
+       at 54% over the strip and the gap, 29 rows (7.83 um), and did not
+       route, nor did 34 rows, the most that the die area goal allows with
+       4 um channels: the cuts under tiles 2 and 3 carry about 450 to 500
+       nets against 379 and 449 free tracks. The row keeps 2 um channels and
+       a 45-row strip, which routes within the goal, and the strip's figure
+       is listed as a miss with this cause.
+     - Floorplan check per level. The strip and gap are 42.3% used after
+       placement (run 28 of the run record *Row floorplan with the SRAM at
+       the centre*, which gives runs 25 to 27 at the derived strip and the
+       cut report of each). It stands as a miss on the pending list
    * - R6
      - 32 generators with 32-access descriptors need 64 SRAM reads every 32
        cycles, so they wait half the time, about 16 accesses per cycle.
@@ -202,14 +201,41 @@ of the release). The power check's record shows the ``idle``,
        edge the router can neither leave them along M4 nor drop a via on
        them. No orientation on its side gives access.
      - Serious
-     - The SRAM stands upright (MY) at the foot of a 24.7 um column at the
-       west end, pins facing east into the column's rows, with the AXI pins
-       on the west edge above it. The outline is 555.714 x 149.040 um
-       (3.73:1). This changes the plan's floorplan. A strip re-derived for
-       the column did not route (R5), so the strip keeps 19.98 um.
-     - Row routing runs 5 to 8 reach the final stage with no overflow and
-       no marker left by the detailed route (run record *Row clock tree,
-       routing and GDS*), and so does run 24 of the run record *Row outline
-       at the area goal*. The floorplan check on run 24's placement passes
-       ``macro_orientation`` (8 tiles R0, SRAM pins east)
+     - The SRAM stands upright (MY), pins facing east into an 8 um escape
+       channel, at the head of a 25.758 um gap between tile 3 and tile 4,
+       under the port band (R15). The outline is 540.702 x 141.210 um
+       (3.83:1). This changes the plan's floorplan.
+     - Run 28 of the run record *Row floorplan with the SRAM at the centre*
+       reaches the final stage with no overflow and no marker left by the
+       detailed route. The floorplan check on its placement passes
+       ``macro_orientation`` (8 tiles R0, SRAM pins east) and
+       ``sram_place``
+   * - R15
+     - The SRAM standing at the gap's foot, from the core's south edge to
+       42.5 um, closes M1 to M4 across the strip under the gap. The gap's
+       logic above it reaches the strip only through side channels of about
+       4 um or on M6 over the SRAM, about 485 tracks against 470 to 560 nets.
+     - Serious
+     - The SRAM stands at the head of the gap under the port band, with its
+       escape channel beside it. The sequencer, status collection and stall
+       and reset registers sit below it, down to a strip that no macro cuts.
+     - The floorplan check's ``sram_place`` (the SRAM's foot 95.47 um up,
+       over the strip's top at 12.69 um), the cut report of the placed row
+       (worst cut 495 nets on 591 free tracks, none over) and a global route
+       with no crowded gcell (run 28 of the run record *Row floorplan with
+       the SRAM at the centre*)
+   * - R16
+     - The AXI clock gate's enable comes from the north centre at 472 ps
+       after the registers' mean arrival and runs about 130 um down the gap.
+       A gate clocked early by the tree (150 ps, or 117 ps 95 um below the
+       pin) misses its setup check by about 4 to 34 ps at the slow corner.
+     - Serious
+     - The gate is fixed in the strip at the gap's foot. The tree builder
+       still clocked it at 264.2 ps against a mean arrival of 557.5 ps
+       (-19.9 ps), so the clock tree stage puts delay buffers ahead of its
+       clock pin until the enable has 15 ps of slack.
+     - Sign-off setup at the slow corner in ``func`` on the enable path,
+       and the clock check, which reports the gate's arrival and the
+       enable's slack and fails on a negative one (run record *Clock
+       check on the final layouts*)
 

@@ -485,26 +485,28 @@ Floorplan
    * - Tile
      - Outline from the cell area at 58% utilization, 1:2 (width to height)
    * - Row
-     - Eight tiles in one row along the north edge, channels of 4 um against
-       the limit of 10 um; a port-buffer band of 3.24 um above the tiles; the
-       strip below them; a column at the west end for the SRAM
+     - Eight tiles in one row along the north edge, channels of 2.01 um
+       against the limit of 10 um, and a gap of 25.914 um between tile 3
+       and tile 4 for the SRAM; a port-buffer band of 3.24 um above the
+       tiles; the strip below them
    * - Strip
-     - 19.98 um, as tall as the SRAM on its side plus its pin band; stall
-       and reset registers at the centre; each tile's fill and drain slice
-       and ``ctx_`` slice under its tile
-   * - SRAM column
-     - 24.732 um wide at the west end, from the foot of the strip to the
-       port band; the SRAM stands upright (MY) at its foot, pins facing east
-       into the column's rows
+     - 12.15 um (45 placement rows); each tile's fill and drain slice and
+       ``ctx_`` slice under its tile; the AXI clock gate at the gap's foot
+   * - Centre gap
+     - The SRAM upright (MY) at the head of the gap, under the port band,
+       pins facing east into an 8 um escape channel; below it the sequencer,
+       the status collection and the stall and reset registers, down to the
+       strip, which no macro cuts
    * - Tile pins
      - Lanes on the north edge in front of the tile's own logic; clock,
        reset, stall, conflict, fill port, ``ctx_`` bus and scan on the south
        edge, clock at its centre
    * - Row pins
      - Lanes above their tile; ``clk``, ``rst_n``, ``clk_axi_en`` and
-       ``stall_out`` at the north centre, over the centre channel; stream
-       bits for tile *k* below tile *k*; AXI on the west edge above the
-       SRAM; scan on the south edge
+       ``stall_out`` at the north centre, over the gap; stream and scan bits
+       for tile *k* below tile *k*, under the tile's own pins for them; the
+       row's stream handshakes and scan at the south centre; AXI on the west
+       edge beside the strip (y = 1.1 to 12.6 um)
    * - Inside a tile
      - Placed by the tool without region guides: banks in a ring around the
        arbiters near the centre, return buffers in the upper middle in front
@@ -519,9 +521,9 @@ Floorplan
        bumps on a 50 um array over the row, alternating, each modelled as a
        16 um square pad on M9
    * - Clock trees
-     - Row: from the north-centre port down the centre channel, then east
-       and west along the strip band to the tile clock pins and the strip's
-       registers. Tile: from the south-centre pin (Clock trees below)
+     - Row: from the north-centre port down the gap, then east and west
+       along the strip to the tile clock pins and the strip's registers.
+       Tile: from the south-centre pin (Clock trees below)
 
 The SRAM's place departs from the plan, which lays it on its side in the
 strip with its pins facing north. Its pins are 24 nm squares of M4 on the
@@ -529,11 +531,19 @@ edge of an M4 obstruction that covers the whole macro. On a north edge the
 router can neither leave such a pin along M4 nor drop a via on it, so on its
 side the SRAM had 139 pins without an access point, and no orientation on its
 side gives them one (run record *Row clock tree, routing and GDS*, run 4).
-Upright the SRAM is 42 um tall, more than twice the strip, so it stands in a
-column of its own at the west end with its pins facing east, where they leave
-along M4 into the column's rows. Its supply pins run east and west and meet
-the M5 straps. The AXI pins sit on the west edge above it (y = 43.6 to
-145.2 um). The strip keeps its 19.98 um (Outlines below).
+Upright the SRAM is 42 um tall, more than three times the strip, so it stands
+in a gap of its own between the middle tiles, with its pins facing east into
+the escape channel, where they leave along M4. Its supply pins run east and
+west and meet the M5 straps. It stands at the head of the gap rather than at
+its foot, because at the foot its obstruction would close M1 to M4 across
+the strip (design review R15).
+
+The SRAM stood at the foot of a column at the west end of the row in release
+1.0. Every signal between that column and the tiles turned into the strip at
+the column's mouth, so a strip at 54% could not route there, and the row
+kept a 19.98 um strip and an outline of 555.714 x 149.040 um, over the die
+area goal (run record *Row outline at the area goal*). At the centre, the
+signals split east and west, and the AXI ports alone cross the west half.
 
 Outlines
 ~~~~~~~~
@@ -541,48 +551,41 @@ Outlines
 The tile's outline follows from its cell area with scan flip-flops at 58% and
 an aspect of 1:2, which gives 62.694 x 124.740 um.
 
-The row's height is the strip (74 placement rows, 19.980 um), the tiles
+The row's height is the strip (45 placement rows, 12.150 um), the tiles
 (124.740 um), the port band (12 rows, 3.240 um) and a core margin of two rows
-at top and bottom, 149.040 um in all. Its width is the core margins of
-0.540 um, the SRAM column (the SRAM's 16.72 um and an 8 um gap, 24.732 um) and
-the eight tiles with seven channels, 555.714 um in all. The tiles' pins lie on
-the 48 nm M5 track pitch, and a pin off the row's tracks has no access point,
-so every tile starts on a whole number of track pitches. The first tile is
-placed at x = 25.296 um and the others follow at a pitch of 66.720 um
-(1,390 tracks), which leaves channels of 4.026 um. At the first pitch of
-66.744 um, off the track pitch, 2,835 macro pins had no access point.
+at top and bottom, 141.210 um in all. Its width is the core margins of
+0.540 um, the eight tiles, six channels and the gap, 540.702 um in all, so
+the row is 76,353 um2 against the goal of 76,500 um2 (3.83:1). The tiles'
+pins lie on the 48 nm M5 track pitch, and a pin off the row's tracks has no
+access point, so every tile starts on a whole number of track pitches: the
+tiles stand at a pitch of 64.704 um (1,348 tracks), which leaves channels of
+2.010 um, and the gap (the SRAM's 16.72 um, 1 um to tile 3 and the 8 um
+escape channel) is 25.914 um once tile 4 is moved onto the track pitch.
 
-With the SRAM in the column, the strip's height is no longer set by the
-SRAM. At 54% over the strip and the column, the row logic's placed cell area
-(3,467 um2) and the SRAM (702 um2) need about 7,580 um2 of rows. The column
-gives 3,085 um2 above the strip, so the strip needs 4,495 um2 over the core
-width of 554.634 um, which is 30 placement rows (8.10 um). That outline is
-555.714 x 137.160 um (76,222 um2, 4.05:1), within the goal of 76,500 um2.
-It did not route. Every signal between the column and the tiles turns into
-the strip at the column's mouth, because M7 runs north and south, M8 and M9
-carry power and the tiles close M1 to M6, and 738 nets crossed there against
-about 350 horizontal tracks. Narrower channels (2 um) and a 6-row port band
-give a 13.77 um strip within the goal, which routes globally but missed
-setup by 178.0 ps after detailed routing. The run record *Row outline at the
-area goal* gives every run. The row therefore keeps the 19.98 um strip,
-which meets timing, and misses both the strip's 54% and the die area goal.
+At 54% over the strip and the gap, the row logic's placed cell area
+(3,364 um2) and the SRAM (702 um2) need about 7,530 um2 of rows. The gap
+gives about 3,210 um2, which leaves 29 placement rows (7.83 um) of strip,
+and an outline of 552.690 x 136.890 um with 4 um channels. That strip did
+not route, nor did 34 rows, the most that the goal allows with 4 um channels.
+The cuts under tiles 2 and 3 carry about 450 to 500 nets (the descriptor bus
+to every slice, the generators' status and the AXI ports into the gap, the
+stream control and each tile's own pins), against 379 free horizontal tracks
+in 29 rows and 449 in 34, because M7 runs north and south, M8 and M9 carry
+power and the tiles close M1 to M6. Narrowing the channels to 2 um gives
+the width back to the strip: 45 rows hold 591 free tracks, the worst cut is
+at 84% of them, and the row routes with no overflow within the goal. The
+run record *Row floorplan with the SRAM at the centre* gives every run. The
+strip and gap are then 42.3% used after placement, which stays a listed
+miss against the 54% target.
 
-The requirement asks for an aspect of about 4:1, and the row is 3.73:1. The
+The requirement asks for an aspect of about 4:1, and the row is 3.83:1. The
 tile's outline, fixed by its cell area at 58% and its 1:2 aspect, sets the
-row's height, and at 149.040 um a 4:1 row would be 596 um wide. The channel
-limit of 10 um allows that width only just (597.4 um, 4.01:1), and only as
-42 um of empty channel, since the channels hold no placement rows. The
-channels are kept at 4 um, which the row routes through with no overflow and
-no marker left by the detailed route (run 24 of the run record *Row outline
-at the area goal*), and the outline is not padded to reach the ratio.
+row's height, and the channels and strip are kept as narrow and as tall as
+routing asks. The outline is not padded to reach the ratio.
 
-The plan's column rests on its estimates. The placement column gives the
-first placements at ``BANK_DEPTH`` 48 (run records *Tile placement at the
-slow corner*, run 3, and *Row placement with the tile's abstract and timing
-model*). The routed column gives the hand-off layouts (run record *Tile
-clock tree, routing and views*, run 3, and run 24 of the run record *Row
-outline at the area goal*). The row's strip figures in that column come from
-the floorplan of run 24, before placement and repair.
+The plan's column rests on its estimates. The routed column gives the layout
+of release 1.1 (run 28 of the run record *Row floorplan with the SRAM at the
+centre*) beside release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -590,15 +593,15 @@ the floorplan of run 24, before placement and repair.
 
    * - Item
      - Plan
-     - Placement
-     - Routed
+     - Release 1.0, routed
+     - Release 1.1, routed
    * - Tile utilization
      - 58%
-     - 57.7% at floorplan, 60.0% placed
+     - 62.8%
      - 62.8%
    * - Tile cell area
      - 3,920 um2 (28,000 x 0.14)
-     - 4,572 um2
+     - 4,783 um2
      - 4,783 um2
    * - Tile outline
      - 58 x 116 um
@@ -606,16 +609,16 @@ the floorplan of run 24, before placement and repair.
      - 62.694 x 124.740 um
    * - SRAM
      - On its side in the strip
-     - On its side (R270) in the strip
-     - Upright (MY) in the west column
+     - Upright (MY) at the foot of the west column
+     - Upright (MY) at the head of the centre gap
    * - Tile pitch
      -
-     - 66.744 um
      - 66.720 um
+     - 64.704 um
    * - Channel between tiles
      - 10 um at most
-     - 4.05 um
      - 4.026 um
+     - 2.010 um
    * - Port band
      - about 3 um
      - 3.240 um
@@ -623,37 +626,35 @@ the floorplan of run 24, before placement and repair.
    * - Strip height
      - about 20 um
      - 19.980 um
-     - 19.980 um
+     - 12.150 um
    * - Row outline
      - 545 x 140 um
-     - 530.982 x 149.040 um
      - 555.714 x 149.040 um
+     - 540.702 x 141.210 um
+   * - Row area
+     - 76,300 um2
+     - 82,824 um2
+     - 76,353 um2
    * - Row aspect
      - 3.9:1
-     - 3.6:1
      - 3.73:1
-   * - Strip area (with the column when built)
+     - 3.83:1
+   * - Strip area (with the column or gap)
      - 10,900 um2
-     - 10,587 um2
      - 14,167 um2
-   * - Strip contents
+     - 9,789 um2
+   * - Strip contents, placed
      - 2,380 um2 (1,680 of row logic, 702 of SRAM)
-     - 3,896 um2 (3,194 of row logic, 702 of SRAM)
-     - 3,777 um2 (3,075 of row logic, 702 of SRAM)
-   * - Strip utilization
+     - 4,066 um2 (3,364 of row logic, 702 of SRAM)
+     - 4,143 um2 (3,441 of row logic, 702 of SRAM)
+   * - Strip utilization, placed
      - 22%
-     - 36.8%
-     - 26.7%
+     - 28.7%
+     - 42.3%
 
-The strip misses its 54% utilization, as the plan expected: a strip as tall
-as the SRAM across the full width of the row holds far more area than the row
-logic needs, and the column adds 3,085 um2 of rows above the strip. The strip
-is kept to the SRAM's height, the figure is listed as a miss with that cause,
-and the outline is neither padded nor given dead space to reach it. With the
-routed row logic of run 24 (4,226 um2, hold buffers included) the same area
-is about 34.8% full. The tile is larger than planned although it has fewer cells,
-because 41% of its cells are flip-flops and its cells average about 0.22 um2
-against the plan's 0.14. The row is therefore taller than planned.
+The tile is larger than planned although it has fewer cells, because 41% of
+its cells are flip-flops and its cells average about 0.22 um2 against the
+plan's 0.14. The row is therefore taller than planned.
 
 Clock trees
 ~~~~~~~~~~~
