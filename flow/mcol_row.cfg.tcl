@@ -83,4 +83,4 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # eco
 # the ECO stage reads its own extraction, within about 3 ps of sign-off on the row, and keeps 10 ps in hand
-set eco_setup_margin 10
+set eco_setup_margin 30
