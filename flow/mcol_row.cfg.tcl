@@ -82,5 +82,6 @@ set keep_scan_enable_tree 1
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # eco
-# the ECO stage reads its own extraction, within about 3 ps of sign-off on the row, and keeps 10 ps in hand
+# Flat timing reads the tiles' output paths up to 24 ps worse than the tile's timing model, which the router and
+# sign-off time, so the ECO stage keeps 30 ps of setup in hand.
 set eco_setup_margin 30
