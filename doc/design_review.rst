@@ -232,10 +232,13 @@ of the release). The power check's record shows the ``idle``,
      - Serious
      - The gate is fixed in the strip at the gap's foot. The tree builder
        still clocked it at 264.2 ps against a mean arrival of 557.5 ps
-       (-19.9 ps), so the clock tree stage puts delay buffers ahead of its
-       clock pin until the enable has 15 ps of slack.
+       (-19.9 ps), because it balances a gated branch below its gate, so the
+       clock tree stage puts two delay buffers ahead of the gate's clock pin
+       before the tree, which the builder balances, and one more after it
+       while the enable has less than 15 ps.
      - Sign-off setup at the slow corner in ``func`` on the enable path,
        and the clock check, which reports the gate's arrival and the
-       enable's slack and fails on a negative one (run record *Clock
-       check on the final layouts*)
+       enable's slack and fails on a negative one: +68.4 ps with the gate
+       clocked at 257.0 to 265.5 ps on run 35 (run record *Clock check on
+       the final layouts*)
 

@@ -672,13 +672,23 @@ The row has one tree, built on the port clocks, which ``clk`` and
 registers are balanced against the rest of the row. A tree of its own for
 ``clk_axi``, started from the gate's output, left the crossings into the
 sequencer 212 ps short of hold (run 1 of the row routing record). The tree
-runs from the north-centre port down the centre channel, which holds no
-rows, as a trunk of 126 um, and then east and west along the strip band to
-the eight tile clock pins and the strip's registers. Clock repeaters stand at
-most 60 um apart, except on that trunk. With leaves up to 200 um apart, four
-leaf inputs on the strip band reached 68.1 ps of slew at the slow corner
-(run 5). The builder balances the tiles by the clock tree delay of their
-timing model.
+runs from the north-centre port down the gap between tile 3 and tile 4, past
+the SRAM's escape channel, and then east and west along the strip to the
+eight tile clock pins and the strip's registers. Clock repeaters stand at
+most 60 um apart. The builder balances the tiles by the clock tree delay of
+their timing model.
+
+Two steps follow the builder. The AXI clock gate stands at the gap's foot,
+and the builder, which balances a gated branch below its gate, clocks it
+about 300 ps ahead of the registers, while its enable comes from the north
+centre 472 ps after their mean arrival. Two ``BUFx4`` delay buffers are put
+ahead of the gate's clock pin before the tree, where the builder balances
+them against the rest, and one more after the tree while the enable has less
+than 15 ps of slack (design review R16). On the global route the tiles' clock
+pins came out up to 50 ps apart, and a tile clocked early loses that much of
+its lanes' input budget, so each tile more than 20 ps ahead of the latest
+gets one delay buffer ahead of its clock pin at that stage (run record *Row
+floorplan with the SRAM at the centre*).
 
 The SRAM's clock pin is taken off the clock while the tree is built, because
 the builder would give it a tree of its own ahead of the registers. It is
@@ -688,13 +698,12 @@ The register is taken only on a leaf that reaches the clock port through
 buffers and inverters alone, so that the SRAM sees every edge of ``clk``. An
 earlier routed row hung it on a leaf behind a stream slice's clock gate, and
 the testbench failed on that netlist (run record *Idle and partial-load power
-ratios*). In run 24 the SRAM's clock pin is on the leaf of
-``g_tile[0].u_ctx_slice.running[0]``, and the sign-off command's gate
-simulation of the routed row from random starts passes.
+ratios*). The sign-off command's gate simulation of the routed row from random starts
+passes.
 
 Figures from the clock check on the final layouts at the slow corner, without
 derates (run record *Clock check on the final layouts*, on run 3 of the tile
-and run 8 of the row). At the row a tile's registers count as the arrival at
+and run 35 of the row). At the row a tile's registers count as the arrival at
 its clock pin plus the clock tree delay of the tile's model at that pin's
 slew.
 
@@ -708,23 +717,27 @@ slew.
      - Limit
    * - Insertion, clock pin or port to latest register
      - 216.5 ps
-     - 490.5 ps
+     - 504.2 ps
      - 350 ps (tile), 595 ps (row)
-   * - Skew
+   * - Skew, ``func`` and ``shift``
      - 32.6 ps
-     - 59.3 ps
+     - 82.1 ps
      - 80 ps (tile), 100 ps (row)
    * - AXI clock insertion
      -
-     - 488.7 ps
+     - 501.4 ps
      - 595 ps
    * - Skew among the AXI registers
      -
-     - 34.7 ps
+     - 31.5 ps
+     -
+   * - AXI clock gate, clock arrival and enable slack
+     -
+     - 257.0 to 265.5 ps, +68.4 ps
      -
    * - Largest clock slew
      - 52.4 ps
-     - 49.6 ps
+     - 50.7 ps
      - 60 ps
 
 Pin counts
@@ -749,17 +762,18 @@ Pin counts
        ``conflict_out``, scan 49
    * - Row north
      - 1,092
-     - 555.7 um
+     - 540.7 um
      - Lanes 1,088 in groups of 136 above each tile, ``stall_out``,
        ``clk``, ``rst_n``, ``clk_axi_en``
    * - Row south
      - 673
-     - 555.7 um
-     - Streams 260, scan 413
+     - 540.7 um
+     - Streams 260, scan 413; each tile's stream and scan bits under the
+       tile's own pins for them
    * - Row west
      - 98
-     - 101.6 um above the SRAM
-     - AXI4-Lite
+     - 11.5 um beside the strip
+     - AXI4-Lite on M4 and M6
 
 Budgets
 -------

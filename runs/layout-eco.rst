@@ -6,7 +6,7 @@ finish stage at both levels, and the finish stage reads its database. It
 loads ``7_route.odb`` with the slow and fast corners, extracts with the
 platform's rules, reads the parasitics for each corner and writes the
 "before" line of ``eco.rpt``. A layout that meets the setup margin
-(``eco_setup_margin``, 0 ps), the routed hold margin (``hold_margin_routed``,
+(``eco_setup_margin``, 0 ps at the tile and 30 ps at the row), the routed hold margin (``hold_margin_routed``,
 5 ps) at both corners and every slew, load and fanout limit is copied on as
 it is, with no repair and no route.
 
@@ -145,3 +145,42 @@ Open points
   change to its ECO settings rebuilds the level from the floorplan.
 - Only ``slack`` and ``electrical`` were run on the perturbed row. DRC,
   LVS, antenna and routing checks were not run on it.
+
+Row with the SRAM at the centre
+-------------------------------
+
+On the centre-gap row (run record *Row floorplan with the SRAM at the
+centre*) the stage does the closure's last step. Sign-off read run 28's
+stream input paths 9.8 ps worse than the router (-9.1 ps), and flat timing
+reads some tiles' output paths up to 24 ps worse than the tile's timing
+model, which the router and sign-off time. The row's margin was therefore
+raised in two steps, each judged by flat timing of the routed row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, margin
+     - Cells resized, nets rerouted
+     - Stage setup, before and after
+     - Flat setup, slow corner
+   * - 32, 10 ps
+     - 5, 17
+     - +5.4 ps, +10.6 ps
+     - -7.3 ps at ``scan_out[93]`` (tile 3)
+   * - 34, 20 ps
+     - 9, 31
+     - +5.4 ps, +21.6 ps
+     - -2.1 ps at ``scan_out[93]``
+   * - 35, 30 ps
+     - 16, 111
+     - +5.4 ps, +29.6 ps
+     - +7.7 ps at ``scan_out[94]``
+
+Run 35's lines::
+
+   mcol_row before setup 5.4 ps, TNS 0.0 ps (slow), 17 endpoints under 30.0 ps; hold 9.9 ps, TNS 0.0 ps (fast), 14.5 ps (slow); slew 0, cap 0, fanout 0
+   mcol_row after  setup 29.6 ps, TNS 0.0 ps (slow), 2 endpoints under 30.0 ps; hold 9.9 ps, TNS 0.0 ps (fast), 14.5 ps (slow); slew 0, cap 0, fanout 0
+   mcol_row eco: cells 0 added, 16 resized, 0 moved, 0 removed; 111 nets rerouted; 0 router markers
+
+No cell was added and no hold repair ran. The tile still needs none, and its
+final GDS keeps the hash above.
