@@ -46,7 +46,7 @@ def main():
     raw = stem + ".full.vcd"
     try:
         arguments, period = plusargs(options.design, options.run)
-        command = shlex.split(options.sim) + arguments + [f"+period_ns={period}", f"+activity={raw}"]
+        command = shlex.split(options.sim) + arguments + [f"+period_ns={period}", f"+activity={raw}", "+activity_end=bench"]
         with open(log_path, "w") as log:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
         lines = [line for line in open(log_path).read().splitlines() if not line.startswith("- ")]

@@ -1,25 +1,35 @@
 `timescale 1ns/1ps
 
-// The testbench runs unchanged and to its end, so a run whose checks fail is seen. The dump stops
-// when the bench closes its window, and the driver cuts the file at that time because $dumpoff
-// writes every signal as unknown.
+// The row testbench runs unchanged, and the design's activity is dumped from the cycle in which the
+// bench opens its window to the one in which it closes it. +activity=FILE names the dump, and
+// +activity_end says where the run ends: at the window's end (window), or at the bench's own end
+// (bench, the default), so that a run whose checks fail after the window is seen too.
 module power_activity;
 
   string file = "activity.vcd";
+  string run_end = "bench";
   real start_ns;
 
   mcol_row_tb bench ();
 
   initial begin
     void'($value$plusargs("activity=%s", file));
+    void'($value$plusargs("activity_end=%s", run_end));
+    if (run_end != "bench" && run_end != "window")
+      $fatal(1, "activity_end must be bench or window, not %s", run_end);
     wait (bench.window_open === 1'b1);
     start_ns = $realtime;
     $dumpfile(file);
     $dumpvars(0, bench.dut);
     wait (bench.window_open === 1'b0);
-    $dumpoff;
+    // A run that goes on switches the dump off here. $dumpoff writes every signal as unknown, so the
+    // driver cuts the file at that line.
+    if (run_end == "bench")
+      $dumpoff;
     $dumpflush;
     $display("ACTIVITY WINDOW %0.3f %0.3f", start_ns, $realtime);
+    if (run_end == "window")
+      $finish;
   end
 
 endmodule

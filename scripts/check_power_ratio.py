@@ -27,7 +27,7 @@ def simulate(options, design, window):
     log_path = os.path.join(options.dir, f"{window}.log")
     vcd = os.path.join(options.dir, f"{window}.vcd")
     period = design["clocks"][0]["period_ns"]
-    command = shlex.split(options.sim) + plusargs_of(design, window) + [f"+period_ns={period}", f"+dump_file={vcd}"]
+    command = shlex.split(options.sim) + plusargs_of(design, window) + [f"+period_ns={period}", f"+activity={vcd}", "+activity_end=window"]
     with open(log_path, "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
     text = open(log_path).read()
@@ -36,7 +36,7 @@ def simulate(options, design, window):
     errors = [line for line in text.splitlines() if line.startswith(("ERROR", "BENCH FAIL"))]
     if errors:
         raise ValueError(f"{window}: the testbench failed on the netlist: {errors[0]}")
-    match = re.search(r"^DUMP DONE (\S+) (\S+)", text, re.M)
+    match = re.search(r"^ACTIVITY WINDOW (\S+) (\S+)", text, re.M)
     if not match:
         raise ValueError(f"{window}: the run ended before its window closed ({log_path})")
     return float(match.group(1)), float(match.group(2))
@@ -63,7 +63,7 @@ def main():
         environment = dict(os.environ, ROW_NETLIST=options.row_netlist, ROW_SPEF=options.row_spef,
                            TILE_NETLIST=options.tile_netlist, TILE_SPEF=options.tile_spef,
                            WINDOWS=" ".join(windows), ACTIVITY_DIR=options.dir,
-                           SCOPE="check_power_ratio/bench/dut")
+                           SCOPE="power_activity/bench/dut")
         log_path = os.path.join(options.dir, "power.log")
         with open(log_path, "w") as log:
             status = subprocess.run(shlex.split(options.pnr) + ["scripts/check_power_ratio.tcl"], env=environment,

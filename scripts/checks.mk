@@ -118,7 +118,7 @@ check-power: $(CHECK_SIM_CELLS)
 	$(check_row_netlist)
 	@python3 scripts/check_power_ratio.py --dir $(CHECKS_DIR)/power --pnr "$(CHECK_PNR)" \
 	  --sim "$(POWER_SIM) -Itb $(CHECK_BENCH_SOURCES) tests/scan/scan_cells.sv $(CHECK_SIM_CELLS) models/fakeram_256x64.sv \
-	    $(CHECK_TILE_NETLIST) $(CHECK_ROW_NETLIST) scripts/check_power_ratio.sv" \
+	    $(CHECK_TILE_NETLIST) $(CHECK_ROW_NETLIST) power/power_activity.sv" \
 	  --row-netlist $(CHECK_ROW_NETLIST) --row-spef $(CHECK_ROW_SPEF) --tile-netlist $(CHECK_TILE_NETLIST) --tile-spef $(CHECK_TILE_SPEF)
 
 # setup and hold of the row with every tile as its own netlist and parasitics
