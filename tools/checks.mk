@@ -12,5 +12,5 @@ RESET_SIM = poppy sim --top reset_x_tb --threads $(CHECK_SIM_THREADS) --build-th
 STALL_SIM = poppy sim --top stall_latency_tb --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) --seed 1
 
 # the row testbench on the netlists from a random start, as the sign-off's netlist runs start
-POWER_SIM = poppy sim --top check_power_ratio --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) \
+POWER_SIM = poppy sim --top power_activity --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) \
   --seed 1 -nospecify --two-state=random:1 --two-state-module mcol_row
