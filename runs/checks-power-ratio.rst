@@ -5,10 +5,11 @@ Idle and partial-load power ratios
 power (``idle``, ``two_tiles`` and ``workload``, with their seeds from the
 design file) and simulates each on the netlists, the row's own and the tile's
 in all eight instances, from a random start as the sign-off's netlist runs
-start. The testbench runs unchanged inside a harness
-(``scripts/check_power_ratio.sv``) that dumps the design's activity from the
-cycle in which the bench opens its measurement window to the one in which it
-closes it. The timer then reads each dump on the netlists with their
+start. The testbench runs unchanged inside the activity harness of
+``make power`` (``power/power_activity.sv``), which dumps the design's
+activity from the cycle in which the bench opens its measurement window to
+the one in which it closes it. The check gives it ``+activity_end=window``,
+so that each run ends when its window closes. The timer then reads each dump on the netlists with their
 parasitics at the typical corner and reports power, and the check takes the
 total less the macros (the descriptor SRAM) as standard-cell power. Idle must
 be at most 15% of the workload, and two tiles streaming with six idle at most
@@ -98,6 +99,64 @@ ratios then fail::
 
 The same copy with every clock gate held open broke the function of the
 banks, and the check failed on the bench's error instead.
+
+One harness for the check and make power
+----------------------------------------
+
+The check had a harness of its own, a copy of the one in ``make power`` that
+differed in the name of its file plusarg, ended the run at the window's end
+and wrote no ``$dumpoff``. Both now use ``power/power_activity.sv``. Its
+``+activity=FILE`` names the dump, and ``+activity_end`` chooses where the run
+ends: ``window`` for this check, ``bench`` (the default) for ``make power``,
+where the bench runs on to its end so that a check failing after the window
+is seen. A run that goes on switches the dump off at the window's end, and
+``power/activity.py`` cuts the file at the ``$dumpoff`` line, since that
+block writes every signal as unknown. The two choices go together, because a
+dump that is neither cut nor ended would take in the cycles after the window.
+
+Both runs below are ``make check-power`` on the final layouts in ``build/``
+(the routed tile and the routed row of run 24 of the run record *Row outline
+at the area goal*), before the change at commit c908e15 and after it at
+commit 529d779:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (c908e15)
+     - After (529d779)
+   * - idle, standard cells (mW)
+     - 5.976737
+     - 5.976615
+   * - two_tiles, standard cells (mW)
+     - 20.99313
+     - 20.99160
+   * - workload, standard cells (mW)
+     - 82.97960
+     - 82.97702
+   * - idle over workload
+     - 7.2%
+     - 7.2%
+   * - two_tiles over workload
+     - 25.3%
+     - 25.3%
+   * - windows (ns)
+     - idle 518.8 to 1085.2, two_tiles 944.6 to 1133.4
+     - the same
+
+::
+
+   $ make check-power
+   PASS power_ratio: idle: 5.98 mW of standard cells over 518.8 to 1085.2 ns, 7.2% of the workload's 82.98 mW, at most 15%
+   PASS power_ratio: two_tiles: 20.99 mW of standard cells over 944.6 to 1133.4 ns, 25.3% of the workload's 82.98 mW, at most 40%
+
+The printed figures did not move. The power moved in the fifth digit, by at
+most 0.007%, because the dumps are not the same: the simulator draws the
+netlists' random start values by instance path, and the harness's top is now
+``power_activity`` where it was ``check_power_ratio``. The check's three dumps
+are now byte for byte the dumps of ``make power`` (after their date line), with
+the value changes of the window's last time step added, which ``make power``
+cuts off at ``$dumpoff``. The check took 80 s.
 
 Not checked
 -----------

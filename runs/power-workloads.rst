@@ -19,9 +19,11 @@ Activity
 
 Each run simulates the testbench unchanged on the routed netlists of the row
 and of all eight tile instances, with zero delay and from a random start, as
-the sign-off's netlist runs do. A harness of its own (``power/power_activity.sv``)
-dumps every net of the design from the cycle in which the bench opens its
-measurement window to the cycle in which it closes it, and the run must still
+the sign-off's netlist runs do. The activity harness
+(``power/power_activity.sv``), which the power-ratio check shares, dumps every
+net of the design from the cycle in which the bench opens its measurement
+window to the cycle in which it closes it. ``make power`` runs it with
+``+activity_end=bench``, so the run goes on to the bench's end and must still
 end with BENCH PASS. The timer then reads each dump onto the same netlists with
 their extracted parasitics at the typical corner. The row's own logic is read
 with each tile as its timing view, and every tile is read alone with the
@@ -252,8 +254,26 @@ Report excerpts::
    Worstcase IR drop: 6.78e-03 V
    Percentage drop  : 0.97 %
 
-First pass
-----------
+Reruns on the same layouts
+--------------------------
+
+The runs below repeat ``make power`` on the same layouts after changes to its
+scripts, and are compared with the run above, whose ``summary.txt`` was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Steps that ran
+     - Result
+   * - 529d779
+     - The power-ratio check shares the activity harness, which gains
+       ``+activity_end``
+     - all: activity, power and drop (14 min)
+     - The three dumps are byte for byte those of the run above after their
+       date line, and ``summary.txt`` and the drop map are unchanged
+
 
 On the first pass's row, with M8 and M9 straps of 1.6 um on a 12.5 um pitch,
 the same cases gave a row drop of 1.89% on VSS at full load (13.20 mV, 0.01
