@@ -1,12 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
+source [file join [file dirname [info script]] libraries.tcl]
+set macro_lefs {}
 if {$::env(DESIGN) eq "mcol_row"} {
-    read_lef $::env(TILE_LEF)
-    read_lef $platform/lef/fakeram_256x64.lef
+    set macro_lefs [list $::env(TILE_LEF) $platform/lef/fakeram_256x64.lef]
 }
+read_cell_lefs $macro_lefs
 read_def $::env(DEF)
 
 # cells, macros and the routed clock tree; signal wires and supplies are left out

@@ -7,8 +7,9 @@ HANDOFF_LAYOUT ?= layout
 HANDOFF_THREADS ?= 4
 HANDOFF_STA ?= sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_OPENROAD ?= $(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
-HANDOFF_SCRIPTS = handoff/handoff.mk handoff/netlist.tcl handoff/write_sdc.tcl handoff/libraries.tcl handoff/pins.py flow/common.tcl
-HANDOFF_CHECKS = handoff/read_gds.py handoff/read_macro.tcl handoff/read_physical.tcl handoff/read_timing.tcl handoff/compare_sdc.py
+HANDOFF_SCRIPTS = handoff/handoff.mk handoff/netlist.tcl handoff/write_sdc.tcl flow/libraries.tcl handoff/pins.py flow/common.tcl
+HANDOFF_CHECKS = handoff/read_gds.py handoff/read_macro.tcl handoff/read_physical.tcl handoff/read_timing.tcl handoff/compare_sdc.py \
+  flow/libraries.tcl
 SRAM_LEF = $(ASAP7)/lef/fakeram_256x64.lef
 SRAM_LIB = $(ASAP7)/lib/NLDM/fakeram_256x64.lib
 
@@ -84,7 +85,7 @@ $(HANDOFF_DIR)/%/readback.rpt: $(HANDOFF_DIR)/%/views.stamp $(HANDOFF_CHECKS)
 	    $(HANDOFF_STA) handoff/read_timing.tcl > $$report/handoff_$${mode}_$$corner.log 2>&1 || status=1; \
 	  DESIGN=$* CORNER=$$corner MODE=$$mode MACRO_LIBS="$$libs" NETLIST=$(@D)/$*.v SPEF=$(@D)/$*.spef \
 	    SDC=constraints/$*_$$mode.sdc PROJECT_SDC=1 REPORT=$$report/project_$${mode}_$$corner.rpt \
-	    LEFS="$(CELL_LEFS) $(call handoff_macro_lefs,$*)" \
+	    MACRO_LEFS="$(call handoff_macro_lefs,$*)" \
 	    $(HANDOFF_OPENROAD) handoff/read_timing.tcl > $$report/project_$${mode}_$$corner.log 2>&1 || status=1; \
 	done; done; \
 	$(PYTHON_EXE) handoff/compare_sdc.py $$report --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \

@@ -1,18 +1,12 @@
 set design $::env(DESIGN)
-set platform $::env(FLOW_HOME)/platforms/asap7
 
 proc fail {text} {
     puts "FAIL read_physical: $::design: $text"
     exit 1
 }
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-}
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+read_cell_lefs $::env(MACRO_LEFS)
 if {[catch {read_verilog $::env(NETLIST)} message]} { fail "read_verilog $::env(NETLIST): $message" }
 if {[catch {link_design $design} message]} { fail "link_design $design: $message" }
 

@@ -22,12 +22,10 @@ proc picoseconds {seconds} {
 }
 
 # abstracts only where the session has a layout database, whose macros the project's constraints leave out
-if {[info exists ::env(LEFS)]} {
-    foreach lef $::env(LEFS) {
-        if {[catch {read_lef $lef} message]} { fail "read_lef $lef: $message" }
-    }
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+if {[info exists ::env(MACRO_LEFS)]} {
+    read_cell_lefs $::env(MACRO_LEFS)
 }
-source [file join [file dirname [info script]] libraries.tcl]
 read_cell_libraries $corner $::env(MACRO_LIBS)
 note "read_liberty: cells at $corner[join [lmap lib $::env(MACRO_LIBS) { set lib ", $lib" }] {}]"
 

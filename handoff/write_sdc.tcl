@@ -2,7 +2,6 @@ set design $::env(DESIGN)
 set corner $::env(CORNER)
 set source_sdc $::env(SDC)
 set target $::env(HANDOFF_SDC)
-set platform $::env(FLOW_HOME)/platforms/asap7
 
 proc fail {text} {
     puts "FAIL write_sdc: $text"
@@ -11,14 +10,8 @@ proc fail {text} {
 
 # The routed netlist and its parasitics at this corner alone, with the abstracts of cells and macros, so that the
 # project's constraints pick the same register as sign-off does, which leaves macros out.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-}
-source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+read_cell_lefs $::env(MACRO_LEFS)
 read_cell_libraries $corner $::env(MACRO_LIBS)
 if {[catch {read_verilog $::env(NETLIST)} message]} { fail "read_verilog $::env(NETLIST): $message" }
 if {[catch {link_design $design} message]} { fail "link_design $design: $message" }

@@ -16,14 +16,12 @@ proc read_table {file} {
     return $rows
 }
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+set macro_lefs {}
 if {$level eq "row"} {
-    read_lef $::env(TILE_LEF)
-    read_lef $platform/lef/fakeram_256x64.lef
+    set macro_lefs [list $::env(TILE_LEF) $platform/lef/fakeram_256x64.lef]
 }
+read_cell_lefs $macro_lefs
 read_def $::env(DEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -72,7 +72,7 @@ $(POWER_DIR)/power.stamp: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/activity/$(ru
 # static drop of the row from the bumps, then of the busiest tile from the points where the row feeds it
 POWER_IR_ENV = POWER_DIR=$(POWER_DIR) CASES="$(POWER_CASES)" SRAM_MW=$(POWER_SRAM_MW) OUT_DIR=$(POWER_DIR)/ir
 
-$(POWER_DIR)/ir/row.log: $(POWER_DIR)/power.stamp power/ir.tcl
+$(POWER_DIR)/ir/row.log: $(POWER_DIR)/power.stamp power/ir.tcl flow/libraries.tcl
 	@mkdir -p $(@D)
 	LEVEL=row DEF=$(POWER_ROW_DIR)/final.def TILE_LEF=$(POWER_TILE_DIR)/mcol_tile.lef BUMPS=$(POWER_ROW_DIR)/bumps.toml \
 	  $(POWER_IR_ENV) $(POWER_OPENROAD) power/ir.tcl > $@.new 2>&1 || { grep "IR ERROR\|ERROR" $@.new; tail -5 $@.new; exit 1; }

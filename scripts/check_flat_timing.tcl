@@ -21,12 +21,8 @@ read_liberty $sram_lib
 
 # row netlist and estimated parasitics, until the row is routed
 if {[info exists ::env(ESTIMATE_DEF)]} {
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    read_lef $::env(TILE_LEF)
-    read_lef $platform/lef/fakeram_256x64.lef
+    source [file join [file dirname [info script]] .. flow libraries.tcl]
+    read_cell_lefs [list $::env(TILE_LEF) $platform/lef/fakeram_256x64.lef]
     read_liberty $::env(TILE_LIB)
     if {![file readable $::env(ESTIMATE_DEF)]} { fail "cannot read $::env(ESTIMATE_DEF)" }
     read_def $::env(ESTIMATE_DEF)

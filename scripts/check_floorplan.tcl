@@ -11,13 +11,8 @@ if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
     source $::env(SETTINGS)
 }
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $macro_lefs {
-    read_lef $lef
-}
+source $flow_dir/libraries.tcl
+read_cell_lefs $macro_lefs
 read_db $::env(ODB)
 set block [ord::get_db_block]
 

@@ -1,19 +1,11 @@
 # SLVT share of one level's standard cells, from its layout
 # Usage: DESIGN=mcol_tile DEF=build/mcol_tile/final.def [MACRO_LEFS="..."] [LIMIT=0.28]; exits 1 on a miss.
 
-set platform $::env(FLOW_HOME)/platforms/asap7
 set design $::env(DESIGN)
 set limit [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : 0.28}]
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-if {[info exists ::env(MACRO_LEFS)]} {
-    foreach lef $::env(MACRO_LEFS) {
-        read_lef $lef
-    }
-}
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+read_cell_lefs [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) : {}}]
 if {![file readable $::env(DEF)]} {
     puts "FAIL slvt_share: $design: cannot read $::env(DEF)"
     exit 1
