@@ -344,6 +344,49 @@ in the tile 8,229 scan inputs and 107 ports. At the fast corner ``report_check_t
 -violators`` again lists 137 output pins of the tile and 37 of the row below
 the libraries' ``min_capacitance``.
 
+Shared LEF reader
+-----------------
+
+The hand-off, drop, picture and check scripts each read the technology LEF,
+the three cell LEFs and their macros' abstracts in a block of their own. At
+commit 1140547 they call one procedure, ``read_cell_lefs``, which stands
+with the Liberty reader ``read_cell_libraries`` in ``flow/libraries.tcl``.
+The file moved there from ``handoff/``, because the picture, drop and check
+scripts, which also source it, already depend on ``flow/`` and not on the
+hand-off. The clock check reads its LEFs through the flow's own
+``read_libraries`` and was not changed.
+
+Each caller was run on the same layouts before (commit c908e15) and after the
+change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Run
+     - Result after the change
+   * - ``make handoff HANDOFF_LAYOUT=`` (three threads a session)
+     - Netlists, pin tables and all twelve SDC files byte for byte the same,
+       and both ``readback.rpt`` files the same but for their read-back
+       times (tile 430 and 427 s, row 441 and 404 s). The whole run took
+       20 min 9 s.
+   * - ``make power``, drop steps
+     - As in the run record *Power and static drop of the workloads*
+       (section Reruns on the same layouts): both drop logs, the summary
+       and the drop map unchanged
+   * - ``scripts/check_vt.tcl``, both levels
+     - Same output (SLVT 14.2% of the tile's 23,394 cells and 4.2% of the
+       row's 30,380)
+   * - ``scripts/check_floorplan.tcl`` on ``3_gpl.odb`` of the tile and
+       ``4_place.odb`` of the row
+     - Same output, the row's strip utilization failing at 28.7% before
+       and after, as listed in ``signoff/pending``
+   * - ``flow/picture.tcl``, both levels
+     - Both PNG files byte for byte the same
+   * - ``scripts/check_flat_timing.tcl`` with ``ESTIMATE_DEF`` on the row's
+       ``4_place.def``, the only branch that reads LEFs
+     - Written netlist and parasitics byte for byte the same
+
 Time
 ----
 

@@ -273,6 +273,12 @@ scripts, and are compared with the run above, whose ``summary.txt`` was kept.
      - all: activity, power and drop (14 min)
      - The three dumps are byte for byte those of the run above after their
        date line, and ``summary.txt`` and the drop map are unchanged
+   * - 1140547
+     - The drop run reads the LEFs through the shared reader in
+       ``flow/libraries.tcl``
+     - drop only (4 min 32 s)
+     - ``row.log`` and ``tile.log`` are byte for byte the same, and
+       ``summary.txt`` and the drop map are unchanged
 
 
 On the first pass's row, with M8 and M9 straps of 1.6 um on a 12.5 um pitch,
