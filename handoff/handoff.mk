@@ -7,9 +7,9 @@ HANDOFF_LAYOUT ?= layout
 HANDOFF_THREADS ?= 4
 HANDOFF_STA ?= sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_OPENROAD ?= $(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
-HANDOFF_SCRIPTS = handoff/handoff.mk handoff/netlist.tcl handoff/write_sdc.tcl flow/libraries.tcl handoff/pins.py flow/common.tcl
+HANDOFF_SCRIPTS = handoff/handoff.mk handoff/netlist.tcl handoff/write_sdc.tcl handoff/scan_enable.sdc flow/libraries.tcl handoff/pins.py flow/common.tcl
 HANDOFF_CHECKS = handoff/read_gds.py handoff/read_macro.tcl handoff/read_physical.tcl handoff/read_timing.tcl handoff/compare_sdc.py \
-  flow/libraries.tcl
+  handoff/scan_enable.sdc flow/libraries.tcl
 SRAM_LEF = $(ASAP7)/lef/fakeram_256x64.lef
 SRAM_LIB = $(ASAP7)/lib/NLDM/fakeram_256x64.lib
 

@@ -44,6 +44,12 @@ if {[catch {read_sdc $::env(SDC)} message]} { fail "read_sdc $::env(SDC): $messa
 if {[info exists ::env(PROJECT_SDC)] && $::env(PROJECT_SDC)} {
     set_propagated_clock [all_clocks]
 }
+
+# The project's shift constraints get the hand-off's scan_en, so that both sessions time the same paths.
+if {[info exists ::env(PROJECT_SDC)] && $::env(PROJECT_SDC) && $mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    if {[catch {read_sdc [file join [file dirname [info script]] scan_enable.sdc]} message]} { fail "scan_enable.sdc: $message" }
+}
 note "read_sdc $::env(SDC): clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]"
 
 # drivers without parasitics: those on nets without loads are listed apart, any other would be an ideal wire

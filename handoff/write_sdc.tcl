@@ -45,10 +45,19 @@ foreach line $lines {
 }
 if {![dict size $arrivals]} { fail "$source_sdc takes no port delay from the mean clock arrival" }
 
+# scan_en held at 1 on its port becomes the same constant on the scan flops' select pins alone
+set channel [open [file join [file dirname [info script]] scan_enable.sdc]]
+set scan_enable [split [string trimright [read $channel]] \n]
+close $channel
+
 set output {}
 set pattern {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+([-0-9.]+)\s+(.*)$}
 foreach line $lines {
     if {[regexp {^\s*source\s+\S*/opt/signoff/} $line] || [regexp {^\s*set\s+\w+\s+\[at_mean_arrival\s} $line]} continue
+    if {[regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]\s*$} $line]} {
+        lappend output {*}$scan_enable
+        continue
+    }
     if {[regexp $pattern $line -> indent command name side delay objects]} {
         if {![dict exists $arrivals $name]} { fail "unknown clock variable in: $line" }
         set arrival [dict get $arrivals $name $side]
