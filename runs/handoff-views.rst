@@ -386,6 +386,9 @@ change:
    * - ``scripts/check_flat_timing.tcl`` with ``ESTIMATE_DEF`` on the row's
        ``4_place.def``, the only branch that reads LEFs
      - Written netlist and parasitics byte for byte the same
+   * - ``make check-flat-timing`` on the final netlists (one thread, 63 s)
+     - All twelve verdicts and the four path reports byte for byte the same
+       as those of the same check on these layouts before the change
 
 Time
 ----
