@@ -422,10 +422,32 @@ and taken from output delays. The AXI ports' delays are marked
 output and the timer would otherwise add its latency up to the gate a second
 time. Read with the netlist and SPEF, these files give the same slack as the
 project's own constraints to within 0.1 ps at every mode and corner of both
-levels. The row's worst slack on them in ``func`` is +16.4 ps for setup at
+levels, the project's ``shift`` constraints being read with ``scan_en`` held
+as below. The row's worst slack on them in ``func`` is +16.4 ps for setup at
 the slow corner and +10.4 ps for hold at the fast corner. The row's files
 need the SRAM's Liberty and the tile's models to be loaded, since they
 derate the SRAM by its library cell.
+
+In the ``shift`` files ``scan_en`` is held at 1 on the select pins of the
+scan flip-flops (``SE`` of every ``SDFH*`` cell), not on its port as in the
+project's own ``shift`` constraints. The ICG cell's Liberty has three arcs
+from ``CLK`` to ``GCLK``: one without a condition that passes both edges, and
+two that pass the falling edge alone under the conditions ``ENA + !ENA*SE``
+and ``!ENA*!SE``. OpenSTA takes the first as the default of the other two
+and disables it once one of their conditions is true under case analysis.
+With ``SE`` held at 1, only the falling edge reaches ``GCLK``, and every
+register behind a gate has no clock. Held on the select pins instead, the
+constant keeps every chain on its scan input and leaves the gates' test
+enables to ``scan_en`` as an ordinary input at the shift port delays (3 ns),
+so every register is clocked. The row's worst slack in ``shift`` is then
++5,539.1 ps for setup at the slow corner, the gating check from ``scan_en``
+to the AXI clock gate, and +10.4 ps for hold at the fast corner. A chip that
+reads these files needs nothing more. A chip that writes its own ``shift``
+constraints for the row, and times them in OpenSTA or a timer that treats
+the arcs alike, must hold neither ``scan_en`` on the port nor any gate's
+``ENA`` at 1, and should hold the flip-flops' select pins as these files do.
+Left free altogether, ``scan_en`` is timed into every select pin, where the
+row misses hold by 58.8 ps on a transition that shift never makes.
 
 The timing model relates every port to ``clk``, since ``clk_axi`` is generated
 inside the row. Chip timing on the model must therefore give AXI paths into
@@ -458,13 +480,15 @@ the chip.
 The mutant figures are no longer a miss. The release sign-off catches 30 of
 30 mutants at the tile (100%) and 28 of 30 at the row (93.3%), against 85%.
 
-In ``shift`` the timer passes no rising edge of ``clk_scan`` through a clock
-gate whose test enable is held high by case analysis, so the flip-flops
-behind the gates are not timed in that mode. The ``shift`` constraints leave
-6,511 endpoints of the row and 8,336 of the tile unconstrained, most of them
-scan inputs, with the project's SDC and the hand-off SDC alike. Until the
-``shift`` constraints are changed, shift timing of the gated chains rests on
-no timing run, and chip-level shift timing with these files has the same
-gap. A run on the first pass's row with ``scan_en`` left free timed every
-register and found hold misses from ``scan_en`` (run record *Hand-off
-views*, run 3). It was not repeated on the release build.
+The hand-off ``shift`` SDC times the flip-flops behind the clock gates (see
+Views). In ``make handoff`` at commit 2ee2fe6, on the final layouts of both
+levels, it leaves no endpoint unconstrained in ``shift``, where holding
+``scan_en`` on its port left 6,511 of the row and 8,336 of the tile (run
+record *Hand-off views*, section Shift timing behind clock gates). The
+project's own ``shift`` constraints still hold ``scan_en`` on its port. The
+clock check and the flat timing check run in the router's shell, whose
+timer keeps the unconditional arc of the ICG cell and so clocks the
+registers behind the gates with the test enable held. Neither has the gap:
+the row's clock check counts the same 5,255 clock sinks in ``shift`` at the
+slow corner whether ``scan_en`` is held on its port or left free, as it is
+in that check.

@@ -344,6 +344,134 @@ in the tile 8,229 scan inputs and 107 ports. At the fast corner ``report_check_t
 -violators`` again lists 137 output pins of the tile and 37 of the row below
 the libraries' ``min_capacitance``.
 
+Shift timing behind clock gates
+-------------------------------
+
+Before commit 2ee2fe6 the hand-off ``shift`` SDC held ``scan_en`` at 1 on its
+port, as the project's ``shift`` constraints do, and the read-back found
+6,511 unconstrained endpoints in the row and 8,336 in the tile (section
+Release build). The cause lies in the ICG cell's Liberty
+(``ICGx1_ASAP7_75t_R`` in the SEQ libraries). Its ``GCLK`` has three arcs
+from ``CLK``: one without a condition, with rise and fall tables, and two of
+type ``combinational_fall`` with the conditions ``(ENA) + (!ENA * SE)`` and
+``(!ENA * !SE)``. OpenSTA takes the unconditional arc as the default of the
+conditional ones and disables it once a condition holds under case
+analysis, so with ``SE`` at 1 only the falling arc is left. A one-gate
+netlist in ``sta`` shows it (``report_edges`` and ``report_disabled_edges``
+with ``SE`` held at 1)::
+
+   CLK -> GCLK combinational
+     Disabled by constant
+     ^ -> ^ 14.50:15.35
+     v -> v 14.65:15.34
+   CLK -> GCLK combinational
+     Condition: ENA+(!ENA*SE)
+     v -> v 14.40:15.08
+   u_icg CLK GCLK constant SE=1
+
+``ENA`` held at 1 with ``SE`` at 0 disables the same arc. The register
+behind the gate then sees only a falling edge and has no check. The
+router's own timer keeps the unconditional arc in the same netlist and
+times the register. The project's clock check and flat timing check run in
+the router's shell, so neither has the gap. The row's clock check in
+``shift`` at the slow corner, run as it stands (it also frees ``scan_en``)
+and as a copy outside the repository that keeps the port's case analysis,
+counted 5,255 sinks both times, with 494.6 ps of insertion and 63.9 ps of
+skew.
+
+Three treatments of ``scan_en`` were tried on the hand-off netlists, SPEF
+and ``shift`` SDC at the slow corner, in ``sta``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - ``scan_en``
+     - Unconstrained (tile, row)
+     - Worst setup, tile and row (ps)
+     - Worst hold, tile and row (ps)
+   * - Held at 1 on the port
+     - 8,336 and 6,511
+     - +6,460.2 and +6,467.9
+     - +35.1 and +26.6
+   * - Free, an input at the shift port delays
+     - 0 and 0
+     - +5,943.4 and +5,489.8
+     - +33.1 and -58.8, ``scan_en`` to
+       ``u_stream.drain_valid$_SDFF_PP0_/SE``
+   * - Held at 1 on the scan flops' select pins
+     - 0 and 0
+     - +5,943.4 and +5,539.1
+     - +33.1 and +26.6
+
+Left free, ``scan_en`` is timed into every select pin, a transition that
+shift never makes, and the row misses hold there. Held on the select pins of
+the scan flops (5,247 in the row, 8,325 in the tile), it keeps every chain
+on its scan input, and the gates' test enables take it as an ordinary input
+at the shift port delays. That is the fix: ``handoff/write_sdc.tcl`` now
+writes the lines of ``handoff/scan_enable.sdc`` in place of the port's case
+analysis::
+
+   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && name == SE"]
+
+The project's session of the read-back applies the same lines after reading
+the project's ``shift`` SDC, so the comparison still covers the port delays.
+The worst setup in ``shift`` is now the gating check from ``scan_en`` to a
+gate's test enable, a path that the constant on the port hid.
+
+``make handoff HANDOFF_LAYOUT=`` at commit 2ee2fe6 on the same layouts, three
+threads a session, gave ``check_setup`` clean at every mode and corner of
+both levels and passed every read-back:
+
+.. list-table:: ``shift`` on the hand-off SDC, before (section Release build) and after
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level, corner
+     - Unconstrained, before and after
+     - Setup (ps), before and after
+     - Hold (ps), before and after
+   * - Tile, slow
+     - 8,336, 0
+     - +6,460.2, +5,943.4
+     - +35.1, +33.1
+   * - Tile, typical
+     - 8,336, 0
+     - +6,598.3, +6,280.1
+     - +22.6, +19.7
+   * - Tile, fast
+     - 8,336, 0
+     - +6,670.7, +6,463.9
+     - +13.6, +7.2
+   * - Row, slow
+     - 6,511, 0
+     - +6,467.9, +5,539.1
+     - +26.6, +26.6
+   * - Row, typical
+     - 6,511, 0
+     - +6,611.1, +6,003.4
+     - +16.6, +16.6
+   * - Row, fast
+     - 6,511, 0
+     - +6,683.1, +6,257.1
+     - +10.4, +10.4
+
+The ``func`` files are byte for byte as before. The largest difference
+between the hand-off and the project's SDC is 0.1 ps at every mode and
+corner. The tile's worst shift hold is now on the path that sign-off
+reports for the same layout (``g_bank[7].u_bank.read_row[4]`` to
+``g_gen[2].u_queue.u_fifo.entries[115]`` at the slow corner, +33.1 ps here
+against +31.7 ps with sign-off's extraction), and at the fast corner it is
++7.2 ps against sign-off's +7.0 ps.
+The row's worst shift hold stays on an ungated register
+(``g_tile[7].u_ctx_slice.running[0]`` to ``running[3]``), the path that
+sign-off reports too (+25.5, +15.8 and +9.9 ps at its three corners). The
+sign-off figures are from the sign-off command's ``shift`` reports of the
+same layouts, whose ``report.json`` names the same final DEF of each level.
+Sign-off's worst shift setup (+6,459.0 ps tile, +6,457.7 ps row, at the
+slow corner) is on a data path, while here it is the gating check from
+``scan_en``.
+
 Shared LEF reader
 -----------------
 
@@ -433,9 +561,9 @@ Not checked
   once, on the first pass's row, by a script that is not kept (1,344 pins,
   none outside). The release pin table gives the same ranges as that row's,
   and the check was not repeated.
-- Shift timing of the registers behind clock gates rests on no run, as
-  above. The run with ``scan_en`` left free was made on the first pass's row
-  only.
+- Shift timing of the registers behind clock gates rests on the read-back
+  of commit 2ee2fe6 (section Shift timing behind clock gates). The
+  hand-off ``shift`` SDC was not read in any timer other than OpenSTA.
 - The row's abstract and timing models were written by ``make handoff``
   while the row's sign-off ran in the same build folder. The sign-off does
   not read them, and no flow stage ran again, but the two were not run
