@@ -17,8 +17,9 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUT = build/signoff
 
 # Every level is built to GDS, the sign-off command judges the tile and then the row, and the
-# own checks follow. Each step runs even when an earlier one failed; the target fails unless
-# both levels say SIGNOFF PASS and every own check passes.
+# own checks and make power follow. Each step runs even when an earlier one failed; the target
+# fails unless both levels say SIGNOFF PASS, every own check passes and make power holds each
+# level's static drop to its limit.
 signoff: tile-final tile-abstract row-final
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
@@ -29,7 +30,7 @@ signoff: tile-final tile-abstract row-final
 	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q 'SIGNOFF PASS' || status=1; \
 	done; \
-	for check in checks clock-check tile-check row-check; do \
+	for check in checks clock-check tile-check row-check power; do \
 	  if $(MAKE) -k $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then echo "PASS  $$check"; \
 	  else echo "FAIL  $$check, see $(SIGNOFF_OUT)/$$check.log"; status=1; fi; \
 	done; \

@@ -83,8 +83,15 @@ $(POWER_DIR)/ir/tile.log: $(POWER_DIR)/ir/row.log
 	  $(POWER_IR_ENV) $(POWER_OPENROAD) power/ir.tcl > $@.new 2>&1 || { grep "IR ERROR\|ERROR" $@.new; tail -5 $@.new; exit 1; }
 	@mv $@.new $@
 
+# The specification's static drop limits at full load, per rail. A summary over its limits is kept beside the
+# target as summary.txt.failed, so that the next make power judges it again.
+POWER_DROP_LIMITS = row:workload:1.9 tile:workload:0.5
+
 $(POWER_DIR)/summary.txt: $(POWER_DIR)/ir/tile.log power/summary.py
-	python3 power/summary.py --dir $(POWER_DIR) --runs $(POWER_RUNS) --cases $(POWER_CASES) --sram-mw $(POWER_SRAM_MW) --out $@
+	@rm -f $@ $@.failed
+	python3 power/summary.py --dir $(POWER_DIR) --runs $(POWER_RUNS) --cases $(POWER_CASES) --sram-mw $(POWER_SRAM_MW) \
+	  --limit $(POWER_DROP_LIMITS) --out $@.new || { mv -f $@.new $@.failed 2>/dev/null; echo "FAIL power: see $@.failed"; exit 1; }
+	@mv $@.new $@
 
 # drop map of the row at 1.25 times full load
 POWER_MAP_CASE = workload_125

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Collects the power and drop reports of the workloads into one text report. Exits 1 on any report
-that is missing or cannot be parsed."""
+"""Collects the power and drop reports of the workloads into one text report and holds each level's
+drop in a named case to its limit. Exits 1 on any report that is missing or cannot be parsed, and on a
+drop over its limit."""
 
 import argparse
 import os
@@ -82,11 +83,13 @@ def main():
     parser.add_argument("--runs", nargs="+", required=True)
     parser.add_argument("--cases", nargs="+", required=True, help="drop cases, as CASE:RUN:SCALE:SRAM")
     parser.add_argument("--sram-mw", type=float, required=True)
+    parser.add_argument("--limit", nargs="+", default=[], help="drop limits, as LEVEL:CASE:PERCENT, on each rail")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
     cell_groups = ["Clock", "Sequential", "Combinational"]
     lines = []
+    verdicts = []
     try:
         row_drops = drops(os.path.join(options.dir, "ir", "row.log"))
         tile_drops = drops(os.path.join(options.dir, "ir", "tile.log"))
@@ -132,14 +135,26 @@ def main():
                 lines.append(f"{case:<12} {float(scale):>5.2f} {sram_mw:>7.2f} {net:<4} {row['power_w'] * 1e3:>7.2f} "
                              f"{row['worst_v'] * 1e3:>7.2f} {row['pct']:>6.2f} {tile['power_w'] * 1e3:>7.2f} "
                              f"{tile['worst_v'] * 1e3:>7.2f} {tile['pct']:>6.2f} {row['pct'] + tile['pct']:>6.2f}")
+        for entry in options.limit:
+            level, case, limit = entry.split(":")
+            reports = {"row": row_drops, "tile": tile_drops}[level]
+            for net in ["VDD", "VSS"]:
+                if (case, net) not in reports:
+                    raise ReportError(f"no drop report of the {level} for {case} {net}")
+                drop = reports[(case, net)]
+                verdict = "PASS" if drop["pct"] <= float(limit) else "FAIL"
+                verdicts.append(f"{verdict} power_drop: {level} {net} {drop['pct']:.2f}% ({drop['worst_v'] * 1e3:.2f} mV) "
+                                f"in case {case}, at most {float(limit):.1f}%")
     except (ReportError, KeyError, ValueError, OSError) as error:
         print(f"power summary: {error}", file=sys.stderr)
         return 1
 
+    if verdicts:
+        lines += [""] + verdicts
     with open(options.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 0
+    return 1 if any(verdict.startswith("FAIL") for verdict in verdicts) else 0
 
 
 if __name__ == "__main__":
