@@ -359,7 +359,8 @@ routed row of run 24, with the full-load workload's activity, and add the
 row's drop to that of its busiest tile (run record *Power and static drop of
 the workloads*, which also gives the idle and two-tile cases). Every drop
 figure rests on the SRAM's power of 4 mW when read every cycle, which is an
-estimate.
+estimate. ``make power`` holds each level's drop at full load to its share
+on both rails, and ``make signoff`` fails when it does not.
 
 Views
 -----

@@ -279,6 +279,10 @@ scripts, and are compared with the run above, whose ``summary.txt`` was kept.
      - drop only (4 min 32 s)
      - ``row.log`` and ``tile.log`` are byte for byte the same, and
        ``summary.txt`` and the drop map are unchanged
+   * - b781a57
+     - The summary judges the drop limits
+     - summary only
+     - The same report with four PASS verdicts at its end (section Limits)
 
 
 On the first pass's row, with M8 and M9 straps of 1.6 um on a 12.5 um pitch,
@@ -286,8 +290,42 @@ the same cases gave a row drop of 1.89% on VSS at full load (13.20 mV, 0.01
 points under the row's share) and 2.36% at 1.25 times, and a sum of 2.79% on
 VSS and 1.70% on VDD at 1.25 times. The widened straps halve the row's part.
 
+Limits
+------
+
+``make power`` holds the static drop of each level at full load (case
+``workload``) to its share of the limit, 1.9% for the row and 0.5% for the
+tile, on each rail. The verdicts end ``summary.txt``, and a drop over its
+limit makes ``make power`` fail and leaves the report as
+``summary.txt.failed``, so the next run judges it again. ``make signoff``
+runs ``make power`` after the own checks and fails with it. In ``make
+power`` at commit b781a57 on the layouts above, where only the summary ran
+again, all four verdicts pass::
+
+   PASS power_drop: row VDD 0.52% (3.64 mV) in case workload, at most 1.9%
+   PASS power_drop: row VSS 0.78% (5.43 mV) in case workload, at most 1.9%
+   PASS power_drop: tile VDD 0.34% (2.39 mV) in case workload, at most 0.5%
+   PASS power_drop: tile VSS 0.34% (2.40 mV) in case workload, at most 0.5%
+
 Bad input
 ---------
+
+The limits were seen to fail on a copy of the power folder whose drop steps
+ran again with the SRAM at 60 mW when read in every cycle
+(``POWER_SRAM_MW=60``). The row's worst nodes, at the SRAM, then dropped
+7.20% on VDD and 9.60% on VSS at full load::
+
+   $ make power POWER_DIR=build/power_bad POWER_SRAM_MW=60
+   FAIL power_drop: row VDD 7.20% (50.40 mV) in case workload, at most 1.9%
+   FAIL power_drop: row VSS 9.60% (67.20 mV) in case workload, at most 1.9%
+   PASS power_drop: tile VDD 0.34% (2.39 mV) in case workload, at most 0.5%
+   PASS power_drop: tile VSS 0.34% (2.40 mV) in case workload, at most 0.5%
+   FAIL power: see build/power_bad/summary.txt.failed
+   make: *** [power/power.mk:92: build/power_bad/summary.txt] Error 1
+
+A second run on the same copy failed again at the summary without solving
+again. Under ``make -k``, as ``make signoff`` calls it, the drop map of the
+failing case is still drawn.
 
 A bump point moved 3 um off its M9 strap stops the drop run before it
 solves, and a missing layout file stops ``make power`` before it simulates::
