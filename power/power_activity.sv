@@ -1,12 +1,9 @@
 `timescale 1ns/1ps
 
-// The row testbench runs unchanged, and the design's activity is dumped from the cycle in which the
-// bench opens its window to the one in which it closes it. +activity=FILE names the dump, and
-// +activity_end says where the run ends: at the window's end (window), or at the bench's own end
-// (bench, the default), so that a run whose checks fail after the window is seen too.
 module power_activity;
 
   string file = "activity.vcd";
+  // the run ends at the window's end (window) or at the bench's own end (bench)
   string run_end = "bench";
   real start_ns;
 
