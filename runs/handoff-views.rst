@@ -357,7 +357,8 @@ type ``combinational_fall`` with the conditions ``(ENA) + (!ENA * SE)`` and
 ``(!ENA * !SE)``. OpenSTA takes the unconditional arc as the default of the
 conditional ones and disables it once a condition holds under case
 analysis, so with ``SE`` at 1 only the falling arc is left. A one-gate
-netlist in ``sta`` shows it (``report_edges`` and ``report_disabled_edges``
+netlist (a gate driving one flip-flop, kept outside the repository) shows it
+in ``sta`` (``report_edges`` and ``report_disabled_edges``
 with ``SE`` held at 1)::
 
    CLK -> GCLK combinational
@@ -462,10 +463,10 @@ corner. The tile's worst shift hold is now on the path that sign-off
 reports for the same layout (``g_bank[7].u_bank.read_row[4]`` to
 ``g_gen[2].u_queue.u_fifo.entries[115]`` at the slow corner, +33.1 ps here
 against +31.7 ps with sign-off's extraction), and at the fast corner it is
-+7.2 ps against sign-off's +7.0 ps.
-The row's worst shift hold stays on an ungated register
-(``g_tile[7].u_ctx_slice.running[0]`` to ``running[3]``), the path that
-sign-off reports too (+25.5, +15.8 and +9.9 ps at its three corners). The
++7.2 ps against sign-off's +7.0 ps. The row's worst shift hold stays on an
+ungated register (``g_tile[7].u_ctx_slice.running[0]`` to ``running[3]``),
+the endpoint that sign-off reports at its three corners too (+25.5, +15.8
+and +9.9 ps). The
 sign-off figures are from the sign-off command's ``shift`` reports of the
 same layouts, whose ``report.json`` names the same final DEF of each level.
 Sign-off's worst shift setup (+6,459.0 ps tile, +6,457.7 ps row, at the
