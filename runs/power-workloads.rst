@@ -284,6 +284,8 @@ scripts, and are compared with the run above, whose ``summary.txt`` was kept.
      - summary only
      - The same report with four PASS verdicts at its end (section Limits)
 
+First pass
+----------
 
 On the first pass's row, with M8 and M9 straps of 1.6 um on a 12.5 um pitch,
 the same cases gave a row drop of 1.89% on VSS at full load (13.20 mV, 0.01
@@ -312,7 +314,7 @@ Bad input
 
 The limits were seen to fail on a copy of the power folder whose drop steps
 ran again with the SRAM at 60 mW when read in every cycle
-(``POWER_SRAM_MW=60``). The row's worst nodes, at the SRAM, then dropped
+(``POWER_SRAM_MW=60``, one thread a session). The row's worst nodes, at the SRAM, then dropped
 7.20% on VDD and 9.60% on VSS at full load::
 
    $ make power POWER_DIR=build/power_bad POWER_SRAM_MW=60
