@@ -5,16 +5,16 @@ Idle and partial-load power ratios
 power (``idle``, ``two_tiles`` and ``workload``, with their seeds from the
 design file) and simulates each on the netlists, the row's own and the tile's
 in all eight instances, from a random start as the sign-off's netlist runs
-start. The testbench runs unchanged inside the activity harness of
-``make power`` (``power/power_activity.sv``), which dumps the design's
-activity from the cycle in which the bench opens its measurement window to
-the one in which it closes it. The check gives it ``+activity_end=window``,
-so that each run ends when its window closes. The timer then reads each dump on the netlists with their
-parasitics at the typical corner and reports power, and the check takes the
-total less the macros (the descriptor SRAM) as standard-cell power. Idle must
-be at most 15% of the workload, and two tiles streaming with six idle at most
-40%. A run in which the bench reports an error fails the check, because its
-activity is not the design's.
+start. The testbench runs unchanged inside the activity harness of ``make
+power`` (``power/power_activity.sv``), which dumps the design's activity from
+the cycle in which the bench opens its measurement window to the one in which
+it closes it. The check gives it ``+activity_end=window``, so that each run
+ends when its window closes. The timer then reads each dump on the netlists
+with their parasitics at the typical corner and reports power, and the check
+takes the total less the macros (the descriptor SRAM) as standard-cell power.
+Idle must be at most 15% of the workload, and two tiles streaming with six
+idle at most 40%. A run in which the bench reports an error fails the check,
+because its activity is not the design's.
 
 Results
 -------
