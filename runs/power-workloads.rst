@@ -283,6 +283,11 @@ scripts, and are compared with the run above, whose ``summary.txt`` was kept.
      - The summary judges the drop limits
      - summary only
      - The same report with four PASS verdicts at its end (section Limits)
+   * - 633ffc6
+     - The activity harness's comments (commit 00c2084)
+     - all (14 min 51 s)
+     - The three dumps byte for byte as in the run above, and the same
+       report with four PASS verdicts
 
 First pass
 ----------
