@@ -22,12 +22,10 @@ proc picoseconds {seconds} {
 }
 
 # abstracts only where the session has a layout database, whose macros the project's constraints leave out
-if {[info exists ::env(LEFS)]} {
-    foreach lef $::env(LEFS) {
-        if {[catch {read_lef $lef} message]} { fail "read_lef $lef: $message" }
-    }
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+if {[info exists ::env(MACRO_LEFS)]} {
+    read_cell_lefs $::env(MACRO_LEFS)
 }
-source [file join [file dirname [info script]] libraries.tcl]
 read_cell_libraries $corner $::env(MACRO_LIBS)
 note "read_liberty: cells at $corner[join [lmap lib $::env(MACRO_LIBS) { set lib ", $lib" }] {}]"
 
@@ -45,6 +43,12 @@ if {[info exists ::env(PROJECT_SDC)] && $::env(PROJECT_SDC)} {
 if {[catch {read_sdc $::env(SDC)} message]} { fail "read_sdc $::env(SDC): $message" }
 if {[info exists ::env(PROJECT_SDC)] && $::env(PROJECT_SDC)} {
     set_propagated_clock [all_clocks]
+}
+
+# The project's shift constraints get the hand-off's scan_en, so that both sessions time the same paths.
+if {[info exists ::env(PROJECT_SDC)] && $::env(PROJECT_SDC) && $mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    if {[catch {read_sdc [file join [file dirname [info script]] scan_enable.sdc]} message]} { fail "scan_enable.sdc: $message" }
 }
 note "read_sdc $::env(SDC): clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]"
 

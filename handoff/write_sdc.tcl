@@ -2,7 +2,6 @@ set design $::env(DESIGN)
 set corner $::env(CORNER)
 set source_sdc $::env(SDC)
 set target $::env(HANDOFF_SDC)
-set platform $::env(FLOW_HOME)/platforms/asap7
 
 proc fail {text} {
     puts "FAIL write_sdc: $text"
@@ -11,14 +10,8 @@ proc fail {text} {
 
 # The routed netlist and its parasitics at this corner alone, with the abstracts of cells and macros, so that the
 # project's constraints pick the same register as sign-off does, which leaves macros out.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-}
-source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+read_cell_lefs $::env(MACRO_LEFS)
 read_cell_libraries $corner $::env(MACRO_LIBS)
 if {[catch {read_verilog $::env(NETLIST)} message]} { fail "read_verilog $::env(NETLIST): $message" }
 if {[catch {link_design $design} message]} { fail "link_design $design: $message" }
@@ -52,10 +45,19 @@ foreach line $lines {
 }
 if {![dict size $arrivals]} { fail "$source_sdc takes no port delay from the mean clock arrival" }
 
+# scan_en held at 1 on its port becomes the same constant on the scan flops' select pins alone
+set channel [open [file join [file dirname [info script]] scan_enable.sdc]]
+set scan_enable [split [string trimright [read $channel]] \n]
+close $channel
+
 set output {}
 set pattern {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+([-0-9.]+)\s+(.*)$}
 foreach line $lines {
     if {[regexp {^\s*source\s+\S*/opt/signoff/} $line] || [regexp {^\s*set\s+\w+\s+\[at_mean_arrival\s} $line]} continue
+    if {[regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]\s*$} $line]} {
+        lappend output {*}$scan_enable
+        continue
+    }
     if {[regexp $pattern $line -> indent command name side delay objects]} {
         if {![dict exists $arrivals $name]} { fail "unknown clock variable in: $line" }
         set arrival [dict get $arrivals $name $side]
