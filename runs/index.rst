@@ -264,3 +264,48 @@ and the fix that followed.
      - 0
      - 4,783.2, 4,226.0
      - Release 1.0
+   * - strip cut report, row outline 11 and hand-off row 24
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - Strip cut report
+   * - row centre gap 25 to 27, strip 29 and 34 rows
+     - global route
+     -
+     -
+     -
+     - failed
+     -
+     -
+     - Row floorplan with the SRAM at the centre
+   * - row centre gap 28, channels 2 um, strip 45 rows
+     - final
+     - +0.7
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 4,378.1
+     - Row floorplan with the SRAM at the centre
+   * - row centre gap 29 to 31, AXI gate and tile clock delays, 10 ps margin
+     - final
+     - +5.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     -
+     - Row floorplan with the SRAM at the centre
+   * - row ECO 32, 34, 35, margins 10, 20, 30 ps
+     - ECO and final
+     - +10.6, +21.6, +29.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 4,521.9 (35)
+     - ECO stage on the routed layouts

@@ -141,3 +141,32 @@ judged both levels on the testbench with the pointer probes (run record
 Setup slack is +22.0 ps at the tile and +18.6 ps at the row, hold slack
 +7.0 and +9.9 ps. The row's static drop is 0.85% on VDD and 1.21% on VSS,
 both at the SRAM, and the mutant draws catch 30 of 30 and 28 of 30.
+
+Row 4 and 5, the SRAM at the centre
+-----------------------------------
+
+Row run 4 judged run 28 of the run record *Row floorplan with the SRAM at
+the centre*, before the ECO stage, in ``build/signoff_s3_r28``. The die area
+met its goal, and the pending row for it, still listed, failed ``goals``::
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.009147 ns (at least 0), fill_data[26] to g_tile[1].u_stream_slice.fill_word[10]$_DFF_P_/D; 43 of 12204 endpoints miss, by 0.1681 ns in all
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  goals        2 of 3 items passed
+         fail pending/die_area_um2: nothing fails under the pending row mcol_row:goals:die_area_um2: remove the row
+   SIGNOFF FAIL mcol_row (not signed off): 27 passed; failed: slack, goals, record; not applicable: frozen, antenna, rebuilt, faults
+
+Row run 5 judged run 35 (clock delays, 10 ps repair margin and the ECO stage
+at 30 ps) with ``--record``, in ``build/signoff_s3_r35``, on the tile of
+release 1.0, whose GDS hash is unchanged::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS mcol_row: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack is +34.0 ps and hold slack +5.2 ps. The static drop is 0.80% on
+VDD and 0.66% on VSS. The mutant draws catch 28 of 30, with the same two
+survivors (6 and 10) and control survivor 99 as at release 1.0.

@@ -7,18 +7,18 @@ mcol_row,bench_two_tiles_end_ns,1135.3
 mcol_row,bench_two_tiles_start_ns,946.7
 mcol_row,bench_workload_end_ns,1465.7
 mcol_row,bench_workload_start_ns,1103.5
-mcol_row,cell_area_um2,4225.98
-mcol_row,core_area_um2,82063.6
-mcol_row,die_area_um2,82823.6
+mcol_row,cell_area_um2,4521.94
+mcol_row,core_area_um2,75617.2
+mcol_row,die_area_um2,76352.5
 mcol_row,excepted_endpoints,0
 mcol_row,exceptions,3
-mcol_row,hold_slack_ns,0.00991
+mcol_row,hold_slack_ns,0.005199
 mcol_row,period_ns,0.943
-mcol_row,power_mw,38.5405
-mcol_row,setup_slack_ns,0.018574
+mcol_row,power_mw,38.757
+mcol_row,setup_slack_ns,0.034009
 mcol_row,synth_cells,17767
 mcol_row,timed_endpoints,26252
-mcol_row,wire_length_um,246257
+mcol_row,wire_length_um,282799
 mcol_tile,bench_accesses_per_cycle,32
 mcol_tile,bench_idle_end_ns,1087.1
 mcol_tile,bench_idle_start_ns,521.3
