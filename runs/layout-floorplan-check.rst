@@ -43,3 +43,21 @@ tile with wrong constraints stopped the stage with exit code 1:
 The first version of the stage also stopped on the scan output buffers,
 whose supply pins were not joined until a global connection was added after
 stitching.
+
+The centre gap
+--------------
+
+For the row with the SRAM at the centre the check judges the six plain
+channels against the 10 um limit and leaves out the gap between tile 3 and
+tile 4. It also checks that the SRAM stands inside the gap with its foot
+above the strip (``sram_place``, design review R15), counts the gap's cells
+with the strip's, and fails any cell beside or between the tiles outside
+the gap. On run 35 it fails the strip utilization alone (run record *Row
+floorplan with the SRAM at the centre*). On the placed row of release 1.0,
+whose SRAM stands at the foot of the west column, the same script fails the
+new items, as it must::
+
+   FAIL sram_place: SRAM 0.54 to 17.26 um in the gap 288.15 to 292.18 um, foot 0.58 um over the strip's top 20.52 um
+   FAIL keep_outs: 1354 cells beside or between the tiles outside the gap
+   FAIL strip_utilization: strip and gap 34.3% (cells 3273 um2 and SRAM 702 um2 over 11584 um2), target 54%
+   floorplan check of mcol_row: 11 passed, 3 failed

@@ -151,6 +151,21 @@ Run 31's clock check at the slow corner passes: insertion 504.2 ps, skew
 82.1 ps in both modes, and the AXI clock gate's enable +68.4 ps with the
 gate clocked at 257.0 to 265.5 ps.
 
+Closure
+-------
+
+Runs 32 to 35 add the ECO stage after the detailed route, whose setup margin
+was raised in steps until flat timing of the row with eight tiles passed
+(run record *ECO stage on the routed layouts*). Run 35 is the row of release
+1.1: routed with no marker left, setup +29.6 ps and hold +9.9 ps in the
+flow's own report, flat timing +7.7 ps and +7.1 ps, and SIGNOFF PASS at
++34.0 ps setup and +5.2 ps hold (row sign-off run 5 of the run record
+*Sign-off runs*). Its floorplan check fails the strip utilization alone::
+
+   PASS sram_place: SRAM 258.38 to 275.10 um in the gap 257.38 to 283.30 um, foot 95.47 um over the strip's top 12.69 um
+   PASS keep_outs: 0 cells beside or between the tiles outside the gap
+   FAIL strip_utilization: strip and gap 42.3% (cells 3441 um2 and SRAM 702 um2 over 9789 um2), target 54%
+
 Not done
 --------
 
