@@ -7,29 +7,35 @@ of the chip's four arrays. It contains eight copies of the hardened tile
 chip instantiates the row alone. Ports and registers are specified in the
 *Interface* document, and sizes and budgets in the *Specification*.
 
-The row is not signed off. In the release build of commit fccf0f5 (``make
-signoff`` and ``make handoff`` from a clean checkout) the tile gives SIGNOFF
-PASS and the row SIGNOFF OPEN on its die-area goal, and the row's floorplan
-check fails on strip utilization. Both misses are listed in ``signoff/pending`` and under Open
-items below.
+These notes describe the layout of release 1.1, in which the SRAM stands at
+the head of a gap at the centre of the row: the routed tile of run 3 (run
+record *Tile clock tree, routing and views*) and row run 35 (run record
+*Row floorplan with the SRAM at the centre*), through the ECO stage. The row
+is not signed off. No whole sign-off run of this layout is recorded yet,
+and its strip utilization stays a listed miss in ``signoff/pending`` (Open
+items below).
 
-Unless a figure names another run, it comes from that release build: the
-sign-off reports of both levels, the project's own checks that ``make
-signoff`` runs after them, and the views and read-back reports of ``make
-handoff`` (run record *Hand-off views*, section Release build). The row's
-layout is that of run 24 in the run record *Row outline at the area goal*,
-built again from the same scripts, with the same outline, straps and cell
-area (4,226.0 um2).
+Unless a figure names another run, it comes from runs at commit 50de163 on
+these layouts: ``make power`` (run record *Power and static drop of the
+workloads*, section Centre-gap row), ``make handoff`` (run record *Hand-off
+views*, section Centre-gap row) and ``make clock-check``.
 
 Outline and placement
 ---------------------
 
-The row is 555.714 x 149.040 um. It is placed directly under the compute
-columns of its array, with its north edge abutting them, and the network
-on chip is reached from its south edge. The eight tiles stand in one row
-along the north edge at y = 20.520 um, starting at x = 25.296 um on a pitch
-of 66.720 um, so tile *k* and its lanes sit under compute column *k*. The SRAM stands at
-the foot of a column at the west end, under the AXI4-Lite pins.
+The row is 540.702 x 141.210 um (76,353 um2). It is placed directly under
+the compute columns of its array, with its north edge abutting them, and the
+network on chip is reached from its south edge. The eight tiles stand in one
+row along the north edge at y = 12.690 um. Tiles 0 to 3 start at x = 0.576,
+65.280, 129.984 and 194.688 um, and tiles 4 to 7 at x = 283.296, 348.000,
+412.704 and 477.408 um. Each tile is 62.694 um wide, on a pitch of 64.704 um
+with channels of 2.010 um, and a gap of 25.914 um separates tile 3 from
+tile 4. Tile *k* and its lanes sit under compute column *k*, so the columns
+above must follow the same pitch and gap.
+
+The SRAM stands upright at the head of the gap (x = 258.382 um,
+y = 95.472 um), under a port band of 3.24 um above the tiles. The row logic
+fills the gap below it and a strip of 12.15 um along the south edge.
 
 The abstract obstructs every layer from M1 to M9 over the whole outline.
 The chip routes no signal across the row, and reaches its power grid only
@@ -40,8 +46,7 @@ Pins
 
 The pins were read from the row's final DEF by ``handoff/pins.py``, which
 ``make handoff`` runs into ``build/handoff/mcol_row/pins.rst``. Positions
-are pin centres along the edge, in um from the south-west corner. They are
-the same as in the first pass's row.
+are pin centres along the edge, in um from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -58,102 +63,166 @@ the same as in the first pass's row.
      - in
      - 32
      - M5
-     - 37.116 to 543.132
+     - 12.444 to 528.252
    * - North
      - ``col_store_data``
      - in
      - 512
      - M5
-     - 37.212 to 543.036
+     - 12.540 to 528.156
    * - North
      - ``col_load_valid``
      - out
      - 32
      - M5
-     - 38.748 to 541.500
+     - 14.076 to 526.620
    * - North
      - ``col_load_data``
      - out
      - 512
      - M5
-     - 38.844 to 541.404
+     - 14.172 to 526.524
    * - North
      - ``rst_n``
      - in
      - 1
      - M5
-     - 289.884
+     - 270.060
    * - North
      - ``clk``
      - in
      - 1
      - M5
-     - 290.076
+     - 270.252
    * - North
      - ``stall_out``
      - out
      - 1
      - M5
-     - 290.268
+     - 270.444
    * - North
      - ``clk_axi_en``
      - in
      - 1
      - M5
-     - 290.460
+     - 270.636
    * - South
      - ``drain_data``
      - out
      - 128
      - M5
-     - 62.556 to 531.708
+     - 35.580 to 517.692
    * - South
      - ``fill_data``
      - in
      - 128
      - M5
-     - 73.596 to 513.468
+     - 40.188 to 513.852
    * - South
      - ``scan_in``
      - in
      - 206
      - M5
-     - 75.132 to 546.780
+     - 50.460 to 531.900
    * - South
      - ``scan_out``
      - out
      - 206
      - M5
-     - 75.228 to 546.684
+     - 50.556 to 531.804
    * - South
-     - ``drain_ready``, ``drain_valid``, ``fill_ready``, ``fill_valid``,
-       ``scan_en``
+     - ``drain_valid``, ``drain_ready``, ``scan_en``, ``fill_ready``,
+       ``fill_valid``
      - in, out
      - 5
      - M5
-     - 282.780 to 283.164
+     - 265.596 to 267.324
    * - West
      - ``axi_*``
      - in, out
      - 98
      - M4, M6
-     - 43.600 to 145.232
+     - 1.104 to 12.636
 
 The north edge carries 1,092 pins, the south edge 673 and the west edge 98,
-1,863 signal pins in all.
-The lanes of tile *k* (lane *n* = 4 *k* + *g*) and the stream bits of tile *k*
-lie within the span of that tile. Note that ``clk`` is declared in the
-abstract as a signal pin, so the chip's clock tree must be told of it by its
-constraints.
+1,863 signal pins in all. The clock, reset, enable and stall pins stand at
+the north centre over the gap, and the AXI pins on the west edge beside the
+strip. The lanes of tile *k* (lane *n* = 4 *k* + *g*), and its stream bits
+(``16k+15:16k``) and scan bits (``24k+23:24k``) on the south edge, lie
+within the span of that tile, under the tile's own pins for them: a script
+kept outside the repository read the 1,728 pins from the final DEF and found
+none outside. The row's own scan bits 205:192 and the stream handshakes lie
+at the south centre. Note that ``clk`` is declared in the abstract as a
+signal pin, so the chip's clock tree must be told of it by its constraints.
 
 Clocks
 ------
 
-``clk`` enters at the north centre (x = 290.076 um, M5) and must be driven
+``clk`` enters at the north centre (x = 270.252 um, M5) and must be driven
 from the array spine with the same insertion as the compute columns. The
-row allows at most 595 ps from its clock port to any flip-flop at the slow
-corner, and 100 ps of skew. The row's clock check gives 494.6 ps to its
-latest register and 63.9 ps of skew at the slow corner.
+row's tree runs down the gap and then east and west along the strip to the
+eight tile clock pins and the strip's registers. The row allows at most
+595 ps from its clock port to any flip-flop at the slow corner, and 100 ps of
+skew. ``make clock-check`` gives 504.2 ps to the latest register (in tile 4)
+and 82.1 ps of skew at the slow corner, in ``func`` and ``shift`` alike,
+counting a tile's registers as the arrival at its clock pin plus the clock
+tree delay of the tile's model, which is 216.5 ps to its latest register at
+the slow corner.
+
+The arrivals at the tile clock pins, from the clock port and without
+derates, were read on the same layout and constraints in a session of the
+router kept outside the repository. Its arrival at the AXI clock gate is the
+clock check's to 0.1 ps.
+
+.. list-table:: Clock arrival at the tile pins, early to late (ps)
+   :header-rows: 1
+
+   * - Tile
+     - Slow
+     - Typical
+     - Fast
+   * - 0
+     - 264.9 to 274.3
+     - 206.1 to 213.7
+     - 173.3 to 179.7
+   * - 1
+     - 264.9 to 274.1
+     - 206.0 to 213.6
+     - 173.2 to 179.5
+   * - 2
+     - 287.8 to 296.9
+     - 216.0 to 223.1
+     - 176.1 to 181.8
+   * - 3
+     - 287.3 to 296.2
+     - 213.7 to 220.4
+     - 172.8 to 178.2
+   * - 4
+     - 292.4 to 302.2
+     - 221.5 to 229.2
+     - 181.7 to 188.1
+   * - 5
+     - 290.5 to 299.2
+     - 218.8 to 225.4
+     - 178.3 to 183.8
+   * - 6
+     - 255.7 to 264.7
+     - 197.8 to 205.0
+     - 165.4 to 171.5
+   * - 7
+     - 256.2 to 265.3
+     - 198.3 to 205.5
+     - 165.9 to 172.1
+   * - AXI clock gate
+     - 257.0 to 265.5
+     - 188.1 to 194.3
+     - 149.5 to 154.4
+
+The tiles next to the gap (2 to 5) are clocked up to 37.5 ps later than the
+outer ones at the slow corner. The clock check's skew includes this spread.
+The AXI clock gate is clocked at 257.0 to 265.5 ps, above the floor of 190 ps
+that its enable needs, and the path from ``clk_axi_en`` to its enable keeps
++68.4 ps of setup slack.
 
 Port budgets count from the mean clock arrival at the row's registers. The
 hand-off SDC of each corner names the register nearest that mean and holds
@@ -287,7 +356,10 @@ Power
 The row has one supply, VDD, and one ground, VSS. Its pins are M9 straps
 2.0 um wide on a 6.25 um pitch, VDD and VSS alternating, which run north to
 south over the full height of the row. M8 straps of the same width and pitch
-run east to west under them and are not pins.
+run east to west under them and are not pins. Under them, M7 straps 0.544 um
+wide on a 5.44 um pitch run north to south over the whole row, tiles
+included, and feed each tile through its M6 strap pins. The strip, the gap
+and the port band have M5 and M6 straps of their own.
 
 .. list-table::
    :header-rows: 1
@@ -300,22 +372,24 @@ run east to west under them and are not pins.
      - Centres (um)
    * - VDD
      - M9
-     - 88
+     - 86
      - 2.0 um, 6.25 um
-     - 5.665 to 549.415
+     - 5.665 to 536.915
    * - VSS
      - M9
-     - 89
+     - 86
      - 2.0 um, 6.25 um
-     - 2.540 to 552.540
-
-The straps were widened from 1.6 um on a 12.5 um pitch after the first
-pass's row (run record *Row outline at the area goal*, run 24), so the power
-pins of the first pass's views differ from these.
+     - 2.540 to 533.790
 
 The chip places VDD and VSS bumps on a 50 um array over the whole row,
 alternating, each landing on the row's M9 straps of its own net. The row's
-drop figures assume each bump as a 16 um square pad on M9.
+drop figures assume each bump as a 16 um square pad on M9, with the array
+starting 25 um from the south-west corner: 33 bumps at x = 25 to 525 um and
+y = 25, 75 and 125 um, VDD where the column and row numbers add to an even
+number (17 bumps, 153 points on its straps) and VSS elsewhere (16 bumps, 96
+points). The points are written by the layout's power grid stage into
+``build/mcol_row/bumps.toml`` and are the same as the sign-off
+configuration's.
 
 Static IR drop must stay within 3% per rail at 1.25 times full-load power,
 which is 2.4% at full load. The tile's drop adds to the row's, and the budget
@@ -324,43 +398,38 @@ the package to the bumps is outside both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 18 18 32
+   :widths: 28 12 20 20
 
    * - Level
      - Share
      - VDD
      - VSS
-     - Run
-   * - ``mcol_tile``
+   * - ``mcol_tile``, full load
      - 0.5%
-     - 0.19% (1.35 mV)
-     - 0.23% (1.62 mV)
-     - release build, sign-off ``ir``
-   * - ``mcol_row``
+     - 0.35% (2.43 mV)
+     - 0.36% (2.50 mV)
+   * - ``mcol_row``, full load
      - 1.9%
-     - 0.85% (5.92 mV)
-     - 1.21% (8.46 mV)
-     - release build, sign-off ``ir``
+     - 0.52% (3.64 mV)
+     - 0.53% (3.68 mV)
    * - Sum at full load
      - 2.4%
-     - 0.86%
-     - 1.12%
-     - ``make power`` on run 24
+     - 0.87%
+     - 0.89%
    * - Sum at 1.25 times full load
      - 3%
      - 1.08%
-     - 1.40%
-     - ``make power`` on run 24
+     - 1.11%
 
-The sign-off command's ``ir`` check solves each level at the power of its
-own workload run, and the row's worst node on both rails is at the
-descriptor SRAM. The sums are from ``make power`` at commit 19c2f9e on the
-routed row of run 24, with the full-load workload's activity, and add the
-row's drop to that of its busiest tile (run record *Power and static drop of
-the workloads*, which also gives the idle and two-tile cases). Every drop
-figure rests on the SRAM's power of 4 mW when read every cycle, which is an
-estimate. ``make power`` holds each level's drop at full load to its share
-on both rails, and ``make signoff`` fails when it does not.
+The figures are from ``make power`` at commit 50de163, with the full-load
+workload's activity, and add the row's drop to that of its busiest tile,
+solved alone from the points where the row's M7 straps feed it. The row's
+worst node on VDD is the SRAM's supply pin, and on VSS a clock buffer in the
+strip under tile 2. Every drop figure rests on the SRAM's power of 4 mW when
+read every cycle, which is an estimate. ``make power`` holds each level's
+drop at full load to its share on both rails, and ``make signoff`` fails
+when it does not. The drop map of the row is ``doc/images/mcol_row_ir.png``,
+which ``make power`` draws.
 
 Views
 -----
