@@ -437,13 +437,11 @@ Views
 ``make handoff`` writes the views of both levels into
 ``build/handoff/<level>/`` from the final layouts, and reads each set back
 (run record *Hand-off views*). Only the row's views are needed by the chip.
-The tile's are for timing across the row's hierarchy. The GDS of each level
-in the release build is the file that its sign-off judged. Note the limits
-of that judgement. The DRC deck ran on 36 of the tile's 91 windows and 168
-of the row's 840, and the row's 281,333 markers in 14 rules that stock
-blocks also break were not judged. ASAP7 has no LVS deck, so LVS traced the
-metal to the cells' pins without extracting devices, and took the tiles and
-the SRAM by their pins.
+The tile's are for timing across the row's hierarchy. The tile's GDS is the
+file that release 1.0's sign-off judged (the same SHA-256). The row's GDS of
+this layout has not been judged by the sign-off command's DRC and LVS. ASAP7
+has no LVS deck, so the sign-off's LVS traces the metal to the cells' pins
+without extracting devices, and takes the tiles and the SRAM by their pins.
 
 .. list-table::
    :header-rows: 1
@@ -516,8 +514,9 @@ reads these files needs nothing more. A chip that writes its own ``shift``
 constraints for the row, and times them in OpenSTA or a timer that treats
 the arcs alike, must hold neither ``scan_en`` on the port nor any gate's
 ``ENA`` at 1, and should hold the flip-flops' select pins as these files do.
-Left free altogether, ``scan_en`` is timed into every select pin, where the
-row misses hold by 58.8 ps on a transition that shift never makes.
+Left free altogether, ``scan_en`` is timed into every select pin, where
+release 1.0's row missed hold by 58.8 ps on a transition that shift never
+makes. That treatment was not tried on this layout.
 
 The timing model relates every port to ``clk``, since ``clk_axi`` is generated
 inside the row. Chip timing on the model must therefore give AXI paths into
@@ -530,7 +529,7 @@ Shift timing at the chip needs the netlist and the ``shift`` SDC.
 Open items
 ----------
 
-The misses in ``signoff/pending`` of commit fccf0f5 mean the following for
+The misses in ``signoff/pending`` at commit 50de163 mean the following for
 the chip.
 
 .. list-table::
@@ -539,16 +538,16 @@ the chip.
 
    * - Miss
      - Meaning for the chip
-   * - Die area 82,824 um2 against the goal of 76,500 um2
-     - The chip must reserve the full 555.714 x 149.040 um outline. The
-       outlines within the goal did not route or missed setup (run record
-       *Row outline at the area goal*).
-   * - Strip utilization 28.7% against 54%
-     - None beyond the area above. The strip is kept at 19.98 um, the lowest
-       height that routed and met timing.
+   * - Strip utilization 42.3% against 54%
+     - None. The strip is kept at 45 rows (12.15 um) with 2 um channels,
+       the lowest strip that routed within the die area goal (run record
+       *Row floorplan with the SRAM at the centre*).
 
-The mutant figures are no longer a miss. The release sign-off catches 30 of
-30 mutants at the tile (100%) and 28 of 30 at the row (93.3%), against 85%.
+The die area is 76,353 um2, within its goal of 76,500 um2, which release
+1.0's outline (555.714 x 149.040 um, 82,824 um2) missed. Release 1.0's
+mutant figures (30 of 30 at the tile, 28 of 30 at the row) have not been
+measured again on this layout, and neither has the sign-off command's
+port-skew check.
 
 The hand-off ``shift`` SDC times the flip-flops behind the clock gates (see
 Views). In ``make handoff`` at commit 2ee2fe6, on the final layouts of both
