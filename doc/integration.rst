@@ -239,23 +239,25 @@ files give the following.
      - Late
      - Register
    * - Slow
-     - 474.5 ps
-     - 441.2 ps
-     - 507.7 ps
-     - ``u_sequencer.first[11]``
+     - 459.3 ps
+     - 426.5 ps
+     - 492.1 ps
+     - ``g_tile[4].u_stream_slice.drain_address[5]``
    * - Typical
-     - 365.7 ps
-     - 340.2 ps
-     - 391.2 ps
-     - ``u_sequencer.inflight[24]``
+     - 353.1 ps
+     - 327.8 ps
+     - 378.3 ps
+     - ``g_tile[4].u_stream_slice.drain_address[11]``
    * - Fast
-     - 304.1 ps
-     - 283.1 ps
-     - 325.0 ps
-     - ``g_tile[2].u_stream_slice.drain_address[10]``
+     - 293.4 ps
+     - 272.5 ps
+     - 314.4 ps
+     - ``u_sequencer.bus_data[38]``
 
-The AXI registers on ``clk_axi`` have their own mean, within 1 ps of these
-(474.8 ps at the slow corner, with 441.0 ps early and 508.6 ps late).
+The AXI registers on ``clk_axi`` have their own mean, 26.7 ps later than
+these at the slow corner (486.0 ps, with 449.9 ps early and 522.1 ps late
+at ``u_axi.gen_ptr[125]``), 4.1 ps later at the typical corner and 7.7 ps
+earlier at the fast corner.
 
 ``clk_axi`` is ``clk`` through the row's AXI clock gate, whose enable is the
 input ``clk_axi_en``. The chip's clock controller must drive ``clk_axi_en``
@@ -321,30 +323,27 @@ input budgets and taken from the output budgets.
      - 377 ps
      - 3 ns
      - ``clk``
-     - 884.7 / -130.7 ps
+     - 869.1 / -115.1 ps
    * - ``stall_out``
      - 472 ps
      - 3 ns
      - ``clk``
-     - -35.7 ps
+     - -20.1 ps
    * - ``fill_*``, ``drain_*`` in and out
      - 472 ps
      - 3 ns
      - ``clk``
-     - 979.7 / -35.7 ps
+     - 964.1 / -20.1 ps
    * - ``axi_*`` in and out
      - 1,040 ps
      - 3 ns
      - ``clk_axi`` (``clk_scan`` in ``shift``)
-     - 1,548.6 / 531.4 ps
+     - 1,562.1 / 517.9 ps
    * - ``rst_n``, ``clk_axi_en``, ``scan_*``
      - 472 ps
      - 3 ns
      - ``clk``
-     - 979.7 / -35.7 ps
-
-The sign-off command's port-skew check keeps the row's port registers within
-14.2 ps of their mean at the slow corner, against 47.15 ps.
+     - 964.1 / -20.1 ps
 
 The array must hold all its registers at the end of every cycle in which
 ``stall_out`` is high, and keep offering the same store beat, because the

@@ -3,9 +3,11 @@ Hand-off views
 
 ``make handoff`` writes the views of the tile and the row into
 ``build/handoff/<level>/`` and reads each set back in sessions of its own.
-The release views are those of the release build of commit fccf0f5, in
-which ``make signoff`` and ``make handoff`` ran from a clean checkout
-(section Release build). Runs 0 to 3 are the first pass, on the final
+The current views are those of the centre-gap row of release 1.1, from
+``make handoff`` at commit 50de163 on tile run 3 and row run 35 (section
+Centre-gap row). Release 1.0's views are those of the release build of
+commit fccf0f5, in which ``make signoff`` and ``make handoff`` ran from a
+clean checkout (section Release build), and are kept as history. Runs 0 to 3 are the first pass, on the final
 layouts of tile run 3 (run record *Tile clock tree, routing and views*) and
 row run 10 (run record *Row clock tree, routing and GDS*), and are kept for
 the history of the scripts.
