@@ -521,10 +521,109 @@ change:
      - All twelve verdicts and the four path reports byte for byte the same
        as those of the same check on these layouts before the change
 
+Centre-gap row
+--------------
+
+``make handoff HANDOFF_THREADS=2`` at commit 50de163 wrote and read back the
+views of tile run 3 and row run 35 (run record *Row floorplan with the SRAM
+at the centre*), with the final layouts made current by ``make tile-final
+tile-abstract row-final`` (the row's ``final.def`` hashes to
+``e2e4e4deaf7ba3db...`` and the tile's ``final.gds`` to
+``1f012df11849baa4...``, as before). The layout step wrote only the row's
+abstract and three timing models. It took 23 min 43 s, beside the drop step
+of ``make power`` for its first minutes. Every read-back passed at both
+levels, and ``make handoff`` ended without a failure.
+
+The tile's views and read-back are those of commit 2ee2fe6: the same
+outline, instances, pins, the twelve worst slacks of section Shift timing
+behind clock gates, and the largest difference of 0.1 ps. The row's read-back
+against release 1.0's (section Release build and commit 2ee2fe6):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Read-back
+     - Release 1.0 row
+     - Centre-gap row
+   * - GDS, in KLayout
+     - Outline 555.714 x 149.040 um, equal to the LEF. 209 cells placed,
+       only ``fakeram_256x64`` without layout
+     - Outline 540.702 x 141.210 um, equal to the LEF. 221 cells placed,
+       only ``fakeram_256x64`` without layout
+   * - Physical netlist
+     - 391,668 instances (30,380 cells, 9 blocks, 359,253 fill, 2,026
+       taps), no supply pin without a net
+     - 234,319 instances (33,754 cells, 9 blocks, 198,887 fill, 1,669
+       taps), no supply pin without a net
+   * - LEF, Liberty and netlist, each corner
+     - The same 1,863 signal pins. 1,857 of 1,862 have a timed arc
+     - The same 1,863 signal pins. 1,857 of 1,862 have a timed arc, all but
+       ``scan_en`` and the address bits 1:0
+   * - Hand-off against project SDC
+     - Largest difference 0.1 ps
+     - Largest difference 0.1 ps
+   * - Timing on the hand-off SDC
+     - No violation, ``check_setup`` clean in both modes
+     - No violation, ``check_setup`` clean in both modes, no endpoint
+       unconstrained
+
+From the row's ``readback.rpt``::
+
+   == mcol_row read back in 494 s
+   outline of mcol_row: (0.000 0.000) to (540.702 141.210) um
+   221 cells placed in mcol_row; without layout: fakeram_256x64
+   supply pins without a net: 0
+   pins: LEF, Liberty and netlist name the same 1863 signal pins
+   PASS compare_sdc: func slow: largest difference +0.0 ps in setup (34.4 against 34.4)
+   PASS compare_sdc: shift slow: largest difference -0.1 ps in hold to outputs (133.9 against 134.0)
+   FIGURE setup from inputs 5905.1 ps (scan_en to g_tile[4].u_stream_slice.u_drain_clock_gate.u_icg/SE)
+
+.. list-table:: Row worst slack on the hand-off SDC, setup / hold (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Release 1.0 (commit 2ee2fe6)
+     - Centre-gap row
+   * - ``func`` slow
+     - +16.4 / +26.6
+     - +34.4 / +14.5
+   * - ``func`` typical
+     - +141.3 / +16.6
+     - +151.1 / +14.2
+   * - ``func`` fast
+     - +193.7 / +10.4
+     - +205.8 / +4.8
+   * - ``shift`` slow
+     - +5,539.1 / +26.6
+     - +5,905.1 / +14.5
+   * - ``shift`` typical
+     - +6,003.4 / +16.6
+     - +6,261.3 / +14.2
+   * - ``shift`` fast
+     - +6,257.1 / +10.4
+     - +6,440.6 / +5.0
+
+The row's worst setup in ``func`` at the slow corner is on a lane input,
+``col_store_valid[17]`` into tile 4 (+36.7 ps from inputs), and the
+``func`` setup figure of +34.4 ps is in step with the ECO stage's +29.6 ps
+with its own extraction. The worst hold at the fast corner is +4.8 ps, from
+``scan_in[106]`` into tile 4's scan input, a pass-through that has no
+register in the row. The hold at the tile pin is the tile model's, so this
+figure is only as good as that model. In ``shift`` the worst setup is again
+the gating check from ``scan_en``, now to a stream slice's drain clock gate
+at the slow and typical corners and to the AXI clock gate at the fast
+corner, and the worst hold is the same ``scan_in`` path (+5.0 ps fast).
+
+The arcs of the row's timing models were counted, and their delays were not
+compared with release 1.0's.
+
 Time
 ----
 
-The release build's ``make handoff`` took 19 min 19 s (``real 19m19.145s``
+On the centre-gap row ``make handoff`` took 23 min 43 s with two threads a
+session (tile read-back 527 s, row read-back 494 s). The release build's
+``make handoff`` took 19 min 19 s (``real 19m19.145s``
 in its log) with four threads a session and the levels one after the other,
 beside the row's sign-off.
 
@@ -561,9 +660,11 @@ Not checked
 - The multicycle of 2 for AXI paths on the row's model, which the
   integration notes ask of the chip, was not tried in a chip-level run.
 - The lane and stream pins of tile *k* were checked against that tile's span
-  once, on the first pass's row, by a script that is not kept (1,344 pins,
-  none outside). The release pin table gives the same ranges as that row's,
-  and the check was not repeated.
+  once on the first pass's row (1,344 pins, none outside), and once on the
+  centre-gap row's final DEF with the scan bits of each tile too (1,728
+  pins, none outside), each time by a script that is not kept.
+- The centre-gap row's GDS has not been judged by the sign-off command's DRC
+  and LVS. The read-back checks its outline and cells only.
 - Shift timing of the registers behind clock gates rests on the read-back
   of commit 2ee2fe6 (section Shift timing behind clock gates). The
   hand-off ``shift`` SDC was not read in any timer other than OpenSTA.
