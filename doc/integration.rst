@@ -269,8 +269,9 @@ edges.
 
 In scan shift the chip holds ``scan_en`` high and drives ``clk`` at 10 ns
 (``clk_scan``). Every clock gate of the row is then open through its test
-enable. The row has 206 chains of at most 400 flip-flops (346 to 375 in
-the release build): bits
+enable. The row has 206 chains of at most 400 flip-flops (the row logic's
+14 chains hold 5,247 flip-flops, at most 375 each, in the scan stitching
+log of this layout): bits
 ``24k+23:24k`` of ``scan_in`` and ``scan_out`` belong to tile *k* and bits
 205:192 to the row logic. Chains may invert, because the ASAP7 scan
 flip-flops have only an inverted output.
@@ -490,8 +491,9 @@ output and the timer would otherwise add its latency up to the gate a second
 time. Read with the netlist and SPEF, these files give the same slack as the
 project's own constraints to within 0.1 ps at every mode and corner of both
 levels, the project's ``shift`` constraints being read with ``scan_en`` held
-as below. The row's worst slack on them in ``func`` is +16.4 ps for setup at
-the slow corner and +10.4 ps for hold at the fast corner. The row's files
+as below. The row's worst slack on them in ``func`` is +34.4 ps for setup at
+the slow corner and +4.8 ps for hold at the fast corner, the latter on
+``scan_in[106]`` into tile 4. The row's files
 need the SRAM's Liberty and the tile's models to be loaded, since they
 derate the SRAM by its library cell.
 
@@ -507,8 +509,9 @@ register behind a gate has no clock. Held on the select pins instead, the
 constant keeps every chain on its scan input and leaves the gates' test
 enables to ``scan_en`` as an ordinary input at the shift port delays (3 ns),
 so every register is clocked. The row's worst slack in ``shift`` is then
-+5,539.1 ps for setup at the slow corner, the gating check from ``scan_en``
-to the AXI clock gate, and +10.4 ps for hold at the fast corner. A chip that
++5,905.1 ps for setup at the slow corner, the gating check from ``scan_en``
+to a stream slice's drain clock gate, and +5.0 ps for hold at the fast
+corner, with no endpoint unconstrained at either level. A chip that
 reads these files needs nothing more. A chip that writes its own ``shift``
 constraints for the row, and times them in OpenSTA or a timer that treats
 the arcs alike, must hold neither ``scan_en`` on the port nor any gate's
@@ -549,10 +552,11 @@ measured again on this layout, and neither has the sign-off command's
 port-skew check.
 
 The hand-off ``shift`` SDC times the flip-flops behind the clock gates (see
-Views). In ``make handoff`` at commit 2ee2fe6, on the final layouts of both
-levels, it leaves no endpoint unconstrained in ``shift``, where holding
-``scan_en`` on its port left 6,511 of the row and 8,336 of the tile (run
-record *Hand-off views*, section Shift timing behind clock gates). The
+Views). In ``make handoff`` at commit 2ee2fe6 on release 1.0's layouts, and
+again at commit 50de163 on the centre-gap row, it leaves no endpoint
+unconstrained in ``shift``, where holding ``scan_en`` on its port left 6,511
+of release 1.0's row and 8,336 of the tile (run record *Hand-off views*,
+section Shift timing behind clock gates). The
 project's own ``shift`` constraints still hold ``scan_en`` on its port. The
 clock check and the flat timing check run in the router's shell, whose
 timer keeps the unconditional arc of the ICG cell and so clocks the
