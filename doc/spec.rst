@@ -910,10 +910,10 @@ are one hardened block with one tree, so the row tree should bring the tile
 clock pins within 20 ps of each other, and clock the strip's registers within
 the range of the tiles' flop arrivals, widened by the same 20 ps. The built
 row misses that share: the tile clock pins are 37.5 ps apart at the slow
-corner (255.7 to 302.2 ps, tiles 2 to 5 the latest), because the tiles that
-the global route left early get a delay buffer for their lanes' input
-budget, and the routed tree moved them further than the global route had
-estimated. No check holds the pins to 20 ps. The skew across the row, which
+corner (late arrivals 264.7 to 302.2 ps, tiles 2 to 5 the latest), because
+the tiles that the global route left early get a delay buffer for their
+lanes' input budget, and the routed tree moved them further than the global
+route had estimated. No check holds the pins to 20 ps. The skew across the row, which
 the share protects, is 82.1 ps against 100 ps in the clock check (Clock
 trees above).
 
