@@ -10,10 +10,10 @@ chip instantiates the row alone. Ports and registers are specified in the
 These notes describe the layout of release 1.1, in which the SRAM stands at
 the head of a gap at the centre of the row: the routed tile of run 3 (run
 record *Tile clock tree, routing and views*) and row run 35 (run record
-*Row floorplan with the SRAM at the centre*), through the ECO stage. The row
-is not signed off. No whole sign-off run of this layout is recorded yet,
-and its strip utilization stays a listed miss in ``signoff/pending`` (Open
-items below).
+*Row floorplan with the SRAM at the centre*), through the ECO stage. Both
+levels give SIGNOFF PASS in the release build (run record *Release 1.1*).
+The design is not signed off as a whole, because its strip utilization stays
+a listed miss in ``signoff/pending`` (Open items below).
 
 Unless a figure names another run, it comes from runs at commit 50de163 on
 these layouts: ``make power`` (run record *Power and static drop of the
@@ -546,10 +546,9 @@ the chip.
        *Row floorplan with the SRAM at the centre*).
 
 The die area is 76,353 um2, within its goal of 76,500 um2, which release
-1.0's outline (555.714 x 149.040 um, 82,824 um2) missed. Release 1.0's
-mutant figures (30 of 30 at the tile, 28 of 30 at the row) have not been
-measured again on this layout, and neither has the sign-off command's
-port-skew check.
+1.0's outline (555.714 x 149.040 um, 82,824 um2) missed. The sign-off
+command's mutant draws (28 of 30 at the row) and its port budget and skew
+checks pass on this layout (run record *Sign-off runs*, row run 5).
 
 The hand-off ``shift`` SDC times the flip-flops behind the clock gates (see
 Views). In ``make handoff`` at commit 2ee2fe6 on release 1.0's layouts, and
