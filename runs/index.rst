@@ -309,3 +309,12 @@ and the fix that followed.
      - 0
      - 4,521.9 (35)
      - ECO stage on the routed layouts
+   * - release build 1.1, tile and row 35
+     - sign-off and ``--release``
+     - +22.0, +34.0
+     - 0
+     - +7.0, +5.2
+     - 0
+     - 0
+     - 4,783.2, 4,521.9
+     - Release 1.1
