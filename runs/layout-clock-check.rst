@@ -128,3 +128,24 @@ A copy of the script with the gate's name changed also failed, with no
 clock arrival and no path found. The gate's arrival and slack are read at
 the slow corner in ``func`` alone. Hold on the enable path is left to the
 sign-off timing at the slow and fast corners.
+
+The row with the SRAM at the centre
+-----------------------------------
+
+On run 35 of the run record *Row floorplan with the SRAM at the centre*,
+the row of release 1.1, every item passes at every corner and in both modes.
+The slow corner's lines::
+
+   PASS mcol_row func slow clk: insertion 504.2 ps at g_tile[4].u_tile/clk, limit 595.0
+   PASS mcol_row func slow clk: skew 82.1 ps over 4684 sinks, earliest 422.1 ps at g_tile[6].u_tile/clk, limit 100.0
+   PASS mcol_row func slow clk_axi: insertion 501.4 ps at u_axi.drain_step[9]$_SDFFE_PP0P_/CLK, limit 595.0
+   PASS mcol_row func slow clk_axi: skew 31.5 ps over 571 sinks, earliest 469.9 ps at u_axi.w_data[16]$_SDFFE_PP0P_/CLK, limit 100.0
+   PASS mcol_row func slow: clock slew at most 50.7 ps at clkbuf_0__05656_/A over 6137 pins, 0 over the limit of 60.0
+   PASS mcol_row func slow clk_axi_en: setup slack 68.4 ps at u_axi_clock_gate.u_icg/ENA, gate clocked at 257.0 to 265.5 ps, floor 190.0
+   PASS mcol_row shift slow clk_scan: skew 82.1 ps over 5255 sinks, earliest 422.1 ps at g_tile[6].u_tile/clk, limit 100.0
+
+The gate stands in the strip at the gap's foot, behind two delay buffers
+put in before the tree and one after it. On run 28, where the three buffers
+all followed the tree, the AXI registers ran about 45 ps behind the rest,
+and the check failed the skew in ``shift`` at 119.0 ps, where one clock
+reaches every register.

@@ -132,6 +132,48 @@ free tracks counted here.
      - 0
      - PASS
 
+The centre gap
+--------------
+
+On the rows with the SRAM at the head of the centre gap (run record *Row
+floorplan with the SRAM at the centre*) the worst cuts lie under tile 3 and
+tile 2, just west of the gap, where the AXI ports, the descriptor bus and
+the status of the four western tiles all cross. The report agreed with the
+global route each time: the two strips that overflowed fail here, and the
+one that routed passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, strip
+     - Free tracks under a tile
+     - Worst judged cut
+     - Ratio
+     - Cuts over
+     - Global route
+   * - 25, 29 rows, 4 um channels
+     - 379
+     - x = 260 um, 465 nets
+     - 1.23
+     - 12
+     - overflow
+   * - 27, 34 rows, 4 um channels
+     - 449
+     - x = 240 um, 498 nets
+     - 1.11
+     - 4
+     - overflow
+   * - 28 and 35, 45 rows, 2 um channels
+     - 591
+     - x = 240 um, 495 nets
+     - 0.84
+     - 0
+     - no crowded gcell
+
+Run 35's verdict line::
+
+   PASS strip_cut: 118 judged cuts of 124, worst at x 240.000 um with 495 nets on 591 free tracks (0.84), 0 over
+
 Counting against the earlier figure
 -----------------------------------
 
