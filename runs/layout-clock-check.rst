@@ -145,7 +145,7 @@ The slow corner's lines::
    PASS mcol_row shift slow clk_scan: skew 82.1 ps over 5255 sinks, earliest 422.1 ps at g_tile[6].u_tile/clk, limit 100.0
 
 The gate stands in the strip at the gap's foot, behind two delay buffers
-put in before the tree and one after it. On run 28, where the three buffers
-all followed the tree, the AXI registers ran about 45 ps behind the rest,
+put in before the tree and one after it. On run 28, where both of its two buffers
+followed the tree, the AXI registers ran about 45 ps behind the rest,
 and the check failed the skew in ``shift`` at 119.0 ps, where one clock
 reaches every register.
