@@ -6,8 +6,9 @@ through it. Findings R1 to R9 come from that review, and R10 to R13 from a
 second reading of the plan and the requirements. R14 comes from the row's
 routing and changes the plan's floorplan, which puts the SRAM on its side in
 the strip. R15 and R16 come from the review of the second row floorplan,
-which moves the SRAM from the west end to a gap at the centre of the row. Every finding below changed the plan or the specification as
-stated under Fix, except R5, which has no fix within the requirements. R13
+which moves the SRAM from the west end to a gap at the centre of the row.
+Every finding below changed the plan or the specification as stated under
+Fix, except R5, which has no fix within the requirements. R13
 changes the plan's rule that every clock gate is open while reset is
 asserted, because the AXI clock gate is the one exception.
 
