@@ -141,8 +141,9 @@ of the release). The power check's record shows the ``idle``,
      - The tile tree targets 300 ps, leaving the row tree 270 ps with 25 ps
        margin.
      - Clock check on the final layouts at the slow corner: tile 216.5 ps
-       of insertion and 32.6 ps of skew, row 490.5 ps and 59.3 ps against
-       595 ps and 100 ps (run record *Clock check on the final layouts*)
+       of insertion and 32.6 ps of skew, row 504.2 ps and 82.1 ps on run 35
+       (490.5 ps and 59.3 ps at release 1.0) against 595 ps and 100 ps (run
+       record *Clock check on the final layouts*)
    * - R10
      - A write-1-to-clear from ``clk_axi`` lasts two ``clk`` cycles. An event
        in the first cycle wins, but the clear in the second cycle erases it.
