@@ -103,6 +103,17 @@ def read_lef(path, library):
     statements = lef_statements(path)
     index = 0
 
+    def block(where, name):
+        """Statements of a LAYER, MACRO or PIN body, up to END and its name."""
+        nonlocal index
+        while index < len(statements):
+            tokens, terminated = statements[index]
+            index += 1
+            if tokens[0] == "END" and len(tokens) > 1 and tokens[1] == name:
+                return
+            yield tokens, terminated
+        raise ReadError(f"{path}: {where} has no END")
+
     def skip_block(name):
         nonlocal index
         while index < len(statements):
@@ -147,13 +158,7 @@ def read_lef(path, library):
         if head == "LAYER" and not terminated:
             name = tokens[1]
             layer = {"type": None, "direction": None, "width": None, "spacing": None}
-            while True:
-                if index >= len(statements):
-                    raise ReadError(f"{path}: layer {name} has no END")
-                tokens, _ = statements[index]
-                index += 1
-                if tokens[0] == "END" and len(tokens) > 1 and tokens[1] == name:
-                    break
+            for tokens, _ in block(f"layer {name}", name):
                 if tokens[0] == "TYPE":
                     layer["type"] = tokens[1]
                 elif tokens[0] == "DIRECTION":
@@ -169,13 +174,7 @@ def read_lef(path, library):
         elif head == "MACRO":
             name = tokens[1]
             macro = {"class": None, "size": None, "pins": {}, "obstructions": []}
-            while True:
-                if index >= len(statements):
-                    raise ReadError(f"{path}: macro {name} has no END")
-                tokens, terminated = statements[index]
-                index += 1
-                if tokens[0] == "END" and len(tokens) > 1 and tokens[1] == name:
-                    break
+            for tokens, _ in block(f"macro {name}", name):
                 if tokens[0] == "CLASS":
                     macro["class"] = tokens[1]
                 elif tokens[0] == "SIZE":
@@ -185,13 +184,7 @@ def read_lef(path, library):
                 elif tokens[0] == "PIN":
                     pin_name = tokens[1]
                     pin = {"use": "SIGNAL", "shapes": []}
-                    while True:
-                        if index >= len(statements):
-                            raise ReadError(f"{path}: pin {pin_name} of {name} has no END")
-                        tokens, terminated = statements[index]
-                        index += 1
-                        if tokens[0] == "END" and len(tokens) > 1 and tokens[1] == pin_name:
-                            break
+                    for tokens, _ in block(f"pin {pin_name} of {name}", pin_name):
                         if tokens[0] == "USE":
                             pin["use"] = tokens[1]
                         elif tokens[0] == "PORT":
