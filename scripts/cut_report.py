@@ -247,6 +247,13 @@ def read_point(tokens, index, previous, where):
     return (point[0], point[1]), extension, end + 1
 
 
+def read_rect(tokens, index, where):
+    """Two points at tokens[index] as a box (x0, y0, x1, y1), and the index after them."""
+    first, _, after = read_point(tokens, index, None, where)
+    second, _, after = read_point(tokens, after, None, where)
+    return (min(first[0], second[0]), min(first[1], second[1]),
+            max(first[0], second[0]), max(first[1], second[1])), after
+
 def via_shapes(tokens, where):
     """Metal shapes of a DEF via definition, in database units about its origin."""
     shapes = []
@@ -260,11 +267,8 @@ def via_shapes(tokens, where):
             layer = tokens[index + 2]
             if tokens[index + 3] == "+" and tokens[index + 4] == "MASK":
                 index += 2
-            first, _, after = read_point(tokens, index + 3, None, where)
-            second, _, after = read_point(tokens, after, None, where)
-            shapes.append((layer, (min(first[0], second[0]), min(first[1], second[1]),
-                                   max(first[0], second[0]), max(first[1], second[1]))))
-            index = after
+            box, index = read_rect(tokens, index + 3, where)
+            shapes.append((layer, box))
         elif key == "POLYGON":
             raise ReadError(f"{where}: polygon via {tokens[1]} is not read")
         else:
@@ -320,11 +324,8 @@ def special_shapes(tokens, start, vias, layers, where):
                 index += 3
             elif key == "RECT":
                 rect_layer = tokens[index + 2]
-                first, _, after = read_point(tokens, index + 3, None, where)
-                second, _, after = read_point(tokens, after, None, where)
-                shapes.append((rect_layer, (min(first[0], second[0]), min(first[1], second[1]),
-                                            max(first[0], second[0]), max(first[1], second[1]))))
-                index = after
+                box, index = read_rect(tokens, index + 3, where)
+                shapes.append((rect_layer, box))
             elif key == "POLYGON":
                 raise ReadError(f"{where}: special net polygons are not read")
             elif key in ("ROUTED", "FIXED", "COVER", "SHIELD"):
@@ -499,11 +500,8 @@ def read_def(path, library, layers):
                 if "POLYGON" in tokens or index < 0:
                     raise ReadError(f"{where}: unparsed routing blockage")
                 while index >= 0 and index < len(tokens) and tokens[index] == "RECT":
-                    first, _, after = read_point(tokens, index + 1, None, where)
-                    second, _, after = read_point(tokens, after, None, where)
-                    design["blockages"].append((layer, (min(first[0], second[0]), min(first[1], second[1]),
-                                                        max(first[0], second[0]), max(first[1], second[1]))))
-                    index = after
+                    box, index = read_rect(tokens, index + 1, where)
+                    design["blockages"].append((layer, box))
             elif name != "PLACEMENT":
                 raise ReadError(f"{where}: unparsed blockage")
     if section is not None:
