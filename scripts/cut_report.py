@@ -115,13 +115,8 @@ def read_lef(path, library):
         raise ReadError(f"{path}: {where} has no END")
 
     def skip_block(name):
-        nonlocal index
-        while index < len(statements):
-            tokens, _ = statements[index]
-            index += 1
-            if tokens[0] == "END" and len(tokens) > 1 and tokens[1] == name:
-                return
-        raise ReadError(f"{path}: no END {name}")
+        for _ in block(f"block {name}", name):
+            pass
 
     def shapes_until_end(where, name=None):
         """LAYER and RECT statements of a PORT or OBS body up to its bare END, or of a VIA up to END and its name."""
