@@ -66,6 +66,16 @@ proc save_stage {stage} {
     write_def $out_dir/$stage.def
 }
 
+# ASAP7 has one set of extraction rules, so both corners read the same parasitics
+proc extract_corners {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
 # area of the standard cells, taps and fill left out
 proc standard_cell_area {{swap {}}} {
     set area 0.0

@@ -8,16 +8,6 @@ load_stage 7_route {slow fast}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# ASAP7 has one set of extraction rules, so both corners read the same parasitics
-proc extract_corners {} {
-    global platform out_dir
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out_dir/8_eco.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $out_dir/8_eco.spef
-    }
-}
-
 # Setup is read at the slow corner and hold at the fast one, with the slow corner's hold beside it. Endpoints
 # under the margin count each endpoint's worse corner.
 proc eco_figures {label} {
@@ -42,7 +32,7 @@ proc eco_figures {label} {
     return $figures
 }
 
-extract_corners
+extract_corners $out_dir/8_eco.spef
 set before [eco_figures before]
 
 proc hold_worst {} {
@@ -187,7 +177,7 @@ if {[file exists $out_dir/eco.drc.rpt]} {
 
 save_stage 8_eco
 
-extract_corners
+extract_corners $out_dir/8_eco.spef
 eco_figures after
 report_line $report [format "%s eco: cells %d added, %d resized, %d moved, %d removed; %d nets rerouted; %d router markers" \
     $design [dict get $counts added] [dict get $counts resized] [dict get $counts moved] [dict get $counts removed] \

@@ -17,10 +17,5 @@ write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 
-# ASAP7 has one set of extraction rules, so both corners read the same parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/final.spef
-}
+extract_corners $out_dir/final.spef
 report_stage final 0
