@@ -46,11 +46,11 @@ if {[llength $port_clocks] < [llength [all_clocks]]} {
 # below its gate, while the gate's enable comes from the north centre at the port budget after their mean
 # arrival. Delay buffers put ahead of its clock pin before the tree are balanced by the builder, which keeps
 # the AXI registers in step with the rest; those put in after the tree, below, only add margin to the enable.
-if {[info exists gate_delay_pattern]} {
-    set gate_clock [get_pins -quiet $gate_delay_pattern/CLK]
-    set gate_enable [get_pins -quiet $gate_delay_pattern/ENA]
+if {[info exists axi_gate_pattern]} {
+    set gate_clock [get_pins -quiet $axi_gate_pattern/CLK]
+    set gate_enable [get_pins -quiet $axi_gate_pattern/ENA]
     if {[llength $gate_clock] != 1 || [llength $gate_enable] != 1} {
-        error "no single clock gate matches $gate_delay_pattern"
+        error "no single clock gate matches $axi_gate_pattern"
     }
     for {set step 0} {$step < $gate_delay_before_tree} {incr step} {
         insert_buffer -buffer_cell $gate_delay_buffer -load_pins $gate_clock \
@@ -129,7 +129,7 @@ if {[llength $detached]} {
 estimate_parasitics -placement
 
 # margin for the AXI clock gate's enable, one delay buffer at a time
-if {[info exists gate_delay_pattern]} {
+if {[info exists axi_gate_pattern]} {
     for {set step 0} {$step <= $gate_delay_steps} {incr step} {
         set slack [get_property [find_timing_paths -to $gate_enable -path_delay max] slack]
         report_line $out_dir/cts.rpt [format "AXI clock gate enable slack %.1f ps with %d delay buffers after the tree" $slack $step]

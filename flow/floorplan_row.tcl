@@ -179,7 +179,7 @@ set swapped [swap_scan_flops scan_en]
 # the tree late enough for its enable, which comes down the gap from the north centre at the port budget.
 set gate_inst ""
 foreach inst [$block getInsts] {
-    if {[string match u_axi_clock_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match $axi_gate_pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
         set gate_inst $inst
     }
 }

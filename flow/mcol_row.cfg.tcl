@@ -18,6 +18,7 @@ set sram_gap 8.0
 set core_margin_rows 2
 set core_margin_sites 10
 set sram_orientation MY
+set axi_gate_pattern u_axi_clock_gate*
 set pin_layer M5
 set side_pin_layers {M4 M6}
 set pin_spacing_tracks 2
@@ -60,7 +61,6 @@ set clock_cluster_diameter 20
 set clock_buffer_distance 60
 set clock_detached_pins {fakeram_256x64 clk}
 set hold_margin 10
-set gate_delay_pattern u_axi_clock_gate*
 set gate_delay_buffer BUFx4_ASAP7_75t_R
 set gate_delay_before_tree 2
 set gate_delay_margin 15

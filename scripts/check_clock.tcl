@@ -25,11 +25,12 @@ read_spef $out_dir/final.spef
 # axi clock gate enable
 # Its path is timed before the derates come off, so that the slack is the one that sign-off judges. The
 # gate's arrival is read with the rest of the tree below.
-set axi_gate u_axi_clock_gate.u_icg
-set axi_gate_checked [expr {$design eq "mcol_row" && $mode eq "func" && $corner eq "slow"}]
+set axi_gate_checked [expr {[info exists axi_gate_pattern] && $mode eq "func" && $corner eq "slow"}]
 set axi_enable_path {}
 if {$axi_gate_checked} {
-    set enable_pin [get_pins -quiet $axi_gate/ENA]
+    set axi_gate_cells [get_cells -quiet $axi_gate_pattern]
+    set axi_gate [expr {[llength $axi_gate_cells] == 1 ? [get_full_name $axi_gate_cells] : ""}]
+    set enable_pin [expr {$axi_gate eq "" ? {} : [get_pins -quiet $axi_gate/ENA]}]
     if {[llength $enable_pin]} {
         set axi_enable_path [lindex [find_timing_paths -from [get_ports clk_axi_en] -to $enable_pin -path_delay max] 0]
     }
@@ -164,10 +165,12 @@ verdict [format "%s %s %s: clock slew at most %.1f ps at %s over %d pins, %d ove
 # axi clock gate arrival and enable slack
 if {$axi_gate_checked} {
     set axi_gate_floor 190.0
-    set gate_clock [get_pins -quiet $axi_gate/CLK]
+    set gate_clock [expr {$axi_gate eq "" ? {} : [get_pins -quiet $axi_gate/CLK]}]
     set arrival [expr {[llength $gate_clock] ? [rise_arrival $gate_clock [get_clocks clk]] : {}}]
     set slack [expr {$axi_enable_path eq "" ? "" : [get_property $axi_enable_path slack]}]
-    if {![llength $arrival] || ![string is double -strict $slack] || abs($slack) > 1e6} {
+    if {$axi_gate eq ""} {
+        verdict "$design $mode $corner clk_axi_en: no single AXI clock gate matches $axi_gate_pattern" 0
+    } elseif {![llength $arrival] || ![string is double -strict $slack] || abs($slack) > 1e6} {
         verdict "$design $mode $corner clk_axi_en: no clock arrival at $axi_gate/CLK or no constrained path from clk_axi_en to $axi_gate/ENA" 0
     } else {
         lassign [lmap time $arrival { expr {$time - $port_arrival} }] early late
