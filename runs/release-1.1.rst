@@ -132,3 +132,14 @@ is locked for this release and was not changed. Its cycle model compares
 ``stall_out`` for load generators only, because the specification does not
 state the cycle in which a taken store beat meets the arbiter, so stores and
 the fill port are not checked cycle by cycle.
+
+Later commits
+-------------
+
+Commits after a6bacd9 move shared code of the flow and the checks (one
+extraction procedure for the ECO and finish stages, the AXI clock gate named
+once in the row's settings, the cut report's LEF and DEF readers) and add
+records. At commit ef17bf0 both levels were rebuilt, and every final DEF,
+GDS, SPEF and netlist and the tile's LEF and Liberty views kept their
+hashes; the clock check's reports, the cut report and the own checks gave
+the same results.
