@@ -193,7 +193,7 @@ $(ROW_DIR)/mcol_row_typical.lib: $(ROW_DIR)/views.stamp $(ROW_DIR)/final.odb
 # The row's sign-off configuration names the bump points of the power grid stage: bump-sources writes them
 # into it, and bump-check fails when the committed points differ from the layout's.
 .PHONY: bump-sources bump-check
-BUMP_ARGS = --bumps $(ROW_DIR)/bumps.toml --floorplan $(ROW_DIR)/floorplan.rpt --config signoff/mcol_row.toml
+BUMP_ARGS = --bumps $(ROW_DIR)/bumps.toml --floorplan $(ROW_DIR)/floorplan.rpt --config signoff/mcol_row.common.toml
 bump-sources: $(ROW_DIR)/2_pdn.odb
 	$(PYTHON_EXE) scripts/bump_sources.py $(BUMP_ARGS)
 bump-check: $(ROW_DIR)/2_pdn.odb
