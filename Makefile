@@ -10,6 +10,7 @@ all: signoff
 -include scripts/checks.mk
 -include power/power.mk
 -include handoff/handoff.mk
+-include eco/eco.mk
 
 SIGNOFF_THREADS ?= 8
 # --record writes each level's figures to runs/signoff.csv
