@@ -37,19 +37,25 @@ $(ECO_DIR)/patch.tcl $(ECO_DIR)/patch.rpt &: flow/eco_cones.py $(ROW_NETLIST) $(
 # the patch on the row's database after its own ECO stage: cones, sweep, scan, repair, global and detailed route
 $(ECO_DIR)/eco.stamp: flow/eco_patch.tcl $(ECO_SETTINGS) $(FLOW_COMMON) $(ECO_DIR)/patch.tcl $(ROW_DIR)/8_eco.stamp FORCE
 	$(stamp)
-$(ECO_DIR)/eco_3_route.odb: export START_DB = $(ROW_DIR)/8_eco.odb
-$(ECO_DIR)/eco_3_route.odb: export START_SPEF = $(ROW_DIR)/8_eco.spef
-$(ECO_DIR)/eco_3_route.odb: export PATCH = $(ECO_DIR)/patch.tcl
-$(ECO_DIR)/eco_3_route.odb: export SETTINGS = $(ECO_SETTINGS)
+
+# the row's stage environment, with the ECO's own inputs
+define eco_stage
+	@mkdir -p $(@D)
+	START_DB=$(ROW_DIR)/8_eco.odb START_SPEF=$(ROW_DIR)/8_eco.spef PATCH=$(ECO_DIR)/patch.tcl SETTINGS=$(ECO_SETTINGS) \
+	  START_STAGE=$(2) DESIGN=mcol_row OUT_DIR=$(@D) THREADS=$(LAYOUT_THREADS) CORNER=slow SDC=$(ROW_SDC) \
+	  PNR_HOOKS=$(PNR_HOOKS) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
+	  $(PNR) $(1) > $(basename $@).log 2>&1 \
+	  || { tail -30 $(basename $@).log; exit 1; }
+endef
+
 $(ECO_DIR)/eco_3_route.odb: $(ECO_DIR)/eco.stamp $(ROW_DIR)/8_eco.odb
-	$(call run_stage,mcol_row,,flow/eco_patch.tcl)
+	$(call eco_stage,flow/eco_patch.tcl)
 
 # the row's own finish step: fill, supplies, placement check, extraction
 $(ECO_DIR)/final.stamp: flow/finish.tcl $(ECO_DIR)/eco.stamp FORCE
 	$(stamp)
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: export START_STAGE = eco_3_route
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/final.stamp $(ECO_DIR)/eco_3_route.odb
-	$(call run_stage,mcol_row,,flow/finish.tcl)
+	$(call eco_stage,flow/finish.tcl,eco_3_route)
 
 $(ECO_DIR)/final.gds: flow/gds.py $(ECO_DIR)/final.def $(TILE_DIR)/final.gds
 	$(PYTHON_EXE) flow/gds.py --tech $(ASAP7)/KLayout/asap7.lyt --lef $(CELL_LEFS) $(TILE_LEF) $(ASAP7)/lef/fakeram_256x64.lef \
@@ -82,3 +88,13 @@ eco-match-check: $(ECO_NETLIST)
 	else \
 	  echo "FAIL eco-match-check: the cone script failed for another reason"; cat $(ECO_DIR)/match_check/log; exit 1; fi
 -include eco/checks.mk
+
+# The [frozen] exceptions of the ECO row's sign-off are the ECO stage's swept cells and new flops:
+# eco-frozen writes them, and eco-frozen-check fails when the committed list differs from the layout's.
+ECO_FROZEN_ARGS = --removed $(ECO_DIR)/eco_patch.removed --report $(ECO_DIR)/eco_patch.rpt \
+  --config signoff/$(ECO_NAME).frozen.toml
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_DIR)/eco_3_route.odb
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS)
+eco-frozen-check: $(ECO_DIR)/eco_3_route.odb
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --check

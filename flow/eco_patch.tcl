@@ -518,7 +518,12 @@ puts $channel [join [lsort $lines] \n]
 close $channel
 report_line $report "$design endpoints: [llength $lines] new or worse by over 1 ps, listed in eco_patch.endpoints.rpt"
 
-set through [lmap inst [concat $new_cells $new_registers] { $inst getName }]
+set through {}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        lappend through [$inst getName]
+    }
+}
 set channel [open $out_dir/eco_patch.paths.rpt w]
 close $channel
 foreach corner {slow fast} {
