@@ -61,8 +61,19 @@ proc unrouted_nets {} {
 }
 set unrouted_before [unrouted_nets]
 
+# The database keeps the netlist's escaped brackets in a name; a bare bracket reads as a bus bit in DEF.
+proc database_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+proc lookup_inst {name} {
+    set inst [[ord::get_db_block] findInst [database_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst $name]
+    }
+    return $inst
+}
 proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
+    set inst [lookup_inst $name]
     if {$inst eq "NULL"} {
         error "eco: the routed row has no instance $name"
     }
@@ -153,6 +164,10 @@ proc nearest_copy {copies x y} {
     return $best
 }
 
+# The incremental global route starts ahead of every edit: a net whose pins change before it keeps its old
+# guides, and the router then leaves the new pins open.
+global_route -start_incremental
+
 # new registers: the scan twin of the synthesized flop, on the clock and scan enable nets of the twin
 set swap [scan_swap_map]
 set new_registers {}
@@ -161,7 +176,7 @@ foreach register [dict get $patch registers] {
     set name [dict get $register name]
     set twin [find_inst [dict get $register twin]]
     set master [$db findMaster [dict get $swap [dict get $register cell]]]
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [database_name $name]]
     foreach pin {CLK SE} {
         [$inst findITerm $pin] connect [[$twin findITerm $pin] getNet]
     }
@@ -197,7 +212,7 @@ foreach cell [dict get $patch cells] {
 foreach register [dict get $patch registers] {
     set net [dict get $register pins D]
     if {[dict exists $patch leaves $net]} {
-        dict lappend leaf_loads $net [centre [$block findInst [dict get $register name]]]
+        dict lappend leaf_loads $net [centre [lookup_inst [dict get $register name]]]
     }
 }
 
@@ -208,7 +223,7 @@ dict for {name leaf} [dict get $patch leaves] {
             set inst [find_inst [dict get $leaf instance]]
             set root [[$inst findITerm [dict get $leaf pin]] getNet]
             if {$root eq "NULL"} {
-                set root [odb::dbNet_create $block "eco_[dict get $leaf instance]_[dict get $leaf pin]"]
+                set root [odb::dbNet_create $block [database_name "eco_[dict get $leaf instance]_[dict get $leaf pin]"]]
                 [$inst findITerm [dict get $leaf pin]] connect $root
             }
         }
@@ -246,7 +261,7 @@ dict for {name leaf} [dict get $patch leaves] {
 proc patch_net {name} {
     global nets block
     if {![dict exists $nets $name]} {
-        dict set nets $name [odb::dbNet_create $block "eco_$name"]
+        dict set nets $name [odb::dbNet_create $block [database_name "eco_$name"]]
     }
     dict get $nets $name
 }
@@ -258,7 +273,7 @@ foreach cell [dict get $patch cells] {
     if {$master eq "NULL"} {
         error "eco: no cell [dict get $cell cell]"
     }
-    set inst [odb::dbInst_create $block $master "eco_[dict get $cell name]"]
+    set inst [odb::dbInst_create $block $master [database_name "eco_[dict get $cell name]"]]
     dict for {pin net} [dict get $cell pins] {
         [$inst findITerm $pin] connect [patch_net $net]
     }
@@ -268,7 +283,7 @@ foreach cell [dict get $patch cells] {
     lappend new_cells $inst
 }
 foreach register [dict get $patch registers] {
-    set inst [$block findInst [dict get $register name]]
+    set inst [lookup_inst [dict get $register name]]
     dict for {pin net} [dict get $register pins] {
         [$inst findITerm $pin] connect [patch_net $net]
     }
@@ -281,7 +296,7 @@ foreach endpoint [dict get $patch endpoints] {
         error "eco: output port [dict get $endpoint port] changes, which this stage does not rebuild"
     }
     set name [expr {[dict exists $endpoint register] ? [dict get $endpoint register] : [dict get $endpoint instance]}]
-    set inst [$block findInst $name]
+    set inst [lookup_inst $name]
     if {[lsearch -exact $new_registers $inst] >= 0} continue
     set term [[find_inst $name] findITerm [dict get $endpoint pin]]
     if {[$term getNet] ne "NULL"} {
@@ -392,7 +407,6 @@ foreach inst $fixed_cells {
 
 # Repair touches only the new cells and the nets whose pins changed: every other start cell and net is held
 # as it is, so that no path that the change did not touch is reworked.
-global_route -start_incremental
 estimate_parasitics -placement
 timing_line patched
 set touched_nets [dict create]
