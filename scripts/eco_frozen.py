@@ -10,15 +10,20 @@ import re
 import sys
 
 
+def plain(name):
+    """A name as sign-off prints it, without the database's escapes."""
+    return name.replace("\\", "")
+
+
 def exceptions(removed_path, report_path):
     with open(removed_path) as handle:
-        removed = sorted(line.strip() for line in handle if line.strip())
+        removed = sorted(plain(line.strip()) for line in handle if line.strip())
     flops = []
     with open(report_path) as handle:
         for line in handle:
             match = re.match(r"\S+ scan: (\S+) ends chain", line)
             if match:
-                flops.append(match.group(1))
+                flops.append(plain(match.group(1)))
     if not removed or not flops:
         sys.exit(f"eco frozen: no removed cells or no new flops in {removed_path} and {report_path}")
     return removed, sorted(flops)
