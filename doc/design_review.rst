@@ -7,6 +7,8 @@ second reading of the plan and the requirements. R14 comes from the row's
 routing and changes the plan's floorplan, which puts the SRAM on its side in
 the strip. R15 and R16 come from the review of the second row floorplan,
 which moves the SRAM from the west end to a gap at the centre of the row.
+R17 to R21 come from the review of the functional ECO of release 1.2
+(*Functional ECO of release 1.2*), and all concern its mechanics.
 Every finding below changed the plan or the specification as stated under
 Fix, except R5, which has no fix within the requirements. R13
 changes the plan's rule that every clock gate is open while reset is
@@ -243,4 +245,71 @@ of the release). The power check's record shows the ``idle``,
        enable's slack and fails on a negative one: +68.4 ps with the gate
        clocked at 257.0 to 265.5 ps on run 35 (run record *Clock check on
        the final layouts*)
-
+   * - R17
+     - The AXI block's write selects are ``clk_axi`` registers, so the three
+       new selects are three more flops beside the three status flops.
+       Hung on the status unit's ``clk`` branch they fail equivalence on
+       their clock; left off the chains they fail the scan check; the
+       frozen exceptions and the cell goals miss them.
+     - Serious
+     - Six new flops. Each takes the clock and scan enable nets of the
+       register of its vector nearest in index (``write_select[4]`` on a
+       ``clk_axi`` leaf, ``status[4]`` on the status unit's ``clk``
+       branch), and all six join the end of row chain 195 (381 flops).
+     - Sign-off of ``mcol_row_eco1`` (run E6 of the run record *Functional
+       ECO of the counters*): ``equiv`` and ``rtl`` pass with registers
+       and clocks compared, ``frozen`` passes with the six flops as its
+       only clock tree exceptions; the scan shift check on the ECO row
+   * - R18
+     - A counter written as ``if (count != '1) count <= count + 1`` gains an
+       enable, so all 96 counter flops change from the ``$_SDFF_PP0_`` to
+       the ``$_SDFFE_PP0P_`` suffix. A script that matches whole names finds
+       no twin, removes 96 flops and adds 96, and a row chain of 365 would
+       reach 461.
+     - Serious
+     - The counter takes the saturated sum or the preset after the adder,
+       written as an exclusive or, so every counter flop keeps its suffix
+       (a multiplexer holding the register's value gave the enable). The
+       cone script matches names without the suffix and stops on a
+       register without a twin.
+     - ``make eco-match-check`` (a renamed counter flop stops the cone
+       script); the cone report of run E6 (5,275 registers and clock gates
+       of the base, 6 new, none without a twin); sign-off ``frozen``
+   * - R19
+     - Release 1.1's row ended its ECO stage at +29.6 ps with two endpoints
+       under the 30 ps margin, so a repair to that margin runs over the
+       whole row. In run 35 it resized 16 cells, and the tile trial moved 9
+       of 168 resized cells, which fails frozen placement and the goal of
+       no cell moved.
+     - Serious
+     - The ECO is judged against the start's own slack. Every start cell
+       is fixed and held by ``set_dont_touch``, as is every net whose pins
+       did not change, so repair changes only new cells and buffers on new
+       or touched nets. No start cell is resized.
+     - The endpoint lists of run E6 (seven endpoints under 30 ps, all
+       counter flops through new cells; the 1,838 other worsened endpoints
+       at +31.0 ps or more); sign-off ``frozen`` and the goals
+       ``cells_moved`` and ``cells_resized`` at 0
+   * - R20
+     - Routing the touched nets before the repair leaves the repair's new
+       buffers and resized cells unrouted, and starting from ``8_eco`` (no
+       fill) and ending at GDS leaves the rows unfilled. Starting from the
+       final DEF instead counts every filler as a removed start cell.
+     - Serious
+     - Repair inside the incremental global route, which starts ahead of
+       the first edit, one detailed route after it, then the row's own
+       finish step (fill, supplies, placement check, extraction) and the
+       GDS. ``[frozen]`` starts from ``8_eco``.
+     - Sign-off ``routing``, ``placement``, ``parasitics``, ``drc`` and
+       ``lvs`` on the ECO row of run E6. Run E5, whose global route started
+       after the edits, left 18 nets with partial parasitics
+   * - R21
+     - At 32 accesses a cycle ``ACCESS_COUNT`` reaches 0xFFFFFFFF after
+       2^27 cycles, 127 ms, so in a 4 s full-load run it reads all ones for
+       about 97% of the run.
+     - Minor
+     - The *Interface* document states the 127 ms at full load. The
+       counter stays 32 bits, as the register map has it.
+     - The patched *Interface* document, section *Performance counters*;
+       testbench run ``axi``, which passes ``ACCESS_COUNT`` over all ones
+       with 32 accesses in one cycle

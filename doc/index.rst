@@ -13,3 +13,4 @@ SRAM, in ASAP7 at 1.06 GHz.
    protocol
    design_review
    integration
+   eco
