@@ -438,8 +438,8 @@ Views
 ``build/handoff/<level>/`` from the final layouts, and reads each set back
 (run record *Hand-off views*). Only the row's views are needed by the chip.
 The tile's are for timing across the row's hierarchy. The tile's GDS is the
-file that release 1.0's sign-off judged (the same SHA-256). The row's GDS of
-this layout has not been judged by the sign-off command's DRC and LVS. ASAP7
+file that release 1.0's sign-off judged (the same SHA-256). The row's GDS is
+judged by the sign-off command's DRC and LVS in each release build. ASAP7
 has no LVS deck, so the sign-off's LVS traces the metal to the cells' pins
 without extracting devices, and takes the tiles and the SRAM by their pins.
 
@@ -527,6 +527,52 @@ and 1 for hold, counted from the ``clk`` edges that ``clk_axi_en`` selects.
 The model is built in ``func``, so ``scan_en`` has no arc in it, and neither
 have ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``, which the row ignores.
 Shift timing at the chip needs the netlist and the ``shift`` SDC.
+
+Release 1.2: the ECO row
+------------------------
+
+Release 1.2 delivers the row with the functional ECO of the *Functional ECO
+of release 1.2* document in place of the release 1.1 row. For the chip it
+differs only in the register map and inside the outline:
+
+- ``STALL_COUNT``, ``ACCESS_COUNT`` and ``CYCLE_COUNT`` stop at 0xFFFFFFFF
+  and are writable, and ``STATUS`` bits 5 to 7 show a stopped counter
+  (patched *Interface* document, section *Performance counters*). A write
+  to a counter, which release 1.1 ignored, now presets it.
+- Ports, pin shapes, pin order, outline and every start cell's place are
+  those of release 1.1, which sign-off's ``frozen`` check holds against the
+  row's ``8_eco`` database. The supply straps, bump points and clock tree
+  are unchanged; six flops join two leaf nets of the tree.
+- ``make handoff`` writes the ECO row's views into
+  ``build/handoff/mcol_row_eco1/`` under the row's own names (``mcol_row.gds``,
+  ``mcol_row.lef``, ``mcol_row_<corner>.lib``, ``mcol_row.v``,
+  ``mcol_row.spef`` and an SDC for each mode and corner) and reads them
+  back. The tile's views are release 1.1's (tile GDS 1f012df1...).
+- Timing at the ports, from the read-back of the ECO row's views at commit
+  24d7d98 against the row's of release 1.1:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - ``func``, stand-alone SDC
+       - Release 1.1 row
+       - ECO row
+     * - Setup, slow corner
+       - +16.4 ps
+       - +7.5 ps
+     * - Hold, fast corner
+       - +10.4 ps
+       - +5.1 ps (``scan_in[106]`` to tile 4)
+     * - Setup from inputs, slow corner
+       - +18.2 ps
+       - +36.4 ps
+     * - Setup to outputs, slow corner
+       - +93.2 ps
+       - +73.5 ps
+
+  The clock check reads the row's insertion at 504.5 ps (504.2 ps in
+  release 1.1) and its skew at 82.1 ps, as before.
 
 Open items
 ----------
