@@ -1,22 +1,28 @@
 # power and static drop of the three workloads, at the tile and the row, on the layouts in build/
 
-POWER_DIR = build/power
+POWER_DIR ?= build/power
 POWER_TILE_DIR ?= build/mcol_tile
 POWER_ROW_DIR ?= build/mcol_row
+POWER_BUMPS ?= $(POWER_ROW_DIR)/bumps.toml
 POWER_RUNS = workload idle two_tiles
 POWER_OPENROAD ?= openroad -no_splash -no_init -exit -threads 4
 POWER_STA ?= sta -no_init -no_splash -exit -threads 1
 
 -include tools/power.mk
 
+# the bench's sources: the frozen design's own, or a patched copy (its folder with a trailing slash) and its design file
+POWER_SOURCE_PREFIX ?=
+POWER_DESIGN ?= designs/mcol_row.json
+
 # The layouts are taken as they stand and never rebuilt from here: they are named in the stamp's recipe,
 # not as prerequisites, so no rule of the flow can start. The stamp changes only with their content.
 POWER_LAYOUT = $(addprefix $(POWER_TILE_DIR)/,final.v final.spef final.def mcol_tile.lef mcol_tile_typical.lib) \
-  $(addprefix $(POWER_ROW_DIR)/,final.v final.spef final.def bumps.toml)
+  $(addprefix $(POWER_ROW_DIR)/,final.v final.spef final.def) $(POWER_BUMPS)
 
-POWER_BENCH_SOURCES = rtl/mcol_pkg.sv rtl/row/mcol_row_pkg.sv $(shell python3 -c 'import json; \
-  print(" ".join(json.load(open("designs/mcol_row.json"))["bench"]["files"]))')
-POWER_SIM_SOURCES = -Itb $(POWER_BENCH_SOURCES) tests/scan/scan_cells.sv $(CHECK_SIM_CELLS) models/fakeram_256x64.sv \
+POWER_BENCH_SOURCES = $(POWER_SOURCE_PREFIX)rtl/mcol_pkg.sv $(POWER_SOURCE_PREFIX)rtl/row/mcol_row_pkg.sv $(shell python3 -c 'import json; \
+  print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"]["files"]))')
+POWER_SIM_SOURCES = -I$(POWER_SOURCE_PREFIX)tb $(POWER_BENCH_SOURCES) tests/scan/scan_cells.sv $(CHECK_SIM_CELLS) \
+  $(POWER_SOURCE_PREFIX)models/fakeram_256x64.sv \
   $(POWER_TILE_DIR)/final.v $(POWER_ROW_DIR)/final.v power/power_activity.sv
 
 # the SRAM's power when read in every cycle, an estimate
@@ -28,7 +34,11 @@ POWER_CASES = workload:workload:1:full workload_125:workload:1.25:full idle:idle
 .PHONY: power power-activity power-analysis power-ir
 .PRECIOUS: $(POWER_DIR)/activity/%.vcd
 
-power: $(POWER_DIR)/summary.txt doc/images/mcol_row_ir.png
+# drop map of the row at 1.25 times full load
+POWER_MAP ?= doc/images/mcol_row_ir.png
+POWER_MAP_CASE = workload_125
+
+power: $(POWER_DIR)/summary.txt $(POWER_MAP)
 power-analysis: $(POWER_DIR)/power.stamp
 power-ir: $(POWER_DIR)/ir/tile.log
 
@@ -40,10 +50,10 @@ $(POWER_DIR)/layout.stamp: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # value changes of each run's window, on the routed netlists
-$(POWER_DIR)/activity/%.vcd: $(POWER_DIR)/layout.stamp power/activity.py power/power_activity.sv designs/mcol_row.json \
+$(POWER_DIR)/activity/%.vcd: $(POWER_DIR)/layout.stamp power/activity.py power/power_activity.sv $(POWER_DESIGN) \
 		$(POWER_BENCH_SOURCES) $(CHECK_SIM_CELLS)
 	@mkdir -p $(@D)
-	python3 power/activity.py --sim "$(POWER_ACTIVITY_SIM) $(POWER_SIM_SOURCES)" --run $* --vcd $@
+	python3 power/activity.py --design $(POWER_DESIGN) --sim "$(POWER_ACTIVITY_SIM) $(POWER_SIM_SOURCES)" --run $* --vcd $@
 
 # standard-cell power of each window, for the row's own logic and for each tile alone, four sessions at a time
 POWER_ENV = ACTIVITY_DIR=$(POWER_DIR)/activity RUNS="$(POWER_RUNS)" SCOPE=power_activity/bench/dut
@@ -74,7 +84,7 @@ POWER_IR_ENV = POWER_DIR=$(POWER_DIR) CASES="$(POWER_CASES)" SRAM_MW=$(POWER_SRA
 
 $(POWER_DIR)/ir/row.log: $(POWER_DIR)/power.stamp power/ir.tcl flow/libraries.tcl
 	@mkdir -p $(@D)
-	LEVEL=row DEF=$(POWER_ROW_DIR)/final.def TILE_LEF=$(POWER_TILE_DIR)/mcol_tile.lef BUMPS=$(POWER_ROW_DIR)/bumps.toml \
+	LEVEL=row DEF=$(POWER_ROW_DIR)/final.def TILE_LEF=$(POWER_TILE_DIR)/mcol_tile.lef BUMPS=$(POWER_BUMPS) \
 	  $(POWER_IR_ENV) $(POWER_OPENROAD) power/ir.tcl > $@.new 2>&1 || { grep "IR ERROR\|ERROR" $@.new; tail -5 $@.new; exit 1; }
 	@mv $@.new $@
 
@@ -93,10 +103,7 @@ $(POWER_DIR)/summary.txt: $(POWER_DIR)/ir/tile.log power/summary.py
 	  --limit $(POWER_DROP_LIMITS) --out $@.new || { mv -f $@.new $@.failed 2>/dev/null; echo "FAIL power: see $@.failed"; exit 1; }
 	@mv $@.new $@
 
-# drop map of the row at 1.25 times full load
-POWER_MAP_CASE = workload_125
-
-doc/images/mcol_row_ir.png: $(POWER_DIR)/ir/row.log power/drop_map.py
+$(POWER_MAP): $(POWER_DIR)/ir/row.log power/drop_map.py
 	python3 power/drop_map.py --log $(POWER_DIR)/ir/row.log --case $(POWER_MAP_CASE) \
 	  --vdd $(POWER_DIR)/ir/row.$(POWER_MAP_CASE).VDD.voltage.csv --vss $(POWER_DIR)/ir/row.$(POWER_MAP_CASE).VSS.voltage.csv \
 	  --outline $(POWER_DIR)/ir/outline.txt \

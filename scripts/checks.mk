@@ -1,12 +1,17 @@
 # the project's own checks of targets that the sign-off command does not measure
 
-CHECKS_DIR = build/checks
+CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 3
 CHECK_PNR ?= $(PNR) -threads $(CHECK_THREADS)
 CHECK_ASAP7 = $(FLOW_HOME)/platforms/asap7
 CHECK_CELL_LEFS = $(foreach vt,R L SL,$(CHECK_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_TILE_LEF ?= build/mcol_tile/mcol_tile.lef
 CHECK_TILE_LIB ?= build/mcol_tile/mcol_tile_slow.lib
+
+# The sources under test: the frozen design's own, or a patched copy (its folder with a trailing slash) and
+# the design file that names the copy's files.
+CHECK_SOURCE_PREFIX ?=
+CHECK_DESIGN ?= designs/mcol_row.json
 
 -include tools/checks.mk
 
@@ -63,9 +68,9 @@ check-vt:
 # scan shift through every chain of the stitched netlists
 CHECK_SCAN_CYCLES ?= 1000
 CHECK_SIM_CELLS = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SIMPLE,$(CHECKS_DIR)/cells/$(group)_$(vt).v))
-CHECK_TILE_CHAINS = $(shell sed -n 's/.*TILE_SCAN_CHAINS *= *\([0-9]*\).*/\1/p' rtl/mcol_pkg.sv)
-CHECK_ROW_CHAINS = $(shell echo $$(( $(shell sed -n 's/.*\<TILES *= *\([0-9]*\).*/\1/p' rtl/mcol_pkg.sv) * $(CHECK_TILE_CHAINS) \
-  + $(shell sed -n 's/.*ROW_SCAN_CHAINS *= *\([0-9]*\).*/\1/p' rtl/mcol_pkg.sv) )))
+CHECK_TILE_CHAINS = $(shell sed -n 's/.*TILE_SCAN_CHAINS *= *\([0-9]*\).*/\1/p' $(CHECK_SOURCE_PREFIX)rtl/mcol_pkg.sv)
+CHECK_ROW_CHAINS = $(shell echo $$(( $(shell sed -n 's/.*\<TILES *= *\([0-9]*\).*/\1/p' $(CHECK_SOURCE_PREFIX)rtl/mcol_pkg.sv) * $(CHECK_TILE_CHAINS) \
+  + $(shell sed -n 's/.*ROW_SCAN_CHAINS *= *\([0-9]*\).*/\1/p' $(CHECK_SOURCE_PREFIX)rtl/mcol_pkg.sv) )))
 
 # run-time copies of the kit's gate models under each flavour's cell names
 $(CHECKS_DIR)/cells/%_R.v:
@@ -91,33 +96,36 @@ check-scan-tile: $(CHECK_SIM_CELLS)
 	$(call scan_check,mcol_tile,$(CHECK_TILE_CHAINS),$(CHECK_TILE_NETLIST))
 check-scan-row: $(CHECK_SIM_CELLS)
 	$(check_row_netlist)
-	$(call scan_check,mcol_row,$(CHECK_ROW_CHAINS),models/fakeram_256x64.sv $(CHECK_TILE_NETLIST) $(CHECK_ROW_NETLIST),$(call check_sim_define,SCAN_ROW))
+	$(call scan_check,mcol_row,$(CHECK_ROW_CHAINS),$(CHECK_SOURCE_PREFIX)models/fakeram_256x64.sv $(CHECK_TILE_NETLIST) $(CHECK_ROW_NETLIST),$(call check_sim_define,SCAN_ROW))
 
 # four-state runs of the row RTL; the clock gate wrapper instantiates the kit's gate cell
-CHECK_RTL_SOURCES = $(shell python3 -c 'import json; d = json.load(open("designs/mcol_row.json")); \
+CHECK_RTL_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); \
   print(" ".join(d["files"] + [m["model"] for m in d["macros"] if m.get("model")]))') \
   $(wildcard $(CHECK_ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
 
-CHECK_HARNESS = tb/mcol_axi_master.sv tb/mcol_stream_source.sv tb/mcol_stream_sink.sv tb/mcol_column_model.sv tb/mcol_row_harness.sv
+CHECK_HARNESS = $(addprefix $(CHECK_SOURCE_PREFIX)tb/,mcol_axi_master.sv mcol_stream_source.sv mcol_stream_sink.sv \
+  mcol_column_model.sv mcol_row_harness.sv)
+CHECK_MODEL_SOURCES = $(CHECK_SOURCE_PREFIX)model/mcol_model_pkg.sv $(CHECK_SOURCE_PREFIX)tb/mcol_tb_pkg.sv
 
 check-reset-x:
 	@mkdir -p $(CHECKS_DIR)/reset_x
-	@$(RESET_SIM) $(CHECK_RTL_SOURCES) model/mcol_model_pkg.sv tb/mcol_tb_pkg.sv $(CHECK_HARNESS) tests/reset_x/reset_x_tb.sv > $(CHECKS_DIR)/reset_x/sim.log 2>&1; \
+	@$(RESET_SIM) $(CHECK_RTL_SOURCES) $(CHECK_MODEL_SOURCES) $(CHECK_HARNESS) tests/reset_x/reset_x_tb.sv > $(CHECKS_DIR)/reset_x/sim.log 2>&1; \
 	python3 scripts/check_reset_x.py --log $(CHECKS_DIR)/reset_x/sim.log --status $$?
 
 check-stall:
 	@mkdir -p $(CHECKS_DIR)/stall
-	@$(STALL_SIM) $(CHECK_RTL_SOURCES) model/mcol_model_pkg.sv tb/mcol_tb_pkg.sv $(CHECK_HARNESS) tests/stall/stall_latency_tb.sv > $(CHECKS_DIR)/stall/sim.log 2>&1; \
+	@$(STALL_SIM) $(CHECK_RTL_SOURCES) $(CHECK_MODEL_SOURCES) $(CHECK_HARNESS) tests/stall/stall_latency_tb.sv > $(CHECKS_DIR)/stall/sim.log 2>&1; \
 	python3 scripts/check_stall_latency.py --log $(CHECKS_DIR)/stall/sim.log --status $$?
 
 # idle and two-tile power against the workload, from the testbench's activity on the netlists
-CHECK_BENCH_SOURCES = rtl/mcol_pkg.sv rtl/row/mcol_row_pkg.sv $(shell python3 -c 'import json; \
-  print(" ".join(json.load(open("designs/mcol_row.json"))["bench"]["files"]))')
+CHECK_BENCH_SOURCES = $(CHECK_SOURCE_PREFIX)rtl/mcol_pkg.sv $(CHECK_SOURCE_PREFIX)rtl/row/mcol_row_pkg.sv $(shell python3 -c 'import json; \
+  print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
 
 check-power: $(CHECK_SIM_CELLS)
 	$(check_row_netlist)
-	@python3 scripts/check_power_ratio.py --dir $(CHECKS_DIR)/power --pnr "$(CHECK_PNR)" \
-	  --sim "$(POWER_SIM) -Itb $(CHECK_BENCH_SOURCES) tests/scan/scan_cells.sv $(CHECK_SIM_CELLS) models/fakeram_256x64.sv \
+	@python3 scripts/check_power_ratio.py --dir $(CHECKS_DIR)/power --design $(CHECK_DESIGN) --pnr "$(CHECK_PNR)" \
+	  --sim "$(POWER_SIM) -I$(CHECK_SOURCE_PREFIX)tb $(CHECK_BENCH_SOURCES) tests/scan/scan_cells.sv $(CHECK_SIM_CELLS) \
+	    $(CHECK_SOURCE_PREFIX)models/fakeram_256x64.sv \
 	    $(CHECK_TILE_NETLIST) $(CHECK_ROW_NETLIST) power/power_activity.sv" \
 	  --row-netlist $(CHECK_ROW_NETLIST) --row-spef $(CHECK_ROW_SPEF) --tile-netlist $(CHECK_TILE_NETLIST) --tile-spef $(CHECK_TILE_SPEF)
 
