@@ -8,7 +8,8 @@ ECO_DESIGN = $(ECO_SOURCE)/designs/mcol_row.json
 ECO_CHECK_ROW_DIR ?= $(ECO_DIR)
 
 # The floorplan check reads the finished database, which holds every cell that the ECO added, its repairs
-# included. Fillers are left out of its utilization, so the figure compares with the base row's placed one.
+# included. Fillers are left out of the utilization, but the clock tree and the repairs count, so the strip
+# figure is higher than the one that the base row's check gives after placement.
 ECO_FLOORPLAN_ODB ?= $(ECO_CHECK_ROW_DIR)/final.odb
 
 ECO_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_SOURCE_PREFIX=$(ECO_SOURCE)/ CHECK_DESIGN=$(ECO_DESIGN) \
@@ -76,8 +77,9 @@ eco-floorplan-check: eco-check-inputs
 	@DESIGN=mcol_row ODB=$(ECO_FLOORPLAN_ODB) TILE_LEF=$(TILE_LEF) SETTINGS=$(ECO_SETTINGS) \
 	  $(PNR) scripts/check_floorplan.tcl > $(ECO_CHECKS_DIR)/floorplan/check.log 2>&1; \
 	status=$$?; \
-	grep -h "^PASS\|^FAIL\|^PENDING" $(ECO_CHECKS_DIR)/floorplan/check.log || { echo "FAIL floorplan: no result"; status=1; }; \
-	grep -h "^floorplan check of" $(ECO_CHECKS_DIR)/floorplan/check.log || status=1; \
+	grep -h "^PASS\|^FAIL\|^PENDING\|^floorplan check of" $(ECO_CHECKS_DIR)/floorplan/check.log; \
+	grep -q "^floorplan check of" $(ECO_CHECKS_DIR)/floorplan/check.log \
+	  || { echo "FAIL floorplan: no result, see $(ECO_CHECKS_DIR)/floorplan/check.log"; status=1; }; \
 	exit $$status
 
 # make power on the ECO row, into a folder of its own
