@@ -209,8 +209,8 @@ Results
 -------
 
 The figures are those of run E6 of the run record *Functional ECO of the
-counters*, which ``make eco-final`` built from commit 3b62823, with the row's
-``8_eco`` database rebuilt from the same commit.
+counters*, which ``make eco-final`` built from commit 24d7d98, on the row's
+``8_eco`` database rebuilt from the same commit with release 1.1's hashes.
 
 .. list-table::
    :header-rows: 1
@@ -225,18 +225,18 @@ counters*, which ``make eco-final`` built from commit 3b62823, with the row's
    * - Nets routed again, router markers
      - 
      - 1,473, 0
-   * - Worst setup slack, slow corner
+   * - Worst setup slack, slow corner, the ECO stage's extraction
      - +29.6 ps
-     - +4.8 ps (``stall_count[0]``, through new cells)
-   * - Worst hold slack, fast corner
+     - +6.8 ps (``stall_count[0]``, through new cells)
+   * - Worst hold slack, fast corner, the ECO stage's extraction
      - +9.9 ps
      - +9.9 ps
-   * - Endpoints through the new cells under 30 ps
+   * - Endpoints under 30 ps
      - 
-     - 8, all counter flops, least +4.8 ps
+     - 7, all counter flops through new cells
    * - Other endpoints worse by over 1 ps
      - 
-     - 1,911, least +31.0 ps setup and +19.7 ps hold
-   * - Scan chain of the new flops
+     - 1,838, least +31.0 ps setup and +18.4 ps hold
+   * - Row chain 195, which ends with the new flops
      - 375 flops
-     - 381 flops (row chain 195)
+     - 381 flops

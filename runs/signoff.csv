@@ -19,6 +19,26 @@ mcol_row,setup_slack_ns,0.034009
 mcol_row,synth_cells,17767
 mcol_row,timed_endpoints,26252
 mcol_row,wire_length_um,282799
+mcol_row_eco1,bench_accesses_per_cycle,32
+mcol_row_eco1,bench_idle_end_ns,1087.1
+mcol_row_eco1,bench_idle_start_ns,521.3
+mcol_row_eco1,bench_two_tiles_accesses_per_cycle,8
+mcol_row_eco1,bench_two_tiles_end_ns,1135.3
+mcol_row_eco1,bench_two_tiles_start_ns,946.7
+mcol_row_eco1,bench_workload_end_ns,1465.7
+mcol_row_eco1,bench_workload_start_ns,1103.5
+mcol_row_eco1,cell_area_um2,4585.89
+mcol_row_eco1,core_area_um2,75617.2
+mcol_row_eco1,die_area_um2,76352.5
+mcol_row_eco1,excepted_endpoints,0
+mcol_row_eco1,exceptions,3
+mcol_row_eco1,hold_slack_ns,0.005635
+mcol_row_eco1,period_ns,0.943
+mcol_row_eco1,power_mw,38.7894
+mcol_row_eco1,setup_slack_ns,0.033502
+mcol_row_eco1,synth_cells,18211
+mcol_row_eco1,timed_endpoints,26276
+mcol_row_eco1,wire_length_um,293169
 mcol_tile,bench_accesses_per_cycle,32
 mcol_tile,bench_idle_end_ns,1087.1
 mcol_tile,bench_idle_start_ns,521.3
