@@ -98,3 +98,10 @@ eco-frozen: $(ECO_DIR)/eco_3_route.odb
 	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS)
 eco-frozen-check: $(ECO_DIR)/eco_3_route.odb
 	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --check
+
+# pictures of the ECO row with the new cells marked, drawn by KLayout from the final DEF
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final.def $(ECO_DIR)/eco_3_route.odb
+	@mkdir -p doc/images
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO_DIR)/final.def --lef $(CELL_LEFS) $(TILE_LEF) $(ASAP7)/lef/fakeram_256x64.lef \
+	  --added $(ECO_DIR)/eco_patch.added --image doc/images/mcol_row_eco1.png --close-image doc/images/mcol_row_eco1_cells.png

@@ -538,6 +538,9 @@ foreach inst [$block getInsts] {
         lappend through [$inst getName]
     }
 }
+set channel [open $out_dir/eco_patch.added w]
+puts $channel [join [lsort $through] \n]
+close $channel
 set channel [open $out_dir/eco_patch.paths.rpt w]
 close $channel
 foreach corner {slow fast} {
