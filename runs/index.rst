@@ -318,3 +318,30 @@ and the fix that followed.
      - 0
      - 4,783.2, 4,521.9
      - Release 1.1
+   * - functional ECO E1, E2
+     - ECO stage, stopped
+     - -435.4, -93.2 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - Functional ECO of the counters
+   * - functional ECO E3, E4
+     - ECO and final
+     - -82.3, -51.7
+     -
+     - +9.9
+     - 0
+     - 0
+     -
+     - Functional ECO of the counters
+   * - functional ECO E5, E6
+     - ECO, final and sign-off
+     - +4.8, +6.8 (ECO stage); +33.5 sign-off (E6)
+     - 0
+     - +9.9; +5.6 sign-off (E6)
+     - 0
+     - 0
+     - 4,585.9 (E6)
+     - Functional ECO of the counters
