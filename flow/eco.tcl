@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/eco_common.tcl
 
 set report $out_dir/eco.rpt
 file delete $report $out_dir/eco.drc.rpt
@@ -51,33 +52,9 @@ if {$limits == 0 && [dict get $before setup] >= $eco_setup_margin && [hold_worst
     exit
 }
 
-# state of every cell and the pins of every net before the repair
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-proc net_pins {net} {
-    set pins [lmap term [$net getITerms] { $term getName }]
-    lsort [concat $pins [lmap term [$net getBTerms] { $term getName }]]
-}
 set block [ord::get_db_block]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [cell_state $inst]
-}
-proc unrouted_nets {} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-            lappend nets [$net getName]
-        }
-    }
-    return $nets
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
-}
-set unrouted_before [unrouted_nets]
+set state [layout_state]
+set cells_before [dict get $state cells]
 
 # Each repair runs only where its own figure misses, because hold repair also pads endpoints that meet the
 # margin narrowly. That costs setup and reroutes nets that need no change.
@@ -109,71 +86,13 @@ foreach inst $held {
 }
 check_placement
 
-# changed cells
-set changed [dict create]
-set counts [dict create added 0 resized 0 moved 0 removed 0]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        dict incr counts added
-    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-        dict incr counts resized
-    } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
-        dict incr counts moved
-    } else {
-        continue
-    }
-    dict set changed $name 1
-}
-dict for {name state} $cells_before {
-    if {[$block findInst $name] eq "NULL"} {
-        dict incr counts removed
-    }
-}
-
-# every net whose pins changed or moved is routed again
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    foreach term [$net getITerms] {
-        if {$touched} break
-        set touched [dict exists $changed [[$term getInst] getName]]
-    }
-    if {$touched} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+set change [changed_cells $state]
+set counts [dict get $change counts]
+clear_touched_wires $state [dict get $change changed]
 global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
-
-set rerouted {}
-foreach name [unrouted_nets] {
-    if {$name ni $unrouted_before} {
-        lappend rerouted $name
-    }
-}
-
-# The router can stop on a pin that lost its access next to a new cell, on a net that was not touched
-# (DRT-1231). The wires of the nets named in the message are then removed too and the route is run once more.
-if {[catch {detailed_route -output_drc $out_dir/eco.drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    foreach pin [regexp -all -inline {[^\s]+/[^\s/]+} $message] {
-        set term [$block findITerm $pin]
-        if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
-            odb::dbWire_destroy [[$term getNet] getWire]
-            lappend rerouted [[$term getNet] getName]
-        }
-    }
-    detailed_route -output_drc $out_dir/eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
-}
-set markers 0
-if {[file exists $out_dir/eco.drc.rpt]} {
-    set channel [open $out_dir/eco.drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $channel]]
-    close $channel
-}
+set rerouted [rerouted_nets $state]
+lassign [route_touched_nets $out_dir/eco.drc.rpt] retried markers
+lappend rerouted {*}$retried
 
 save_stage 8_eco
 

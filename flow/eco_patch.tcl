@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/eco_common.tcl
 
 set report $out_dir/eco_patch.rpt
 file delete $report $out_dir/eco_patch.drc.rpt
@@ -35,31 +36,9 @@ proc timing_line {label} {
 set start_slacks [endpoint_slacks]
 timing_line start
 
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-proc net_pins {net} {
-    set pins [lmap term [$net getITerms] { $term getName }]
-    lsort [concat $pins [lmap term [$net getBTerms] { $term getName }]]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [cell_state $inst]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
-}
-proc unrouted_nets {} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-            lappend nets [$net getName]
-        }
-    }
-    return $nets
-}
-set unrouted_before [unrouted_nets]
+set state [layout_state]
+set cells_before [dict get $state cells]
+set pins_before [dict get $state pins]
 
 # The database keeps the netlist's escaped brackets in a name; a bare bracket reads as a bus bit in DEF.
 proc database_name {name} {
@@ -442,51 +421,15 @@ foreach inst $fixed_cells {
 timing_line repaired
 
 # changed cells and the nets to route again
-set counts [dict create added 0 resized 0 moved 0 removed [llength $removed]]
-set moved_cells {}
-set changed [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        dict incr counts added
-    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-        dict incr counts resized
-    } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
-        dict incr counts moved
-        lappend moved_cells "$name [dict get $cells_before $name] -> [cell_state $inst]"
-    } else {
-        continue
-    }
-    dict set changed $name 1
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    foreach term [$net getITerms] {
-        if {$touched} break
-        set touched [dict exists $changed [[$term getInst] getName]]
-    }
-    if {$touched} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+set change [changed_cells $state]
+set counts [dict get $change counts]
+clear_touched_wires $state [dict get $change changed]
 global_route -end_incremental -congestion_report_file $out_dir/eco_patch.congestion.rpt
 save_stage eco_2_grt
-set rerouted {}
-foreach name [unrouted_nets] {
-    if {$name ni $unrouted_before} {
-        lappend rerouted $name
-    }
-}
+set rerouted [rerouted_nets $state]
 
-detailed_route -output_drc $out_dir/eco_patch.drc.rpt -droute_end_iter $route_iterations -verbose 1
-set markers 0
-if {[file exists $out_dir/eco_patch.drc.rpt]} {
-    set channel [open $out_dir/eco_patch.drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $channel]]
-    close $channel
-}
+lassign [route_touched_nets $out_dir/eco_patch.drc.rpt] retried markers
+lappend rerouted {*}$retried
 save_stage eco_3_route
 
 report_line $report [format "%s eco: cells %d added, %d resized, %d moved, %d removed; %d nets rerouted; %d router markers" \
@@ -496,7 +439,7 @@ set channel [open $out_dir/eco_patch.removed w]
 puts $channel [join [lsort $removed] \n]
 close $channel
 set channel [open $out_dir/eco_patch.moved w]
-puts $channel [join $moved_cells \n]
+puts $channel [join [dict get $change moved] \n]
 close $channel
 
 # endpoints against the start, on extracted wires
