@@ -548,8 +548,8 @@ differs only in the register map and inside the outline:
   ``mcol_row.lef``, ``mcol_row_<corner>.lib``, ``mcol_row.v``,
   ``mcol_row.spef`` and an SDC for each mode and corner) and reads them
   back. The tile's views are release 1.1's (tile GDS 1f012df1...).
-- Timing at the ports, from the read-back of the ECO row's views at commit
-  24d7d98 against the row's of release 1.1:
+- Timing at the ports, from the read-back of the ECO row's views in the
+  release build of commit ed9a4b7 against the row's of release 1.1:
 
   .. list-table::
      :header-rows: 1

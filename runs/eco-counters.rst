@@ -134,6 +134,26 @@ The repaired line's -15.9 ps is a start path (``drain_ready`` to a drain
 clock gate) read on placement estimates, where the start's own parasitics
 give it +29.6 ps. Repair could not touch it, and it needed nothing.
 
+Sign-off of E6 (``signoff run --record``, which wrote the ECO row's rows of
+``runs/signoff.csv``) passed every check::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS mcol_row_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Mutants on the patched design: 28 of 30 caught and 19 of 20 in control
+logic, as on the release 1.1 row. The survivors are the release 1.1 row's
+(6, 10 and control 99), which the run record *Mutants at both levels*
+explains. The one mutant drawn in the new counter logic
+(``stall_added[19]`` stuck at 0) was caught by the ``reset`` run, which now
+holds the counter cases. These figures are from a run of the lock, design,
+bench, coverage and mutant checks on the patch of commit 7c5fad6, which no
+later commit changes; the release build's sign-off caught 28 of 30 and 19
+of 20 again.
+
 Endpoints before and after
 --------------------------
 

@@ -345,3 +345,12 @@ and the fix that followed.
      - 0
      - 4,585.9 (E6)
      - Functional ECO of the counters
+   * - release build 1.2, tile, row and ECO row E6
+     - sign-off and ``--release``
+     - +22.0, +34.0, +33.5
+     - 0
+     - +7.0, +5.2, +5.6
+     - 0
+     - 0
+     - 4,783.2, 4,521.9, 4,585.9
+     - Release 1.2
