@@ -135,7 +135,15 @@ row).
 signoff run --release
 ---------------------
 
-RELEASE_SECTION
+The three runs, one after the other in a clone of ed9a4b7 beside the locked
+limits, with ``build/`` linked to the release build, took 54 min together::
+
+   SIGNOFF PASS mcol_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mcol_row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mcol_row_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lock check passed in each, and the record check found each
+configuration's figures within its bounds of ``runs/signoff.csv``.
 
 CI
 --
