@@ -188,3 +188,7 @@ What was not done
 - No start cell is resized in place; the plan allows it where the new size
   fits, and no path needed it.
 - The 80 ps repair margin rests on runs E3 and E4 only.
+- In E5 sign-off's routing check passed while 18 nets lacked part of their
+  wires; only the parasitics check showed them.
+- The reset-from-X check looks at control outputs only, so the new
+  ``STATUS`` bits are judged after reset by the bench's reads alone.
