@@ -55,21 +55,10 @@ eco-check-vt: eco-check-inputs
 eco-check-power: eco-check-inputs
 	@$(ECO_SUBMAKE) check-power $(ECO_CHECK_VARS)
 
-# clock insertion, skew, slew and the AXI gate, with the row's limits, in both modes at every corner
+# clock insertion, skew, slew and the AXI gate, with the row's limits, in both modes at every corner; the
+# reports go beside the ECO row's layout
 eco-clock-check: eco-check-inputs
-	@mkdir -p $(ECO_CHECKS_DIR)/clock
-	@rm -f $(ECO_CHECKS_DIR)/clock/clock_check.rpt
-	@status=0; \
-	for mode in func shift; do for corner in $(CLOCK_CORNERS); do \
-	  DESIGN=mcol_row OUT_DIR=$(ECO_CHECK_ROW_DIR) THREADS=$(LAYOUT_THREADS) CORNER=$$corner MODE=$$mode \
-	    SDC=$$(if [ $$mode = func ]; then echo $(ROW_SDC); else echo constraints/mcol_row_shift.sdc; fi) \
-	    REPORT=$(ECO_CHECKS_DIR)/clock/clock_check.rpt INSERTION_LIMIT=$(ROW_INSERTION_LIMIT) SKEW_LIMIT=$(ROW_SKEW_LIMIT) \
-	    SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) TILE_LEF=$(TILE_LEF) SETTINGS=$(ECO_SETTINGS) \
-	    $(PNR) scripts/check_clock.tcl > $(ECO_CHECKS_DIR)/clock/$${mode}_$${corner}.log 2>&1 \
-	    || { status=1; echo "FAIL clock check of $(ECO_NAME) in $$mode at $$corner, see $(ECO_CHECKS_DIR)/clock/$${mode}_$${corner}.log"; }; \
-	done; done; \
-	cat $(ECO_CHECKS_DIR)/clock/clock_check.rpt 2>/dev/null || { echo "FAIL clock check of $(ECO_NAME): no report"; status=1; }; \
-	exit $$status
+	$(call clock_check,mcol_row,$(ECO_CHECK_ROW_DIR),$(ROW_INSERTION_LIMIT),$(ROW_SKEW_LIMIT),$(ROW_SDC))
 
 # floorplan, pin, layer and scan chain targets, with the row's settings and the ECO's
 eco-floorplan-check: eco-check-inputs

@@ -232,7 +232,8 @@ define clock_check
 	    $(PNR) scripts/check_clock.tcl > $(2)/clock_check_$${mode}_$${corner}.log 2>&1 \
 	    || { status=1; echo "clock check of $(1) failed in $$mode at $$corner"; tail -3 $(2)/clock_check_$${mode}_$${corner}.log; }; \
 	done; done; \
-	cat $(2)/clock_check.rpt; exit $$status
+	cat $(2)/clock_check.rpt 2>/dev/null || { echo "FAIL clock check of $(1): no report"; status=1; }; \
+	exit $$status
 endef
 
 clock-check: tile-clock-check row-clock-check
