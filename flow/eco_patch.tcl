@@ -275,9 +275,9 @@ foreach endpoint [dict get $patch endpoints] {
         error "eco: output port [dict get $endpoint port] changes, which this stage does not rebuild"
     }
     set name [expr {[dict exists $endpoint register] ? [dict get $endpoint register] : [dict get $endpoint instance]}]
-    set inst [lookup_inst $name]
+    set inst [find_inst $name]
     if {[lsearch -exact $new_registers $inst] >= 0} continue
-    set term [[find_inst $name] findITerm [dict get $endpoint pin]]
+    set term [$inst findITerm [dict get $endpoint pin]]
     if {[$term getNet] ne "NULL"} {
         lappend orphans [[$term getNet] getName]
         $term disconnect
