@@ -151,3 +151,14 @@ CI
 ``bash .ci/run`` passed in a fresh clone of commit ed9a4b7 with an empty
 ``HOME``: 11 passed, 0 failed, in 538 s, the ECO's source, lock, design and
 bench checks among them (``eco-source`` 1 s, ``eco-bench`` 51 s).
+
+Later commits
+-------------
+
+Commits f8f7a5c and 4243122 let the ECO row's clock check call the flow's
+own clock check procedure, which now also fails when no report is written,
+and look up each changed endpoint once in the ECO stage. Both levels and
+the ECO were rebuilt after them with every final DEF and GDS unchanged (row
+DEF e2e4e4de..., tile GDS 1f012df1..., ECO DEF 357c6541...), the base and
+ECO clock reports are identical, and ``bash .ci/run`` passed again at
+4243122 with an empty ``HOME`` (11 passed, 0 failed, 536 s).
