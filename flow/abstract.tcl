@@ -9,6 +9,46 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }
 
+# The writer closes the band's layer over the whole block as well. Its obstruction there is redrawn from the
+# band's top edge, so that the level above can route over the band between the straps, which stay as pins.
+if {$corner eq "slow" && [info exists band_height]} {
+    set die [[ord::get_db_block] getDieArea]
+    set band_obstruction [format "     RECT  %g %g %g %g ;" [ord::dbu_to_microns [$die xMin]] \
+        [expr {[ord::dbu_to_microns [$die yMin]] + $band_height}] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+    set source [open $out_dir/$design.lef]
+    set lines [split [read $source] \n]
+    close $source
+    set edited {}
+    set section ""
+    set layer ""
+    set redrawn 0
+    foreach line $lines {
+        if {[regexp {^\s*(OBS|PIN|MACRO)\M} $line -> word]} {
+            set section $word
+        }
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+            lappend edited $line
+            if {$section eq "OBS" && $layer eq $band_layer} {
+                lappend edited $band_obstruction
+                incr redrawn
+            }
+            continue
+        }
+        if {[regexp {^\s*END\M} $line]} {
+            set layer ""
+        }
+        if {$section eq "OBS" && $layer eq $band_layer && [regexp {^\s*(RECT|POLYGON)\M} $line]} continue
+        lappend edited $line
+    }
+    if {$redrawn != 1} {
+        error "the abstract has $redrawn obstruction groups on $band_layer, one expected"
+    }
+    set target [open $out_dir/$design.lef w]
+    puts -nonewline $target [join $edited \n]
+    close $target
+}
+
 # The model is written from a copy of the constraints without set_driving_cell, because the model would
 # otherwise count the clock port's driver into every arc. One corner is loaded, so arcs are not mixed.
 set source [open $::env(SDC)]

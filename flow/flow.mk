@@ -42,7 +42,7 @@ endef
 
 .PHONY: FORCE layout tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-eco tile-final \
 	tile-abstract row-floorplan row-pdn row-gpl row-place row-cts row-grt row-route row-eco row-final row-abstract \
-	layout-pictures tile-check row-check clock-check tile-clock-check row-clock-check
+	layout-pictures tile-check row-check tile-band-check clock-check tile-clock-check row-clock-check
 
 layout: tile-final tile-abstract row-final row-abstract
 tile-floorplan: $(TILE_DIR)/1_floorplan.odb
@@ -212,6 +212,14 @@ tile-check: $(TILE_DIR)/3_gpl.odb
 	DESIGN=mcol_tile ODB=$(TILE_DIR)/3_gpl.odb $(PNR) scripts/check_floorplan.tcl
 row-check: $(ROW_DIR)/4_place.odb
 	DESIGN=mcol_row ODB=$(ROW_DIR)/4_place.odb TILE_LEF=$(TILE_LEF) $(PNR) scripts/check_floorplan.tcl
+
+# the tile's abstract leaves the band open, and the routed tile has nothing but its straps there
+tile_setting = $(shell sed -n 's/^set $(1) //p' flow/mcol_tile.cfg.tcl)
+tile-band-check: $(TILE_LEF) $(TILE_DIR)/final.def
+	TILE_LEF=$(TILE_LEF) DEF=$(TILE_DIR)/final.def BAND_LAYER=$(call tile_setting,band_layer) \
+	  BAND_HEIGHT=$(call tile_setting,band_height) $(PNR) scripts/check_band.tcl > $(TILE_DIR)/band_check.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO\|^read ' $(TILE_DIR)/band_check.log | grep '^  \|^PASS\|^FAIL' \
+	  || { echo "FAIL tile_band: no result"; exit 1; }; exit $$status
 
 # Clock insertion, skew and slew of the final layouts at every corner and mode. Insertion and skew limits are the
 # specification's; the slew limit is the sign-off's for clock pins at the typical corner, held here at every corner.

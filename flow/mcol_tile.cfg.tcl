@@ -27,6 +27,10 @@ set rail_width 0.018
 set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
+# band along the south edge that the row routes over on M6: four strap pitches
+set band_layer M6
+set band_height 21.6
+
 # scan
 set package [read [open [file join $flow_dir .. rtl mcol_pkg.sv]]]
 regexp {TILE_SCAN_CHAINS\s*=\s*(\d+)} $package -> scan_chains

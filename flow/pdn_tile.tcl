@@ -21,4 +21,11 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# The row routes east and west on M6 over the band, so the tile's own nets are kept off M6 there by a routing
+# blockage. It is drawn after the grid, which would otherwise leave out the straps that stand in the band.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $band_layer] \
+    [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [ord::microns_to_dbu $band_height]}]
+
 save_stage 2_pdn
