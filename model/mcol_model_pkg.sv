@@ -50,6 +50,12 @@ package mcol_model_pkg;
   localparam int STATUS_SEQUENCER_BUSY = 2;
   localparam int STATUS_RUNNING = 3;
   localparam int STATUS_START_PENDING = 4;
+  localparam int STATUS_STALL_STOPPED = 5;
+  localparam int STATUS_ACCESS_STOPPED = 6;
+  localparam int STATUS_CYCLE_STOPPED = 7;
+
+  // performance counters stop here
+  localparam logic [31:0] COUNT_STOP = 32'hFFFF_FFFF;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -58,6 +64,12 @@ package mcol_model_pkg;
     bit store;
     logic [15:0] address;
   } access_t;
+
+  // an addition that would pass all ones leaves the counter there
+  function automatic logic [31:0] count_add(logic [31:0] count, longint unsigned increment);
+    longint unsigned sum = longint'(count) + increment;
+    return sum > longint'(COUNT_STOP) ? COUNT_STOP : 32'(sum);
+  endfunction
 
   class descriptor;
     logic [15:0] base;
@@ -144,6 +156,10 @@ package mcol_model_pkg;
     logic [15:0] drain_count;
     logic [7:0] win_addr;
 
+    // CYCLE_COUNT is left out, since its value depends on when it is read
+    logic [31:0] stall_count;
+    logic [31:0] access_count;
+
     function new(int bank_depth);
       depth = bank_depth;
       foreach (sram_known[word]) sram_known[word] = 0;
@@ -163,6 +179,16 @@ package mcol_model_pkg;
       drain_step = '0;
       drain_count = '0;
       win_addr = '0;
+      stall_count = '0;
+      access_count = '0;
+    endfunction
+
+    function void count_stall();
+      stall_count = count_add(stall_count, 1);
+    endfunction
+
+    function void count_access();
+      access_count = count_add(access_count, 1);
     endfunction
 
     function bit in_range(logic [15:0] address);
@@ -245,7 +271,13 @@ package mcol_model_pkg;
       response = mapped(address) ? RESP_OKAY : RESP_SLVERR;
       if (response != RESP_OKAY) return commands;
       case (offset)
-        REG_CTRL: commands = merge('0, data, strobe) & 32'hF;
+        REG_CTRL: begin
+          commands = merge('0, data, strobe) & 32'hF;
+          if (commands[CMD_COUNT_CLEAR]) begin
+            stall_count = '0;
+            access_count = '0;
+          end
+        end
         REG_START_MASK: start_mask = merge(start_mask, data, strobe);
         REG_FILL_BASE: fill_base = 16'(merge(32'(fill_base), data, strobe));
         REG_FILL_STEP: fill_step = 16'(merge(32'(fill_step), data, strobe));
@@ -254,6 +286,8 @@ package mcol_model_pkg;
         REG_DRAIN_STEP: drain_step = 16'(merge(32'(drain_step), data, strobe));
         REG_DRAIN_COUNT: drain_count = 16'(merge(32'(drain_count), data, strobe));
         REG_WIN_ADDR: win_addr = 8'(merge(32'(win_addr), data, strobe));
+        REG_STALL_COUNT: stall_count = merge(stall_count, data, strobe);
+        REG_ACCESS_COUNT: access_count = merge(access_count, data, strobe);
         REG_WIN_LO: staged_low = merge(staged_low, data, strobe);
         REG_WIN_HI: begin
           // a partial high half leaves the word's contents open
@@ -270,7 +304,8 @@ package mcol_model_pkg;
       return commands;
     endfunction
 
-    // expected read; exact is low where the value follows the row's timing
+    // expected read; exact is low where the value follows the row's timing.
+    // The two counters are exact only while nothing counts near a write.
     function logic [31:0] read(logic [7:0] address, output logic [1:0] response, output bit exact);
       logic [7:0] offset = {address[7:2], 2'b00};
       exact = 1;
@@ -287,6 +322,8 @@ package mcol_model_pkg;
         REG_DRAIN_STEP: return 32'(drain_step);
         REG_DRAIN_COUNT: return 32'(drain_count);
         REG_WIN_ADDR: return 32'(win_addr);
+        REG_STALL_COUNT: return stall_count;
+        REG_ACCESS_COUNT: return access_count;
         REG_WIN_LO: begin
           exact = sram_known[win_addr];
           return sram[win_addr][31:0];
@@ -296,7 +333,7 @@ package mcol_model_pkg;
           return sram[win_addr][63:32];
         end
         REG_STATUS, REG_RANGE_STICKY, REG_DROP_STICKY, REG_WAIT_STICKY, REG_STREAM_STICKY,
-        REG_STALL_COUNT, REG_ACCESS_COUNT, REG_CYCLE_COUNT: begin
+        REG_CYCLE_COUNT: begin
           exact = 0;
           return '0;
         end

@@ -123,11 +123,9 @@ module mcol_row_tb;
   longint lane_first_cycle [LANES];
   int stall_run = 0;
   int longest_stall = 0;
-  longint stall_cycles = 0;
   longint stall_total = 0;
 
   // accesses
-  longint accesses = 0;
   longint lane_words = 0;
   longint store_beats = 0;
   bit window_open = 0;
@@ -176,8 +174,6 @@ module mcol_row_tb;
     drain_active = 0;
     aw_queue.delete();
     w_queue.delete();
-    stall_cycles = 0;
-    accesses = 0;
   endfunction
 
   // a START as the row takes it
@@ -244,10 +240,6 @@ module mcol_row_tb;
       drain_run_base = model.drain_base;
       drain_run_step = model.drain_step;
     end
-    if (commands[CMD_COUNT_CLEAR]) begin
-      stall_cycles = 0;
-      accesses = 0;
-    end
   endfunction
 
   function automatic logic [15:0] stream_address(logic [15:0] base, logic [15:0] step, int beat);
@@ -269,7 +261,7 @@ module mcol_row_tb;
         expected = model.read_word(lane / GENERATORS, item.address);
         if (!model.in_range(item.address)) range_expected[lane] = 1;
         else begin
-          accesses++;
+          model.count_access();
           if (window_open) window_accesses++;
         end
         lane_words++;
@@ -310,7 +302,7 @@ module mcol_row_tb;
       item = store_expected[lane].pop_front();
       if (!model.in_range(item.address)) range_expected[lane] = 1;
       else begin
-        accesses++;
+        model.count_access();
         if (window_open) window_accesses++;
       end
       store_beats++;
@@ -487,7 +479,7 @@ module mcol_row_tb;
         if (stall_run > longest_stall) longest_stall = stall_run;
         if (stall_run == STALL_WATCHDOG) fail($sformatf("stall_out high for %0d cycles in a row", STALL_WATCHDOG));
         stall_total++;
-        stall_cycles++;
+        model.count_stall();
         stall_since_start = 1;
         if (!stall_allowed) fail("stall_out high in a conflict-free run");
       end
@@ -765,8 +757,8 @@ module mcol_row_tb;
   endtask
 
   task automatic check_counters();
-    axi_expect(REG_STALL_COUNT, 32'(stall_cycles), "STALL_COUNT");
-    axi_expect(REG_ACCESS_COUNT, 32'(accesses), "ACCESS_COUNT");
+    axi_expect(REG_STALL_COUNT, model.stall_count, "STALL_COUNT");
+    axi_expect(REG_ACCESS_COUNT, model.access_count, "ACCESS_COUNT");
   endtask
 
   // descriptors
@@ -801,8 +793,8 @@ module mcol_row_tb;
 
   initial begin wait (run_started); if (test == "workload") begin test_workload(); run_done = 1; end end
   initial begin wait (run_started); if (test == "conflicts") begin test_conflicts(); run_done = 1; end end
-  initial begin wait (run_started); if (test == "reset") begin test_reset(); run_done = 1; end end
-  initial begin wait (run_started); if (test == "axi") begin test_axi(); run_done = 1; end end
+  initial begin wait (run_started); if (test == "reset") begin test_reset(); begin_run(); test_counter_reset(); run_done = 1; end end
+  initial begin wait (run_started); if (test == "axi") begin test_axi(); begin_run(); test_counter_stop(); begin_run(); test_counter_write(); run_done = 1; end end
   initial begin wait (run_started); if (test == "idle") begin test_idle(); run_done = 1; end end
   initial begin wait (run_started); if (test == "short") begin test_short(); run_done = 1; end end
   initial begin wait (run_started); if (test == "common_start") begin test_common_start(); run_done = 1; end end
