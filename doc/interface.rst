@@ -206,8 +206,9 @@ Registers
      - ``STATUS``
      - RO
      - 0 fill busy; 1 drain busy; 2 sequencer busy; 3 any generator
-       running; 4 start pending. The bits are registered and follow the
-       state one cycle late.
+       running; 4 start pending; 5 ``STALL_COUNT`` stopped; 6
+       ``ACCESS_COUNT`` stopped; 7 ``CYCLE_COUNT`` stopped. The bits are
+       registered and follow the state one cycle late.
    * - 0x10 to 0x2C
      - ``GEN_PTR0`` to ``GEN_PTR7``
      - RW
@@ -257,17 +258,17 @@ Registers
      - 15:0
    * - 0x60
      - ``STALL_COUNT``
-     - RO
-     - Stalled cycles since reset or ``COUNT_CLEAR``
+     - RW
+     - Stalled cycles since reset, ``COUNT_CLEAR`` or the last write
    * - 0x64
      - ``ACCESS_COUNT``
-     - RO
-     - Bank accesses by generators since reset or ``COUNT_CLEAR``. An
-       access to a row out of range is not counted.
+     - RW
+     - Bank accesses by generators since reset, ``COUNT_CLEAR`` or the
+       last write. An access to a row out of range is not counted.
    * - 0x68
      - ``CYCLE_COUNT``
-     - RO
-     - Cycles since reset or ``COUNT_CLEAR``
+     - RW
+     - Cycles since reset, ``COUNT_CLEAR`` or the last write
    * - 0x70
      - ``WIN_ADDR``
      - RW
@@ -286,8 +287,31 @@ Registers
        that a write leaves out keeps the value of the last ``WIN_HI``
        write
 
-Counters wrap at 2^32. Every field that is not listed reads as zero, and
-writes to it are ignored.
+Every field that is not listed reads as zero, and writes to it are ignored.
+
+Performance counters
+--------------------
+
+``STALL_COUNT``, ``ACCESS_COUNT`` and ``CYCLE_COUNT`` stop at 0xFFFFFFFF.
+An addition that would pass it leaves the counter at 0xFFFFFFFF, which
+matters for ``ACCESS_COUNT``, since it adds up to 32 in a cycle. With every
+generator accessing in every cycle, ``ACCESS_COUNT`` stops after 2^27
+cycles (127 ms at 1.06 GHz). ``CYCLE_COUNT`` stops after 2^32 - 1 cycles
+(4.05 s).
+
+``STATUS`` bit 5, 6 or 7 reads 1 while ``STALL_COUNT``, ``ACCESS_COUNT`` or
+``CYCLE_COUNT`` holds 0xFFFFFFFF. Like bits 0 to 4, it follows the counter
+one cycle late, so a read of ``STATUS`` in the cycle in which a counter
+stops may still show 0. After reset or ``COUNT_CLEAR`` the bit reads 0 one
+cycle after the counter.
+
+A write to a counter replaces the bytes that its strobes select and leaves
+the other bytes as they are. It takes effect in the first ``clk`` cycle of
+the write (see the next section). In that cycle the counter takes the merged
+value and that cycle's increment is lost, and counting goes on from the new
+value in the next cycle. A write can start a stopped counter again, and a
+write of 0xFFFFFFFF stops it. ``COUNT_CLEAR`` clears all three counters,
+stopped or not. The write gets an OKAY response.
 
 Events and commands across clocks
 ---------------------------------

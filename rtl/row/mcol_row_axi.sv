@@ -24,7 +24,7 @@ module mcol_row_axi
   output logic [31:0]                 axi_rdata,
   output logic [1:0]                  axi_rresp,
 
-  // read-only registers, from the clk logic
+  // registers of the clk logic
   input  logic [STATUS_BITS-1:0]      status,
   input  logic [31:0]                 range_sticky,
   input  logic [31:0]                 drop_sticky,
@@ -212,6 +212,9 @@ module mcol_row_axi
         write_select[SEL_DROP] <= aw_index == REG_DROP_STICKY;
         write_select[SEL_WAIT] <= aw_index == REG_WAIT_STICKY;
         write_select[SEL_STREAM] <= aw_index == REG_STREAM_STICKY;
+        write_select[SEL_STALL_COUNT] <= aw_index == REG_STALL_COUNT;
+        write_select[SEL_ACCESS_COUNT] <= aw_index == REG_ACCESS_COUNT;
+        write_select[SEL_CYCLE_COUNT] <= aw_index == REG_CYCLE_COUNT;
         write_data <= w_data;
         write_strobe <= w_strb;
       end

@@ -39,7 +39,10 @@ package mcol_row_pkg;
   localparam int SEL_DROP = 2;
   localparam int SEL_WAIT = 3;
   localparam int SEL_STREAM = 4;
-  localparam int SELECTS = 5;
+  localparam int SEL_STALL_COUNT = 5;
+  localparam int SEL_ACCESS_COUNT = 6;
+  localparam int SEL_CYCLE_COUNT = 7;
+  localparam int SELECTS = 8;
 
   // STATUS bits
   localparam int STATUS_FILL_BUSY = 0;
@@ -47,7 +50,10 @@ package mcol_row_pkg;
   localparam int STATUS_SEQUENCER_BUSY = 2;
   localparam int STATUS_RUNNING = 3;
   localparam int STATUS_START_PENDING = 4;
-  localparam int STATUS_BITS = 5;
+  localparam int STATUS_STALL_STOPPED = 5;
+  localparam int STATUS_ACCESS_STOPPED = 6;
+  localparam int STATUS_CYCLE_STOPPED = 7;
+  localparam int STATUS_BITS = 8;
 
   // stream slice buffers, words per tile
   localparam int FILL_DEPTH = 4;
@@ -81,6 +87,13 @@ package mcol_row_pkg;
     input logic [3:0]  strobe
   );
     merge_bytes = (old_value & ~byte_mask(strobe)) | (new_value & byte_mask(strobe));
+  endfunction
+
+  // performance counters stop at all ones
+  function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [5:0] increment);
+    logic [32:0] sum;
+    sum = 33'(count) + 33'(increment);
+    saturating_add = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
   endfunction
 
   function automatic logic out_of_range(input logic [15:0] address);

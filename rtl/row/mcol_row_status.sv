@@ -47,6 +47,9 @@ module mcol_row_status
   logic [5:0]  access_sum;
   logic [5:0]  access_sum_q;
   logic        stalled;
+  logic        stall_preset;
+  logic        access_preset;
+  logic        cycle_preset;
 
   // a write lasts two clk cycles and is acted on in the first
   always_ff @(posedge clk) begin
@@ -64,6 +67,9 @@ module mcol_row_status
   assign fill_start_command = act && write_select[SEL_CTRL] && set_bits[CMD_FILL_START];
   assign drain_start_command = act && write_select[SEL_CTRL] && set_bits[CMD_DRAIN_START];
   assign count_clear = act && write_select[SEL_CTRL] && set_bits[CMD_COUNT_CLEAR];
+  assign stall_preset = act && write_select[SEL_STALL_COUNT];
+  assign access_preset = act && write_select[SEL_ACCESS_COUNT];
+  assign cycle_preset = act && write_select[SEL_CYCLE_COUNT];
 
   // sticky bits: a set in the cycle of a clear wins
   always_ff @(posedge clk) begin
@@ -103,9 +109,13 @@ module mcol_row_status
         access_count <= '0;
         cycle_count <= '0;
       end else begin
-        stall_count <= stall_count + 32'(stalled);
-        access_count <= access_count + 32'(access_sum_q);
-        cycle_count <= cycle_count + 32'd1;
+        // a preset takes the place of that cycle's increment
+        stall_count <= stall_preset ? merge_bytes(stall_count, write_data, write_strobe)
+                                    : saturating_add(stall_count, 6'(stalled));
+        access_count <= access_preset ? merge_bytes(access_count, write_data, write_strobe)
+                                      : saturating_add(access_count, access_sum_q);
+        cycle_count <= cycle_preset ? merge_bytes(cycle_count, write_data, write_strobe)
+                                    : saturating_add(cycle_count, 6'd1);
       end
     end
   end
@@ -120,6 +130,9 @@ module mcol_row_status
       status[STATUS_SEQUENCER_BUSY] <= sequencer_busy;
       status[STATUS_RUNNING] <= |running;
       status[STATUS_START_PENDING] <= start_pending;
+      status[STATUS_STALL_STOPPED] <= &stall_count;
+      status[STATUS_ACCESS_STOPPED] <= &access_count;
+      status[STATUS_CYCLE_STOPPED] <= &cycle_count;
     end
   end
 
