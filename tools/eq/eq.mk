@@ -4,28 +4,33 @@ EQ_BUDGET_S ?= 1500
 EQ_TILE_NETLIST ?= $(SYNTH_DIR)/mcol_tile/synth.v
 EQ_TILE_STAGES ?= $(SYNTH_DIR)/mcol_tile/stages
 EQ_TILE_PLACED ?= build/mcol_tile/3_gpl.odb
+EQ_ROW_NETLIST ?= $(SYNTH_DIR)/mcol_row/synth.v
+EQ_ROW_STAGES ?= $(SYNTH_DIR)/mcol_row/stages
 ASAP7_SS_LIBS = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))
+EQ_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-# the checker refuses links and inputs in its own folder, so it runs in the real folder with its inputs one below
-.PHONY: eq-tile
-eq-tile: $(EQ_TILE_NETLIST)
-	rm -rf $(EQ_DIR)/mcol_tile
-	mkdir -p $(EQ_DIR)/mcol_tile/in
-	$(GATESYN) ref --top mcol_tile $(addprefix --lib ,$(ASAP7_SS_LIBS)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/mcol_tile/in/findings.txt -o $(EQ_DIR)/mcol_tile/in/ref.v $(TILE_SOURCES) \
-	  > $(EQ_DIR)/mcol_tile/ref.log 2>&1 || { tail -20 $(EQ_DIR)/mcol_tile/ref.log; exit 1; }
-	python3 tools/eq/drop_output.py $(EQ_TILE_NETLIST) mcol_tile scan_out > $(EQ_DIR)/mcol_tile/in/net.v
-	for lib in $(ASAP7_SS_LIBS); do case $$lib in \
-	  *.gz) zcat $$lib > $(EQ_DIR)/mcol_tile/in/$$(basename $$lib .gz) ;; \
-	  *) cp $$lib $(EQ_DIR)/mcol_tile/in/ ;; esac; done
-	cp -r $(EQ_TILE_STAGES) $(EQ_DIR)/mcol_tile/in/stages
+# One proof of a level's netlist against its RTL: $(1) level, $(2) netlist, $(3) synthesis stages,
+# $(4) sources, $(5) more reference options, $(6) more libraries. The scan outputs come off both sides
+# and scan_en is held at 0, so only the functional mode is compared. The checker refuses links and
+# inputs in its own folder, so it runs in the real folder with its inputs one below.
+define eq_job
+	rm -rf $(EQ_DIR)/$(1)
+	mkdir -p $(EQ_DIR)/$(1)/in
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(ASAP7_SS_LIBS) $(6)) $(5) --remove-port scan_out \
+	  --findings $(EQ_DIR)/$(1)/in/findings.txt -o $(EQ_DIR)/$(1)/in/ref.v $(4) \
+	  > $(EQ_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/$(1)/ref.log; exit 1; }
+	python3 tools/eq/drop_output.py $(2) $(1) scan_out > $(EQ_DIR)/$(1)/in/net.v
+	for lib in $(ASAP7_SS_LIBS) $(6); do case $$lib in \
+	  *.gz) zcat $$lib > $(EQ_DIR)/$(1)/in/$$(basename $$lib .gz) ;; \
+	  *) cp $$lib $(EQ_DIR)/$(1)/in/ ;; esac; done
+	cp -r $(3) $(EQ_DIR)/$(1)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'mcol_tile'"; \
-	  echo "verilog_design2_top: 'mcol_tile'"; \
-	  echo "liberty_files: [$$(cd $(EQ_DIR)/mcol_tile && ls in/*.lib | sed "s/.*/'&'/" | paste -sd, -)]"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$$(cd $(EQ_DIR)/$(1) && ls in/*.lib | sed "s/.*/'&'/" | paste -sd, -)]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
@@ -36,14 +41,22 @@ eq-tile: $(EQ_TILE_NETLIST)
 	  echo "threads: $(EQ_THREADS)"; \
 	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eq.log'"; } > $(EQ_DIR)/mcol_tile/job.yaml
-	cd $$(realpath $(EQ_DIR)/mcol_tile) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  echo "log_file: 'eq.log'"; } > $(EQ_DIR)/$(1)/job.yaml
+	cd $$(realpath $(EQ_DIR)/$(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
+endef
+
+.PHONY: eq-tile eq-tile-placed eq-row
+eq-tile: $(EQ_TILE_NETLIST)
+	$(call eq_job,mcol_tile,$(EQ_TILE_NETLIST),$(EQ_TILE_STAGES),$(TILE_SOURCES))
 
 # the placed tile, written out as a netlist
-.PHONY: eq-tile-placed
 eq-tile-placed:
 	mkdir -p $(EQ_DIR)/placed
 	ODB=$(EQ_TILE_PLACED) NETLIST=$(EQ_DIR)/placed/mcol_tile.v $(LAYPNR) -exit tools/eq/write_netlist.tcl \
 	  > $(EQ_DIR)/placed/write.log 2>&1 || { tail -20 $(EQ_DIR)/placed/write.log; exit 1; }
 	$(MAKE) --no-print-directory eq-tile EQ_TILE_NETLIST=$(EQ_DIR)/placed/mcol_tile.v
+
+# the row with every tile a black box, as synthesis has it, and the SRAM compared at its pins
+eq-row: $(EQ_ROW_NETLIST)
+	$(call eq_job,mcol_row,$(EQ_ROW_NETLIST),$(EQ_ROW_STAGES),$(ROW_SOURCES),--blackbox mcol_tile,$(EQ_SRAM_LIB))
