@@ -145,13 +145,15 @@ check-flat-timing:
 	done; done; \
 	exit $$status
 
-# signal nets across each vertical cut of the row's strip against its free horizontal tracks, from a placed DEF
+# signal nets across each vertical cut of the row's strip against its free horizontal tracks and the tiles' M6
+# band, from a placed or routed DEF
 CUT_REPORT_DEF ?= build/mcol_row/4_place.def
 CUT_REPORT_LEFS = $(CHECK_ASAP7)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS) $(CHECK_TILE_LEF) $(CHECK_ASAP7)/lef/fakeram_256x64.lef
+CUT_REPORT_MAX_RATIO ?= 0.80
 CUT_REPORT_FLAGS ?=
 
 .PHONY: row-cut-report
 row-cut-report:
 	@mkdir -p $(CHECKS_DIR)/cut
-	@python3 scripts/cut_report.py --def $(CUT_REPORT_DEF) --lef $(CUT_REPORT_LEFS) $(CUT_REPORT_FLAGS) \
-	  --report $(CHECKS_DIR)/cut/$(basename $(notdir $(CUT_REPORT_DEF))).rpt
+	@python3 scripts/cut_report.py --def $(CUT_REPORT_DEF) --lef $(CUT_REPORT_LEFS) --max-ratio $(CUT_REPORT_MAX_RATIO) \
+	  $(CUT_REPORT_FLAGS) --report $(CHECKS_DIR)/cut/$(basename $(notdir $(CUT_REPORT_DEF))).rpt

@@ -178,10 +178,12 @@ def read_lef(path, library):
                     macro["size"] = (number(tokens[1], path), number(tokens[3], path))
                 elif tokens[0] == "PIN":
                     pin_name = tokens[1]
-                    pin = {"use": "SIGNAL", "shapes": []}
+                    pin = {"use": "SIGNAL", "direction": None, "shapes": []}
                     for tokens, _ in block(f"pin {pin_name} of {name}", pin_name):
                         if tokens[0] == "USE":
                             pin["use"] = tokens[1]
+                        elif tokens[0] == "DIRECTION":
+                            pin["direction"] = tokens[1]
                         elif tokens[0] == "PORT":
                             pin["shapes"].extend(shapes_until_end(f"pin {pin_name} of {name}"))
                     macro["pins"][pin_name] = pin
@@ -193,6 +195,30 @@ def read_lef(path, library):
         elif head in LEF_SKIPPED_BLOCKS and not terminated:
             skip_block(tokens[1] if len(tokens) > 1 and head not in ("UNITS", "PROPERTYDEFINITIONS", "BEGINEXT")
                        else head)
+
+
+def band_of(master, box, orientation, layer):
+    """The y range above a placed macro's south edge that its obstructions leave open on a layer, in um: from
+    the edge to the lowest point at which the obstructions of that layer cover the macro's full width."""
+    width, height = master["size"]
+    rects = []
+    for shape_layer, rect in master["obstructions"]:
+        if shape_layer == layer:
+            x0, y0, x1, y1 = transform_rect(rect, width, height, orientation)
+            rects.append((box[0] + x0, box[1] + y0, box[0] + x1, box[1] + y1))
+    levels = sorted({y for rect in rects for y in (rect[1], rect[3])} | {box[1], box[3]})
+    for low, high in zip(levels, levels[1:]):
+        if low < box[1] or high > box[3]:
+            continue
+        spans = sorted((rect[0], rect[2]) for rect in rects if rect[1] <= low and rect[3] >= high)
+        reach = box[0]
+        for x0, x1 in spans:
+            if x0 > reach + 1e-6:
+                break
+            reach = max(reach, x1)
+        if reach >= box[2] - 1e-6:
+            return box[1], low
+    return box[1], box[3]
 
 
 # DEF
@@ -525,6 +551,10 @@ def main():
                         help="width in um about each cut in which power grid shapes take a track")
     parser.add_argument("--clock-pin", nargs="*", default=["mcol_tile/clk", "fakeram_256x64/clk"],
                         help="macro pins that take a clock, as MASTER/PIN; cell pins of use CLOCK count too")
+    parser.add_argument("--band-layer", default="M6",
+                        help="horizontal layer that the tiles leave open to the row along their south edge")
+    parser.add_argument("--max-ratio", type=float, default=1.0,
+                        help="largest ratio of nets to free strip and band tracks that a judged cut may have")
     parser.add_argument("--worst", type=int, default=5)
     parser.add_argument("--report", help="file that receives a copy of the report")
     options = parser.parse_args()
@@ -545,13 +575,13 @@ def main():
     try:
         for path in options.lef:
             read_lef(path, library)
-        for layer in options.layers:
+        for layer in dict.fromkeys(options.layers + [options.band_layer]):
             info = library["layers"].get(layer)
             if info is None or info["width"] is None or info["spacing"] is None:
                 raise ReadError(f"layer {layer} has no width or spacing in the LEFs")
             if info["direction"] != "HORIZONTAL":
                 raise ReadError(f"layer {layer} is not horizontal")
-        design = read_def(options.def_file, library, set(options.layers))
+        design = read_def(options.def_file, library, set(options.layers) | {options.band_layer})
         units = design["units"]
     except (OSError, ReadError, ValueError, IndexError) as error:
         emit(f"FAIL strip_cut: {error}")
@@ -588,6 +618,8 @@ def main():
             raise ReadError(f"the tiles start at {strip_top:.3f} um, below the core's bottom at {strip_bottom:.3f} um")
         in_strip = [macro for macro in placed_macros
                     if macro[1] != options.tile and macro[2][1] < strip_top and macro[2][3] > strip_bottom]
+        bands = {name: band_of(library["macros"][master_name], box, orientation, options.band_layer)
+                 for name, master_name, box, orientation in tiles}
 
         # pin positions: macro pins from their LEF shapes, cells at the centre of their placement box
         clock_pins = set()
@@ -678,21 +710,22 @@ def main():
 
     # free tracks: horizontal tracks inside the strip less those under power shapes, obstructions and blockages
     tracks = {}
-    for layer in options.layers:
+    for layer in dict.fromkeys(options.layers + [options.band_layer]):
         found = design["tracks"].get(("Y", layer))
         if not found:
             emit(f"FAIL strip_cut: no horizontal TRACKS for {layer} in the DEF")
             return finish(1)
-        half = library["layers"][layer]["width"] / 2
-        tracks[layer] = sorted(um(y) for y in found if strip_bottom <= um(y) - half and um(y) + half <= strip_top)
-    power_shapes = {layer: [] for layer in options.layers}
+        tracks[layer] = sorted(um(y) for y in found)
+    shape_layers = set(options.layers) | {options.band_layer}
+    power_shapes = {layer: [] for layer in shape_layers}
     for _, use, shapes in design["special"]:
         for layer, rect in shapes:
             power_shapes[layer].append(tuple(um(value) for value in rect))
-    closed_shapes = {layer: [] for layer in options.layers}
+    closed_shapes = {layer: [] for layer in shape_layers}
     for _, master_name, box, orientation in placed_macros:
         master = library["macros"][master_name]
-        for layer, rect in master["obstructions"]:
+        pin_shapes = [shape for pin in master["pins"].values() for shape in pin["shapes"]]
+        for layer, rect in master["obstructions"] + pin_shapes:
             if layer in closed_shapes:
                 x0, y0, x1, y1 = transform_rect(rect, *master["size"], orientation)
                 closed_shapes[layer].append((box[0] + x0, box[1] + y0, box[0] + x1, box[1] + y1))
@@ -703,23 +736,21 @@ def main():
     # Power vias stand on every rail at each M5 strap, 5.4 um apart, and an M4 track beside a rail meets one at
     # every strap. Power shapes are therefore taken over a window about the cut, so that no cut gains tracks
     # only by falling between two straps.
-    def free_tracks(x):
-        free = {}
+    def free_tracks(x, layer, bottom, top):
+        rule = library["layers"][layer]
+        half = rule["width"] / 2
+        reach = half + rule["spacing"]
+        column = [y for y in tracks[layer] if bottom <= y - half and y + half <= top]
         window = options.grid_window / 2
-        for layer in options.layers:
-            rule = library["layers"][layer]
-            reach = rule["width"] / 2 + rule["spacing"]
-            column = tracks[layer]
-            taken = set()
-            for shapes, low, high in ((power_shapes[layer], x - window, x + window), (closed_shapes[layer], x, x)):
-                for x0, y0, x1, y1 in shapes:
-                    if x1 < low or x0 > high or y1 < strip_bottom - reach or y0 > strip_top + reach:
-                        continue
-                    first = bisect.bisect_right(column, y0 - reach)
-                    last = bisect.bisect_left(column, y1 + reach)
-                    taken.update(range(first, last))
-            free[layer] = len(column) - len(taken)
-        return free
+        taken = set()
+        for shapes, low, high in ((power_shapes[layer], x - window, x + window), (closed_shapes[layer], x, x)):
+            for x0, y0, x1, y1 in shapes:
+                if x1 < low or x0 > high or y1 < bottom - reach or y0 > top + reach:
+                    continue
+                first = bisect.bisect_right(column, y0 - reach)
+                last = bisect.bisect_left(column, y1 + reach)
+                taken.update(range(first, last))
+        return len(column) - len(taken)
 
     starts = sorted(net[0] for net in counted)
     ends = sorted(net[1] for net in counted)
@@ -740,21 +771,35 @@ def main():
     for x in sorted(cuts):
         under = [name for name, _, box, _ in tiles if box[0] < x < box[2]]
         macros = [name for name, _, box, _ in in_strip if box[0] < x < box[2]]
-        free = free_tracks(x)
+        free = {layer: free_tracks(x, layer, strip_bottom, strip_top) for layer in options.layers}
+        band = sum(free_tracks(x, options.band_layer, *bands[name]) for name in under)
         nets = crossing(x, bool(under))
         clock_count = sum(1 for _, low, high in clocks if low < x < high)
         above_count = bisect.bisect_left(above_starts, x) - bisect.bisect_right(above_ends, x)
-        total = sum(free.values())
-        ratio = nets / total if total else float("inf")
+        strip = sum(free.values())
+        total = strip + band
+        ratio = nets / total if total else (float("inf") if nets else 0.0)
         judged = bool(under or macros) and cuts[x] != "extra"
-        rows.append({"x": x, "nets": nets, "clock": clock_count, "free": free, "total": total, "ratio": ratio,
-                     "above": above_count, "under": under, "macros": macros, "judged": judged})
+        rows.append({"x": x, "nets": nets, "clock": clock_count, "free": free, "strip": strip, "band": band,
+                     "total": total, "ratio": ratio, "above": above_count, "under": under, "macros": macros,
+                     "judged": judged})
+
+    def strip_tracks(layer):
+        half = library["layers"][layer]["width"] / 2
+        return sum(1 for y in tracks[layer] if strip_bottom <= y - half and y + half <= strip_top)
 
     emit(f"strip cut report of {options.def_file}")
     emit(f"strip from the core's bottom at {strip_bottom:.3f} um to the tiles' south edge at {strip_top:.3f} um "
          f"({strip_rows} rows), core x {core_x0:.3f} to {core_x1:.3f} um, tiles' north edge {tiles_top:.3f} um")
-    emit("horizontal tracks in the strip: " + ", ".join(f"{layer} {len(tracks[layer])}" for layer in options.layers)
+    emit("horizontal tracks in the strip: " + ", ".join(f"{layer} {strip_tracks(layer)}" for layer in options.layers)
          + f"; power shapes taken within {options.grid_window:.2f} um about each cut")
+    for name, _, box, _ in tiles:
+        bottom, top = bands[name]
+        if top > bottom:
+            emit(f"band of {name}: {options.band_layer} open from y {bottom:.3f} to {top:.3f} um "
+                 f"({top - bottom:.3f} um above the tile's south edge, from its LEF)")
+        else:
+            emit(f"band of {name}: none, its LEF closes {options.band_layer} at the tile's south edge")
     for name, master_name, box, orientation in in_strip:
         emit(f"macro in the strip: {name} ({master_name} {orientation}) x {box[0]:.3f} to {box[2]:.3f} um, "
              f"y {box[1]:.3f} to {box[3]:.3f} um")
@@ -765,15 +810,15 @@ def main():
     emit("cells are taken at the centre of their placement box, macro pins at the centre of their LEF shapes")
     emit()
     emit(f"{'x (um)':>9} {'nets':>6} {'clock':>6} {'above':>6} " + " ".join(f"{layer:>5}" for layer in options.layers)
-         + f" {'free':>6} {'ratio':>6}  under a tile  judged")
+         + f" {'strip':>6} {'band':>6} {'ratio':>6}  under a tile  judged")
     for row in rows:
         place = ", ".join(name for name in row["under"]) or "no"
         if row["macros"]:
             place += " (strip under " + ", ".join(row["macros"]) + ")"
         emit(f"{row['x']:9.3f} {row['nets']:6d} {row['clock']:6d} {row['above']:6d} "
              + " ".join(f"{row['free'][layer]:5d}" for layer in options.layers)
-             + f" {row['total']:6d} {row['ratio']:6.2f}  {('yes ' + place) if row['under'] else place:<12}  "
-             + ("yes" if row["judged"] else "no"))
+             + f" {row['strip']:6d} {row['band']:6d} {row['ratio']:6.2f}  "
+             + f"{('yes ' + place) if row['under'] else place:<12}  " + ("yes" if row["judged"] else "no"))
     judged = [row for row in rows if row["judged"]]
     if not judged:
         emit()
@@ -783,11 +828,13 @@ def main():
     emit()
     emit("worst judged cuts:")
     for row in worst[:options.worst]:
-        emit(f"  x {row['x']:.3f} um: {row['nets']} nets on {row['total']} free tracks ({row['ratio']:.2f})")
-    over = [row for row in judged if row["nets"] > row["total"]]
+        emit(f"  x {row['x']:.3f} um: {row['nets']} nets on {row['strip']} strip and {row['band']} band tracks "
+             f"({row['ratio']:.2f})")
+    over = [row for row in judged if row["nets"] > options.max_ratio * row["total"]]
     top = worst[0]
     summary = (f"{len(judged)} judged cuts of {len(rows)}, worst at x {top['x']:.3f} um with {top['nets']} nets on "
-               f"{top['total']} free tracks ({top['ratio']:.2f}), {len(over)} over")
+               f"{top['strip']} strip and {top['band']} band tracks ({top['ratio']:.2f}), "
+               f"{len(over)} over {options.max_ratio:.2f}")
     emit(("FAIL" if over else "PASS") + " strip_cut: " + summary)
     return finish(1 if over else 0)
 
