@@ -157,3 +157,39 @@ row-cut-report:
 	@mkdir -p $(CHECKS_DIR)/cut
 	@python3 scripts/cut_report.py --def $(CUT_REPORT_DEF) --lef $(CUT_REPORT_LEFS) --max-ratio $(CUT_REPORT_MAX_RATIO) \
 	  $(CUT_REPORT_FLAGS) --report $(CHECKS_DIR)/cut/$(basename $(notdir $(CUT_REPORT_DEF))).rpt
+
+# Row nets with wire in the tiles' M6 band or on M7 over the tiles, from a routed DEF; the clock, the stall
+# broadcast, conflict_out and the row reset to the tiles must keep out of the band.
+BAND_DEF ?= $(CHECK_ROW_DEF)
+BAND_DIR = $(CHECKS_DIR)/band
+
+.PHONY: row-band-report check-flat-timing-band
+row-band-report:
+	@mkdir -p $(BAND_DIR)
+	@rm -f $(BAND_DIR)/band_nets.tsv
+	@python3 scripts/band_nets.py --def $(BAND_DEF) --lef $(CUT_REPORT_LEFS) \
+	  --table $(BAND_DIR)/band_nets.tsv --report $(BAND_DIR)/band_nets.rpt
+
+# Flat timing once more with the capacitance that neither level's extraction holds under the row's wires over
+# the tiles, at its worst case from the extraction rules, beside the plain flat timing.
+BAND_RULES ?= $(CHECK_ASAP7)/rcx_patterns.rules
+
+check-flat-timing-band:
+	$(check_row_netlist)
+	@mkdir -p $(BAND_DIR) $(CHECKS_DIR)/flat_band
+	@status=0; \
+	$(MAKE) --no-print-directory row-band-report > $(BAND_DIR)/band_nets.log 2>&1 || status=1; \
+	grep -h "^PASS\|^FAIL" $(BAND_DIR)/band_nets.log; \
+	test -s $(BAND_DIR)/band_nets.tsv || { echo "FAIL flat_timing_band: no band net table"; exit 1; }; \
+	python3 scripts/band_timing.py spef --table $(BAND_DIR)/band_nets.tsv --rules $(BAND_RULES) \
+	  --spef-in $(CHECK_ROW_SPEF) --spef-out $(BAND_DIR)/row_band.spef --summary $(BAND_DIR)/added.txt || exit 1; \
+	$(MAKE) --no-print-directory check-flat-timing || status=1; \
+	for mode in $(CHECK_FLAT_MODES); do for corner in $(CHECK_FLAT_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner ROW_NETLIST=$(CHECK_ROW_NETLIST) ROW_SPEF=$(BAND_DIR)/row_band.spef \
+	    TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF) REPORT=$(CHECKS_DIR)/flat_band/$${mode}_$$corner.rpt \
+	    $(CHECK_PNR) scripts/check_flat_timing.tcl > $(CHECKS_DIR)/flat_band/$${mode}_$$corner.log 2>&1; \
+	done; done; \
+	python3 scripts/band_timing.py report --summary $(BAND_DIR)/added.txt --plain $(CHECKS_DIR)/flat \
+	  --band $(CHECKS_DIR)/flat_band --modes $(CHECK_FLAT_MODES) --corners $(CHECK_FLAT_CORNERS) \
+	  --output $(CHECKS_DIR)/flat_band/band_timing.rpt || status=1; \
+	exit $$status

@@ -393,9 +393,61 @@ def special_shapes(tokens, start, vias, layers, where):
     return shapes
 
 
-def read_def(path, library, layers):
+def net_wires(tokens, start, vias, library, where):
+    """Centre lines of one net's routing from tokens[start], as (layer, x0, y0, x1, y1) in database units."""
+    wires = []
+    index = start
+    count = len(tokens)
+    layer = None
+    previous = None
+    while index < count:
+        token = tokens[index]
+        if token == "+":
+            key = tokens[index + 1]
+            if key not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                break
+            token = "NEW"
+        if token == "NEW":
+            layer = tokens[index + 2] if tokens[index] == "+" else tokens[index + 1]
+            index += 3 if tokens[index] == "+" else 2
+            previous = None
+            while index < count and tokens[index] in ("TAPER", "TAPERRULE", "STYLE"):
+                index += 1 if tokens[index] == "TAPER" else 2
+        elif token == "(":
+            point, _, index = read_point(tokens, index, previous, where)
+            if previous is not None and point != previous:
+                if point[0] != previous[0] and point[1] != previous[1]:
+                    raise ReadError(f"{where}: diagonal wire at {previous} {point}")
+                wires.append((layer, min(previous[0], point[0]), min(previous[1], point[1]),
+                               max(previous[0], point[0]), max(previous[1], point[1])))
+            previous = point
+        elif token == "MASK":
+            index += 2
+        elif token == "RECT":
+            if tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                raise ReadError(f"{where}: unparsed patch {' '.join(tokens[index:index + 7])}")
+            index += 7
+        elif token == "VIRTUAL":
+            previous, _, index = read_point(tokens, index + 1, previous, where)
+        elif token in vias:
+            if previous is None:
+                raise ReadError(f"{where}: via {token} without a point")
+            index += 2 if index + 1 < count and tokens[index + 1] in ORIENTATIONS else 1
+            # a path that goes on after a via goes on in the via's other routing layer
+            metals = [via_layer for via_layer, _ in vias[token]
+                      if library["layers"].get(via_layer, {}).get("type") == "ROUTING" and via_layer != layer]
+            if metals:
+                layer = metals[0]
+        else:
+            raise ReadError(f"{where}: unparsed routing at {' '.join(tokens[index:index + 8])}")
+    return wires
+
+
+def read_def(path, library, layers, wire_layers=None):
+    """Sections of a DEF that the reports read. With wire_layers, also the routed wires of signal nets on those
+    layers, under design["wires"]."""
     design = {"units": None, "die": None, "rows": [], "tracks": {}, "components": {}, "pins": {},
-              "nets": [], "special": [], "blockages": []}
+              "nets": [], "special": [], "blockages": [], "wires": {}}
     vias = {}
     section = None
     for tokens in def_statements(path):
@@ -464,6 +516,7 @@ def read_def(path, library, layers):
             place = None
             offset = (0, 0)
             net = None
+            direction = None
             for index, token in enumerate(tokens[:-1]):
                 if token != "+":
                     continue
@@ -472,6 +525,8 @@ def read_def(path, library, layers):
                     net = tokens[index + 2]
                 elif key == "USE":
                     use = tokens[index + 2]
+                elif key == "DIRECTION":
+                    direction = tokens[index + 2]
                 elif key == "LAYER" and place is None:
                     after = index + 3
                     if tokens[after] == "MASK" or tokens[after] == "SPACING" or tokens[after] == "DESIGNRULEWIDTH":
@@ -486,7 +541,7 @@ def read_def(path, library, layers):
                         raise ReadError(f"{where}: unparsed placement")
                     dx, dy = transform(offset[0], offset[1], 0, 0, orientation)
                     place = (point[0] + dx, point[1] + dy)
-            design["pins"][name] = (net, use, place)
+            design["pins"][name] = (net, use, place, direction)
         elif section == "NETS":
             connections = []
             use = "SIGNAL"
@@ -503,6 +558,12 @@ def read_def(path, library, layers):
             if index < len(tokens) and tokens[index] != "+":
                 raise ReadError(f"{where}: unparsed net: {' '.join(tokens[index:index + 8])}")
             design["nets"].append((name, use, connections))
+            if wire_layers:
+                for position in range(index, len(tokens) - 1):
+                    if tokens[position] == "+" and tokens[position + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                        wires = net_wires(tokens, position, vias, library, where)
+                        design["wires"][name] = [wire for wire in wires if wire[0] in wire_layers]
+                        break
         elif section == "SPECIALNETS":
             use = None
             for position in range(2, len(tokens) - 2):
