@@ -9,6 +9,7 @@ import re
 import sys
 
 SESSION = re.compile(r"^(PASS|FAIL) flat_timing: (setup|hold) (\w+) (\w+): WNS (-?[\d.]+) ps")
+BAND_NET = re.compile(r"^band net (\S+): setup (\S+) ps, hold (\S+) ps$")
 ANNOTATION = re.compile(r"^(PASS|FAIL) flat_timing: parasitics (\w+) (\w+): (.*)")
 
 
@@ -65,7 +66,7 @@ def farthest_node(lines, where):
         words = line.split()
         if not words:
             continue
-        if words[0] in ("*CONN", "*CAP", "*RES", "*INDUC"):
+        if words[0] in ("*CONN", "*CAP", "*RES", "*INDUC", "*END"):
             section = words[0]
             continue
         if section == "*CONN":
@@ -194,6 +195,8 @@ def edit_net(block, wanted, names, layers, unit, added):
 
 
 def report(options):
+    through = {}
+
     def sessions(folder):
         found = {}
         for mode in options.modes:
@@ -206,6 +209,10 @@ def report(options):
                         match = SESSION.match(line)
                         if match and match.group(3) == mode and match.group(4) == corner:
                             found[(match.group(2), mode, corner)] = (match.group(1), float(match.group(5)))
+                        match = BAND_NET.match(line)
+                        if match:
+                            through.setdefault((mode, corner), []).append(
+                                (match.group(1), match.group(2), match.group(3)))
                         match = ANNOTATION.match(line)
                         if match and match.group(2) == mode and match.group(3) == corner:
                             found[("parasitics", mode, corner)] = (match.group(1), match.group(4))
@@ -218,6 +225,7 @@ def report(options):
     with open(options.summary) as handle:
         lines += [line.rstrip("\n") for line in handle]
     base = sessions(options.plain)
+    through.clear()
     band = sessions(options.band)
     lines.append("")
     lines.append(f"{'check':<6} {'mode':<6} {'corner':<6} {'plain WNS (ps)':>15} {'added WNS (ps)':>15} {'change':>8}")
@@ -234,6 +242,16 @@ def report(options):
             if status != "PASS":
                 lines.append(f"parasitics {mode} {corner}: {text}")
                 failed.append(f"parasitics {mode} {corner} 0 ps")
+    if through:
+        lines.append("")
+        lines.append("worst slack through a net with added capacitance:")
+        for (mode, corner), found in through.items():
+            for check, column in (("setup", 1), ("hold", 2)):
+                timed = [entry for entry in found if entry[column] != "none"]
+                if timed:
+                    worst = min(timed, key=lambda entry: float(entry[column]))
+                    lines.append(f"  {check} {mode} {corner}: {float(worst[column]):.1f} ps through {worst[0]} "
+                                 f"({len(timed)} of {len(found)} nets on a timed path)")
     with open(options.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -89,6 +89,28 @@ foreach delay {max min} {
 }
 close $report
 
+# worst slack through each net that carries added capacitance
+if {[info exists ::env(BAND_NETS)]} {
+    set table [open $::env(BAND_NETS)]
+    gets $table
+    set band_nets {}
+    while {[gets $table line] >= 0} {
+        set name [string map {\\ {}} [lindex [split $line \t] 0]]
+        if {[lsearch -exact $band_nets $name] < 0} { lappend band_nets $name }
+    }
+    close $table
+    foreach name $band_nets {
+        set net [get_nets -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
+        if {$net eq ""} { fail "$tag: band net $name is not in the netlist" }
+        set slacks {}
+        foreach delay {max min} {
+            set path [lindex [find_timing_paths -through $net -path_delay $delay -group_path_count 1] 0]
+            lappend slacks [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+        }
+        puts "band net $name: setup [lindex $slacks 0] ps, hold [lindex $slacks 1] ps"
+    }
+}
+
 set failed 0
 foreach {check delay} {setup max hold min} {
     set worst [expr {[sta::worst_slack_cmd $delay] * 1e12}]

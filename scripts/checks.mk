@@ -185,7 +185,7 @@ check-flat-timing-band:
 	  --spef-in $(CHECK_ROW_SPEF) --spef-out $(BAND_DIR)/row_band.spef --summary $(BAND_DIR)/added.txt || exit 1; \
 	$(MAKE) --no-print-directory check-flat-timing || status=1; \
 	for mode in $(CHECK_FLAT_MODES); do for corner in $(CHECK_FLAT_CORNERS); do \
-	  MODE=$$mode CORNER=$$corner ROW_NETLIST=$(CHECK_ROW_NETLIST) ROW_SPEF=$(BAND_DIR)/row_band.spef \
+	  MODE=$$mode CORNER=$$corner ROW_NETLIST=$(CHECK_ROW_NETLIST) ROW_SPEF=$(BAND_DIR)/row_band.spef BAND_NETS=$(BAND_DIR)/band_nets.tsv \
 	    TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF) REPORT=$(CHECKS_DIR)/flat_band/$${mode}_$$corner.rpt \
 	    $(CHECK_PNR) scripts/check_flat_timing.tcl > $(CHECKS_DIR)/flat_band/$${mode}_$$corner.log 2>&1; \
 	done; done; \
