@@ -85,10 +85,122 @@ no way from its master clock (STA-1062), and the launch clock of those paths
 started at the AXI gate's output with no source latency, about 380 ps short
 of the real arrival. The routed layout gives no such warning and no such miss.
 
+Capacitance under the row's wires over the tiles
+------------------------------------------------
+
+The row is extracted with each tile as its abstract, which has no metal
+under the tile's M6 band, and the tile is extracted with nothing above its
+M5. A row wire in the band therefore misses its capacitance to the tile's
+M5 and M4 in both parasitic files, and a row wire on M7 over a tile misses
+its capacitance to the tile's M6 (review finding R23 of the design review).
+``make check-flat-timing-band`` times the row once more with that
+capacitance added at its worst case, beside the plain flat timing.
+
+It takes the nets and lengths from the band net report (``make
+row-band-report`` on ``BAND_DEF``, the row's routed DEF by default), which
+also fails when the clock, the stall broadcast, ``conflict_out`` or the row
+reset has wire in a band. The capacitance per um comes from the extraction
+rules of the kit (``rcx_patterns.rules`` of the ASAP7 platform). Each row of
+an ``OVER`` table there gives the spacing to the neighbouring wires, the
+coupling to them, the ground term to the plane below and the resistance,
+for wires of minimum width (0.032 um on M6 and M7). The check takes the
+largest ground term of any spacing in any ``OVER`` table of the layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire
+     - Table
+     - Spacing
+     - Ground term (fF/um)
+   * - M6 in a band
+     - ``Metal 6 OVER 5`` (M6 over a full M5 plane)
+     - 0.24 um
+     - 0.0733
+   * - M7 over a tile
+     - ``Metal 7 OVER 6`` (M7 over a full M6 plane)
+     - 0.288 um
+     - 0.0639
+
+The ground term grows as the neighbours move away, so the widest spacing
+gives the largest figure, and the closest plane gives more than any lower
+one. The figure is added to what the row's extraction already holds for
+the wire, which includes a ground term of its own to the substrate, and
+the coupling to neighbours is kept, although a plane underneath would take
+part of it. Both make the added figure larger than the capacitance it
+stands for.
+
+``scripts/band_timing.py`` writes a copy of the row SPEF in which each
+listed net gets its added capacitance (length in the band times 0.0733
+fF/um, plus length over the tiles times 0.0639 fF/um) as one more ground
+capacitor at the node farthest in resistance from its driver. The driver's
+delay depends on the total load alone, and a load on the far branch sees
+the added capacitance through the whole resistance to it, so this is the
+worst place for both. A load on another branch would see more with the
+capacitance at its own node, so for nets with several loads the placement
+is not a strict bound. The four sessions then run again on the copy, with
+``BAND_NETS`` naming the listed nets, and each reports the worst setup and
+hold slack through every one of them. The report
+(``build/checks/flat_band/band_timing.rpt``) lists the added capacitance,
+the nets that take the most, and both runs' WNS per mode and corner. The
+check fails on any negative slack of the run with the added capacitance,
+on a net of the list that the SPEF or the netlist does not hold, and on a
+session that gives no result.
+
+Release 1.2's routed row (release build of commit ed9a4b7, with the band
+LEF) has no net in a band, since its tiles close M6, and no row wire on M7
+over a tile (its M7 lies in the strip, the centre gap and the port band). Nothing is added, and both runs agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS, plain / added (ps)
+     - Hold WNS, plain / added (ps)
+   * - ``func``
+     - slow
+     - +7.7 / +7.7
+     - +11.5 / +11.5
+   * - ``func``
+     - fast
+     - +198.8 / +198.8
+     - +7.1 / +7.1
+   * - ``shift``
+     - slow
+     - +6,211.2 / +6,211.2
+     - +14.5 / +14.5
+   * - ``shift``
+     - fast
+     - +6,586.4 / +6,586.4
+     - +7.1 / +7.1
+
+The plain figures are those of the release 1.2 build's own flat timing.
+The whole target took 85 s. The routed row of release 1.3 has not been run
+yet, so the figures that this check exists for are still open.
+
+A trial DEF shows what the check measures. A copy of release 1.2's
+``final.def`` was given one M6 wire in the bands on two nets: 462 um on
+``scan_out[94]`` (the port net of the worst setup path) and 231 um on
+``net17264``, the stall branch to tile 0 (the case of finding R23). The
+band net report fails on the stall net, and the timing runs on::
+
+   FAIL band_nets: stall broadcast net net17264 has 231.34 um in the band of g_tile\[0\] g_tile\[1\] g_tile\[2\] g_tile\[3\]
+   added capacitance: 50.79 fF on 2 nets, each at the node farthest from its driver
+       33.844 fF  -         scan_out[94] at scan_out[94] (134.5 ohm from the driver)
+       16.946 fF  stall     net17264 at *48458:stall_in (1300.1 ohm from the driver)
+   setup  func   slow               7.7           -84.8    -92.5
+   FAIL flat_timing_band: 1 of 8 checks below zero with the added capacitance, worst setup func slow -84.8 ps
+
+The stall path to tile 0 drops from +55.1 ps to +15.6 ps in ``func`` at
+the slow corner (slack through ``net17264``, plain SPEF and copy), which is
+why the stall broadcast must stay out of the band.
+
 Bad input
 ---------
 
-A tile SPEF that cannot be read fails the session before timing::
+The trial DEF above is the bad input of the band check. A tile SPEF that
+cannot be read fails the plain session before timing::
 
    $ make check-flat-timing CHECK_FLAT_MODES=func CHECK_FLAT_CORNERS=slow CHECK_TILE_SPEF=build/mcol_tile/missing.spef
    FAIL flat_timing: cannot read build/mcol_tile/missing.spef
@@ -96,6 +208,10 @@ A tile SPEF that cannot be read fails the session before timing::
 Not checked
 -----------
 
-The same parasitics serve both corners, since ASAP7 has one set of
+The added capacitance stands for the band wire's own load only. The tile's
+nets under the band gain the same capacitance from the row's wires, which
+the tile's parasitics do not hold and the check does not add, and sign-off
+has no crosstalk analysis. Vias and the wire's width beyond the minimum are
+not counted. The same parasitics serve both corners, since ASAP7 has one set of
 extraction rules. The descriptor SRAM has a typical view only and is timed
 with the constraints' wider derate.

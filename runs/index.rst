@@ -354,3 +354,30 @@ and the fix that followed.
      - 0
      - 4,783.2, 4,521.9, 4,585.9
      - Release 1.2
+   * - strip and band cut report, release 1.2 row with the band abstract, first placed row of release 1.3
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - Strip cut report
+   * - band net report, release 1.2 routed row with the band abstract
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+     - Row nets over the tiles
+   * - band flat timing, release 1.2 routed row, and a trial DEF with two band nets
+     - final
+     - +7.7, -84.8 (trial)
+     - 0, -84.8 (trial)
+     - +7.1
+     -
+     -
+     -
+     - Flat timing across the row

@@ -1,13 +1,15 @@
 Strip cut report
 ================
 
-Under a tile only the strip carries a signal east or west, because the tiles
-close M1 to M6, M7 runs north and south, and M8 and M9 carry power.
-``make row-cut-report`` (``scripts/cut_report.py``) reads the placed row
-(``build/mcol_row/4_place.def`` by default, any other DEF through
-``CUT_REPORT_DEF``) with the technology, cell, tile and SRAM LEFs, and
+Up to release 1.2 only the strip carries a signal east or west under a
+tile, because the tiles close M1 to M6, M7 runs north and south, and M8 and
+M9 carry power. From release 1.3 each tile leaves M6 open to the row in a
+band along its south edge. ``make row-cut-report``
+(``scripts/cut_report.py``) reads the placed row (``build/mcol_row/4_place.def``
+by default, any other DEF through ``CUT_REPORT_DEF``, global-routed and
+routed ones included) with the technology, cell, tile and SRAM LEFs, and
 compares the nets that cross each vertical cut of the strip with the
-horizontal tracks there.
+horizontal tracks of the strip and of the band there.
 
 The strip runs from the core's bottom to the tiles' south edge. Under a
 tile a net crosses a cut when its pins' x-extent spans it. Elsewhere a net
@@ -16,22 +18,121 @@ tiles' south-edge pins included. Macro pins are taken at the centre of their
 LEF shapes and standard cells at the centre of their placement box. Clock
 nets (a pin of use ``CLOCK`` or the ``clk`` pin of a tile or the SRAM) are
 listed in a column of their own and not counted. Nets whose pins all lie
-above the strip run in the west column, a channel or the port band, and are
-also listed apart. Supply nets are not counted.
+above the strip run in the gap, a channel or the port band, and are also
+listed apart. Supply nets are not counted.
 
-The free tracks are the M2, M4 and M6 tracks inside the strip less those
-that a power rail, strap or via, a macro obstruction or a routing blockage
-covers. A track is lost where its wire would come within the layer's
-minimum spacing of the shape. Power vias stand on every rail at each M5
-strap, 5.4 um apart, so power shapes are taken over a 5.4 um window about
-the cut. Obstructions are taken at the cut itself.
+The free tracks of the strip are the M2, M4 and M6 tracks inside it less
+those that a power rail, strap or via, a macro obstruction or pin shape or a
+routing blockage covers. A track is lost where its wire would come within
+the layer's minimum spacing of the shape. Power vias stand on every rail at
+each M5 strap, 5.4 um apart, so power shapes are taken over a 5.4 um window
+about the cut. Obstructions, pin shapes and blockages are taken at the cut
+itself.
+
+The band is read from the tile's LEF, not set as a figure: it runs from the
+tile's south edge up to the lowest point at which the tile's M6
+obstructions cover its full width. Its free tracks are the M6 tracks wholly
+inside it, less those that the tile's M6 obstructions and pin shapes (the
+VDD and VSS straps), the row's power shapes and the row's routing
+blockages take, by the same rules as in the strip. A tile whose LEF closes
+M6 at its south edge has no band. Each cut under a tile reports the strip's
+tracks and its tile's band tracks in columns of their own, and its ratio is
+nets / (strip + band).
 
 Cuts lie every 5 um across the core and 0.1 um inside each tile's west and
 east edge. Only cuts under a tile and cuts through a macro that stands in
-the strip are judged, and the check fails when a judged cut has more nets
-than free tracks. It also fails on a missing file, a master without a LEF,
-a net that names an unknown component or pin, an unplaced cell on a net,
-and any DEF statement of a section it reads that it cannot parse.
+the strip are judged. The check fails when a judged cut's ratio is above
+``--max-ratio``, which ``make row-cut-report`` sets to 0.80
+(``CUT_REPORT_MAX_RATIO``), the acceptance limit for the floorplan of
+release 1.3. The script's own default, 1.0, fails a cut with more nets
+than free tracks, as the check did before the band. It also fails on a
+missing file, a master without a LEF, a net that names an unknown component
+or pin, an unplaced cell on a net, and any DEF statement of a section it
+reads that it cannot parse.
+
+The band of release 1.3
+-----------------------
+
+The tile of release 1.3 keeps its M6 obstruction from 21.6 um upward only
+(``RECT 0 21.6 62.694 124.74``), with its M6 straps as ``VDD`` and ``VSS``
+pins. The report was run on release 1.2's rows (``4_place.def``,
+``6_grt.def`` and ``final.def`` of the release build of commit ed9a4b7)
+once with release 1.2's tile LEF and once with that LEF's M6 obstruction
+changed to the band's. The band LEF is byte for byte the abstract that the
+tile of release 1.3 later wrote. The report finds the band at y = 12.690 to
+34.290 um in every tile and 288 free tracks in it at every cut under a
+tile (84 tracks a 5.4 um strap pitch, less 12 for each strap pair)::
+
+   $ make row-cut-report CHECK_TILE_LEF=<band LEF>
+   band of g_tile\[0\].u_tile: M6 open from y 12.690 to 34.290 um (21.600 um above the tile's south edge, from its LEF)
+       x (um)   nets  clock  above    M2    M4    M6  strip   band  ratio  under a tile  judged
+      240.000    495      3      0   270   168   153    591    288   0.56  yes g_tile\[3\].u_tile  yes
+   PASS strip_cut: 118 judged cuts of 124, worst at x 240.000 um with 495 nets on 591 strip and 288 band tracks (0.56), 0 over 0.80
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, tile LEF
+     - Worst judged cut
+     - Nets
+     - Strip, band tracks
+     - Ratio
+     - Cuts over 0.80
+     - Result
+   * - release 1.2 placed, release 1.2 LEF
+     - x = 240.0 um, tile 3
+     - 495
+     - 591, 0
+     - 0.84
+     - 2
+     - FAIL
+   * - release 1.2 placed, band LEF
+     - x = 240.0 um, tile 3
+     - 495
+     - 591, 288
+     - 0.56
+     - 0
+     - PASS
+   * - release 1.2 global-routed, band LEF
+     - x = 240.0 um, tile 3
+     - 511
+     - 591, 288
+     - 0.58
+     - 0
+     - PASS
+   * - release 1.2 routed (``final.def``), band LEF
+     - x = 240.0 um, tile 3
+     - 511
+     - 591, 288
+     - 0.58
+     - 0
+     - PASS
+   * - release 1.3 first placement, 30-row strip, band LEF
+     - x = 257.3 um, tile 3's east edge
+     - 500
+     - 394, 241
+     - 0.79
+     - 0
+     - PASS
+
+The strip's figures are those that the check gave before the band, and
+with release 1.2's tile LEF the row of release 1.2 fails the new limit at
+the two cuts of 0.84 and 0.82 under tile 3, as the plan expects: that row
+routed at 0.84, and 0.80 leaves room for the detours of a real route.
+
+The first placement of release 1.3 (outline 540.702 x 137.160 um, the
+tiles' south edge at 8.640 um, a 30-row strip, ``4_place.def`` with SHA-256
+b91786a8...) passes at 0.79, and its ``5_cts.def`` gives the same cut with
+499 nets. Of its 118 cuts under a tile, 105 see 289 band tracks. The 13
+cuts within 2.7 um of the centre gap or of the channels between tiles 4
+and 7 see 241 (265 at x = 255 and 350 um), because the row draws M6 there,
+the gap's straps and short strap pieces in those three channels, on its
+own 5.4 um pitch between the tiles' straps, and those shapes fall into the
+power window. A band wire that crosses the gap or one of those channels
+meets them, so the figure is kept. Release 1.2's row shows the same pattern
+with the band LEF (288, and 240 at those 13 cuts). The global route of that
+placement overflowed (``GRT-0116``), with its worst gcells near (254.2,
+132.2) um at the north end of the gap, which the report does not judge.
 
 The row of today
 ----------------
@@ -207,9 +308,26 @@ pins on one side lie only above the strip.
 Bad input
 ---------
 
-Besides the 30-row strip above, a copy of the placed DEF with one
+A LEF that closes the band is the first bad input: release 1.2's tile LEF
+on release 1.2's placed row fails at 0.80, as the table above shows. A
+limit below the worst ratio fails with the band LEF::
+
+   $ make row-cut-report CHECK_TILE_LEF=<band LEF> CUT_REPORT_MAX_RATIO=0.50
+   FAIL strip_cut: 118 judged cuts of 124, worst at x 240.000 um with 495 nets on 591 strip and 288 band tracks (0.56), 5 over 0.50
+   make: *** [scripts/checks.mk:158: row-cut-report] Error 1
+
+The earlier failures still hold with the band. A copy of release 1.2's
+global-routed DEF with one parenthesis taken out of the first net, and a
+LEF list without the SRAM's view, each fail::
+
+   $ make row-cut-report CUT_REPORT_DEF=build/checks/bad/6_grt_edited.def CHECK_TILE_LEF=<band LEF>
+   FAIL strip_cut: build/checks/bad/6_grt_edited.def: NETS _00001_: unparsed connection ( _18165_ A ( u_axi.axi_bresp\[0\]$_SDFFE_PP0P_ QN )
+   $ make row-cut-report CUT_REPORT_LEFS="<technology and cell LEFs> <band LEF>"
+   FAIL strip_cut: no LEF for master fakeram_256x64 of u_sequencer.u_sram.u_ram
+
+Before the band, the 30-row strip above, a copy of the placed DEF with one
 parenthesis taken out of a net, and a LEF list without the SRAM's view,
-each fail::
+each failed::
 
    $ make row-cut-report CUT_REPORT_DEF=build/checks/bad/4_place_edited.def
    FAIL strip_cut: build/checks/bad/4_place_edited.def: NETS _00005_: unparsed connection ( _18374_ A ( g_tile\[0\].u_ctx_slice.ctx_gen\[0\]$_DFF_P_ QN )
@@ -222,9 +340,12 @@ Not checked
 -----------
 
 The report counts placed pins, not routed wires, and was not compared cut by
-cut with the router's congestion map. A net with pins both in and above the
+cut with the router's congestion map. It judges the strip and the band
+only, so congestion elsewhere (the north end of the gap on the first
+placement of release 1.3) is left to the global route. A net with pins both in and above the
 strip counts over its whole extent, although part of it could run in the
 port band. M2 counts in full, though cell pin access takes part of it near
 the rails. Straps take tracks at the layer's minimum spacing, not at the
-wider spacing that its table gives to wide shapes. Nothing between the 5 um
-cuts is judged.
+wider spacing that its table gives to wide shapes (0.072 um on M6 against
+0.032 um), so each strap pair in the band may take one or two tracks more
+than counted. Nothing between the 5 um cuts is judged.

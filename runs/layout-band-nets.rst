@@ -1,0 +1,98 @@
+Row nets over the tiles
+=======================
+
+From release 1.3 each tile leaves M6 open to the row in a band along its
+south edge, and row nets reach the band from the strip on M7. The row is
+extracted with each tile as its abstract, so neither parasitic file holds
+the capacitance between such a wire and the tile's metal under it. The
+clock, the stall broadcast, each tile's ``conflict_out`` and the row reset
+to the tiles must therefore stay out of the band, and every other band net
+is timed with that capacitance added (run record *Flat timing across the
+row*).
+
+``make row-band-report`` (``scripts/band_nets.py``) reads a routed row DEF
+(``BAND_DEF``, the row's final DEF by default) with the technology, cell,
+tile and SRAM LEFs. It finds each tile's band from the tile's LEF, as the
+cut report does, and lists every row net with M6 wire in a band, with its
+length there, and every row net with M7 wire over a tile, with its length
+over the tiles. A wire counts where its body overlaps the band or the tile,
+for the part of its centre line inside them. The table of nets, layers and
+lengths goes to ``build/checks/band/band_nets.tsv`` for the band flat
+timing, and the report to ``build/checks/band/band_nets.rpt``.
+
+The four classes are traced from the tile pins, not taken from net names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Traced from
+     - Direction
+   * - clock tree
+     - every net with a clock pin (``CLK`` of the cells, ``clk`` of the tiles and the SRAM) or of use ``CLOCK``
+     - back to the clock port or a clock gate's output
+   * - stall broadcast
+     - ``stall_in`` of each tile
+     - back to the stall register
+   * - ``conflict_out``
+     - ``conflict_out`` of each tile
+     - forward to the first gate that is not a buffer
+   * - row reset
+     - ``rst_n`` of each tile
+     - back to the reset register
+
+A trace passes through every cell with exactly one signal input and one
+signal output (the kit's buffers, inverters, clock inverters and hold
+buffers) and stops at any other cell or at a port. The check fails when a
+net of a class has band wire, and when the DEF holds no routing on M6 or
+M7, a tile pin is on no net, a net has no driver, or anything it reads
+cannot be parsed. M7 over the tiles is listed, with the class of each net,
+but is not a failure.
+
+Release 1.2's row
+-----------------
+
+On release 1.2's routed row (``final.def`` of the release build of commit
+ed9a4b7) with the band LEF of release 1.3, the traces end where the RTL
+puts them::
+
+   clock tree: 441 nets, starts at PIN/clk, g_tile\[0\].u_ctx_slice.u_data_clock_gate.u_icg/GCLK, ... and 25 more
+   stall broadcast: 18 nets, starts at u_stall.stall$_SDFF_PP0_/QN
+   conflict_out: 22 nets, ends at _30224_/A, _30224_/B, _30224_/C, _30224_/D and 4 more
+   row reset to the tiles: 35 nets, starts at u_reset.row_rst_n$_DFF_P_/QN
+   PASS band_nets: no clock, stall, conflict_out or reset net in a band; 0 nets with 0.0 um of M6 in the bands; 0 nets with 0.0 um of M7 over the tiles (0 of them of the four classes)
+
+That row was routed with the tiles closed on M6, so no band net is
+expected. No row wire lies on M7 over a tile either: of the row's 1,953 M7
+wire segments, 1,322 lie in the strip, 630 in the centre gap and one in
+the port band. With release 1.2's tile LEF
+the report finds no band and also passes. It took 7 s.
+
+Bad input
+---------
+
+A copy of the routed DEF with 25 um of M6 added in tile 0's band to
+``net17264``, the stall branch to that tile, fails::
+
+   $ make row-band-report CHECK_TILE_LEF=<band LEF> BAND_DEF=build/checks/bad/final_stall_band.def
+       24.99  stall     g_tile\[0\]              net17264
+   FAIL band_nets: stall broadcast net net17264 has 24.99 um in the band of g_tile\[0\]
+   FAIL band_nets: 1 nets of the clock, stall, conflict_out and reset classes in a band; 1 nets with 25.0 um of M6 in the bands; 0 nets with 0.0 um of M7 over the tiles (0 of them of the four classes)
+   make: *** [scripts/checks.mk:170: row-band-report] Error 1
+
+The placed DEF, which holds no routing, fails too::
+
+   $ make row-band-report CHECK_TILE_LEF=<band LEF> BAND_DEF=build/mcol_row/4_place.def
+   FAIL band_nets: no routed wires on M6 or M7; the DEF holds no routing
+
+Not checked
+-----------
+
+The routed row of release 1.3 has not been run yet. Vias are not counted,
+so a class net that only lands a via in the band passes. The clock class
+takes every net with a clock pin, the AXI clock's included, and so is
+wider than the ``clk`` tree alone. A trace stops at any cell with more than
+one input, so a stall or reset path through a gate on its way to the tiles
+counts only up to that gate. M7 wires of the four classes over the tiles
+are listed and not judged, although the same extraction limit applies to
+them.
