@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Row nets routed in the tiles' M6 band and on M7 over the tiles, read from a routed DEF and the LEF views of its
-cells and macros. Exits 1 when a net of the clock tree, the stall broadcast, a tile's conflict_out or the row
-reset to the tiles has wire in a band, and on anything it cannot read."""
 
 import argparse
 import sys

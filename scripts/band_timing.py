@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Capacitance that the row's extraction leaves out under its wires over the tiles, added to a copy of the row
-SPEF ('spef'), and the flat timing with that copy set beside the plain flat timing ('report')."""
 
 import argparse
 import heapq

@@ -1,6 +1,7 @@
 # Flat timing of the row with every tile copy as its own netlist and parasitics, one corner and mode a session.
 # Usage: MODE=func CORNER=slow ROW_NETLIST=... ROW_SPEF=... TILE_NETLIST=... TILE_SPEF=... REPORT=...
 # With ESTIMATE_DEF set it instead writes the row's netlist and placement-estimated parasitics from that DEF.
+# With BAND_NETS set to a table of nets it also reports the worst setup and hold slack through each of them.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Signal nets across each vertical cut of the row's strip against the free horizontal tracks there, read
-from a placed DEF and the LEF views of its cells and macros. Exits 1 when a judged cut holds more nets than
-free tracks, and on anything it cannot read."""
+"""Signal nets across each vertical cut of the row's strip against the free horizontal tracks of the strip and of
+the tiles' band, read from a placed or routed DEF and the LEF views of its cells and macros. Exits 1 when a judged
+cut's ratio of nets to tracks is above its limit, and on anything it cannot read."""
 
 import argparse
 import bisect
