@@ -179,6 +179,48 @@ The plain figures are those of the release 1.2 build's own flat timing.
 The whole target took 85 s. The routed row of release 1.3 has not been run
 yet, so the figures that this check exists for are still open.
 
+Trial route B of release 1.3 (run record *Row nets over the tiles*), with
+the routed tile of release 1.3 (``final.v`` and ``final.spef``, SPEF
+SHA-256 90e8fb29...) and the row's netlist written from the trial's
+database, has 1,158 band nets. The check adds 2,721.6 fF, at most 7.0 fF
+on one net (``net10943``, 1,691 ohm from its driver), and the worst setup
+slack falls by 8.2 ps at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS, plain / added (ps)
+     - Hold WNS, plain / added (ps)
+   * - ``func``
+     - slow
+     - -4.2 / -12.4
+     - +26.3 / +26.3
+   * - ``func``
+     - fast
+     - +164.2 / +164.2
+     - +7.8 / +7.8
+   * - ``shift``
+     - slow
+     - +6,170.6 / +6,167.7
+     - +26.3 / +26.3
+   * - ``shift``
+     - fast
+     - +6,555.0 / +6,553.6
+     - +7.8 / +7.8
+
+::
+
+   setup func slow: -12.4 ps through net10268 (1140 of 1158 nets on a timed path)
+   FAIL flat_timing_band: 1 of 8 checks below zero with the added capacitance, worst setup func slow -12.4 ps
+
+The plain flat timing of that trial already misses by 4.2 ps (a tile's
+return pointer to ``col_load_data[249]``). With the capacitance added the
+worst path is the fill and drain engine's ``drain_token`` into tile 1's
+slice (-12.4 ps, TNS -42.4 ps). The trial was not meant to close timing,
+so the figure stands for the size of the effect, not for release 1.3.
+
 A trial DEF shows what the check measures. A copy of release 1.2's
 ``final.def`` was given one M6 wire in the bands on two nets: 462 um on
 ``scan_out[94]`` (the port net of the worst setup path) and 231 um on

@@ -68,6 +68,54 @@ wire segments, 1,322 lie in the strip, 630 in the centre gap and one in
 the port band. With release 1.2's tile LEF
 the report finds no band and also passes. It took 7 s.
 
+Trial routes of release 1.3
+---------------------------
+
+Two trial routes of the release 1.3 floorplan (30-row strip, tiles' south
+edge at 8.640 um, the tile of release 1.3), routed before the floorplan was
+settled, were read as they stood (``8_eco.def``, SHA-256 4f6cd79c... for
+trial B and a5847930... for trial D). The report finds each band at y =
+8.640 to 30.240 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Routed setup WNS
+     - Band nets
+     - M6 in the bands
+     - M7 over the tiles
+     - Class nets in a band
+     - Result
+   * - B
+     - -8.4 ps
+     - 1,158
+     - 25,870 um
+     - 12,927 um
+     - none
+     - PASS
+   * - D
+     - +2.5 ps
+     - 1,091
+     - 24,105 um
+     - 12,230 um
+     - 38 (22 clock, 6 stall, 6 ``conflict_out``, 4 reset)
+     - FAIL
+
+Every band net reaches the band on M7 over the tiles, so both lists hold
+the same nets. The most band wire on one net is 67 um, over two tiles, and
+the most M7 over the tiles 43 um, up from the strip and back. In trial D
+the router put 22 clock nets (``clknet_leaf_23_clk`` with 69 um), six nets
+of the stall broadcast (``net11242`` with 40 um), six of ``conflict_out``
+and four of the reset tree in the band::
+
+   FAIL band_nets: clock tree net clknet_leaf_23_clk has 69.09 um in the band of g_tile\[2\] g_tile\[3\]
+   FAIL band_nets: stall broadcast net net11242 has 40.23 um in the band of g_tile\[6\] g_tile\[7\]
+   FAIL band_nets: 38 nets of the clock, stall, conflict_out and reset classes in a band; 1091 nets with 24104.6 um of M6 in the bands; 1091 nets with 12229.7 um of M7 over the tiles (38 of them of the four classes)
+
+Trial B keeps the four classes out. Its band flat timing is in the run
+record *Flat timing across the row*.
+
 Bad input
 ---------
 
@@ -88,7 +136,8 @@ The placed DEF, which holds no routing, fails too::
 Not checked
 -----------
 
-The routed row of release 1.3 has not been run yet. Vias are not counted,
+The routed row of release 1.3 has not been run yet, only the two trial
+routes above. Vias are not counted,
 so a class net that only lands a via in the band passes. The clock class
 takes every net with a clock pin, the AXI clock's included, and so is
 wider than the ``clk`` tree alone. A trace stops at any cell with more than
