@@ -363,7 +363,7 @@ and the fix that followed.
      -
      -
      - Strip cut report
-   * - band net report, release 1.2 routed row with the band abstract
+   * - band net report, release 1.2 routed row with the band abstract, trial routes B and D of release 1.3 (D failed)
      - final
      -
      -
@@ -372,11 +372,11 @@ and the fix that followed.
      -
      -
      - Row nets over the tiles
-   * - band flat timing, release 1.2 routed row, and a trial DEF with two band nets
+   * - band flat timing, release 1.2 routed row, a trial DEF with two band nets, trial route B of release 1.3
      - final
-     - +7.7, -84.8 (trial)
-     - 0, -84.8 (trial)
-     - +7.1
+     - +7.7, -84.8, -12.4
+     - 0, -84.8, -42.4
+     - +7.1, +7.1, +7.8
      -
      -
      -
