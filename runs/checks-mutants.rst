@@ -16,7 +16,10 @@ commit 33fa898. The second are this branch's runs after the pipeline model
 was added. The last are the runs after the pointer probes were added, each
 with ``-j 4`` and its own output folder under ``build/``. The bench sources
 of the last runs are those of commit 21f46c9. Later commits on the branch
-add only the probe's cycle model in Python and this record.
+add only the probe's cycle model in Python and this record. The row's last
+run is that of release 1.3, on the RTL with the counters that stop at all
+ones and can be preset (commit bfa5a13), with the locked testbench and
+reference model of commit 8702e72.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +57,11 @@ add only the probe's cycle model in Python and this record.
      - 5, 6, 10, 30
    * - ``mcol_row``
      - ``build/signoff_row_mutants``, commit 7931c98
+     - 28 caught, 2 equivalent
+     - 19 of 20, 1 equivalent
+     - 6, 10
+   * - ``mcol_row``
+     - ``build/signoff_mutants``, commit bfa5a13
      - 28 caught, 2 equivalent
      - 19 of 20, 1 equivalent
      - 6, 10
@@ -373,6 +381,102 @@ levels:
   empty in the first unstalled cycle after a stall. Entry 3 is therefore
   never read, and the pipeline model's deepest queue in the conflicts run is
   2. Only the fill queue reaches four entries.
+
+Counters of release 1.3
+-----------------------
+
+The run of commit bfa5a13 (``--only lock,design,bench,mutants``, 784 s for
+the mutants) reads::
+
+   PASS  mutants      2 of 2 items passed, 784 s
+         note: survivor 6 (all): rtl/row/mcol_row_sequencer.sv:338: 'data_op == OP_WORD1' stuck at 1 ...
+         note: survivor 10 (all): rtl/tile/mcol_return_buffer.sv:36: g_tile[3].u_tile.reset_n stuck at 1 ...
+         note: survivor 99 (control): rtl/row/mcol_row_sequencer.sv:130: 'assign sequencer_enable = !row_rst_n' stuck at 1, ...
+
+The figures and survivors are those of release 1.1 and of the ECO row of
+release 1.2. The draw comes from each expression's text, and no mutant of
+either draw lies in the new counter logic. The one mutant in the status
+unit (17, a tile's access bit stuck at 0 in ``access_sum``) is in logic
+that release 1.1 had, and the ``idle`` run catches it. The patched copy of
+release 1.2 had drawn ``stall_added[19]`` stuck at 0, which the plain form
+of the RTL no longer has.
+
+The new logic was therefore probed with 20 mutants written by hand, each a
+single edit to a copy of the sources of commit bfa5a13 outside the
+repository, and each run through all 12 runs of ``make bench``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Change
+     - Counter
+     - Caught by
+   * - No saturation in ``saturating_add``
+     - all three
+     - ``axi``, ``reset``
+   * - Counter adds without saturation
+     - each of the three
+     - ``axi`` (and ``reset`` for ``CYCLE_COUNT``)
+   * - Saturation gives 0x7FFFFFFF
+     - all three
+     - ``axi``, ``reset``
+   * - Preset keeps the cycle's increment
+     - ``CYCLE_COUNT``
+     - ``axi``, ``reset``
+   * - Preset takes the whole word, strobes ignored
+     - ``STALL_COUNT``, ``ACCESS_COUNT``
+     - ``axi``
+   * - Preset acts in both ``clk`` cycles of the write
+     - ``CYCLE_COUNT``, ``ACCESS_COUNT``
+     - ``axi``
+   * - Preset acts in the second ``clk`` cycle instead of the first
+     - ``STALL_COUNT``
+     - ``axi``
+   * - Write select decoded from the ``CYCLE_COUNT`` address
+     - ``ACCESS_COUNT``
+     - ``axi``, ``reset``
+   * - Write select stuck at 0
+     - ``STALL_COUNT``
+     - ``axi``, ``reset``
+   * - ``COUNT_CLEAR`` ignored while ``STALL_COUNT`` is stopped
+     - all three
+     - ``axi``
+   * - ``STATUS`` bit not registered (taken from the next value)
+     - ``CYCLE_COUNT``
+     - ``axi``
+   * - ``STATUS`` bit 5 taken from ``ACCESS_COUNT``
+     - ``STALL_COUNT``
+     - ``axi``
+   * - ``STATUS`` bit stuck at 0
+     - ``STALL_COUNT``, ``ACCESS_COUNT``
+     - ``axi``, ``reset``
+   * - **Preset acts in both clk cycles of the write**
+     - ``STALL_COUNT``
+     - **survives**
+   * - **Preset keeps the cycle's increment**
+     - ``STALL_COUNT``
+     - **survives**
+
+Eighteen of the 20 are caught. The two survivors are a weakness of the
+testbench, which is locked for this release, so they stand here without a
+new test:
+
+- In ``rtl/row/mcol_row_status.sv``, ``assign stall_preset = write_event &&
+  write_select[SEL_STALL_COUNT];`` in place of ``act && ...``, and
+  ``stall_count <= stall_preset ? merge_bytes(...) + 32'(stalled) : ...``.
+  Every write to ``STALL_COUNT`` in the testbench is made while the row is
+  idle. Neither the cycle in which the row acts on the write nor the one
+  after it is then a stalled cycle, so both mutants leave the same count.
+- A test that kills both writes ``STALL_COUNT`` while the row stalls in
+  every cycle around the write, for example with the four generators of
+  every tile reading one bank, and checks the count against the one that
+  ``CYCLE_COUNT`` gives for the same sequence. While the stall is high in
+  every cycle, ``STALL_COUNT`` must move exactly as ``CYCLE_COUNT`` does,
+  so the ``axi`` run's method for ``CYCLE_COUNT`` (a ``COUNT_CLEAR`` of the
+  same shape gives the cycles counted after the write) applies unchanged.
+  The pipeline model already gives every stalled cycle, so the test can
+  also check that the stall covered the whole sweep.
 
 Row harness
 -----------

@@ -354,3 +354,12 @@ and the fix that followed.
      - 0
      - 4,783.2, 4,521.9, 4,585.9
      - Release 1.2
+   * - row RTL with the counters (release 1.3), synthesis
+     - synthesis
+     - -86.3 (estimate)
+     - -1,484.8 (estimate)
+     -
+     -
+     -
+     - 2,721.2
+     - Counters in the row RTL
