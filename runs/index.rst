@@ -381,3 +381,12 @@ and the fix that followed.
      -
      -
      - Flat timing across the row
+   * - row RTL with the counters (release 1.3), synthesis
+     - synthesis
+     - -86.3 (estimate)
+     - -1,484.8 (estimate)
+     -
+     -
+     -
+     - 2,721.2
+     - Counters in the row RTL
