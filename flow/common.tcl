@@ -91,6 +91,57 @@ proc standard_cell_area {{swap {}}} {
     return $area
 }
 
+# Nets that stay out of the band over the tiles: every clock net, gated ones included, and the nets from the
+# tiles' named pins through buffers and inverters back to their driver or on to their loads.
+proc band_free_nets {} {
+    global band_free_pins
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach net [$block getNets] {
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(CLK|clk)$} [[$iterm getMTerm] getName]]} { set clock 1 }
+        }
+        if {$clock} {
+            dict set nets [$net getName] 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach name $band_free_pins {
+            set iterm [$inst findITerm $name]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            if {[$iterm isOutputSignal]} {
+                trace_buffers $iterm forward nets
+            } else {
+                trace_buffers $iterm back nets
+            }
+        }
+    }
+    dict keys $nets
+}
+
+proc trace_buffers {iterm direction nets_name} {
+    upvar 1 $nets_name nets
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq "" || [dict exists $nets [$net getName]]} return
+    dict set nets [$net getName] 1
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
+        if {$direction eq "back" && [$other isOutputSignal]} {
+            set next [lsearch -inline -all -not [$inst getITerms] $other]
+            foreach input $next {
+                if {[$input isInputSignal]} { trace_buffers $input back nets }
+            }
+        } elseif {$direction eq "forward" && [$other isInputSignal]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { trace_buffers $output forward nets }
+            }
+        }
+    }
+}
+
 # steps that only the installed router has stand in tools/hooks
 proc run_hook {name} {
     if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne "" && [file exists $::env(PNR_HOOKS)/$name.tcl]} {

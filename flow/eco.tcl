@@ -58,6 +58,7 @@ set cells_before [dict get $state cells]
 
 # Each repair runs only where its own figure misses, because hold repair also pads endpoints that meet the
 # margin narrowly. That costs setup and reroutes nets that need no change.
+run_hook pre_global_route
 global_route -start_incremental
 run_hook pre_repair
 if {$limits > 0} {

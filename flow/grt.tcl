@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The route must end without overflow, because detailed routing does not start on an overfull one.
+run_hook pre_global_route
 global_route -congestion_report_file $out_dir/grt.congestion.rpt
 estimate_parasitics -global_routing
 

@@ -12,7 +12,7 @@ set macro_libs [dict create \
 set tiles 8
 set channel 2.0
 set band_rows 12
-set strip_rows 45
+set strip_rows 31
 set sram_spacing 1.0
 set sram_gap 8.0
 set core_margin_rows 2
@@ -47,7 +47,8 @@ set scan_buffer BUFx2_ASAP7_75t_R
 # placement
 set signal_layers M2-M7
 set clock_layers M4-M7
-set density 0.60
+# the strip and gap hold 54% of cells, so a lower target spreads them into the port band
+set density 0.70
 set max_utilization 95
 
 # clock tree
@@ -73,6 +74,11 @@ set setup_margin 10
 # routing
 set route_iterations 64
 set hold_margin_routed 5
+
+# The clock, the stall broadcast, conflict_out and the row reset keep out of the tiles' band, whose metal under it
+# is in neither level's parasitics. On M2 to M5 they stay in the strip, because the tiles close those layers.
+set band_free_layers M2-M5
+set band_free_pins {clk stall_in conflict_out rst_n}
 
 # The scan enable tree is kept as placement built it: case analysis holds the enable in both modes, so the later
 # repairs saw no timing on it and shrank a BUFx8 of the tree to a BUFx2, which left 39 enable pins at 344.5 ps.

@@ -7,7 +7,7 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# rails and M5 and M6 straps under the strip and the band, M7 over everything, M8 and M9 for the bumps
+# rails and M5 and M6 straps under the strip and the port band, M7 over everything, M8 and M9 for the bumps
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -35,7 +35,23 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_.*} -halo 0
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# The core grid draws no M5 or M6 over a tile, where its straps would land beside the tile's own in the band.
+# Blockages over the tiles keep it off them while the grid is built.
+set block [ord::get_db_block]
+set blockages {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mcol_tile"} continue
+    set box [$inst getBBox]
+    foreach layer {M5 M6} {
+        lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 pdngen
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

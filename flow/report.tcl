@@ -45,6 +45,7 @@ proc report_stage {stage {congestion 1}} {
     # routing demand on a throw-away global route; the report lists each crowded gcell
     set congestion $out_dir/$stage.congestion.rpt
     file delete $congestion
+    run_hook pre_global_route
     global_route -allow_congestion -congestion_report_file $congestion
     set crowded 0
     if {[file exists $congestion]} {

@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # the saved design keeps no guides, so the global route is made again from the repaired placement
+run_hook pre_global_route
 global_route -congestion_report_file $out_dir/route.congestion.rpt
 detailed_route -output_drc $out_dir/route.drc.rpt -droute_end_iter $route_iterations -verbose 1
 run_hook post_route
