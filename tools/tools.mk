@@ -27,16 +27,6 @@ $(SYNTH_DIR)/mcol_row/synth.v: tools/synth.tcl constraints/mcol_row_func.sdc $(R
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/flavours.rpt
 
-# the row of the functional ECO, from the patched copy with the base's script and settings; the copy's
-# folder is named by the ECO's own make include, which comes later
-.SECONDEXPANSION:
-$(SYNTH_DIR)/mcol_row_eco1/synth.v: tools/synth.tcl constraints/mcol_row_func.sdc $$(ECO_SOURCE)/applied.stamp
-	mkdir -p $(@D)
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOX=mcol_tile SYNTH_MACRO_LIBS="$(wildcard $(TILE_LIB))" \
-	  $(GATESYN) tools/synth.tcl mcol_row $(@D) constraints/mcol_row_func.sdc $(ECO_ROW_SOURCES) > $(@D)/synth.log 2>&1 \
-	  || { tail -30 $(@D)/synth.log; exit 1; }
-	@cat $(@D)/flavours.rpt
-
 -include tools/eq/eq.mk
 
 # sizing runs at another bank depth, e.g. make synth-tile-depth24
