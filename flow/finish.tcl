@@ -4,8 +4,7 @@ source $flow_dir/report.tcl
 file delete $out_dir/final.rpt
 # the constraints are read once, with port budgets on the built tree's mean arrival
 set ::clock_tree_built 1
-# a functional ECO finishes its own routed stage with this same step
-load_stage [expr {[info exists ::env(START_STAGE)] ? $::env(START_STAGE) : "8_eco"}] {slow fast}
+load_stage 8_eco {slow fast}
 set_propagated_clock [all_clocks]
 
 # every gap in the rows gets a filler; decap cells are left out, because their metal can break spacing to routed wires

@@ -1,9 +1,9 @@
 HANDOFF_DIR = build/handoff
-HANDOFF_LEVELS = mcol_tile mcol_row mcol_row_eco1
+HANDOFF_LEVELS = mcol_tile mcol_row
 HANDOFF_CORNERS = slow fast typical
 HANDOFF_MODES = func shift
 # the final layouts and their views are brought up to date first; left empty, they are taken as they stand
-HANDOFF_LAYOUT ?= layout eco-final eco-abstract
+HANDOFF_LAYOUT ?= layout
 HANDOFF_THREADS ?= 4
 HANDOFF_STA ?= sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_OPENROAD ?= $(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
@@ -12,9 +12,6 @@ HANDOFF_CHECKS = handoff/read_gds.py handoff/read_macro.tcl handoff/read_physica
   handoff/scan_enable.sdc flow/libraries.tcl
 SRAM_LEF = $(ASAP7)/lef/fakeram_256x64.lef
 SRAM_LIB = $(ASAP7)/lib/NLDM/fakeram_256x64.lib
-
-# the design that a level's folder holds, in a recipe: the ECO row is the row under a folder of its own
-handoff_top = $(if $(filter mcol_row_eco1,$*),mcol_row,$*)
 
 # macros of a level, and their timing views at a corner
 handoff_macro_lefs = $(if $(filter mcol_row,$(1)),$(TILE_LEF) $(SRAM_LEF))
@@ -30,7 +27,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/readback.rpt)
 # without a driving cell, or the block's clock port driver would count into every arc.
 $(HANDOFF_DIR)/%/layout.stamp: FORCE | $(HANDOFF_LAYOUT)
 	@mkdir -p $(@D)
-	@for view in build/$*/$(handoff_top).lef $(foreach corner,$(HANDOFF_CORNERS),build/$*/$(handoff_top)_$(corner).lib) build/$*/final.gds; do \
+	@for view in build/$*/$*.lef $(foreach corner,$(HANDOFF_CORNERS),build/$*/$*_$(corner).lib) build/$*/final.gds; do \
 	  [ $$view -nt build/$*/final.odb ] || { echo "FAIL handoff: $$view is older than build/$*/final.odb"; exit 1; }; \
 	done
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -38,27 +35,27 @@ $(HANDOFF_DIR)/%/layout.stamp: FORCE | $(HANDOFF_LAYOUT)
 	  [ -f $$sdc ] || { echo "FAIL handoff: no $$sdc, the constraints of the $$corner timing model"; exit 1; }; \
 	  ! grep -q '^\s*set_driving_cell' $$sdc || { echo "FAIL handoff: $$sdc sets a driving cell"; exit 1; }; \
 	done
-	@sha256sum build/$*/final.odb build/$*/final.def build/$*/final.gds build/$*/final.spef build/$*/$(handoff_top).lef \
-	  $(foreach corner,$(HANDOFF_CORNERS),build/$*/$(handoff_top)_$(corner).lib build/$*/abstract_$(corner).sdc) \
-	  $(foreach mode,$(HANDOFF_MODES),constraints/$(handoff_top)_$(mode).sdc) flow/$(handoff_top).cfg.tcl \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_macro_libs,$(handoff_top),$(corner))) $(call handoff_macro_lefs,$(handoff_top)) > $@.new
+	@sha256sum build/$*/final.odb build/$*/final.def build/$*/final.gds build/$*/final.spef build/$*/$*.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),build/$*/$*_$(corner).lib build/$*/abstract_$(corner).sdc) \
+	  $(foreach mode,$(HANDOFF_MODES),constraints/$*_$(mode).sdc) flow/$*.cfg.tcl \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_macro_libs,$*,$(corner))) $(call handoff_macro_lefs,$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # GDS, abstract, timing models and parasitics as the flow wrote them; both netlists, the pin table and an SDC
 # for each mode and corner are written here
 $(HANDOFF_DIR)/%/views.stamp: $(HANDOFF_DIR)/%/layout.stamp $(HANDOFF_SCRIPTS)
 	@rm -rf $(@D)/logs && mkdir -p $(@D)/logs
-	cp build/$*/final.gds $(@D)/$(handoff_top).gds
-	cp build/$*/$(handoff_top).lef $(@D)/$(handoff_top).lef
-	for corner in $(HANDOFF_CORNERS); do cp build/$*/$(handoff_top)_$$corner.lib $(@D)/$(handoff_top)_$$corner.lib; done
-	cp build/$*/final.spef $(@D)/$(handoff_top).spef
-	DESIGN=$(handoff_top) OUT_DIR=build/$* THREADS=$(HANDOFF_THREADS) HANDOFF_OUT=$(@D) TILE_LEF=$(TILE_LEF) \
+	cp build/$*/final.gds $(@D)/$*.gds
+	cp build/$*/$*.lef $(@D)/$*.lef
+	for corner in $(HANDOFF_CORNERS); do cp build/$*/$*_$$corner.lib $(@D)/$*_$$corner.lib; done
+	cp build/$*/final.spef $(@D)/$*.spef
+	DESIGN=$* OUT_DIR=build/$* THREADS=$(HANDOFF_THREADS) HANDOFF_OUT=$(@D) TILE_LEF=$(TILE_LEF) \
 	  $(PNR) handoff/netlist.tcl > $(@D)/logs/netlist.log 2>&1 || { tail -5 $(@D)/logs/netlist.log; exit 1; }
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  echo "$(handoff_top) $$mode $$corner: SDC"; \
-	  DESIGN=$(handoff_top) CORNER=$$corner SDC=constraints/$(handoff_top)_$$mode.sdc HANDOFF_SDC=$(@D)/$(handoff_top)_$${mode}_$$corner.sdc \
-	    NETLIST=$(@D)/$(handoff_top).v SPEF=$(@D)/$(handoff_top).spef MACRO_LEFS="$(call handoff_macro_lefs,$(handoff_top))" \
-	    MACRO_LIBS="$(subst CORNER,$$corner,$(call handoff_macro_libs,$(handoff_top),CORNER))" \
+	  echo "$* $$mode $$corner: SDC"; \
+	  DESIGN=$* CORNER=$$corner SDC=constraints/$*_$$mode.sdc HANDOFF_SDC=$(@D)/$*_$${mode}_$$corner.sdc \
+	    NETLIST=$(@D)/$*.v SPEF=$(@D)/$*.spef MACRO_LEFS="$(call handoff_macro_lefs,$*)" \
+	    MACRO_LIBS="$(subst CORNER,$$corner,$(call handoff_macro_libs,$*,CORNER))" \
 	    $(HANDOFF_OPENROAD) handoff/write_sdc.tcl > $(@D)/logs/sdc_$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 $(@D)/logs/sdc_$${mode}_$$corner.log; exit 1; }; \
 	done; done
@@ -73,22 +70,22 @@ $(HANDOFF_DIR)/%/readback.rpt: $(HANDOFF_DIR)/%/views.stamp $(HANDOFF_CHECKS)
 	@rm -rf $(@D)/readback && mkdir -p $(@D)/readback
 	@status=0; report=$(@D)/readback; \
 	start=$$(date +%s); \
-	$(PYTHON_EXE) handoff/read_gds.py $(@D)/$(handoff_top).gds --top $(handoff_top) --lef $(@D)/$(handoff_top).lef --allow-empty fakeram_256x64 \
+	$(PYTHON_EXE) handoff/read_gds.py $(@D)/$*.gds --top $* --lef $(@D)/$*.lef --allow-empty fakeram_256x64 \
 	  > $$report/gds.rpt 2>&1 || status=1; \
-	DESIGN=$(handoff_top) MACRO_LEFS="$(call handoff_macro_lefs,$(handoff_top))" NETLIST=$(@D)/$(handoff_top)_physical.v \
+	DESIGN=$* MACRO_LEFS="$(call handoff_macro_lefs,$*)" NETLIST=$(@D)/$*_physical.v \
 	  $(HANDOFF_OPENROAD) handoff/read_physical.tcl > $$report/physical.log 2>&1 || status=1; \
 	for corner in $(HANDOFF_CORNERS); do \
-	  DESIGN=$(handoff_top) CORNER=$$corner LEF=$(@D)/$(handoff_top).lef LIB=$(@D)/$(handoff_top)_$$corner.lib NETLIST=$(@D)/$(handoff_top).v REPORT=$$report/macro_$$corner.rpt \
+	  DESIGN=$* CORNER=$$corner LEF=$(@D)/$*.lef LIB=$(@D)/$*_$$corner.lib NETLIST=$(@D)/$*.v REPORT=$$report/macro_$$corner.rpt \
 	    $(HANDOFF_OPENROAD) handoff/read_macro.tcl > $$report/macro_$$corner.log 2>&1 || status=1; \
 	done; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  libs="$(subst CORNER,$$corner,$(call handoff_macro_libs,$(handoff_top),CORNER))"; \
-	  DESIGN=$(handoff_top) CORNER=$$corner MODE=$$mode MACRO_LIBS="$$libs" NETLIST=$(@D)/$(handoff_top).v SPEF=$(@D)/$(handoff_top).spef \
-	    SDC=$(@D)/$(handoff_top)_$${mode}_$$corner.sdc PROJECT_SDC=0 REPORT=$$report/handoff_$${mode}_$$corner.rpt \
+	  libs="$(subst CORNER,$$corner,$(call handoff_macro_libs,$*,CORNER))"; \
+	  DESIGN=$* CORNER=$$corner MODE=$$mode MACRO_LIBS="$$libs" NETLIST=$(@D)/$*.v SPEF=$(@D)/$*.spef \
+	    SDC=$(@D)/$*_$${mode}_$$corner.sdc PROJECT_SDC=0 REPORT=$$report/handoff_$${mode}_$$corner.rpt \
 	    $(HANDOFF_STA) handoff/read_timing.tcl > $$report/handoff_$${mode}_$$corner.log 2>&1 || status=1; \
-	  DESIGN=$(handoff_top) CORNER=$$corner MODE=$$mode MACRO_LIBS="$$libs" NETLIST=$(@D)/$(handoff_top).v SPEF=$(@D)/$(handoff_top).spef \
-	    SDC=constraints/$(handoff_top)_$$mode.sdc PROJECT_SDC=1 REPORT=$$report/project_$${mode}_$$corner.rpt \
-	    MACRO_LEFS="$(call handoff_macro_lefs,$(handoff_top))" \
+	  DESIGN=$* CORNER=$$corner MODE=$$mode MACRO_LIBS="$$libs" NETLIST=$(@D)/$*.v SPEF=$(@D)/$*.spef \
+	    SDC=constraints/$*_$$mode.sdc PROJECT_SDC=1 REPORT=$$report/project_$${mode}_$$corner.rpt \
+	    MACRO_LEFS="$(call handoff_macro_lefs,$*)" \
 	    $(HANDOFF_OPENROAD) handoff/read_timing.tcl > $$report/project_$${mode}_$$corner.log 2>&1 || status=1; \
 	done; done; \
 	$(PYTHON_EXE) handoff/compare_sdc.py $$report --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \

@@ -146,8 +146,8 @@ check-flat-timing:
 	exit $$status
 
 # signal nets across each vertical cut of the row's strip against its free horizontal tracks and the tiles' M6
-# band, from a placed or routed DEF
-CUT_REPORT_DEF ?= build/mcol_row/4_place.def
+# band; the floorplan is judged on the global route, any other DEF goes through CUT_REPORT_DEF
+CUT_REPORT_DEF ?= build/mcol_row/6_grt.def
 CUT_REPORT_LEFS = $(CHECK_ASAP7)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS) $(CHECK_TILE_LEF) $(CHECK_ASAP7)/lef/fakeram_256x64.lef
 CUT_REPORT_MAX_RATIO ?= 0.80
 CUT_REPORT_FLAGS ?=
