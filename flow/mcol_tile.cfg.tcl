@@ -27,9 +27,10 @@ set rail_width 0.018
 set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
-# band along the south edge that the row routes over on M6: four strap pitches
+# Band along the south edge that the row routes over on M6. Four strap pitches left the row's worst cut at 0.81 of
+# its tracks on a 29-row strip; four and a half give it 0.73.
 set band_layer M6
-set band_height 21.6
+set band_height 24.3
 
 # scan
 set package [read [open [file join $flow_dir .. rtl mcol_pkg.sv]]]
@@ -50,8 +51,10 @@ set clock_rc_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 50
-set clock_max_slew 35
-set clock_cluster_size 24
+# With M6 closed in the band the leaf nets of 24 sinks reached 65 ps of slew at the slow corner, against the
+# 60 ps held at every corner; leaves of 16 and a lower target keep them under it.
+set clock_max_slew 30
+set clock_cluster_size 16
 set clock_cluster_diameter 20
 set clock_buffer_distance {}
 set clock_detached_pins {}
