@@ -91,53 +91,66 @@ proc standard_cell_area {{swap {}}} {
     return $area
 }
 
-# Nets that stay out of the band over the tiles: every clock net, gated ones included, and the nets from the
-# tiles' named pins through buffers and inverters back to their driver or on to their loads.
+# Nets that stay out of the band over the tiles: every clock net, gated ones included, and each named tile pin's
+# net with all that its source drives through buffers and inverters, the row's own loads included.
 proc band_free_nets {} {
     global band_free_pins
     set block [ord::get_db_block]
-    set nets [dict create]
+    set visited [dict create]
     foreach net [$block getNets] {
         set clock [expr {[$net getSigType] eq "CLOCK"}]
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] && [regexp {^(CLK|clk)$} [[$iterm getMTerm] getName]]} { set clock 1 }
         }
         if {$clock} {
-            dict set nets [$net getName] 1
+            dict set visited [$net getName] 1
         }
     }
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach name $band_free_pins {
             set iterm [$inst findITerm $name]
-            if {$iterm eq "NULL" || $iterm eq ""} continue
-            if {[$iterm isOutputSignal]} {
-                trace_buffers $iterm forward nets
-            } else {
-                trace_buffers $iterm back nets
+            if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                set net [buffered_source $net]
+                dict unset visited [$net getName]
             }
+            buffered_fanout $net visited
         }
     }
-    dict keys $nets
+    dict keys $visited
 }
 
-proc trace_buffers {iterm direction nets_name} {
-    upvar 1 $nets_name nets
-    set net [$iterm getNet]
-    if {$net eq "NULL" || $net eq "" || [dict exists $nets [$net getName]]} return
-    dict set nets [$net getName] 1
-    foreach other [$net getITerms] {
-        set inst [$other getInst]
-        if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
-        if {$direction eq "back" && [$other isOutputSignal]} {
-            set next [lsearch -inline -all -not [$inst getITerms] $other]
-            foreach input $next {
-                if {[$input isInputSignal]} { trace_buffers $input back nets }
-            }
-        } elseif {$direction eq "forward" && [$other isInputSignal]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} { trace_buffers $output forward nets }
-            }
+proc is_buffer {inst} {
+    regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
+}
+
+# the net that drives this one through a chain of buffers and inverters
+proc buffered_source {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            return $net
+        }
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set net [$input getNet] }
+        }
+    }
+}
+
+# a net and every net that it drives through buffers and inverters
+proc buffered_fanout {net visited_name} {
+    upvar 1 $visited_name visited
+    if {[dict exists $visited [$net getName]]} return
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { buffered_fanout [$output getNet] visited }
         }
     }
 }

@@ -12,7 +12,7 @@ set macro_libs [dict create \
 set tiles 8
 set channel 2.0
 set band_rows 12
-set strip_rows 31
+set strip_rows 29
 set sram_spacing 1.0
 set sram_gap 8.0
 set core_margin_rows 2
@@ -57,9 +57,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 50
 set clock_max_slew 35
-set clock_cluster_size 24
+set clock_cluster_size 20
 set clock_cluster_diameter 20
-set clock_buffer_distance 60
+set clock_buffer_distance 65
 set clock_detached_pins {fakeram_256x64 clk}
 set hold_margin 10
 set gate_delay_buffer BUFx4_ASAP7_75t_R
@@ -67,7 +67,8 @@ set gate_delay_before_tree 2
 set gate_delay_margin 15
 set gate_delay_steps 4
 set tile_clock_buffer BUFx4_ASAP7_75t_R
-set tile_clock_tolerance 20
+# one delay buffer adds about 50 ps at a tile clock pin, so only a tile 40 ps ahead of the latest gets one
+set tile_clock_tolerance 40
 # the router's parasitics after the tree read about 10 ps kinder than sign-off's extraction on the row's port paths
 set setup_margin 10
 

@@ -13,7 +13,19 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}$m5_straps
-add_pdn_stripe -grid core -layer M6 {*}$m6_straps
+# The M6 straps are shifted onto the tiles' own, which have the same pitch and offset from the tile's origin, so that
+# in the channels and the gap they continue the tiles' straps and take no track of the band.
+set block [ord::get_db_block]
+set tile_y {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mcol_tile"} { lappend tile_y [lindex [$inst getLocation] 1] }
+}
+if {[llength [lsort -unique $tile_y]] != 1} {
+    error "the tiles do not stand in one row"
+}
+set m6_pitch [dict get $m6_straps -pitch]
+set m6_offset [expr {fmod([dict get $m6_straps -offset] + [ord::dbu_to_microns [lindex $tile_y 0]], $m6_pitch)}]
+add_pdn_stripe -grid core -layer M6 {*}[dict replace $m6_straps -offset $m6_offset]
 add_pdn_stripe -grid core -layer M7 {*}$m7_straps -extend_to_core_ring
 add_pdn_stripe -grid core -layer M8 {*}$m8_straps
 add_pdn_stripe -grid core -layer M9 {*}$m9_straps
@@ -37,7 +49,6 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 # The core grid draws no M5 or M6 over a tile, where its straps would land beside the tile's own in the band.
 # Blockages over the tiles keep it off them while the grid is built.
-set block [ord::get_db_block]
 set blockages {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "mcol_tile"} continue
@@ -51,6 +62,34 @@ foreach inst [$block getInsts] {
 pdngen
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
+}
+
+# every M6 strap piece in a channel or the gap lies on a tile strap's place
+set tile_master [[ord::get_db] findMaster mcol_tile]
+set tile_straps [dict create VDD {} VSS {}]
+foreach mterm [$tile_master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M6"} {
+                dict lappend tile_straps [$mterm getName] [expr {[$box yMin] + [lindex $tile_y 0]}]
+            }
+        }
+    }
+}
+set pitch_dbu [ord::microns_to_dbu $m6_pitch]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+            set on_strap 0
+            foreach y [dict get $tile_straps $net_name] {
+                if {([$box yMin] - $y) % $pitch_dbu == 0} { set on_strap 1; break }
+            }
+            if {!$on_strap} {
+                error "$net_name strap at y [ord::dbu_to_microns [$box yMin]] um is off the tiles' strap pitch"
+            }
+        }
+    }
 }
 check_power_grid -net VDD
 check_power_grid -net VSS

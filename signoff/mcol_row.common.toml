@@ -30,7 +30,7 @@ names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "byte address bits below the 32-bit register word, which the interface ignores"
 
 # bumps on a 50 um array from the die's corner, VDD and VSS alternating, each a 16 um square pad on M9;
-# the points are the pads' own net's M9 straps under each pad in the 540.702 x 137.430 um outline,
+# the points are the pads' own net's M9 straps under each pad in the 540.702 x 136.890 um outline,
 # written by scripts/bump_sources.py from the power grid stage
 [power]
 sources.VDD = [
