@@ -155,9 +155,23 @@ proc hold_worst {} {
     expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}
 }
 
+# The AXI clock gate's delay buffers after the tree were chosen on placement's wire estimate. A buffer whose
+# delay the extracted enable slack can spare above the margin goes again, which brings the AXI registers back
+# towards the rest of the tree; each is taken at the largest delay that one gives there.
+set spare_gate_delays {}
+if {[info exists axi_gate_pattern]} {
+    set enable_slack [get_property [find_timing_paths -to [get_pins $axi_gate_pattern/ENA] -path_delay max] slack]
+    foreach name [lsort -decreasing [lmap inst [get_cells axi_gate_delay_*] { get_full_name $inst }]] {
+        if {$enable_slack - $gate_delay_largest < $gate_delay_margin} break
+        set enable_slack [expr {$enable_slack - $gate_delay_largest}]
+        lappend spare_gate_delays $name
+    }
+}
+
 # A clean layout is passed on as routed, byte for byte, so that its DEF and GDS do not change.
 set limits [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]}]
-if {$limits == 0 && [dict get $before setup] >= $eco_setup_margin && [hold_worst] >= $hold_margin_routed} {
+if {$limits == 0 && [dict get $before setup] >= $eco_setup_margin && [hold_worst] >= $hold_margin_routed
+        && ![llength $spare_gate_delays]} {
     # the copies take the time of now, which make compares with the stage's stamp
     foreach suffix {odb def} {
         file copy -force $out_dir/7_route.$suffix $out_dir/8_eco.$suffix
@@ -175,6 +189,10 @@ set cells_before [dict get $state cells]
 # margin narrowly. That costs setup and reroutes nets that need no change.
 run_hook pre_global_route
 global_route -start_incremental
+if {[llength $spare_gate_delays]} {
+    remove_buffers $spare_gate_delays
+    report_line $report "$design eco: AXI clock gate delay buffers taken out: $spare_gate_delays"
+}
 run_hook pre_repair
 if {$limits > 0} {
     repair_design -max_utilization $max_utilization

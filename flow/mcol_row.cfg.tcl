@@ -65,6 +65,7 @@ set hold_margin 10
 set gate_delay_buffer BUFx4_ASAP7_75t_R
 set gate_delay_before_tree 2
 set gate_delay_margin 15
+set gate_delay_largest 40
 set gate_delay_steps 4
 set tile_clock_buffer BUFx4_ASAP7_75t_R
 # one delay buffer adds about 50 ps at a tile clock pin, so only a tile 40 ps ahead of the latest gets one
