@@ -205,6 +205,8 @@ layout-pictures: $(TILE_DIR)/final.def $(ROW_DIR)/final.def
 	  $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(TILE_DIR)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen DESIGN=mcol_row DEF=$(ROW_DIR)/final.def IMAGE=doc/images/mcol_row.png TILE_LEF=$(TILE_LEF) \
 	  $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(ROW_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DESIGN=mcol_row DEF=$(ROW_DIR)/final.def IMAGE=doc/images/mcol_row_band.png TILE_LEF=$(TILE_LEF) \
+	  VIEW=band $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(ROW_DIR)/picture_band.log 2>&1
 
 # floorplan and scan targets held against the placed design and the flow's settings; the tile's
 # check runs after global placement, as far as CI takes the flow

@@ -16,5 +16,19 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
+# the band view draws the signal wires on M6 alone, so that the row's wires over the tiles' bands show
+if {[info exists ::env(VIEW)] && $::env(VIEW) eq "band"} {
+    set options {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] in {ROUTING CUT}} {
+            lappend options -display_option [list Layers/[$layer getName] [expr {[$layer getName] eq "M6"}]]
+        }
+    }
+    foreach {control value} {
+        Nets/Power false Nets/Ground false Nets/Clock false Misc/Instances/Names false Misc/Instances/Pins false
+    } {
+        lappend options -display_option [list $control $value]
+    }
+}
 set width [expr {$::env(DESIGN) eq "mcol_row" ? 1000 : 280}]
 save_image -width $width {*}$options $::env(IMAGE)
