@@ -8,9 +8,11 @@ routing and changes the plan's floorplan, which puts the SRAM on its side in
 the strip. R15 and R16 come from the review of the second row floorplan,
 which moves the SRAM from the west end to a gap at the centre of the row.
 R17 to R21 come from the review of the functional ECO of release 1.2
-(*Functional ECO of release 1.2*), and all concern its mechanics.
+(*Functional ECO of release 1.2*), and all concern its mechanics. R22 and
+R23 come from the review of the release 1.3 floorplan, which adds an M6 band
+along each tile's south edge for the row's wires.
 Every finding below changed the plan or the specification as stated under
-Fix, except R5, which has no fix within the requirements. R13
+Fix. R13
 changes the plan's rule that every clock gate is open while reset is
 asserted, because the AXI clock gate is the one exception.
 
@@ -107,12 +109,14 @@ of the release). The power check's record shows the ``idle``,
        route, nor did 34 rows, the most that the die area goal allows with
        4 um channels: the cuts under tiles 2 and 3 carry about 450 to 500
        nets against 379 and 449 free tracks. The row keeps 2 um channels and
-       a 45-row strip, which routes within the goal, and the strip's figure
-       is listed as a miss with this cause.
-     - Floorplan check per level. The strip and gap are 42.3% used after
-       placement (run 28 of the run record *Row floorplan with the SRAM at
-       the centre*, which gives runs 25 to 27 at the derived strip and the
-       cut report of each). It stands as a miss on the pending list
+       a 45-row strip, which routed within the goal, and the strip's
+       figure was a listed miss with this cause until release 1.2. Release
+       1.3 adds supply instead: each tile leaves M6 open in a band along its
+       south edge, and the strip is 29 rows (R22).
+     - Floorplan check per level. Release 1.2: 42.3% after placement (run
+       28 of the run record *Row floorplan with the SRAM at the centre*).
+       Release 1.3: 54.9% (run 20 of the run record *Row floorplan beside
+       the tiles' band*)
    * - R6
      - 32 generators with 32-access descriptors need 64 SRAM reads every 32
        cycles, so they wait half the time, about 16 accesses per cycle.
@@ -313,3 +317,41 @@ of the release). The power check's record shows the ``idle``,
      - The patched *Interface* document, section *Performance counters*;
        testbench run ``axi``, which passes ``ACCESS_COUNT`` over all ones
        with 32 accesses in one cycle
+   * - R22
+     - A 31-row strip misses 54% (53.6% from release 1.1's 4,116 um2 of
+       placed cells and SRAM), and a band of three strap pitches leaves no
+       margin at 30 rows, where 498 nets need about 230 band tracks at a
+       ratio of 0.80.
+     - Serious
+     - The strip is the most rows at which the placed strip and gap are
+       54% used or more, taken from the placed row: 29 rows (7.83 um) give
+       54.9% with the counters and the tile of release 1.3, 30 rows 53.7%.
+       The band was planned at four strap pitches; at 29 rows the cut
+       report read 0.81 with four, so it is 24.3 um (four and a half). The
+       row's M6 straps in the channels and the gap lie on the tiles' strap
+       places, so that they take no band track of their own. The cut report
+       counts the band's free M6 tracks from the tile's abstract.
+     - Floorplan check on the placed row (54.9%), cut report on the global
+       route (worst cut 530 nets on 392 strip and 319 band tracks, 0.75),
+       both levels' global routes without overflow (run record *Row
+       floorplan beside the tiles' band*, runs 11 to 20, and *Strip cut
+       report*)
+   * - R23
+     - A row wire in the band lies over the tile's M5 and M4, and that
+       capacitance is in neither level's parasitics nor in flat timing. The
+       stall branch to tile 0 and ``conflict_out`` back from it, about
+       240 um each on the path that gets no extra stage, could run there.
+     - Serious
+     - The clock, the stall broadcast, ``conflict_out`` and the row reset
+       are traced from the tile pins through buffers and inverters, with
+       every net that their sources drive, and routed on M2 to M5, which
+       keeps them in the strip. Every other band net, and every row wire on
+       M7 over the tiles, is timed once more in flat timing with the
+       largest ground capacitance of the extraction rules' tables for M6
+       over M5 (0.0733 fF/um) and M7 over M6 (0.0639 fF/um) added at its
+       farthest node, and the figure is recorded. The limit stays listed
+       with the band's net count; sign-off has no crosstalk analysis.
+     - Band net report on the routed row (no net of the four classes in a
+       band; 1,310 nets with M6 in the bands), band flat timing beside the
+       plain flat timing (run records *Row nets over the tiles* and *Flat
+       timing across the row*)

@@ -1,6 +1,14 @@
 Functional ECO of release 1.2
 =============================
 
+This is the record of release 1.2, which builds from commit 463ec92 with the
+patch, scripts and configuration named below. From release 1.3 the counter
+change is written into the row RTL (``mcol_row_pkg``, ``mcol_row_axi``,
+``mcol_row_status``) and the *Interface* document, both levels are laid out
+anew, and the patch, the ``mcol_row_eco1`` configuration, its frozen list and
+its checks are no longer in the repository. The row's timing ECO stage
+(``8_eco``) stays in the flow.
+
 Release 1.2 changes the row's three performance counters on the routed row
 of release 1.1, which stays frozen. ``STALL_COUNT``, ``ACCESS_COUNT`` and
 ``CYCLE_COUNT`` stop at 0xFFFFFFFF instead of wrapping, and they can be

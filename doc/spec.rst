@@ -490,8 +490,12 @@ Floorplan
        and tile 4 for the SRAM; a port-buffer band of 3.24 um above the
        tiles; the strip below them
    * - Strip
-     - 12.15 um (45 placement rows); each tile's fill and drain slice and
+     - 7.83 um (29 placement rows); each tile's fill and drain slice and
        ``ctx_`` slice under its tile; the AXI clock gate at the gap's foot
+   * - Tile band
+     - The tile's south 24.3 um, where the tile routes nothing of its own on
+       M6 and its abstract leaves M6 open, so that the row's wires run east
+       and west over the tile between its M6 straps
    * - Centre gap
      - The SRAM upright (MY) at the head of the gap, under the port band,
        pins facing east into an 8 um escape channel; below it the sequencer,
@@ -513,10 +517,15 @@ Floorplan
        of the lanes, generators and fill port in the south third next to the
        ``ctx_`` and ``stall_in`` pins
    * - Layers
-     - Tile signals M1 to M6; row signals up to M7; M8 and M9 power only
+     - Tile signals M1 to M6, M6 only above the band; row signals up to M7,
+       on M6 and M7 over the tiles; the clock, the stall broadcast,
+       ``conflict_out`` and the row reset on M2 to M5, in the strip; M8 and
+       M9 power only
    * - Power grid
      - Tile: M1 and M2 rails with M5 and M6 straps, its M6 straps as pins.
-       Row: M7 straps over the tiles, M8 and M9 straps of 2.0 um on a
+       Row: M5 and M6 straps in the strip, the channels and the gap but none
+       over a tile, its M6 straps on the tiles' strap places; M7 straps over
+       everything, M8 and M9 straps of 2.0 um on a
        6.25 um pitch, the widest that the layers allow. VDD and VSS
        bumps on a 50 um array over the row, alternating, each modelled as a
        16 um square pad on M9
@@ -551,65 +560,80 @@ Outlines
 The tile's outline follows from its cell area with scan flip-flops at 58% and
 an aspect of 1:2, which gives 62.694 x 124.740 um.
 
-The row's height is the strip (45 placement rows, 12.150 um), the tiles
+The row's height is the strip (29 placement rows, 7.830 um), the tiles
 (124.740 um), the port band (12 rows, 3.240 um) and a core margin of two rows
-at top and bottom, 141.210 um in all. Its width is the core margins of
+at top and bottom, 136.890 um in all. Its width is the core margins of
 0.540 um, the eight tiles, six channels and the gap, 540.702 um in all, so
-the row is 76,353 um2 against the goal of 76,500 um2 (3.83:1). The tiles'
+the row is 74,017 um2 against the goal of 76,500 um2 (3.95:1). The tiles'
 pins lie on the 48 nm M5 track pitch, and a pin off the row's tracks has no
 access point, so every tile starts on a whole number of track pitches: the
 tiles stand at a pitch of 64.704 um (1,348 tracks), which leaves channels of
 2.010 um, and the gap (the SRAM's 16.72 um, 1 um to tile 3 and the 8 um
 escape channel) is 25.914 um once tile 4 is moved onto the track pitch.
 
-At 54% over the strip and the gap, the row logic's placed cell area
-(3,364 um2) and the SRAM (702 um2) need about 7,530 um2 of rows. The gap
-gives about 3,210 um2, which leaves 29 placement rows (7.83 um) of strip,
-and an outline of 552.690 x 136.890 um with 4 um channels. That strip did
-not route, nor did 34 rows, the most that the goal allows with 4 um channels.
-The cuts under tiles 2 and 3 carry about 450 to 500 nets (the descriptor bus
-to every slice, the generators' status and the AXI ports into the gap, the
-stream control and each tile's own pins), against 379 free horizontal tracks
-in 29 rows and 449 in 34, because M7 runs north and south, M8 and M9 carry
-power and the tiles close M1 to M6. Narrowing the channels to 2 um gives
-the width back to the strip: 45 rows hold 591 free tracks, the worst cut is
-at 84% of them, and the row routes with no overflow within the goal. The
-run record *Row floorplan with the SRAM at the centre* gives every run. The
-strip and gap are then 42.3% used after placement, which stays a listed
-miss against the 54% target.
+The strip is the most placement rows at which the placed strip and gap are
+54% used or more. The row logic's placed cell area (3,395 um2, repair cells
+included) and the SRAM (702 um2) fill 54.9% of 29 rows and the gap, and
+53.7% of 30 rows. Under a tile only the strip and the tile's band carry a
+signal east or west: the tiles close M1 to M5 and M6 above the band, M7 runs
+north and south, and M8 and M9 carry power. At the worst cut, under the east
+end of tile 3, 530 nets cross on 392 free strip tracks and 319 free band
+tracks (0.75), where a ratio of 0.80 is the floorplan's acceptance on the
+global route. The band was planned at four strap pitches (21.6 um); with
+29 rows that gave 0.81, so it is 24.3 um. The run record *Row floorplan
+beside the tiles' band* gives every run.
 
-The requirement asks for an aspect of about 4:1, and the row is 3.83:1. The
+Until release 1.2 the tiles closed M1 to M6, and the strip kept 45 rows
+(12.15 um) to route, 42.3% used. A strip at 54% then had about 450 to 500
+nets against 379 to 449 free tracks under tiles 2 and 3 and did not route
+(run record *Row floorplan with the SRAM at the centre*).
+
+Row wires in the band lie over the tile's M4 and M5, and row wires on M7
+over its M6, which neither level's parasitics hold. The clock, the stall
+broadcast, ``conflict_out`` and the row reset stay out of the band on M2 to
+M5. For every other such net the project's flat timing is run once more
+with the largest ground capacitance of the extraction rules' tables for M6
+over M5 and M7 over M6 added, and its figure is recorded (design review
+R23).
+
+The requirement asks for an aspect of about 4:1, and the row is 3.95:1. The
 tile's outline, fixed by its cell area at 58% and its 1:2 aspect, sets the
 row's height, and the channels and strip are kept as narrow and as tall as
 routing asks. The outline is not padded to reach the ratio.
 
-The plan's column rests on its estimates. The routed column gives the layout
+The plan's column rests on its estimates. The routed columns give the layouts
 of release 1.1 (run 28 of the run record *Row floorplan with the SRAM at the
-centre*) beside release 1.0's.
+centre*) and release 1.3 (run 20 of the run record *Row floorplan beside the
+tiles' band*) beside release 1.0's. Release 1.2 has release 1.1's layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 27 27
+   :widths: 20 17 21 21 21
 
    * - Item
      - Plan
      - Release 1.0, routed
      - Release 1.1, routed
+     - Release 1.3, routed
    * - Tile utilization
      - 58%
      - 62.8%
      - 62.8%
+     - 65.5%
    * - Tile cell area
      - 3,920 um2 (28,000 x 0.14)
      - 4,783 um2
      - 4,783 um2
+     - 4,988 um2
    * - Tile outline
      - 58 x 116 um
+     - 62.694 x 124.740 um
      - 62.694 x 124.740 um
      - 62.694 x 124.740 um
    * - SRAM
      - On its side in the strip
      - Upright (MY) at the foot of the west column
+     - Upright (MY) at the head of the centre gap
      - Upright (MY) at the head of the centre gap
    * - Tile pitch
      -
@@ -619,38 +643,47 @@ centre*) beside release 1.0's.
      - 10 um at most
      - 4.026 um
      - 2.010 um
+     - 2.010 um
    * - Port band
      - about 3 um
+     - 3.240 um
      - 3.240 um
      - 3.240 um
    * - Strip height
      - about 20 um
      - 19.980 um
      - 12.150 um
+     - 7.830 um
    * - Row outline
      - 545 x 140 um
      - 555.714 x 149.040 um
      - 540.702 x 141.210 um
+     - 540.702 x 136.890 um
    * - Row area
      - 76,300 um2
      - 82,824 um2
      - 76,353 um2
+     - 74,017 um2
    * - Row aspect
      - 3.9:1
      - 3.73:1
      - 3.83:1
+     - 3.95:1
    * - Strip area (with the column or gap)
      - 10,900 um2
      - 14,167 um2
      - 9,789 um2
+     - 7,458 um2
    * - Strip contents, placed
      - 2,380 um2 (1,680 of row logic, 702 of SRAM)
      - 4,066 um2 (3,364 of row logic, 702 of SRAM)
      - 4,143 um2 (3,441 of row logic, 702 of SRAM)
+     - 4,097 um2 (3,395 of row logic, 702 of SRAM)
    * - Strip utilization, placed
      - 22%
      - 28.7%
      - 42.3%
+     - 54.9%
 
 The tile is larger than planned although it has fewer cells, because 41% of
 its cells are flip-flops and its cells average about 0.22 um2 against the
