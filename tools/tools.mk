@@ -20,9 +20,11 @@ $(SYNTH_DIR)/mcol_tile/synth.v: tools/synth.tcl constraints/mcol_tile_func.sdc $
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/flavours.rpt
 
-$(SYNTH_DIR)/mcol_row/synth.v: tools/synth.tcl constraints/mcol_row_func.sdc $(ROW_SOURCES)
+# The tiles are black boxes without timing, so that the row's netlist does not follow the tile's views and is the
+# same in CI, which has none, as in a full build.
+$(SYNTH_DIR)/mcol_row/synth.v: tools/synth.tcl tools/tools.mk constraints/mcol_row_func.sdc $(ROW_SOURCES)
 	mkdir -p $(@D)
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOX=mcol_tile SYNTH_MACRO_LIBS="$(wildcard $(TILE_LIB))" \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOX=mcol_tile SYNTH_MACRO_LIBS= \
 	  $(GATESYN) tools/synth.tcl mcol_row $(@D) constraints/mcol_row_func.sdc $(ROW_SOURCES) > $(@D)/synth.log 2>&1 \
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/flavours.rpt
