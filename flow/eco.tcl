@@ -168,10 +168,50 @@ if {[info exists axi_gate_pattern]} {
     }
 }
 
+# Tile clock pins are balanced again on the extracted wires. The global route stage chose its delay buffers on its
+# own estimate, which spreads the pins wider than the routed tree does, so a buffer whose tile now ends more than half
+# the tolerance after the latest tile without one goes again.
+set spare_tile_delays {}
+if {[info exists tile_clock_tolerance]} {
+    set plain {}
+    set delayed {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mcol_tile" *] -filter "name == clk"] {
+        with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+        if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+            error "no clock arrival at [get_full_name $pin]"
+        }
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if {[string match tile_clock_delay_* [get_full_name $driver]]} {
+            lappend delayed [list [get_full_name $driver] $late]
+        } else {
+            lappend plain $late
+        }
+    }
+    if {[llength $plain]} {
+        set latest_plain [tcl::mathfunc::max {*}$plain]
+        foreach tile $delayed {
+            lassign $tile name late
+            if {$late > $latest_plain + $tile_clock_tolerance / 2.0} { lappend spare_tile_delays $name }
+        }
+    }
+}
+
+# Clock loads that see more slew than the target on the extracted wires get a buffer of their own, halfway
+# between their driver and their centre, so that each half of the long wire has a driver.
+set slow_clock_loads [dict create]
+if {[info exists clock_slew_target]} {
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin] || [get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $clock_slew_target} continue
+        set net [get_nets -of_objects $pin]
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == output"]] != 1} continue
+        dict lappend slow_clock_loads [get_full_name $net] [get_full_name $pin]
+    }
+}
+
 # A clean layout is passed on as routed, byte for byte, so that its DEF and GDS do not change.
 set limits [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]}]
 if {$limits == 0 && [dict get $before setup] >= $eco_setup_margin && [hold_worst] >= $hold_margin_routed
-        && ![llength $spare_gate_delays]} {
+        && ![llength $spare_gate_delays] && ![llength $spare_tile_delays] && ![dict size $slow_clock_loads]} {
     # the copies take the time of now, which make compares with the stage's stamp
     foreach suffix {odb def} {
         file copy -force $out_dir/7_route.$suffix $out_dir/8_eco.$suffix
@@ -192,6 +232,29 @@ global_route -start_incremental
 if {[llength $spare_gate_delays]} {
     remove_buffers $spare_gate_delays
     report_line $report "$design eco: AXI clock gate delay buffers taken out: $spare_gate_delays"
+}
+if {[llength $spare_tile_delays]} {
+    remove_buffers $spare_tile_delays
+    report_line $report "$design eco: tile clock delay buffers taken out: $spare_tile_delays"
+}
+dict for {net_name loads} $slow_clock_loads {
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+    set driver_box [[[ord::get_db_block] findITerm [get_full_name $driver]] getBBox]
+    set x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+    set y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
+    set load_x 0.0
+    set load_y 0.0
+    foreach load $loads {
+        set box [[[ord::get_db_block] findITerm $load] getBBox]
+        set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
+        set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+    }
+    insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [get_pins $loads] \
+        -location [list [ord::dbu_to_microns [expr {round(($x + $load_x) / 2)}]] [ord::dbu_to_microns [expr {round(($y + $load_y) / 2)}]]] \
+        -buffer_name clock_slew_buffer -net_name clock_slew
+}
+if {[dict size $slow_clock_loads]} {
+    report_line $report "$design eco: clock buffers put in for slew on [join [dict keys $slow_clock_loads] {, }]"
 }
 run_hook pre_repair
 if {$limits > 0} {

@@ -55,11 +55,13 @@ set max_utilization 95
 set clock_rc_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_max_skew 50
+set clock_max_skew 30
 set clock_max_slew 35
-set clock_cluster_size 20
+# the ECO stage gives clock loads that see more than this on the extracted wires a buffer of their own
+set clock_slew_target 55
+set clock_cluster_size 24
 set clock_cluster_diameter 20
-set clock_buffer_distance 65
+set clock_buffer_distance 60
 set clock_detached_pins {fakeram_256x64 clk}
 set hold_margin 10
 set gate_delay_buffer BUFx4_ASAP7_75t_R

@@ -52,9 +52,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 50
 # With M6 closed in the band the leaf nets of 24 sinks reached 65 ps of slew at the slow corner, against the
-# 60 ps held at every corner; leaves of 16 and a lower target keep them under it.
-set clock_max_slew 30
-set clock_cluster_size 16
+# 60 ps held at every corner; leaves of 14 keep them under it.
+set clock_max_slew 35
+set clock_cluster_size 14
 set clock_cluster_diameter 20
 set clock_buffer_distance {}
 set clock_detached_pins {}
