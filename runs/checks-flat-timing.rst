@@ -176,10 +176,34 @@ over a tile (its M7 lies in the strip, the centre gap and the port band). Nothin
      - +7.1 / +7.1
 
 The plain figures are those of the release 1.2 build's own flat timing.
-The whole target took 85 s. The routed row of release 1.3 has not been run
-yet, so the figures that this check exists for are still open.
+The whole target took 85 s.
 
-Trial route B of release 1.3 (run record *Row nets over the tiles*), with
+The routed row of release 1.3 (run 20 of the run record *Row floorplan
+beside the tiles' band*) has 1,307 band nets, every one of them with M7
+over the tiles too. The check adds 2,710.3 fF (24,705.7 um of M6 at
+0.0733 fF/um and 14,084.5 um of M7 at 0.0639 fF/um). No worst slack moves
+at the slow corner, where the paths with the least slack do not use the
+band; the largest change is 31.6 ps of setup in shift mode, which has over
+6 ns to spare::
+
+   check  mode   corner  plain WNS (ps)  added WNS (ps)   change
+   setup  func   slow               8.5             8.5      0.0
+   hold   func   slow              27.0            27.0      0.0
+   setup  func   fast             200.3           191.5     -8.8
+   hold   func   fast               7.5             7.5      0.0
+   setup  shift  slow            6165.7          6134.1    -31.6
+   hold   shift  slow               4.8             4.8      0.0
+   setup  shift  fast            6589.4          6568.2    -21.2
+   hold   shift  fast               6.5             6.5      0.0
+   PASS flat_timing_band: setup WNS 8.5 ps, hold WNS 4.8 ps with the added capacitance
+
+The row reset's branches to the row's own slices ran over the bands in run
+10 of that record and gave its worst band path (-14.7 ps with the
+capacitance added); in release 1.3 they are among the nets that stay on M2
+to M5.
+
+Trial route B of release 1.3 (run 3 of *Row floorplan beside the tiles'
+band*, run record *Row nets over the tiles*), with
 the routed tile of release 1.3 (``final.v`` and ``final.spef``, SPEF
 SHA-256 90e8fb29...) and the row's netlist written from the trial's
 database, has 1,158 band nets. The check adds 2,721.6 fF, at most 7.0 fF

@@ -390,3 +390,93 @@ and the fix that followed.
      -
      - 2,721.2
      - Counters in the row RTL
+   * - tile T1, band 21.6 um
+     - final and sign-off
+     - +8.1; +12.3 sign-off
+     - 0
+     - +7.8; +7.3 sign-off
+     - 0
+     - 0
+     - 4,804.1
+     - Row floorplan beside the tiles' band
+   * - tile T5, band 27.0 um
+     - final and sign-off ``slack``
+     - 0.0; +1.0 sign-off
+     - 0
+     - +10.7; +10.6 sign-off
+     - 0
+     - 0
+     - 4,983.2
+     - Row floorplan beside the tiles' band
+   * - tile T7, band 24.3 um, leaves of 16 sinks at 30 ps
+     - final
+     - +4.2
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 4,988.3
+     - Row floorplan beside the tiles' band
+   * - row 1 and 2, 30 rows at density 0.60, with and without the layer range
+     - global route
+     -
+     -
+     -
+     - 42, 52 edges short
+     -
+     -
+     - Row floorplan beside the tiles' band
+   * - row 3, 30 rows at density 0.70, classes on M2 to M5
+     - final
+     - -8.4
+     -
+     -
+     - 0
+     - 0
+     -
+     - Row floorplan beside the tiles' band
+   * - row 5, as 3 without the layer range (38 class nets in the band)
+     - final
+     - +2.9
+     - 0
+     -
+     - 0
+     - 0
+     -
+     - Row floorplan beside the tiles' band
+   * - row 9, 31 rows on tile T1
+     - final
+     - +5.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 4,611.2
+     - Row floorplan beside the tiles' band
+   * - row 12, 29 and 30 rows on tile T3, band 21.6 um
+     - final
+     - +6.9, +15.9
+     - 0
+     - +6.5, +10.3
+     - 0
+     - 0
+     -
+     - Row floorplan beside the tiles' band
+   * - row 14, 29 rows on tile T5, band 27.0 um
+     - final
+     - +4.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     -
+     - Row floorplan beside the tiles' band
+   * - row 20, 29 rows on tile T7, band 24.3 um (release 1.3)
+     - final
+     - +18.8
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 4,613.0
+     - Row floorplan beside the tiles' band

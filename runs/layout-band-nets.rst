@@ -72,9 +72,10 @@ Trial routes of release 1.3
 ---------------------------
 
 Two trial routes of the release 1.3 floorplan (30-row strip, tiles' south
-edge at 8.640 um, the tile of release 1.3), routed before the floorplan was
-settled, were read as they stood (``8_eco.def``, SHA-256 4f6cd79c... for
-trial B and a5847930... for trial D). The report finds each band at y =
+edge at 8.640 um, the first tile with the band), routed before the
+floorplan was settled, were read as they stood (``8_eco.def``, SHA-256
+4f6cd79c... for trial B and a5847930... for trial D). They are runs 3 and 5
+of the run record *Row floorplan beside the tiles' band*. The report finds each band at y =
 8.640 to 30.240 um:
 
 .. list-table::
@@ -116,6 +117,20 @@ and four of the reset tree in the band::
 Trial B keeps the four classes out. Its band flat timing is in the run
 record *Flat timing across the row*.
 
+Release 1.3
+-----------
+
+The routed row of release 1.3 (run 20 of *Row floorplan beside the tiles'
+band*: 29-row strip, band of 24.3 um, the four classes on M2 to M5) passes::
+
+   PASS band_nets: no clock, stall, conflict_out or reset net in a band; 1307 nets with 24705.7 um of M6 in the bands; 1307 nets with 14084.5 um of M7 over the tiles (0 of them of the four classes)
+
+The classes it traced: 520 clock nets, 17 of the stall broadcast from
+``u_stall.stall``, 21 of ``conflict_out`` and 27 of the row reset to the
+tiles from ``u_reset.row_rst_n``. The flow keeps more nets out than the
+report judges: every net that those sources drive through buffers and
+inverters, the reset's branches to the row's own slices included.
+
 Bad input
 ---------
 
@@ -136,8 +151,7 @@ The placed DEF, which holds no routing, fails too::
 Not checked
 -----------
 
-The routed row of release 1.3 has not been run yet, only the two trial
-routes above. Vias are not counted,
+Vias are not counted,
 so a class net that only lands a via in the band passes. The clock class
 takes every net with a clock pin, the AXI clock's included, and so is
 wider than the ``clk`` tree alone. A trace stops at any cell with more than

@@ -133,6 +133,21 @@ meets them, so the figure is kept. Release 1.2's row shows the same pattern
 with the band LEF (288, and 240 at those 13 cuts). The global route of that
 placement overflowed (``GRT-0116``), with its worst gcells near (254.2,
 132.2) um at the north end of the gap, which the report does not judge.
+That placement is run 1 of the run record *Row floorplan beside the tiles'
+band*.
+
+The row of release 1.3 draws its M6 straps in the gap and the channels on
+the tiles' strap places, so the band keeps its tracks at those cuts too.
+With a 29-row strip and a band of 21.6 um the global route read 553 nets
+on 392 strip and 289 band tracks (0.81, two cuts over), so the band of
+release 1.3 is 24.3 um. On its global route (``6_grt.def``, run 20 of that
+record)::
+
+   PASS strip_cut: 118 judged cuts of 124, worst at x 257.282 um with 530 nets on 392 strip and 319 band tracks (0.75), 0 over 0.80
+
+The worst cut lies 0.1 um inside tile 3's east edge, where the report takes
+the gap's straps within its 5.4 um power window; 0.80 is the floorplan's
+acceptance on the global route, and ``make signoff`` runs the report there.
 
 The row of today
 ----------------
