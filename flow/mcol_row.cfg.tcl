@@ -77,7 +77,9 @@ set setup_margin 10
 
 # routing
 set route_iterations 64
-set hold_margin_routed 5
+# Flat timing reads hold from the ports into the tiles' scan chains up to 15 ps worse than the tile's timing model,
+# so the routed repairs keep 15 ps of hold.
+set hold_margin_routed 15
 
 # The clock, the stall broadcast, conflict_out and the row reset keep out of the tiles' band, whose metal under it
 # is in neither level's parasitics. On M2 to M5 they stay in the strip, because the tiles close those layers.
