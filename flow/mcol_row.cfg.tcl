@@ -97,3 +97,6 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # Flat timing reads the tiles' output paths up to 24 ps worse than the tile's timing model, which the router and
 # sign-off time, so the ECO stage keeps 30 ps of setup in hand.
 set eco_setup_margin 30
+# The ECO stage times the ports that tile outputs drive with 20 ps less budget, since flat timing read the lanes of
+# tiles 5 and 7 and a tile's scan output at -3.3 to -4.3 ps where the tile's timing model met them.
+set tile_output_margin 20
