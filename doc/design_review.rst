@@ -115,7 +115,7 @@ of the release). The power check's record shows the ``idle``,
        south edge, and the strip is 29 rows (R22).
      - Floorplan check per level. Release 1.2: 42.3% after placement (run
        28 of the run record *Row floorplan with the SRAM at the centre*).
-       Release 1.3: 54.9% (run 20 of the run record *Row floorplan beside
+       Release 1.3: 56.1% (run 26 of the run record *Row floorplan beside
        the tiles' band*)
    * - R6
      - 32 generators with 32-access descriptors need 64 SRAM reads every 32
@@ -325,16 +325,16 @@ of the release). The power check's record shows the ``idle``,
      - Serious
      - The strip is the most rows at which the placed strip and gap are
        54% used or more, taken from the placed row: 29 rows (7.83 um) give
-       54.9% with the counters and the tile of release 1.3, 30 rows 53.7%.
+       56.1% with the counters and the tile of release 1.3, 30 rows 53.7%.
        The band was planned at four strap pitches; at 29 rows the cut
        report read 0.81 with four, so it is 24.3 um (four and a half). The
        row's M6 straps in the channels and the gap lie on the tiles' strap
        places, so that they take no band track of their own. The cut report
        counts the band's free M6 tracks from the tile's abstract.
-     - Floorplan check on the placed row (54.9%), cut report on the global
-       route (worst cut 530 nets on 392 strip and 319 band tracks, 0.75),
+     - Floorplan check on the placed row (56.1%), cut report on the global
+       route (worst cut 522 nets on 392 strip and 319 band tracks, 0.73),
        both levels' global routes without overflow (run record *Row
-       floorplan beside the tiles' band*, runs 11 to 20, and *Strip cut
+       floorplan beside the tiles' band*, runs 11 to 26, and *Strip cut
        report*)
    * - R23
      - A row wire in the band lies over the tile's M5 and M4, and that
@@ -352,6 +352,6 @@ of the release). The power check's record shows the ``idle``,
        farthest node, and the figure is recorded. The limit stays listed
        with the band's net count; sign-off has no crosstalk analysis.
      - Band net report on the routed row (no net of the four classes in a
-       band; 1,310 nets with M6 in the bands), band flat timing beside the
+       band; about 1,300 nets with M6 in the bands), band flat timing beside the
        plain flat timing (run records *Row nets over the tiles* and *Flat
        timing across the row*)

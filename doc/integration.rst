@@ -7,26 +7,22 @@ of the chip's four arrays. It contains eight copies of the hardened tile
 chip instantiates the row alone. Ports and registers are specified in the
 *Interface* document, and sizes and budgets in the *Specification*.
 
-These notes describe the layout of release 1.1, in which the SRAM stands at
-the head of a gap at the centre of the row: the routed tile of run 3 (run
-record *Tile clock tree, routing and views*) and row run 35 (run record
-*Row floorplan with the SRAM at the centre*), through the ECO stage. Both
-levels give SIGNOFF PASS in the release build (run record *Release 1.1*).
-The design is not signed off as a whole, because its strip utilization stays
-a listed miss in ``signoff/pending`` (Open items below).
-
-Unless a figure names another run, it comes from runs at commit 50de163 on
-these layouts: ``make power`` (run record *Power and static drop of the
-workloads*, section Centre-gap row), ``make handoff`` (run record *Hand-off
-views*, section Centre-gap row) and ``make clock-check``.
+These notes describe the layout of release 1.3, in which each tile leaves M6
+open in a band along its south edge and the strip under the tiles is 29
+placement rows (run record *Row floorplan beside the tiles' band*, run 26).
+Both levels give SIGNOFF PASS in the release build (run record *Release
+1.3*). The section *Release 1.3* below lists what changes for the chip
+against release 1.2. Figures in the sections on pins, clocks, port budgets
+and power that name no release 1.3 run are those of release 1.1's layout,
+which the sections say where they differ.
 
 Outline and placement
 ---------------------
 
-The row is 540.702 x 141.210 um (76,353 um2). It is placed directly under
+The row is 540.702 x 136.890 um (74,017 um2). It is placed directly under
 the compute columns of its array, with its north edge abutting them, and the
 network on chip is reached from its south edge. The eight tiles stand in one
-row along the north edge at y = 12.690 um. Tiles 0 to 3 start at x = 0.576,
+row along the north edge at y = 8.370 um. Tiles 0 to 3 start at x = 0.576,
 65.280, 129.984 and 194.688 um, and tiles 4 to 7 at x = 283.296, 348.000,
 412.704 and 477.408 um. Each tile is 62.694 um wide, on a pitch of 64.704 um
 with channels of 2.010 um, and a gap of 25.914 um separates tile 3 from
@@ -34,8 +30,8 @@ tile 4. Tile *k* and its lanes sit under compute column *k*, so the columns
 above must follow the same pitch and gap.
 
 The SRAM stands upright at the head of the gap (x = 258.382 um,
-y = 95.472 um), under a port band of 3.24 um above the tiles. The row logic
-fills the gap below it and a strip of 12.15 um along the south edge.
+y = 91.152 um), under a port band of 3.24 um above the tiles. The row logic
+fills the gap below it and a strip of 7.83 um along the south edge.
 
 The abstract obstructs every layer from M1 to M9 over the whole outline.
 The chip routes no signal across the row, and reaches its power grid only
@@ -528,70 +524,44 @@ The model is built in ``func``, so ``scan_en`` has no arc in it, and neither
 have ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``, which the row ignores.
 Shift timing at the chip needs the netlist and the ``shift`` SDC.
 
-Release 1.2: the ECO row
-------------------------
+Release 1.3
+-----------
 
-Release 1.2 delivers the row with the functional ECO of the *Functional ECO
-of release 1.2* document in place of the release 1.1 row. For the chip it
-differs only in the register map and inside the outline:
+Release 1.3 delivers a new layout of both levels with release 1.2's
+function. For the chip it differs from release 1.2 as follows:
 
-- ``STALL_COUNT``, ``ACCESS_COUNT`` and ``CYCLE_COUNT`` stop at 0xFFFFFFFF
-  and are writable, and ``STATUS`` bits 5 to 7 show a stopped counter
-  (patched *Interface* document, section *Performance counters*). A write
-  to a counter, which release 1.1 ignored, now presets it.
-- Ports, pin shapes, pin order, outline and every start cell's place are
-  those of release 1.1, which sign-off's ``frozen`` check holds against the
-  row's ``8_eco`` database. The supply straps, bump points and clock tree
-  are unchanged; six flops join two leaf nets of the tree.
-- ``make handoff`` writes the ECO row's views into
-  ``build/handoff/mcol_row_eco1/`` under the row's own names (``mcol_row.gds``,
-  ``mcol_row.lef``, ``mcol_row_<corner>.lib``, ``mcol_row.v``,
-  ``mcol_row.spef`` and an SDC for each mode and corner) and reads them
-  back. The tile's views are release 1.1's (tile GDS 1f012df1...).
-- Timing at the ports, from the read-back of the ECO row's views in the
-  release build of commit ed9a4b7 against the row's of release 1.1:
-
-  .. list-table::
-     :header-rows: 1
-     :widths: 40 30 30
-
-     * - ``func``, stand-alone SDC
-       - Release 1.1 row
-       - ECO row
-     * - Setup, slow corner
-       - +16.4 ps
-       - +7.5 ps
-     * - Hold, fast corner
-       - +10.4 ps
-       - +5.1 ps (``scan_in[106]`` to tile 4)
-     * - Setup from inputs, slow corner
-       - +18.2 ps
-       - +36.4 ps
-     * - Setup to outputs, slow corner
-       - +93.2 ps
-       - +73.5 ps
-
-  The clock check reads the row's insertion at 504.5 ps (504.2 ps in
-  release 1.1) and its skew at 82.1 ps, as before.
+- The row is 540.702 x 136.890 um instead of 540.702 x 141.210 um, 4.32 um
+  lower, and the tiles stand 4.32 um further south (y = 8.370 um instead
+  of 12.690 um); their x positions, the pitch, the channels and the gap
+  are unchanged, so the compute columns above keep their places. The pins
+  keep their edges and order; those on the west edge (AXI) lie within the
+  shorter strip, and the north-edge pins move down with the outline.
+- The row's abstract still obstructs M1 to M9 over the whole outline, and
+  the chip routes nothing across the row.
+- The tile's abstract obstructs M1 to M5 over the whole tile and M6 from
+  24.3 um above its south edge; in the band below that only its M6 VDD and
+  VSS straps are drawn, as pins. A level that places the tile may route
+  east and west on M6 in the band between the straps, at the layer's
+  spacing. The row does so with 1,300 or so of its nets; the clock, the
+  stall broadcast, ``conflict_out`` and the row reset stay off the band.
+  The tile's own metal under the band (M4 and M5) is not in the row's
+  parasitics (design review R23).
+- The register map is release 1.2's: ``STALL_COUNT``, ``ACCESS_COUNT`` and
+  ``CYCLE_COUNT`` stop at 0xFFFFFFFF and are writable, and ``STATUS`` bits
+  5 to 7 show a stopped counter (*Interface*, section *Performance
+  counters*). The change is now in the RTL, not an ECO.
+- ``make handoff`` writes the tile's and the row's views into
+  ``build/handoff/mcol_tile/`` and ``build/handoff/mcol_row/`` and reads
+  them back; there is no ECO row.
+@HANDOFF@
 
 Open items
 ----------
 
-The misses in ``signoff/pending`` at commit 50de163 mean the following for
-the chip.
+``signoff/pending`` is empty in release 1.3: the strip utilization that
+releases 1.0 to 1.2 missed is 56.1% after placement.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Miss
-     - Meaning for the chip
-   * - Strip utilization 42.3% against 54%
-     - None. The strip is kept at 45 rows (12.15 um) with 2 um channels,
-       the lowest strip that routed within the die area goal (run record
-       *Row floorplan with the SRAM at the centre*).
-
-The die area is 76,353 um2, within its goal of 76,500 um2, which release
+The die area is 74,017 um2, within its goal of 76,500 um2, which release
 1.0's outline (555.714 x 149.040 um, 82,824 um2) missed. The sign-off
 command's mutant draws (28 of 30 at the row) and its port budget and skew
 checks pass on this layout (run record *Sign-off runs*, row run 5).

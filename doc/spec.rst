@@ -572,13 +572,13 @@ tiles stand at a pitch of 64.704 um (1,348 tracks), which leaves channels of
 escape channel) is 25.914 um once tile 4 is moved onto the track pitch.
 
 The strip is the most placement rows at which the placed strip and gap are
-54% used or more. The row logic's placed cell area (3,395 um2, repair cells
-included) and the SRAM (702 um2) fill 54.9% of 29 rows and the gap, and
+54% used or more. The row logic's placed cell area (3,479 um2, repair cells
+included) and the SRAM (702 um2) fill 56.1% of 29 rows and the gap, and
 53.7% of 30 rows. Under a tile only the strip and the tile's band carry a
 signal east or west: the tiles close M1 to M5 and M6 above the band, M7 runs
 north and south, and M8 and M9 carry power. At the worst cut, under the east
-end of tile 3, 530 nets cross on 392 free strip tracks and 319 free band
-tracks (0.75), where a ratio of 0.80 is the floorplan's acceptance on the
+end of tile 3, 522 nets cross on 392 free strip tracks and 319 free band
+tracks (0.73), where a ratio of 0.80 is the floorplan's acceptance on the
 global route. The band was planned at four strap pitches (21.6 um); with
 29 rows that gave 0.81, so it is 24.3 um. The run record *Row floorplan
 beside the tiles' band* gives every run.
@@ -603,7 +603,7 @@ routing asks. The outline is not padded to reach the ratio.
 
 The plan's column rests on its estimates. The routed columns give the layouts
 of release 1.1 (run 28 of the run record *Row floorplan with the SRAM at the
-centre*) and release 1.3 (run 20 of the run record *Row floorplan beside the
+centre*) and release 1.3 (run 26 of the run record *Row floorplan beside the
 tiles' band*) beside release 1.0's. Release 1.2 has release 1.1's layout.
 
 .. list-table::
@@ -678,12 +678,12 @@ tiles' band*) beside release 1.0's. Release 1.2 has release 1.1's layout.
      - 2,380 um2 (1,680 of row logic, 702 of SRAM)
      - 4,066 um2 (3,364 of row logic, 702 of SRAM)
      - 4,143 um2 (3,441 of row logic, 702 of SRAM)
-     - 4,097 um2 (3,395 of row logic, 702 of SRAM)
+     - 4,181 um2 (3,479 of row logic, 702 of SRAM)
    * - Strip utilization, placed
      - 22%
      - 28.7%
      - 42.3%
-     - 54.9%
+     - 56.1%
 
 The tile is larger than planned although it has fewer cells, because 41% of
 its cells are flip-flops and its cells average about 0.22 um2 against the

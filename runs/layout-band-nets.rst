@@ -120,7 +120,7 @@ record *Flat timing across the row*.
 Release 1.3
 -----------
 
-The routed row of release 1.3 (run 20 of *Row floorplan beside the tiles'
+The routed row of release 1.3 (run 26 of *Row floorplan beside the tiles'
 band*: 29-row strip, band of 24.3 um, the four classes on M2 to M5) passes::
 
    PASS band_nets: no clock, stall, conflict_out or reset net in a band; 1307 nets with 24705.7 um of M6 in the bands; 1307 nets with 14084.5 um of M7 over the tiles (0 of them of the four classes)

@@ -57,9 +57,15 @@ band.
      - +10.6
      - Dropped
    * - T7, as T3 with a band of 24.3 um
-     - +4.2
-     - +7.5
-     - Slew 56.8 ps; the tile of release 1.3
+     - +4.2 (sign-off -0.9)
+     - +7.5 (sign-off +7.4)
+     - Slew 56.8 ps, but sign-off misses setup by 0.9 ps on ``stall_in``
+       to the bank clock gates
+   * - T8, band 24.3 um, leaves of 14 sinks at 35 ps (after three other
+       leaf settings at -14.3 to +0.1 ps)
+     - +17.6 (sign-off +21.6)
+     - +6.3 (sign-off +6.2)
+     - Slew 54.9 ps; the tile of release 1.3
 
 ``make tile-band-check`` passes on T7::
 
@@ -188,7 +194,46 @@ keep out of the band (design review R23).
      - no overflow
      - +18.8
      - The enable keeps 47.1 ps, the AXI registers are at 524.2 ps and the
-       shift-mode skew is 91.2 ps. The layout of release 1.3
+       shift-mode skew is 91.2 ps; all own checks pass, but the row
+       netlist had been synthesized against tile T1's timing view and a
+       clean build differs
+   * - 21, tile T8, the row synthesized against its view, tree settings of
+       run 20, 55 to 65 um segments, ECO stage also taking out tile delay
+       buffers that overshoot
+     -
+     - -51.1 to +13.2
+     - Skew passes after the ECO stage's tile balance, but clock slew reaches
+       150 to 220 ps on long trunk wires (a 304 um root net at 60 um
+       segments); sizing the drivers up raised the slew at their inputs
+   * - 22, as 21 with the clock on M4 to M7
+     -
+     - +21.9, +28.9
+     - Slew 100.9 and 137.1 ps all the same; the layer range is not its
+       cause
+   * - 23, the row synthesized with the tiles as black boxes without
+       timing, release 1.2's tree settings (60 um, 24 sinks)
+     -
+     - +1.1
+     - With the ECO stage's slew buffers, slew 49.5 ps; skew 101.3 ps in
+       the functional and 104.6 ps in the shift mode
+   * - 24, as 23 with a skew aim of 30 ps at the tree stage
+     - no overflow
+     - +11.1
+     - Every clock item passes at every corner: insertion 512.6 ps, skew
+       85.8 ps, slew 50.7 ps, AXI enable +42.8 ps. Flat timing misses hold
+       by 4.1 ps (``scan_in[134]`` into tile 5's chain) and setup by 3.4 ps
+       (tile 5's lanes)
+   * - 25, as 24 with 15 ps of hold kept by the routed repairs
+     - no overflow
+     - +8.2
+     - Flat hold +3.7 ps; flat setup -4.3 ps on tile 7's lanes and a tile's
+       scan output, which the tile's timing model gives later budget than
+       flat timing
+   * - 26, as 25 with the ECO stage timing the ports that tile outputs
+       drive with 20 ps less budget
+     - no overflow
+     - +8.2
+     - Flat setup +5.2 ps, hold +3.7 ps. The layout of release 1.3
 
 Runs 1 and 2 show that the strip's rows alone did not decide the route. At
 a density of 0.60 the placer spreads the row logic to 60%, and a strip and
@@ -211,14 +256,18 @@ buffers. From run 18 on that includes the row reset's branches to the row's
 own slices (580 nets before repair); in run 10 those branches were on the
 worst path of the band flat timing.
 
-Runs 9 to 20 are the clock. On M4 and M5 the tree is slower and its
+Runs 9 to 24 are the clock, and runs 25 and 26 the margins that flat
+timing asks of the tile's timing model. On M4 and M5 the tree is slower and its
 arrivals spread wider than release 1.2's on M6, the tile delay buffers of
 the global route stage overshoot, and the limits of 595 ps insertion, 100 ps
 skew and 60 ps slew at every corner leave little room. The tree's results
-move by tens of ps with each setting. The settings of run 18 pass every
-functional-mode item; the one miss left, the AXI registers in shift mode,
-comes from a delay buffer that the tree stage chose on placement's estimate
-and the routed enable does not need, so the ECO stage takes it out.
+move by tens of ps with each setting and each netlist, so the last misses
+are mended on the extracted row by the ECO stage: it takes out AXI gate and
+tile delay buffers that the earlier stages chose on their estimates and the
+routed tree does not need, and gives clock loads above 55 ps of slew a
+buffer halfway along their wire. The row is synthesized with the tiles as
+black boxes without timing since run 23, so its netlist no longer changes
+with the tile's views.
 
 Strip rows
 ----------
@@ -230,7 +279,10 @@ or more. On tile T7 the floorplan check on the placed row reads::
 
 at 29 rows, and 53.7% at 30 rows and 52.8% at 31 on tile T3. The placed
 area includes the repair cells of the placement stage, so it follows the
-tile's timing views: on tile T1, 31 rows gave 54.1% (run 9). The plan's
+tile's timing views and the netlist: on tile T1, 31 rows gave 54.1% (run
+9). From run 23 on the check reads 56.1% at 29 rows and 53.7% at 30::
+
+   PASS strip_utilization: strip and gap 56.1% (cells 3479 um2 and SRAM 702 um2 over 7458 um2), target 54% The plan's
 30 rows came from release 1.1's 4,116 um2.
 
 Band height and cut report
@@ -241,9 +293,9 @@ the one change left to the floorplan, by what the cut report showed at 29
 rows: 553 nets on 392 strip and 289 band tracks at the worst cut (0.81,
 run 13). Half a pitch more adds about 30 band tracks. Five pitches (T5)
 pass the cut report at 0.71, but cost the tile its setup margin, so the
-band is 24.3 um. The cut report on the global route of run 20::
+band is 24.3 um. The cut report on the global route of runs 24 to 26::
 
-   PASS strip_cut: 118 judged cuts of 124, worst at x 257.282 um with 530 nets on 392 strip and 319 band tracks (0.75), 0 over 0.80
+   PASS strip_cut: 118 judged cuts of 124, worst at x 250.000 um with 522 nets on 392 strip and 319 band tracks (0.73), 0 over 0.80
 
 The band net report on the routed row::
 
@@ -258,5 +310,6 @@ Not run or not judged
   route has no overflow with four and more.
 - The four classes' M7 wires over the tiles are listed by the band net
   report but not judged; on M2 to M5 they have none.
-- The tree settings were tried one by one on one placement; no setting was
-  judged over several placements.
+- The tree settings were tried one by one on one placement each; no
+  setting was judged over several placements, and a new netlist or tile
+  view may need the tree tuned again.

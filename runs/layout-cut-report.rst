@@ -140,7 +140,7 @@ The row of release 1.3 draws its M6 straps in the gap and the channels on
 the tiles' strap places, so the band keeps its tracks at those cuts too.
 With a 29-row strip and a band of 21.6 um the global route read 553 nets
 on 392 strip and 289 band tracks (0.81, two cuts over), so the band of
-release 1.3 is 24.3 um. On its global route (``6_grt.def``, run 20 of that
+release 1.3 is 24.3 um. On its global route (``6_grt.def``, run 26 of that
 record)::
 
    PASS strip_cut: 118 judged cuts of 124, worst at x 257.282 um with 530 nets on 392 strip and 319 band tracks (0.75), 0 over 0.80
