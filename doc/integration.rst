@@ -553,12 +553,38 @@ function. For the chip it differs from release 1.2 as follows:
 - ``make handoff`` writes the tile's and the row's views into
   ``build/handoff/mcol_tile/`` and ``build/handoff/mcol_row/`` and reads
   them back; there is no ECO row.
-@HANDOFF@
+- Timing at the ports, from the read-back of the row's views (``func``,
+  stand-alone SDC) of the layout of commit 28c9252, which the release build
+  rebuilds unchanged, against the ECO row of release 1.2:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - ``func``, stand-alone SDC
+       - Release 1.2 (ECO row)
+       - Release 1.3
+     * - Setup, slow corner
+       - +7.5 ps
+       - +11.8 ps
+     * - Hold, fast corner
+       - +5.1 ps
+       - +15.3 ps
+     * - Setup from inputs, slow corner
+       - +36.4 ps
+       - +11.8 ps (``col_store_valid[12]`` to tile 3)
+     * - Setup to outputs, slow corner
+       - +73.5 ps
+       - +66.7 ps
+
+  The clock check reads the row's insertion at 511.2 ps and its skew at
+  84.4 ps (504.5 ps and 82.1 ps in release 1.2). The tile's views are new:
+  its outline and pins are release 1.2's, its abstract opens the band.
 
 Open items
 ----------
 
-``signoff/pending`` is empty in release 1.3: the strip utilization that
+No item is pending in release 1.3 (there is no ``signoff/pending``): the strip utilization that
 releases 1.0 to 1.2 missed is 56.1% after placement.
 
 The die area is 74,017 um2, within its goal of 76,500 um2, which release

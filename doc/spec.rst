@@ -749,29 +749,32 @@ slew.
      - Row
      - Limit
    * - Insertion, clock pin or port to latest register
-     - 216.5 ps
-     - 504.2 ps
+     - 217.2 ps
+     - 511.2 ps
      - 350 ps (tile), 595 ps (row)
    * - Skew, ``func`` and ``shift``
-     - 32.6 ps
-     - 82.1 ps
+     - 39.1 ps
+     - 84.4 ps
      - 80 ps (tile), 100 ps (row)
    * - AXI clock insertion
      -
-     - 501.4 ps
+     - 481.2 ps
      - 595 ps
-   * - Skew among the AXI registers
-     -
-     - 31.5 ps
-     -
    * - AXI clock gate, clock arrival and enable slack
      -
-     - 257.0 to 265.5 ps, +68.4 ps
+     - 237.0 to 245.7 ps, +42.9 ps
      -
    * - Largest clock slew
-     - 52.4 ps
+     - 54.9 ps
      - 50.7 ps
      - 60 ps
+
+The figures are release 1.3's (``make clock-check`` on the release build
+of commit ecb1750). The row's clock nets run on M2 to M5, out of the
+tiles' bands, and the row's timing ECO stage takes out the tile clock and
+AXI gate delay buffers that the routed tree does not need and buffers
+clock loads above 55 ps of slew (run record *Row floorplan beside the
+tiles' band*, runs 20 to 24).
 
 Pin counts
 ~~~~~~~~~~
@@ -934,20 +937,20 @@ margin. About 230 ps is expected over the 360 um of M7 trunk from the north
 centre to the outer tiles' clock pins (estimate). A tile at its full 350 ps
 would leave the row only 220 ps with that margin, which is why the tile
 targets 300. The built tile tree takes 216.5 ps, and the row reaches its
-latest register at 504.2 ps, 90.8 ps inside the limit (Clock trees above).
+latest register at 511.2 ps, 83.8 ps inside the limit (Clock trees above).
 The clock check reports from the port to the registers, so the row tree's
 own share up to the tile pins stays an estimate.
 
 Skew may be 80 ps within a tile and 100 ps across the row. The eight tiles
 are one hardened block with one tree, so the row tree should bring the tile
 clock pins within 20 ps of each other, and clock the strip's registers within
-the range of the tiles' flop arrivals, widened by the same 20 ps. The built
-row misses that share: the tile clock pins are 37.5 ps apart at the slow
-corner (late arrivals 264.7 to 302.2 ps, tiles 2 to 5 the latest), because
-the tiles that the global route left early get a delay buffer for their
-lanes' input budget, and the routed tree moved them further than the global
-route had estimated. No check holds the pins to 20 ps. The skew across the row, which
-the share protects, is 82.1 ps against 100 ps in the clock check (Clock
+the range of the tiles' flop arrivals, widened by the same 20 ps. In release 1.3 the
+tile clock pins are 15.5 ps apart at the slow corner (late arrivals 293.7 to
+309.2 ps, tiles 5 and 7 the latest), within the share: the row's ECO stage
+took out the delay buffers that the global route stage had put on tiles 3 and
+4, which the routed tree no longer needed. Release 1.1's pins were 37.5 ps
+apart. No check holds the pins to 20 ps. The skew across the row, which
+the share protects, is 84.4 ps against 100 ps in the clock check (Clock
 trees above).
 
 IR drop

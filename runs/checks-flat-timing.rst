@@ -178,29 +178,38 @@ over a tile (its M7 lies in the strip, the centre gap and the port band). Nothin
 The plain figures are those of the release 1.2 build's own flat timing.
 The whole target took 85 s.
 
-The routed row of release 1.3 (run 20 of the run record *Row floorplan
-beside the tiles' band*) has 1,307 band nets, every one of them with M7
-over the tiles too. The check adds 2,710.3 fF (24,705.7 um of M6 at
-0.0733 fF/um and 14,084.5 um of M7 at 0.0639 fF/um). No worst slack moves
-at the slow corner, where the paths with the least slack do not use the
-band; the largest change is 31.6 ps of setup in shift mode, which has over
-6 ns to spare::
+The routed row of release 1.3 (run 26 of the run record *Row floorplan
+beside the tiles' band*, release build of commit ecb1750) has 1,306 band
+nets, every one of them with M7 over the tiles too. The check adds
+2,765.3 fF (25,613.9 um of M6 at 0.0733 fF/um and 13,903.6 um of M7 at
+0.0639 fF/um). The plain flat timing passes in every mode and corner; with
+the capacitance added one path group falls below zero, the context
+sequencer's descriptor bus (``u_sequencer.bus_data[48]``) to the slices,
+which runs over the bands::
 
    check  mode   corner  plain WNS (ps)  added WNS (ps)   change
-   setup  func   slow               8.5             8.5      0.0
-   hold   func   slow              27.0            27.0      0.0
-   setup  func   fast             200.3           191.5     -8.8
-   hold   func   fast               7.5             7.5      0.0
-   setup  shift  slow            6165.7          6134.1    -31.6
-   hold   shift  slow               4.8             4.8      0.0
-   setup  shift  fast            6589.4          6568.2    -21.2
-   hold   shift  fast               6.5             6.5      0.0
-   PASS flat_timing_band: setup WNS 8.5 ps, hold WNS 4.8 ps with the added capacitance
+   setup  func   slow               5.2           -13.5    -18.7
+   hold   func   slow              30.1            30.1      0.0
+   setup  func   fast             198.7           198.7      0.0
+   hold   func   fast               3.7             3.7      0.0
+   setup  shift  slow            6223.1          6194.4    -28.7
+   hold   shift  slow              35.7            35.7      0.0
+   setup  shift  fast            6590.7          6583.6     -7.1
+   hold   shift  fast               6.3             6.3      0.0
+   RECORD flat_timing_band: setup WNS -13.5 ps, hold WNS 3.7 ps with the added capacitance; 1 of 8 checks below zero at that bound, worst setup func slow -13.5 ps
+
+The figure is a bound, a full M5 plane under every band wire and a full
+M6 plane under every M7 wire over the tiles, and it is recorded, not
+judged, as design review R23 asks; until commit 8e87e32 the check failed
+on any negative figure, and at commit 28c9252 it did so on this layout.
+A session that did not run, parasitics left unannotated or a failing plain
+flat timing still fail it (seen with one session's log taken away).
 
 The row reset's branches to the row's own slices ran over the bands in run
 10 of that record and gave its worst band path (-14.7 ps with the
 capacitance added); in release 1.3 they are among the nets that stay on M2
-to M5.
+to M5. In run 20 the worst figure was 8.5 ps with and without the
+capacitance.
 
 Trial route B of release 1.3 (run 3 of *Row floorplan beside the tiles'
 band*, run record *Row nets over the tiles*), with

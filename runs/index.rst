@@ -471,7 +471,7 @@ and the fix that followed.
      - 0
      -
      - Row floorplan beside the tiles' band
-   * - row 20, 29 rows on tile T7, band 24.3 um (release 1.3)
+   * - row 20, 29 rows on tile T7, band 24.3 um
      - final
      - +18.8
      - 0
@@ -480,3 +480,39 @@ and the fix that followed.
      - 0
      - 4,613.0
      - Row floorplan beside the tiles' band
+   * - tile T8, band 24.3 um, leaves of 14 sinks (release 1.3)
+     - final and sign-off
+     - +17.6; +21.6 sign-off
+     - 0
+     - +6.3; +6.2 sign-off
+     - 0
+     - 0
+     - 4,939.2
+     - Row floorplan beside the tiles' band
+   * - row 21 to 23, tile T8, tree settings and synthesis without tile timing
+     - final
+     - -51.1 to +28.9
+     -
+     -
+     - 0
+     - 0
+     -
+     - Row floorplan beside the tiles' band
+   * - row 24 to 26, 30 ps skew aim, hold and tile output margins (26 is release 1.3)
+     - final
+     - +11.1, +8.2, +8.2
+     - 0
+     - +9.6, +14.8, +14.9
+     - 0
+     - 0
+     - 4,588.3 (26)
+     - Row floorplan beside the tiles' band
+   * - release build 1.3, tile and row
+     - sign-off and ``--release``
+     - +21.6, +13.3
+     - 0
+     - +6.2, +13.7
+     - 0
+     - 0
+     - 4,939.2, 4,706.8
+     - Release 1.3

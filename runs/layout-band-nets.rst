@@ -121,9 +121,10 @@ Release 1.3
 -----------
 
 The routed row of release 1.3 (run 26 of *Row floorplan beside the tiles'
-band*: 29-row strip, band of 24.3 um, the four classes on M2 to M5) passes::
+band*: 29-row strip, band of 24.3 um, the four classes on M2 to M5, release
+build of commit ecb1750) passes::
 
-   PASS band_nets: no clock, stall, conflict_out or reset net in a band; 1307 nets with 24705.7 um of M6 in the bands; 1307 nets with 14084.5 um of M7 over the tiles (0 of them of the four classes)
+   PASS band_nets: no clock, stall, conflict_out or reset net in a band; 1306 nets with 25613.9 um of M6 in the bands; 1306 nets with 13903.6 um of M7 over the tiles (0 of them of the four classes)
 
 The classes it traced: 520 clock nets, 17 of the stall broadcast from
 ``u_stall.stall``, 21 of ``conflict_out`` and 27 of the row reset to the

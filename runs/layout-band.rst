@@ -297,9 +297,13 @@ band is 24.3 um. The cut report on the global route of runs 24 to 26::
 
    PASS strip_cut: 118 judged cuts of 124, worst at x 250.000 um with 522 nets on 392 strip and 319 band tracks (0.73), 0 over 0.80
 
+and on the routed row, with the repair cells of the route and ECO stages::
+
+   PASS strip_cut: 118 judged cuts of 124, worst at x 250.000 um with 530 nets on 392 strip and 319 band tracks (0.75), 0 over 0.80
+
 The band net report on the routed row::
 
-   PASS band_nets: no clock, stall, conflict_out or reset net in a band; 1310 nets with 24893.4 um of M6 in the bands; 1310 nets with 14154.6 um of M7 over the tiles (0 of them of the four classes)
+   PASS band_nets: no clock, stall, conflict_out or reset net in a band; 1306 nets with 25613.9 um of M6 in the bands; 1306 nets with 13903.6 um of M7 over the tiles (0 of them of the four classes)
 
 Not run or not judged
 ---------------------
