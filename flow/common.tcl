@@ -155,6 +155,19 @@ proc buffered_fanout {net visited_name} {
     }
 }
 
+# late clock arrival at the slow corner of every tile's clock pin, as a list of pin and arrival
+proc tile_clock_arrivals {} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mcol_tile" *] -filter "name == clk"] {
+        with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+        if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+            error "no clock arrival at [get_full_name $pin]"
+        }
+        lappend arrivals [list $pin $late]
+    }
+    return $arrivals
+}
+
 # steps that only the installed router has stand in tools/hooks
 proc run_hook {name} {
     if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne "" && [file exists $::env(PNR_HOOKS)/$name.tcl]} {

@@ -193,11 +193,8 @@ set spare_tile_delays {}
 if {[info exists tile_clock_tolerance]} {
     set plain {}
     set delayed {}
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mcol_tile" *] -filter "name == clk"] {
-        with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-        if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
-            error "no clock arrival at [get_full_name $pin]"
-        }
+    foreach tile [tile_clock_arrivals] {
+        lassign $tile pin late
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
         if {[string match tile_clock_delay_* [get_full_name $driver]]} {
             lappend delayed [list [get_full_name $driver] $late]

@@ -19,18 +19,12 @@ global_route -start_incremental
 # 50 ps apart. A tile clocked early loses that much of its lanes' input budget, which is set against the row
 # registers' mean arrival, so a tile further than the tolerance ahead of the latest gets one delay buffer.
 if {[info exists tile_clock_tolerance]} {
-    set tile_clocks [get_pins -of_objects [get_cells -filter "ref_name == mcol_tile" *] -filter "name == clk"]
-    set arrivals {}
-    foreach pin $tile_clocks {
-        with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-        if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
-            error "no clock arrival at [get_full_name $pin]"
-        }
-        lappend arrivals $late
-    }
+    set tile_clocks [tile_clock_arrivals]
+    set arrivals [lmap tile $tile_clocks { lindex $tile 1 }]
     set latest [tcl::mathfunc::max {*}$arrivals]
     set delayed 0
-    foreach pin $tile_clocks time $arrivals {
+    foreach tile $tile_clocks {
+        lassign $tile pin time
         if {$time < $latest - $tile_clock_tolerance} {
             set name [regsub -all {\W} [get_full_name [get_cells -of_objects $pin]] _]
             insert_buffer -buffer_cell $tile_clock_buffer -load_pins $pin \
