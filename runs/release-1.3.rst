@@ -175,3 +175,13 @@ CI
 ``HOME``: 10 passed, 0 failed, in 531 s, the row's equivalence proof
 (``eq-row``) among them; it had passed at commit 28c9252 too (506 s). The
 commits after 45e0cc1 change documents and records only.
+
+Later commits
+-------------
+
+Commit f10de6c lets the global route stage and the timing ECO stage read the
+tiles' clock pin arrivals through one procedure. ``make layout`` rebuilt
+both levels with the hashes above, and the clock, floorplan, band, cut
+report and band flat timing checks gave the same figures. ``bash .ci/run``
+passed again in a fresh clone of f10de6c with an empty ``HOME``: 10 passed,
+0 failed, in 507 s.
