@@ -35,10 +35,10 @@ if {[info exists ::env(ESTIMATE_DEF)]} {
     exit 0
 }
 
-foreach name {ROW_NETLIST ROW_SPEF TILE_NETLIST TILE_SPEF MODE REPORT} {
+foreach name {ROW_NETLIST ROW_SPEF TILE_NETLIST TILE_SPEF PORT_SDC MODE REPORT} {
     if {![info exists ::env($name)]} { fail "$name is not set" }
 }
-foreach name {ROW_NETLIST ROW_SPEF TILE_NETLIST TILE_SPEF} {
+foreach name {ROW_NETLIST ROW_SPEF TILE_NETLIST TILE_SPEF PORT_SDC} {
     if {![file readable $::env($name)]} { fail "cannot read $::env($name)" }
 }
 set mode $::env(MODE)
@@ -51,9 +51,10 @@ if {[catch {link_design mcol_row} message]} { fail "$tag: link: $message" }
 set tiles [get_cells -filter "ref_name == mcol_tile" *]
 if {[llength $tiles] != 8} { fail "$tag: [llength $tiles] tile instances, 8 expected" }
 
-# the port budgets follow the built tree's mean arrival
+# The port budgets count from the reference pins that the level's own timing chose with the tiles as their
+# models (scripts/port_constraints.tcl), as sign-off times them.
 set ::clock_tree_built 1
-read_sdc constraints/mcol_row_$mode.sdc
+read_sdc $::env(PORT_SDC)
 set_propagated_clock [all_clocks]
 
 read_spef $::env(ROW_SPEF)

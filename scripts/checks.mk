@@ -132,14 +132,26 @@ check-power: $(CHECK_SIM_CELLS)
 # setup and hold of the row with every tile as its own netlist and parasitics
 CHECK_FLAT_MODES ?= func shift
 CHECK_FLAT_CORNERS ?= slow fast
+CHECK_TILE_MODEL_DIR ?= $(dir $(CHECK_TILE_LIB))
+CHECK_PORT_DIR = $(CHECKS_DIR)/ports
+
+# the row's constraints with the port budgets' reference pins that the row's own timing chooses, for one mode and
+# corner of the shell loops below
+define port_constraints
+MODE=$$mode CORNER=$$corner ROW_NETLIST=$(CHECK_ROW_NETLIST) ROW_SPEF=$(CHECK_ROW_SPEF) \
+  TILE_LIB=$(CHECK_TILE_MODEL_DIR)mcol_tile_$$corner.lib PORT_SDC=$(CHECK_PORT_DIR)/$${mode}_$$corner.sdc \
+  $(CHECK_PNR) scripts/port_constraints.tcl > $(CHECK_PORT_DIR)/$${mode}_$$corner.log 2>&1 \
+  || { tail -3 $(CHECK_PORT_DIR)/$${mode}_$$corner.log; status=1; }
+endef
 
 check-flat-timing:
 	$(check_row_netlist)
-	@mkdir -p $(CHECKS_DIR)/flat
+	@mkdir -p $(CHECKS_DIR)/flat $(CHECK_PORT_DIR)
 	@status=0; \
 	for mode in $(CHECK_FLAT_MODES); do for corner in $(CHECK_FLAT_CORNERS); do \
+	  $(port_constraints); \
 	  MODE=$$mode CORNER=$$corner ROW_NETLIST=$(CHECK_ROW_NETLIST) ROW_SPEF=$(CHECK_ROW_SPEF) \
-	    TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF) REPORT=$(CHECKS_DIR)/flat/$${mode}_$$corner.rpt \
+	    PORT_SDC=$(CHECK_PORT_DIR)/$${mode}_$$corner.sdc TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF) REPORT=$(CHECKS_DIR)/flat/$${mode}_$$corner.rpt \
 	    $(CHECK_PNR) scripts/check_flat_timing.tcl > $(CHECKS_DIR)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -h "^PASS\|^FAIL" $(CHECKS_DIR)/flat/$${mode}_$$corner.log || { echo "FAIL flat_timing: $$mode $$corner gave no result"; status=1; }; \
 	done; done; \
@@ -186,6 +198,7 @@ check-flat-timing-band:
 	$(MAKE) --no-print-directory check-flat-timing || status=1; \
 	for mode in $(CHECK_FLAT_MODES); do for corner in $(CHECK_FLAT_CORNERS); do \
 	  MODE=$$mode CORNER=$$corner ROW_NETLIST=$(CHECK_ROW_NETLIST) ROW_SPEF=$(BAND_DIR)/row_band.spef BAND_NETS=$(BAND_DIR)/band_nets.tsv \
+	    PORT_SDC=$(CHECK_PORT_DIR)/$${mode}_$$corner.sdc \
 	    TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF) REPORT=$(CHECKS_DIR)/flat_band/$${mode}_$$corner.rpt \
 	    $(CHECK_PNR) scripts/check_flat_timing.tcl > $(CHECKS_DIR)/flat_band/$${mode}_$$corner.log 2>&1; \
 	done; done; \
