@@ -1,5 +1,7 @@
 # Flat timing of the row with every tile copy as its own netlist and parasitics, one corner and mode a session.
 # Usage: MODE=func CORNER=slow ROW_NETLIST=... ROW_SPEF=... TILE_NETLIST=... TILE_SPEF=... REPORT=...
+# With FLAT_SPEF set it reads that one file, extracted with the tiles' metal in place, for every net of the row and
+# its tile copies instead of ROW_SPEF and TILE_SPEF, and COUPLING_FACTOR scales its coupling capacitance.
 # With ESTIMATE_DEF set it instead writes the row's netlist and placement-estimated parasitics from that DEF.
 # With BAND_NETS set to a table of nets it also reports the worst setup and hold slack through each of them.
 
@@ -8,8 +10,10 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set process [dict get {slow SS fast FF typical TT} $corner]
 set sram_lib $platform/lib/NLDM/fakeram_256x64.lib
 
+set check_name [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : "flat_timing"}]
+
 proc fail {text} {
-    puts "FAIL flat_timing: $text"
+    puts "FAIL $::check_name: $text"
     exit 1
 }
 
@@ -35,10 +39,12 @@ if {[info exists ::env(ESTIMATE_DEF)]} {
     exit 0
 }
 
-foreach name {ROW_NETLIST ROW_SPEF TILE_NETLIST TILE_SPEF MODE REPORT} {
+set flat [info exists ::env(FLAT_SPEF)]
+set inputs [expr {$flat ? {ROW_NETLIST TILE_NETLIST FLAT_SPEF} : {ROW_NETLIST ROW_SPEF TILE_NETLIST TILE_SPEF}}]
+foreach name [concat $inputs MODE REPORT] {
     if {![info exists ::env($name)]} { fail "$name is not set" }
 }
-foreach name {ROW_NETLIST ROW_SPEF TILE_NETLIST TILE_SPEF} {
+foreach name $inputs {
     if {![file readable $::env($name)]} { fail "cannot read $::env($name)" }
 }
 set mode $::env(MODE)
@@ -56,9 +62,22 @@ set ::clock_tree_built 1
 read_sdc constraints/mcol_row_$mode.sdc
 set_propagated_clock [all_clocks]
 
-read_spef $::env(ROW_SPEF)
-foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+# The flat file names each tile copy's nets under the copy's path, and a net that crosses a tile pin under the
+# row's name. A net or pin of the file that the netlists lack fails the check, since the two no longer match.
+if {$flat} {
+    set factor [expr {[info exists ::env(COUPLING_FACTOR)] ? $::env(COUPLING_FACTOR) : 1.0}]
+    sta::with_output_to_variable spef_log {
+        set status [catch {read_spef -coupling_reduction_factor $factor $::env(FLAT_SPEF)} message]
+    }
+    puts $spef_log
+    if {$status} { fail "$tag: read_spef: $message" }
+    set missing [regexp -all -line {not found|no such|unknown (net|pin|instance)} $spef_log]
+    if {$missing} { fail "$tag: $missing lines of the flat parasitics name objects that the netlists lack" }
+} else {
+    read_spef $::env(ROW_SPEF)
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+    }
 }
 
 # nets that no parasitics cover would be timed as ideal wires
@@ -121,16 +140,16 @@ foreach {check delay} {setup max hold min} {
     set startpoint [expr {$path eq "" ? "none" : [get_full_name [get_property $path startpoint]]}]
     set line [format "%s %s %s: WNS %.1f ps, TNS %.1f ps, worst %s to %s" $check $mode $corner $worst $total $startpoint $endpoint]
     if {$path eq "" || $worst < 0} {
-        puts "FAIL flat_timing: $line"
+        puts "FAIL $check_name: $line"
         incr failed
     } else {
-        puts "PASS flat_timing: $line"
+        puts "PASS $check_name: $line"
     }
 }
 if {[llength $unannotated]} {
-    puts "FAIL flat_timing: parasitics $tag: [llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
+    puts "FAIL $check_name: parasitics $tag: [llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
     incr failed
 } else {
-    puts "PASS flat_timing: parasitics $tag: every loaded driver annotated ($listed unloaded left out)"
+    puts "PASS $check_name: parasitics $tag: every loaded driver annotated ($listed unloaded left out)"
 }
 exit [expr {$failed ? 1 : 0}]
