@@ -193,3 +193,103 @@ check-flat-timing-band:
 	  --band $(CHECKS_DIR)/flat_band --modes $(CHECK_FLAT_MODES) --corners $(CHECK_FLAT_CORNERS) \
 	  --output $(CHECKS_DIR)/flat_band/band_timing.rpt || status=1; \
 	exit $$status
+
+# The row with every tile copy's routed metal in place of its abstract: a flat DEF, its parasitics and netlist,
+# made again only when the row's or the tile's DEF (or the two scripts) is newer than the last ones.
+FLAT_TILES_DIR = $(CHECKS_DIR)/flat_tiles
+FLAT_DEF = $(FLAT_TILES_DIR)/mcol_row_flat.def
+FLAT_SPEF = $(FLAT_TILES_DIR)/mcol_row_flat.spef
+FLAT_NETLIST = $(FLAT_TILES_DIR)/mcol_row_flat.v
+FLAT_JOINS = $(FLAT_TILES_DIR)/mcol_row_flat.joins.tsv
+FLAT_STAMP = $(FLAT_TILES_DIR)/mcol_row_flat.stamp
+CHECK_TILES = $(shell sed -n 's/.*\<TILES *= *\([0-9]*\).*/\1/p' $(CHECK_SOURCE_PREFIX)rtl/mcol_pkg.sv)
+CHECK_FLAT_JOBS ?= 2
+CHECK_FLAT_TIMEOUT ?= 1800
+
+define flat_extraction
+	@mkdir -p $(FLAT_TILES_DIR)
+	@if ! [ "$(FLAT_STAMP)" -nt "$(CHECK_ROW_DEF)" -a "$(FLAT_STAMP)" -nt "$(CHECK_TILE_DEF)" \
+	    -a "$(FLAT_STAMP)" -nt scripts/flat_def.py -a "$(FLAT_STAMP)" -nt scripts/flat_extract.tcl ]; then \
+	  rm -f $(FLAT_STAMP) $(FLAT_DEF) $(FLAT_SPEF) $(FLAT_NETLIST) $(FLAT_JOINS); \
+	  python3 scripts/flat_def.py --row $(CHECK_ROW_DEF) --tile $(CHECK_TILE_DEF) --tiles $(CHECK_TILES) \
+	    --output $(FLAT_DEF) --joins $(FLAT_JOINS) > $(FLAT_TILES_DIR)/flat_def.log 2>&1 \
+	    || { grep -h "^FAIL" $(FLAT_TILES_DIR)/flat_def.log || echo "FAIL flat_def: no result"; exit 1; }; \
+	  FLAT_DEF=$(FLAT_DEF) FLAT_SPEF=$(FLAT_SPEF) FLAT_NETLIST=$(FLAT_NETLIST) \
+	    $(CHECK_PNR) scripts/flat_extract.tcl > $(FLAT_TILES_DIR)/extract.log 2>&1 \
+	    && grep -q "^PASS flat_extract" $(FLAT_TILES_DIR)/extract.log \
+	    || { grep -h "^FAIL" $(FLAT_TILES_DIR)/extract.log || echo "FAIL flat_extract: no result"; \
+	         tail -5 $(FLAT_TILES_DIR)/extract.log; exit 1; }; \
+	  touch $(FLAT_STAMP); \
+	fi
+endef
+
+# One timing session a mode and corner, CHECK_FLAT_JOBS at a time: $(1) check name, $(2) folder, $(3) extra
+# settings of the session, $(4) suffix of its files.
+define flat_tile_sessions
+	@mkdir -p $(2)
+	@running=0; \
+	for mode in $(CHECK_FLAT_MODES); do for corner in $(CHECK_FLAT_CORNERS); do \
+	  rm -f $(2)/$${mode}_$${corner}$(4).rc; \
+	  ( MODE=$$mode CORNER=$$corner CHECK_NAME=$(1) ROW_NETLIST=$(CHECK_ROW_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+	      FLAT_SPEF=$(FLAT_SPEF) REPORT=$(2)/$${mode}_$${corner}$(4).rpt $(3) \
+	      timeout $(CHECK_FLAT_TIMEOUT) $(CHECK_PNR) scripts/check_flat_timing.tcl > $(2)/$${mode}_$${corner}$(4).log 2>&1; \
+	    echo $$? > $(2)/$${mode}_$${corner}$(4).rc ) & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(CHECK_FLAT_JOBS) ]; then wait; running=0; fi; \
+	done; done; \
+	wait
+endef
+
+.PHONY: flat-extraction check-flat-timing-tiles check-flat-timing-tiles-bound
+flat-extraction:
+	$(flat_extraction)
+
+# Setup and hold of the row on the flat parasitics, which hold the capacitance between the row's wires over the
+# tiles and the tiles' metal under them. Every session must end with its setup, hold and annotation lines.
+check-flat-timing-tiles:
+	$(flat_extraction)
+	$(call flat_tile_sessions,flat_timing_tiles,$(FLAT_TILES_DIR),,)
+	@status=0; \
+	for mode in $(CHECK_FLAT_MODES); do for corner in $(CHECK_FLAT_CORNERS); do \
+	  log=$(FLAT_TILES_DIR)/$${mode}_$$corner.log; \
+	  grep -h "^PASS\|^FAIL" $$log; \
+	  grep -q "^FAIL" $$log && status=1; \
+	  if [ "$$(cat $(FLAT_TILES_DIR)/$${mode}_$$corner.rc 2>/dev/null)" != 0 ]; then \
+	    echo "FAIL flat_timing_tiles: $$mode $$corner session did not finish cleanly (exit $$(cat $(FLAT_TILES_DIR)/$${mode}_$$corner.rc 2>/dev/null || echo none))"; status=1; fi; \
+	  for line in "setup $$mode $$corner" "hold $$mode $$corner" "parasitics $$mode $$corner"; do \
+	    grep -q "^PASS flat_timing_tiles: $$line:" $$log || grep -q "^FAIL flat_timing_tiles: $$line:" $$log \
+	      || { echo "FAIL flat_timing_tiles: no $$line line"; status=1; }; \
+	  done; \
+	done; done; \
+	exit $$status
+
+# A bound that stands in for crosstalk analysis, recorded and not judged: the same flat timing with every coupling
+# capacitance counted twice for setup and not at all for hold, and the capacitance that the flat extraction adds
+# per class of net against the row's and the tile's own. Sessions that do not finish still fail it.
+check-flat-timing-tiles-bound:
+	$(flat_extraction)
+	@mkdir -p $(BAND_DIR)
+	@$(MAKE) --no-print-directory row-band-report BAND_DEF=$(CHECK_ROW_DEF) > $(BAND_DIR)/band_nets.log 2>&1; \
+	test -s $(BAND_DIR)/band_nets.tsv || { echo "FAIL flat_caps: no band net table"; exit 1; }
+	@python3 scripts/flat_caps.py --flat-spef $(FLAT_SPEF) --row-spef $(CHECK_ROW_SPEF) --tile-spef $(CHECK_TILE_SPEF) \
+	  --joins $(FLAT_JOINS) --band-table $(BAND_DIR)/band_nets.tsv --tile-def $(CHECK_TILE_DEF) \
+	  --lef $(CHECK_ASAP7)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS) $(CHECK_TILE_LEF) \
+	  --report $(FLAT_TILES_DIR)/caps.rpt
+	$(call flat_tile_sessions,flat_timing_tiles_bound,$(FLAT_TILES_DIR)/bound,COUPLING_FACTOR=2,_coupling2)
+	$(call flat_tile_sessions,flat_timing_tiles_bound,$(FLAT_TILES_DIR)/bound,COUPLING_FACTOR=0,_coupling0)
+	@status=0; \
+	for mode in $(CHECK_FLAT_MODES); do for corner in $(CHECK_FLAT_CORNERS); do \
+	  for factor in 2 0; do \
+	    base=$(FLAT_TILES_DIR)/bound/$${mode}_$${corner}_coupling$$factor; \
+	    check=$$([ $$factor = 2 ] && echo setup || echo hold); \
+	    grep -q "^FAIL flat_timing_tiles_bound: parasitics" $$base.log && { grep -h "^FAIL" $$base.log; status=1; }; \
+	    line=$$(grep -h "^\(PASS\|FAIL\) flat_timing_tiles_bound: $$check $$mode $$corner:" $$base.log); \
+	    if [ -z "$$line" ] || ! grep -q "^PASS flat_timing_tiles_bound: parasitics" $$base.log; then \
+	      echo "FAIL flat_timing_tiles_bound: $$check $$mode $$corner with couplings times $$factor gave no result"; status=1; \
+	    else \
+	      echo "$$line" | sed "s/^[A-Z]* flat_timing_tiles_bound: /RECORD flat_timing_tiles_bound: couplings times $$factor, /"; \
+	    fi; \
+	  done; \
+	done; done; \
+	echo "RECORD flat_timing_tiles_bound: these figures are a bound that stands in for crosstalk analysis, not a crosstalk analysis, and are not judged"; \
+	exit $$status

@@ -414,6 +414,7 @@ def main():
     parser.add_argument("--tile", required=True, help="routed tile DEF")
     parser.add_argument("--output", required=True)
     parser.add_argument("--tiles", type=int, help="number of tile instances the row must hold")
+    parser.add_argument("--joins", help="file that receives each joined row net with the tile nets it took")
     options = parser.parse_args()
     started = time.time()
 
@@ -632,6 +633,13 @@ def main():
                 if section not in order and (tile.vias if section == "VIAS" else tile.rules):
                     raise FlatError(f"the row has no {section} section for the tile's definitions")
             out.write("END DESIGN\n")
+
+        if options.joins:
+            with open(options.joins, "w") as handle:
+                handle.write("row_net\tinstance\ttile_net\n")
+                for row_net, members in joined.items():
+                    for instance, tile_net in members:
+                        handle.write(f"{row_net}\t{instance}\t{tile_net}\n")
     except (OSError, FlatError, ValueError, IndexError) as error:
         print(f"FAIL flat_def: {error}")
         return 1

@@ -15,12 +15,17 @@ if {![file readable $::env(FLAT_DEF)]} { fail "cannot read $::env(FLAT_DEF)" }
 source [file join [file dirname [info script]] .. flow libraries.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_cell_lefs [list $platform/lef/fakeram_256x64.lef]
+
+# The extraction segments wires more finely without the cells' timing views and the kit's layer resistances, so
+# both are read as the flow's finish stage reads them, to give the same parasitics on the same metal.
+read_cell_libraries slow [list $platform/lib/NLDM/fakeram_256x64.lib]
 if {[catch {read_def $::env(FLAT_DEF)} message]} { fail "read_def: $message" }
 
 set block [ord::get_db_block]
 puts "flat design: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
 
 # the same rules and options as the flow's own extraction
+source $platform/setRC.tcl
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
     fail "extract_parasitics: $message"
 }
