@@ -63,16 +63,12 @@ read_sdc constraints/mcol_row_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # The flat file names each tile copy's nets under the copy's path, and a net that crosses a tile pin under the
-# row's name. A net or pin of the file that the netlists lack fails the check, since the two no longer match.
+# row's name.
 if {$flat} {
     set factor [expr {[info exists ::env(COUPLING_FACTOR)] ? $::env(COUPLING_FACTOR) : 1.0}]
-    sta::with_output_to_variable spef_log {
-        set status [catch {read_spef -coupling_reduction_factor $factor $::env(FLAT_SPEF)} message]
+    if {[catch {read_spef -coupling_reduction_factor $factor $::env(FLAT_SPEF)} message]} {
+        fail "$tag: read_spef: $message"
     }
-    puts $spef_log
-    if {$status} { fail "$tag: read_spef: $message" }
-    set missing [regexp -all -line {not found|no such|unknown (net|pin|instance)} $spef_log]
-    if {$missing} { fail "$tag: $missing lines of the flat parasitics name objects that the netlists lack" }
 } else {
     read_spef $::env(ROW_SPEF)
     foreach tile $tiles {
@@ -84,6 +80,13 @@ if {$flat} {
 # Unannotated drivers on nets without loads (unread address bits, spare adder outputs) are left out,
 # and any other one fails, since it would be timed as an ideal wire.
 sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts [join [regexp -all -inline -line {^Found.*$} $annotation] \n]
+
+# Every net of the flat file is one network from its driver to all its loads, so a driver whose network misses a
+# load means that the file and the netlists differ.
+if {$flat && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] && $partial > 0} {
+    fail "$tag: $partial drivers whose parasitics miss some of their loads; the flat parasitics do not match the netlists"
+}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     fail "$tag: no parasitic annotation summary"
 }
