@@ -19,7 +19,8 @@ SIGNOFF_OUT = build/signoff
 # Both levels are built to GDS and judged by the sign-off command; the own checks and make power follow. Each step
 # runs even when an earlier one failed; the target fails unless both configurations say SIGNOFF PASS, every own check
 # passes and make power holds each level's static drop to its limit.
-OWN_CHECKS = checks clock-check tile-check row-check tile-band-check row-cut-report row-band-report check-flat-timing-band power
+OWN_CHECKS = checks clock-check tile-check row-check tile-band-check row-cut-report row-band-report check-flat-timing-band \
+  check-flat-timing-tiles check-flat-timing-tiles-bound power
 
 signoff: tile-final tile-abstract row-final
 	@mkdir -p $(SIGNOFF_OUT)
