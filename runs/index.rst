@@ -516,3 +516,12 @@ and the fix that followed.
      - 0
      - 4,939.2, 4,706.8
      - Release 1.3
+   * - flat timing on the row extracted with the tiles' metal, release 1.3 layout (judged, then the coupling bound)
+     - final
+     - +7.4, -138.8
+     - 0, -10,830.2
+     - +4.8, -9.3
+     -
+     -
+     -
+     - Flat extraction of the row with the tiles' metal
