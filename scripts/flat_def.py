@@ -126,7 +126,7 @@ def connections(tokens, start, where):
 def properties(tokens, index, allowed, where):
     found = {}
     while index < len(tokens):
-        if tokens[index] != "+" or index + 2 >= len(tokens) + 1:
+        if tokens[index] != "+" or index + 1 >= len(tokens):
             raise FlatError(f"{where}: unparsed property at {' '.join(tokens[index:index + 6])}")
         key = tokens[index + 1]
         if key not in allowed:
@@ -324,7 +324,7 @@ class Tile:
                 self.special_pins[name] = net
             else:
                 if any(len(shape) == 5 for shape in shapes):
-                    raise FlatError(f"{where}: a shape without a location")
+                    raise FlatError(f"{where}: a pin shape without a location")
                 self.pins[name] = (net, shapes)
 
         # special nets
@@ -333,10 +333,9 @@ class Tile:
             name, pairs, found, wiring = parse_net(text, True, f"{path}: special net")
             where = f"{path}: special net {name}"
             members = [pair for pair in pairs if pair[0] not in ("PIN", "*")]
-            pins = [pin for component, pin in pairs if component == "PIN"]
             paths = [compile_path(tokens, where, self.via_names, self.rule_names)
                      for tokens in split_paths(TOKEN.findall(wiring), True, where)]
-            self.special[name] = (pins, [pin for component, pin in pairs if component == "*"], members, paths)
+            self.special[name] = (members, paths)
 
         # nets
         self.nets = {}
@@ -486,7 +485,7 @@ def main():
                 if component == "*" or component in names:
                     supply.setdefault((component, pin), name)
         special_join = {}
-        for name, (pins, wildcards, members, paths) in tile.special.items():
+        for name in tile.special:
             tile_pins = [pin for pin, net in tile.special_pins.items() if net == name]
             if not tile_pins:
                 raise FlatError(f"{options.tile}: special net {name} has no pin to join it to the row")
@@ -556,7 +555,7 @@ def main():
                         body = body[:-1].rstrip()
                         lines = [body]
                         for instance, tile_net in special_join[name]:
-                            pins, wildcards, members, paths = tile.special[tile_net]
+                            members, paths = tile.special[tile_net]
                             if members:
                                 raise FlatError(f"{options.tile}: special net {tile_net} names components "
                                                 "explicitly, which is not handled")
