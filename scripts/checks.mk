@@ -193,3 +193,5 @@ check-flat-timing-band:
 	  --band $(CHECKS_DIR)/flat_band --modes $(CHECK_FLAT_MODES) --corners $(CHECK_FLAT_CORNERS) \
 	  --output $(CHECKS_DIR)/flat_band/band_timing.rpt || status=1; \
 	exit $$status
+
+-include scripts/model_check.mk
