@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import hashlib
 import os
 import re
 import shlex
@@ -592,6 +593,10 @@ def main():
                         clock, pin, early, late = line.split("\t")
                         extra_report += f"\n  reference {mode} {corner}: {clock} at {pin}, early {float(early):.2f} ps, late {float(late):.2f} ps"
 
+    extra_report += "\ninputs (SHA-256):"
+    for path in dict.fromkeys(inputs):
+        digest = hashlib.sha256(open(path, "rb").read()).hexdigest()
+        extra_report += f"\n  {digest[:16]}  {path}"
     records, passed = compare(args, level, first, sessions, timings, problems, extra_report)
     if args.paths:
         chosen = choose_paths(records, os.path.join(args.dir, "paths.tsv"))

@@ -82,8 +82,10 @@ if {$view eq "flat"} {
     }
 }
 
-# Each session names the pin at each clock's mean arrival, which the port budgets count from, and its early
-# and late arrival. The wrapper around the row's model takes the flat session's, since it has no registers.
+# Each session names the pin at each clock's mean arrival and its early and late arrival. The wrapper around
+# the row's model counts its port budgets from the flat session's, since it has no registers. The pin is picked
+# here with the parasitics read, and can differ from the one that the constraints picked while they were read.
+# Picking it before the parasitics instead left every later delay without them in this timer.
 if {[info exists ::env(REFERENCE_REPORT)]} {
     set references [open $::env(REFERENCE_REPORT) w]
     foreach clock $::env(REFERENCE_CLOCKS) {
@@ -103,7 +105,8 @@ if {[info exists ::env(REFERENCES)] && $view eq "model"} {
     set references [open $::env(REFERENCES)]
     while {[gets $references line] >= 0} {
         lassign [split $line \t] clock pin early late
-        set_clock_latency -source -early $early -late $late [get_clocks ${clock}_port]
+        set_clock_latency -source -early $early [get_clocks ${clock}_port]
+        set_clock_latency -source -late $late [get_clocks ${clock}_port]
     }
     close $references
 }
@@ -135,11 +138,15 @@ proc inside {name place} {
 proc boundary {path place direction} {
     set points {}
     foreach point [get_property $path points] {
-        if {[catch {get_property $point pin} pin]} continue
+        if {[catch {get_property $point pin} pin] || $pin eq ""} continue
         lappend points [list $pin [get_property $point arrival]]
     }
+    if {$place eq "" && $direction eq "output"} {
+        return [list [get_full_name [get_property $path endpoint]] [get_property $path arrival] ""]
+    }
     if {$place eq ""} {
-        lassign [expr {$direction eq "input" ? [lindex $points 0] : [lindex $points end]}] pin arrival
+        if {![llength $points]} { return [list - - ""] }
+        lassign [lindex $points 0] pin arrival
         return [list [get_full_name $pin] $arrival $pin]
     }
     set last {}
@@ -187,6 +194,20 @@ proc load_slack {pin place direction delay far} {
     return $worst
 }
 
+proc pin_row {option pin place direction delay} {
+    set path [lindex [find_timing_paths $option $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path eq ""} {
+        set loads [load_slack $pin $place $direction $delay ""]
+        set open [lindex [find_timing_paths $option $pin -path_delay $delay -unconstrained -group_path_count 1] 0]
+        set reason [expr {$open eq "" ? "no timing path (constant, disabled or unconnected)" : "unconstrained"}]
+        return [list none - - - - $loads $reason]
+    }
+    lassign [boundary $path $place $direction] edge arrival far
+    set loads [load_slack $pin $place $direction $delay $far]
+    return [list [get_property $path slack] $edge $arrival \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $loads -]
+}
+
 set only_paths [expr {[info exists ::env(ONLY_PATHS)] && $::env(ONLY_PATHS)}]
 if {$only_paths} { set places {} }
 set table [open $::env(TABLE) w]
@@ -208,17 +229,10 @@ foreach place $places {
         if {$view eq "model" && $direction eq "input" && $level eq "tile"} { set option -to }
         if {$level eq "row"} { set option [expr {$direction eq "input" ? "-from" : "-to"}] }
         foreach {check delay} {setup max hold min} {
-            set path [lindex [find_timing_paths $option $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] 0]
-            if {$path eq ""} {
-                set loads [load_slack $pin $place $direction $delay ""]
-                set open [lindex [find_timing_paths $option $pin -path_delay $delay -unconstrained -group_path_count 1] 0]
-                set reason [expr {$open eq "" ? "no timing path (constant, disabled or unconnected)" : "unconstrained"}]
-                set row [list none - - - - $loads $reason]
-            } else {
-                lassign [boundary $path $place $direction] edge arrival far
-                set loads [load_slack $pin $place $direction $delay $far]
-                set row [list [get_property $path slack] $edge $arrival \
-                    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $loads -]
+            if {[catch {pin_row $option $pin $place $direction $delay} row]} {
+                puts "ERROR model_check: $tag: $full $check: $row"
+                puts $::errorInfo
+                set row [list error - - - - - "session error"]
             }
             puts $table [join [concat [list [expr {$place eq "" ? "-" : $place}] $name $direction $check] $row] \t]
             incr written
