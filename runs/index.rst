@@ -516,3 +516,12 @@ and the fix that followed.
      - 0
      - 4,939.2, 4,706.8
      - Release 1.3
+   * - model check, tile and row models of release 1.3 (commit 8b9d983)
+     - final, hand-off views
+     - +42.0 tile, +14.9 row (model less flat, failed)
+     -
+     - -69.7 tile (largest pessimism)
+     -
+     -
+     -
+     - Timing models against flat timing

@@ -85,7 +85,6 @@ if {$view eq "flat"} {
 # Each session names the pin at each clock's mean arrival and its early and late arrival. The wrapper around
 # the row's model counts its port budgets from the flat session's, since it has no registers. The pin is picked
 # here with the parasitics read, and can differ from the one that the constraints picked while they were read.
-# Picking it before the parasitics instead left every later delay without them in this timer.
 if {[info exists ::env(REFERENCE_REPORT)]} {
     set references [open $::env(REFERENCE_REPORT) w]
     foreach clock $::env(REFERENCE_CLOCKS) {
