@@ -94,7 +94,7 @@ tile SPEF ``2ceb83e9...``, tile slow model ``4db4e8a3...``, row slow model
 working copies named ``final`` no longer hold it, and the run took the
 hand-off copies through ``CHECK_ROW_NETLIST``, ``CHECK_ROW_SPEF``,
 ``CHECK_TILE_NETLIST``, ``CHECK_TILE_SPEF``, ``TILE_MODEL_CHECK_LIB`` and
-``ROW_MODEL_CHECK_LIB``. An earlier run of the same script on the files
+``ROW_MODEL_CHECK_LIB``. An earlier run of the tile target on the files
 named ``final`` before the rebuild gave the same figures to 0.01 ps.
 
 Tile model
