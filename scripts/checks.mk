@@ -313,3 +313,4 @@ check-flat-timing-tiles-bound:
 	done; done; \
 	echo "RECORD flat_timing_tiles_bound: these figures are a bound that stands in for crosstalk analysis, not a crosstalk analysis, and are not judged"; \
 	exit $$status
+-include scripts/model_check.mk
