@@ -27,8 +27,12 @@ model_check_args = --pnr "$(MODEL_CHECK_PNR)" --threads $(MODEL_CHECK_THREADS) -
 .PHONY: check-tile-model check-row-model
 
 check-tile-model:
+	$(port_constraints)
 	@python3 scripts/model_check.py tile --dir $(MODEL_CHECK_DIR)/tile --model "$(TILE_MODEL_CHECK_LIB)" \
+	  --port-sdc "$(CHECK_PORT_DIR)/{mode}_{corner}.sdc" \
 	  $(model_check_args) $(if $(filter 1,$(TILE_MODEL_CHECK_PATHS)),--paths)
 
 check-row-model:
-	@python3 scripts/model_check.py row --dir $(MODEL_CHECK_DIR)/row --model "$(ROW_MODEL_CHECK_LIB)" $(model_check_args)
+	$(flat_extraction)
+	@python3 scripts/model_check.py row --dir $(MODEL_CHECK_DIR)/row --model "$(ROW_MODEL_CHECK_LIB)" \
+	  --flat-spef $(FLAT_SPEF) $(model_check_args)

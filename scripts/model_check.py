@@ -124,6 +124,9 @@ def wrapper_sdc(source, target, dropped_path):
     lines = []
     dropped = []
     last_clock = -1
+    generated = {}
+    generated_budgets = {}
+    multicycles = []
     for line in text.splitlines():
         stripped = line.strip()
         words = stripped.split()
@@ -140,7 +143,8 @@ def wrapper_sdc(source, target, dropped_path):
             last_clock = len(lines) - 1
             continue
         if stripped.startswith("create_generated_clock"):
-            # no inner pin is left in the wrapper, so the clock becomes virtual with its own waveform
+            # The model times every arc from its clock port, so a clock made inside the row becomes its master
+            # with a multicycle on the ports that count from it, as the chip would time them.
             name = re.search(r"-name\s+(\S+)", stripped).group(1)
             master = ports.get(re.search(r"-source\s+\[get_ports\s+(\S+?)\]", stripped).group(1))
             if master is None:
@@ -151,46 +155,65 @@ def wrapper_sdc(source, target, dropped_path):
             if edges:
                 first, second, third = [int(value) for value in edges.group(1).split()]
                 start = edge_time(period, shape, first)
-                new_shape = [start, edge_time(period, shape, second)]
                 new_period = edge_time(period, shape, third) - start
+                if start != shape[0]:
+                    fail(f"{source}: generated clock {name} does not rise with {master}")
             elif divide:
                 new_period = period * int(divide.group(1))
-                new_shape = [shape[0], shape[0] + new_period / 2]
             else:
                 fail(f"{source}: generated clock {name} has neither -edges nor -divide_by")
-            clocks[name] = (new_period, new_shape)
-            lines.append(f"create_clock -name {name} -period {new_period:g} -waveform {{{new_shape[0]:g} {new_shape[1]:g}}}")
-            dropped.append(f"virtual in the wrapper: {stripped}")
-            last_clock = len(lines) - 1
+            cycles = new_period / period
+            if cycles != int(cycles):
+                fail(f"{source}: generated clock {name} is no whole multiple of {master}")
+            generated[name] = (master, int(cycles))
+            dropped.append(f"{master} with a multicycle of {int(cycles)} in the wrapper: {stripped}")
             continue
+        assigned = re.match(r"set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]", stripped)
+        if assigned and assigned.group(2) in generated:
+            generated_budgets[assigned.group(1)] = generated[assigned.group(2)]
+        delay = re.match(r"(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-max\s+\S+\s+(.+)$", stripped)
+        if delay and delay.group(2) in generated_budgets:
+            master, cycles = generated_budgets[delay.group(2)]
+            side = "-from" if delay.group(1) == "set_input_delay" else "-to"
+            multicycles.append(f"set_multicycle_path {cycles} -setup {side} {delay.group(3)}")
+            multicycles.append(f"set_multicycle_path {cycles - 1} -hold {side} {delay.group(3)}")
+        line = re.sub(r"\[get_clocks\s+\{([^}]*)\}\]", lambda match: "[get_clocks {" + " ".join(
+            name for name in match.group(1).split() if name not in generated) + "}]", line)
         if re.search(r"\b(get_pins|get_cells|get_nets|get_lib_cells|all_registers)\b", stripped) and not stripped.startswith("#"):
             dropped.append(f"not in the wrapper: {stripped}")
             continue
         if words[:1] == ["source"] and stripped.endswith("sdc.tcl"):
-            dropped.append(f"replaced by the flat session's reference arrivals: {stripped}")
+            dropped.append(f"budgets against the clock's own edge, as in the flat session: {stripped}")
             continue
-        if stripped.startswith("set_clock_uncertainty"):
-            def twins(match):
-                names = match.group(1).strip("{}").split()
-                names += [f"{name}_port" for name in names if name in references]
-                return "[get_clocks {" + " ".join(names) + "}]"
-            line = re.sub(r"\[get_clocks\s+(\{[^}]*\}|\S+?)\]", twins, line)
-        line = re.sub(r"\[at_mean_arrival\s+(\w+)\]", r"[list -clock \1_port]", line)
+        line = re.sub(r"\[at_mean_arrival\s+(\w+)\]",
+                      lambda match: f"[list -clock {generated.get(match.group(1), (match.group(1),))[0]}]", line)
         lines.append(line)
     if last_clock < 0:
         fail(f"{source}: no clock")
-    twins = []
-    for name in dict.fromkeys(references):
-        if name not in clocks:
-            fail(f"{source}: reference clock {name} is not defined")
-        period, shape = clocks[name]
-        twins.append(f"create_clock -name {name}_port -period {period:g} -waveform {{{shape[0]:g} {shape[1]:g}}}")
-    lines[last_clock + 1:last_clock + 1] = ["", "# port budgets from the flat session's reference pins"] + twins
+    lines += multicycles
     with open(target, "w") as out:
         out.write("\n".join(lines) + "\n")
     with open(dropped_path, "w") as out:
         out.write("\n".join(dropped) + "\n")
     return list(dict.fromkeys(references)), dropped
+
+
+def flat_sdc(source, target):
+    """The row's constraints with every port budget against its clock's own edge, for the flat session at the row's
+    ports. A budget on a clock generated inside the row leaves out that clock's source latency, as the wrapper's
+    multicycle on the master clock does."""
+    text = open(source).read()
+    generated = set(re.findall(r"create_generated_clock\s+-name\s+(\S+)", text))
+    lines = []
+    for line in text.splitlines():
+        stripped = line.strip()
+        if stripped.split()[:1] == ["source"] and stripped.endswith("sdc.tcl"):
+            continue
+        line = re.sub(r"\[at_mean_arrival\s+(\w+)\]", lambda match: f"[list -clock {match.group(1)}" + (
+            " -source_latency_included]" if match.group(1) in generated else "]"), line)
+        lines.append(line)
+    with open(target, "w") as out:
+        out.write("\n".join(lines) + "\n")
 
 
 # sessions side by side, each with its wall time and peak memory
@@ -486,6 +509,10 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--sdc", required=True, help="row constraints, {mode} in the name")
+    parser.add_argument("--flat-spef", help="row level: parasitics of the row with the tiles' metal in place, which "
+                        "the row's model is written from")
+    parser.add_argument("--port-sdc", help="tile level: the row's constraints with the reference pins of the row's "
+                        "own timing, {mode} and {corner} in the name")
     parser.add_argument("--model", required=True, help="the model's Liberty, {corner} in the name")
     parser.add_argument("--row-netlist", required=True)
     parser.add_argument("--row-spef", required=True)
@@ -501,6 +528,8 @@ def main():
     models = {corner: args.model.format(corner=corner) for corner in args.corners}
     inputs = [args.row_netlist, args.row_spef, args.tile_netlist, args.tile_spef] + list(models.values()) + [
         args.sdc.format(mode=mode) for mode in args.modes]
+    if level == "tile" and args.port_sdc:
+        inputs += [args.port_sdc.format(mode=mode, corner=corner) for mode in args.modes for corner in args.corners]
     missing = [path for path in inputs if not os.path.isfile(path)]
     if missing:
         fail(f"{level}: cannot read {', '.join(missing)}")
@@ -546,6 +575,8 @@ def main():
                              "REFERENCE_REPORT": os.path.join(args.dir, f"references_{view}_{mode}_{corner}.tsv")}
                     if view == "model":
                         extra["TILE_LIB"] = models[corner]
+                    if args.port_sdc:
+                        extra["SDC"] = args.port_sdc.format(mode=mode, corner=corner)
                     sessions[f"{view}_{mode}_{corner}"] = session(view, mode, corner, extra)
         timings.update(run_sessions(list(sessions.values()), args.jobs, args.timeout))
         extra_report = "port budget reference pins (early and late clock arrival, ps):"
@@ -571,13 +602,16 @@ def main():
             dropped_lines += [f"{mode}: {line}" for line in dropped]
             for corner in args.corners:
                 name = f"flat_{mode}_{corner}"
-                sessions[name] = session("flat", mode, corner, {
-                    "REFERENCE_REPORT": os.path.join(args.dir, f"references_{mode}_{corner}.tsv"),
-                    "REFERENCE_CLOCKS": " ".join(references)})
+                flat_constraints = os.path.join(args.dir, f"flat_{mode}.sdc")
+                flat_sdc(sdc, flat_constraints)
+                extra = {"PORT_BUDGETS": "edge", "SDC": flat_constraints}
+                if args.flat_spef:
+                    extra["FLAT_SPEF"] = args.flat_spef
+                sessions[name] = session("flat", mode, corner, extra)
                 flat.append(sessions[name])
                 sessions[f"model_{mode}_{corner}"] = session("model", mode, corner, {
                     "ROW_LIB": models[corner], "WRAPPER": os.path.join(args.dir, "wrapper.v"), "SDC": wrapper,
-                    "REFERENCES": os.path.join(args.dir, f"references_{mode}_{corner}.tsv")})
+                    "PORT_BUDGETS": "edge"})
                 del sessions[f"model_{mode}_{corner}"]["env"]["ROW_SPEF"]
         timings.update(run_sessions(flat, args.jobs, args.timeout))
         ready = [sessions[name.replace("flat_", "model_", 1)] for name in
@@ -585,14 +619,6 @@ def main():
         timings.update(run_sessions(ready, args.jobs, args.timeout))
         extra_report = "constraints the wrapper reads differently from the row:\n" + "\n".join(
             f"  {line}" for line in dropped_lines)
-        for mode in args.modes:
-            for corner in args.corners:
-                path = os.path.join(args.dir, f"references_{mode}_{corner}.tsv")
-                if os.path.exists(path):
-                    for line in open(path).read().splitlines():
-                        clock, pin, early, late = line.split("\t")
-                        extra_report += f"\n  reference {mode} {corner}: {clock} at {pin}, early {float(early):.2f} ps, late {float(late):.2f} ps"
-
     extra_report += "\ninputs (SHA-256):"
     for path in dict.fromkeys(inputs):
         digest = hashlib.sha256(open(path, "rb").read()).hexdigest()

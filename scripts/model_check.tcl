@@ -68,17 +68,25 @@ set tile_cell [expr {[info exists ::env(TILE_CELL)] ? $::env(TILE_CELL) : "mcol_
 set tiles [get_cells -quiet -filter "ref_name == $tile_cell" *]
 if {$level eq "tile" && ![llength $tiles]} { fail "$tag: no instance of $tile_cell" }
 
-# the port budgets follow the built tree's mean arrival
-set ::clock_tree_built 1
+# Tile pins are timed with the port budgets' reference pins of the row's own timing in both views. The row's
+# ports are timed against the clocks' own edges in both views, because the wrapper has no register to refer to.
+set ::clock_tree_built [expr {!([info exists ::env(PORT_BUDGETS)] && $::env(PORT_BUDGETS) eq "edge")}]
 read_sdc $::env(SDC)
+set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-if {[info exists ::env(ROW_SPEF)]} {
-    read_spef $::env(ROW_SPEF)
-}
-if {$view eq "flat"} {
-    foreach tile $tiles {
-        read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+# the row's model is written on the row extracted with the tiles' metal in place, and compared on the same
+if {$view eq "flat" && [info exists ::env(FLAT_SPEF)]} {
+    if {![file readable $::env(FLAT_SPEF)]} { fail "$tag: cannot read $::env(FLAT_SPEF)" }
+    read_spef $::env(FLAT_SPEF)
+} else {
+    if {[info exists ::env(ROW_SPEF)]} {
+        read_spef $::env(ROW_SPEF)
+    }
+    if {$view eq "flat"} {
+        foreach tile $tiles {
+            read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+        }
     }
 }
 
@@ -86,6 +94,7 @@ if {$view eq "flat"} {
 # the row's model counts its port budgets from the flat session's, since it has no registers. The pin is picked
 # here with the parasitics read, and can differ from the one that the constraints picked while they were read.
 if {[info exists ::env(REFERENCE_REPORT)]} {
+    if {[info commands at_mean_arrival] eq ""} { source /opt/signoff/sdc.tcl }
     set references [open $::env(REFERENCE_REPORT) w]
     foreach clock $::env(REFERENCE_CLOCKS) {
         set reference [at_mean_arrival $clock]
@@ -95,17 +104,6 @@ if {[info exists ::env(REFERENCE_REPORT)]} {
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
         puts $references [join [list $clock [get_full_name $pin] $early $late] \t]
-    }
-    close $references
-}
-
-if {[info exists ::env(REFERENCES)] && $view eq "model"} {
-    if {![file readable $::env(REFERENCES)]} { fail "$tag: cannot read $::env(REFERENCES)" }
-    set references [open $::env(REFERENCES)]
-    while {[gets $references line] >= 0} {
-        lassign [split $line \t] clock pin early late
-        set_clock_latency -source -early $early [get_clocks ${clock}_port]
-        set_clock_latency -source -late $late [get_clocks ${clock}_port]
     }
     close $references
 }
