@@ -58,9 +58,18 @@ set copy [open $out_dir/abstract_$corner.sdc w]
 puts $copy [join $lines \n]
 close $copy
 
+# the row's model is written from its flat parasitics by row_model.tcl
+if {[info exists ::env(SKIP_MODEL)] && $::env(SKIP_MODEL)} {
+    exit
+}
+
 # the routed tree and its extracted wires give the model its clock latency at the clock pin
 set ::clock_tree_built 1
 read_sdc $out_dir/abstract_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $out_dir/final.spef
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+
+if {[info exists model_guard] && [dict exists $model_guard $corner]} {
+    model_guard $out_dir/${design}_$corner.lib [dict get $model_guard $corner]
+}

@@ -168,6 +168,16 @@ proc tile_clock_arrivals {} {
     return $arrivals
 }
 
+# the measured pessimism that a level's settings give its timing model of one corner: early_output PS,
+# input_hold PS and hold_pins REGEXP, as the model's comparison with flat timing found them
+proc model_guard {lib settings} {
+    set arguments [list --lib $lib]
+    dict for {name value} $settings {
+        lappend arguments --[string map {_ -} $name] $value
+    }
+    puts [exec python3 [file join $::flow_dir model_guard.py] {*}$arguments]
+}
+
 # steps that only the installed router has stand in tools/hooks
 proc run_hook {name} {
     if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne "" && [file exists $::env(PNR_HOOKS)/$name.tcl]} {

@@ -34,7 +34,7 @@ endef
 
 define run_stage
 	@mkdir -p $(@D)
-	DESIGN=$(1) OUT_DIR=$(@D) THREADS=$(LAYOUT_THREADS) CORNER=$(or $(4),slow) SDC=$(if $(filter mcol_row,$(1)),$(ROW_SDC),$(TILE_SDC)) NETLIST=$(2) \
+	$(5) DESIGN=$(1) OUT_DIR=$(@D) THREADS=$(LAYOUT_THREADS) CORNER=$(or $(4),slow) SDC=$(if $(filter mcol_row,$(1)),$(ROW_SDC),$(TILE_SDC)) NETLIST=$(2) \
 	  PNR_HOOKS=$(PNR_HOOKS) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) \
 	  $(PNR) $(3) > $(basename $@).log 2>&1 \
 	  || { tail -30 $(basename $@).log; exit 1; }
@@ -118,7 +118,7 @@ $(TILE_DIR)/final.gds: flow/gds.py $(TILE_DIR)/final.def
 	  --top mcol_tile $(TILE_DIR)/final.def $@ > $(TILE_DIR)/gds.log 2>&1 || { tail -20 $(TILE_DIR)/gds.log; exit 1; }
 
 # views of the routed tile for the row, each corner in a session of its own so that no arc takes another corner's delays
-$(TILE_DIR)/views.stamp: flow/abstract.tcl $(TILE_DIR)/final.stamp FORCE
+$(TILE_DIR)/views.stamp: flow/abstract.tcl flow/model_guard.py $(TILE_DIR)/final.stamp FORCE
 	$(stamp)
 $(TILE_LEF) $(TILE_LIB) &: $(TILE_DIR)/views.stamp $(TILE_DIR)/final.odb
 	$(call run_stage,mcol_tile,,flow/abstract.tcl,slow)
@@ -180,15 +180,23 @@ $(ROW_DIR)/final.gds: flow/gds.py $(ROW_DIR)/final.def $(TILE_DIR)/final.gds
 	  --gds $(CELL_GDS) $(TILE_DIR)/final.gds --allow-empty fakeram_256x64 \
 	  --top mcol_row $(ROW_DIR)/final.def $@ > $(ROW_DIR)/gds.log 2>&1 || { tail -20 $(ROW_DIR)/gds.log; exit 1; }
 
-# views of the routed row for chip integration, one corner a session
-$(ROW_DIR)/views.stamp: flow/abstract.tcl $(ROW_DIR)/final.stamp FORCE
+# Views of the routed row for chip integration, one corner a session. The abstract and the constraints' copies
+# come from the routed row; each model from the row with the tiles' netlists on the flat parasitics.
+ROW_MODEL = DESIGN=mcol_row OUT_DIR=$(ROW_DIR) THREADS=$(LAYOUT_THREADS) FLAT_SPEF=$(FLAT_SPEF) TILE_LEF=$(TILE_LEF) \
+  TILE_NETLIST=$(TILE_DIR)/final.v ROW_NETLIST=$(ROW_DIR)/final.v
+$(ROW_DIR)/views.stamp: flow/abstract.tcl flow/row_model.tcl scripts/flat_def.py scripts/flat_extract.tcl \
+  $(ROW_DIR)/final.stamp $(TILE_DIR)/final.stamp FORCE
 	$(stamp)
-$(ROW_DIR)/mcol_row.lef $(ROW_DIR)/mcol_row_slow.lib &: $(ROW_DIR)/views.stamp $(ROW_DIR)/final.odb
-	$(call run_stage,mcol_row,,flow/abstract.tcl,slow)
-$(ROW_DIR)/mcol_row_fast.lib: $(ROW_DIR)/views.stamp $(ROW_DIR)/final.odb
-	$(call run_stage,mcol_row,,flow/abstract.tcl,fast)
-$(ROW_DIR)/mcol_row_typical.lib: $(ROW_DIR)/views.stamp $(ROW_DIR)/final.odb
-	$(call run_stage,mcol_row,,flow/abstract.tcl,typical)
+$(ROW_DIR)/mcol_row.lef $(ROW_DIR)/mcol_row_slow.lib &: $(ROW_DIR)/views.stamp $(ROW_DIR)/final.odb $(TILE_DIR)/final.v
+	$(flat_extraction)
+	$(call run_stage,mcol_row,,flow/abstract.tcl,slow,SKIP_MODEL=1)
+	CORNER=slow $(ROW_MODEL) $(PNR) flow/row_model.tcl > $(ROW_DIR)/mcol_row_slow_model.log 2>&1 \
+	  || { tail -20 $(ROW_DIR)/mcol_row_slow_model.log; exit 1; }
+$(ROW_DIR)/mcol_row_%.lib: $(ROW_DIR)/views.stamp $(ROW_DIR)/final.odb $(TILE_DIR)/final.v
+	$(flat_extraction)
+	$(call run_stage,mcol_row,,flow/abstract.tcl,$*,SKIP_MODEL=1)
+	CORNER=$* $(ROW_MODEL) $(PNR) flow/row_model.tcl > $(ROW_DIR)/mcol_row_$*_model.log 2>&1 \
+	  || { tail -20 $(ROW_DIR)/mcol_row_$*_model.log; exit 1; }
 
 # The row's sign-off configuration names the bump points of the power grid stage: bump-sources writes them
 # into it, and bump-check fails when the committed points differ from the layout's.

@@ -100,3 +100,14 @@ set eco_setup_margin 30
 # The ECO stage times the ports that tile outputs drive with 20 ps less budget, since flat timing read the lanes of
 # tiles 5 and 7 and a tile's scan output at -3.3 to -4.3 ps where the tile's timing model met them.
 set tile_output_margin 20
+
+# views
+# Flat timing of the row extracted with the tiles' metal reads the AXI inputs' hold up to 5.0 ps worse at the slow
+# corner, and 2.8 ps at the fast one, than the row's model does, because the model lumps each input's wire into its
+# pin capacitance, on which the port's driver is timed. Those wires run in from the west edge and are the longest.
+# The model carries the difference, rounded up to half a ps, on those pins' hold checks; the typical view, which
+# the comparison does not time, takes the slow corner's.
+set model_guard [dict create \
+    slow {input_hold 5.5 hold_pins {axi_.*}} \
+    fast {input_hold 3.0 hold_pins {axi_.*}} \
+    typical {input_hold 5.5 hold_pins {axi_.*}}]

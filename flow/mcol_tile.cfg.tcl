@@ -69,3 +69,12 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # eco
 set eco_setup_margin 0
+
+# views
+# In the routed row the model's early clock-to-output arcs read up to 2.1 ps later than flat timing of the tile's
+# netlist at the slow corner, and 1.0 ps at the fast corner. The model times each arc into a lumped load, where
+# flat timing drives the tile's own output wire and the row's wire as one network.
+# The slow model carries the difference, rounded up to half a ps, on every early clock-to-output arc, so that hold
+# at the row reads no kinder than flat timing; the typical view, which the comparison does not time, takes the slow
+# corner's. Setup checks read at most 1.6 ps kinder and stay as written.
+set model_guard {slow {early_output 2.5} typical {early_output 2.5}}
