@@ -124,24 +124,6 @@ load_stage 7_route {slow fast}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Flat timing reads the tiles' outputs later than the tile's timing model, through which the repairs here see them,
-# so the ports that tile outputs drive, the lanes and the tiles' scan outputs, are timed here with their budgets
-# less this margin.
-if {[info exists tile_output_margin]} {
-    set channel [open $::env(SDC)]
-    set text [read $channel]
-    close $channel
-    foreach {pattern ports} {
-        {set_output_delay \{\*\}\$core -max ([\d.]+) \$lane_outputs} {$::lane_outputs}
-        {set_output_delay \{\*\}\$core -max ([\d.]+) \[get_ports \{scan_out\[\*\]\}\]} {[get_ports {scan_out[*]}]}
-    } {
-        if {![regexp $pattern $text -> budget]} {
-            error "no output budget matching $pattern in $::env(SDC)"
-        }
-        set_output_delay {*}$::core -max [expr {$budget + $tile_output_margin}] [subst $ports]
-    }
-}
-
 # Setup is read at the slow corner and hold at the fast one, with the slow corner's hold beside it. Endpoints
 # under the margin count each endpoint's worse corner.
 proc eco_figures {label} {

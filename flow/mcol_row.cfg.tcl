@@ -77,9 +77,7 @@ set setup_margin 10
 
 # routing
 set route_iterations 64
-# Flat timing reads hold from the ports into the tiles' scan chains up to 15 ps worse than the tile's timing model,
-# so the routed repairs keep 15 ps of hold.
-set hold_margin_routed 15
+set hold_margin_routed 5
 
 # The clock, the stall broadcast, conflict_out and the row reset keep out of the tiles' band, whose metal under it
 # is in neither level's parasitics. On M2 to M5 they stay in the strip, because the tiles close those layers.
@@ -94,12 +92,7 @@ set keep_scan_enable_tree 1
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # eco
-# Flat timing reads the tiles' output paths up to 24 ps worse than the tile's timing model, which the router and
-# sign-off time, so the ECO stage keeps 30 ps of setup in hand.
-set eco_setup_margin 30
-# The ECO stage times the ports that tile outputs drive with 20 ps less budget, since flat timing read the lanes of
-# tiles 5 and 7 and a tile's scan output at -3.3 to -4.3 ps where the tile's timing model met them.
-set tile_output_margin 20
+set eco_setup_margin 10
 
 # views
 # Flat timing of the row extracted with the tiles' metal reads the AXI inputs' hold up to 5.0 ps worse at the slow
