@@ -5,7 +5,6 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set process [dict get {slow SS fast FF typical TT} $corner]
 
 proc fail {text} {
     puts "FAIL port_constraints: $text"
@@ -19,13 +18,8 @@ foreach name {ROW_NETLIST ROW_SPEF TILE_LIB} {
     if {![file readable $::env($name)]} { fail "cannot read $::env($name)" }
 }
 
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*] 0]
-    }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $::env(TILE_LIB)
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+read_cell_libraries $corner [list $platform/lib/NLDM/fakeram_256x64.lib $::env(TILE_LIB)]
 read_verilog $::env(ROW_NETLIST)
 if {[catch {link_design mcol_row} message]} { fail "link: $message" }
 
