@@ -22,7 +22,7 @@ SIGNOFF_OUT = build/signoff
 OWN_CHECKS = checks clock-check tile-check row-check tile-band-check row-cut-report row-band-report \
   check-flat-timing-tiles check-flat-timing-tiles-bound check-tile-model check-row-model power
 
-signoff: tile-final tile-abstract row-final
+signoff: tile-final tile-abstract row-final row-abstract
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	if $(MAKE) bump-check > $(SIGNOFF_OUT)/bump-check.log 2>&1; then echo "PASS  bump-check"; \
