@@ -345,13 +345,20 @@ of the release). The power check's record shows the ``idle``,
      - The clock, the stall broadcast, ``conflict_out`` and the row reset
        are traced from the tile pins through buffers and inverters, with
        every net that their sources drive, and routed on M2 to M5, which
-       keeps them in the strip. Every other band net, and every row wire on
-       M7 over the tiles, is timed once more in flat timing with the
-       largest ground capacitance of the extraction rules' tables for M6
-       over M5 (0.0733 fF/um) and M7 over M6 (0.0639 fF/um) added at its
-       farthest node, and the figure is recorded. The limit stays listed
-       with the band's net count; sign-off has no crosstalk analysis.
+       keeps them in the strip. From release 1.4 the row is extracted once
+       more with the eight tiles' routed metal in place, so that every wire
+       over a tile sees the tile's wires and straps under it and every tile
+       net under a band the row's wires over it, and flat timing on that
+       extraction is judged in ``make signoff``. Release 1.3's full-plane
+       bound (the largest ground capacitance of the extraction rules' tables
+       added to every band net and every M7 wire over the tiles) retires
+       from ``make signoff`` with it; both stand side by side on one layout
+       in the run record. Sign-off has no crosstalk analysis, so the flat
+       timing runs once more with every coupling counted twice for setup
+       and not at all for hold, and that bound is recorded and listed.
      - Band net report on the routed row (no net of the four classes in a
-       band; about 1,300 nets with M6 in the bands), band flat timing beside the
-       plain flat timing (run records *Row nets over the tiles* and *Flat
-       timing across the row*)
+       band; about 1,300 nets with M6 in the bands), flat timing on the
+       extraction with the tiles' metal, ``make check-flat-timing-tiles``,
+       with the added capacitance per class and the coupling bound beside it
+       (run records *Row nets over the tiles*, *Flat extraction of the row
+       with the tiles' metal* and *Release 1.4*)

@@ -458,8 +458,10 @@ without extracting devices, and takes the tiles and the SRAM by their pins.
      - one each, ``func``
      - Timing model, written with that corner alone loaded, from the
        functional constraints without driving cells, on the routed tree
-       and extracted wires. Setup at slow, hold at slow and fast, and the
-       typical model for estimates.
+       and extracted wires (the row's from its netlist with the tiles'
+       netlists, on the row extracted with the tiles' metal in place).
+       Setup at slow, hold at slow and fast, and the typical model for
+       estimates. See *Timing models* for how close each is.
    * - ``<level>.v``
      - all
      - Routed netlist without physical-only cells or supplies, for timing
@@ -523,6 +525,97 @@ and 1 for hold, counted from the ``clk`` edges that ``clk_axi_en`` selects.
 The model is built in ``func``, so ``scan_en`` has no arc in it, and neither
 have ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``, which the row ignores.
 Shift timing at the chip needs the netlist and the ``shift`` SDC.
+
+Timing models
+-------------
+
+Each model is written by the place-and-route tool's timing model writer in
+a session with one corner loaded, from the level's functional constraints
+without ``set_driving_cell``, so that the clock port's driver counts into
+no arc. The tile's model comes from the routed tile and its own extraction.
+The row's model comes from the row's routed netlist with every tile as its
+own routed netlist, on the parasitics of the row extracted once more with
+the eight tiles' routed metal in place (``flow/row_model.tcl``), so its arcs
+hold the tiles' own paths and the coupling between the row's wires and the
+tiles' metal.
+
+Each model is held against flat timing on the same parasitics at every pin
+where it has an arc or a check, setup and hold, in ``func`` and ``shift``,
+at the slow and fast corners (``make check-tile-model``, ``make
+check-row-model``, run record *Timing models against flat timing*). It may
+be kinder than flat timing by 2 ps at most at any pin. Where the table
+model cannot follow the layout, the model carries the measured difference
+as added pessimism, applied by ``flow/model_guard.py`` when it is written:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Model
+     - Carried pessimism
+     - Reason
+   * - tile, slow and typical
+     - every early clock-to-output arc 2.5 ps earlier
+     - In the row the model read those arcs up to 2.1 ps late against the
+       tile's netlist, because it times each arc into a lumped load
+   * - row, slow and typical
+     - hold checks of the AXI inputs 5.5 ps larger
+     - The model lumps each input's wire into the pin's capacitance, on
+       which the chip's driver is timed; the AXI wires from the west edge
+       read up to 5.0 ps kinder
+   * - row, fast
+     - hold checks of the AXI inputs 3.0 ps larger
+     - As above, up to 2.8 ps
+
+The row's model is compared at the ports with every budget counted from its
+clock's own edge and with ``clk_axi`` as ``clk`` with a multicycle of 2 for
+setup and 1 for hold on the AXI ports, as the chip times it (see Views). The
+closest figures of the release 1.4 build stand in section *Release 1.4*.
+
+The row's own SPEF (``mcol_row.spef``) holds the row's nets with each tile as
+its abstract, and the tile's SPEF the tile's nets with nothing over them, so
+neither holds the capacitance between the row's M6 wires in the tiles' bands
+and M7 wires over the tiles and the tiles' metal under them (327 fF on the
+row's 1,301 such nets, and 1,280 fF on the 45,624 tile nets under the bands
+in release 1.4). A chip that times the row flat from its netlists must
+extract those wires with the tiles' routed metal in place, as ``make
+flat-extraction`` does; the row's models already hold it. The row's abstract
+obstructs every layer over the whole outline, so the chip routes nothing
+across the row. The tile's
+abstract leaves M6 open in a band of 24.3 um along the tile's south edge;
+a level that places the tile and routes there, as the row does, must
+extract those wires with the tile's M4 and M5 under them, and its M7 wires
+over the tile with the tile's M6 straps and M5 under them, as the row's
+flat extraction does (``make flat-extraction``). Sign-off has no crosstalk
+analysis; the row's flat timing with every coupling counted twice for setup
+and none for hold is recorded as a bound in *Release 1.4*.
+
+Release 1.4
+-----------
+
+Release 1.4 delivers release 1.3's function, outline, pins, tile positions
+and register map. For the chip it differs from release 1.3 as follows:
+
+- The tile's layout, abstract and GDS are release 1.3's, byte for byte. Its
+  slow and typical models carry 2.5 ps on every early clock-to-output arc
+  (*Timing models*).
+- The row's models are written from the row with the tiles' netlists on the
+  parasitics of the row extracted with the tiles' metal in place, and their
+  AXI inputs' hold checks carry 5.5 ps (slow, typical) and 3.0 ps (fast).
+  Held against flat timing on those parasitics, the row's model is at most
+  1.21 ps kinder at any port (``fill_data[61]``, setup, ``shift``, fast) and
+  at most 6.69 ps harsher (``axi_wdata[10]``, hold, ``func``, slow); the
+  tile's model at most 1.55 ps kinder at any tile pin (``rst_n`` of tile 6,
+  setup, ``func``, slow) and 2.79 ps harsher (``ctx_wait[1]`` of tile 3).
+- The row's own SPEF is still the row with the tiles as abstracts. Flat
+  timing on the extraction with the tiles' metal reads the row's setup at
+  +4.4 ps (a lane of tile 7 to ``col_load_data[504]``), 4.5 ps under that on
+  the levels' own parasitics. The chip routes nothing across the row, whose
+  abstract obstructs every layer, so no chip wire lies over the row's metal.
+- Timing at the ports, from the read-back of the row's views (``func``,
+  stand-alone SDC), against release 1.3:
+
+  HANDOFF_TABLE
 
 Release 1.3
 -----------

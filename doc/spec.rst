@@ -589,12 +589,12 @@ nets against 379 to 449 free tracks under tiles 2 and 3 and did not route
 (run record *Row floorplan with the SRAM at the centre*).
 
 Row wires in the band lie over the tile's M4 and M5, and row wires on M7
-over its M6, which neither level's parasitics hold. The clock, the stall
-broadcast, ``conflict_out`` and the row reset stay out of the band on M2 to
-M5. For every other such net the project's flat timing is run once more
-with the largest ground capacitance of the extraction rules' tables for M6
-over M5 and M7 over M6 added, and its figure is recorded (design review
-R23).
+over its M6, which neither level's own parasitics hold. The clock, the
+stall broadcast, ``conflict_out`` and the row reset stay out of the band on
+M2 to M5. The row is extracted once more with the eight tiles' routed metal
+in place, and flat timing on that extraction is judged beside the flat
+timing on the levels' own parasitics (design review R23, run record *Flat
+extraction of the row with the tiles' metal*).
 
 The requirement asks for an aspect of about 4:1, and the row is 3.95:1. The
 tile's outline, fixed by its cell area at 58% and its 1:2 aspect, sets the

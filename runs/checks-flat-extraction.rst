@@ -105,7 +105,13 @@ or annotation line.
    PASS flat_timing_tiles: hold shift fast: WNS 6.3 ps, TNS 0.0 ps, worst g_tile[1].u_tile/g_bank[1].u_bank.g_row[32].word[3]$_SDFF_PP0_/QN to g_tile[1].u_tile/g_bank[1].u_bank.g_row[33].word[3]$_SDFF_PP0_/SI
 
 Every session found every loaded driver annotated and no driver with a
-load missing from its network. TNS is 0.0 ps in every session.
+load missing from its network. TNS is 0.0 ps in every session. At this
+commit every flat session read the row's constraints as written, so that
+each chose its own reference register for the port budgets among the
+tiles' registers too; from commit d217e3f on, flat timing reads the
+reference pins of the row's own timing (run record *Timing models against
+flat timing*, section Cause), and section Release 1.4 below gives the
+figures on that basis.
 
 .. list-table::
    :header-rows: 1

@@ -22,9 +22,13 @@ It then starts eight sessions of the router's timer
 (``scripts/model_check.tcl``), a model and a flat one for each mode
 (``func``, ``shift``) and corner (slow with the SS cell libraries and the
 slow model, fast with FF and the fast model), four at a time with one
-thread each, and records each session's wall time and peak memory. Every
-session reads the row's constraints unchanged, with ``set
-::clock_tree_built 1`` and propagated clocks, as the flat timing check does.
+thread each, and records each session's wall time and peak memory. At the
+tile's pins both sessions read the row's constraints as the row's own timing
+resolves them with the tiles as their models (``scripts/port_constraints.tcl``,
+the files that flat timing reads too), so that the port budgets count from
+the same reference pin in both views. At the row's ports both sessions count
+the budgets from each clock's own edge, since the wrapper has no register to
+refer to.
 
 .. list-table::
    :header-rows: 1
@@ -65,13 +69,17 @@ output the difference of these arrivals is the model's own clock-to-output
 error, and the rest of the slack difference lies on the required side.
 
 The wrapper has no registers and no inner pins, so the row target reads a
-copy of the row's constraints written by the script. ``clk_axi`` becomes a
-virtual clock with the waveform that ``-edges {1 2 5}`` gives (1,886 ps),
-the ``set_sense`` on the AXI gate's loads and the SRAM derates are left out,
-and each clock that the constraints pass to ``at_mean_arrival`` gets a
-virtual twin whose early and late source latency are the arrival at the
-flat session's reference pin for that clock. The report lists every command
-read differently.
+copy of the row's constraints written by the script. ``clk_axi``, which is
+generated inside the row, is replaced by ``clk`` with a multicycle of 2 for
+setup and 1 for hold on the AXI ports, as the chip times them on the row's
+model (*Integration*, section Views). The flat session's copy keeps
+``clk_axi`` and marks its budgets ``-source_latency_included``, so that
+neither view adds the clock's latency up to the AXI gate to a port delay.
+The ``set_sense`` on the AXI gate's loads and the SRAM derates have no
+object in the wrapper. The report lists every command read differently. The
+row's flat session reads the parasitics of the row extracted with the tiles'
+metal in place (``make flat-extraction``), from which the row's model is
+written.
 
 Each target writes ``build/checks/model/LEVEL/LEVEL_model_check.tsv`` (one
 line per pin, check, mode and corner) and ``LEVEL_model_check.rpt`` (the
@@ -86,16 +94,11 @@ Release 1.3
 -----------
 
 Both targets ran at commit 8b9d983 on the hand-off views of the release 1.3
-build (commit ecb1750), which are the routed row and tile netlists, their
-SPEF and both models: row GDS ``c40c4347...``, row SPEF ``7d198e59...``,
-tile SPEF ``2ceb83e9...``, tile slow model ``4db4e8a3...``, row slow model
-``951550e2...``. Release 1.3's layout was rebuilt in place during this work
-(row final DEF ``10a4b2e0...`` in place of ``22e641f6...``), so the
-working copies named ``final`` no longer hold it, and the run took the
-hand-off copies through ``CHECK_ROW_NETLIST``, ``CHECK_ROW_SPEF``,
-``CHECK_TILE_NETLIST``, ``CHECK_TILE_SPEF``, ``TILE_MODEL_CHECK_LIB`` and
-``ROW_MODEL_CHECK_LIB``. An earlier run of the tile target on the files
-named ``final`` before the rebuild gave the same figures to 0.01 ps.
+build (commit ecb1750): the routed row and tile netlists, their SPEF and
+both models (row GDS ``c40c4347...``, row SPEF ``7d198e59...``, tile SPEF
+``2ceb83e9...``, tile slow model ``4db4e8a3...``, row slow model
+``951550e2...``). At that commit both sessions read the row's constraints
+unchanged, so that each chose its own reference pin for the port budgets.
 
 Tile model
 ~~~~~~~~~~
@@ -341,6 +344,77 @@ from the model's missing ``clk_axi``, not from the layout. The eight sessions
 took 22 s in all (flat sessions 18 to 20 s and 1,145 to 1,245 MB, wrapper
 sessions under 1 s and 232 MB).
 
+Cause of the tile model's difference
+------------------------------------
+
+The release 1.3 run splits the pins by what lies beyond them, and the full
+paths of the chosen pins (``paths/``) show why. At ``col_load_data[5]`` of
+tile 7 (setup, ``func``, slow) the data arrive at the row's output port at
+908.23 ps in the model session and 907.15 ps in the flat one. The tile's arc
+from its clock pin (524.19 ps at 27.1 ps of clock slew, 1.2 fF on the pin,
+late derate included) and the flat path through the tile's tree, its
+register and its output buffer agree to 1.1 ps, the model being the later.
+The required time is what differs, by 43.0 ps::
+
+   model  16.81  0.54 1380.70 ^ g_tile[6].u_stream_slice.fill_queue[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                 33.67 1386.37   clock reconvergence pessimism
+   flat   18.35  1.39 1351.84 ^ g_tile[3].u_tile/g_bank[5].u_bank.g_row[11].word[0]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                 19.51 1343.35   clock reconvergence pessimism
+
+The output budget counts from the register nearest the mean clock arrival.
+With the tiles as their models that search sees the row's registers only and
+takes one in tile 6's stream slice; with the tiles' netlists linked it also
+sees the tiles' own registers and takes one inside tile 3, 28.9 ps earlier.
+The reconvergence credit against the reference differs as well, because
+tile 7's clock shares the row's tree with tile 6's slice to a later branch
+than with tile 3 (33.67 against 19.51 ps). Every lane and scan path that
+starts or ends at a row port moves with the reference, kinder in the model
+by up to 42.0 ps or harsher by up to 69.7 ps, depending on the tile; the
+tile's arcs, its internal clock latency and the derate on it, and the clock
+pin's slew at which they are read are not the cause. Sign-off reads the
+tiles as macros and counts the budgets as the model session does.
+
+Flat timing and both sessions of the model check therefore read the row's
+constraints as the row's own timing resolves them with the tiles as their
+models (``scripts/port_constraints.tcl``, which reads the extracted wires
+and then the constraints, and writes them out with their reference pins).
+On the same release 1.3 views (commit e1b12a6, ``build/checks13``) every
+tile pin then agrees within 2.11 ps, and the check still fails there, on
+one pin::
+
+   FAIL model_check: tile hold func slow: the model is kinder than flat timing by more than 2 ps at 1 pin checks, most +2.11 ps at g_tile[3].u_tile/ctx_wait[1] (model 235.44, flat 233.33 ps)
+   RECORD model_check: tile: largest pessimism -2.79 ps at g_tile[3].u_tile/ctx_wait[1], setup shift slow (model 9568.15, flat 9570.94 ps)
+
+What is left lies in the model's arcs themselves, and it is small and nearly
+uniform: the early clock-to-output arcs read about 1.1 ps late at the slow
+corner (2.11 ps at most, on ``ctx_wait[1]`` of tile 3, which sees 15.0 fF
+on its pin) and the setup checks about 1.0 ps kind (1.55 ps at most). At
+the fast corner both stay within 1.0 ps. The generator times each arc into
+a lumped load, where flat timing drives the tile's own output wire and the
+row's wire as one network, so it cannot give these arcs exactly. The slow
+model (and the typical one, which the check does not time) carries 2.5 ps
+on every early clock-to-output arc, the measured difference rounded up to
+half a ps, set as ``model_guard`` in the tile's settings and applied by
+``flow/model_guard.py`` when the model is written. The setup checks stay as
+written, within the 2 ps that the check allows.
+
+The row's model, written as release 1.3 wrote it from the routed row with
+the tiles as their models, fails its own check by up to 9.05 ps (setup of
+``scan_out[92]``, slow) on the same views, since it carries the tile model's
+differences and misses the tiles' metal under the row's wires::
+
+   FAIL model_check: row setup func slow: the model is kinder than flat timing by more than 2 ps at 303 pin checks, most +9.05 ps at scan_out[92] (model -387.84, flat -396.89 ps)
+   FAIL model_check: row hold func slow: the model is kinder than flat timing by more than 2 ps at 3 pin checks, most +2.98 ps at axi_wdata[16] (model -131.54, flat -134.52 ps)
+
+From release 1.4 on it is written from the row with the tiles' netlists on
+the parasitics extracted with the tiles' metal in place
+(``flow/row_model.tcl``). There the AXI inputs' hold still reads up to
+5.02 ps kinder at the slow corner and 2.82 ps at the fast one, because the
+model lumps each input's wire into its pin capacitance, on which the port's
+driver is timed, and those wires run in from the west edge. The row's model
+carries 5.5 ps (slow and typical) and 3.0 ps (fast) on the hold checks of
+the AXI inputs.
+
 Seen to fail
 ------------
 
@@ -359,14 +433,16 @@ Not covered
 
 - The clock pin's own groups (pulse width, period, clock tree path) are not
   compared, nor ``scan_en``, which the model does not time.
-- The typical model is not checked.
-- The wrapper counts its port budgets from the reference pin that the flat
-  session picks once the parasitics are read, which can differ from the
-  pin that the constraints picked while they were read. Its virtual clocks
-  get no reconvergence credit, and the SRAM derates and the ``set_sense``
-  on the AXI gate have no object in the wrapper.
-- Both views use the row's own extraction, with the tiles as abstracts, so
-  the capacitance between row wires over the tiles and the tile's metal
-  (design review R23) is in neither.
+- The typical models are not checked; they carry the slow corner's guards.
+- The tile's pins are compared on the row's and the tile's own extraction,
+  with the tiles as abstracts under the row's wires; the capacitance between
+  them is judged in flat timing on the extraction with the tiles' metal
+  (run record *Flat extraction of the row with the tiles' metal*), not here.
+- The row's ports are compared with the budgets counted from each clock's
+  own edge, and ``clk_axi`` as ``clk`` with a multicycle in the wrapper; the
+  reference pins of the row's own budgets have no object in the wrapper.
+- The guards were measured on the layout of release 1.3 and of release 1.4,
+  which share the tiles and the row's clock tree; another layout may need
+  other figures, which the check would show.
 - Slack is compared per pin as the worst path through it. Two views that
   agree on the worst path can still differ on other paths through the pin.

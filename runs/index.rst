@@ -534,3 +534,30 @@ and the fix that followed.
      -
      -
      - Timing models against flat timing
+   * - row layout runs 1 and 2 on the guarded tile model, margins retired (failed)
+     - timing ECO
+     - -113.6, -7.3
+     - -3,844.0, -30.8
+     - -62.6, -1.3
+     - 0
+     - 0
+     -
+     - Row layout on the corrected timing views
+   * - row layout runs 3 to 5, release 1.3's tree, margins retired
+     - final
+     - +10.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,632.8
+     - Row layout on the corrected timing views
+   * - model check with shared reference pins, release 1.3 views (failed at 2.11 and 9.05 ps)
+     - final, hand-off views
+     - +2.11 tile, +9.05 row (model less flat)
+     -
+     - -2.79 tile (largest pessimism)
+     -
+     -
+     -
+     - Timing models against flat timing
