@@ -1,6 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set process [dict get {slow SS fast FF typical TT} $corner]
 
 proc fail {text} {
     puts "FAIL model_check: $text"
@@ -18,12 +17,8 @@ foreach name {SDC PINS} {
     if {![file readable $::env($name)]} { fail "$tag: cannot read $::env($name)" }
 }
 
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*] 0]
-    }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+read_cell_libraries $corner [list $platform/lib/NLDM/fakeram_256x64.lib]
 
 # netlists of the view
 # tile level: the row with the tile's model, or with the tile's netlist in every copy
