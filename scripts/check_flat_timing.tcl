@@ -1,5 +1,5 @@
 # Flat timing of the row with every tile copy as its own netlist and parasitics, one corner and mode a session.
-# Usage: MODE=func CORNER=slow ROW_NETLIST=... ROW_SPEF=... TILE_NETLIST=... TILE_SPEF=... REPORT=...
+# Usage: MODE=func CORNER=slow ROW_NETLIST=... ROW_SPEF=... TILE_NETLIST=... TILE_SPEF=... PORT_SDC=... REPORT=...
 # With FLAT_SPEF set it reads that one file, extracted with the tiles' metal in place, for every net of the row and
 # its tile copies instead of ROW_SPEF and TILE_SPEF, and COUPLING_FACTOR scales its coupling capacitance.
 # With ESTIMATE_DEF set it instead writes the row's netlist and placement-estimated parasitics from that DEF.
