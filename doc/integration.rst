@@ -615,7 +615,30 @@ and register map. For the chip it differs from release 1.3 as follows:
 - Timing at the ports, from the read-back of the row's views (``func``,
   stand-alone SDC), against release 1.3:
 
-  HANDOFF_TABLE
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - ``func``, stand-alone SDC
+       - Release 1.3
+       - Release 1.4
+     * - Setup, slow corner
+       - +11.8 ps
+       - +10.2 ps
+     * - Hold, fast corner
+       - +15.3 ps
+       - +9.1 ps (``scan_in[134]`` into tile 5's chain)
+     * - Setup from inputs, slow corner
+       - +11.8 ps
+       - +13.4 ps (``col_store_valid[19]`` to tile 4)
+     * - Setup to outputs, slow corner
+       - +66.7 ps
+       - +59.2 ps
+
+  These read the row's own netlist and SPEF with the tiles' models, as
+  sign-off does. Hold at the fast corner is 6.2 ps lower than release
+  1.3's, because the row's routed repairs keep 5 ps of hold instead of the
+  15 ps that covered the tile model's difference from flat timing.
 
 Release 1.3
 -----------
@@ -677,8 +700,13 @@ function. For the chip it differs from release 1.2 as follows:
 Open items
 ----------
 
-No item is pending in release 1.3 (there is no ``signoff/pending``): the strip utilization that
-releases 1.0 to 1.2 missed is 56.1% after placement.
+No item is pending in release 1.4 (there is no ``signoff/pending``). The
+strip utilization that releases 1.0 to 1.2 missed is 56.1% after placement.
+Sign-off has no crosstalk analysis; the row's flat timing on the extraction
+with the tiles' metal, with every coupling counted twice for setup and none
+for hold, reads -134.0 ps of setup on the sequencer's descriptor bus and
+-4.6 ps of hold on a scan input into tile 2's stream slice, and stands as a
+recorded bound.
 
 The die area is 74,017 um2, within its goal of 76,500 um2, which release
 1.0's outline (555.714 x 149.040 um, 82,824 um2) missed. The sign-off

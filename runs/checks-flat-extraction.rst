@@ -233,6 +233,68 @@ slice. The bound assumes that every neighbour switches against the victim
 at the worst moment, which no timing window limits here, so it brackets
 crosstalk rather than measures it.
 
+Release 1.4
+-----------
+
+In the release build of commit 815144c (row final DEF ``5ad01d89...``, the
+tile's release 1.3 layout) every flat session reads the reference pins of
+the row's own timing. ``make check-flat-timing-tiles`` passes in each mode
+and corner. The hierarchical flat timing ran beside it in the same build,
+and R23's full-plane bound, which is no longer part of ``make signoff``, in
+the working build of the same layout (row DEF ``5ad01d89...``, ``make
+check-flat-timing-band`` at commit ff3c9ab)::
+
+   PASS flat_timing_tiles: setup func slow: WNS 4.4 ps, TNS 0.0 ps, worst g_tile[7].u_tile/g_gen[3].u_return.pointer$_SDFFE_PP0P_/QN to col_load_data[504]
+   PASS flat_timing_tiles: hold func fast: WNS 6.3 ps, TNS 0.0 ps, worst g_tile[1].u_tile/g_bank[1].u_bank.g_row[32].word[3]$_SDFF_PP0_/QN to g_tile[1].u_tile/g_bank[1].u_bank.g_row[33].word[3]$_SDFF_PP0_/SI
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS, hierarchical / flat extraction / R23 bound (ps)
+     - Hold WNS, hierarchical / flat extraction / R23 bound (ps)
+   * - ``func``
+     - slow
+     - +8.9 / +4.4 / -11.9
+     - +26.2 / +26.2 / +26.2
+   * - ``func``
+     - fast
+     - +188.8 / +188.8 / +188.8
+     - +6.3 / +6.3 / +6.3
+   * - ``shift``
+     - slow
+     - +6,228.3 / +6,224.8 / +6,198.8
+     - +26.2 / +26.2 / +26.2
+   * - ``shift``
+     - fast
+     - +6,600.8 / +6,600.4 / +6,590.1
+     - +6.3 / +6.3 / +6.3
+
+With the budgets counted from the same register in both, the flat
+extraction is now the harsher of the two, by 4.5 ps on the worst setup path
+(from a return buffer of tile 7 to the port ``col_load_data[504]``). No
+path fails on the extraction, so no repair in the row's stages was needed. The full-plane
+bound, 2,757.7 fF on the same 1,301 nets against the extraction's 327.1 fF,
+reads -11.9 ps on the sequencer's descriptor bus (-13.5 ps on release 1.3's
+layout)::
+
+   RECORD flat_timing_band: setup WNS -11.9 ps, hold WNS 6.3 ps with the added capacitance; 1 of 8 checks below zero at that bound, worst setup func slow -11.9 ps
+
+The capacitance added per class on this layout::
+
+   RECORD flat_caps: row nets with M6 in a band: 1301 nets, +327.1 fF in all on 11848.5 fF, largest +0.92 fF on net7780
+   RECORD flat_caps: row nets with M7 over a tile: 1301 nets, +327.1 fF in all on 11848.5 fF, largest +0.92 fF on net7780
+   RECORD flat_caps: tile nets with wire under a band: 45624 nets, +1280.1 fF in all on 35939.7 fF, largest +1.59 fF on g_tile[3].u_tile/net2016
+   RECORD flat_caps: other row nets: 35726 nets, +44.5 fF in all on 55638.4 fF, largest +0.76 fF on clknet_leaf_4_clk
+   RECORD flat_caps: other tile nets: 152432 nets, +3048.3 fF in all on 138984.0 fF, largest +1.02 fF on g_tile[2].u_tile/clknet_1_1__f__08718_
+
+and the bound that stands in for crosstalk analysis, listed as open::
+
+   RECORD flat_timing_tiles_bound: couplings times 2, setup func slow: WNS -134.0 ps, TNS -10589.7 ps, worst u_sequencer.bus_data[48]$_DFFE_PP_/QN to g_tile[0].u_ctx_slice.ctx_data[48]$_DFF_P_/D
+   RECORD flat_timing_tiles_bound: couplings times 0, hold func fast: WNS -4.0 ps, TNS -5.5 ps, worst scan_in[201] to g_tile[2].u_stream_slice.return_read_pointer[1]$_SDFF_PP0_/SI
+   RECORD flat_timing_tiles_bound: couplings times 0, hold shift fast: WNS -4.6 ps, TNS -6.5 ps, worst scan_in[201] to g_tile[2].u_stream_slice.return_read_pointer[1]$_SDFF_PP0_/SI
+
 Bad inputs
 ----------
 

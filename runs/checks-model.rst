@@ -415,6 +415,29 @@ driver is timed, and those wires run in from the west edge. The row's model
 carries 5.5 ps (slow and typical) and 3.0 ps (fast) on the hold checks of
 the AXI inputs.
 
+Release 1.4
+-----------
+
+In the release build of commit 815144c both checks pass, with the guards
+in both models and the row's model written on the extraction with the
+tiles' metal::
+
+   PASS model_check: tile: 21440 pin checks within 2 ps, most kinder +1.55 ps at g_tile[6].u_tile/rst_n (setup func slow), 64 untimed in both views
+   RECORD model_check: tile: largest pessimism -2.79 ps at g_tile[3].u_tile/ctx_wait[1], setup shift slow (model 9568.85, flat 9571.64 ps)
+   PASS model_check: row: 14856 pin checks within 2 ps, most kinder +1.21 ps at fill_data[61] (setup shift fast), 0 untimed in both views
+   RECORD model_check: row: largest pessimism -6.69 ps at axi_wdata[10], hold func slow (model -155.86, flat -149.17 ps)
+
+The tile's largest kinder figure is now a setup check (1.55 ps, ``rst_n``
+of tile 6), which the tile's model carries as written, and the early
+clock-to-output arcs read at most 1.04 ps kinder at the fast corner and no
+kinder at the slow one (0.27 ps harsher at the closest). The row's is the setup of ``fill_data[61]`` in
+``shift`` at the fast corner (1.21 ps). The AXI inputs' hold, which read
+5.02 ps kinder before the row's guard, now reads no kinder than flat timing
+(0.18 ps harsher at the closest, ``axi_arvalid`` at the fast corner).
+The same tables came from the working build of commit e1b12a6 and, after
+the sessions read the cell libraries through the flow's procedure (commit
+198bced), again on that build, cell for cell.
+
 Seen to fail
 ------------
 
@@ -427,6 +450,16 @@ failed with::
    FAIL model_check: row: session model_func_slow exited with 1, see build/checks/model/row/model_func_slow.log
    FAIL model_check: row: model_func_slow: no table build/checks/model/row/model_func_slow.tsv
    FAIL model_check: row: no pin timed in both views
+
+The constraint writer and the model's guard were each run once on a bad
+input and stopped: ``scripts/port_constraints.tcl`` with a missing SPEF
+(``FAIL port_constraints: cannot read /nonexistent.spef``, exit 1), and
+``flow/model_guard.py`` on a copy of the tile's model without the writer's
+note on early arcs (``model_guard: ... does not mark its early arcs by
+sdf_cond``, exit 1) and on the row's model with a pin pattern that matches no
+hold check (``model_guard: ... has no hold check on a pin matching
+nosuch_.*``, exit 1). A model written without its guard fails its check, as
+release 1.3's tile model does above.
 
 Not covered
 -----------

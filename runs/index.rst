@@ -561,3 +561,39 @@ and the fix that followed.
      -
      -
      - Timing models against flat timing
+   * - release build of commit bf92f1d (failed: no row model for its check)
+     - sign-off
+     - +21.6, +15.1
+     - 0
+     - +6.2, +7.3
+     - 0
+     - 0
+     - 4,939.2, 4,632.8
+     - Release 1.4
+   * - release build 1.4, commit 815144c, tile and row
+     - sign-off and ``--release``
+     - +21.6, +15.1
+     - 0
+     - +6.2, +7.3
+     - 0
+     - 0
+     - 4,939.2, 4,632.8
+     - Release 1.4
+   * - flat timing on the extraction with the tiles' metal, release 1.4 layout (judged, then the coupling bound)
+     - final
+     - +4.4, -134.0
+     - 0, -10,589.7
+     - +6.3, -4.6
+     -
+     -
+     -
+     - Flat extraction of the row with the tiles' metal
+   * - model check, release 1.4 models
+     - final
+     - +1.55 tile, +1.21 row (model less flat)
+     -
+     - -2.79 tile, -6.69 row (largest pessimism)
+     -
+     -
+     -
+     - Timing models against flat timing
