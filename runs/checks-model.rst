@@ -219,9 +219,10 @@ cannot count the tiles' flops, which its macros hide, and picks a row
 register in a tile's slice, while the flat session picks a flop inside a
 tile. The pins that each session picks once its parasitics are read, at the
 slow corner in ``func``, are below. Their late arrivals differ by 6.9 ps
-only, less than the arrival difference at the inputs. The constraints pick
-their own pin while they are read, before the parasitics, and the check does
-not see which one that is, so this part of the cause is not settled here:
+only, less than the arrival difference at the inputs, because the
+constraints pick their own pin while they are read, before the parasitics
+in these sessions; section Cause below gives the pins that the constraints
+took and settles the cause:
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +249,8 @@ where the launch and the reference share the row's tree to
 each pin's difference is not separated further by the check. A fix in the
 model's generation alone will therefore not clear the lanes and the scan
 ends while the port budgets count from a register that only one view can
-see.
+see; section Cause gives the fix at the constraints, and the small guard
+that the model's generation then carries.
 
 The paths of the chosen pins, model and flat, stand under
 ``build/checks/model/tile/paths/``:
