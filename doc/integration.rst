@@ -609,8 +609,8 @@ and register map. For the chip it differs from release 1.3 as follows:
   setup, ``func``, slow) and 2.79 ps harsher (``ctx_wait[1]`` of tile 3).
 - The row's own SPEF is still the row with the tiles as abstracts. Flat
   timing on the extraction with the tiles' metal reads the row's setup at
-  +4.4 ps (a lane of tile 7 to ``col_load_data[504]``), 4.5 ps under that on
-  the levels' own parasitics. The chip routes nothing across the row, whose
+  +4.4 ps (a lane of tile 7 to ``col_load_data[504]``), 4.5 ps under flat
+  timing on the levels' own parasitics. The chip routes nothing across the row, whose
   abstract obstructs every layer, so no chip wire lies over the row's metal.
 - Timing at the ports, from the read-back of the row's views (``func``,
   stand-alone SDC), against release 1.3:
