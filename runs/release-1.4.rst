@@ -198,4 +198,5 @@ The commits after 815144c change the model check's way of reading the cell
 libraries (commit 198bced, whose tables were the same cell for cell on the
 release layout), a comment of the flat timing script, the recorded figures
 and the documents. ``bash .ci/run`` passed in a fresh clone of commit
-198bced with an empty ``HOME``: 10 passed, 0 failed, in 8 min 49 s.
+198bced with an empty ``HOME``: 10 passed, 0 failed, in 8 min 49 s, and
+again at commit 7d38c74, which adds this record (8 min 35 s).
