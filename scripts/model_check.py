@@ -120,7 +120,6 @@ def wrapper_sdc(source, target, dropped_path):
     text = open(source).read().replace("\\\n", " ")
     clocks = {}
     ports = {}
-    references = re.findall(r"at_mean_arrival\s+(\w+)", text)
     lines = []
     dropped = []
     last_clock = -1
@@ -195,7 +194,7 @@ def wrapper_sdc(source, target, dropped_path):
         out.write("\n".join(lines) + "\n")
     with open(dropped_path, "w") as out:
         out.write("\n".join(dropped) + "\n")
-    return list(dict.fromkeys(references)), dropped
+    return dropped
 
 
 def flat_sdc(source, target):
@@ -579,7 +578,9 @@ def main():
                         extra["SDC"] = args.port_sdc.format(mode=mode, corner=corner)
                     sessions[f"{view}_{mode}_{corner}"] = session(view, mode, corner, extra)
         timings.update(run_sessions(list(sessions.values()), args.jobs, args.timeout))
-        extra_report = "port budget reference pins (early and late clock arrival, ps):"
+        extra_report = ("register nearest the mean clock arrival as each view would pick it (early and late clock "
+                        "arrival, ps)" + ("; both views count the budgets from the pins of the port constraints:"
+                                          if args.port_sdc else ", from which each view counts the budgets:"))
         for mode in args.modes:
             for corner in args.corners:
                 for view in ("model", "flat"):
@@ -592,31 +593,24 @@ def main():
                         extra_report += (f"\n  {view:<5} {mode:<5} {corner:<4} {clock:<8} {float(early):8.2f} "
                                          f"{float(late):8.2f}  {pin}")
     else:
-        # flat first, since its reference pins set the wrapper's port budgets
-        flat = []
         dropped_lines = []
         for mode in args.modes:
             sdc = args.sdc.format(mode=mode)
             wrapper = os.path.join(args.dir, f"wrapper_{mode}.sdc")
-            references, dropped = wrapper_sdc(sdc, wrapper, os.path.join(args.dir, f"wrapper_{mode}.dropped"))
+            dropped = wrapper_sdc(sdc, wrapper, os.path.join(args.dir, f"wrapper_{mode}.dropped"))
             dropped_lines += [f"{mode}: {line}" for line in dropped]
+            flat_constraints = os.path.join(args.dir, f"flat_{mode}.sdc")
+            flat_sdc(sdc, flat_constraints)
             for corner in args.corners:
-                name = f"flat_{mode}_{corner}"
-                flat_constraints = os.path.join(args.dir, f"flat_{mode}.sdc")
-                flat_sdc(sdc, flat_constraints)
                 extra = {"PORT_BUDGETS": "edge", "SDC": flat_constraints}
                 if args.flat_spef:
                     extra["FLAT_SPEF"] = args.flat_spef
-                sessions[name] = session("flat", mode, corner, extra)
-                flat.append(sessions[name])
+                sessions[f"flat_{mode}_{corner}"] = session("flat", mode, corner, extra)
                 sessions[f"model_{mode}_{corner}"] = session("model", mode, corner, {
                     "ROW_LIB": models[corner], "WRAPPER": os.path.join(args.dir, "wrapper.v"), "SDC": wrapper,
                     "PORT_BUDGETS": "edge"})
                 del sessions[f"model_{mode}_{corner}"]["env"]["ROW_SPEF"]
-        timings.update(run_sessions(flat, args.jobs, args.timeout))
-        ready = [sessions[name.replace("flat_", "model_", 1)] for name in
-                 (item["name"] for item in flat) if timings[name]["status"] == 0]
-        timings.update(run_sessions(ready, args.jobs, args.timeout))
+        timings.update(run_sessions(list(sessions.values()), args.jobs, args.timeout))
         extra_report = "constraints the wrapper reads differently from the row:\n" + "\n".join(
             f"  {line}" for line in dropped_lines)
     extra_report += "\ninputs (SHA-256):"
