@@ -7,7 +7,6 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set process [dict get {slow SS fast FF typical TT} $corner]
 set sram_lib $platform/lib/NLDM/fakeram_256x64.lib
 
 set check_name [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : "flat_timing"}]
@@ -17,16 +16,11 @@ proc fail {text} {
     exit 1
 }
 
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*] 0]
-    }
-}
-read_liberty $sram_lib
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+read_cell_libraries $corner [list $sram_lib]
 
 # row netlist and estimated parasitics, until the row is routed
 if {[info exists ::env(ESTIMATE_DEF)]} {
-    source [file join [file dirname [info script]] .. flow libraries.tcl]
     read_cell_lefs [list $::env(TILE_LEF) $platform/lef/fakeram_256x64.lef]
     read_liberty $::env(TILE_LIB)
     if {![file readable $::env(ESTIMATE_DEF)]} { fail "cannot read $::env(ESTIMATE_DEF)" }

@@ -69,7 +69,8 @@ check-vt:
 CHECK_SCAN_CYCLES ?= 1000
 CHECK_SIM_CELLS = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SIMPLE,$(CHECKS_DIR)/cells/$(group)_$(vt).v))
 CHECK_TILE_CHAINS = $(shell sed -n 's/.*TILE_SCAN_CHAINS *= *\([0-9]*\).*/\1/p' $(CHECK_SOURCE_PREFIX)rtl/mcol_pkg.sv)
-CHECK_ROW_CHAINS = $(shell echo $$(( $(shell sed -n 's/.*\<TILES *= *\([0-9]*\).*/\1/p' $(CHECK_SOURCE_PREFIX)rtl/mcol_pkg.sv) * $(CHECK_TILE_CHAINS) \
+CHECK_TILES = $(shell sed -n 's/.*\<TILES *= *\([0-9]*\).*/\1/p' $(CHECK_SOURCE_PREFIX)rtl/mcol_pkg.sv)
+CHECK_ROW_CHAINS = $(shell echo $$(( $(CHECK_TILES) * $(CHECK_TILE_CHAINS) \
   + $(shell sed -n 's/.*ROW_SCAN_CHAINS *= *\([0-9]*\).*/\1/p' $(CHECK_SOURCE_PREFIX)rtl/mcol_pkg.sv) )))
 
 # run-time copies of the kit's gate models under each flavour's cell names
@@ -219,7 +220,6 @@ FLAT_SPEF = $(FLAT_TILES_DIR)/mcol_row_flat.spef
 FLAT_NETLIST = $(FLAT_TILES_DIR)/mcol_row_flat.v
 FLAT_JOINS = $(FLAT_TILES_DIR)/mcol_row_flat.joins.tsv
 FLAT_STAMP = $(FLAT_TILES_DIR)/mcol_row_flat.stamp
-CHECK_TILES = $(shell sed -n 's/.*\<TILES *= *\([0-9]*\).*/\1/p' $(CHECK_SOURCE_PREFIX)rtl/mcol_pkg.sv)
 CHECK_FLAT_JOBS ?= 2
 CHECK_FLAT_TIMEOUT ?= 1800
 

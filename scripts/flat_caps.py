@@ -3,6 +3,7 @@
 import argparse
 import sys
 
+from band_timing import plain
 from cut_report import ReadError, band_of, read_def, read_lef
 
 CLASSES = (
@@ -12,10 +13,6 @@ CLASSES = (
     ("row", "other row nets"),
     ("tile", "other tile nets"),
 )
-
-
-def plain(name):
-    return name.replace("\\", "")
 
 
 def net_totals(path):
