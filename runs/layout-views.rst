@@ -9,6 +9,10 @@ routed repairs' 15 ps of hold covered the tile model's difference from flat
 timing (run record *Timing models against flat timing*). The runs below were
 made in the working build, each from the floorplan with the full flow at 8
 threads, and judged at the ECO stage's report and the clock tree stage's log.
+Runs 1 to 3 were made with their settings in the working tree and not
+committed. Run 5 is commit e1b12a6 (its layout settings with the views of
+commit 27f2de3); run 4 is the same layout with the row's model still written
+from the routed row.
 
 .. list-table::
    :header-rows: 1

@@ -197,6 +197,10 @@ Later commits
 The commits after 815144c change the model check's way of reading the cell
 libraries (commit 198bced, whose tables were the same cell for cell on the
 release layout), a comment of the flat timing script, the recorded figures
-and the documents. ``bash .ci/run`` passed in a fresh clone of commit
+and the documents. Commits 27fe991 and 8c90695 simplify the model check's
+row sessions and let the checks share the flow's library procedure and two
+helpers; on the release 1.4 layout flat timing, the flat extraction's
+checks, both model checks and the row's scan shift gave the same results
+after them as before. ``bash .ci/run`` passed in a fresh clone of commit
 198bced with an empty ``HOME``: 10 passed, 0 failed, in 8 min 49 s, and
 again at commit 7d38c74, which adds this record (8 min 35 s).
