@@ -203,4 +203,5 @@ helpers; on the release 1.4 layout flat timing, the flat extraction's
 checks, both model checks and the row's scan shift gave the same results
 after them as before. ``bash .ci/run`` passed in a fresh clone of commit
 198bced with an empty ``HOME``: 10 passed, 0 failed, in 8 min 49 s, and
-again at commit 7d38c74, which adds this record (8 min 35 s).
+again at commit 7d38c74, which adds this record (8 min 35 s), and at
+commit be083d6, after the check simplifications (9 min 1 s).
