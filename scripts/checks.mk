@@ -314,3 +314,4 @@ check-flat-timing-tiles-bound:
 	echo "RECORD flat_timing_tiles_bound: these figures are a bound that stands in for crosstalk analysis, not a crosstalk analysis, and are not judged"; \
 	exit $$status
 -include scripts/model_check.mk
+-include scripts/crosstalk_cause.mk
