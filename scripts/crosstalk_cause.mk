@@ -17,6 +17,6 @@ crosstalk-cause:
 	  mkdir -p $(BAND_DIR); \
 	  $(MAKE) --no-print-directory row-band-report BAND_DEF=$(CHECK_ROW_DEF) > $(BAND_DIR)/band_nets.log 2>&1; \
 	fi
-	@python3 scripts/crosstalk_cause.py --endpoints $(CAUSE_ENDPOINTS) --lef $(CAUSE_TECH_LEF) \
-	  --row-def $(CAUSE_ROW_DEF) --row-spef $(CAUSE_ROW_SPEF) --band-table $(CAUSE_BAND_TABLE) \
-	  --tile-def $(CAUSE_TILE_DEF) --tile-spef $(CAUSE_TILE_SPEF) --report $(CAUSE_REPORT)
+	@python3 scripts/crosstalk_cause.py --endpoints="$(CAUSE_ENDPOINTS)" --lef="$(CAUSE_TECH_LEF)" \
+	  --row-def="$(CAUSE_ROW_DEF)" --row-spef="$(CAUSE_ROW_SPEF)" --band-table="$(CAUSE_BAND_TABLE)" \
+	  --tile-def="$(CAUSE_TILE_DEF)" --tile-spef="$(CAUSE_TILE_SPEF)" --report="$(CAUSE_REPORT)"

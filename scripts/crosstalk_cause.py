@@ -110,7 +110,7 @@ def read_spef(path, wanted):
                 if section == "*CONN":
                     if keyword == "*I" and len(words) >= 3:
                         pins[words[1]] = net_key
-                    elif keyword != "*P" and record is not None:
+                    elif keyword not in ("*P", "*N") and record is not None:
                         raise ReadError(f"{path}:{number}: unparsed connection {line.strip()}")
                     continue
                 if section == "*NAME_MAP":
@@ -192,6 +192,8 @@ def read_routes(path, wanted, library):
     section = None
     block = []
     current = None
+    seen = 0
+    declared = None
     with open(path) as handle:
         for number, line in enumerate(handle, start=1):
             if current is not None:
@@ -207,6 +209,7 @@ def read_routes(path, wanted, library):
                 continue
             if section == "NETS":
                 if stripped.startswith("- "):
+                    seen += 1
                     name = plain(stripped.split(None, 2)[1])
                     current = (name, [line] if name in wanted else None)
                     if stripped.endswith(";"):
@@ -255,12 +258,15 @@ def read_routes(path, wanted, library):
                 block = []
             elif words[0] == "NETS":
                 section = "NETS"
+                declared = int(words[1])
             elif len(words) == 3 and words[2] == ";" and words[1].isdigit():
                 section = words[0]
     if units is None:
         raise ReadError(f"{path}: no UNITS")
-    if section != "NETS":
+    if section != "NETS" or current is not None:
         raise ReadError(f"{path}: no NETS section, or it has no END")
+    if seen != declared:
+        raise ReadError(f"{path}: NETS declares {declared} nets and holds {seen}")
 
     nets = {}
     for name, text in routes.items():
@@ -382,6 +388,9 @@ def main():
         return 1
 
     try:
+        for path, label in ((options.endpoints, "endpoint table"), (options.lef, "technology LEF")):
+            if not os.path.isfile(path):
+                raise ReadError(f"{label} {path} is missing")
         endpoints = read_endpoints(options.endpoints)
         library = {"layers": {}, "vias": {}, "macros": {}}
         read_lef(options.lef, library)
@@ -467,14 +476,17 @@ def main():
         members = sorted((endpoint for endpoint in endpoints if class_of(endpoint["level"], endpoint["worst"]) == key),
                          key=lambda endpoint: endpoint["slack"])
         counts[key] = len(members)
-        lines.append(f"{title}: {len(members)} endpoints" + (f", the {options.worst} worst below"
-                                                               if len(members) > options.worst else ""))
+        checks = sorted({endpoint["check"] for endpoint in members}, key=lambda check: (check != "setup", check))
+        split = [(check, [endpoint for endpoint in members if endpoint["check"] == check]) for check in checks]
+        shown = [endpoint for _, group in split for endpoint in group[:options.worst]]
+        lines.append(f"{title}: {len(members)} endpoints"
+                     + (" (" + ", ".join(f"{len(group)} {check}" for check, group in split) + ")" if split else "")
+                     + (f", the {options.worst} worst of each check below" if len(shown) < len(members) else ""))
         if not members:
             lines.append("")
             continue
         lines.append(f"  {'slack (ps)':>10}  {'check':<19} {'total (fF)':>10} {'coupling':>9} {'share':>6}  "
                      f"endpoint / worst net")
-        shown = members[:options.worst]
         for endpoint in shown:
             found = parasitics[endpoint["level"]][endpoint["worst"]]
             check = f"{endpoint['check']} {endpoint['mode']} {endpoint['corner']}"
