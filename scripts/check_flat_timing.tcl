@@ -4,6 +4,9 @@
 # its tile copies instead of ROW_SPEF and TILE_SPEF, and COUPLING_FACTOR scales its coupling capacitance.
 # With ESTIMATE_DEF set it instead writes the row's netlist and placement-estimated parasitics from that DEF.
 # With BAND_NETS set to a table of nets it also reports the worst setup and hold slack through each of them.
+# With TILE_SDC set it times the tile alone on TILE_NETLIST and TILE_SPEF, as the tile's own flow does.
+# SETUP_SPEF and HOLD_SPEF, where set, replace the one parasitic file for late and early timing, and the settings
+# that scripts/crosstalk.mk passes write switching windows, clock sink arrivals and failing paths.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
@@ -34,7 +37,15 @@ if {[info exists ::env(ESTIMATE_DEF)]} {
 }
 
 set flat [info exists ::env(FLAT_SPEF)]
-set inputs [expr {$flat ? {ROW_NETLIST TILE_NETLIST FLAT_SPEF PORT_SDC} : {ROW_NETLIST ROW_SPEF TILE_NETLIST TILE_SPEF PORT_SDC}}]
+set tile_alone [info exists ::env(TILE_SDC)]
+set split [info exists ::env(SETUP_SPEF)]
+if {$tile_alone} {
+    set inputs [expr {$split ? {TILE_NETLIST SETUP_SPEF HOLD_SPEF TILE_SDC} : {TILE_NETLIST TILE_SPEF TILE_SDC}}]
+} elseif {$split} {
+    set inputs {ROW_NETLIST TILE_NETLIST SETUP_SPEF HOLD_SPEF PORT_SDC}
+} else {
+    set inputs [expr {$flat ? {ROW_NETLIST TILE_NETLIST FLAT_SPEF PORT_SDC} : {ROW_NETLIST ROW_SPEF TILE_NETLIST TILE_SPEF PORT_SDC}}]
+}
 foreach name [concat $inputs MODE REPORT] {
     if {![info exists ::env($name)]} { fail "$name is not set" }
 }
@@ -45,23 +56,37 @@ set mode $::env(MODE)
 set tag "$mode $corner"
 
 read_verilog $::env(TILE_NETLIST)
-read_verilog $::env(ROW_NETLIST)
-if {[catch {link_design mcol_row} message]} { fail "$tag: link: $message" }
+if {$tile_alone} {
+    if {[catch {link_design mcol_tile} message]} { fail "$tag: link: $message" }
+    set ::clock_tree_built 1
+    if {[catch {read_sdc $::env(TILE_SDC)} message]} { fail "$tag: read_sdc: $message" }
+    set_propagated_clock [all_clocks]
+} else {
+    read_verilog $::env(ROW_NETLIST)
+    if {[catch {link_design mcol_row} message]} { fail "$tag: link: $message" }
 
-set tiles [get_cells -filter "ref_name == mcol_tile" *]
-if {[llength $tiles] != 8} { fail "$tag: [llength $tiles] tile instances, 8 expected" }
+    set tiles [get_cells -filter "ref_name == mcol_tile" *]
+    if {[llength $tiles] != 8} { fail "$tag: [llength $tiles] tile instances, 8 expected" }
 
-# The port budgets count from the reference pins that the level's own timing chose with the tiles as their
-# models (scripts/port_constraints.tcl), as sign-off times them.
-set ::clock_tree_built 1
-read_sdc $::env(PORT_SDC)
-set_propagated_clock [all_clocks]
+    # The port budgets count from the reference pins that the level's own timing chose with the tiles as their
+    # models (scripts/port_constraints.tcl), as sign-off times them.
+    set ::clock_tree_built 1
+    read_sdc $::env(PORT_SDC)
+    set_propagated_clock [all_clocks]
+}
 
 # The flat file names each tile copy's nets under the copy's path, and a net that crosses a tile pin under the
 # row's name.
-if {$flat} {
+# The split files carry each coupling as grounded capacitance already, so the default factor of 1 reads them as
+# written.
+if {$split} {
+    foreach {side name} {-max SETUP_SPEF -min HOLD_SPEF} {
+        if {[catch {read_spef $side $::env($name)} message]} { fail "$tag: read_spef $side: $message" }
+    }
+} elseif {$flat || $tile_alone} {
     set factor [expr {[info exists ::env(COUPLING_FACTOR)] ? $::env(COUPLING_FACTOR) : 1.0}]
-    if {[catch {read_spef -coupling_reduction_factor $factor $::env(FLAT_SPEF)} message]} {
+    set spef [expr {$flat ? $::env(FLAT_SPEF) : $::env(TILE_SPEF)}]
+    if {[catch {read_spef -coupling_reduction_factor $factor $spef} message]} {
         fail "$tag: read_spef: $message"
     }
 } else {
@@ -79,7 +104,7 @@ puts [join [regexp -all -inline -line {^Found.*$} $annotation] \n]
 
 # Every net of the flat file is one network from its driver to all its loads, so a driver whose network misses a
 # load means that the file and the netlists differ.
-if {$flat && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] && $partial > 0} {
+if {($flat || $tile_alone || $split) && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] && $partial > 0} {
     fail "$tag: $partial drivers whose parasitics miss some of their loads; the flat parasitics do not match the netlists"
 }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
@@ -95,6 +120,20 @@ foreach line [lrange [split [lindex [regexp -inline {unannotated drivers\.\n(.*?
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         lappend unannotated $name
     }
+}
+
+set crosstalk [expr {[info exists ::env(WINDOWS)] || [info exists ::env(SINKS)] || [info exists ::env(CLOCK_LATE)] || [info exists ::env(PATHS)]}]
+if {$crosstalk} {
+    source [file join [file dirname [info script]] crosstalk.tcl]
+}
+if {[info exists ::env(CLOCK_LATE)]} {
+    apply_clock_derates $::env(CLOCK_LATE) $::env(CLOCK_EARLY) [expr {$tile_alone ? $::env(TILE_SDC) : $::env(PORT_SDC)}] $tag
+}
+if {[info exists ::env(WINDOWS)]} {
+    write_windows $::env(WINDOWS)
+}
+if {[info exists ::env(SINKS)]} {
+    write_sinks $::env(SINKS)
 }
 
 set report [open $::env(REPORT) w]
@@ -149,5 +188,11 @@ if {[llength $unannotated]} {
     incr failed
 } else {
     puts "PASS $check_name: parasitics $tag: every loaded driver annotated ($listed unloaded left out)"
+}
+if {[info exists ::env(PATHS)]} {
+    write_failing_paths $::env(PATHS) 200
+}
+if {$crosstalk} {
+    puts "END $check_name: $tag"
 }
 exit [expr {$failed ? 1 : 0}]

@@ -282,9 +282,10 @@ check-flat-timing-tiles:
 	done; done; \
 	exit $$status
 
-# A bound that stands in for crosstalk analysis, recorded and not judged: the same flat timing with every coupling
+# A bound beside the crosstalk estimate, recorded and not judged: the same flat timing with every coupling
 # capacitance counted twice for setup and not at all for hold, and the capacitance that the flat extraction adds
-# per class of net against the row's and the tile's own. Sessions that do not finish still fail it.
+# per class of net against the row's and the tile's own. Sessions that do not finish still fail it. Its sessions also
+# write the switching windows and clock sink arrivals from which check-crosstalk works.
 check-flat-timing-tiles-bound:
 	$(flat_extraction)
 	$(port_constraints)
@@ -295,8 +296,8 @@ check-flat-timing-tiles-bound:
 	  --joins $(FLAT_JOINS) --band-table $(BAND_DIR)/band_nets.tsv --tile-def $(CHECK_TILE_DEF) \
 	  --lef $(CHECK_ASAP7)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS) $(CHECK_TILE_LEF) \
 	  --report $(FLAT_TILES_DIR)/caps.rpt
-	$(call flat_tile_sessions,flat_timing_tiles_bound,$(FLAT_TILES_DIR)/bound,COUPLING_FACTOR=2,_coupling2)
-	$(call flat_tile_sessions,flat_timing_tiles_bound,$(FLAT_TILES_DIR)/bound,COUPLING_FACTOR=0,_coupling0)
+	$(call flat_tile_sessions,flat_timing_tiles_bound,$(FLAT_TILES_DIR)/bound,COUPLING_FACTOR=2 $(call crosstalk_dumps,2,$(FLAT_TILES_DIR)/bound),_coupling2)
+	$(call flat_tile_sessions,flat_timing_tiles_bound,$(FLAT_TILES_DIR)/bound,COUPLING_FACTOR=0 $(call crosstalk_dumps,0,$(FLAT_TILES_DIR)/bound),_coupling0)
 	@status=0; \
 	for mode in $(CHECK_FLAT_MODES); do for corner in $(CHECK_FLAT_CORNERS); do \
 	  for factor in 2 0; do \
@@ -314,3 +315,4 @@ check-flat-timing-tiles-bound:
 	echo "RECORD flat_timing_tiles_bound: these figures are a bound that stands in for crosstalk analysis, not a crosstalk analysis, and are not judged"; \
 	exit $$status
 -include scripts/model_check.mk
+-include scripts/crosstalk.mk
