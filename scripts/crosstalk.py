@@ -11,12 +11,12 @@ from band_timing import plain
 
 CATEGORIES = (
     ("overlap", "windows overlap: twice for setup, none for hold"),
-    ("apart", "windows apart: once"),
+    ("no_overlap", "windows apart: once"),
     ("quiet", "a net held by case analysis: once"),
-    ("unknown", "a net without a window, counted as overlapping"),
-    ("clock", "a clock net: once on both sides"),
+    ("no_window", "a net without a window, counted as overlapping"),
+    ("clock_kept", "a clock net: its extracted coupling, once on both sides"),
 )
-FACTORS = {"overlap": (2, 0), "apart": (1, 1), "quiet": (1, 1), "unknown": (2, 0), "clock": (1, 1)}
+FACTORS = {"overlap": (2, 0), "no_overlap": (1, 1), "quiet": (1, 1), "no_window": (2, 0), "clock_kept": (1, 1)}
 CHECKS = ("setup", "hold")
 
 
@@ -75,7 +75,7 @@ def circle(windows, clocks, period):
     intervals on [0, period); None where they cover it all."""
     pieces = []
     for clock, (early, late) in windows.items():
-        length = late - early
+        length = max(late - early, 0.0)
         if length >= period:
             return None
         own = clocks[clock]
@@ -209,8 +209,7 @@ def rewrite(options):
             raise CheckError(f"{len(unmatched)} drivers of the SPEF are not in the window files, first {unmatched[0]}")
         states = {net: pin_states[pin] for net, pin in drivers.items()}
         summary = {"level": options.level, "mode": options.mode, "corner": options.corner, "clocks": clocks,
-                   "period_ps": period, "drivers": driver_counts,
-                   "nets_without_driver": 0}
+                   "period_ps": period, "drivers": driver_counts}
     pairs = {name: set() for name, _ in CATEGORIES}
     occurrences = {name: 0 for name, _ in CATEGORIES}
     capacitance = {name: 0.0 for name, _ in CATEGORIES}
@@ -219,7 +218,7 @@ def rewrite(options):
 
     def category(first, second):
         if options.unity:
-            return "apart"
+            return "no_overlap"
         one = states.get(first)
         other = states.get(second)
         for net, state in ((first, one), (second, other)):
@@ -227,15 +226,15 @@ def rewrite(options):
                 without_driver.add(net)
         kinds = (one[0] if one else "none", other[0] if other else "none")
         if "clock" in kinds:
-            return "clock"
+            return "clock_kept"
         if "quiet" in kinds:
             return "quiet"
         if "none" in kinds:
-            return "unknown"
+            return "no_window"
         key = (first, second) if first < second else (second, first)
         if key not in overlaps:
             overlaps[key] = intersect(one[1], other[1])
-        return "overlap" if overlaps[key] else "apart"
+        return "overlap" if overlaps[key] else "no_overlap"
 
     unit = None
     outputs = [open(options.setup_out, "w")]
@@ -447,7 +446,7 @@ def report(options):
                              + f"; {summary['nets_without_driver']} nets without a driver")
                 for name, text in CATEGORIES:
                     entry = categories[name]
-                    lines.append(f"    {name:<8} {entry['pairs']:>8} net pairs {entry['capacitors']:>9} capacitors "
+                    lines.append(f"    {name:<10} {entry['pairs']:>8} net pairs {entry['capacitors']:>9} capacitors "
                                  f"{entry['fF']:>11.1f} fF  ({text})")
                 for check in CHECKS:
                     figure = estimate[check]
