@@ -127,14 +127,14 @@ def driver_states(late_path, early_path):
         late = late_pins.get(pin, ("none", None))
         early = early_pins.get(pin, ("none", None))
         if "clock" in (late[0], early[0]):
-            state = ("clock", None)
+            state = ("clock", None, None)
         elif late[0] == "quiet" and early[0] == "quiet":
-            state = ("quiet", None)
+            state = ("quiet", None, None)
         elif late[0] == "timed" and early[0] == "timed" and set(late[1]) == set(early[1]):
             windows = {clock: (early[1][clock][0], late[1][clock][1]) for clock in late[1]}
-            state = ("timed", circle(windows, late_clocks, period))
+            state = ("timed", circle(windows, late_clocks, period), list(windows.values()))
         else:
-            state = ("none", None)
+            state = ("none", None, None)
         states[pin] = state
         counts[state[0]] += 1
     return late_clocks, period, states, counts
@@ -215,6 +215,7 @@ def rewrite(options):
     capacitance = {name: 0.0 for name, _ in CATEGORIES}
     without_driver = set()
     overlaps = {}
+    wrapped = [0]
 
     def category(first, second):
         if options.unity:
@@ -234,6 +235,8 @@ def rewrite(options):
         key = (first, second) if first < second else (second, first)
         if key not in overlaps:
             overlaps[key] = intersect(one[1], other[1])
+            if overlaps[key] and not any(a[0] <= b[1] and b[0] <= a[1] for a in one[2] for b in other[2]):
+                wrapped[0] += 1
         return "overlap" if overlaps[key] else "no_overlap"
 
     unit = None
@@ -303,6 +306,7 @@ def rewrite(options):
         raise CheckError(f"{options.spef_in}: no *C_UNIT")
 
     summary["nets_without_driver"] = len(without_driver)
+    summary["overlap_only_on_the_period"] = wrapped[0]
     summary["categories"] = {name: {"pairs": len(pairs[name]), "capacitors": occurrences[name] // 2,
                                     "fF": round(capacitance[name] * unit / 2, 3)} for name, _ in CATEGORIES}
     with open(options.summary, "w") as handle:
@@ -443,7 +447,9 @@ def report(options):
                              f"{derate['early_sink']} over {derate['sinks']} sinks ({derate['skipped']} without arrival), "
                              f"clock paths {derate['applied']}")
                 lines.append("    drivers: " + ", ".join(f"{count} {state}" for state, count in summary["drivers"].items())
-                             + f"; {summary['nets_without_driver']} nets without a driver")
+                             + f"; {summary['nets_without_driver']} nets without a driver; "
+                             f"{summary['overlap_only_on_the_period']} overlapping net pairs whose windows at their "
+                             "first launch are apart")
                 for name, text in CATEGORIES:
                     entry = categories[name]
                     lines.append(f"    {name:<10} {entry['pairs']:>8} net pairs {entry['capacitors']:>9} capacitors "
