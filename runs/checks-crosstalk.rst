@@ -11,7 +11,10 @@ and the tile alone on its own extraction (``build/mcol_tile/final.v`` and
 ``final.spef``, ``constraints/mcol_tile_{func,shift}.sdc`` with the clock
 tree built and clocks propagated, as the tile's flow times it). Both modes
 are timed at the slow and fast corners. Setup and hold must be at least zero
-at every level, mode and corner.
+at every level, mode and corner. Read this way with every coupling once, the
+tile gives setup +20.1 ps and hold +24.6 ps in ``func`` at the slow corner
+(one session by hand at commit b79ee7c), against +21.6 ps setup in the
+tile's sign-off, which extracts the layout afresh.
 
 Every figure below comes from the targets of commit b79ee7c on the release
 1.4 layout, that is the release build of commit 815144c (row final DEF
