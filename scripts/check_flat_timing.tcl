@@ -77,9 +77,8 @@ if {$tile_alone} {
 
 # The flat file names each tile copy's nets under the copy's path, and a net that crosses a tile pin under the
 # row's name.
-# The split files carry each coupling as grounded capacitance already, so the default factor of 1 reads them as
-# written.
 if {$split} {
+    # each coupling is grounded capacitance already, so the default factor of 1 reads the files as written
     foreach {side name} {-max SETUP_SPEF -min HOLD_SPEF} {
         if {[catch {read_spef $side $::env($name)} message]} { fail "$tag: read_spef $side: $message" }
     }

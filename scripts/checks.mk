@@ -312,7 +312,7 @@ check-flat-timing-tiles-bound:
 	    fi; \
 	  done; \
 	done; done; \
-	echo "RECORD flat_timing_tiles_bound: these figures are a bound that stands in for crosstalk analysis, not a crosstalk analysis, and are not judged"; \
+	echo "RECORD flat_timing_tiles_bound: these figures are a bound recorded beside the crosstalk estimate (check-crosstalk) and are not judged"; \
 	exit $$status
 -include scripts/model_check.mk
 -include scripts/crosstalk.mk

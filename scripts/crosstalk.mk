@@ -1,7 +1,4 @@
-# Crosstalk estimate: flat timing of the row on its extraction with the tiles' metal, and of the tile on its own,
-# with every coupling between two data nets grounded at twice its value for setup and none for hold where the two
-# nets' switching windows overlap, and once where they do not. Clock nets keep their extracted coupling, and the
-# tree's own crosstalk enters as clock path derates.
+# crosstalk estimate of the row on its extraction with the tiles' metal and of the tile on its own
 
 CROSSTALK_DIR ?= $(CHECKS_DIR)/crosstalk
 CROSSTALK_ROW_DIR = $(CROSSTALK_DIR)/row
