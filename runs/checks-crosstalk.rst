@@ -16,12 +16,14 @@ tile gives setup +20.1 ps and hold +24.6 ps in ``func`` at the slow corner
 (one session by hand at commit b79ee7c), against +21.6 ps setup in the
 tile's sign-off, which extracts the layout afresh.
 
-Every figure below comes from the targets of commit b79ee7c on the release
-1.4 layout, that is the release build of commit 815144c (row final DEF
-SHA-256 ``5ad01d89...``, tile final DEF ``3f8183d3...``, flat SPEF
-``812c2afe...`` from that build's flat extraction, tile SPEF
-``2ceb83e9...``). The run was ``make check-crosstalk CHECK_FLAT_JOBS=2
-CHECK_THREADS=3`` (run 1 below).
+Every figure below comes from the release 1.4 layout, that is the release
+build of commit 815144c (row final DEF SHA-256 ``5ad01d89...``, tile final
+DEF ``3f8183d3...``, flat SPEF ``812c2afe...`` from that build's flat
+extraction, tile SPEF ``2ceb83e9...``). Run 1 is ``make check-crosstalk
+CHECK_FLAT_JOBS=2 CHECK_THREADS=3`` at commit 402b9f1. The same target at
+commit b79ee7c, whose scripts differ only in comments and in the closing
+line of the bound, wrote the identical report, and the runs by hand below
+were made at that commit on its results.
 
 Method
 ------
@@ -325,8 +327,9 @@ Each was run once at commit b79ee7c and failed:
 Run time
 --------
 
-Run 1 took 3 min 20 s of wall time with two sessions or rewrites at a time
-and 3 threads a session: 80 s for the coupling bound's target (port
+Run 1 took 3 min 12 s of wall time with two sessions or rewrites at a time
+and 3 threads a session. In the run at commit b79ee7c (3 min 20 s) the steps
+took 80 s for the coupling bound's target (port
 constraints, band report, capacitance classes and its eight sessions), 8 s
 for the tile's doubled and uncoupled sessions, 62 s for the eight rewrites,
 25 s for the eight estimate sessions and 25 s for the self-check. A row
