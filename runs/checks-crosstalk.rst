@@ -272,9 +272,10 @@ The estimate fails, as expected, on the descriptor bus and on hold::
 
 The last column comes from the same estimate sessions without the clock
 derates (``CLOCK_LATE`` and ``CLOCK_EARLY`` left out), run once by hand with
-the session script of commit b79ee7c on the SPEFs of run 1 (``CHECK_NAME=
-no_clock_derate``, reports in ``build/checks/crosstalk_diag/``). It separates
-the two parts of the estimate.
+the session script of commit b79ee7c on the SPEFs that the target wrote at
+that commit (``CHECK_NAME=no_clock_derate``, reports in
+``build/checks/crosstalk_diag/``). It separates the two parts of the
+estimate.
 
 On the data nets alone the descriptor bus path from ``bus_data[16]`` to tile
 0's context slice reads -120.1 ps, against -132.0 ps for the same path in
@@ -311,15 +312,15 @@ Each was run once at commit b79ee7c and failed:
 
    * - Input
      - Result
-   * - Run 2: a copy of run 1's results without the row's ``func`` fast
-       estimate log, judged with ``make crosstalk-report
+   * - Run 2: a copy of the target's results at b79ee7c without the row's
+       ``func`` fast estimate log, judged with ``make crosstalk-report
        CROSSTALK_DIR=build/checks/crosstalk_bad``
      - ``FAIL crosstalk: row func fast: no session log
        build/checks/crosstalk_bad/row/func_fast_estimate.log``, no PASS or
        FAIL line for the row's ``func`` fast checks, exit 2
-   * - Run 3: run 1's window file of the row's doubled ``func`` slow session
-       with one number on line 1,000 mangled (``734.089x``), rewritten with
-       the target's own command
+   * - Run 3: the window file of the row's doubled ``func`` slow session,
+       from the target at b79ee7c, with one number on line 1,000 mangled
+       (``734.089x``), rewritten with the target's own command
      - ``FAIL crosstalk: build/checks/crosstalk_bad/func_slow_coupling2.windows:1000:
        unparsed line: pin _19359_/Y timed clk 526.763 734.089x``, no
        rewritten SPEF, exit 1
