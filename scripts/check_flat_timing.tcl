@@ -6,7 +6,8 @@
 # With BAND_NETS set to a table of nets it also reports the worst setup and hold slack through each of them.
 # With TILE_SDC set it times the tile alone on TILE_NETLIST and TILE_SPEF, as the tile's own flow does.
 # SETUP_SPEF and HOLD_SPEF, where set, replace the one parasitic file for late and early timing, and the settings
-# that scripts/crosstalk.mk passes write switching windows, clock sink arrivals and failing paths.
+# that scripts/crosstalk.mk passes write switching windows, clock sink arrivals, clock stage delays and failing
+# paths, or apply clock derates per stage.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
@@ -121,18 +122,27 @@ foreach line [lrange [split [lindex [regexp -inline {unannotated drivers\.\n(.*?
     }
 }
 
-set crosstalk [expr {[info exists ::env(WINDOWS)] || [info exists ::env(SINKS)] || [info exists ::env(CLOCK_LATE)] || [info exists ::env(PATHS)]}]
+set crosstalk [expr {[info exists ::env(WINDOWS)] || [info exists ::env(SINKS)] || [info exists ::env(STAGES)]
+    || [info exists ::env(CLOCK_LATE)] || [info exists ::env(PATHS)]}]
 if {$crosstalk} {
     source [file join [file dirname [info script]] crosstalk.tcl]
 }
 if {[info exists ::env(CLOCK_LATE)]} {
-    apply_clock_derates $::env(CLOCK_LATE) $::env(CLOCK_EARLY) [expr {$tile_alone ? $::env(TILE_SDC) : $::env(PORT_SDC)}] $tag
+    foreach name {CLOCK_EARLY CLOCK_LATE_STAGES CLOCK_EARLY_STAGES STAGE_TABLE} {
+        if {![info exists ::env($name)]} { fail "$name is not set" }
+    }
+    level_clock_factors $::env(CLOCK_LATE) $::env(CLOCK_EARLY) $tag
+    apply_clock_derates $::env(CLOCK_LATE_STAGES) $::env(CLOCK_EARLY_STAGES) \
+        [expr {$tile_alone ? $::env(TILE_SDC) : $::env(PORT_SDC)}] $tag $::env(STAGE_TABLE)
 }
 if {[info exists ::env(WINDOWS)]} {
     write_windows $::env(WINDOWS)
 }
 if {[info exists ::env(SINKS)]} {
     write_sinks $::env(SINKS)
+}
+if {[info exists ::env(STAGES)]} {
+    write_stages $::env(STAGES)
 }
 
 set report [open $::env(REPORT) w]

@@ -6,8 +6,9 @@ CROSSTALK_TILE_DIR = $(CROSSTALK_DIR)/tile
 CROSSTALK_BOUND_DIR = $(FLAT_TILES_DIR)/bound
 CROSSTALK_TILE_SDC ?= constraints/mcol_tile_{mode}.sdc
 
-# windows and clock sink arrivals of a session with the couplings scaled by $(1)
-crosstalk_dumps = WINDOWS=$(2)/$${mode}_$${corner}_coupling$(1).windows SINKS=$(2)/$${mode}_$${corner}_coupling$(1).sinks
+# windows, clock sink arrivals and clock stage delays of a session with the couplings scaled by $(1)
+crosstalk_dumps = WINDOWS=$(2)/$${mode}_$${corner}_coupling$(1).windows SINKS=$(2)/$${mode}_$${corner}_coupling$(1).sinks \
+  STAGES=$(2)/$${mode}_$${corner}_coupling$(1).stages
 
 # One timing session of the tile alone a mode and corner, CHECK_FLAT_JOBS at a time, as flat_tile_sessions
 # runs the row's: $(1) check name, $(2) folder, $(3) extra settings, $(4) suffix of its files.
@@ -61,7 +62,7 @@ endef
 .PHONY: check-crosstalk crosstalk-report
 check-crosstalk:
 	@mkdir -p $(CROSSTALK_DIR)
-	@rm -f $(CROSSTALK_BOUND_DIR)/*.windows $(CROSSTALK_BOUND_DIR)/*.sinks $(CROSSTALK_TILE_DIR)/bound/* \
+	@rm -f $(CROSSTALK_BOUND_DIR)/*.windows $(CROSSTALK_BOUND_DIR)/*.sinks $(CROSSTALK_BOUND_DIR)/*.stages $(CROSSTALK_TILE_DIR)/bound/* \
 	  $(CROSSTALK_DIR)/*/*_estimate.* $(CROSSTALK_DIR)/crosstalk.rpt $(CROSSTALK_DIR)/failing_endpoints.tsv
 	@status=0; \
 	$(MAKE) --no-print-directory check-flat-timing-tiles-bound > $(CROSSTALK_DIR)/bound.log 2>&1 || status=1; \
@@ -74,11 +75,17 @@ check-crosstalk:
 	  HOLD_SPEF=$(CROSSTALK_ROW_DIR)/$${mode}_$${corner}_hold.spef \
 	  CLOCK_LATE=$(CROSSTALK_BOUND_DIR)/$${mode}_$${corner}_coupling2.sinks \
 	  CLOCK_EARLY=$(CROSSTALK_BOUND_DIR)/$${mode}_$${corner}_coupling0.sinks \
+	  CLOCK_LATE_STAGES=$(CROSSTALK_BOUND_DIR)/$${mode}_$${corner}_coupling2.stages \
+	  CLOCK_EARLY_STAGES=$(CROSSTALK_BOUND_DIR)/$${mode}_$${corner}_coupling0.stages \
+	  STAGE_TABLE=$(CROSSTALK_ROW_DIR)/$${mode}_$${corner}_estimate.stages.tsv \
 	  PATHS=$(CROSSTALK_ROW_DIR)/$${mode}_$${corner}_estimate.paths.tsv,_estimate)
 	$(call tile_sessions,crosstalk_estimate,$(CROSSTALK_TILE_DIR),SETUP_SPEF=$(CROSSTALK_TILE_DIR)/$${mode}_$${corner}_setup.spef \
 	  HOLD_SPEF=$(CROSSTALK_TILE_DIR)/$${mode}_$${corner}_hold.spef \
 	  CLOCK_LATE=$(CROSSTALK_TILE_DIR)/bound/$${mode}_$${corner}_coupling2.sinks \
 	  CLOCK_EARLY=$(CROSSTALK_TILE_DIR)/bound/$${mode}_$${corner}_coupling0.sinks \
+	  CLOCK_LATE_STAGES=$(CROSSTALK_TILE_DIR)/bound/$${mode}_$${corner}_coupling2.stages \
+	  CLOCK_EARLY_STAGES=$(CROSSTALK_TILE_DIR)/bound/$${mode}_$${corner}_coupling0.stages \
+	  STAGE_TABLE=$(CROSSTALK_TILE_DIR)/$${mode}_$${corner}_estimate.stages.tsv \
 	  PATHS=$(CROSSTALK_TILE_DIR)/$${mode}_$${corner}_estimate.paths.tsv,_estimate)
 	$(crosstalk_unity)
 	$(crosstalk_report)

@@ -320,8 +320,12 @@ def rewrite(options):
 
 SLACK = re.compile(r"^(PASS|FAIL) (\w+): (setup|hold) (\w+) (\w+): WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps, worst (\S+) to (\S+)$")
 ANNOTATED = re.compile(r"^(PASS|FAIL) (\w+): parasitics (\w+) (\w+): (.*)$")
-DERATE = re.compile(r"^clock derate (\w+) (\w+): late ([\d.]+) at (\S+), early ([\d.]+) at (\S+), over (\d+) sinks "
-                    r"\((\d+) without arrival\); clock paths (.*)$")
+LEVEL = re.compile(r"^clock level (\w+) (\w+): late ([\d.]+) at (\S+), early ([\d.]+) at (\S+), over (\d+) sinks "
+                   r"\((\d+) without arrival\); not applied$")
+STAGES = re.compile(r"^clock stages (\w+) (\w+): late ([\d.]+) at (\S+) \(net (\S+)\), early ([\d.]+) at (\S+) "
+                    r"\(net (\S+)\), over (\d+) stages and (\d+) loads \((\d+) unchanged\); constraint derates "
+                    r"late ([\d.]+) / ([\d.]+), early ([\d.]+) / ([\d.]+)$")
+STAGE_CHECK = re.compile(r"^clock stage check (\w+) (\w+): (.*)$")
 END = re.compile(r"^END (\w+): (\w+) (\w+)$")
 
 
@@ -348,14 +352,28 @@ def read_session(path, name, mode, corner, derates=False):
                     found["parasitics"] = (annotated.group(1), annotated.group(5))
                 else:
                     raise CheckError(f"{path}: unparsed result line: {line}")
-            elif line.startswith("clock derate"):
-                match = DERATE.match(line)
+            elif line.startswith("clock level "):
+                match = LEVEL.match(line)
                 if not match or (match.group(1), match.group(2)) != (mode, corner):
-                    raise CheckError(f"{path}: unparsed derate line: {line}")
-                found["derate"] = {"late": float(match.group(3)), "late_sink": match.group(4),
-                                   "early": float(match.group(5)), "early_sink": match.group(6),
-                                   "sinks": int(match.group(7)), "skipped": int(match.group(8)),
-                                   "applied": match.group(9)}
+                    raise CheckError(f"{path}: unparsed clock level line: {line}")
+                found["level"] = {"late": float(match.group(3)), "late_sink": match.group(4),
+                                  "early": float(match.group(5)), "early_sink": match.group(6),
+                                  "sinks": int(match.group(7)), "skipped": int(match.group(8))}
+            elif line.startswith("clock stages "):
+                match = STAGES.match(line)
+                if not match or (match.group(1), match.group(2)) != (mode, corner):
+                    raise CheckError(f"{path}: unparsed clock stage line: {line}")
+                found["stages"] = {"late": float(match.group(3)), "late_driver": match.group(4),
+                                   "late_net": match.group(5), "early": float(match.group(6)),
+                                   "early_driver": match.group(7), "early_net": match.group(8),
+                                   "count": int(match.group(9)), "loads": int(match.group(10)),
+                                   "unchanged": int(match.group(11)),
+                                   "constraints": tuple(float(match.group(index)) for index in range(12, 16))}
+            elif line.startswith("clock stage check "):
+                match = STAGE_CHECK.match(line)
+                if not match or (match.group(1), match.group(2)) != (mode, corner):
+                    raise CheckError(f"{path}: unparsed clock stage check line: {line}")
+                found["stage_check"] = match.group(3)
             elif line.startswith("END "):
                 match = END.match(line)
                 if not match or match.groups() != (name, mode, corner):
@@ -365,7 +383,9 @@ def read_session(path, name, mode, corner, derates=False):
                 raise CheckError(f"{path}: {line}")
     if status not in ("0", "1"):
         raise CheckError(f"{path}: session ended with exit status {status} (124 is the time-out)")
-    wanted = ["setup", "hold", "parasitics", "end"] + (["derate"] if derates else [])
+    wanted = ["setup", "hold", "parasitics", "end"] + (["level", "stages"] if derates else [])
+    if derates and "stages" in found and found["stages"]["late"] > 1 and "stage_check" not in found:
+        wanted.append("stage_check")
     missing = [key for key in wanted if key not in found]
     if missing:
         raise CheckError(f"{path}: no {', '.join(missing)} line")
@@ -439,13 +459,21 @@ def report(options):
                 except (CheckError, OSError, ValueError, KeyError) as error:
                     problems.append(f"{level} {mode} {corner}: {error}")
                     continue
-                derate = estimate["derate"]
+                whole = estimate["level"]
+                stages = estimate["stages"]
                 categories = summary["categories"]
                 clocks = ", ".join(f"{name} {period:g} ps" for name, period in summary["clocks"].items())
-                lines.append(f"{level} {mode} {corner}: period {summary['period_ps']:g} ps ({clocks}); clock derates "
-                             f"late {derate['late']:.4f} at {derate['late_sink']}, early {derate['early']:.4f} at "
-                             f"{derate['early_sink']} over {derate['sinks']} sinks ({derate['skipped']} without arrival), "
-                             f"clock paths {derate['applied']}")
+                lines.append(f"{level} {mode} {corner}: period {summary['period_ps']:g} ps ({clocks})")
+                lines.append(f"    clock derates by stage over {stages['count']} stages and {stages['loads']} loads "
+                             f"({stages['unchanged']} unchanged): late {stages['late']:.4f} at {stages['late_driver']} "
+                             f"(net {stages['late_net']}), early {stages['early']:.4f} at {stages['early_driver']} "
+                             f"(net {stages['early_net']}), on top of the constraints' late {stages['constraints'][0]:g} "
+                             f"and early {stages['constraints'][2]:g}")
+                lines.append(f"    level clock factors, not applied: late {whole['late']:.4f} at {whole['late_sink']}, "
+                             f"early {whole['early']:.4f} at {whole['early_sink']} over {whole['sinks']} sinks "
+                             f"({whole['skipped']} without arrival)")
+                if "stage_check" in estimate:
+                    lines.append(f"    derate seen on the largest stage: {estimate['stage_check']}")
                 lines.append("    drivers: " + ", ".join(f"{count} {state}" for state, count in summary["drivers"].items())
                              + f"; {summary['nets_without_driver']} nets without a driver; "
                              f"{summary['overlap_only_on_the_period']} overlapping net pairs whose windows at their "

@@ -169,10 +169,96 @@ proc constraint_derates {path} {
     return $derates
 }
 
-# The tree keeps its extracted couplings here, so its arrivals are the nominal ones. The widest ratio over the
-# sinks from the sessions with the couplings doubled and dropped becomes a clock derate on top of the constraints'
-# own, which path pessimism removal then takes off the common part of launch and capture.
-proc apply_clock_derates {late_path early_path sdc tag} {
+# Every clock net as a stage, its driving cell's delay plus the wire to each load, late and early for a rising
+# and a falling load. The cell part takes only arcs from clock pins, so a clock gate's enable does not count.
+proc clock_stages {} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical -filter "direction == output"] {
+        if {![get_property $pin is_hierarchical] && [sta::is_clock $pin]} { lappend drivers $pin }
+    }
+    foreach port [all_inputs] {
+        set pin [sta::get_port_pin $port]
+        if {[sta::is_clock $pin]} { lappend drivers $pin }
+    }
+    set stages {}
+    foreach driver $drivers {
+        # an edge without an arc for a transition (a clock gate's conditional arcs) reports 0 for it
+        set cell {}
+        foreach edge [get_timing_edges -to $driver] {
+            if {![sta::is_clock [get_property $edge from_pin]]} continue
+            foreach key {delay_max_rise delay_max_fall delay_min_rise delay_min_fall} {
+                set value [get_property $edge $key]
+                if {$value <= 0} continue
+                if {![dict exists $cell $key]} {
+                    dict set cell $key $value
+                } elseif {[string match delay_max* $key]} {
+                    dict set cell $key [expr {max($value, [dict get $cell $key])}]
+                } else {
+                    dict set cell $key [expr {min($value, [dict get $cell $key])}]
+                }
+            }
+        }
+        set cell [lmap key {delay_max_rise delay_max_fall delay_min_rise delay_min_fall} {
+            expr {[dict exists $cell $key] ? [dict get $cell $key] : 0.0}
+        }]
+        set loads {}
+        foreach edge [get_timing_edges -from $driver] {
+            set wire {}
+            foreach key {delay_max_rise delay_max_fall delay_min_rise delay_min_fall} offset $cell {
+                lappend wire [expr {$offset + [get_property $edge $key]}]
+            }
+            set load [get_property $edge to_pin]
+            set ::stage_pins([get_full_name $load]) $load
+            dict set loads [get_full_name $load] $wire
+        }
+        set ::stage_pins([get_full_name $driver]) $driver
+        dict set stages [get_full_name $driver] $loads
+    }
+    return $stages
+}
+
+proc write_stages {path} {
+    set out [open $path w]
+    set count 0
+    dict for {driver loads} [clock_stages] {
+        dict for {load delays} $loads {
+            puts $out "stage\t$driver\t$load\t[join [lmap value $delays {format %.4f $value}] \t]"
+            incr count
+        }
+    }
+    puts $out "end\t$count"
+    close $out
+}
+
+proc read_stages {path} {
+    if {![file readable $path]} { fail "cannot read clock stage file $path" }
+    set handle [open $path]
+    set stages {}
+    set count 0
+    set ended 0
+    while {[gets $handle line] >= 0} {
+        set fields [split $line \t]
+        set numbers 0
+        foreach value [lrange $fields 3 6] {
+            if {[finite $value]} { incr numbers }
+        }
+        if {!$ended && [lindex $fields 0] eq "stage" && [llength $fields] == 7 && $numbers == 4} {
+            dict set stages [lindex $fields 1] [lindex $fields 2] [lrange $fields 3 6]
+            incr count
+        } elseif {!$ended && [lindex $fields 0] eq "end" && [llength $fields] == 2 && [lindex $fields 1] eq $count} {
+            set ended 1
+        } else {
+            fail "unparsed line in $path: $line"
+        }
+    }
+    close $handle
+    if {!$ended} { fail "$path has no end line or misses stages" }
+    return $stages
+}
+
+# The widest ratio over every register clock pin, as one factor for the whole level; reported beside the stage
+# derates and not applied.
+proc level_clock_factors {late_path early_path tag} {
     set late_sinks [read_sinks $late_path]
     set early_sinks [read_sinks $early_path]
     set late {1.0 none}
@@ -196,17 +282,112 @@ proc apply_clock_derates {late_path early_path sdc tag} {
         incr counted
     }
     if {!$counted} { fail "$tag: no clock sink with an arrival" }
+    puts [format "clock level %s: late %.4f at %s, early %.4f at %s, over %d sinks (%d without arrival); not applied" \
+        $tag {*}$late {*}$early $counted $skipped]
+}
+
+# The tree keeps its extracted couplings here, so its delays are the nominal ones. Each clock stage's widest ratio
+# over its loads, from the sessions with the couplings doubled and dropped, becomes a derate on its driving cell
+# and its net on top of the constraints' own, and path pessimism removal takes off the part that launch and
+# capture share.
+proc apply_clock_derates {late_path early_path sdc tag table} {
+    set doubled [read_stages $late_path]
+    set dropped [read_stages $early_path]
     set derates [constraint_derates $sdc]
-    set applied {}
-    foreach {side factor} [list late [lindex $late 0] early [lindex $early 0]] {
-        foreach kind {cell_delay net_delay} {
-            set value [expr {[dict get $derates $side $kind] * $factor}]
-            set_timing_derate -clock -$side $value -$kind
-            lappend applied "$side $kind [format %.4f $value]"
+    set out [open $table w]
+    puts $out "driver\tnet\tloads\tlate\tlate_load\tnominal_late_ps\tdoubled_ps\tearly\tearly_load\tnominal_early_ps\tdropped_ps"
+    set worst_late {1.0 none none none}
+    set worst_early {1.0 none none}
+    set stage_count 0
+    set load_count 0
+    set flat 0
+    dict for {driver loads} [clock_stages] {
+        if {![dict size $loads]} continue
+        if {![dict exists $doubled $driver] || ![dict exists $dropped $driver]} {
+            fail "$tag: clock net driven by $driver has no measured stage with the couplings doubled or dropped"
+        }
+        set late {1.0 none 0 0}
+        set early {1.0 none 0 0}
+        dict for {load nominal} $loads {
+            if {![dict exists $doubled $driver $load] || ![dict exists $dropped $driver $load]} {
+                fail "$tag: clock stage $driver to $load is not measured with the couplings doubled or dropped"
+            }
+            foreach index {0 1} {
+                set base [lindex $nominal $index]
+                set value [lindex [dict get $doubled $driver $load] $index]
+                if {$base > 0} {
+                    if {$value / $base > [lindex $late 0]} { set late [list [expr {$value / $base}] $load $base $value] }
+                } elseif {$value > 0} {
+                    fail "$tag: clock stage $driver to $load has no nominal delay"
+                }
+                set base [lindex $nominal [expr {$index + 2}]]
+                set value [lindex [dict get $dropped $driver $load] [expr {$index + 2}]]
+                if {$base > 0 && $value / $base < [lindex $early 0]} { set early [list [expr {$value / $base}] $load $base $value] }
+            }
+            incr load_count
+        }
+        if {[lindex $late 1] eq "none" && [lindex $early 1] eq "none"} { incr flat }
+
+        # a net that crosses into a tile is one net object on each side of the tile pin, and each takes the derate
+        set pin $::stage_pins($driver)
+        set port [$pin is_top_level_port]
+        set nets [list [get_nets -of_objects $pin]]
+        foreach load [dict keys $loads] {
+            set net [get_nets -of_objects $::stage_pins($load)]
+            if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
+        }
+        foreach side {late early} {
+            set factor [lindex [set $side] 0]
+            if {!$port} {
+                set_timing_derate -clock -$side [expr {[dict get $derates $side cell_delay] * $factor}] -cell_delay \
+                    [get_cells -of_objects $pin]
+            }
+            set_timing_derate -clock -$side [expr {[dict get $derates $side net_delay] * $factor}] -net_delay $nets
+        }
+
+        set name [get_full_name [lindex $nets 0]]
+        puts $out [format "%s\t%s\t%d\t%.4f\t%s\t%.2f\t%.2f\t%.4f\t%s\t%.2f\t%.2f" $driver $name [dict size $loads] \
+            {*}$late {*}$early]
+        if {[lindex $late 0] > [lindex $worst_late 0]} { set worst_late [list [lindex $late 0] $driver $name [lindex $late 1]] }
+        if {[lindex $early 0] < [lindex $worst_early 0]} { set worst_early [list [lindex $early 0] $driver $name] }
+        incr stage_count
+    }
+    close $out
+    if {!$stage_count} { fail "$tag: no clock stage" }
+    puts [format "clock stages %s: late %.4f at %s (net %s), early %.4f at %s (net %s), over %d stages and %d loads (%d unchanged); constraint derates late %s / %s, early %s / %s" \
+        $tag {*}[lrange $worst_late 0 2] {*}$worst_early $stage_count $load_count $flat \
+        [dict get $derates late cell_delay] [dict get $derates late net_delay] \
+        [dict get $derates early cell_delay] [dict get $derates early net_delay]]
+    if {[lindex $worst_late 1] ne "none"} {
+        check_stage_derate $tag {*}[lrange $worst_late 1 end] $derates [lindex $worst_late 0]
+    }
+}
+
+# The derated stage as the timer sees it: the arrival across the driving cell and across the wire to the load,
+# against each edge's own delay times the derate that was set on it.
+proc check_stage_derate {tag driver net load derates factor} {
+    set driver_pin $::stage_pins($driver)
+    set load_pin $::stage_pins($load)
+    set wire_edge [get_timing_edges -from $driver_pin -to $load_pin]
+    set expected [expr {[get_property $wire_edge delay_max_rise] * [dict get $derates late net_delay] * $factor}]
+    set seen [expr {[get_property $load_pin arrival_max_rise] - [get_property $driver_pin arrival_max_rise]}]
+    set text [format "wire to %s %.2f ps, expected %.2f ps" $load $seen $expected]
+    set good [expr {abs($seen - $expected) <= 0.001 * $expected + 0.01}]
+    if {![$driver_pin is_top_level_port]} {
+        foreach edge [get_timing_edges -to $driver_pin] {
+            set from [get_property $edge from_pin]
+            if {![sta::is_clock $from]} continue
+            set sense [get_property $edge sense]
+            if {$sense ni {positive_unate negative_unate}} continue
+            set edge_in [expr {$sense eq "positive_unate" ? "rise" : "fall"}]
+            set expected [expr {[get_property $edge delay_max_rise] * [dict get $derates late cell_delay] * $factor}]
+            set seen [expr {[get_property $driver_pin arrival_max_rise] - [get_property $from arrival_max_$edge_in]}]
+            append text [format ", cell from %s %.2f ps, expected %.2f ps" [get_full_name $from] $seen $expected]
+            set good [expr {$good && abs($seen - $expected) <= 0.001 * $expected + 0.01}]
         }
     }
-    puts [format "clock derate %s: late %.4f at %s, early %.4f at %s, over %d sinks (%d without arrival); clock paths %s" \
-        $tag {*}$late {*}$early $counted $skipped [join $applied ", "]]
+    if {!$good} { fail "$tag: clock derate on $driver not applied as set: $text" }
+    puts [format "clock stage check %s: %s (net %s) late %.4f, rising %s" $tag $driver $net $factor $text]
 }
 
 # worst failing endpoints of each check with the drivers along the path, in order
