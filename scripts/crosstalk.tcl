@@ -373,14 +373,20 @@ proc check_stage_derate {tag driver net load derates factor} {
     set seen [expr {[get_property $load_pin arrival_max_rise] - [get_property $driver_pin arrival_max_rise]}]
     set text [format "wire to %s %.2f ps, expected %.2f ps" $load $seen $expected]
     set good [expr {abs($seen - $expected) <= 0.001 * $expected + 0.01}]
+    # a clock gate's conditional arcs report 0 for the rising output they do not have
     if {![$driver_pin is_top_level_port]} {
+        set arcs {}
         foreach edge [get_timing_edges -to $driver_pin] {
             set from [get_property $edge from_pin]
-            if {![sta::is_clock $from]} continue
             set sense [get_property $edge sense]
-            if {$sense ni {positive_unate negative_unate}} continue
-            set edge_in [expr {$sense eq "positive_unate" ? "rise" : "fall"}]
-            set expected [expr {[get_property $edge delay_max_rise] * [dict get $derates late cell_delay] * $factor}]
+            set delay [get_property $edge delay_max_rise]
+            if {![sta::is_clock $from] || $sense ni {positive_unate negative_unate} || $delay <= 0} continue
+            set key [list $from [expr {$sense eq "positive_unate" ? "rise" : "fall"}]]
+            if {![dict exists $arcs $key] || $delay > [dict get $arcs $key]} { dict set arcs $key $delay }
+        }
+        dict for {key delay} $arcs {
+            lassign $key from edge_in
+            set expected [expr {$delay * [dict get $derates late cell_delay] * $factor}]
             set seen [expr {[get_property $driver_pin arrival_max_rise] - [get_property $from arrival_max_$edge_in]}]
             append text [format ", cell from %s %.2f ps, expected %.2f ps" [get_full_name $from] $seen $expected]
             set good [expr {$good && abs($seen - $expected) <= 0.001 * $expected + 0.01}]
