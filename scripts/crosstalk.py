@@ -504,7 +504,7 @@ def report(options):
     with open(options.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(options.endpoints, "w") as handle:
-        handle.write("level\tmode\tcorner\tcheck\tendpoint\tslack_ps\tnets\n")
+        handle.write("level\tmode\tcorner\tcheck\tendpoint\tslack\tnets\n")
         for level, mode, corner, check, endpoint, slack, nets in endpoint_rows:
             handle.write(f"{level}\t{mode}\t{corner}\t{check}\t{endpoint}\t{slack:.1f}\t{' '.join(nets)}\n")
     print("\n".join(lines))

@@ -9,6 +9,9 @@ CAUSE_ROW_SPEF ?= $(FLAT_SPEF)
 CAUSE_TILE_DEF ?= $(CHECK_TILE_DEF)
 CAUSE_TILE_SPEF ?= $(CHECK_TILE_SPEF)
 CAUSE_TECH_LEF ?= $(CHECK_ASAP7)/lef/asap7_tech_1x_201209.lef
+# the level names of the endpoint table; the estimate's own table says row and tile
+CAUSE_ROW_LEVEL ?= mcol_row
+CAUSE_TILE_LEVEL ?= mcol_tile
 
 .PHONY: crosstalk-cause
 crosstalk-cause:
@@ -19,4 +22,5 @@ crosstalk-cause:
 	fi
 	@python3 scripts/crosstalk_cause.py --endpoints="$(CAUSE_ENDPOINTS)" --lef="$(CAUSE_TECH_LEF)" \
 	  --row-def="$(CAUSE_ROW_DEF)" --row-spef="$(CAUSE_ROW_SPEF)" --band-table="$(CAUSE_BAND_TABLE)" \
-	  --tile-def="$(CAUSE_TILE_DEF)" --tile-spef="$(CAUSE_TILE_SPEF)" --report="$(CAUSE_REPORT)"
+	  --tile-def="$(CAUSE_TILE_DEF)" --tile-spef="$(CAUSE_TILE_SPEF)" --report="$(CAUSE_REPORT)" \
+	  --row-level="$(CAUSE_ROW_LEVEL)" --tile-level="$(CAUSE_TILE_LEVEL)"
