@@ -20,7 +20,7 @@ SIGNOFF_OUT = build/signoff
 # runs even when an earlier one failed; the target fails unless both configurations say SIGNOFF PASS, every own check
 # passes and make power holds each level's static drop to its limit.
 OWN_CHECKS = checks clock-check tile-check row-check tile-band-check row-cut-report row-band-report \
-  check-flat-timing-tiles check-flat-timing-tiles-bound check-tile-model check-row-model power
+  check-flat-timing-tiles check-crosstalk check-tile-model check-row-model power
 
 signoff: tile-final tile-abstract row-final row-abstract
 	@mkdir -p $(SIGNOFF_OUT)
