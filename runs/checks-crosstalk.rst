@@ -20,10 +20,14 @@ Every figure below comes from the release 1.4 layout, that is the release
 build of commit 815144c (row final DEF SHA-256 ``5ad01d89...``, tile final
 DEF ``3f8183d3...``, flat SPEF ``812c2afe...`` from that build's flat
 extraction, tile SPEF ``2ceb83e9...``). Run 1 is ``make check-crosstalk
-CHECK_FLAT_JOBS=2 CHECK_THREADS=3`` at commit 402b9f1. The same target at
-commit b79ee7c, whose scripts differ only in comments and in the closing
-line of the bound, wrote the identical report, and the runs by hand below
-were made at that commit on its results.
+CHECK_FLAT_JOBS=2 CHECK_THREADS=3`` at commit 402b9f1, with one clock factor
+per level. The same target at commit b79ee7c, whose scripts differ only in
+comments and in the closing line of the bound, wrote the identical report,
+and the runs by hand on run 1's results were made at that commit. Run 4 is
+the same command at commit f8570b9, with the clock derates per stage, and
+is the estimate as it now stands. Its report is identical to that of the
+first run with per-stage derates at commit e842274, whose scripts differ only
+in the header of the endpoint table.
 
 Method
 ------
@@ -78,20 +82,39 @@ A net held by case analysis is quiet, and a coupling to it counts once. A
 net whose window cannot be found (no arrival) counts as overlapping. Clock
 nets keep their extracted coupling on both sides, since one grounded value
 would move launch and capture alike. The tree's own crosstalk enters as
-clock path derates instead. In the estimate session, where the tree keeps
-its couplings at 1x, every register clock pin's rising arrival is compared
-with its arrival in the doubled session (late) and in the session without
-coupling (early). The largest late ratio and the smallest early ratio over
-all sinks, the tiles' own flops included, are multiplied onto the cell and
-net derates that the constraints set (0.95 and 1.05) and applied with
-``set_timing_derate -clock``. Common path pessimism removal then takes the
-shared part of launch and capture off again. A constraint file without a
-readable early or late cell and net derate stops the session.
+clock path derates instead, one pair for each clock stage. A stage is a
+clock net with the cell that drives it (an input port has no cell), and its
+delay to a load is the cell's delay from its clock input plus the wire's
+delay to that load, for a rising and a falling load. The doubled and the
+uncoupled sessions write these delays for every stage
+(``*_coupling2.stages`` and ``*_coupling0.stages``). The estimate session,
+where the tree keeps its couplings at 1x, computes its own. A stage's late
+factor is the largest ratio of doubled to own late delay over its loads and
+both transitions, and its early factor the smallest ratio of uncoupled to
+own early delay. A late factor below 1 or an early one above 1 is taken as
+1. Each factor is
+multiplied onto the constraints' own derate (1.05 late, 0.95 early) and set
+with ``set_timing_derate -clock -late`` (or ``-early``) ``-cell_delay`` on the
+driving cell and ``-net_delay`` on the net. A net that crosses a tile pin is
+two net objects, and both take it. Common path pessimism removal then takes
+the shared part of launch and capture off again, stage by stage. The factors
+are listed per stage in ``*_estimate.stages.tsv``.
 
-The target fails on a missing session result, window file, sink file,
-rewrite or path file, on any line of these that it cannot parse, on a
-session that crashes or exceeds ``CHECK_FLAT_TIMEOUT``, and on a setup or
-hold WNS below zero. It writes ``build/checks/crosstalk/crosstalk.rpt`` and
+The session stops on a clock net whose driver or any of whose loads has no
+line in either stage file, on any line of a stage file that it cannot read,
+and on a constraint file without a readable early or late cell and net
+derate. It then checks on the stage with the largest late factor that the
+timer applies what was set: the rising arrival across the wire and across
+each clock arc of the cell must equal the edge's own delay times the derate
+within 0.1%. The one factor per level of run 1 (largest and smallest ratio
+of clock pin arrivals over all register clock pins) is still computed and
+reported beside the stage derates, and is not applied.
+
+The target fails on a missing session result, window file, sink file, stage
+file, rewrite or path file, on any line of these that it cannot parse, on a
+session that crashes or exceeds ``CHECK_FLAT_TIMEOUT``, on an estimate
+session without its clock stage, level factor or derate check line, and on
+a setup or hold WNS below zero. It writes ``build/checks/crosstalk/crosstalk.rpt`` and
 ``failing_endpoints.tsv``, which lists up to the 200 worst failing endpoints
 of each check and session with the nets along the worst path to each, in
 order, under their names in the SPEF and the netlist.
@@ -167,145 +190,190 @@ at the fast corner are apart at their first launch and meet only where the
 Clock derates
 -------------
 
+Most stages change little. In run 4 the late factors average 1.011 over the
+row's 5,559 stages in ``func`` at the slow corner, 85 stages reach 1.05 and
+11 reach 1.08. The tile alone has 639 stages, 10 at 1.05 or more and 2 at
+1.08 or more. The largest factor at each level and corner:
+
 .. list-table::
    :header-rows: 1
 
    * - Level, corner
-     - Late ratio (sink)
-     - Early ratio (sink)
-     - Clock path derates applied, late / early
+     - Largest late factor (stage, own / doubled delay)
+     - Smallest early factor (own / uncoupled delay)
+     - Level factor of run 1, late / early (sink)
    * - row, slow
-     - 1.0536 (``g_tile[0].u_tile/g_gen[2].u_agen.issue_wdata[4]``)
-     - 0.9400 (``g_tile[0].u_tile/g_gen[3].u_agen.issue_wdata[15]``)
-     - 1.1063 / 0.8930
+     - 1.0944 (tile 7's root clock gate ``u_tile_gate.u_icg``, net
+       ``_08718_``, 26.72 / 29.25 ps)
+     - 0.8957 (the same stage, 24.81 / 22.22 ps)
+     - 1.0536 / 0.9400 (``g_tile[0].u_tile/g_gen[2].u_agen.issue_wdata[4]``
+       and ``[3]...issue_wdata[15]``)
    * - row, fast
-     - 1.0524
-     - 0.9425
-     - 1.1050 / 0.8954
+     - 1.1007 (``clkbuf_leaf_17_clk``, 23.24 / 25.58 ps)
+     - 0.8897 (the same stage)
+     - 1.0524 / 0.9425
    * - tile, slow
-     - 1.0661 (``g_gen[2].u_agen.issue_wdata[4]``)
-     - 0.9250 (``g_gen[3].u_agen.issue_wdata[15]``)
-     - 1.1194 / 0.8787
+     - 1.1832 (the clock port's net ``clk``, 23.38 / 27.66 ps)
+     - 0.8082 (the same net, 22.06 / 17.83 ps)
+     - 1.0661 / 0.9250 (``g_gen[2].u_agen.issue_wdata[4]`` and
+       ``g_gen[3].u_agen.issue_wdata[15]``)
    * - tile, fast
-     - 1.0569
-     - 0.9348
-     - 1.1097 / 0.8881
+     - 1.1583 (``clk``)
+     - 0.8254 (``clk``)
+     - 1.0569 / 0.9348
 
-The factors are the same in both modes at each corner. They are taken over 71,854 sinks in the row and 8,325 in the
-tile, none without an arrival.
+The factors are the same in both modes at each corner. The stages with the
+largest factors drive long nets on M5 under the tree's non-default rule
+(``CTS_NDR_0``, double spacing) to few loads, so that the wire and its
+coupling make most of the stage's load. Tile 7's root gate (``ICGx8DC``)
+drives 67.9 um of M5 to four buffers, with 3.38 fF of its 10.09 fF to
+neighbours (33.5%). The row's ``clknet_leaf_17_clk`` runs 84 um on M4 and
+M5 to two buffers, with 3.60 fF of 11.87 fF (30.3%). In the tile alone, the
+clock port's net has no cell in its stage, so its whole delay is wire, and
+2.07 fF of its 7.51 fF (27.6%) is coupling on 61.4 um, most of it M5. Every
+root gate of the eight tiles lies between 1.089 and 1.094 in the row. The
+coupling shares come from ``make crosstalk-cause`` run by hand on a table
+that lists these nets (report ``build/checks/crosstalk_dev/cause_clock/``).
+
+Every run writes the derate as the timer applies it on the largest stage.
+In run 4, ``func`` at the slow corner::
+
+   derate seen on the largest stage: g_tile[7].u_tile/u_tile_gate.u_icg/GCLK (net g_tile[7].u_tile/_08718_)
+   late 1.0944, rising wire to g_tile[7].u_tile/clkbuf_1_0__f__08718_/A 6.55 ps, expected 6.55 ps,
+   cell from g_tile[7].u_tile/u_tile_gate.u_icg/CLK 24.16 ps, expected 24.16 ps
+
+The net there is the tile's own net object inside the row's hierarchy. For
+a net that crosses a tile pin, the same check was called by hand once in a
+copy of run 4's ``func`` slow session (script ``check_flat_timing.tcl`` of
+commit f8570b9 sourced, then ``check_stage_derate`` on the stage), on the
+row's ``clknet_leaf_1_clk``, which reaches tile 0's root buffer through the
+tile's ``clk`` net::
+
+   clock stage check func slow: clkbuf_leaf_1_clk/Y (net clknet_leaf_1_clk) late 1.0873, rising wire to
+   g_tile[0].u_tile/clkbuf_0_clk/A 12.50 ps, expected 12.50 ps, cell from clkbuf_leaf_1_clk/A 30.02 ps, expected 30.01 ps
 
 Results on release 1.4
 ----------------------
 
-The estimate fails, as expected, on the descriptor bus and on hold::
+The estimate fails with the stage derates as it did with one factor per
+level, on the descriptor bus and on hold. Run 4::
 
-   FAIL crosstalk: row setup func slow: WNS -159.8 ps, TNS -91255.3 ps, worst u_sequencer.bus_data[16]$_DFFE_PP_/QN to g_tile[0].u_ctx_slice.ctx_data[16]$_DFF_P_/D
-   FAIL crosstalk: row hold func slow: WNS -45.6 ps, TNS -385.1 ps, worst scan_in[201] to g_tile[2].u_stream_slice.return_read_pointer[1]$_SDFF_PP0_/SI
-   FAIL crosstalk: tile setup func slow: WNS -11.4 ps, TNS -2130.5 ps, worst stall_in to g_bank[1].u_bank.g_row[3].u_gate.u_icg/ENA
+   FAIL crosstalk: row setup func slow: WNS -143.3 ps, TNS -50508.1 ps, worst u_sequencer.bus_data[48]$_DFFE_PP_/QN to g_tile[0].u_ctx_slice.ctx_data[48]$_DFF_P_/D
+   FAIL crosstalk: row hold func slow: WNS -32.9 ps, TNS -85.4 ps, worst scan_in[201] to g_tile[2].u_stream_slice.return_read_pointer[1]$_SDFF_PP0_/SI
+   FAIL crosstalk: row hold func fast: WNS -37.3 ps, TNS -9201.4 ps, worst col_store_data[55] to g_tile[0].u_tile/g_gen[3].u_agen.issue_wdata[7]$_DFFE_PP_/D
+   FAIL crosstalk: tile setup func slow: WNS -7.9 ps, TNS -610.2 ps, worst stall_in to g_bank[1].u_bank.g_row[3].u_gate.u_icg/ENA
+   FAIL crosstalk: tile hold func slow: WNS -8.8 ps, TNS -30.3 ps, worst fp_wdata[4] to u_fill.u_fifo.entries[107]$_DFFE_PP_/D
+
+Each cell gives WNS / TNS in ps. The stage derates are run 4, one factor
+per level is run 1, the bound is the coupling bound's sessions of both runs
+(the same figures), and the last column comes from run 1's estimate sessions
+without clock derates, run by hand as described below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Mode
-     - Corner
-     - Setup WNS / TNS (ps)
-     - Hold WNS / TNS (ps)
-     - Bound, setup x2 / hold x0 (ps)
-     - Without clock derates, setup / hold (ps)
-   * - row
-     - ``func``
-     - slow
-     - -159.8 / -91,255.3
-     - -45.6 / -385.1
+   * - Level, mode, corner
+     - Setup, stage derates
+     - Hold, stage derates
+     - Setup / hold, one factor per level
+     - Setup x2 / hold x0, bound
+     - Setup / hold, without clock derates
+   * - row ``func`` slow
+     - -143.3 / -50,508.1
+     - -32.9 / -85.4
+     - -159.8 / -45.6
      - -134.0 / +7.5
      - -120.1 / +7.6
-   * - row
-     - ``func``
-     - fast
-     - +125.6 / 0.0
-     - -39.3 / -12,164.9
+   * - row ``func`` fast
+     - +131.6 / 0.0
+     - -37.3 / -9,201.4
+     - +125.6 / -39.3
      - +151.4 / -4.0
      - +156.9 / -6.1
-   * - row
-     - ``shift``
-     - slow
-     - +6,041.4 / 0.0
-     - -46.3 / -424.8
+   * - row ``shift`` slow
+     - +6,062.0 / 0.0
+     - -33.2 / -89.1
+     - +6,041.4 / -46.3
      - +6,080.3 / +7.2
      - +6,081.0 / +6.9
-   * - row
-     - ``shift``
-     - fast
-     - +6,505.3 / 0.0
-     - -40.4 / -13,063.4
+   * - row ``shift`` fast
+     - +6,516.1 / 0.0
+     - -38.0 / -9,607.0
+     - +6,505.3 / -40.4
      - +6,530.2 / -4.6
      - +6,536.5 / -7.4
-   * - tile
-     - ``func``
-     - slow
-     - -11.4 / -2,130.5
-     - -14.0 / -80.0
+   * - tile ``func`` slow
+     - -7.9 / -610.2
+     - -8.8 / -30.3
+     - -11.4 / -14.0
      - +8.7 / +16.9
      - +14.4 / +13.8
-   * - tile
-     - ``func``
-     - fast
-     - +209.4 / 0.0
-     - -11.0 / -360.4
+   * - tile ``func`` fast
+     - +210.4 / 0.0
+     - -9.1 / -167.9
+     - +209.4 / -11.0
      - +222.7 / +3.8
      - +222.9 / +3.9
-   * - tile
-     - ``shift``
-     - slow
-     - +6,397.7 / 0.0
-     - -14.0 / -80.0
+   * - tile ``shift`` slow
+     - +6,399.1 / 0.0
+     - -8.8 / -30.3
+     - +6,397.7 / -14.0
      - +6,409.1 / +16.9
      - +6,416.2 / +13.8
-   * - tile
-     - ``shift``
-     - fast
-     - +6,646.4 / 0.0
-     - -11.0 / -360.4
+   * - tile ``shift`` fast
+     - +6,647.4 / 0.0
+     - -9.1 / -168.0
+     - +6,646.4 / -11.0
      - +6,659.7 / +3.8
      - +6,659.9 / +3.9
 
-The last column comes from the same estimate sessions without the clock
-derates (``CLOCK_LATE`` and ``CLOCK_EARLY`` left out), run once by hand with
-the session script of commit b79ee7c on the SPEFs that the target wrote at
-that commit (``CHECK_NAME=no_clock_derate``, reports in
-``build/checks/crosstalk_diag/``). It separates the two parts of the
-estimate.
+Run 1's TNS was -91,255.3 ps for the row's setup in ``func`` at the slow
+corner and -385.1 ps for its hold. The column without clock derates comes
+from the same estimate sessions with ``CLOCK_LATE`` and ``CLOCK_EARLY`` left
+out, run once by hand with the session script of commit b79ee7c on the
+SPEFs that the target wrote at that commit (``CHECK_NAME=no_clock_derate``,
+reports in ``build/checks/crosstalk_diag/``). The data nets' rewrite has not
+changed since, so it still separates the two parts of the estimate.
 
-On the data nets alone the descriptor bus path from ``bus_data[16]`` to tile
-0's context slice reads -120.1 ps, against -132.0 ps for the same path in
-the bound (whose worst, -134.0 ps, is on bit 48). Its data path is 939.2 ps
-against the bound's 950.8 ps, because the couplings to clock nets, to quiet
-nets and the few pairs that do not overlap count once. The clock
-derates then take a further 39.7 ps: the launch clock arrives at 518.4 ps
-instead of 492.0 ps, the capture clock at 407.4 ps instead of 433.4 ps, and
-path pessimism removal gives back 28.1 ps instead of 15.4 ps, since the
-sequencer and tile 0's slice part early in the row's tree.
+On the data nets alone the descriptor bus from ``bus_data[16]`` to tile 0's
+context slice reads -120.1 ps. With one factor per level the clock took a
+further 39.7 ps off it (-159.8 ps), and with the stage derates 23.1 ps
+(-143.2 ps, now second to bit 48 at -143.3 ps). On bit 48's path in run 4
+the launch clock arrives at 514.7 ps, the capture clock at 415.0 ps, and
+path pessimism removal gives back 29.0 ps. On bit 16 with one factor these
+were 518.4 ps, 407.4 ps and 28.1 ps, and without clock derates 492.0 ps,
+433.4 ps and 15.4 ps. The stage derates help less than the mean factor
+suggests, because the row's trunk is long and couples more than the tile
+leaves that make most of the 5,559 stages. The 13 buffers from the port to
+the leaf that clocks tile 2's slices carry late factors of 1.008 to 1.065
+(mean 1.040) and early factors of 0.93 to 0.99.
 
-Of the row's failing hold endpoints in the endpoint table (the 200 worst of
-each session), all but one in each slow session start at an input port
-(``col_store_data``, ``col_store_valid``, ``scan_in``), and so do the 200
-worst failing setup endpoints of the tile (``stall_in``). A port's
-budget counts from the reference pin that the row's own timing chose, and
-the timer removes no common path pessimism between that pin and the
-capturing register, so the clock derates apply to the whole tree on both
-sides. On ``scan_in[201]`` into tile 2 the reference pin's clock arrives at
-408.4 ps (early) and the capturing flop's at 532.3 ps (late). Without the
-derates the tile passes everywhere, and the row's hold is -6.1 ps in
-``func`` and -7.4 ps in ``shift`` at the fast corner, on
-``col_store_data[55]`` into tile 0. The row's setup failures are
-register paths (166 of the first 200 in ``func`` at the slow corner), on
-the descriptor bus first.
+Hold improves by 12.7 ps at the row and by 5.2 ps at the tile, and still
+fails by far more than the bound. The worst row path, ``scan_in[201]`` into
+tile 2, counts from the reference pin ``g_tile[2].u_ctx_slice.ctx_data[21]``,
+whose early clock arrives at 415.0 ps, against the capturing flop's late
+clock at 526.2 ps (run 1: 408.4 and 532.3 ps). Both clocks share the trunk
+down to ``clkbuf_leaf_21_clk``, reached at 372.3 ps early and 468.2 ps late,
+and the timer gives no credit between a port's reference pin and the
+capturing flop, so all of that spread counts against the budget. Every failing
+hold endpoint in run 4's endpoint table starts at an input port, in both
+levels and all sessions (up to 200 listed per session), and so do the 200
+worst failing setup endpoints of the tile (``stall_in`` first).
+The tile's largest stage is its clock port's own net (1.1832), which every
+capture clock of the tile passes and no launch from a port does. The row's
+setup failures are register paths (164 of the first 200 in ``func`` at the
+slow corner), on the descriptor bus first.
 
 Bad inputs
 ----------
 
-Each was run once at commit b79ee7c and failed:
+Runs 2 and 3 were made once at commit b79ee7c, runs 5 and 6 once at commit
+2a08eb8, whose session script is that of run 4. For runs 5 and 6 the
+sessions were started by hand with the target's settings on run 4's files,
+except for the one stage file named, into a copy of the target's small
+result files (logs, exit codes, summaries, path tables, driver maps), which
+was then judged with ``make crosstalk-report
+CROSSTALK_DIR=build/checks/crosstalk_bad``. Each failed:
 
 .. list-table::
    :header-rows: 1
@@ -324,12 +392,30 @@ Each was run once at commit b79ee7c and failed:
      - ``FAIL crosstalk: build/checks/crosstalk_bad/func_slow_coupling2.windows:1000:
        unparsed line: pin _19359_/Y timed clk 526.763 734.089x``, no
        rewritten SPEF, exit 1
+   * - Run 5: the stage file of the row's doubled ``func`` slow session
+       with the last number on line 1,000 mangled (``26.53x``), as the
+       estimate session's late stage file
+     - ``FAIL crosstalk_estimate: unparsed line in
+       build/checks/crosstalk_bad/stages/func_slow_coupling2_mangled.stages:
+       stage clkbuf_leaf_11__05670_/Y ... 25.1925 26.53x``, session exit 1
+       before any timing line, then ``FAIL crosstalk: row func slow: ...
+       unparsed line ...`` in the report, exit 2
+   * - Run 6: the stage file of the row's uncoupled ``shift`` slow session
+       without the five lines of ``clkbuf_leaf_21_clk`` (end count made to
+       match), as the early stage file
+     - ``FAIL crosstalk_estimate: shift slow: clock net driven by
+       clkbuf_leaf_21_clk/Y has no measured stage with the couplings doubled
+       or dropped``, session exit 1, then ``FAIL crosstalk: row shift slow``
+       in the report, exit 2
 
 Run time
 --------
 
-Run 1 took 3 min 12 s of wall time with two sessions or rewrites at a time
-and 3 threads a session. In the run at commit b79ee7c (3 min 20 s) the steps
+Run 4 took 3 min 40 s of wall time, and the first run with stage derates at
+commit e842274 3 min 28 s, with two sessions or rewrites at a time and 3
+threads a session. Writing the stage files and applying about 5,600 stage
+derates adds a few seconds to each row session. A row estimate session
+timed alone at that commit took 11.5 s. Run 1 took 3 min 12 s. In the run at commit b79ee7c (3 min 20 s) the steps
 took 80 s for the coupling bound's target (port
 constraints, band report, capacitance classes and its eight sessions), 8 s
 for the tile's doubled and uncoupled sessions, 62 s for the eight rewrites,
@@ -346,12 +432,14 @@ Not covered
   and its windows come from one pass of the doubled and uncoupled sessions
   rather than being recomputed until no pair changes.
 - Glitch noise is not analysed.
-- One late and one early clock factor serve the whole tree of a level at a
-  corner, the worst over all sinks, so branches with less coupling are
-  derated as much as the worst one.
+- A stage's factors are the worst over its loads and both transitions and
+  apply to its cell and net for every load. Derates scale delays and not
+  slews, so the clock slews at the registers stay those of the 1x tree.
+- The self-check of the derates reads one stage per session, the one with
+  the largest late factor, and its rising edge only.
 - The clock derates act on input and output port paths without any common
   path credit against the budget's reference pin, which is why the hold
-  checks fail far beyond the bound. Whether the budget should count from a
+  checks fail far beyond the bound, with stage derates as with one factor. Whether the budget should count from a
   reference pin derated in the same way is open.
 - A window is one interval per clock from the earliest to the latest edge,
   rising and falling together, so a net that switches only late in the
