@@ -362,3 +362,46 @@ of the release). The power check's record shows the ``idle``,
        with the added capacitance per class and the coupling bound beside it
        (run records *Row nets over the tiles*, *Flat extraction of the row
        with the tiles' metal* and *Release 1.4*)
+   * - R26
+     - Clock nets grounded like data nets: a capture branch gets twice its
+       coupling for setup and none for hold, so it arrives late for setup
+       and early for hold, and both checks gain slack that real crosstalk
+       can take. On ``scan_in[201]`` into tile 2 the input budget would be
+       set against a capture leaf faster than the silicon's.
+     - Serious
+     - Clock nets keep their extracted coupling in the estimate. The tree's
+       own crosstalk enters as late and early derates per clock stage (the
+       driving cell and its net), each the widest ratio of the stage's delay
+       with every coupling doubled or dropped to its delay at 1x, on top of
+       the constraints' own derates, so that path pessimism removal takes
+       off what launch and capture share.
+     - ``make check-crosstalk``, its count of clock couplings kept, its
+       stage derates with the largest stage checked as applied, and a stage
+       file with a mangled line and one without a clock net's stage seen to
+       fail (run record *Crosstalk estimate*, runs 4 to 6)
+   * - R27
+     - Windows compared as raw intervals miss the next launch: an AXI read
+       net switching 1,100 to 1,300 ps after its edge and a descriptor bus
+       neighbour at 60 to 400 ps look apart, yet the neighbour switches
+       again 943 ps later.
+     - Serious
+     - Windows are compared on the common period of the mode's clocks
+       (1,886 ps in ``func``), each clock's windows repeated at each of its
+       launch edges and wrapped at the period's end.
+     - ``make check-crosstalk``, its table of the period compared per mode
+       and its count of overlapping pairs that are apart at their first
+       launch (31 in ``func`` at the slow corner), and a mangled window file
+       seen to fail (run record *Crosstalk estimate*, runs 1 and 3)
+   * - R28
+     - Windows taken from nominal timing are too narrow for the crosstalk
+       that they decide: a bus net whose latest edge moves by 100 ps under
+       doubled coupling can meet a neighbour that its nominal window
+       missed.
+     - Serious
+     - Each window's latest edge comes from the session with every coupling
+       doubled and its earliest from the session without coupling, slew
+       included, so that the window already holds the delay that crosstalk
+       adds.
+     - ``make check-crosstalk`` (run record *Crosstalk estimate*, section
+       Method); windows are not recomputed until no pair changes, which
+       that record lists as not covered

@@ -597,3 +597,30 @@ and the fix that followed.
      -
      -
      - Timing models against flat timing
+   * - crosstalk estimate on the release 1.4 layout, one clock factor per level (run 1, failed), row and tile
+     - final
+     - -159.8, -11.4
+     - -91,255.3, -2,130.5
+     - -45.6, -14.0
+     -
+     -
+     -
+     - Crosstalk estimate
+   * - crosstalk estimate on the release 1.4 layout, clock derates per stage (run 4, failed), row and tile
+     - final
+     - -143.3, -7.9
+     - -50,508.1, -610.2
+     - -37.3, -9.1
+     -
+     -
+     -
+     - Crosstalk estimate
+   * - crosstalk cause report on the failing endpoints of the estimate's run 4 (runs C1 and C2)
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+     - Crosstalk cause report
