@@ -601,7 +601,7 @@ and the fix that followed.
      - final
      - -159.8, -11.4
      - -91,255.3, -2,130.5
-     - -45.6, -14.0
+     - -46.3, -14.0
      -
      -
      -
@@ -610,7 +610,7 @@ and the fix that followed.
      - final
      - -143.3, -7.9
      - -50,508.1, -610.2
-     - -37.3, -9.1
+     - -38.0, -9.1
      -
      -
      -
