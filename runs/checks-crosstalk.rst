@@ -91,11 +91,11 @@ uncoupled sessions write these delays for every stage
 where the tree keeps its couplings at 1x, computes its own. A stage's late
 factor is the largest ratio of doubled to own late delay over its loads and
 both transitions, and its early factor the smallest ratio of uncoupled to
-own early delay. A late factor below 1 or an early one above 1 is taken as
-1. Each factor is
-multiplied onto the constraints' own derate (1.05 late, 0.95 early) and set
-with ``set_timing_derate -clock -late`` (or ``-early``) ``-cell_delay`` on the
-driving cell and ``-net_delay`` on the net. A net that crosses a tile pin is
+own early delay, and a late factor under one or an early one over one
+counts as one. Each factor is multiplied onto the constraints' own derate
+(1.05 late, 0.95 early) and set with ``set_timing_derate -clock -late`` (or
+``-early``) ``-cell_delay`` on the driving cell and ``-net_delay`` on the
+net. A net that crosses a tile pin is
 two net objects, and both take it. Common path pessimism removal then takes
 the shared part of launch and capture off again, stage by stage. The factors
 are listed per stage in ``*_estimate.stages.tsv``.
@@ -128,6 +128,8 @@ every ``make check-crosstalk`` for ``func`` at the slow corner::
 
    PASS crosstalk_unity: setup func slow: rewrite with every factor 1 WNS 4.4 ps, TNS 0.0 ps; plain flat file WNS 4.4 ps, TNS 0.0 ps
    PASS crosstalk_unity: hold func slow: rewrite with every factor 1 WNS 26.2 ps, TNS 0.0 ps; plain flat file WNS 26.2 ps, TNS 0.0 ps
+
+Run 4 wrote the same two lines.
 
 Couplings by category
 ---------------------
