@@ -233,7 +233,7 @@ neighbours (33.5%). The row's ``clknet_leaf_17_clk`` runs 84 um on M4 and
 M5 to two buffers, with 3.60 fF of 11.87 fF (30.3%). In the tile alone, the
 clock port's net has no cell in its stage, so its whole delay is wire, and
 2.07 fF of its 7.51 fF (27.6%) is coupling on 61.4 um, most of it M5. Every
-root gate of the eight tiles lies between 1.089 and 1.094 in the row. The
+root gate of the eight tiles lies between 1.087 and 1.094 in the row. The
 coupling shares come from ``make crosstalk-cause`` run by hand on a table
 that lists these nets (report ``build/checks/crosstalk_dev/cause_clock/``).
 
