@@ -230,7 +230,7 @@ largest factors drive long nets on M5 under the tree's non-default rule
 coupling make most of the stage's load. Tile 7's root gate (``ICGx8DC``)
 drives 67.9 um of M5 to four buffers, with 3.38 fF of its 10.09 fF to
 neighbours (33.5%). The row's ``clknet_leaf_17_clk`` runs 84 um on M4 and
-M5 to two buffers, with 3.60 fF of 11.87 fF (30.3%). In the tile alone, the
+M5 to a buffer and the sequencer's chain clock gate, with 3.60 fF of 11.87 fF (30.3%). In the tile alone, the
 clock port's net has no cell in its stage, so its whole delay is wire, and
 2.07 fF of its 7.51 fF (27.6%) is coupling on 61.4 um, most of it M5. Every
 root gate of the eight tiles lies between 1.087 and 1.094 in the row. The
