@@ -7,7 +7,7 @@
 # With TILE_SDC set it times the tile alone on TILE_NETLIST and TILE_SPEF, as the tile's own flow does.
 # SETUP_SPEF and HOLD_SPEF, where set, replace the one parasitic file for late and early timing, and the settings
 # that scripts/crosstalk.mk passes write switching windows, clock sink arrivals, clock stage delays and failing
-# paths, or apply clock derates per stage.
+# paths, or fix the port budgets at their reference pins' arrivals and apply clock derates per stage.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
@@ -128,12 +128,14 @@ if {$crosstalk} {
     source [file join [file dirname [info script]] crosstalk.tcl]
 }
 if {[info exists ::env(CLOCK_LATE)]} {
-    foreach name {CLOCK_EARLY CLOCK_LATE_STAGES CLOCK_EARLY_STAGES STAGE_TABLE} {
+    foreach name {CLOCK_EARLY CLOCK_LATE_STAGES CLOCK_EARLY_STAGES STAGE_TABLE PORT_TABLE} {
         if {![info exists ::env($name)]} { fail "$name is not set" }
     }
+    fix_port_references $tag $::env(PORT_TABLE) [file rootname $::env(PORT_TABLE)].sdc
     level_clock_factors $::env(CLOCK_LATE) $::env(CLOCK_EARLY) $tag
     apply_clock_derates $::env(CLOCK_LATE_STAGES) $::env(CLOCK_EARLY_STAGES) \
         [expr {$tile_alone ? $::env(TILE_SDC) : $::env(PORT_SDC)}] $tag $::env(STAGE_TABLE)
+    report_port_references $tag
 }
 if {[info exists ::env(WINDOWS)]} {
     write_windows $::env(WINDOWS)

@@ -78,6 +78,7 @@ check-crosstalk:
 	  CLOCK_LATE_STAGES=$(CROSSTALK_BOUND_DIR)/$${mode}_$${corner}_coupling2.stages \
 	  CLOCK_EARLY_STAGES=$(CROSSTALK_BOUND_DIR)/$${mode}_$${corner}_coupling0.stages \
 	  STAGE_TABLE=$(CROSSTALK_ROW_DIR)/$${mode}_$${corner}_estimate.stages.tsv \
+  PORT_TABLE=$(CROSSTALK_ROW_DIR)/$${mode}_$${corner}_estimate.ports.tsv \
 	  PATHS=$(CROSSTALK_ROW_DIR)/$${mode}_$${corner}_estimate.paths.tsv,_estimate)
 	$(call tile_sessions,crosstalk_estimate,$(CROSSTALK_TILE_DIR),SETUP_SPEF=$(CROSSTALK_TILE_DIR)/$${mode}_$${corner}_setup.spef \
 	  HOLD_SPEF=$(CROSSTALK_TILE_DIR)/$${mode}_$${corner}_hold.spef \
@@ -86,6 +87,7 @@ check-crosstalk:
 	  CLOCK_LATE_STAGES=$(CROSSTALK_TILE_DIR)/bound/$${mode}_$${corner}_coupling2.stages \
 	  CLOCK_EARLY_STAGES=$(CROSSTALK_TILE_DIR)/bound/$${mode}_$${corner}_coupling0.stages \
 	  STAGE_TABLE=$(CROSSTALK_TILE_DIR)/$${mode}_$${corner}_estimate.stages.tsv \
+  PORT_TABLE=$(CROSSTALK_TILE_DIR)/$${mode}_$${corner}_estimate.ports.tsv \
 	  PATHS=$(CROSSTALK_TILE_DIR)/$${mode}_$${corner}_estimate.paths.tsv,_estimate)
 	$(crosstalk_unity)
 	$(crosstalk_report)

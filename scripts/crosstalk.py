@@ -327,6 +327,11 @@ STAGES = re.compile(r"^clock stages (\w+) (\w+): late ([\d.]+) at (\S+) \(net (\
                     r"late ([\d.]+) / ([\d.]+), early ([\d.]+) / ([\d.]+)$")
 STAGE_CHECK = re.compile(r"^clock stage check (\w+) (\w+): (.*)$")
 END = re.compile(r"^END (\w+): (\w+) (\w+)$")
+PORTS = re.compile(r"^port references (\w+) (\w+): (\d+) input and (\d+) output delays against (\d+) reference pins "
+                   r"fixed at their arrivals before the clock derates; inputs time as before, outputs lose at most "
+                   r"([\d.]+) ps \((.*)\)$")
+PORTS_DERATED = re.compile(r"^port references (\w+) (\w+) with the clock derates: references would move by up to "
+                           r"([-+][\d.]+) ps \((.*)\)$")
 
 
 def read_session(path, name, mode, corner, derates=False):
@@ -374,6 +379,16 @@ def read_session(path, name, mode, corner, derates=False):
                 if not match or (match.group(1), match.group(2)) != (mode, corner):
                     raise CheckError(f"{path}: unparsed clock stage check line: {line}")
                 found["stage_check"] = match.group(3)
+            elif line.startswith("port references "):
+                match = PORTS_DERATED.match(line)
+                if match and (match.group(1), match.group(2)) == (mode, corner):
+                    found["ports_derated"] = {"move": float(match.group(3)), "where": match.group(4)}
+                    continue
+                match = PORTS.match(line)
+                if not match or (match.group(1), match.group(2)) != (mode, corner):
+                    raise CheckError(f"{path}: unparsed port reference line: {line}")
+                found["ports"] = {"inputs": int(match.group(3)), "outputs": int(match.group(4)),
+                                  "pins": int(match.group(5)), "loss": float(match.group(6)), "where": match.group(7)}
             elif line.startswith("END "):
                 match = END.match(line)
                 if not match or match.groups() != (name, mode, corner):
@@ -383,7 +398,7 @@ def read_session(path, name, mode, corner, derates=False):
                 raise CheckError(f"{path}: {line}")
     if status not in ("0", "1"):
         raise CheckError(f"{path}: session ended with exit status {status} (124 is the time-out)")
-    wanted = ["setup", "hold", "parasitics", "end"] + (["level", "stages"] if derates else [])
+    wanted = ["setup", "hold", "parasitics", "end"] + (["ports", "level", "stages", "ports_derated"] if derates else [])
     if derates and "stages" in found and found["stages"]["late"] > 1 and "stage_check" not in found:
         wanted.append("stage_check")
     missing = [key for key in wanted if key not in found]
@@ -472,6 +487,12 @@ def report(options):
                 lines.append(f"    level clock factors, not applied: late {whole['late']:.4f} at {whole['late_sink']}, "
                              f"early {whole['early']:.4f} at {whole['early_sink']} over {whole['sinks']} sinks "
                              f"({whole['skipped']} without arrival)")
+                ports = estimate["ports"]
+                lines.append(f"    port budgets fixed at their reference arrivals before the clock derates: "
+                             f"{ports['inputs']} input and {ports['outputs']} output delays against {ports['pins']} "
+                             f"reference pins; outputs lose at most {ports['loss']:.2f} ps of path pessimism credit "
+                             f"({ports['where']}); with the derates the references would move by up to "
+                             f"{estimate['ports_derated']['move']:+.2f} ps ({estimate['ports_derated']['where']})")
                 if "stage_check" in estimate:
                     lines.append(f"    derate seen on the largest stage: {estimate['stage_check']}")
                 lines.append("    drivers: " + ", ".join(f"{count} {state}" for state, count in summary["drivers"].items())

@@ -424,3 +424,158 @@ proc write_failing_paths {path limit} {
     puts $out "end\t$count"
     close $out
 }
+
+# The reference pin's clock arrival as the timer takes it for a port delay: a budget counts from the earliest
+# arrival where it bounds the fastest path (an input's -min, an output's -max) and from the latest otherwise.
+proc reference_arrival {pin clock side} {
+    sta::with_output_to_variable text { report_arrival -digits 6 $pin }
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*\((\S+) \^\) r (\S+):(\S+) f \S+:\S+\s*$} $line -> name early late] && $name eq $clock} {
+            lappend found [expr {$side eq "early" ? $early : $late}]
+        }
+    }
+    if {[llength $found] != 1 || ![finite [lindex $found 0]]} { return {} }
+    return [lindex $found 0]
+}
+
+# A port budget stands for a register outside the block, whose clock the crosstalk on this block's tree does not
+# move. Every port delay that counts from a reference pin is fixed at that pin's arrival before the clock derates
+# go on, so that the derates still act on the register inside the block and not on the budget. The timer gives an
+# output no path pessimism credit against a fixed number, so an output may lose up to the reference's own spread.
+proc fix_port_references {tag table written} {
+    write_sdc -digits 6 $written
+    set handle [open $written]
+    set delays {}
+    set plain {}
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^set_(input|output)_delay (\S+) (.*)$} $line -> direction value rest]} continue
+        if {![string match "*-reference_pin*" $rest]} {
+            # a budget against the clock's own edge stays, and is not moved by the tree
+            if {[regexp {\[get_ports \{([^\}]*)\}\]$} $rest -> ports]} { lappend plain {*}$ports }
+            continue
+        }
+        if {![string is double -strict $value]
+            || ![regexp {^(.*)-clock \[get_clocks \{([^\}]*)\}\](.*)-reference_pin \[get_pins \{([^\}]*)\}\] \[get_ports \{([^\}]*)\}\]$} \
+                $rest -> before clock between reference ports]} {
+            fail "$tag: port delay not resolved: $line"
+        }
+        set flags [concat $before $between]
+        set sides [lmap flag $flags { if {$flag in {-min -max}} { string range $flag 1 end } else continue }]
+        foreach flag $flags {
+            if {$flag ni {-min -max -rise -fall -add_delay}} { fail "$tag: port delay with $flag not resolved: $line" }
+        }
+        if {![llength $sides]} { set sides {min max} }
+        set edges [lmap flag $flags { if {$flag in {-rise -fall}} { set flag } else continue }]
+        set pins [get_pins -quiet $reference]
+        if {[llength $pins] != 1} { fail "$tag: reference pin $reference of $direction delay at $ports does not exist" }
+        foreach port $ports {
+            if {[get_ports -quiet $port] eq ""} { fail "$tag: port $port of a $direction delay does not exist" }
+            foreach side $sides {
+                lappend delays [list $direction $port $side $edges $clock $reference $value]
+            }
+        }
+    }
+    close $handle
+    foreach delay $delays {
+        if {[lindex $delay 1] in $plain} { fail "$tag: port [lindex $delay 1] has budgets with and without a reference pin" }
+    }
+
+    # the arrivals and port slacks as the constraints give them, before any change
+    set resolved {}
+    set slacks {}
+    set references {}
+    foreach delay $delays {
+        lassign $delay direction port side edges clock reference value
+        set fastest [expr {($direction eq "input") == ($side eq "min")}]
+        set key [list $reference $clock [expr {$fastest ? "early" : "late"}]]
+        if {![dict exists $references $key]} {
+            set arrival [reference_arrival [get_pins $reference] $clock [lindex $key 2]]
+            if {$arrival eq ""} { fail "$tag: reference pin $reference has no single rising arrival of $clock" }
+            dict set references $key $arrival
+        }
+        set clock_object [get_clocks -quiet $clock]
+        if {$clock_object eq ""} { fail "$tag: clock $clock of the budget at $port does not exist" }
+        set arrival [expr {[dict get $references $key] - [sta::time_sta_ui [lindex [$clock_object waveform] 0]]}]
+        # an input arrives later and an output is required earlier by the reference's latency
+        set fixed [expr {$direction eq "input" ? $value + $arrival : $value - $arrival}]
+        lappend resolved [list {*}$delay $arrival $fixed]
+        if {![dict exists $slacks $port]} {
+            set object [get_ports $port]
+            dict set slacks $port [list [get_property $object slack_max] [get_property $object slack_min]]
+        }
+    }
+
+    # each port's budgets again, as numbers against the clock's own edge
+    set cleared {}
+    foreach delay $resolved {
+        lassign $delay direction port side edges clock reference value arrival fixed
+        if {[lsearch -exact $cleared [list $port $clock]] < 0} {
+            unset_${direction}_delay -clock [get_clocks $clock] [get_ports $port]
+            lappend cleared [list $port $clock]
+        }
+        set_${direction}_delay $fixed -clock [get_clocks $clock] -$side {*}$edges -add_delay -source_latency_included \
+            [get_ports $port]
+    }
+    write_sdc -digits 6 $written
+    set handle [open $written]
+    set left 0
+    set count 0
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^set_(input|output)_delay } $line]} continue
+        if {[string match "*-reference_pin*" $line]} { incr left }
+        if {[string match "*-source_latency_included*" $line]} { incr count }
+    }
+    close $handle
+    if {$left || $count != [llength $resolved]} {
+        fail "$tag: $left port delays still against a reference pin and $count of [llength $resolved] fixed after the change"
+    }
+
+    # an input must time exactly as before, and an output lose no more than its reference's spread
+    set out [open $table w]
+    puts $out "direction\tport\tside\tclock\treference\tbudget_ps\treference_ps\tfixed_ps\tsetup_before_ps\tsetup_after_ps\thold_before_ps\thold_after_ps"
+    set worst_loss {0.0 none}
+    set inputs 0
+    set outputs 0
+    foreach delay $resolved {
+        lassign $delay direction port side edges clock reference value arrival fixed
+        set object [get_ports $port]
+        set before [dict get $slacks $port]
+        set after [list [get_property $object slack_max] [get_property $object slack_min]]
+        set spread [expr {[dict get $references [list $reference $clock late]] - [dict get $references [list $reference $clock early]]}]
+        foreach old $before new $after check {setup hold} {
+            if {![finite $old] && ![finite $new]} continue
+            if {![finite $old] || ![finite $new]} { fail "$tag: $direction $port $check slack $old before, $new with the budget fixed" }
+            set loss [expr {$old - $new}]
+            if {$direction eq "input" && abs($loss) > 0.01} {
+                fail "$tag: input $port $check slack [format %.2f $old] ps before, [format %.2f $new] ps with the budget fixed"
+            }
+            if {$direction eq "output" && ($loss < -0.01 || $loss > $spread + 0.01)} {
+                fail "$tag: output $port $check slack [format %.2f $old] ps before, [format %.2f $new] ps with the budget fixed"
+            }
+            if {$loss > [lindex $worst_loss 0]} { set worst_loss [list $loss "$port $check"] }
+        }
+        puts $out [format "%s\t%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f" $direction $port $side $clock \
+            $reference $value $arrival $fixed {*}[concat {*}[lmap old $before new $after { list $old $new }]]]
+        incr ${direction}s
+    }
+    close $out
+    if {![llength $resolved]} { fail "$tag: no port delay against a reference pin" }
+    set ::port_references $references
+    puts [format "port references %s: %d input and %d output delays against %d reference pins fixed at their arrivals before the clock derates; inputs time as before, outputs lose at most %.2f ps (%s)" \
+        $tag $inputs $outputs [llength [lsort -unique [lmap key [dict keys $references] { lindex $key 0 }]]] {*}$worst_loss]
+}
+
+# the reference arrivals that the budgets no longer follow, as the derated tree now puts them
+proc report_port_references {tag} {
+    set widest {0.0 none}
+    dict for {key arrival} $::port_references {
+        lassign $key reference clock side
+        set derated [reference_arrival [get_pins $reference] $clock $side]
+        if {$derated eq ""} { fail "$tag: reference pin $reference has no arrival of $clock with the clock derates" }
+        if {abs($derated - $arrival) > abs([lindex $widest 0])} {
+            set widest [list [expr {$derated - $arrival}] "$side arrival of $reference, [format %.2f $arrival] ps fixed"]
+        }
+    }
+    puts [format "port references %s with the clock derates: references would move by up to %+.2f ps (%s)" $tag {*}$widest]
+}
