@@ -327,7 +327,7 @@ STAGES = re.compile(r"^clock stages (\w+) (\w+): late ([\d.]+) at (\S+) \(net (\
                     r"late ([\d.]+) / ([\d.]+), early ([\d.]+) / ([\d.]+)$")
 STAGE_CHECK = re.compile(r"^clock stage check (\w+) (\w+): (.*)$")
 END = re.compile(r"^END (\w+): (\w+) (\w+)$")
-PORTS = re.compile(r"^port references (\w+) (\w+): (\d+) input and (\d+) output delays against (\d+) reference pins "
+PORTS = re.compile(r"^port references (\w+) (\w+): (\d+) input and (\d+) output delays against (\d+) reference pins? "
                    r"fixed at their arrivals before the clock derates; inputs time as before, outputs lose at most "
                    r"([\d.]+) ps \((.*)\)$")
 PORTS_DERATED = re.compile(r"^port references (\w+) (\w+) with the clock derates: references would move by up to "
@@ -490,7 +490,7 @@ def report(options):
                 ports = estimate["ports"]
                 lines.append(f"    port budgets fixed at their reference arrivals before the clock derates: "
                              f"{ports['inputs']} input and {ports['outputs']} output delays against {ports['pins']} "
-                             f"reference pins; outputs lose at most {ports['loss']:.2f} ps of path pessimism credit "
+                             f"reference pin{'' if ports['pins'] == 1 else 's'}; outputs lose at most {ports['loss']:.2f} ps of path pessimism credit "
                              f"({ports['where']}); with the derates the references would move by up to "
                              f"{estimate['ports_derated']['move']:+.2f} ps ({estimate['ports_derated']['where']})")
                 if "stage_check" in estimate:

@@ -469,6 +469,7 @@ proc fix_port_references {tag table written} {
         set edges [lmap flag $flags { if {$flag in {-rise -fall}} { set flag } else continue }]
         set pins [get_pins -quiet $reference]
         if {[llength $pins] != 1} { fail "$tag: reference pin $reference of $direction delay at $ports does not exist" }
+        if {![sta::is_clock $pins]} { fail "$tag: reference pin $reference of $direction delay at $ports is not on a clock network" }
         foreach port $ports {
             if {[get_ports -quiet $port] eq ""} { fail "$tag: port $port of a $direction delay does not exist" }
             foreach side $sides {
@@ -562,8 +563,9 @@ proc fix_port_references {tag table written} {
     close $out
     if {![llength $resolved]} { fail "$tag: no port delay against a reference pin" }
     set ::port_references $references
-    puts [format "port references %s: %d input and %d output delays against %d reference pins fixed at their arrivals before the clock derates; inputs time as before, outputs lose at most %.2f ps (%s)" \
-        $tag $inputs $outputs [llength [lsort -unique [lmap key [dict keys $references] { lindex $key 0 }]]] {*}$worst_loss]
+    set pins [llength [lsort -unique [lmap key [dict keys $references] { lindex $key 0 }]]]
+    puts [format "port references %s: %d input and %d output delays against %d reference %s fixed at their arrivals before the clock derates; inputs time as before, outputs lose at most %.2f ps (%s)" \
+        $tag $inputs $outputs $pins [expr {$pins == 1 ? "pin" : "pins"}] {*}$worst_loss]
 }
 
 # the reference arrivals that the budgets no longer follow, as the derated tree now puts them
