@@ -24,10 +24,14 @@ CHECK_FLAT_JOBS=2 CHECK_THREADS=3`` at commit 402b9f1, with one clock factor
 per level. The same target at commit b79ee7c, whose scripts differ only in
 comments and in the closing line of the bound, wrote the identical report,
 and the runs by hand on run 1's results were made at that commit. Run 4 is
-the same command at commit f8570b9, with the clock derates per stage, and
-is the estimate as it now stands. Its report is identical to that of the
-first run with per-stage derates at commit e842274, whose scripts differ only
-in the header of the endpoint table.
+the same command at commit f8570b9, with the clock derates per stage. Its
+report is identical to that of the first run with per-stage derates at commit
+e842274, whose scripts differ only in the header of the endpoint table. Run 7
+is the same command at commit 48573ee, with the port budgets fixed at their
+reference pins' arrivals (section *Port budgets*), and is the estimate as it
+now stands. A first run at commit fefc2ab, whose scripts differ only in the
+wording of the port line and in a guard that no budget of this layout meets,
+wrote the same figures.
 
 Method
 ------
@@ -129,7 +133,10 @@ every ``make check-crosstalk`` for ``func`` at the slow corner::
    PASS crosstalk_unity: setup func slow: rewrite with every factor 1 WNS 4.4 ps, TNS 0.0 ps; plain flat file WNS 4.4 ps, TNS 0.0 ps
    PASS crosstalk_unity: hold func slow: rewrite with every factor 1 WNS 26.2 ps, TNS 0.0 ps; plain flat file WNS 26.2 ps, TNS 0.0 ps
 
-Run 4 wrote the same two lines.
+Runs 4 and 7 wrote the same two lines. The plain flat timing is not
+changed by the estimate's port step. Its ``func`` slow session, run by hand
+at commit 48573ee as ``check-flat-timing-tiles`` runs it, wrote a report
+identical byte for byte to that of the release 1.4 build.
 
 Couplings by category
 ---------------------
@@ -254,93 +261,207 @@ tile's ``clk`` net::
    clock stage check func slow: clkbuf_leaf_1_clk/Y (net clknet_leaf_1_clk) late 1.0873, rising wire to
    g_tile[0].u_tile/clkbuf_0_clk/A 12.50 ps, expected 12.50 ps, cell from clkbuf_leaf_1_clk/A 30.02 ps, expected 30.01 ps
 
+Port budgets
+------------
+
+The port budgets of both levels count from a reference pin. The row's
+constraints and the tile's take the register whose clock arrives nearest the
+mean of the level's register clock arrivals (``at_mean_arrival`` of the
+sign-off helper) and set every input and output delay against its clock pin.
+For the row the port constraints of its own timing name one pin per clock
+and corner (``g_tile[2].u_ctx_slice.ctx_data[21]`` for ``clk`` and
+``u_axi.gen_ptr[153]`` for ``clk_axi`` in ``func`` at the slow corner). The
+tile, timed alone, resolves its constraints in the session and takes one pin
+for every port (``g_bank[5].u_bank.read_in_range`` at the slow corner,
+``g_bank[6].u_bank.read_row[0]`` at the fast). A budget stands for a
+register outside the block that is clocked with the block's registers, not
+for a wire of the block. Up to run 4 the clock derates moved the reference
+pin with the rest of the tree, and the timer gives an input no common path
+credit between its reference pin and the capturing register, so the
+crosstalk on the shared trunk counted against the budget on both sides.
+
+Each estimate session therefore fixes the budgets before the clock derates
+go on. It writes its constraints as read (``*_estimate.ports.sdc``), reads
+each reference pin's arrival of the budget's clock edge as the session times
+it, with the constraints' own 0.95 and 1.05 derates, and sets each delay
+again against the clock's own edge as a number, with
+``-source_latency_included``. The arrival is the one that the timer takes
+for that budget: the early one for an input's minimum and an output's
+maximum delay, and the late one for an input's maximum and an output's
+minimum. The derates then act on the capturing or launching register inside
+the block and no longer on the budget. Plain flat timing and sign-off keep
+the reference pins.
+
+Before the derates, every input port must time exactly as before (setup and
+hold slack at the port within 0.01 ps), and the constraints written again
+after the change must hold no reference pin and exactly the fixed delays.
+Outputs do change. The timer gives an output the common path credit between
+its launching register and the reference pin, and a register outside the
+block shares none of the block's tree, so the fixed budget drops that credit.
+The session checks that no output gains and that none loses more than the
+spread of its reference arrival (late minus early). The fixed values, with
+the port slacks before and after, are listed in ``*_estimate.ports.tsv``. In
+run 7 at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Delays fixed (input / output)
+     - Largest output loss before the derates
+     - Largest move of a reference under the derates
+   * - row ``func``
+     - 1,880 / 1,844
+     - 58.0 ps (``drain_data[39]``, setup)
+     - +20.7 ps (late arrival of ``ctx_data[21]``, 501.8 ps)
+   * - row ``shift``
+     - 1,880 / 1,844
+     - 58.0 ps (``drain_data[38]``, setup)
+     - +20.3 ps
+   * - tile, both modes
+     - 404 / 270
+     - 19.6 ps (``ctx_shadow_free[0]``, setup)
+     - +11.3 ps (late arrival, 216.9 ps)
+
+At the fast corner the largest output loss is 30.7 ps at the row and 18.1 ps
+at the tile.
+
+The worst hold path of run 4 and two outputs, as the timer reports them in
+``func`` at the slow corner. The run 4 column comes from a session by hand
+with the session script of commit 8c415b3 on run 7's files, which repeated
+run 4's figures (-143.3 ps setup, -32.9 ps hold), and the run 7 column from
+the same session with the script of commit 48573ee (files in
+``build/checks/crosstalk_dev/ports3/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Run 4
+     - Run 7
+   * - ``scan_in[201]`` into tile 2's ``return_read_pointer[1]``, hold
+     - reference early 415.0 ps, capture late 526.2 ps, slack -32.9 ps
+     - budget fixed at 434.5 ps, capture late 526.2 ps, slack -13.4 ps
+   * - tile 7's ``u_return.pointer`` to ``col_load_data[505]``, setup
+     - launch 538.5 ps, reference early 415.0 ps (1,358.0 ps at the next
+       edge) with 29.0 ps of path pessimism credit, slack -87.1 ps
+     - launch 538.5 ps, budget fixed at 434.5 ps, no credit, slack
+       -96.6 ps
+   * - ``u_axi.axi_rvalid`` to ``axi_rvalid``, setup
+     - launch 504.1 ps, reference early 412.8 ps with 75.6 ps of credit,
+       slack -47.2 ps
+     - launch 504.1 ps, budget fixed at 425.8 ps, no credit, slack
+       -109.9 ps
+
+Under the derates the reference pins of these budgets arrive at 415.0 ps
+early (``ctx_data[21]``) and 412.8 ps (``gen_ptr[153]``), against 434.5 ps
+and 425.8 ps before them. The scan input gains the 19.5 ps by which the
+derates had pulled its reference early. The outputs gain the same on their
+reference and lose the credit, which was 54.6 ps before the derates on
+``axi_rvalid`` (-42.9 ps to -96.3 ps) and 15.4 ps on ``col_load_data[505]``
+(-54.6 ps to -70.0 ps).
+
 Results on release 1.4
 ----------------------
 
-The estimate fails with the stage derates as it did with one factor per
-level, on the descriptor bus and on hold. Run 4::
+With the budgets fixed the estimate still fails, on the descriptor bus, on
+the row's outputs and on short hold paths from the row's inputs. Run 7::
 
-   FAIL crosstalk: row setup func slow: WNS -143.3 ps, TNS -50508.1 ps, worst u_sequencer.bus_data[48]$_DFFE_PP_/QN to g_tile[0].u_ctx_slice.ctx_data[48]$_DFF_P_/D
-   FAIL crosstalk: row hold func slow: WNS -32.9 ps, TNS -85.4 ps, worst scan_in[201] to g_tile[2].u_stream_slice.return_read_pointer[1]$_SDFF_PP0_/SI
-   FAIL crosstalk: row hold func fast: WNS -37.3 ps, TNS -9201.4 ps, worst col_store_data[55] to g_tile[0].u_tile/g_gen[3].u_agen.issue_wdata[7]$_DFFE_PP_/D
-   FAIL crosstalk: tile setup func slow: WNS -7.9 ps, TNS -610.2 ps, worst stall_in to g_bank[1].u_bank.g_row[3].u_gate.u_icg/ENA
-   FAIL crosstalk: tile hold func slow: WNS -8.8 ps, TNS -30.3 ps, worst fp_wdata[4] to u_fill.u_fifo.entries[107]$_DFFE_PP_/D
+   FAIL crosstalk: row setup func slow: WNS -143.3 ps, TNS -36977.4 ps, worst u_sequencer.bus_data[48]$_DFFE_PP_/QN to g_tile[0].u_ctx_slice.ctx_data[48]$_DFF_P_/D
+   FAIL crosstalk: row hold func slow: WNS -13.4 ps, TNS -22.7 ps, worst scan_in[201] to g_tile[2].u_stream_slice.return_read_pointer[1]$_SDFF_PP0_/SI
+   FAIL crosstalk: row hold func fast: WNS -25.1 ps, TNS -3085.6 ps, worst col_store_data[55] to g_tile[0].u_tile/g_gen[3].u_agen.issue_wdata[7]$_DFFE_PP_/D
+   FAIL crosstalk: tile setup func slow: WNS -8.6 ps, TNS -8.6 ps, worst u_fill.fp_rdata[3]$_DFFE_PP_/QN to fp_rdata[3]
+   FAIL crosstalk: tile hold func fast: WNS -2.8 ps, TNS -5.8 ps, worst col_store_data[13] to g_gen[0].u_agen.issue_wdata[13]$_DFFE_PP_/D
 
-Each cell gives WNS / TNS in ps. The stage derates are run 4, one factor
-per level is run 1, the bound is the coupling bound's sessions of both runs
-(the same figures), and the last column comes from run 1's estimate sessions
-without clock derates, run by hand as described below.
+Run 7's cells give WNS / TNS in ps, the others WNS in ps as setup / hold.
+The budgets fixed are run 7, the stage derates run 4, one factor per level
+run 1, the bound is the coupling bound's sessions of these runs (the same
+figures), and the last column comes from run 1's estimate sessions without
+clock derates, run by hand as described below.
 
 .. list-table::
    :header-rows: 1
 
    * - Level, mode, corner
-     - Setup, stage derates
-     - Hold, stage derates
-     - Setup / hold, one factor per level
+     - Setup, budgets fixed
+     - Hold, budgets fixed
+     - Stage derates
+     - One factor per level
      - Setup x2 / hold x0, bound
-     - Setup / hold, without clock derates
+     - Without clock derates
    * - row ``func`` slow
-     - -143.3 / -50,508.1
-     - -32.9 / -85.4
+     - -143.3 / -36,977.4
+     - -13.4 / -22.7
+     - -143.3 / -32.9
      - -159.8 / -45.6
      - -134.0 / +7.5
      - -120.1 / +7.6
    * - row ``func`` fast
-     - +131.6 / 0.0
-     - -37.3 / -9,201.4
+     - +144.9 / 0.0
+     - -25.1 / -3,085.6
+     - +131.6 / -37.3
      - +125.6 / -39.3
      - +151.4 / -4.0
      - +156.9 / -6.1
    * - row ``shift`` slow
-     - +6,062.0 / 0.0
-     - -33.2 / -89.1
+     - +6,052.1 / 0.0
+     - -14.1 / -24.1
+     - +6,062.0 / -33.2
      - +6,041.4 / -46.3
      - +6,080.3 / +7.2
      - +6,081.0 / +6.9
    * - row ``shift`` fast
-     - +6,516.1 / 0.0
-     - -38.0 / -9,607.0
+     - +6,526.1 / 0.0
+     - -26.3 / -3,541.3
+     - +6,516.1 / -38.0
      - +6,505.3 / -40.4
      - +6,530.2 / -4.6
      - +6,536.5 / -7.4
    * - tile ``func`` slow
-     - -7.9 / -610.2
-     - -8.8 / -30.3
+     - -8.6 / -8.6
+     - +1.9 / 0.0
+     - -7.9 / -8.8
      - -11.4 / -14.0
      - +8.7 / +16.9
      - +14.4 / +13.8
    * - tile ``func`` fast
-     - +210.4 / 0.0
-     - -9.1 / -167.9
+     - +216.7 / 0.0
+     - -2.8 / -5.8
+     - +210.4 / -9.1
      - +209.4 / -11.0
      - +222.7 / +3.8
      - +222.9 / +3.9
    * - tile ``shift`` slow
-     - +6,399.1 / 0.0
-     - -8.8 / -30.3
+     - +6,410.4 / 0.0
+     - +1.9 / 0.0
+     - +6,399.1 / -8.8
      - +6,397.7 / -14.0
      - +6,409.1 / +16.9
      - +6,416.2 / +13.8
    * - tile ``shift`` fast
-     - +6,647.4 / 0.0
-     - -9.1 / -168.0
+     - +6,653.7 / 0.0
+     - -2.8 / -5.8
+     - +6,647.4 / -9.1
      - +6,646.4 / -11.0
      - +6,659.7 / +3.8
      - +6,659.9 / +3.9
 
-Run 1's TNS was -91,255.3 ps for the row's setup in ``func`` at the slow
-corner and -385.1 ps for its hold. The column without clock derates comes
-from the same estimate sessions with ``CLOCK_LATE`` and ``CLOCK_EARLY`` left
-out, run once by hand with the session script of commit b79ee7c on the
-SPEFs that the target wrote at that commit (``CHECK_NAME=no_clock_derate``,
-reports in ``build/checks/crosstalk_diag/``). The data nets' rewrite has not
-changed since, so it still separates the two parts of the estimate.
+Run 4's TNS was -50,508.1 ps for the row's setup in ``func`` at the slow
+corner, -85.4 ps for its hold there and -9,201.4 ps at the fast corner, and
+-610.2 ps for the tile's setup. Run 1's was -91,255.3 ps for the row's setup
+in ``func`` at the slow corner and -385.1 ps for its hold. The column without
+clock derates comes from the same estimate sessions with ``CLOCK_LATE`` and
+``CLOCK_EARLY`` left out, run once by hand with the session script of commit
+b79ee7c on the SPEFs that the target wrote at that commit
+(``CHECK_NAME=no_clock_derate``, reports in ``build/checks/crosstalk_diag/``).
+Those sessions kept the reference pins. The data nets' rewrite has not
+changed since, so the column still separates the two parts of the estimate
+for register paths.
 
 On the data nets alone the descriptor bus from ``bus_data[16]`` to tile 0's
 context slice reads -120.1 ps. With one factor per level the clock took a
 further 39.7 ps off it (-159.8 ps), and with the stage derates 23.1 ps
-(-143.2 ps, now second to bit 48 at -143.3 ps). On bit 48's path in run 4
+(-143.2 ps, second to bit 48 at -143.3 ps in runs 4 and 7). On bit 48's path
 the launch clock arrives at 514.7 ps, the capture clock at 415.0 ps, and
 path pessimism removal gives back 29.0 ps. On bit 16 with one factor these
 were 518.4 ps, 407.4 ps and 28.1 ps, and without clock derates 492.0 ps,
@@ -350,21 +471,30 @@ leaves that make most of the 5,559 stages. The 13 buffers from the port to
 the leaf that clocks tile 2's slices carry late factors of 1.008 to 1.065
 (mean 1.040) and early factors of 0.93 to 0.99.
 
-Hold improves by 12.7 ps at the row and by 5.2 ps at the tile, and still
-fails by far more than the bound. The worst row path, ``scan_in[201]`` into
-tile 2, counts from the reference pin ``g_tile[2].u_ctx_slice.ctx_data[21]``,
-whose early clock arrives at 415.0 ps, against the capturing flop's late
-clock at 526.2 ps (run 1: 408.4 and 532.3 ps). Both clocks share the trunk
-down to ``clkbuf_leaf_21_clk``, reached at 372.3 ps early and 468.2 ps late,
-and the timer gives no credit between a port's reference pin and the
-capturing flop, so all of that spread counts against the budget. Every failing
-hold endpoint in run 4's endpoint table starts at an input port, in both
-levels and all sessions (up to 200 listed per session), and so do the 200
-worst failing setup endpoints of the tile (``stall_in`` first).
-The tile's largest stage is its clock port's own net (1.1832), which every
-capture clock of the tile passes and no launch from a port does. The row's
-setup failures are register paths (164 of the first 200 in ``func`` at the
-slow corner), on the descriptor bus first.
+In run 4 every failing hold endpoint started at an input port, and the
+clock derates moved the budget's reference pin. For ``scan_in[201]`` the
+reference and the capturing flop share the trunk down to
+``clkbuf_leaf_21_clk``, reached at 372.3 ps early and 468.2 ps late, and all
+of that spread counted against the budget. With the budgets fixed the row's
+hold improves by 19.5 ps at the slow corner and by 12.2 ps at the fast, and
+the tile's hold passes at the slow corner and fails by 2.8 ps at the fast.
+Every failing hold endpoint still starts at an input port: at the slow
+corner the scan inputs into tiles 1 and 2, at the fast corner the store
+lanes (186 of the 200 listed, into tiles 0 to 2 and 5 to 7) and a few scan
+inputs, and in the tile the store lanes and one fill input. What is left is the capture clock's own
+crosstalk late against a budget that no longer moves, together with the data
+nets. The 200 setup failures of the tile from ``stall_in`` are gone.
+
+Setup on register paths does not change. The outputs get worse, because
+they lose the credit against the reference pin (section *Port budgets*). Of
+the first 200 failing setup endpoints of the row in ``func`` at the slow
+corner, 114 are register paths (118 in run 4), 86 end at an output (46) and
+none starts at an input (36). The worst output is ``axi_rvalid`` at
+-109.9 ps (-47.2 ps in run 4), then ``axi_rdata[31]`` and
+``col_load_data[505]``. The tile's setup fails on one output,
+``fp_rdata[3]``, at -8.6 ps, of which 12.1 ps is the credit lost before the
+derates (+15.4 ps to +3.3 ps). The classes of the failing endpoints are
+sorted again in the record *Crosstalk cause report*.
 
 Bad inputs
 ----------
