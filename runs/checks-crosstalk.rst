@@ -505,7 +505,14 @@ sessions were started by hand with the target's settings on run 4's files,
 except for the one stage file named, into a copy of the target's small
 result files (logs, exit codes, summaries, path tables, driver maps), which
 was then judged with ``make crosstalk-report
-CROSSTALK_DIR=build/checks/crosstalk_bad``. Each failed:
+CROSSTALK_DIR=build/checks/crosstalk_bad``. Runs 8 to 12 were made once at
+commit 48573ee. Runs 8 to 10 are the tile's ``func`` slow estimate session
+started by hand with the target's settings on run 7's files and a bad
+constraint file as ``TILE_SDC`` (files in
+``build/checks/crosstalk_bad/ports/``). The same session on the unchanged
+written file repeats run 7's figures (-8.6 ps setup, +1.9 ps hold). A
+reference pin that does not exist never reaches the port step, because
+reading the constraints already fails on it. Each failed:
 
 .. list-table::
    :header-rows: 1
@@ -539,15 +546,42 @@ CROSSTALK_DIR=build/checks/crosstalk_bad``. Each failed:
        clkbuf_leaf_21_clk/Y has no measured stage with the couplings doubled
        or dropped``, session exit 1, then ``FAIL crosstalk: row shift slow``
        in the report, exit 2
+   * - Run 8: the tile's ``func`` constraints as its slow session writes
+       them, with the reference pin of ``fp_wdata[4]``'s minimum delay
+       renamed to ``read_in_rangeX``, a pin that does not exist
+     - ``[ERROR STA-0130] set_input_delay: -reference_pin names nothing``,
+       then ``FAIL crosstalk_estimate: func slow: read_sdc: ...``, session
+       exit 1 before the port step
+   * - Run 9: the same file with that reference pin moved to the register's
+       ``D`` pin, which is no clock pin
+     - ``FAIL crosstalk_estimate: func slow: reference pin
+       g_bank[5].u_bank.read_in_range$_DFFE_PP_/D of input delay at
+       fp_wdata[4] is not on a clock network``, session exit 1
+   * - Run 10: the same file with ``-clock_fall`` on that delay
+     - ``FAIL crosstalk_estimate: func slow: port delay with -clock_fall not
+       resolved: set_input_delay 0.000000 -clock [get_clocks {clk}]
+       -clock_fall -rise -min ...``, session exit 1
+   * - Run 11: run 7's small result files with run 9's log and exit code as
+       the tile's ``func`` slow estimate, judged with ``make
+       crosstalk-report CROSSTALK_DIR=build/checks/crosstalk_bad/ports_judge``
+     - ``FAIL crosstalk: tile func slow: ... unparsed result line: FAIL
+       crosstalk_estimate: func slow: reference pin ... is not on a clock
+       network``, exit 2
+   * - Run 12: the same copy with run 4's log of that session, which has no
+       port lines
+     - ``FAIL crosstalk: tile func slow: ... no ports, ports_derated line``,
+       exit 2
 
 Run time
 --------
 
-Run 4 took 3 min 40 s of wall time, and the first run with stage derates at
+Run 7 took 3 min 33 s of wall time, as did the first run at commit
+fefc2ab. Run 4 took 3 min 40 s, and the first run with stage derates at
 commit e842274 3 min 28 s, with two sessions or rewrites at a time and 3
-threads a session. Writing the stage files and applying about 5,600 stage
-derates adds a few seconds to each row session. A row estimate session
-timed alone at that commit took 11.5 s. Run 1 took 3 min 12 s. In the run at commit b79ee7c (3 min 20 s) the steps
+threads a session. The port step writes the constraints twice and times the
+ports once more before the derates. A row estimate session timed alone took
+15.9 s at commit fefc2ab, against 11.5 s without the step. Writing the stage files and applying about 5,600 stage
+derates adds a few seconds to each row session. Run 1 took 3 min 12 s. In the run at commit b79ee7c (3 min 20 s) the steps
 took 80 s for the coupling bound's target (port
 constraints, band report, capacitance classes and its eight sessions), 8 s
 for the tile's doubled and uncoupled sessions, 62 s for the eight rewrites,
@@ -569,10 +603,19 @@ Not covered
   slews, so the clock slews at the registers stay those of the 1x tree.
 - The self-check of the derates reads one stage per session, the one with
   the largest late factor, and its rising edge only.
-- The clock derates act on input and output port paths without any common
-  path credit against the budget's reference pin, which is why the hold
-  checks fail far beyond the bound, with stage derates as with one factor. Whether the budget should count from a
-  reference pin derated in the same way is open.
+- A port budget is a number fixed at its reference pin's arrival before the
+  derates. The register outside the block sees no crosstalk of its own, nor
+  that of the wires between the blocks. At the row that is the wiring of the
+  chip, at the tile the row's.
+- A fixed output budget has no common path credit against its launching
+  register. That takes up to 58.0 ps off the row's outputs before any
+  crosstalk (``axi_rvalid`` -47.2 ps in run 4, -109.9 ps in run 7), and
+  sign-off, which keeps the reference pins, gives the credit. Whether an
+  output should keep part of that credit, as far as the register outside
+  shares the clock's path, is open.
+- The port step resolves only budgets against the rising edge of a clock
+  with one reference pin each, and fails on any other form (``-clock_fall``,
+  a latency option, a port with budgets with and without a reference pin).
 - A window is one interval per clock from the earliest to the latest edge,
   rising and falling together, so a net that switches only late in the
   cycle on one edge still covers the whole span.
