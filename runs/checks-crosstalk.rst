@@ -117,8 +117,8 @@ reported beside the stage derates, and is not applied.
 The target fails on a missing session result, window file, sink file, stage
 file, rewrite or path file, on any line of these that it cannot parse, on a
 session that crashes or exceeds ``CHECK_FLAT_TIMEOUT``, on an estimate
-session without its clock stage, level factor or derate check line, and on
-a setup or hold WNS below zero. It writes ``build/checks/crosstalk/crosstalk.rpt`` and
+session without its clock stage, level factor, derate check or two port
+lines, and on a setup or hold WNS below zero. It writes ``build/checks/crosstalk/crosstalk.rpt`` and
 ``failing_endpoints.tsv``, which lists up to the 200 worst failing endpoints
 of each check and session with the nets along the worst path to each, in
 order, under their names in the SPEF and the netlist.
