@@ -5,6 +5,7 @@ cut's ratio of nets to tracks is above its limit, and on anything it cannot read
 
 import argparse
 import bisect
+import math
 import re
 import sys
 
@@ -13,7 +14,7 @@ LEF_HEADERS = {"MACRO", "PIN", "PORT", "OBS", "END", "LAYER", "VIA", "VIARULE", 
                "PROPERTYDEFINITIONS", "SPACING", "NONDEFAULTRULE", "BEGINEXT"}
 LEF_SKIPPED_BLOCKS = {"VIARULE", "SITE", "UNITS", "PROPERTYDEFINITIONS", "SPACING", "NONDEFAULTRULE", "BEGINEXT"}
 DEF_SKIPPED = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "HISTORY", "GCELLGRID"}
-DEF_SKIPPED_SECTIONS = {"PROPERTYDEFINITIONS", "NONDEFAULTRULES", "REGIONS", "GROUPS", "STYLES", "FILLS", "SLOTS"}
+DEF_SKIPPED_SECTIONS = {"PROPERTYDEFINITIONS", "REGIONS", "GROUPS", "STYLES", "FILLS", "SLOTS"}
 
 # pins on the tiles' south edge lie this far above the strip's top at most, and count as the strip's own
 EDGE_PINS = 0.5
@@ -447,7 +448,7 @@ def read_def(path, library, layers, wire_layers=None):
     """Sections of a DEF that the reports read. With wire_layers, also the routed wires of signal nets on those
     layers, under design["wires"]."""
     design = {"units": None, "die": None, "rows": [], "tracks": {}, "components": {}, "pins": {},
-              "nets": [], "special": [], "blockages": [], "wires": {}}
+              "nets": [], "special": [], "blockages": [], "wires": {}, "rules": {}, "net_rules": {}}
     vias = {}
     section = None
     for tokens in def_statements(path):
@@ -466,7 +467,7 @@ def read_def(path, library, layers, wire_layers=None):
                 continue
             if head in DEF_SKIPPED_SECTIONS:
                 section = head
-            elif head in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS", "BLOCKAGES"):
+            elif head in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "SPECIALNETS", "NETS", "BLOCKAGES"):
                 section = head
             elif head == "UNITS":
                 design["units"] = int(tokens[3])
@@ -503,6 +504,16 @@ def read_def(path, library, layers, wire_layers=None):
         where = f"{path}: {section} {name}"
         if section == "VIAS":
             vias[name] = via_shapes(tokens, where)
+        elif section == "NONDEFAULTRULES":
+            rule = {}
+            for index, token in enumerate(tokens):
+                if token != "+" or tokens[index + 1] != "LAYER":
+                    continue
+                values = dict(zip(tokens[index + 3:index + 9:2], tokens[index + 4:index + 10:2]))
+                if "WIDTH" not in values:
+                    raise ReadError(f"{where}: unparsed rule layer {' '.join(tokens[index:index + 8])}")
+                rule[tokens[index + 2]] = (int(values["WIDTH"]), int(values.get("SPACING", 0)))
+            design["rules"][name] = rule
         elif section == "COMPONENTS":
             place = None
             for index, token in enumerate(tokens):
@@ -555,6 +566,8 @@ def read_def(path, library, layers, wire_layers=None):
             for position in range(index, len(tokens) - 2):
                 if tokens[position] == "+" and tokens[position + 1] == "USE":
                     use = tokens[position + 2]
+                elif tokens[position] == "+" and tokens[position + 1] == "NONDEFAULTRULE":
+                    design["net_rules"][name] = tokens[position + 2]
             if index < len(tokens) and tokens[index] != "+":
                 raise ReadError(f"{where}: unparsed net: {' '.join(tokens[index:index + 8])}")
             design["nets"].append((name, use, connections))
@@ -727,8 +740,26 @@ def main():
                 dx, dy = width / 2, height / 2
             return um(place[0]) + dx, um(place[1]) + dy, clock
 
+        # A wire under a non-default rule keeps the next plain track free only at W/2 + S + w/2 from its centre,
+        # so a lone one takes (W + 2S + w - p) / p tracks of pitch p, rounded up: two at double spacing, three at
+        # double width and spacing. The worst of the strip's layers counts.
+        def rule_tracks(rule_name, net_name):
+            rule = design["rules"].get(rule_name)
+            if rule is None:
+                raise ReadError(f"net {net_name} names rule {rule_name}, which NONDEFAULTRULES does not hold")
+            counts = []
+            for layer in options.layers:
+                if layer not in rule:
+                    raise ReadError(f"rule {rule_name} has no layer {layer}")
+                width, spacing = (um(value) for value in rule[layer])
+                plain = library["layers"][layer]
+                pitch = plain["width"] + plain["spacing"]
+                counts.append(math.ceil(round((width + 2 * spacing + plain["width"] - pitch) / pitch, 6)))
+            return max(counts)
+
         counted = []
         clocks = []
+        ruled = []
         above = []
         single = 0
         supply = 0
@@ -738,7 +769,12 @@ def main():
                 supply += 1
                 continue
             positions = [pin_position(component, pin, name) for component, pin in connections]
-            if any(position[2] for position in positions) or use == "CLOCK":
+            clock = any(position[2] for position in positions) or use == "CLOCK"
+            if name in design["net_rules"] and len(positions) > 1:
+                tracks_taken = rule_tracks(design["net_rules"][name], name)
+                ruled.append((min(p[0] for p in positions), max(p[0] for p in positions),
+                              tracks_taken if clock else tracks_taken - 1))
+            if clock:
                 if len(positions) > 1:
                     clocks.append((name, min(p[0] for p in positions), max(p[0] for p in positions)))
                 continue
@@ -834,14 +870,15 @@ def main():
         macros = [name for name, _, box, _ in in_strip if box[0] < x < box[2]]
         free = {layer: free_tracks(x, layer, strip_bottom, strip_top) for layer in options.layers}
         band = sum(free_tracks(x, options.band_layer, *bands[name]) for name in under)
-        nets = crossing(x, bool(under))
+        rule_count = sum(extra for low, high, extra in ruled if low < x < high)
+        nets = crossing(x, bool(under)) + rule_count
         clock_count = sum(1 for _, low, high in clocks if low < x < high)
         above_count = bisect.bisect_left(above_starts, x) - bisect.bisect_right(above_ends, x)
         strip = sum(free.values())
         total = strip + band
         ratio = nets / total if total else (float("inf") if nets else 0.0)
         judged = bool(under or macros) and cuts[x] != "extra"
-        rows.append({"x": x, "nets": nets, "clock": clock_count, "free": free, "strip": strip, "band": band,
+        rows.append({"x": x, "nets": nets, "rules": rule_count, "clock": clock_count, "free": free, "strip": strip, "band": band,
                      "total": total, "ratio": ratio, "above": above_count, "under": under, "macros": macros,
                      "judged": judged})
 
@@ -868,15 +905,17 @@ def main():
          f"elsewhere ({reaching_up} of them also reach "
          f"above the strip), {len(above)} with every pin above the strip left out, {len(clocks)} clock nets listed "
          f"apart, {single} with one pin, {supply} supply nets")
+    emit(f"{len(ruled)} nets under non-default rules: their tracks beyond one a net, and every track of a clock net "
+         f"under one, count among the nets (column rules)")
     emit("cells are taken at the centre of their placement box, macro pins at the centre of their LEF shapes")
     emit()
-    emit(f"{'x (um)':>9} {'nets':>6} {'clock':>6} {'above':>6} " + " ".join(f"{layer:>5}" for layer in options.layers)
+    emit(f"{'x (um)':>9} {'nets':>6} {'rules':>6} {'clock':>6} {'above':>6} " + " ".join(f"{layer:>5}" for layer in options.layers)
          + f" {'strip':>6} {'band':>6} {'ratio':>6}  under a tile  judged")
     for row in rows:
         place = ", ".join(name for name in row["under"]) or "no"
         if row["macros"]:
             place += " (strip under " + ", ".join(row["macros"]) + ")"
-        emit(f"{row['x']:9.3f} {row['nets']:6d} {row['clock']:6d} {row['above']:6d} "
+        emit(f"{row['x']:9.3f} {row['nets']:6d} {row['rules']:6d} {row['clock']:6d} {row['above']:6d} "
              + " ".join(f"{row['free'][layer]:5d}" for layer in options.layers)
              + f" {row['strip']:6d} {row['band']:6d} {row['ratio']:6.2f}  "
              + f"{('yes ' + place) if row['under'] else place:<12}  " + ("yes" if row["judged"] else "no"))
