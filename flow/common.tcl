@@ -168,6 +168,37 @@ proc tile_clock_arrivals {} {
     return $arrivals
 }
 
+# clock tree latency of a hardened block at a given slew at its clock pin, from its timing model of this corner
+proc model_latency {lib_file slew} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set latency {}
+    foreach kind {min max} {
+        set start [string first "timing_type : ${kind}_clock_tree_path" $text]
+        if {$start < 0 || ![regexp {cell_rise\(([^)]*)\)\s*\{\s*values\("([^"]*)"\)} \
+                [string range $text $start [expr {$start + 1000}]] -> template numbers]} {
+            error "no ${kind}_clock_tree_path in $lib_file"
+        }
+        set values [split [string map {" " ""} $numbers] ,]
+        if {[llength $values] == 1} {
+            lappend latency [lindex $values 0]
+            continue
+        }
+        set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
+        regexp $pattern $text -> slews
+        set slews [split [string map {" " ""} $slews] ,]
+        set index 0
+        while {$index < [llength $slews] - 2 && $slew > [lindex $slews [expr {$index + 1}]]} {
+            incr index
+        }
+        lassign [lrange $slews $index $index+1] x0 x1
+        lassign [lrange $values $index $index+1] y0 y1
+        lappend latency [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+    return $latency
+}
+
 # the measured pessimism that a level's settings give its timing model of one corner: early_output PS,
 # input_hold PS and hold_pins REGEXP, as the model's comparison with flat timing found them
 proc model_guard {lib settings} {

@@ -50,37 +50,6 @@ proc rise_arrival {pin clock} {
     list $early $late
 }
 
-# clock tree latency of a hardened block at a given slew at its clock pin, from its timing model of this corner
-proc model_latency {lib_file slew} {
-    set channel [open $lib_file]
-    set text [read $channel]
-    close $channel
-    set latency {}
-    foreach kind {min max} {
-        set start [string first "timing_type : ${kind}_clock_tree_path" $text]
-        if {$start < 0 || ![regexp {cell_rise\(([^)]*)\)\s*\{\s*values\("([^"]*)"\)} \
-                [string range $text $start [expr {$start + 1000}]] -> template numbers]} {
-            error "no ${kind}_clock_tree_path in $lib_file"
-        }
-        set values [split [string map {" " ""} $numbers] ,]
-        if {[llength $values] == 1} {
-            lappend latency [lindex $values 0]
-            continue
-        }
-        set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
-        regexp $pattern $text -> slews
-        set slews [split [string map {" " ""} $slews] ,]
-        set index 0
-        while {$index < [llength $slews] - 2 && $slew > [lindex $slews [expr {$index + 1}]]} {
-            incr index
-        }
-        lassign [lrange $slews $index $index+1] x0 x1
-        lassign [lrange $values $index $index+1] y0 y1
-        lappend latency [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-    }
-    return $latency
-}
-
 set failures 0
 proc verdict {text pass} {
     global report failures
@@ -135,6 +104,60 @@ foreach clock [all_clocks] {
         [lindex $latest 2] [lindex $latest 0] $insertion_limit] [expr {[lindex $latest 2] <= $insertion_limit}]
     verdict [format "%s %s %s %s: skew %.1f ps over %d sinks, earliest %.1f ps at %s, limit %.1f" $design $mode $corner $name \
         $skew [llength $sinks] [lindex $earliest 1] [lindex $earliest 0] $skew_limit] [expr {$skew <= $skew_limit}]
+}
+
+# The row's skew limit is the tiles' own and a share for the tile clock pins, so at the slow corner the pins
+# must lie within that share of each other, and the strip's registers and the SRAM within the tiles' flop
+# arrivals, the pins' arrivals plus the model's latency, not widened.
+if {[info exists ::env(TILE_PIN_SKEW_LIMIT)] && $corner eq "slow"} {
+    set tile_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == mcol_tile" *] -filter "name == clk"]
+    set pins {}
+    set flops {}
+    foreach pin $tile_pins {
+        set arrival [rise_arrival $pin [get_clocks clk]]
+        if {![llength $arrival]} {
+            verdict "$design $mode $corner tile clock pins: no clock arrival at [get_full_name $pin]" 0
+            continue
+        }
+        lassign [lmap time $arrival { expr {$time - $port_arrival} }] early late
+        lassign [model_latency $tile_model [get_property $pin slew_max]] inner_min inner_max
+        lappend pins [list [get_full_name $pin] $early $late]
+        lappend flops [list [expr {$early + $inner_min}] [expr {$late + $inner_max}]]
+    }
+    if {[llength $pins] != 8} {
+        verdict "$design $mode $corner tile clock pins: [llength $pins] pins with an arrival, 8 expected" 0
+    } else {
+        set earliest [lindex [lsort -real -increasing -index 1 $pins] 0]
+        set latest [lindex [lsort -real -decreasing -index 2 $pins] 0]
+        set spread [expr {[lindex $latest 2] - [lindex $earliest 1]}]
+        verdict [format "%s %s %s tile clock pins: %.1f to %.1f ps, %.1f ps apart (%s to %s), limit %.1f" $design $mode $corner \
+            [lindex $earliest 1] [lindex $latest 2] $spread [lindex $earliest 0] [lindex $latest 0] $::env(TILE_PIN_SKEW_LIMIT)] \
+            [expr {$spread <= $::env(TILE_PIN_SKEW_LIMIT)}]
+
+        set low [tcl::mathfunc::min {*}[lmap flop $flops { lindex $flop 0 }]]
+        set high [tcl::mathfunc::max {*}[lmap flop $flops { lindex $flop 1 }]]
+        set strip {}
+        foreach pin [concat [all_registers -edge_triggered -clock_pins] \
+                [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*" *] -filter "name == clk"]] {
+            set cell [$pin instance]
+            if {[get_property $cell ref_name] eq "mcol_tile"} continue
+            if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+            set clocks [get_property $pin clocks]
+            set arrival [expr {[llength $clocks] ? [rise_arrival $pin [lindex $clocks 0]] : {}}]
+            if {![llength $arrival]} {
+                verdict "$design $mode $corner strip registers: no clock arrival at [get_full_name $pin]" 0
+                continue
+            }
+            lappend strip [list [get_full_name $pin] {*}[lmap time $arrival { expr {$time - $port_arrival} }]]
+        }
+        set first [lindex [lsort -real -increasing -index 1 $strip] 0]
+        set last [lindex [lsort -real -decreasing -index 2 $strip] 0]
+        set outside [llength [lsearch -all -inline -not [lmap sink $strip {
+            expr {[lindex $sink 1] >= $low && [lindex $sink 2] <= $high} }] 1]]
+        verdict [format "%s %s %s strip registers: %.1f to %.1f ps (%s, %s) within the tiles' flops at %.1f to %.1f ps, %d of %d outside" \
+            $design $mode $corner [lindex $first 1] [lindex $last 2] [lindex $first 0] [lindex $last 0] $low $high \
+            $outside [llength $strip]] [expr {$outside == 0}]
+    }
 }
 
 # slew at every pin of the clock network: the port, buffers, gates and clock pins of registers and macros
