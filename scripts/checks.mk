@@ -317,3 +317,4 @@ check-flat-timing-tiles-bound:
 -include scripts/model_check.mk
 -include scripts/crosstalk_cause.mk
 -include scripts/crosstalk.mk
+-include scripts/clock_probe.mk
