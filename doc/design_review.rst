@@ -10,7 +10,9 @@ which moves the SRAM from the west end to a gap at the centre of the row.
 R17 to R21 come from the review of the functional ECO of release 1.2
 (*Functional ECO of release 1.2*), and all concern its mechanics. R22 and
 R23 come from the review of the release 1.3 floorplan, which adds an M6 band
-along each tile's south edge for the row's wires.
+along each tile's south edge for the row's wires. R24 to R29 come from the
+review of the release 1.5 plan, which adds a crosstalk estimate and a
+pre-placed row clock distribution.
 Every finding below changed the plan or the specification as stated under
 Fix. R13
 changes the plan's rule that every clock gate is open while reset is
@@ -362,6 +364,38 @@ of the release). The power check's record shows the ``idle``,
        with the added capacitance per class and the coupling bound beside it
        (run records *Row nets over the tiles*, *Flat extraction of the row
        with the tiles' metal* and *Release 1.4*)
+   * - R24
+     - Double spacing on the 64 descriptor bus bits and the clock tree takes
+       the worst cut, under tile 3 west of the gap, from 498 nets on 683
+       strip and band tracks (0.73) to about 0.83, over the 0.80 at which a
+       floorplan is accepted, and the strip cannot grow without falling
+       below 54%.
+     - Serious
+     - Long row buses are closed first by repeater span and driver size,
+       and a double-spacing rule goes only on runs that still fail, as far
+       as the cut report stays at 0.80 or less. The pre-placed clock
+       distribution takes double spacing. The cut report counts the tracks
+       of every net under a non-default rule: a lone wire of width W and
+       spacing S leaves the next plain track free only at W/2 + S + w/2
+       from its centre, so it takes (W + 2S + w - p) / p tracks of pitch p,
+       two at double spacing; a clock net under a rule counts with all its
+       tracks.
+     - ``make row-cut-report`` with its column of rule tracks (run record
+       *Row clock distribution*), and the crosstalk estimate on the bus
+   * - R25
+     - With the strip's registers allowed 20 ps beyond the tiles' flops, the
+       pins' share of the row's skew is spent twice: pins at 250 to 270 ps
+       and tiles 70 ps wide put the tiles' flops at 480 to 570 ps, and a
+       stall register at 590 ps passes both checks and the 595 ps limit
+       while the row's skew is 110 ps.
+     - Serious
+     - The strip's registers and the SRAM's clock pin are held within the
+       tiles' flop arrivals as measured, the pins' arrivals plus the tile
+       model's clock latency, not widened; the row's 100 ps is the tiles'
+       80 ps and the pins' 20 ps.
+     - ``make clock-check``, lines *tile clock pins* and *strip registers*
+       at the slow corner in both modes (run record *Row clock
+       distribution*)
    * - R26
      - Clock nets grounded like data nets: a capture branch gets twice its
        coupling for setup and none for hold, so it arrives late for setup
@@ -405,3 +439,14 @@ of the release). The power check's record shows the ``idle``,
      - ``make check-crosstalk`` (run record *Crosstalk estimate*, section
        Method); windows are not recomputed until no pair changes, which
        that record lists as not covered
+   * - R29
+     - The centre tap is about 130 of the tree's 370 um from the port, near
+       85 ps at the plan's rate, below review R16's 190 ps, which would
+       bring back release 1.1's miss on the AXI clock gate's enable.
+     - Minor
+     - The AXI clock gate has a buffer of its own, beside the trunk's buffer
+       half way up the gap with the gate moved next to it, and is delayed
+       to 195 ps or more before its branches are balanced; the clock stage
+       then adds delay until the enable keeps the flow's 15 ps margin.
+     - ``make clock-check``, line *clk_axi_en* with the gate's arrival and
+       the enable's slack (run record *Row clock distribution*)
