@@ -42,6 +42,10 @@ if {[llength $port_clocks] < [llength [all_clocks]]} {
     }
 }
 
+if {[info exists clock_structure_buffer]} {
+    source $flow_dir/clock_structure.tcl
+}
+
 # The AXI clock gate is clocked about 300 ps ahead of the registers, because the builder balances a gated branch
 # below its gate, while the gate's enable comes from the north centre at the port budget after their mean
 # arrival. Delay buffers put ahead of its clock pin before the tree are balanced by the builder, which keeps
@@ -61,9 +65,10 @@ if {[info exists axi_gate_pattern]} {
 
 run_hook pre_cts
 set spacing [expr {$clock_buffer_distance eq "" ? {} : [list -distance_between_buffers $clock_buffer_distance]}]
+set tap_nets [expr {[info exists builder_nets] ? [list -no_tree_balance -clk_nets [lmap net $builder_nets { $net getName }]] : {}}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$spacing
+    -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$spacing {*}$tap_nets
 run_hook post_cts
 
 # port budgets move to the mean arrival of the built tree
@@ -119,17 +124,27 @@ foreach item $detached {
     $iterm connect [lindex $nearest 1]
     report_line $out_dir/cts.rpt "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[lindex $nearest 1] getName] with [lindex $nearest 2]"
 
-    # the macro's clock pin gets a buffer of its own, so that the leaf's slew and load stay as the tree built them
-    insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [sta::db_to_sta_pin $iterm] \
-        -buffer_name macro_clock_buffer -net_name macro_clock
+    # The macro's clock pin gets a buffer of its own, so that the leaf's slew and load stay as the tree built
+    # them. Below the pre-placed distribution it shares its neighbours' leaf instead, because the buffer would
+    # clock it a stage after them and outside the tiles' flop arrivals.
+    if {![info exists balance_roots]} {
+        insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [sta::db_to_sta_pin $iterm] \
+            -buffer_name macro_clock_buffer -net_name macro_clock
+    }
 }
 if {[llength $detached]} {
     repair_clock_nets
 }
 estimate_parasitics -placement
 
+if {[info exists balance_roots]} {
+    source $flow_dir/clock_balance.tcl
+}
+
 # margin for the AXI clock gate's enable, one delay buffer at a time
-if {[info exists axi_gate_pattern]} {
+proc axi_gate_margin {} {
+    global axi_gate_pattern gate_delay_steps gate_enable gate_delay_margin gate_delay_buffer gate_clock out_dir
+    if {![info exists axi_gate_pattern]} return
     for {set step 0} {$step <= $gate_delay_steps} {incr step} {
         set slack [get_property [find_timing_paths -to $gate_enable -path_delay max] slack]
         report_line $out_dir/cts.rpt [format "AXI clock gate enable slack %.1f ps with %d delay buffers after the tree" $slack $step]
@@ -140,12 +155,24 @@ if {[info exists axi_gate_pattern]} {
     }
 }
 
+# Below the pre-placed distribution the gate's margin is taken once the setup repair has shortened the
+# enable's path, and the gate's branches are balanced after it, since each delay buffer moves them too.
+set structure [info exists balance_roots]
+if {!$structure} {
+    axi_gate_margin
+}
+
 if {[info exists keep_scan_enable_tree] && $keep_scan_enable_tree} {
     report_line $out_dir/cts.rpt "kept [keep_scan_enable_tree scan_en] cells of the scan enable tree"
 }
 run_hook pre_repair
 repair_design -max_utilization $max_utilization
 repair_timing -setup {*}$setup_margin_option -max_utilization $max_utilization
+if {$structure} {
+    axi_gate_margin
+    balance_branch axi
+    save_roots $out_dir/clock_roots.txt
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement

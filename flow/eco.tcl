@@ -148,7 +148,69 @@ proc eco_figures {label} {
     return $figures
 }
 
+# Clock loads that see more slew than the target on the extracted wires get a buffer of their own, halfway
+# between their driver and their centre, so that each half of the long wire has a driver.
+proc find_slow_clock_loads {} {
+    global clock_slew_target
+    set slow_clock_loads [dict create]
+    if {![info exists clock_slew_target]} {
+        return $slow_clock_loads
+    }
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin] || [get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $clock_slew_target} continue
+        set net [get_nets -of_objects $pin]
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == output"]] != 1} continue
+        # the pre-placed clock distribution keeps its cells and wires, and the clock check judges its slew
+        if {[[sta::sta_to_db_net $net] isDoNotTouch] || [[sta::sta_to_db_inst [$pin instance]] isDoNotTouch]} continue
+        dict lappend slow_clock_loads [get_full_name $net] [get_full_name $pin]
+    }
+    return $slow_clock_loads
+}
+
+proc buffer_slow_clock_loads {slow_clock_loads} {
+    global clock_buffers
+    dict for {net_name loads} $slow_clock_loads {
+        set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+        set driver_box [[[ord::get_db_block] findITerm [get_full_name $driver]] getBBox]
+        set x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+        set y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
+        set load_x 0.0
+        set load_y 0.0
+        foreach load $loads {
+            set box [[[ord::get_db_block] findITerm $load] getBBox]
+            set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
+            set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+        }
+        insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [get_pins $loads] \
+            -location [list [ord::dbu_to_microns [expr {round(($x + $load_x) / 2)}]] [ord::dbu_to_microns [expr {round(($y + $load_y) / 2)}]]] \
+            -buffer_name clock_slew_buffer -net_name clock_slew
+    }
+}
+
 extract_corners $out_dir/8_eco.spef
+
+# The row's clock below its pre-placed distribution was balanced on placement's estimate. It is trimmed here on
+# the extracted wires, routed and extracted again, three times, since a new buffer's wires are only known once
+# routed.
+if {[info exists clock_structure_buffer]} {
+    proc estimate_trim_parasitics {} {}
+    for {set round 1} {$round <= 3} {incr round} {
+        set trim_state [layout_state]
+        global_route -start_incremental
+        set trim_stage "ECO, round $round"
+        set trim_loads [find_slow_clock_loads]
+        buffer_slow_clock_loads $trim_loads
+        if {[dict size $trim_loads]} {
+            report_line $report "$design eco: clock buffers put in for slew before trim round $round on [join [dict keys $trim_loads] {, }]"
+        }
+        source $flow_dir/clock_trim.tcl
+        set trim_change [changed_cells $trim_state]
+        clear_touched_wires $trim_state [dict get $trim_change changed]
+        global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
+        route_touched_nets $out_dir/eco.drc.rpt
+        extract_corners $out_dir/8_eco.spef
+    }
+}
 set before [eco_figures before]
 
 proc hold_worst {} {
@@ -159,7 +221,7 @@ proc hold_worst {} {
 # delay the extracted enable slack can spare above the margin goes again, which brings the AXI registers back
 # towards the rest of the tree; each is taken at the largest delay that one gives there.
 set spare_gate_delays {}
-if {[info exists axi_gate_pattern]} {
+if {[info exists axi_gate_pattern] && ![info exists clock_structure_buffer]} {
     set enable_slack [get_property [find_timing_paths -to [get_pins $axi_gate_pattern/ENA] -path_delay max] slack]
     foreach name [lsort -decreasing [lmap inst [get_cells axi_gate_delay_*] { get_full_name $inst }]] {
         if {$enable_slack - $gate_delay_largest < $gate_delay_margin} break
@@ -193,21 +255,14 @@ if {[info exists tile_clock_tolerance]} {
     }
 }
 
-# Clock loads that see more slew than the target on the extracted wires get a buffer of their own, halfway
-# between their driver and their centre, so that each half of the long wire has a driver.
-set slow_clock_loads [dict create]
-if {[info exists clock_slew_target]} {
-    foreach pin [get_pins -hierarchical *] {
-        if {![sta::is_clock $pin] || [get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $clock_slew_target} continue
-        set net [get_nets -of_objects $pin]
-        if {[llength [get_pins -quiet -of_objects $net -filter "direction == output"]] != 1} continue
-        dict lappend slow_clock_loads [get_full_name $net] [get_full_name $pin]
-    }
-}
+# below a pre-placed distribution the trim rounds have put these in already, each before its trim
+set slow_clock_loads [expr {[info exists clock_structure_buffer] ? [dict create] : [find_slow_clock_loads]}]
 
-# A clean layout is passed on as routed, byte for byte, so that its DEF and GDS do not change.
+# A clean layout is passed on as routed, byte for byte, so that its DEF and GDS do not change. A row with a
+# pre-placed clock distribution always has its clock trimmed on the extracted wires first.
 set limits [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]}]
 if {$limits == 0 && [dict get $before setup] >= $eco_setup_margin && [hold_worst] >= $hold_margin_routed
+        && ![info exists clock_structure_buffer]
         && ![llength $spare_gate_delays] && ![llength $spare_tile_delays] && ![dict size $slow_clock_loads]} {
     # the copies take the time of now, which make compares with the stage's stamp
     foreach suffix {odb def} {
@@ -234,22 +289,7 @@ if {[llength $spare_tile_delays]} {
     remove_buffers $spare_tile_delays
     report_line $report "$design eco: tile clock delay buffers taken out: $spare_tile_delays"
 }
-dict for {net_name loads} $slow_clock_loads {
-    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
-    set driver_box [[[ord::get_db_block] findITerm [get_full_name $driver]] getBBox]
-    set x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
-    set y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
-    set load_x 0.0
-    set load_y 0.0
-    foreach load $loads {
-        set box [[[ord::get_db_block] findITerm $load] getBBox]
-        set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
-        set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
-    }
-    insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [get_pins $loads] \
-        -location [list [ord::dbu_to_microns [expr {round(($x + $load_x) / 2)}]] [ord::dbu_to_microns [expr {round(($y + $load_y) / 2)}]]] \
-        -buffer_name clock_slew_buffer -net_name clock_slew
-}
+buffer_slow_clock_loads $slow_clock_loads
 if {[dict size $slow_clock_loads]} {
     report_line $report "$design eco: clock buffers put in for slew on [join [dict keys $slow_clock_loads] {, }]"
 }
@@ -262,6 +302,41 @@ if {[worst_slack -max -corner slow] < $eco_setup_margin} {
 }
 if {[hold_worst] < $hold_margin_routed} {
     repair_timing -hold -hold_margin $hold_margin_routed -max_utilization $max_utilization
+}
+
+# A hold buffer on a path that misses setup comes out again where every path through it keeps the hold margin
+# at both corners without it: the padding costs about three times its fast-corner delay at the slow corner.
+# One at a time, each judged on the timing that the last one left.
+proc corner_delay {cell corner} {
+    set times {}
+    foreach pin [list [get_pins -of_objects $cell -filter "direction == input"] [get_pins -of_objects $cell -filter "direction == output"]] {
+        with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+        if {![regexp {\) r ([-\d.]+):[-\d.]+ f ([-\d.]+):} $text -> rise fall]} { return 1e9 }
+        lappend times [expr {min($rise, $fall)}]
+    }
+    expr {[lindex $times 1] - [lindex $times 0]}
+}
+set recovered {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || ![string match hold* [get_full_name $cell]] || [get_full_name $cell] in $recovered} continue
+        set spare {}
+        foreach corner {fast slow} {
+            set through [lindex [find_timing_paths -through $pin -path_delay min -corner $corner] 0]
+            lappend spare [expr {$through eq "" ? 1e9 : [get_property $through slack] - [corner_delay $cell $corner]}]
+        }
+        if {[tcl::mathfunc::min {*}$spare] >= $hold_margin_routed} {
+            lappend recovered [get_full_name $cell]
+            remove_buffers [get_full_name $cell]
+            break
+        }
+    }
+}
+if {[llength $recovered]} {
+    report_line $report "$design eco: [llength $recovered] hold buffers taken out of paths that miss setup: [join $recovered]"
 }
 
 # only new and resized cells are legalized; the others are held where they were routed

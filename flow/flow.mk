@@ -149,7 +149,7 @@ $(ROW_DIR)/4_place.stamp: flow/place.tcl $(ROW_DIR)/3_gpl.stamp FORCE
 $(ROW_DIR)/4_place.odb: $(ROW_DIR)/4_place.stamp $(ROW_DIR)/3_gpl.odb
 	$(call run_stage,mcol_row,,flow/place.tcl)
 
-$(ROW_DIR)/5_cts.stamp: flow/cts.tcl $(ROW_DIR)/4_place.stamp FORCE
+$(ROW_DIR)/5_cts.stamp: flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/clock_procs.tcl $(ROW_DIR)/4_place.stamp FORCE
 	$(stamp)
 $(ROW_DIR)/5_cts.odb: $(ROW_DIR)/5_cts.stamp $(ROW_DIR)/4_place.odb
 	$(call run_stage,mcol_row,,flow/cts.tcl)
@@ -164,7 +164,7 @@ $(ROW_DIR)/7_route.stamp: flow/route.tcl $(ROW_DIR)/6_grt.stamp FORCE
 $(ROW_DIR)/7_route.odb: $(ROW_DIR)/7_route.stamp $(ROW_DIR)/6_grt.odb
 	$(call run_stage,mcol_row,,flow/route.tcl)
 
-$(ROW_DIR)/8_eco.stamp: flow/eco.tcl $(ROW_DIR)/7_route.stamp FORCE
+$(ROW_DIR)/8_eco.stamp: flow/eco.tcl flow/clock_trim.tcl $(ROW_DIR)/7_route.stamp FORCE
 	$(stamp)
 $(ROW_DIR)/8_eco.odb: $(ROW_DIR)/8_eco.stamp $(ROW_DIR)/7_route.odb
 	$(call run_stage,mcol_row,,flow/eco.tcl)
@@ -237,6 +237,8 @@ TILE_INSERTION_LIMIT ?= 350
 TILE_SKEW_LIMIT ?= 80
 ROW_INSERTION_LIMIT ?= 595
 ROW_SKEW_LIMIT ?= 100
+# the row's skew is the tiles' own and the tile clock pins' share
+TILE_PIN_SKEW_LIMIT = $(shell echo $$(( $(ROW_SKEW_LIMIT) - $(TILE_SKEW_LIMIT) )))
 CLOCK_SLEW_LIMIT ?= 60
 CLOCK_CORNERS = slow typical fast
 
@@ -244,7 +246,7 @@ define clock_check
 	@rm -f $(2)/clock_check.rpt
 	@status=0; \
 	for mode in func shift; do for corner in $(CLOCK_CORNERS); do \
-	  DESIGN=$(1) OUT_DIR=$(2) THREADS=$(LAYOUT_THREADS) CORNER=$$corner MODE=$$mode \
+	  DESIGN=$(1) OUT_DIR=$(2) THREADS=$(LAYOUT_THREADS) CORNER=$$corner MODE=$$mode $(6) \
 	    SDC=$$(if [ $$mode = func ]; then echo $(5); else echo constraints/$(1)_shift.sdc; fi) \
 	    REPORT=$(2)/clock_check.rpt INSERTION_LIMIT=$(3) SKEW_LIMIT=$(4) SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) TILE_LEF=$(TILE_LEF) \
 	    $(PNR) scripts/check_clock.tcl > $(2)/clock_check_$${mode}_$${corner}.log 2>&1 \
@@ -258,4 +260,4 @@ clock-check: tile-clock-check row-clock-check
 tile-clock-check: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef
 	$(call clock_check,mcol_tile,$(TILE_DIR),$(TILE_INSERTION_LIMIT),$(TILE_SKEW_LIMIT),$(TILE_SDC))
 row-clock-check: $(ROW_DIR)/final.odb $(ROW_DIR)/final.spef $(TILE_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB)
-	$(call clock_check,mcol_row,$(ROW_DIR),$(ROW_INSERTION_LIMIT),$(ROW_SKEW_LIMIT),$(ROW_SDC))
+	$(call clock_check,mcol_row,$(ROW_DIR),$(ROW_INSERTION_LIMIT),$(ROW_SKEW_LIMIT),$(ROW_SDC),TILE_PIN_SKEW_LIMIT=$(TILE_PIN_SKEW_LIMIT))

@@ -63,15 +63,36 @@ set clock_cluster_size 24
 set clock_cluster_diameter 20
 set clock_buffer_distance 60
 set clock_detached_pins {fakeram_256x64 clk}
-set hold_margin 10
-set gate_delay_buffer BUFx4_ASAP7_75t_R
-set gate_delay_before_tree 2
+set clock_structure_buffer BUFx24_ASAP7_75t_L
+set clock_structure_strip_y 4.2
+set clock_delay_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_largest 24
+set clock_delay_step 20
+# sizes tried, strongest first, for the last buffer before each tile clock pin when the later stages trim them
+set clock_trim_masters {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# The row's registers are delayed towards the middle of the tiles' flop arrivals moved by this much, as far as
+# each branch stays inside those arrivals. The lane inputs' port budgets count from the registers' mean arrival
+# and reach the tile pins, which the structure's long wires clock relatively late at the fast corner. A later
+# mean gives their hold at the fast corner about half what it takes from their setup at the slow one, and each
+# ps of hold padding that it spares costs about three at the slow corner.
+set clock_target_offset 6
+# The stall register's broadcast to every tile gets no extra stage, so it is clocked near the tiles' earliest
+# flop instead, within their range as well.
+set clock_early_registers {u_stall.*}
+set clock_early_margin 12
+# review R16: the AXI clock gate's enable comes down the gap, so the gate is clocked no earlier than this
+set gate_clock_floor 195
+# the row's clock gates drive trees that reach across the strip, and the smallest gate left 66 ps of slew at the first buffer
+set clock_gate_master ICGx3_ASAP7_75t_R
+# The hold padding that the lane inputs take at the fast corner costs about three times its delay in setup at
+# the slow one, so the repairs before routing keep no more margin than the routed stage does.
+set hold_margin 5
+set gate_delay_buffer BUFx16f_ASAP7_75t_L
+set gate_delay_before_tree 0
 set gate_delay_margin 15
 set gate_delay_largest 40
-set gate_delay_steps 4
-set tile_clock_buffer BUFx4_ASAP7_75t_R
-# one delay buffer adds about 50 ps at a tile clock pin, so only a tile 40 ps ahead of the latest gets one
-set tile_clock_tolerance 40
+set gate_delay_steps 8
 # the router's parasitics after the tree read about 10 ps kinder than sign-off's extraction on the row's port paths
 set setup_margin 10
 
