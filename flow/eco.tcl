@@ -304,39 +304,39 @@ if {[hold_worst] < $hold_margin_routed} {
     repair_timing -hold -hold_margin $hold_margin_routed -max_utilization $max_utilization
 }
 
-# A hold buffer on a path that misses setup comes out again where every path through it keeps the hold margin
-# at both corners without it: the padding costs about three times its fast-corner delay at the slow corner.
-# One at a time, each judged on the timing that the last one left.
-proc corner_delay {cell corner} {
-    set times {}
-    foreach pin [list [get_pins -of_objects $cell -filter "direction == input"] [get_pins -of_objects $cell -filter "direction == output"]] {
-        with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-        if {![regexp {\) r ([-\d.]+):[-\d.]+ f ([-\d.]+):} $text -> rise fall]} { return 1e9 }
-        lappend times [expr {min($rise, $fall)}]
-    }
-    expr {[lindex $times 1] - [lindex $times 0]}
+# A hold buffer on a path that misses setup comes out again, or takes a faster cell, where every path through it
+# keeps the hold margin at both corners: the padding costs about three times its fast-corner delay at the slow
+# corner. One at a time, each judged on the timing that the last one left.
+proc through_slack {pin delay corner} {
+    set path [lindex [find_timing_paths -through $pin -path_delay $delay -corner $corner] 0]
+    expr {$path eq "" ? 1e9 : [get_property $path slack]}
 }
 set recovered {}
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+set recovery_paths [expr {[info exists hold_recovery_masters] ? [find_timing_paths -path_delay max -corner slow \
+    -group_path_count 200 -endpoint_path_count 1 -slack_max 0] : {}}]
+foreach path $recovery_paths {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} continue
         set cell [get_cells -quiet -of_objects $pin]
         if {$cell eq "" || ![string match hold* [get_full_name $cell]] || [get_full_name $cell] in $recovered} continue
-        set spare {}
-        foreach corner {fast slow} {
-            set through [lindex [find_timing_paths -through $pin -path_delay min -corner $corner] 0]
-            lappend spare [expr {$through eq "" ? 1e9 : [get_property $through slack] - [corner_delay $cell $corner]}]
+        set original [get_property $cell ref_name]
+        set best [list [through_slack $pin max slow] $original]
+        foreach master $hold_recovery_masters {
+            replace_cell $cell $master
+            if {min([through_slack $pin min fast], [through_slack $pin min slow]) >= $hold_margin_routed
+                    && [through_slack $pin max slow] > [lindex $best 0]} {
+                set best [list [through_slack $pin max slow] $master]
+            }
         }
-        if {[tcl::mathfunc::min {*}$spare] >= $hold_margin_routed} {
-            lappend recovered [get_full_name $cell]
-            remove_buffers [get_full_name $cell]
-            break
+        replace_cell $cell [lindex $best 1]
+        if {[lindex $best 1] ne $original} {
+            lappend recovered "[get_full_name $cell] [lindex $best 1]"
         }
     }
 }
 if {[llength $recovered]} {
-    report_line $report "$design eco: [llength $recovered] hold buffers taken out of paths that miss setup: [join $recovered]"
+    report_line $report "$design eco: [llength $recovered] hold buffers on paths that miss setup given faster cells: [join $recovered {, }]"
 }
 
 # only new and resized cells are legalized; the others are held where they were routed
