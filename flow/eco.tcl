@@ -207,7 +207,11 @@ if {[info exists clock_structure_buffer]} {
         set trim_change [changed_cells $trim_state]
         clear_touched_wires $trim_state [dict get $trim_change changed]
         global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
-        route_touched_nets $out_dir/eco.drc.rpt
+        # the extraction stops on a short, so the router goes on while it leaves markers, twice at most
+        lassign [route_touched_nets $out_dir/eco.drc.rpt] retried markers
+        for {set retry 0} {$markers > 0 && $retry < 2} {incr retry} {
+            lassign [route_touched_nets $out_dir/eco.drc.rpt] retried markers
+        }
         extract_corners $out_dir/8_eco.spef
     }
 }
@@ -324,7 +328,7 @@ foreach path $recovery_paths {
         set best [list [through_slack $pin max slow] $original]
         foreach master $hold_recovery_masters {
             replace_cell $cell $master
-            if {min([through_slack $pin min fast], [through_slack $pin min slow]) >= $hold_margin_routed
+            if {min([through_slack $pin min fast], [through_slack $pin min slow]) >= $hold_recovery_margin
                     && [through_slack $pin max slow] > [lindex $best 0]} {
                 set best [list [through_slack $pin max slow] $master]
             }

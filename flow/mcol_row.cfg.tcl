@@ -114,7 +114,8 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # eco
 set eco_setup_margin 10
-# faster cells that the ECO tries for hold buffers on paths that miss setup
+# faster cells that the ECO tries for hold buffers on paths that miss setup, and the hold they must keep
+set hold_recovery_margin 5
 set hold_recovery_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
     BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
