@@ -590,6 +590,39 @@ flat extraction does (``make flat-extraction``). Sign-off has no crosstalk
 analysis; the row's flat timing with every coupling counted twice for setup
 and none for hold is recorded as a bound in *Release 1.4*.
 
+Release 1.5, not yet released
+-----------------------------
+
+Release 1.5 keeps release 1.4's function, outline, pins and tile, and is not
+released: the views that ``make handoff`` writes at the head of ``main``
+come from a row whose layout does not close (README, *Work towards release
+1.5*). The chip should integrate release 1.4. What release 1.5 is to give
+the chip, and what its working layout gives now:
+
+- Clock pins. The eight tile clock pins are reached from ``clk`` through the
+  same cells and wire, and are held within 20 ps of each other at the slow
+  corner; the strip's registers and the SRAM are clocked within the tiles'
+  flop arrivals, so the row's skew is the tiles' 80 ps and the pins' 20 ps
+  at most. The chip's tree need not balance anything inside the row, only
+  drive ``clk`` as before; its insertion at the row rises, since every
+  register now follows the tiles' flops. On the working build of commit
+  2871759 the pins are 18.3 ps apart at 365.2 to 383.5 ps, insertion is
+  586.9 ps against 595 ps and skew 63.0 ps, while 106 strip clock pins lie
+  up to 4.3 ps after the tiles' latest flop at 582.6 ps.
+- Port budgets. They still count from the registers' mean arrival, which
+  now stands about 180 ps after the tile pins, as the tile model's latency
+  places the tiles' flops. The lane inputs into the tiles (``col_store_*``)
+  are the tightest: they miss by 3.0 ps on the working layout.
+- Crosstalk margin. Sign-off has no crosstalk analysis. The project's
+  estimate (specification, *Crosstalk estimate*) fails on release 1.4's
+  layout by 143.3 ps of setup on the descriptor bus inside the row and by
+  25.1 ps of hold at the fast corner from the row's input ports, and has not
+  passed on any layout. A chip that needs crosstalk margin on the row's
+  ports should keep the hold budget of the row's inputs above 25 ps at the
+  fast corner and read the row's port figures as without crosstalk, until
+  the estimate passes. The estimate assumes nothing about the wires outside
+  the row.
+
 Release 1.4
 -----------
 

@@ -776,6 +776,20 @@ AXI gate delay buffers that the routed tree does not need and buffers
 clock loads above 55 ps of slew (run record *Row floorplan beside the
 tiles' band*, runs 20 to 24).
 
+From release 1.5 the row's clock is a pre-placed structure rather than the
+builder's tree (run record *Row clock distribution*). A root buffer at the
+port, a buffer half way down the gap and the foot at the gap's foot form a
+trunk of about 130 um; a buffer for each half beside the foot, a repeater
+half way to each group of four tiles, a buffer at each group's middle, at
+each pair's middle and a tap below each tile's clock pin form a symmetric
+binary tree along the strip, so that every tile pin is reached through the
+same BUFx24 cells and the same wire, about 370 um from the port, under a
+double-spacing rule. The builder works only below the taps, on the centre
+tap's registers, the stall register, each clock gate and the AXI clock
+gate's own tap half way up the gap, and the clock stage delays each of
+these branches to the tiles' flop arrivals. The ECO stage trims the pins
+and the branches on the extracted wires.
+
 Pin counts
 ~~~~~~~~~~
 
@@ -942,16 +956,23 @@ The clock check reports from the port to the registers, so the row tree's
 own share up to the tile pins stays an estimate.
 
 Skew may be 80 ps within a tile and 100 ps across the row. The eight tiles
-are one hardened block with one tree, so the row tree should bring the tile
-clock pins within 20 ps of each other, and clock the strip's registers within
-the range of the tiles' flop arrivals, widened by the same 20 ps. In release 1.3 the
+are one hardened block with one tree, so the row tree must bring the tile
+clock pins within 20 ps of each other, and clock the strip's registers and
+the SRAM's clock pin within the range of the tiles' flop arrivals, not
+widened, since the row's 100 ps is the tiles' 80 ps and the pins' 20 ps
+(design review R25). ``make clock-check`` judges both at the slow corner, a
+tile's flops counting as the arrival at its pin plus the tile model's
+minimum and maximum clock tree delay at the pin's slew. In release 1.3 the
 tile clock pins are 15.5 ps apart at the slow corner (late arrivals 293.7 to
 309.2 ps, tiles 5 and 7 the latest), within the share: the row's ECO stage
 took out the delay buffers that the global route stage had put on tiles 3 and
 4, which the routed tree no longer needed. Release 1.1's pins were 37.5 ps
-apart. No check holds the pins to 20 ps. The skew across the row, which
-the share protects, is 84.4 ps against 100 ps in the clock check (Clock
-trees above).
+apart. The skew across the row, which the share protects, is 84.4 ps against
+100 ps in the clock check (Clock trees above). From release 1.5 the row
+clock is a pre-placed distribution (Clock trees above), and release 1.4's
+layout fails both new lines: its tile pins are 24.7 ps apart, and 189 of the
+strip's 5,255 clock pins lie outside the tiles' 426.9 to 491.3 ps (run
+record *Row clock distribution*).
 
 IR drop
 ~~~~~~~
@@ -1035,6 +1056,32 @@ estimate. The estimate rests on 0.14 um2 per cell, and the tile's cells
 average about 0.22 um2, since 41% of them are flip-flops, so the area that
 the estimate plans is filled by fewer cells. ``BANK_DEPTH`` is at the top of
 its range, and no logic is added to reach a size.
+
+Crosstalk estimate
+~~~~~~~~~~~~~~~~~~
+
+Sign-off has no crosstalk analysis, so ``make check-crosstalk`` estimates it.
+The row is timed flat on its extraction with the eight tiles' routed metal,
+and the tile on its own extraction, in both modes at the slow and fast
+corners. Every coupling capacitor between two data nets becomes grounded
+capacitance on both nets: twice its value for setup and none for hold where
+the nets' switching windows overlap, once where they do not. A window runs
+from the net's earliest to its latest transition at its driver, slew
+included, the latest taken with every coupling doubled and the earliest
+without coupling (review R28), and windows are compared over the common
+period of the mode's clocks, each clock's windows repeated at each of its
+launch edges (R27). A net held by case analysis is quiet, and a net without
+a window counts as overlapping. Clock nets keep their extracted coupling;
+the tree's own crosstalk enters as late and early derates per clock stage,
+each the widest ratio of the stage's delay with its couplings doubled or
+dropped, on top of the constraints' derates (R26). Port budgets that count
+from a reference pin are fixed at that pin's arrival before those derates,
+because the reference stands for a register outside the row. Setup and hold
+must be at least zero everywhere. The estimate leaves out glitch noise, the
+crosstalk of the registers outside the row and of the wires between blocks,
+and the change of a window once the pairs that it decides change their
+delay; it is an estimate, not a signal-integrity analysis (run record
+*Crosstalk estimate*).
 
 Verification
 ------------

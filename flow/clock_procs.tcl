@@ -176,10 +176,12 @@ proc early_needed {net} {
     fit_needed $registers [expr {[lindex $window 0] + $clock_early_margin}]
 }
 
-proc gates_needed {net} {
+# a gate's own net, or a net with gates: the delay that its earliest branch, its own registers counted or not, needs
+proc gated_needed {net {own 1}} {
     global target
     lassign [tree_sinks $net] registers gates
     set needed {}
+    if {$own && [llength $registers]} { lappend needed [fit_needed $registers $target] }
     foreach gate $gates {
         set pins [all_tree_registers $gate]
         if {[llength $pins]} { lappend needed [fit_needed $pins $target] }
@@ -187,16 +189,8 @@ proc gates_needed {net} {
     expr {[llength $needed] ? [tcl::mathfunc::min {*}$needed] : 0.0}
 }
 
-proc gated_needed {net} {
-    global target
-    lassign [tree_sinks $net] registers gates
-    set needed {}
-    if {[llength $registers]} { lappend needed [fit_needed $registers $target] }
-    foreach gate $gates {
-        set pins [all_tree_registers $gate]
-        if {[llength $pins]} { lappend needed [fit_needed $pins $target] }
-    }
-    expr {[llength $needed] ? [tcl::mathfunc::min {*}$needed] : 0.0}
+proc gates_needed {net} {
+    gated_needed $net 0
 }
 
 # the AXI clock gate first to its floor, since the trees behind it follow

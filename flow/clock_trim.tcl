@@ -1,7 +1,7 @@
-# The row's clock trimmed on the wires of a later stage: the balance after the tree was taken on placement's
-# estimate, and the routes of the pre-placed distribution and of the delay chains come out longer, and not alike
-# in the two halves. Sourced by the global route and ECO stages once their parasitics are in place; sets
-# clock_trimmed to the number of cells put in, resized or taken out.
+# The row's clock trimmed on the extracted wires: the balance after the tree was taken on placement's estimate,
+# and the routes of the pre-placed distribution and of the delay chains come out longer, and not alike in the two
+# halves. Sourced by the ECO stage once the extraction is read; sets clock_trimmed to the number of cells put in,
+# resized or taken out.
 
 source $flow_dir/clock_procs.tcl
 set balance_report $out_dir/clock_structure.rpt
@@ -54,7 +54,6 @@ foreach pin $tile_clock_pins {
 }
 if {$clock_trimmed} {
     detailed_placement
-    estimate_trim_parasitics
 }
 
 # the registers and gated branches against the tiles' flops as the trimmed pins give them

@@ -624,3 +624,48 @@ and the fix that followed.
      -
      -
      - Crosstalk cause report
+   * - crosstalk estimate on the release 1.4 layout, port budgets fixed at their reference arrivals before the clock derates (run 7, failed), row and tile
+     - final
+     - -143.3, -8.6
+     - -36,977, -8.6
+     - -25.1, -2.8
+     -
+     -
+     -
+     - Crosstalk estimate
+   * - crosstalk cause report on the estimate's run 7 (runs C3 and C4)
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+     - Crosstalk cause report
+   * - clock checks on the release 1.4 layout (tile pins 24.7 ps apart, 189 strip clock pins outside the tiles' flops, failed)
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+     - Row clock distribution
+   * - row layouts of the pre-placed clock distribution, runs 1 to 24 (working build, none closed)
+     - final
+     - -46.2 to +0.9
+     -
+     - -12.6 to +7.9
+     -
+     - 0
+     -
+     - Row clock distribution
+   * - crosstalk fixes 1, 1b and 2 on the clock distribution's layout (1 and 2 did not route, 1b changed nothing)
+     - route
+     -
+     -
+     -
+     -
+     - 1,600 (2)
+     -
+     - Crosstalk fixes in the row's stages

@@ -241,15 +241,14 @@ define flat_extraction
 	rm -f $(FLAT_STAMP).new
 endef
 
-# One timing session a mode and corner, CHECK_FLAT_JOBS at a time: $(1) check name, $(2) folder, $(3) extra
-# settings of the session, $(4) suffix of its files.
-define flat_tile_sessions
+# One timing session a mode and corner, CHECK_FLAT_JOBS at a time: $(1) check name, $(2) folder, $(3) the level's
+# inputs and the session's extra settings, $(4) suffix of its files.
+define timing_sessions
 	@mkdir -p $(2)
 	@running=0; \
 	for mode in $(CHECK_FLAT_MODES); do for corner in $(CHECK_FLAT_CORNERS); do \
 	  rm -f $(2)/$${mode}_$${corner}$(4).rc; \
-	  ( MODE=$$mode CORNER=$$corner CHECK_NAME=$(1) ROW_NETLIST=$(CHECK_ROW_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
-	      FLAT_SPEF=$(FLAT_SPEF) PORT_SDC=$(CHECK_PORT_DIR)/$${mode}_$${corner}.sdc REPORT=$(2)/$${mode}_$${corner}$(4).rpt $(3) \
+	  ( MODE=$$mode CORNER=$$corner CHECK_NAME=$(1) REPORT=$(2)/$${mode}_$${corner}$(4).rpt $(3) \
 	      timeout $(CHECK_FLAT_TIMEOUT) $(CHECK_PNR) scripts/check_flat_timing.tcl > $(2)/$${mode}_$${corner}$(4).log 2>&1; \
 	    echo $$? > $(2)/$${mode}_$${corner}$(4).rc ) & \
 	  running=$$((running + 1)); \
@@ -257,6 +256,10 @@ define flat_tile_sessions
 	done; done; \
 	wait
 endef
+
+# the row flat with its tile copies, on the extraction with the tiles' metal
+flat_tile_sessions = $(call timing_sessions,$(1),$(2),ROW_NETLIST=$(CHECK_ROW_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+  FLAT_SPEF=$(FLAT_SPEF) PORT_SDC=$(CHECK_PORT_DIR)/$${mode}_$${corner}.sdc $(3),$(4))
 
 .PHONY: flat-extraction check-flat-timing-tiles check-flat-timing-tiles-bound
 flat-extraction:

@@ -10,22 +10,9 @@ CROSSTALK_TILE_SDC ?= constraints/mcol_tile_{mode}.sdc
 crosstalk_dumps = WINDOWS=$(2)/$${mode}_$${corner}_coupling$(1).windows SINKS=$(2)/$${mode}_$${corner}_coupling$(1).sinks \
   STAGES=$(2)/$${mode}_$${corner}_coupling$(1).stages
 
-# One timing session of the tile alone a mode and corner, CHECK_FLAT_JOBS at a time, as flat_tile_sessions
-# runs the row's: $(1) check name, $(2) folder, $(3) extra settings, $(4) suffix of its files.
-define tile_sessions
-	@mkdir -p $(2)
-	@running=0; \
-	for mode in $(CHECK_FLAT_MODES); do for corner in $(CHECK_FLAT_CORNERS); do \
-	  rm -f $(2)/$${mode}_$${corner}$(4).rc; \
-	  ( MODE=$$mode CORNER=$$corner CHECK_NAME=$(1) TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF) \
-	      TILE_SDC=$(subst {mode},$$mode,$(CROSSTALK_TILE_SDC)) REPORT=$(2)/$${mode}_$${corner}$(4).rpt $(3) \
-	      timeout $(CHECK_FLAT_TIMEOUT) $(CHECK_PNR) scripts/check_flat_timing.tcl > $(2)/$${mode}_$${corner}$(4).log 2>&1; \
-	    echo $$? > $(2)/$${mode}_$${corner}$(4).rc ) & \
-	  running=$$((running + 1)); \
-	  if [ $$running -ge $(CHECK_FLAT_JOBS) ]; then wait; running=0; fi; \
-	done; done; \
-	wait
-endef
+# the tile alone on its own extraction and constraints
+tile_sessions = $(call timing_sessions,$(1),$(2),TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF) \
+  TILE_SDC=$(subst {mode},$$mode,$(CROSSTALK_TILE_SDC)) $(3),$(4))
 
 # The rewritten parasitics of each level, mode and corner, CHECK_FLAT_JOBS at a time; the windows' latest edges
 # come from the session with every coupling doubled and their earliest from the one without coupling.
