@@ -193,7 +193,6 @@ extract_corners $out_dir/8_eco.spef
 # the extracted wires, routed and extracted again, three times, since a new buffer's wires are only known once
 # routed.
 if {[info exists clock_structure_buffer]} {
-    proc estimate_trim_parasitics {} {}
     for {set round 1} {$round <= 3} {incr round} {
         set trim_state [layout_state]
         global_route -start_incremental
@@ -308,9 +307,9 @@ if {[hold_worst] < $hold_margin_routed} {
     repair_timing -hold -hold_margin $hold_margin_routed -max_utilization $max_utilization
 }
 
-# A hold buffer on a path that misses setup comes out again, or takes a faster cell, where every path through it
-# keeps the hold margin at both corners: the padding costs about three times its fast-corner delay at the slow
-# corner. One at a time, each judged on the timing that the last one left.
+# A hold or input buffer on a path that misses setup takes a faster cell where every path through it keeps the
+# hold margin at both corners: hold padding costs about three times its fast-corner delay at the slow corner.
+# One at a time, each judged on the timing that the last one left.
 proc through_slack {pin delay corner} {
     set path [lindex [find_timing_paths -through $pin -path_delay $delay -corner $corner] 0]
     expr {$path eq "" ? 1e9 : [get_property $path slack]}
@@ -323,7 +322,7 @@ foreach path $recovery_paths {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} continue
         set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq "" || ![string match hold* [get_full_name $cell]] || [get_full_name $cell] in $recovered} continue
+        if {$cell eq "" || ![regexp {^(hold|input)\d+$} [get_full_name $cell]] || [get_full_name $cell] in $recovered} continue
         set original [get_property $cell ref_name]
         set best [list [through_slack $pin max slow] $original]
         foreach master $hold_recovery_masters {
@@ -340,7 +339,7 @@ foreach path $recovery_paths {
     }
 }
 if {[llength $recovered]} {
-    report_line $report "$design eco: [llength $recovered] hold buffers on paths that miss setup given faster cells: [join $recovered {, }]"
+    report_line $report "$design eco: [llength $recovered] hold and input buffers on paths that miss setup given faster cells: [join $recovered {, }]"
 }
 
 # only new and resized cells are legalized; the others are held where they were routed
