@@ -131,7 +131,14 @@ timing sessions at one corner on the final database (setup slow, hold fast).
        margin
      - The same figures as layout 22, byte for byte in the clock check; the
        cut report on its global route reads 0.90 at x 257.3 um (642 nets,
-       78 of them the tracks of nets under rules) against 0.80
+       78 of them the tracks of nets under rules) against 0.80; the sign-off
+       command's slack check: setup -0.98 ps on three lane inputs into tile
+       3, hold +5.7 ps
+   * - layout 25
+     - Commit a2a8ab4: input buffers too may take faster cells in the ECO
+     - No input buffer qualifies; the same figures as layout 24, and the
+       sign-off command's slack check the same (``signoff run --only slack``
+       into ``build/signoff/s7_slack25``)
 
 Two further layouts of commit 2871759's flow with the hold recovery's margin
 at 2 ps and with the target moved by +9 ps: the first gave layout 24's
