@@ -606,13 +606,14 @@ the chip, and what its working layout gives now:
   at most. The chip's tree need not balance anything inside the row, only
   drive ``clk`` as before; its insertion at the row rises, since every
   register now follows the tiles' flops. On the working build of commit
-  2871759 the pins are 18.3 ps apart at 365.2 to 383.5 ps, insertion is
+  a2a8ab4 the pins are 18.3 ps apart at 365.2 to 383.5 ps, insertion is
   586.9 ps against 595 ps and skew 63.0 ps, while 106 strip clock pins lie
   up to 4.3 ps after the tiles' latest flop at 582.6 ps.
 - Port budgets. They still count from the registers' mean arrival, which
   now stands about 180 ps after the tile pins, as the tile model's latency
   places the tiles' flops. The lane inputs into the tiles (``col_store_*``)
-  are the tightest: they miss by 3.0 ps on the working layout.
+  are the tightest: the sign-off command's slack check misses by 0.98 ps on
+  three of them on the working layout.
 - Crosstalk margin. Sign-off has no crosstalk analysis. The project's
   estimate (specification, *Crosstalk estimate*) fails on release 1.4's
   layout by 143.3 ps of setup on the descriptor bus inside the row and by

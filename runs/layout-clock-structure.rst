@@ -179,6 +179,25 @@ the remaining 22 inputs miss by up to 3.0 ps. Moving the branches' target
 earlier or later by up to 10 ps traded this against the strip window and
 the lanes' hold, and no setting met all three.
 
-Not run: the clock probe (``make clock-probe``), whose layout runs after
-this record's figures; the checks' own bad-input cases beyond release 1.4's
-layout.
+The clock probe
+---------------
+
+``make clock-probe LAYOUT_THREADS=5`` at commit a2a8ab4 laid the row out
+again in ``build/probe`` on a copy of the tile's views whose clock tree
+latency tables are moved by +5 ps (``scripts/shift_model_latency.py``, four
+tables a view). The structure does not hold. The clock stage's count of
+delay buffers at every tile pin, which follows the latest gated branch
+against the tiles' window, fell from 3 to 1::
+
+   latest branch 507.6 ps; 3 delay buffers at each tile pin; tile flops 487.9 to 539.3 ps, target 507.6 ps   (plain)
+   latest branch 472.6 ps; 1 delay buffers at each tile pin; tile flops 445.4 to 496.1 ps, target 476.7 ps   (probe)
+
+which moves every tile pin by about 50 ps, and the probe's ECO stage, which
+began at -68.8 ps of setup and -70.5 ps of hold, stopped in its final
+extraction on 22 shorts that the router left (``RCX-0577``), so the
+comparison of the pins' arrivals did not run. The count is a whole-buffer
+decision on placement's estimate, and a 5 ps change in the model crosses
+it; the pins within each layout stay equal, but not between layouts. The
+probe stands open on ``signoff/pending``.
+
+Not run: the checks' own bad-input cases beyond release 1.4's layout.
