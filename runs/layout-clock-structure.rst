@@ -189,7 +189,7 @@ tables a view). The structure does not hold. The clock stage's count of
 delay buffers at every tile pin, which follows the latest gated branch
 against the tiles' window, fell from 3 to 1::
 
-   latest branch 507.6 ps; 3 delay buffers at each tile pin; tile flops 487.9 to 539.3 ps, target 507.6 ps   (plain)
+   latest branch 507.6 ps; 3 delay buffers at each tile pin; tile flops 487.9 to 539.3 ps, target 519.6 ps   (plain)
    latest branch 472.6 ps; 1 delay buffers at each tile pin; tile flops 445.4 to 496.1 ps, target 476.7 ps   (probe)
 
 which moves every tile pin by about 50 ps, and the probe's ECO stage, which
