@@ -549,7 +549,7 @@ reading the constraints already fails on it. Each failed:
    * - Run 8: the tile's ``func`` constraints as its slow session writes
        them, with the reference pin of ``fp_wdata[4]``'s minimum delay
        renamed to ``read_in_rangeX``, a pin that does not exist
-     - ``[ERROR STA-0130] set_input_delay: -reference_pin names nothing``,
+     - the timer's error that the input delay's reference pin names nothing,
        then ``FAIL crosstalk_estimate: func slow: read_sdc: ...``, session
        exit 1 before the port step
    * - Run 9: the same file with that reference pin moved to the register's

@@ -24,8 +24,8 @@ settings are described here, and neither is in the flow.
        inverter that drives a row net whose pins span more than 40 um and
        has less than a drive of 6 takes the BUFx6f or INVx6 of its flavour
      - 1,131 cells resized; detailed routing left shorts, and the ECO
-       stage's first extraction stopped on 337 faults of the layout
-       (``RCX-0577``), so no timing and no estimate
+       stage's first extraction stopped on 337 faults of the layout, so no
+       timing and no estimate
    * - 1b
      - The same above 100 um
      - No cell resized: the repairs already buffer every net over 100 um
@@ -35,7 +35,7 @@ settings are described here, and neither is in the flow.
        with the widest pins' span (74.0 um and up) take a rule of double
        spacing
      - The detailed router stopped with 1,600 violations after four rounds
-       (``DRT-9910``) and the extraction on 452 faults; the strip has no
+       and the extraction on 452 faults; the strip has no
        tracks for them at the worst cuts, where the cut report already reads
        0.90 with the clock's rules counted (*Row clock distribution*)
 

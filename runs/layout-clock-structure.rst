@@ -194,7 +194,7 @@ against the tiles' window, fell from 3 to 1::
 
 which moves every tile pin by about 50 ps, and the probe's ECO stage, which
 began at -68.8 ps of setup and -70.5 ps of hold, stopped in its final
-extraction on 22 shorts that the router left (``RCX-0577``), so the
+extraction on 22 shorts that the router left, so the
 comparison of the pins' arrivals did not run. The count is a whole-buffer
 decision on placement's estimate, and a 5 ps change in the model crosses
 it; the pins within each layout stay equal, but not between layouts. The
