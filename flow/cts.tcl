@@ -65,10 +65,11 @@ if {[info exists axi_gate_pattern]} {
 
 run_hook pre_cts
 set spacing [expr {$clock_buffer_distance eq "" ? {} : [list -distance_between_buffers $clock_buffer_distance]}]
-set tap_nets [expr {[info exists builder_nets] ? [list -no_tree_balance -clk_nets [lmap net $builder_nets { $net getName }]] : {}}]
+set tap_nets [expr {[info exists builder_nets] ? [list -clk_nets [lmap net $builder_nets { $net getName }]] : {}}]
+set hook_options [expr {[info exists ::clock_tree_options] ? $::clock_tree_options : {}}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$spacing {*}$tap_nets
+    -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$spacing {*}$tap_nets {*}$hook_options
 run_hook post_cts
 
 # port budgets move to the mean arrival of the built tree
