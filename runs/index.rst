@@ -651,7 +651,7 @@ and the fix that followed.
      -
      -
      - Row clock distribution
-   * - row layouts of the pre-placed clock distribution, runs 1 to 24 (working build, none closed)
+   * - row layouts of the pre-placed clock distribution, runs 1 to 25 (working build, none closed; sign-off slack check on run 25: setup -0.98, hold +5.7)
      - final
      - -46.2 to +0.9
      -
@@ -669,3 +669,12 @@ and the fix that followed.
      - 1,600 (2)
      -
      - Crosstalk fixes in the row's stages
+   * - clock probe, tile model latency +5 ps (failed: 1 delay buffer at each tile pin instead of 3, ECO stopped on 22 shorts)
+     - ECO
+     - -68.8 (before the ECO)
+     - -354.2
+     - -70.5
+     -
+     -
+     -
+     - Row clock distribution
