@@ -8,8 +8,7 @@ set balance_report $out_dir/clock_structure.rpt
 unset_timing_derate
 estimate_parasitics -placement
 
-set window [tile_window]
-set target [expr {([lindex $window 0] + [lindex $window 1]) / 2.0 + $clock_target_offset}]
+balance_target
 
 foreach root $balance_roots {
     lassign $root net kind branch
@@ -42,8 +41,7 @@ while {$latest > [lindex $window 1] - $clock_delay_step && $tile_delays < $clock
     }
     incr tile_delays
     estimate_parasitics -placement
-    set window [tile_window]
-    set target [expr {([lindex $window 0] + [lindex $window 1]) / 2.0 + $clock_target_offset}]
+    balance_target
 }
 report_line $balance_report [format "latest branch %.1f ps; %d delay buffers at each tile pin; tile flops %.1f to %.1f ps, target %.1f ps" \
     $latest $tile_delays {*}$window $target]

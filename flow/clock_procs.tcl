@@ -27,6 +27,13 @@ proc tile_window {} {
     list [tcl::mathfunc::min {*}$tile_early] [tcl::mathfunc::max {*}$tile_late]
 }
 
+# the tiles' flop arrivals and the branches' target within them, as the pins give them now
+proc balance_target {} {
+    global window target clock_target_offset
+    set window [tile_window]
+    set target [expr {([lindex $window 0] + [lindex $window 1]) / 2.0 + $clock_target_offset}]
+}
+
 # register clock pins reached from a net through buffers and inverters, and the gates met on the way
 proc tree_sinks {net} {
     set registers {}

@@ -24,8 +24,9 @@ unset_timing_derate
 report_line $balance_report "trim on the wires of the $trim_stage stage"
 
 # Tile pins: the last buffer before each pin is sized to bring the pin nearest to the latest without passing
-# it, and without more slew at the pin than the clock's target, on which the tile model's checks depend. Whole buffers are not put in here, because their wires are not known until routed and the next round
-# would see the pins overshoot.
+# it, and without more slew at the pin than the clock's target, on which the tile model's checks depend. Whole
+# buffers are not put in here, because their wires are not known until routed and the next round would see the
+# pins overshoot.
 proc pin_late {pin} {
     lindex [slow_arrival $pin] 1
 }
@@ -57,8 +58,7 @@ if {$clock_trimmed} {
 }
 
 # the registers and gated branches against the tiles' flops as the trimmed pins give them
-set window [tile_window]
-set target [expr {([lindex $window 0] + [lindex $window 1]) / 2.0 + $clock_target_offset}]
+balance_target
 report_line $balance_report [format "tile flops %.1f to %.1f ps, target %.1f ps" {*}$window $target]
 incr clock_trimmed [balance_branch core 0]
 

@@ -327,9 +327,10 @@ foreach path $recovery_paths {
         set best [list [through_slack $pin max slow] $original]
         foreach master $hold_recovery_masters {
             replace_cell $cell $master
+            set setup [through_slack $pin max slow]
             if {min([through_slack $pin min fast], [through_slack $pin min slow]) >= $hold_recovery_margin
-                    && [through_slack $pin max slow] > [lindex $best 0]} {
-                set best [list [through_slack $pin max slow] $master]
+                    && $setup > [lindex $best 0]} {
+                set best [list $setup $master]
             }
         }
         replace_cell $cell [lindex $best 1]
