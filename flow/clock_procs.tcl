@@ -59,11 +59,16 @@ proc tree_sinks {net} {
     list $registers $gates
 }
 
+# the earliest and the latest arrival over a set of register clock pins
+proc arrival_span {pins} {
+    set arrivals [lmap pin $pins { slow_arrival $pin }]
+    list [tcl::mathfunc::min {*}[lmap arrival $arrivals { lindex $arrival 0 }]] \
+        [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 1 }]]
+}
+
 # middle of the earliest and the latest arrival over a set of register clock pins
 proc arrival_middle {pins} {
-    set arrivals [lmap pin $pins { slow_arrival $pin }]
-    set early [tcl::mathfunc::min {*}[lmap arrival $arrivals { lindex $arrival 0 }]]
-    set late [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 1 }]]
+    lassign [arrival_span $pins] early late
     expr {($early + $late) / 2.0}
 }
 
@@ -71,9 +76,7 @@ proc arrival_middle {pins} {
 # latest arrivals stay inside the tiles' flop arrivals; where they are wider than those, it centres them.
 proc fit_needed {pins aim} {
     global window
-    set arrivals [lmap pin $pins { slow_arrival $pin }]
-    set early [tcl::mathfunc::min {*}[lmap arrival $arrivals { lindex $arrival 0 }]]
-    set late [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 1 }]]
+    lassign [arrival_span $pins] early late
     set want [expr {$aim - ($early + $late) / 2.0}]
     set low [expr {[lindex $window 0] + 1.0 - $early}]
     set high [expr {[lindex $window 1] - 1.0 - $late}]
@@ -146,20 +149,14 @@ proc delay_root {net needed_proc {measure 1}} {
     if {!$measure && $added == 0 && $removed == 0 && [llength $chain] == 1} {
         set cell [get_cells $chain]
         set original [get_property $cell ref_name]
-        set best [list [expr {abs($needed)}] $original]
         unset_dont_touch $cell
         set driven [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]
-        foreach master $::clock_trim_masters {
-            replace_cell $cell $master
-            set trial [$needed_proc $net]
-            set slew [tcl::mathfunc::max {*}[lmap pin $driven { get_property $pin slew_max }]]
-            if {abs($trial) < [lindex $best 0] && $slew <= $::clock_slew_target} {
-                set best [list [expr {abs($trial)}] $master]
-            }
-        }
-        replace_cell $cell [lindex $best 1]
+        set master [lindex [best_master $cell $::clock_trim_masters [list apply {{net needed_proc driven} {
+            list [expr {abs([$needed_proc $net])}] \
+                [expr {[tcl::mathfunc::max {*}[lmap pin $driven { get_property $pin slew_max }]] <= $::clock_slew_target}]
+        }} $net $needed_proc $driven]] 1]
         set_dont_touch $cell
-        if {[lindex $best 1] ne $original} {
+        if {$master ne $original} {
             set sized 1
             set needed [$needed_proc $net]
         }

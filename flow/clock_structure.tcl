@@ -252,10 +252,9 @@ while {[llength $pending]} {
             lappend pending [list $gated $branch]
             # a gate behind the AXI gate stands beside it, where its clock comes first
             if {$branch eq "axi"} {
-                lassign [[$load getInst] getLocation] x y
                 foreach term $gates {
                     set gate [$term getInst]
-                                lassign [structure_site [expr {$x + 2 * [$buffer_master getWidth]}] $y [[$gate getMaster] getWidth]] x y orient
+                    lassign [structure_site [expr {$x + 2 * [$buffer_master getWidth]}] $y [[$gate getMaster] getWidth]] x y orient
                     $gate setOrient $orient
                     $gate setLocation $x $y
                 }

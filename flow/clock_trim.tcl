@@ -33,25 +33,19 @@ proc pin_late {pin} {
 set latest [tcl::mathfunc::max {*}[lmap pin $tile_clock_pins { pin_late $pin }]]
 foreach pin $tile_clock_pins {
     set driver [[sta::sta_to_db_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] getInst]
-    set best [list [expr {abs($latest - [pin_late $pin])}] [[$driver getMaster] getName]]
-    set original [lindex $best 1]
+    set original [[$driver getMaster] getName]
     set cell [get_cells [$driver getName]]
     unset_dont_touch $cell
-    foreach master $clock_trim_masters {
-        replace_cell $cell $master
+    lassign [best_master $cell $clock_trim_masters [list apply {{pin latest} {
         set late [pin_late $pin]
-        if {$late <= $latest + 1.0 && abs($latest - $late) < [lindex $best 0]
-                && [get_property $pin slew_max] <= $clock_slew_target} {
-            set best [list [expr {abs($latest - $late)}] $master]
-        }
-    }
-    replace_cell $cell [lindex $best 1]
+        list [expr {abs($latest - $late)}] [expr {$late <= $latest + 1.0 && [get_property $pin slew_max] <= $::clock_slew_target}]
+    }} $pin $latest]] distance master
     set_dont_touch $cell
-    if {[lindex $best 1] ne $original} {
+    if {$master ne $original} {
         incr clock_trimmed
     }
     report_line $balance_report [format "%s: last buffer %s, %.1f ps before the latest pin" \
-        [get_full_name $pin] [lindex $best 1] [lindex $best 0]]
+        [get_full_name $pin] $master $distance]
 }
 if {$clock_trimmed} {
     detailed_placement

@@ -168,6 +168,23 @@ proc tile_clock_arrivals {} {
     return $arrivals
 }
 
+# Tries each of a list of masters on a cell and leaves it on the one of least cost, its own master first, which
+# is kept unless another does better. cost_command, called after each trial with no arguments, returns the cost
+# and whether that master may be kept; the cell's own master is kept whatever the second says. Returns the cost
+# and the master kept.
+proc best_master {cell masters cost_command} {
+    set best [list [lindex [{*}$cost_command] 0] [get_property $cell ref_name]]
+    foreach master $masters {
+        replace_cell $cell $master
+        lassign [{*}$cost_command] cost allowed
+        if {$allowed && $cost < [lindex $best 0]} {
+            set best [list $cost $master]
+        }
+    }
+    replace_cell $cell [lindex $best 1]
+    return $best
+}
+
 # clock tree latency of a hardened block at a given slew at its clock pin, from its timing model of this corner
 proc model_latency {lib_file slew} {
     set channel [open $lib_file]

@@ -314,7 +314,7 @@ proc through_slack {pin delay corner} {
     set path [lindex [find_timing_paths -through $pin -path_delay $delay -corner $corner] 0]
     expr {$path eq "" ? 1e9 : [get_property $path slack]}
 }
-set recovered {}
+set recovered [dict create]
 set recovery_paths [expr {[info exists hold_recovery_masters] ? [find_timing_paths -path_delay max -corner slow \
     -group_path_count 200 -endpoint_path_count 1 -slack_max 0] : {}}]
 foreach path $recovery_paths {
@@ -322,25 +322,21 @@ foreach path $recovery_paths {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} continue
         set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq "" || ![regexp {^(hold|input)\d+$} [get_full_name $cell]] || [get_full_name $cell] in $recovered} continue
+        if {$cell eq "" || ![regexp {^(hold|input)\d+$} [get_full_name $cell]] || [dict exists $recovered [get_full_name $cell]]} continue
         set original [get_property $cell ref_name]
-        set best [list [through_slack $pin max slow] $original]
-        foreach master $hold_recovery_masters {
-            replace_cell $cell $master
-            set setup [through_slack $pin max slow]
-            if {min([through_slack $pin min fast], [through_slack $pin min slow]) >= $hold_recovery_margin
-                    && $setup > [lindex $best 0]} {
-                set best [list $setup $master]
-            }
-        }
-        replace_cell $cell [lindex $best 1]
-        if {[lindex $best 1] ne $original} {
-            lappend recovered "[get_full_name $cell] [lindex $best 1]"
+        # the least cost is the best setup through the buffer
+        set master [lindex [best_master $cell $hold_recovery_masters [list apply {{pin margin} {
+            list [expr {-[through_slack $pin max slow]}] \
+                [expr {min([through_slack $pin min fast], [through_slack $pin min slow]) >= $margin}]
+        }} $pin $hold_recovery_margin]] 1]
+        if {$master ne $original} {
+            dict set recovered [get_full_name $cell] $master
         }
     }
 }
-if {[llength $recovered]} {
-    report_line $report "$design eco: [llength $recovered] hold and input buffers on paths that miss setup given faster cells: [join $recovered {, }]"
+if {[dict size $recovered]} {
+    set given [lmap {name master} $recovered { string cat $name " " $master }]
+    report_line $report "$design eco: [llength $given] hold and input buffers on paths that miss setup given faster cells: [join $given {, }]"
 }
 
 # only new and resized cells are legalized; the others are held where they were routed
