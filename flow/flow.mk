@@ -42,7 +42,7 @@ endef
 
 .PHONY: FORCE layout tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-eco tile-final \
 	tile-abstract row-floorplan row-pdn row-gpl row-place row-cts row-grt row-route row-eco row-final row-abstract \
-	layout-pictures tile-check row-check tile-band-check clock-check tile-clock-check row-clock-check
+	layout-pictures row-working-picture tile-check row-check tile-band-check clock-check tile-clock-check row-clock-check
 
 layout: tile-final tile-abstract row-final row-abstract
 tile-floorplan: $(TILE_DIR)/1_floorplan.odb
@@ -215,6 +215,11 @@ layout-pictures: $(TILE_DIR)/final.def $(ROW_DIR)/final.def
 	  $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(ROW_DIR)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen DESIGN=mcol_row DEF=$(ROW_DIR)/final.def IMAGE=doc/images/mcol_row_band.png TILE_LEF=$(TILE_LEF) \
 	  VIEW=band $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(ROW_DIR)/picture_band.log 2>&1
+
+# the row's working layout beside the release's picture, for a head of the branch that is not released
+row-working-picture: $(ROW_DIR)/final.def $(TILE_LEF)
+	QT_QPA_PLATFORM=offscreen DESIGN=mcol_row DEF=$(ROW_DIR)/final.def IMAGE=doc/images/mcol_row_working.png TILE_LEF=$(TILE_LEF) \
+	  $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(ROW_DIR)/picture_working.log 2>&1
 
 # floorplan and scan targets held against the placed design and the flow's settings; the tile's
 # check runs after global placement, as far as CI takes the flow

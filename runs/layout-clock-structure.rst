@@ -146,6 +146,15 @@ figures, the second stopped in the ECO's first trim round on 323 shorts
 that the router left, which the router's retries in the trim rounds now
 address (not run again).
 
+The flow's later changes to the row's tree and ECO stages were not judged by
+a whole layout. At commit b22600c, which moves an option of the tree stage
+into a hook, the tree stage run again on layout 25's placed database gave
+the same DEF byte for byte; at commits 7ff2be7 and 4c8fd66 the tree stage
+on the placed database and the ECO stage on the routed one did too (at
+4c8fd66 at six threads, with the tile's ECO stage as well and the reports
+of both ECO stages alike). Layout 25's figures therefore stand for the head
+of the branch.
+
 The clock check's lines on layout 24 (slow corner, ``func``)::
 
    PASS mcol_row func slow tile clock pins: 365.2 to 383.5 ps, 18.3 ps apart (g_tile[7].u_tile/clk to g_tile[4].u_tile/clk), limit 20.0
@@ -154,6 +163,14 @@ The clock check's lines on layout 24 (slow corner, ``func``)::
    PASS mcol_row func slow clk: skew 63.0 ps over 4687 sinks, earliest 523.9 ps at g_tile[2].u_tile/clk, limit 100.0
    PASS mcol_row func slow: clock slew at most 57.0 ps at clock_west_foot/A over 6801 pins, 0 over the limit of 60.0
    PASS mcol_row func slow clk_axi_en: setup slack 21.5 ps at u_axi_clock_gate.u_icg/ENA, gate clocked at 305.2 to 314.0 ps, floor 190.0
+
+Layout 25 as ``make row-working-picture`` draws it from the working build
+(cells, the tiles and the SRAM, and the routed clock nets; the trunk runs
+down the gap beside the SRAM, the binary tree along the strip at the
+bottom):
+
+.. image:: ../doc/images/mcol_row_working.png
+   :width: 600
 
 Cause of what stays open
 ------------------------
