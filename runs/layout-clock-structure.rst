@@ -164,6 +164,14 @@ The clock check's lines on layout 24 (slow corner, ``func``)::
    PASS mcol_row func slow: clock slew at most 57.0 ps at clock_west_foot/A over 6801 pins, 0 over the limit of 60.0
    PASS mcol_row func slow clk_axi_en: setup slack 21.5 ps at u_axi_clock_gate.u_icg/ENA, gate clocked at 305.2 to 314.0 ps, floor 190.0
 
+The sign-off command's slack check on layout 25 (``signoff run --only
+slack`` at commit a2a8ab4; the second line is cut before the pending row's
+reason, which the command repeats)::
+
+   OPEN  slack        35 of 36 items passed, 131 s
+           fail setup/func/SS: -0.000979 ns (at least 0), col_store_valid[15] to g_tile[3].u_tile/col_store_valid[3]; 3 of 12216 endpoints miss, by 0.002041 ns in all [open: ...]
+   figures: period_ns=0.943 setup_slack_ns=-0.000979 hold_slack_ns=0.005702
+
 Layout 25 as ``make row-working-picture`` draws it from the working build
 (cells, the tiles and the SRAM, and the routed clock nets; the trunk runs
 down the gap beside the SRAM, the binary tree along the strip at the
