@@ -606,19 +606,20 @@ the chip, and what its working layout gives now:
   at most. The chip's tree need not balance anything inside the row, only
   drive ``clk`` as before; its insertion at the row rises, since every
   register now follows the tiles' flops. On the working build of commit
-  a2a8ab4 the pins are 18.3 ps apart at 365.2 to 383.5 ps, insertion is
-  586.9 ps against 595 ps and skew 63.0 ps, while 106 strip clock pins lie
-  up to 4.3 ps after the tiles' latest flop at 582.6 ps.
+  a2a8ab4 (layout run 25 of the run record *Row clock distribution*) the
+  pins are 18.3 ps apart at 365.2 to 383.5 ps, insertion is 586.9 ps
+  against 595 ps and skew 63.0 ps, while 106 strip clock pins lie up to
+  4.3 ps after the tiles' latest flop at 582.6 ps.
 - Port budgets. They still count from the registers' mean arrival, which
   now stands about 180 ps after the tile pins, as the tile model's latency
   places the tiles' flops. The lane inputs into the tiles (``col_store_*``)
   are the tightest: the sign-off command's slack check misses by 0.98 ps on
-  three of them on the working layout.
+  three of them on the working layout (layout run 25).
 - Crosstalk margin. Sign-off has no crosstalk analysis. The project's
   estimate (specification, *Crosstalk estimate*) fails on release 1.4's
-  layout by 143.3 ps of setup on the descriptor bus inside the row and by
-  25.1 ps of hold at the fast corner from the row's input ports, and has not
-  passed on any layout. A chip that needs crosstalk margin on the row's
+  layout (run 7 of the run record *Crosstalk estimate*) by 143.3 ps of
+  setup on the descriptor bus inside the row and by 25.1 ps of hold at the
+  fast corner from the row's input ports, and has not passed on any layout. A chip that needs crosstalk margin on the row's
   ports should keep the hold budget of the row's inputs above 25 ps at the
   fast corner and read the row's port figures as without crosstalk, until
   the estimate passes. The estimate assumes nothing about the wires outside
