@@ -81,7 +81,7 @@ Earlier runs
 On the row after clock tree synthesis and global routing, with estimated
 parasitics, hold in ``func`` missed by up to 267 ps on every path from
 ``clk_axi`` into ``clk``. The timer reported that ``clk_axi`` has a pin with
-no way from its master clock (STA-1062), and the launch clock of those paths
+no way from its master clock, and the launch clock of those paths
 started at the AXI gate's output with no source latency, about 380 ps short
 of the real arrival. The routed layout gives no such warning and no such miss.
 

@@ -95,7 +95,7 @@ keep out of the band (design review R23).
    * - 1, tile T1, 30 rows, density 0.60, four classes on M2 to M5
      - overflow
      -
-     - GRT-0116, 42 gcell edges short at (254.2, 132.2) um in the port band
+     - The global route overflowed, 42 gcell edges short at (254.2, 132.2) um in the port band
        at tile 3's north-east corner. 817 cells stand in the port band over
        the gap and tile 3's east end, against 120 in release 1.2
    * - 2, as 1 without the layer range

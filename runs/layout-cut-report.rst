@@ -131,7 +131,7 @@ own 5.4 um pitch between the tiles' straps, and those shapes fall into the
 power window. A band wire that crosses the gap or one of those channels
 meets them, so the figure is kept. Release 1.2's row shows the same pattern
 with the band LEF (288, and 240 at those 13 cuts). The global route of that
-placement overflowed (``GRT-0116``), with its worst gcells near (254.2,
+placement overflowed, with its worst gcells near (254.2,
 132.2) um at the north end of the gap, which the report does not judge.
 That placement is run 1 of the run record *Row floorplan beside the tiles'
 band*.

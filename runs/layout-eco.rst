@@ -135,9 +135,9 @@ Open points
 - The repair removes the wires of every net that it changed on the way,
   including changes that it took back. In the row run 11 resized cells
   left 291 nets to route again, and the router also reworked parts of 180
-  further nets (DRT-9862).
+  further nets, as the router reported.
 - The stage retries the detailed route once when it stops on a pin without
-  access (DRT-1231), after removing the wires of the nets that the message
+  access next to a new cell, after removing the wires of the nets that the message
   names. No run has met that error, so the retry is untried.
 - The stage times the functional mode only, as the other stages do. The
   scan shift mode is judged by the sign-off alone.

@@ -40,7 +40,7 @@ the free M2, M4 and M6 tracks of the strip there.
      - 552.690 x 136.890 (75,658 um2), 7.83 um
      - 50.1% at floorplan
      - 465 nets on 379 tracks (1.23) at x = 260 um, 12 cuts over
-     - Failed (GRT-0116). Crowding at x = 240 to 280 um, the gap's west
+     - Failed: the global route overflowed. Crowding at x = 240 to 280 um, the gap's west
        mouth; 491 nets cross into the west half against 585 tracks
    * - 26, stream and scan ports under the tile's own pins
      - as run 25

@@ -35,7 +35,7 @@ pins on both sides of x = 22 um, read from the placed DEF.
      - 555.714 x 137.160
      - +14.9
      - failed
-     - 3,885 crowded gcells estimated at placement; GRT-0116 at the mouth of
+     - 3,885 crowded gcells estimated at placement; global route overflow at the mouth of
        the column (x = 27 to 43 um, y under 8 um). 738 nets cross the column's
        cut, against 207 in the hand-off layout
    * - 12, density 0.75
@@ -49,7 +49,7 @@ pins on both sides of x = 22 um, read from the placed DEF.
      - 555.714 x 137.160
      -
      - not reached
-     - DPL-0036, 12,132 sites short: a region keeps every other cell out, so
+     - Detailed placement failed, 12,132 sites short: a region keeps every other cell out, so
        the glue and buffers found no room
    * - 14, channels 2 um, strip 45 rows, density 0.75
      - 541.728 x 141.210
@@ -74,7 +74,7 @@ pins on both sides of x = 22 um, read from the placed DEF.
      - +70.4
      - -371.7
      - The logic pushed back into the strip crowded it; the incremental
-       route fell back to a full reroute (GRT-9017), clock nets detoured and
+       route fell back to a full reroute, clock nets detoured and
        hold fell to -156.8 ps
    * - 18, SRAM at the head of the column, AXI below it
      - 541.728 x 141.210

@@ -27,7 +27,7 @@ from the routed row.
        2.0 ps on the setup checks at the slow corner (1.0 and 1.0 ps at the
        fast one); margins retired (ECO setup 10 ps, routed hold 5 ps, no
        tile output margin)
-     - CTS-0945: the distance between buffers is not kept, cells up to
+     - The tree builder warned that it did not keep the distance between buffers: cells up to
        152 um apart; latency 217.6 to 439.0 ps
      - setup -113.6 ps, hold -62.6 ps; slew buffers on 14 clock nets,
        4,817 cells added, 10,723 nets rerouted
@@ -38,7 +38,7 @@ from the routed row.
      - setup -7.3 ps, hold -1.3 ps; slew buffers on 22 clock nets
    * - 3
      - No guard; margins retired as in 1
-     - release 1.3's: latency 266.8 to 474.6 ps, no CTS-0945
+     - release 1.3's: latency 266.8 to 474.6 ps, no such warning
      - setup +10.1 ps, hold +9.6 ps; one slew buffer, 2 tile clock delay
        buffers out, 116 nets rerouted
    * - 4
