@@ -88,17 +88,22 @@ proc rerouted_nets {state} {
     return $rerouted
 }
 
-# The router can stop on a pin that lost its access next to a new cell, on a net that was not touched
-# (DRT-1231). The wires of the nets named in the message are then removed too and the route is run once more.
-# Returns the nets so rerouted and the markers that the router leaves.
+# The router can stop on a pin that lost its access next to a new cell, on a net that was not touched. Where the
+# router's hook tells so from its error, the wires of the nets of the pins that the error names are then removed
+# too and the route is run once more; any other error stops the stage. Returns the nets so rerouted and the
+# markers that the router leaves.
 proc route_touched_nets {drc_report} {
     global route_iterations
     set rerouted {}
     if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]} {
-        if {![string match *DRT-1231* $message]} {
+        set ::route_error $message
+        set ::route_lost_access 0
+        set ::route_access_pins {}
+        run_hook route_error
+        if {!$::route_lost_access} {
             error $message
         }
-        foreach pin [regexp -all -inline {[^\s]+/[^\s/]+} $message] {
+        foreach pin $::route_access_pins {
             set term [[ord::get_db_block] findITerm $pin]
             if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
                 odb::dbWire_destroy [[$term getNet] getWire]
