@@ -371,6 +371,13 @@ lappend rerouted {*}$retried
 save_stage 8_eco
 
 extract_corners $out_dir/8_eco.spef
+# threshold flavours on the final extraction, which they leave as it is
+if {[info exists flavour_hold_margin]} {
+    source $flow_dir/flavour_trim.tcl
+    if {$flavour_changed} {
+        save_stage 8_eco
+    }
+}
 eco_figures after
 report_line $report [format "%s eco: cells %d added, %d resized, %d moved, %d removed; %d nets rerouted; %d router markers" \
     $design [dict get $counts added] [dict get $counts resized] [dict get $counts moved] [dict get $counts removed] \

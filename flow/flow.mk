@@ -164,7 +164,7 @@ $(ROW_DIR)/7_route.stamp: flow/route.tcl $(ROW_DIR)/6_grt.stamp FORCE
 $(ROW_DIR)/7_route.odb: $(ROW_DIR)/7_route.stamp $(ROW_DIR)/6_grt.odb
 	$(call run_stage,mcol_row,,flow/route.tcl)
 
-$(ROW_DIR)/8_eco.stamp: flow/eco.tcl flow/clock_trim.tcl $(ROW_DIR)/7_route.stamp FORCE
+$(ROW_DIR)/8_eco.stamp: flow/eco.tcl flow/clock_trim.tcl flow/clock_procs.tcl flow/flavour_trim.tcl $(ROW_DIR)/7_route.stamp FORCE
 	$(stamp)
 $(ROW_DIR)/8_eco.odb: $(ROW_DIR)/8_eco.stamp $(ROW_DIR)/7_route.odb
 	$(call run_stage,mcol_row,,flow/eco.tcl)

@@ -118,6 +118,11 @@ set eco_setup_margin 10
 set hold_recovery_margin 5
 set hold_recovery_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
     BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+# The hold that a path keeps when a cell on it takes a faster threshold flavour on the final extraction. The lane
+# inputs into the tiles trade about 4 ps of setup at the slow corner for each ps of hold at the fast one, and the
+# ECO's hold on its final extraction read 0.2 ps under the sign-off command's on the same layout (layout run 25 of
+# the run record Row clock distribution: 5.5 against 5.7 ps).
+set flavour_hold_margin 3
 
 # views
 # Flat timing of the row extracted with the tiles' metal reads the AXI inputs' hold up to 5.0 ps worse at the slow
