@@ -114,7 +114,9 @@ if {[info exists ::env(TILE_PIN_SKEW_LIMIT)] && $corner eq "slow"} {
     set pins {}
     set flops {}
     foreach pin $tile_pins {
-        set arrival [rise_arrival $pin [get_clocks clk]]
+        # the mode's own clock: clk in func, clk_scan in shift
+        set clocks [get_property $pin clocks]
+        set arrival [expr {[llength $clocks] ? [rise_arrival $pin [lindex $clocks 0]] : {}}]
         if {![llength $arrival]} {
             verdict "$design $mode $corner tile clock pins: no clock arrival at [get_full_name $pin]" 0
             continue
