@@ -13,7 +13,11 @@ synth: synth-tile synth-row
 synth-tile: $(SYNTH_DIR)/mcol_tile/synth.v
 synth-row: $(SYNTH_DIR)/mcol_row/synth.v
 
-$(SYNTH_DIR)/mcol_tile/synth.v: tools/synth.tcl constraints/mcol_tile_func.sdc $(TILE_SOURCES)
+# Synthesis reruns when the content of its inputs changes, not their dates: each stamp holds their hashes (the
+# stamp macro of flow/flow.mk), so a fresh checkout over a kept build folder does not synthesise again.
+$(SYNTH_DIR)/mcol_tile/synth.stamp: tools/synth.tcl constraints/mcol_tile_func.sdc $(TILE_SOURCES) FORCE
+	$(stamp)
+$(SYNTH_DIR)/mcol_tile/synth.v: $(SYNTH_DIR)/mcol_tile/synth.stamp
 	mkdir -p $(@D)
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	  $(GATESYN) tools/synth.tcl mcol_tile $(@D) constraints/mcol_tile_func.sdc $(TILE_SOURCES) > $(@D)/synth.log 2>&1 \
@@ -22,7 +26,9 @@ $(SYNTH_DIR)/mcol_tile/synth.v: tools/synth.tcl constraints/mcol_tile_func.sdc $
 
 # The tiles are black boxes without timing, so that the row's netlist does not follow the tile's views and is the
 # same in CI, which has none, as in a full build.
-$(SYNTH_DIR)/mcol_row/synth.v: tools/synth.tcl tools/tools.mk constraints/mcol_row_func.sdc $(ROW_SOURCES)
+$(SYNTH_DIR)/mcol_row/synth.stamp: tools/synth.tcl tools/tools.mk constraints/mcol_row_func.sdc $(ROW_SOURCES) FORCE
+	$(stamp)
+$(SYNTH_DIR)/mcol_row/synth.v: $(SYNTH_DIR)/mcol_row/synth.stamp
 	mkdir -p $(@D)
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOX=mcol_tile SYNTH_MACRO_LIBS= \
 	  $(GATESYN) tools/synth.tcl mcol_row $(@D) constraints/mcol_row_func.sdc $(ROW_SOURCES) > $(@D)/synth.log 2>&1 \
