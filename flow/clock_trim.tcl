@@ -24,7 +24,7 @@ unset_timing_derate
 report_line $balance_report "trim on the wires of the $trim_stage stage"
 
 # Tile pins: the last buffer before each pin is sized to bring the pin nearest to the latest without passing
-# it, and without more slew at the pin than the clock's target, on which the tile model's checks depend. Whole
+# it, and without more slew at the pin than the tile pins' target, within which the tile's timing model holds. Whole
 # buffers are not put in here, because their wires are not known until routed and the next round would see the
 # pins overshoot.
 proc pin_late {pin} {
@@ -38,7 +38,7 @@ foreach pin $tile_clock_pins {
     unset_dont_touch $cell
     lassign [best_master $cell $clock_trim_masters [list apply {{pin latest} {
         set late [pin_late $pin]
-        list [expr {abs($latest - $late)}] [expr {$late <= $latest + 1.0 && [get_property $pin slew_max] <= $::clock_slew_target}]
+        list [expr {abs($latest - $late)}] [expr {$late <= $latest + 1.0 && [get_property $pin slew_max] <= $::tile_pin_slew_target}]
     }} $pin $latest]] distance master
     set_dont_touch $cell
     if {$master ne $original} {

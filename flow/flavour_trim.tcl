@@ -3,11 +3,14 @@
 # last route is extracted; sets flavour_changed to the number of cells given another flavour.
 #
 # The earlier trims step by whole buffers and sizes, judged on wires that each round's reroute then moves, and leave
-# the builder's leaf buffers and the data paths within a few ps of their limits. Two passes, one cell at a time,
+# the builder's leaf buffers and the data paths within a few ps of their limits. Three passes, one cell at a time,
 # each judged on the timing that the last one left:
+# - each cell that clocks one tile clock pin alone takes the flavour that brings the pin nearest to the latest pin
+#   without passing it, since the trims size only the last buffer before each pin, within the pins' slew target;
 # - a leaf of the row's clock whose registers lie outside the tiles' flop arrivals takes the flavour that brings
-#   them nearest to inside, where the slew at its registers stays within the clock's target and neither setup nor
-#   hold gets worse than before or than its margin;
+#   them nearest to inside;
+#   for both, the slew at the clocked pins stays within its target and neither setup nor hold gets worse than
+#   before or than its margin;
 # - then a combinational cell on a path under the setup margin takes the first faster flavour that brings the
 #   path nearest to the margin, where every path through it keeps flavour_hold_margin at both corners. The
 #   slower of two flavours that both reach the margin is kept, since leakage grows with each step.
@@ -68,10 +71,64 @@ proc kept {cell} {
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# clock leaves, measured without derates as the balance is, and timed with the constraints' derates
+# Tries a clock cell's other flavours. measure, called without derates as the balance is measured, returns the
+# cost; a flavour may stay where the slew at the given pins keeps within slew_limit and setup and hold, timed with
+# the constraints' derates, keep their floors. Returns the cost and the master kept.
+proc clock_flavour {cell pins slew_limit measure} {
+    set original [get_property $cell ref_name]
+    # the clock's cells are kept from the ECO's repairs, and free only for this trial
+    set held [[sta::sta_to_db_inst $cell] isDoNotTouch]
+    unset_dont_touch $cell
+    set kept [best_master $cell [lsearch -all -inline -not -exact [flavours $original] $original] [list apply {{pins slew_limit measure} {
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+        read_sdc $::env(SDC)
+        set_propagated_clock [all_clocks]
+        set allowed [expr {$slew <= $slew_limit && [setup_worst] >= $::setup_floor && [hold_worst] >= $::hold_floor}]
+        unset_timing_derate
+        list [{*}$measure] $allowed
+    }} $pins $slew_limit $measure]]
+    if {$held} {
+        set_dont_touch $cell
+    }
+    return $kept
+}
+
+# the cells that clock one pin alone, from the pin up to the first driver with other loads
+proc pin_chain {pin} {
+    set cells {}
+    set net [get_nets -of_objects $pin]
+    while {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 1} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || ![llength [flavours [get_property [$driver instance] ref_name]]]} break
+        lappend cells [$driver instance]
+        set net [get_nets -of_objects [get_pins -of_objects [$driver instance] -filter "direction == input"]]
+    }
+    return $cells
+}
+
 set setup_floor [expr {min([setup_worst], $eco_setup_margin)}]
 set hold_floor [expr {min([hold_worst], $hold_margin_routed)}]
 unset_timing_derate
+
+# tile clock pins, each nearest to the latest without passing it
+set latest [tcl::mathfunc::max {*}[lmap pin $tile_clock_pins { lindex [slow_arrival $pin] 1 }]]
+set pins_moved {}
+foreach pin $tile_clock_pins {
+    foreach cell [pin_chain $pin] {
+        set original [get_property $cell ref_name]
+        lassign [clock_flavour $cell [list $pin] $tile_pin_slew_target [list apply {{pin latest} {
+            set late [lindex [slow_arrival $pin] 1]
+            expr {$late > $latest + 0.5 ? 1e9 : $latest - $late}
+        }} $pin $latest]] distance master
+        if {$master ne $original} {
+            incr flavour_changed
+            lappend pins_moved [format "%s %s (pin %.1f ps before the latest)" [get_full_name $cell] $master $distance]
+        }
+    }
+}
+report_line $report "$design eco: [llength $pins_moved] cells before the tile clock pins given another flavour: [join $pins_moved {, }]"
+
+# the strip's clock leaves against the tiles' flops as the pins now give them
 balance_target
 set leaves_moved {}
 dict for {name pins} [strip_leaves] {
@@ -79,20 +136,7 @@ dict for {name pins} [strip_leaves] {
     set cell [get_cells $name]
     set original [get_property $cell ref_name]
     if {![llength [flavours $original]]} continue
-    # the clock's cells are kept from the ECO's repairs, and free only for this trial
-    set held [[sta::sta_to_db_inst $cell] isDoNotTouch]
-    unset_dont_touch $cell
-    lassign [best_master $cell [lsearch -all -inline -not -exact [flavours $original] $original] [list apply {{pins setup_floor hold_floor} {
-        set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
-        read_sdc $::env(SDC)
-        set_propagated_clock [all_clocks]
-        set allowed [expr {$slew <= $::clock_slew_target && [setup_worst] >= $setup_floor && [hold_worst] >= $hold_floor}]
-        unset_timing_derate
-        list [outside_window $pins] $allowed
-    }} $pins $setup_floor $hold_floor]] outside master
-    if {$held} {
-        set_dont_touch $cell
-    }
+    lassign [clock_flavour $cell $pins $clock_slew_target [list outside_window $pins]] outside master
     if {$master ne $original} {
         incr flavour_changed
         lappend leaves_moved [format "%s %s (%.1f ps outside)" $name $master $outside]

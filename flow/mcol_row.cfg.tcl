@@ -59,6 +59,13 @@ set clock_max_skew 30
 set clock_max_slew 35
 # the ECO stage gives clock loads that see more than this on the extracted wires a buffer of their own
 set clock_slew_target 55
+# The trims size the last buffer before each tile clock pin within this slew at the pin, and the flavours on the
+# final extraction move the pins further. The tile's timing model is kinder than its flat timing by more as the
+# pin's slew grows, against the model check's 2 ps: on layout run 26 of the run record Row clock distribution, tile
+# 1's pin at 45.6 ps behind a BUFx3 read 2.2 to 2.4 ps. With 35 ps (layout run 31) pins at 24.6 to 32.9 ps read 1.9
+# to 2.0 ps; with 20 and 30 ps (layout runs 34, 35 and 37) the pins came out elsewhere and the ECO stage missed
+# setup or hold.
+set tile_pin_slew_target 35
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 set clock_buffer_distance 60
