@@ -19,7 +19,8 @@ foreach root $balance_roots {
 
 # A branch behind a gate can only be delayed, so where one ends within a step of the tiles' latest flop or later,
 # every tile's pin is delayed alike until none does. The pins stay equal, and the tiles' flops move to the gated
-# branches.
+# branches. Where the settings fix the count (clock_tile_delays), the pins take that many and the branches follow
+# the tiles' flops instead, so that a small change of the tile model does not move the pins by whole buffers.
 set latest -1e9
 foreach root $balance_roots {
     if {[lindex $root 2] ne "core"} continue
@@ -29,7 +30,14 @@ foreach root $balance_roots {
     }
 }
 set tile_delays 0
-while {$latest > [lindex $window 1] - $clock_delay_step && $tile_delays < $clock_delay_largest} {
+proc more_tile_delays {} {
+    global latest window clock_delay_step tile_delays clock_delay_largest clock_tile_delays
+    if {[info exists clock_tile_delays]} {
+        return [expr {$tile_delays < $clock_tile_delays}]
+    }
+    expr {$latest > [lindex $window 1] - $clock_delay_step && $tile_delays < $clock_delay_largest}
+}
+while {[more_tile_delays]} {
     foreach pin $tile_clock_pins {
         set name [regsub -all {\W} [get_full_name [get_cells -of_objects $pin]] _]
         set tap_net [get_nets -of_objects $pin]

@@ -75,6 +75,11 @@ set clock_structure_strip_y 4.2
 set clock_delay_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_largest 24
 set clock_delay_step 20
+# Whole delay buffers at every tile clock pin, part of the structure. The clock stage chose three from the gated
+# branches' latency on the layouts of this placement (layout runs 24 to 28 and 31 to 33 of the run record Row clock
+# distribution); with the tile model's clock latency moved by 5 ps it chose one and moved every pin by about 50 ps
+# (the clock probe). The count is fixed here, and the branches follow the tiles' flops instead.
+set clock_tile_delays 3
 # sizes tried, strongest first, for the last buffer before each tile clock pin when the later stages trim them
 set clock_trim_masters {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
     BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
