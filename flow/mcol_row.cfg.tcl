@@ -142,7 +142,9 @@ set flavour_hold_margin 3
 # pin capacitance, on which the port's driver is timed. Those wires run in from the west edge and are the longest.
 # The model carries the difference, rounded up to half a ps, on those pins' hold checks; the typical view, which
 # the comparison does not time, takes the slow corner's.
+# On layout run 26 of the run record Row clock distribution the comparison read scan_in[204]'s hold 2.7 ps worse
+# flat than in the model at both corners, so the scan inputs carry the same guard.
 set model_guard [dict create \
-    slow {input_hold 5.5 hold_pins {axi_.*}} \
-    fast {input_hold 3.0 hold_pins {axi_.*}} \
-    typical {input_hold 5.5 hold_pins {axi_.*}}]
+    slow {input_hold 5.5 hold_pins {axi_.*|scan_in.*}} \
+    fast {input_hold 3.0 hold_pins {axi_.*|scan_in.*}} \
+    typical {input_hold 5.5 hold_pins {axi_.*|scan_in.*}}]
