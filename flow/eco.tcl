@@ -281,9 +281,7 @@ if {$limits == 0 && [dict get $before setup] >= $eco_setup_margin && [hold_worst
     exit
 }
 
-set block [ord::get_db_block]
 set state [layout_state]
-set cells_before [dict get $state cells]
 
 # Each repair runs only where its own figure misses, because hold repair also pads endpoints that meet the
 # margin narrowly. That costs setup and reroutes nets that need no change.
@@ -344,33 +342,71 @@ if {[dict size $recovered]} {
     report_line $report "$design eco: [llength $given] hold and input buffers on paths that miss setup given faster cells: [join $given {, }]"
 }
 
-# only new and resized cells are legalized; the others are held where they were routed
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-            && [dict get $cells_before $name] eq [cell_state $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+# Only new and resized cells are legalized; the others are held where they were routed. The nets that the change
+# touched are routed again. Returns the counts of changed cells, the nets rerouted and the router's markers.
+proc legalize_and_route {state} {
+    global out_dir
+    set cells_before [dict get $state cells]
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+                && [dict get $cells_before $name] eq [cell_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
     }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
 
-set change [changed_cells $state]
-set counts [dict get $change counts]
-clear_touched_wires $state [dict get $change changed]
-global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
-set rerouted [rerouted_nets $state]
-lassign [route_touched_nets $out_dir/eco.drc.rpt] retried markers
-lappend rerouted {*}$retried
+    set change [changed_cells $state]
+    clear_touched_wires $state [dict get $change changed]
+    global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
+    set rerouted [rerouted_nets $state]
+    lassign [route_touched_nets $out_dir/eco.drc.rpt] retried markers
+    # the extraction stops on a short, so the router goes on while it leaves markers, twice at most
+    for {set retry 0} {$markers > 0 && $retry < 2} {incr retry} {
+        lassign [route_touched_nets $out_dir/eco.drc.rpt] more markers
+        lappend retried {*}$more
+    }
+    list [dict get $change counts] [concat $rerouted $retried] $markers
+}
+lassign [legalize_and_route $state] counts rerouted markers
 
 save_stage 8_eco
 
 extract_corners $out_dir/8_eco.spef
+
+# The crosstalk estimate doubles the coupling between two nets whose switching windows overlap, for setup at the
+# slow corner. Setup is repaired once more on the extracted wires with every coupling counted twice there, which
+# bounds the estimate's doubling from above, and the repaired cells are routed and extracted again. Hold stays on
+# the plain extraction.
+if {[info exists crosstalk_setup_repair] && $crosstalk_setup_repair} {
+    read_spef -corner slow -max -coupling_reduction_factor 2.0 $out_dir/8_eco.spef
+    set coupled_before [worst_slack -max -corner slow]
+    set coupled_state [layout_state]
+    run_hook pre_global_route
+    global_route -start_incremental
+    run_hook pre_repair
+    repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
+    set coupled_after [worst_slack -max -corner slow]
+    if {[hold_worst] < $hold_margin_routed} {
+        repair_timing -hold -hold_margin $hold_margin_routed -max_utilization $max_utilization
+    }
+    lassign [legalize_and_route $coupled_state] coupled_counts coupled_rerouted coupled_markers
+    save_stage 8_eco
+    extract_corners $out_dir/8_eco.spef
+    read_spef -corner slow -max -coupling_reduction_factor 2.0 $out_dir/8_eco.spef
+    set coupled_routed [worst_slack -max -corner slow]
+    read_spef -corner slow $out_dir/8_eco.spef
+    report_line $report [format "%s eco: setup with every coupling twice %.1f ps, %.1f ps after its repair, %.1f ps routed; cells %d added, %d resized; %d nets rerouted; %d router markers" \
+        $design $coupled_before $coupled_after $coupled_routed [dict get $coupled_counts added] [dict get $coupled_counts resized] \
+        [llength [lsort -unique $coupled_rerouted]] $coupled_markers]
+    set markers [expr {$markers + $coupled_markers}]
+}
 # threshold flavours on the final extraction, which they leave as it is
 if {[info exists flavour_hold_margin]} {
     source $flow_dir/flavour_trim.tcl
