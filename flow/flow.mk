@@ -3,7 +3,9 @@
 PNR ?= openroad -exit -no_init
 PNR_HOOKS ?=
 OPENROAD ?= openroad
-LAYOUT_THREADS ?= 4
+# The row's released layout was made at six threads; the detailed router and the repairs are not known to give the
+# same layout at another count, so the count is pinned here rather than taken from the machine.
+LAYOUT_THREADS ?= 6
 
 TILE_NETLIST ?= build/synth/mcol_tile/synth.v
 ROW_NETLIST ?= build/synth/mcol_row/synth.v
