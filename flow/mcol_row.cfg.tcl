@@ -126,11 +126,12 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # eco
 set eco_setup_margin 10
-# Setup is repaired once more on the routed row with every coupling counted twice at the slow corner (run record
-# Crosstalk fixes in the row's stages, attempt 3). On layout run 36 of the run record Row clock distribution it took
-# the crosstalk estimate's row setup from about -181 ps (layout run 24) to -79.0 ps, and the row routed without a
-# marker.
-set crosstalk_setup_repair 1
+# Setup repaired once more on the routed row with every coupling counted twice at the slow corner (run record
+# Crosstalk fixes in the row's stages, attempt 3) is off. On layout run 36 of the run record Row clock distribution it
+# took the crosstalk estimate's row setup from about -181 ps to -79.0 ps, but its repair left 21 scan enable pins
+# of the stream slices at up to 329.7 ps of slew against the 320 ps limit, which the sign-off command's electrical
+# check fails and the ECO's own view, with the enable held by case analysis, does not see.
+set crosstalk_setup_repair 0
 # faster cells that the ECO tries for hold buffers on paths that miss setup, and the hold they must keep
 set hold_recovery_margin 5
 set hold_recovery_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
