@@ -391,7 +391,20 @@ if {[info exists crosstalk_setup_repair] && $crosstalk_setup_repair} {
     run_hook pre_global_route
     global_route -start_incremental
     run_hook pre_repair
+    # The registers keep their cells, so that the nets of the scan enable, which the repair sees held by case
+    # analysis, are not routed again: on layout run 36 a rerouted enable net behind a BUFx2 of the kept enable tree
+    # grew from 78.1 to 93.4 um and left 21 enable pins at up to 329.7 ps of slew against 320 ps.
+    set registers_held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend registers_held $inst
+        }
+    }
     repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
+    foreach inst $registers_held {
+        $inst setDoNotTouch 0
+    }
     set coupled_after [worst_slack -max -corner slow]
     if {[hold_worst] < $hold_margin_routed} {
         repair_timing -hold -hold_margin $hold_margin_routed -max_utilization $max_utilization
