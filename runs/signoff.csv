@@ -7,18 +7,18 @@ mcol_row,bench_two_tiles_end_ns,1135.3
 mcol_row,bench_two_tiles_start_ns,946.7
 mcol_row,bench_workload_end_ns,1465.7
 mcol_row,bench_workload_start_ns,1103.5
-mcol_row,cell_area_um2,4632.78
+mcol_row,cell_area_um2,5095.75
 mcol_row,core_area_um2,73286.1
 mcol_row,die_area_um2,74016.7
 mcol_row,excepted_endpoints,0
 mcol_row,exceptions,3
-mcol_row,hold_slack_ns,0.007339
+mcol_row,hold_slack_ns,0.002923
 mcol_row,period_ns,0.943
-mcol_row,power_mw,41.6944
-mcol_row,setup_slack_ns,0.015143
+mcol_row,power_mw,45.2142
+mcol_row,setup_slack_ns,0.005721
 mcol_row,synth_cells,17945
 mcol_row,timed_endpoints,26276
-mcol_row,wire_length_um,315423
+mcol_row,wire_length_um,335812
 mcol_tile,bench_accesses_per_cycle,32
 mcol_tile,bench_idle_end_ns,1087.1
 mcol_tile,bench_idle_start_ns,521.3
