@@ -678,3 +678,39 @@ and the fix that followed.
      -
      -
      - Row clock distribution
+   * - row layouts 26 to 38 of the clock distribution: flavours on the final extraction (26 on), builder rules off (27, 29, 30) or on roots only (28), tile pins' slew held and their flavours (31 on), the crosstalk step (32, 34, 36, 38); 31 and 36 close the slack check and both clock checks, 36 fails the electrical check, 31 taken for release 1.5
+     - final
+     - -2.7 to +7.6 (sign-off slack check, where run)
+     -
+     - -1.4 to +3.2
+     -
+     - 0 (21 in 32)
+     -
+     - Row clock distribution
+   * - crosstalk fix 3: setup repaired against every coupling counted twice, on layout 26 and then in the ECO stage (layout 36: estimate row setup -79.0, hold -19.5, electrical check failed; layout 38 with the registers held: -75.6, -18.5, electrical passes); off in release 1.5
+     - final
+     - -96.1 (26), -79.0 (36), -75.6 (38) in the estimate
+     - -51,807.9 (26), -45,332.8 (36), -44,780.3 (38)
+     - -21.6 (26), -19.5 (36), -18.5 (38)
+     -
+     - 0
+     -
+     - Crosstalk fixes in the row's stages
+   * - release build of commit bd77122, layout 36 with the crosstalk step (failed: the row's electrical check, 21 scan enable pins over the slew limit)
+     - sign-off
+     - +21.6, +7.6
+     - 0
+     - +6.2, +1.4
+     - 0
+     - 0
+     - 4,939.2, 5,111.2
+     - Release 1.5
+   * - release build 1.5, commit aa706fe (layout 31), tile and row
+     - sign-off and ``--release``
+     - +21.6, +5.7
+     - 0
+     - +6.2, +2.9
+     - 0
+     - 0
+     - 4,939.2, 5,095.8
+     - Release 1.5

@@ -139,6 +139,91 @@ timing sessions at one corner on the final database (setup slow, hold fast).
      - No input buffer qualifies; the same figures as layout 24, and the
        sign-off command's slack check the same (``signoff run --only slack``
        into ``build/signoff/s7_slack25``)
+   * - layout 26
+     - Commit ab73625: threshold flavours on the final extraction
+       (``flow/flavour_trim.tcl``): clock leaves whose registers lie outside
+       the tiles' flops, then cells on paths under the setup margin, each
+       kept only where setup and hold keep their floors (3 ps of hold for
+       the data cells)
+     - The routed database equals layout 25's byte for byte; 10 leaves and
+       40 cells change flavour, no wire. Slack check setup +6.9 ps, hold
+       +3.2 ps; strip registers 0 of 5,255 outside; flat timing +4.4 /
+       +3.5 ps. The own checks then found the clock check failing in
+       ``shift`` (it named ``clk``; commit fb974f4), the cut report at
+       0.90, and both model checks failing: tile 1's pin at 45.6 ps of slew
+       behind a BUFx3 read 2.2 to 2.4 ps kinder in the tile model than flat,
+       and ``scan_in[204]`` 2.7 ps kinder in the row's model
+   * - layout 27
+     - No non-default rule on the builder's nets (``-apply_ndr none``)
+     - Cut report 0.79 on the global route, but the clock gates' output
+       wires reach 97 ps of slew, the trims put slew buffers on two gated
+       nets twice, those branches end 54 and 81 ps late, and the ECO's
+       repairs left 1,353 shorts for its extraction
+   * - layout 28
+     - The rule on the builder's root nets only (``root_only``)
+     - Cut report 0.88; ECO setup -6.9 ps, hold +2.8 ps with 2,452 cells
+       added
+   * - layouts 29 and 30
+     - No rule on the builder's nets, and ICGx8DC for the row's clock
+       gates, which took the gates' output slews under the target; 30 adds
+       flavours on the cells before each tile pin
+     - Cut report 0.77 (pass). The structure's west half routed 14 ps
+       slower than its east half: tile pins 26.1 ps apart (29) and 18.4 ps
+       with the flavours (30), but then 279 strip clock pins before the
+       tiles' earliest flop, and the slack check at setup -2.4 / -2.7 ps
+       on the lane inputs, hold +1.2 / +1.1 ps. Not taken further
+   * - layout 31
+     - Layout 26 with the last buffer before each tile pin sized within
+       35 ps of slew at the pin, flavours on the cells before each pin,
+       and the row model's hold guard on the scan inputs too
+     - Slack check setup +5.7 ps, hold +2.9 ps; tile pins 17.6 ps apart;
+       strip registers inside; flat timing +4.5 / +2.6 ps; row model check
+       passes; the tile model check fails by 0.02 ps (tile 6's
+       ``rst_n``, 2.02 ps): pins at 24.6 to 32.9 ps of slew read 1.9 to
+       2.0 ps kinder for setup, tile 2's at 16.7 ps 1.3 ps; cut report 0.90
+   * - layout 32
+     - Layout 31 with the crosstalk step of the ECO stage (setup repaired
+       with every coupling counted twice)
+     - The step's reroute left 21 router markers and the extraction
+       stopped on them; the step routed once, without the retries of the
+       trim rounds
+   * - layout 33
+     - Layout 32 with the tile pins' slew within 20 ps
+     - Stopped in its ECO stage when the retries were added to the ECO's
+       reroutes, which later layouts carry
+   * - layouts 34 and 35
+     - The tile pins' slew within 20 ps, with (34) and without (35) the
+       crosstalk step, and the count of tile pin delay buffers fixed at
+       three (the clock stage's tree the same as layout 31's byte for byte)
+     - The trims could slow the pins only by flavours, which reached 7 ps;
+       the ECO's repairs then resized 2,221 cells and moved 577, and ended
+       at setup -3.7 / hold +2.3 ps (34) and setup +4.6 / hold -0.7 ps with
+       a clock leaf 6.6 ps outside the tiles' flops and a slew miss (35)
+   * - layout 36
+     - Layout 31 with the crosstalk step (its reroutes retried on markers);
+       the ECO stage run at four threads on layout 31's route
+     - Crosstalk step: setup with every coupling twice -180.5 ps, -17.8 ps
+       after its repair, -32.4 ps routed, 203 cells added and 248 resized,
+       no marker. Slack check setup +7.6 ps, hold +1.4 ps; tile pins
+       18.7 ps apart; strip registers inside; flat timing +3.9 / +3.8 ps in
+       ``func``;
+       row model check passes; tile model check 2.02 ps (fail by 0.02 ps);
+       cut report 0.90; crosstalk estimate row setup -79.0 ps, hold
+       -19.5 ps. Its release build then failed the sign-off command's
+       electrical check: 21 scan enable pins at up to 329.7 ps of slew
+       against 320 ps, where the step's reroute lengthened an enable net
+       behind a BUFx2 of the kept enable tree from 78.1 to 93.4 um. Not
+       released
+   * - layout 37
+     - Layout 31 with the tile pins' slew within 30 ps
+     - Slack check setup -2.7 ps, hold -1.4 ps
+   * - layout 38
+     - Layout 36's ECO stage with the registers held through the step's
+       repair (commit 90626d7), on layout 36's route
+     - Electrical check passes; slack check setup +7.2 ps, hold +1.8 ps;
+       crosstalk estimate row setup -75.6 ps, hold -18.5 ps. The clock
+       check, flat timing, the model checks and the rest of sign-off were
+       not run on it
 
 Two further layouts of commit 2871759's flow with the hold recovery's margin
 at 2 ps and with the target moved by +9 ps: the first gave layout 24's
@@ -180,8 +265,8 @@ bottom):
 .. image:: ../doc/images/mcol_row_working.png
    :width: 600
 
-Cause of what stays open
-------------------------
+Closing on the final extraction
+-------------------------------
 
 The tiles' flop arrivals span about 59 ps at the slow corner, the pins'
 18 ps and the tile model's 38 ps between its minimum and maximum latency,
@@ -190,19 +275,53 @@ arrival on its own, so a branch fits only if its middle lies within about
 16 ps of the window's. The balance is taken on placement's estimate and
 trimmed on extracted wires in steps of about 20 ps and a few ps of sizing,
 and each trim round moves the routes that the next one measures, so the
-branches land within a few ps of the window's edges and not reliably inside.
+branches land within a few ps of the window's edges. The lane inputs'
+budget counts from the register at the registers' mean arrival, about
+180 ps after the tile pins, with no path pessimism credit, and at the fast
+corner the structure's long wires shrink less than the delay buffers do, so
+the inputs need hold buffers that cost about three to four times their fast
+delay in setup at the slow corner. Layouts 1 to 25 missed one or the other
+by a few ps.
 
-The lane inputs' budget counts from the register at the registers' mean
-arrival, about 180 ps after the tile pins when the strip lies in the tiles'
-flop window, and reaches the tile pins with no path pessimism credit, so
-the 5% derates act on a reference clock path of about 600 ps. At the fast
-corner the structure's long wires shrink less than the delay buffers do,
-the tile pins come relatively late, and the inputs need hold buffers that
-cost about three times their fast delay in setup at the slow corner. The
-ECO gives such buffers faster cells where hold allows (one on layout 24);
-the remaining 22 inputs miss by up to 3.0 ps. Moving the branches' target
-earlier or later by up to 10 ps traded this against the strip window and
-the lanes' hold, and no setting met all three.
+Both close on the final extraction by threshold flavours (layout 26 on,
+``flow/flavour_trim.tcl``), which keep every cell's footprint and pins, so
+no cell moves and no wire changes: a builder's leaf whose registers lie
+outside the tiles' flops takes a faster or slower flavour, and a cell on a
+path under the ECO's setup margin the first faster flavour that reaches it,
+where every path through the cell keeps 3 ps of hold at both corners (the
+ECO's hold read 0.2 ps under the sign-off command's on layout 25). The
+cells before each tile pin take flavours too (layout 31 on), since the
+trims' sizing of the last buffer is held to 35 ps of slew at the pin, above
+which the tile's model read more than 2 ps kinder than flat timing.
+
+The layouts stay sensitive to the pins' trims: with the pins' slew held to
+20 or 30 ps instead of 35 (layouts 34, 35 and 37) the trims left the pins
+elsewhere, the ECO's repairs took another course, and setup or hold missed
+by up to 3.7 ps. Layouts 31 and 36 are the layouts of this placement that
+pass the slack check, both clock checks, flat timing and the row model
+check, 36 with the crosstalk step.
+
+Layout 36's ECO stage, run again at six threads on the same routed
+database, gave the same DEF byte for byte as at four threads, and a release
+build of it at six threads from an empty ``build/`` gave the same files,
+but failed the sign-off command's electrical check (layout 36 above).
+Release 1.5 therefore takes layout 31, without the crosstalk step, whose
+release build at six threads from an empty ``build/`` gave layout 31's files
+byte for byte (run record *Release 1.5*). What stays open on it:
+
+- The tile model check, by 0.02 ps: setup at ``g_tile[6].u_tile/rst_n``
+  reads 2.02 ps kinder in the model than flat at the slow corner, with the
+  pin's slew at 31.8 ps behind a BUFx5. All eight tiles read 1.93 to
+  2.02 ps there, tile 2's pin at 16.7 ps behind a BUFx24 1.33 ps.
+- The crosstalk estimate, with the crosstalk step off (run record
+  *Crosstalk fixes in the row's stages*).
+- The cut report at 0.90 at x 257.3 um, where 42 clock nets cross and the
+  tracks of nets under rules make 78 of the 642 counted. Without
+  the builder's rules the cut read 0.79 (layout 27) and 0.77 (layout 29),
+  but the gates' output wires then needed slew buffers that left their
+  branches 54 to 81 ps late (27), or, with ICGx8DC gates, the structure's
+  west half routed 14 ps slower than the east and the slack check missed
+  (29 and 30).
 
 The clock probe
 ---------------
@@ -222,7 +341,21 @@ began at -68.8 ps of setup and -70.5 ps of hold, stopped in its final
 extraction on 22 shorts that the router left, so the
 comparison of the pins' arrivals did not run. The count is a whole-buffer
 decision on placement's estimate, and a 5 ps change in the model crosses
-it; the pins within each layout stay equal, but not between layouts. The
-probe stands open on ``signoff/pending``.
+it; the pins within each layout stay equal, but not between layouts.
+
+The count is therefore fixed at three in the row's settings (commit
+47727bd; the clock stage's tree on layout 31's placement is the same byte
+for byte). The probe ran again, ``make clock-probe LAYOUT_THREADS=6`` in the
+working build of layout 36 (the flow of commit b26a938): the tile pins kept
+their three buffers and the window moved by the 5 ps::
+
+   latest branch 472.6 ps; 3 delay buffers at each tile pin; tile flops 492.9 to 544.3 ps, target 524.6 ps   (probe)
+
+but the moved views gave another placement (setup +62.8 ps against
++56.6 ps after placement, -46.4 ps after the global route's repairs), and
+its route stage ended with 228 router markers, on which the extraction
+stopped with 86 faults, so neither the ECO stage nor the comparison of the
+pins ran. The route stage, unlike the ECO stage, does not route again on
+markers. The probe stands open on ``signoff/pending``.
 
 Not run: the checks' own bad-input cases beyond release 1.4's layout.
