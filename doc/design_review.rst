@@ -381,7 +381,10 @@ of the release). The power check's record shows the ``idle``,
        two at double spacing; a clock net under a rule counts with all its
        tracks.
      - ``make row-cut-report`` with its column of rule tracks (run record
-       *Row clock distribution*), and the crosstalk estimate on the bus
+       *Row clock distribution*), and the crosstalk estimate on the bus.
+       Open: the release 1.5 layout reads 0.90 with the tree builder's
+       clock rules counted; layouts without them read 0.77 to 0.79 but did
+       not close (same record, section Closing on the final extraction)
    * - R25
      - With the strip's registers allowed 20 ps beyond the tiles' flops, the
        pins' share of the row's skew is spent twice: pins at 250 to 270 ps
@@ -395,7 +398,9 @@ of the release). The power check's record shows the ``idle``,
        80 ps and the pins' 20 ps.
      - ``make clock-check``, lines *tile clock pins* and *strip registers*
        at the slow corner in both modes (run record *Row clock
-       distribution*)
+       distribution*); both pass on the release 1.5 layout (17.6 ps, 0 of
+       5,255 outside). The ``shift`` lines stopped with an error until
+       commit fb974f4, since the check named ``clk``
    * - R26
      - Clock nets grounded like data nets: a capture branch gets twice its
        coupling for setup and none for hold, so it arrives late for setup

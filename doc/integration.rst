@@ -154,6 +154,9 @@ signal pin, so the chip's clock tree must be told of it by its constraints.
 Clocks
 ------
 
+The figures of this section are release 1.4's built tree; release 1.5's
+distribution and its figures are in the section Release 1.5 below.
+
 ``clk`` enters at the north centre (x = 270.252 um, M5) and must be driven
 from the array spine with the same insertion as the compute columns. The
 row's tree runs down the gap and then east and west along the strip to the
@@ -590,40 +593,104 @@ flat extraction does (``make flat-extraction``). Sign-off has no crosstalk
 analysis; the row's flat timing with every coupling counted twice for setup
 and none for hold is recorded as a bound in *Release 1.4*.
 
-Release 1.5, not yet released
------------------------------
+Release 1.5
+-----------
 
-Release 1.5 keeps release 1.4's function, outline, pins and tile, and is not
-released: the views that ``make handoff`` writes at the head of ``main``
-come from a row whose layout does not close (README, *Work towards release
-1.5*). The chip should integrate release 1.4. What release 1.5 is to give
-the chip, and what its working layout gives now:
+Release 1.5 keeps release 1.4's function, outline, pins and tile (its
+layout, abstract, GDS and models are release 1.4's, byte for byte). The
+row's clock tree is replaced by a pre-placed distribution and the row's
+layout by a new one (run records *Row clock distribution*, layout run 31,
+and *Release 1.5*). For the chip it differs from release 1.4 as follows:
 
 - Clock pins. The eight tile clock pins are reached from ``clk`` through the
-  same cells and wire, and are held within 20 ps of each other at the slow
-  corner; the strip's registers and the SRAM are clocked within the tiles'
-  flop arrivals, so the row's skew is the tiles' 80 ps and the pins' 20 ps
-  at most. The chip's tree need not balance anything inside the row, only
-  drive ``clk`` as before; its insertion at the row rises, since every
-  register now follows the tiles' flops. On the working build of commit
-  a2a8ab4 (layout run 25 of the run record *Row clock distribution*) the
-  pins are 18.3 ps apart at 365.2 to 383.5 ps, insertion is 586.9 ps
-  against 595 ps and skew 63.0 ps, while 106 strip clock pins lie up to
-  4.3 ps after the tiles' latest flop at 582.6 ps.
+  same cells and wire, about 370 um from the port, and are held within
+  20 ps of each other at the slow corner; the strip's registers and the
+  SRAM are clocked within the tiles' flop arrivals, the pins' arrivals plus
+  the tile model's clock latency, so the row's skew is the tiles' 80 ps and
+  the pins' 20 ps at most. The chip's tree need not balance anything inside
+  the row, only drive ``clk`` as before. The row's insertion rises, since
+  every register now follows the tiles' flops: 580.0 ps against 595 ps at
+  the slow corner (release 1.4: 512.8 ps), skew 57.6 ps (85.9 ps). The
+  arrivals at the tile clock pins, from the clock port and without
+  derates, each corner in a session of the router of its own on the
+  release layout's extraction:
+
+  .. list-table:: Clock arrival at the tile pins, early to late (ps)
+     :header-rows: 1
+
+     * - Tile
+       - Slow
+       - Typical
+       - Fast
+     * - 0
+       - 367.3 to 380.7
+       - 292.6 to 303.5
+       - 248.6 to 258.0
+     * - 1
+       - 365.3 to 378.6
+       - 290.8 to 301.6
+       - 247.0 to 256.2
+     * - 2
+       - 366.3 to 379.6
+       - 293.6 to 304.5
+       - 250.8 to 260.3
+     * - 3
+       - 368.9 to 382.3
+       - 294.8 to 305.7
+       - 251.1 to 260.5
+     * - 4
+       - 368.7 to 381.9
+       - 294.3 to 304.9
+       - 250.2 to 259.4
+     * - 5
+       - 368.0 to 381.3
+       - 293.7 to 304.4
+       - 249.8 to 258.9
+     * - 6
+       - 367.0 to 379.9
+       - 290.0 to 300.5
+       - 244.6 to 253.6
+     * - 7
+       - 364.7 to 377.6
+       - 287.7 to 298.2
+       - 242.5 to 251.5
+     * - AXI clock gate
+       - 304.9 to 313.7
+       - 231.2 to 237.7
+       - 189.6 to 194.8
+
+  The pins lie 17.6 ps apart at the slow corner (``make clock-check``),
+  against release 1.4's 24.7 ps with the tiles by the gap 37.5 ps later than
+  the outer ones. The AXI clock gate is clocked at 304.9 to 313.7 ps, above
+  the floor of 190 ps that its enable needs, with 24.8 ps of setup slack on
+  the enable. At the fast corner the pins spread over 242.5 to 260.5 ps,
+  tiles 6 and 7 earliest.
 - Port budgets. They still count from the registers' mean arrival, which
-  now stands about 180 ps after the tile pins, as the tile model's latency
-  places the tiles' flops. The lane inputs into the tiles (``col_store_*``)
-  are the tightest: the sign-off command's slack check misses by 0.98 ps on
-  three of them on the working layout (layout run 25).
+  now stands about 180 ps after the tile pins: the hand-off SDC names
+  ``g_tile[3].u_stream_slice.drain_increment[1]`` at the slow corner, early
+  512.9 ps and late 594.7 ps (mean 553.8 ps, against release 1.4's
+  459.3 ps), ``u_stream.avail[8]`` at the typical corner (mean 426.3 ps) and
+  ``u_sequencer.pointer[44]`` at the fast one (mean 354.4 ps); ``clk_axi``
+  has its own at ``u_axi.gen_ptr[83]`` (mean 561.6 ps at the slow corner).
+  The lane inputs into the tiles (``col_store_*``) are the tightest ports of
+  the row: the sign-off command reads the row's setup at +5.7 ps and hold at
+  +2.9 ps on the release layout, flat timing on the extraction with the
+  tiles' metal +4.5 / +2.6 ps, and the row's views in ``func`` with the
+  stand-alone SDC +7.5 ps of setup (``col_store_valid[20]`` into tile 5,
+  slow) and +2.0 ps of hold (``col_store_valid[8]`` into tile 2, fast), with
+  +118.8 ps of setup to the outputs.
 - Crosstalk margin. Sign-off has no crosstalk analysis. The project's
-  estimate (specification, *Crosstalk estimate*) fails on release 1.4's
-  layout (run 7 of the run record *Crosstalk estimate*) by 143.3 ps of
-  setup on the descriptor bus inside the row and by 25.1 ps of hold at the
-  fast corner from the row's input ports, and has not passed on any layout. A chip that needs crosstalk margin on the row's
-  ports should keep the hold budget of the row's inputs above 25 ps at the
-  fast corner and read the row's port figures as without crosstalk, until
-  the estimate passes. The estimate assumes nothing about the wires outside
-  the row.
+  estimate (specification, *Crosstalk estimate*) fails on the release
+  layout: the row's setup reads -180.6 ps at the slow corner on the
+  descriptor bus inside the row (``bus_data[18]`` into tile 0's context
+  slice), the row's hold -18.6 ps at the fast corner on the lanes'
+  ``col_store_valid`` into tile 2 (``func``; -19.8 ps in ``shift``), the
+  tile's own setup -8.6 ps on ``fp_rdata[3]`` and hold -2.8 ps on
+  ``col_store_data[13]``. Release 1.4's layout read -143.3 ps of row setup
+  and -25.1 ps of hold. A chip that needs crosstalk margin on the row's
+  ports should keep the hold budget of the lanes' inputs above 20 ps at the
+  fast corner and read the row's port figures as without crosstalk. The
+  estimate assumes nothing about the wires outside the row.
 
 Release 1.4
 -----------
