@@ -30,14 +30,9 @@ foreach root $balance_roots {
     }
 }
 set tile_delays 0
-proc more_tile_delays {} {
-    global latest window clock_delay_step tile_delays clock_delay_largest clock_tile_delays
-    if {[info exists clock_tile_delays]} {
-        return [expr {$tile_delays < $clock_tile_delays}]
-    }
-    expr {$latest > [lindex $window 1] - $clock_delay_step && $tile_delays < $clock_delay_largest}
-}
-while {[more_tile_delays]} {
+set fixed_tile_delays [info exists clock_tile_delays]
+while {$fixed_tile_delays ? $tile_delays < $clock_tile_delays
+        : $latest > [lindex $window 1] - $clock_delay_step && $tile_delays < $clock_delay_largest} {
     foreach pin $tile_clock_pins {
         set name [regsub -all {\W} [get_full_name [get_cells -of_objects $pin]] _]
         set tap_net [get_nets -of_objects $pin]

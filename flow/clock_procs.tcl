@@ -9,6 +9,11 @@ proc slow_arrival {pin} {
     list $early $late
 }
 
+# late arrival of a pin's rising clock edge at the slow corner
+proc pin_late {pin} {
+    lindex [slow_arrival $pin] 1
+}
+
 
 # the tiles' flop arrivals at the slow corner: each pin's arrival plus the model's latency at its slew
 set tile_model [dict get $macro_libs slow]

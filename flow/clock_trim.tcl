@@ -27,9 +27,6 @@ report_line $balance_report "trim on the wires of the $trim_stage stage"
 # it, and without more slew at the pin than the tile pins' target, within which the tile's timing model holds. Whole
 # buffers are not put in here, because their wires are not known until routed and the next round would see the
 # pins overshoot.
-proc pin_late {pin} {
-    lindex [slow_arrival $pin] 1
-}
 set latest [tcl::mathfunc::max {*}[lmap pin $tile_clock_pins { pin_late $pin }]]
 foreach pin $tile_clock_pins {
     set driver [[sta::sta_to_db_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] getInst]

@@ -90,33 +90,37 @@ proc rerouted_nets {state} {
 
 # The router can stop on a pin that lost its access next to a new cell, on a net that was not touched. Where the
 # router's hook tells so from its error, the wires of the nets of the pins that the error names are then removed
-# too and the route is run once more; any other error stops the stage. Returns the nets so rerouted and the
-# markers that the router leaves.
+# too and the route is run once more; any other error stops the stage. The extraction stops on a short, so the
+# router goes on while it leaves markers, twice more at most. Returns the nets so rerouted and the markers that
+# the router leaves.
 proc route_touched_nets {drc_report} {
     global route_iterations
     set rerouted {}
-    if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]} {
-        set ::route_error $message
-        set ::route_lost_access 0
-        set ::route_access_pins {}
-        run_hook route_error
-        if {!$::route_lost_access} {
-            error $message
-        }
-        foreach pin $::route_access_pins {
-            set term [[ord::get_db_block] findITerm $pin]
-            if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
-                odb::dbWire_destroy [[$term getNet] getWire]
-                lappend rerouted [[$term getNet] getName]
+    for {set round 0} {$round < 3} {incr round} {
+        if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]} {
+            set ::route_error $message
+            set ::route_lost_access 0
+            set ::route_access_pins {}
+            run_hook route_error
+            if {!$::route_lost_access} {
+                error $message
             }
+            foreach pin $::route_access_pins {
+                set term [[ord::get_db_block] findITerm $pin]
+                if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
+                    odb::dbWire_destroy [[$term getNet] getWire]
+                    lappend rerouted [[$term getNet] getName]
+                }
+            }
+            detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
         }
-        detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
-    }
-    set markers 0
-    if {[file exists $drc_report]} {
-        set channel [open $drc_report]
-        set markers [regexp -all -line {^violation type} [read $channel]]
-        close $channel
+        set markers 0
+        if {[file exists $drc_report]} {
+            set channel [open $drc_report]
+            set markers [regexp -all -line {^violation type} [read $channel]]
+            close $channel
+        }
+        if {$markers == 0} break
     }
     list $rerouted $markers
 }
@@ -211,11 +215,7 @@ if {[info exists clock_structure_buffer]} {
         set trim_change [changed_cells $trim_state]
         clear_touched_wires $trim_state [dict get $trim_change changed]
         global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
-        # the extraction stops on a short, so the router goes on while it leaves markers, twice at most
-        lassign [route_touched_nets $out_dir/eco.drc.rpt] retried markers
-        for {set retry 0} {$markers > 0 && $retry < 2} {incr retry} {
-            lassign [route_touched_nets $out_dir/eco.drc.rpt] retried markers
-        }
+        route_touched_nets $out_dir/eco.drc.rpt
         extract_corners $out_dir/8_eco.spef
     }
 }
@@ -367,11 +367,6 @@ proc legalize_and_route {state} {
     global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
     set rerouted [rerouted_nets $state]
     lassign [route_touched_nets $out_dir/eco.drc.rpt] retried markers
-    # the extraction stops on a short, so the router goes on while it leaves markers, twice at most
-    for {set retry 0} {$markers > 0 && $retry < 2} {incr retry} {
-        lassign [route_touched_nets $out_dir/eco.drc.rpt] more markers
-        lappend retried {*}$more
-    }
     list [dict get $change counts] [concat $rerouted $retried] $markers
 }
 lassign [legalize_and_route $state] counts rerouted markers

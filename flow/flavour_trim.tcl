@@ -111,13 +111,13 @@ set hold_floor [expr {min([hold_worst], $hold_margin_routed)}]
 unset_timing_derate
 
 # tile clock pins, each nearest to the latest without passing it
-set latest [tcl::mathfunc::max {*}[lmap pin $tile_clock_pins { lindex [slow_arrival $pin] 1 }]]
+set latest [tcl::mathfunc::max {*}[lmap pin $tile_clock_pins { pin_late $pin }]]
 set pins_moved {}
 foreach pin $tile_clock_pins {
     foreach cell [pin_chain $pin] {
         set original [get_property $cell ref_name]
         lassign [clock_flavour $cell [list $pin] $tile_pin_slew_target [list apply {{pin latest} {
-            set late [lindex [slow_arrival $pin] 1]
+            set late [pin_late $pin]
             expr {$late > $latest + 0.5 ? 1e9 : $latest - $late}
         }} $pin $latest]] distance master
         if {$master ne $original} {
