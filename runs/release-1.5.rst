@@ -248,4 +248,8 @@ does not set it, so the release layout was not made again at the later
 commits. ``bash .ci/run`` passed in a fresh clone of commit bd77122 with an
 empty ``HOME``: 10 passed, 0 failed, in 8 min 11 s, and again at commit
 e76a869, which adds the run records and integration notes of this release
-(9 min 43 s); the commits after it change the README and this record only.
+(9 min 43 s), and at commit b2ca922 (9 min 32 s), which puts the router's
+retry on markers in one procedure of the ECO stage and shares the late pin
+arrival among the clock procedures; the row's clock tree stage on the
+release's placed database and its ECO stage on the release's routed
+database gave the same DEFs and ECO report byte for byte at that commit.
