@@ -1,14 +1,5 @@
 # measures and delays of the row's clock below its pre-placed distribution, shared by the stages
 
-# early and late arrival of a pin's rising clock edge at the slow corner
-proc slow_arrival {pin} {
-    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-    if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-        error "no clock arrival at [get_full_name $pin]"
-    }
-    list $early $late
-}
-
 # late arrival of a pin's rising clock edge at the slow corner
 proc pin_late {pin} {
     lindex [slow_arrival $pin] 1

@@ -155,17 +155,20 @@ proc buffered_fanout {net visited_name} {
     }
 }
 
+# early and late arrival of a pin's rising clock edge at the slow corner
+proc slow_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    list $early $late
+}
+
 # late clock arrival at the slow corner of every tile's clock pin, as a list of pin and arrival
 proc tile_clock_arrivals {} {
-    set arrivals {}
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mcol_tile" *] -filter "name == clk"] {
-        with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-        if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
-            error "no clock arrival at [get_full_name $pin]"
-        }
-        lappend arrivals [list $pin $late]
+    lmap pin [get_pins -of_objects [get_cells -filter "ref_name == mcol_tile" *] -filter "name == clk"] {
+        list $pin [lindex [slow_arrival $pin] 1]
     }
-    return $arrivals
 }
 
 # Tries each of a list of masters on a cell and leaves it on the one of least cost, its own master first, which
@@ -224,6 +227,43 @@ proc model_guard {lib settings} {
         lappend arguments --[string map {_ -} $name] $value
     }
     puts [exec python3 [file join $::flow_dir model_guard.py] {*}$arguments]
+}
+
+# Detailed routing of the route stage, and of an ECO once its touched nets' wires are removed. The router can stop
+# on a pin that lost its access next to a new cell, on a net that was not touched. Where the router's hook tells so
+# from its error, the wires of the nets of the pins that the error names are then removed too and the route is run
+# once more; any other error stops the stage. The extraction stops on a short, so the router goes on while it
+# leaves markers, twice more at most. Returns the nets so rerouted and the markers that the router leaves.
+proc route_touched_nets {drc_report} {
+    global route_iterations
+    set rerouted {}
+    for {set round 0} {$round < 3} {incr round} {
+        if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]} {
+            set ::route_error $message
+            set ::route_lost_access 0
+            set ::route_access_pins {}
+            run_hook route_error
+            if {!$::route_lost_access} {
+                error $message
+            }
+            foreach pin $::route_access_pins {
+                set term [[ord::get_db_block] findITerm $pin]
+                if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
+                    odb::dbWire_destroy [[$term getNet] getWire]
+                    lappend rerouted [[$term getNet] getName]
+                }
+            }
+            detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+        }
+        set markers 0
+        if {[file exists $drc_report]} {
+            set channel [open $drc_report]
+            set markers [regexp -all -line {^violation type} [read $channel]]
+            close $channel
+        }
+        if {$markers == 0} break
+    }
+    list $rerouted $markers
 }
 
 # steps that only the installed router has stand in tools/hooks

@@ -88,41 +88,18 @@ proc rerouted_nets {state} {
     return $rerouted
 }
 
-# The router can stop on a pin that lost its access next to a new cell, on a net that was not touched. Where the
-# router's hook tells so from its error, the wires of the nets of the pins that the error names are then removed
-# too and the route is run once more; any other error stops the stage. The extraction stops on a short, so the
-# router goes on while it leaves markers, twice more at most. Returns the nets so rerouted and the markers that
-# the router leaves.
-proc route_touched_nets {drc_report} {
-    global route_iterations
-    set rerouted {}
-    for {set round 0} {$round < 3} {incr round} {
-        if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]} {
-            set ::route_error $message
-            set ::route_lost_access 0
-            set ::route_access_pins {}
-            run_hook route_error
-            if {!$::route_lost_access} {
-                error $message
-            }
-            foreach pin $::route_access_pins {
-                set term [[ord::get_db_block] findITerm $pin]
-                if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
-                    odb::dbWire_destroy [[$term getNet] getWire]
-                    lappend rerouted [[$term getNet] getName]
-                }
-            }
-            detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
-        }
-        set markers 0
-        if {[file exists $drc_report]} {
-            set channel [open $drc_report]
-            set markers [regexp -all -line {^violation type} [read $channel]]
-            close $channel
-        }
-        if {$markers == 0} break
-    }
-    list $rerouted $markers
+# Routes what changed since the state was taken, inside an incremental global route that the caller began: the
+# wires of every net whose pins changed or that reaches a changed cell go, the global route ends, and the router
+# routes those nets and the ones that lost their wires. Returns the cells' change counts, the nets so routed and
+# the markers that the router leaves.
+proc route_changes {state} {
+    global out_dir
+    set change [changed_cells $state]
+    clear_touched_wires $state [dict get $change changed]
+    global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
+    set rerouted [rerouted_nets $state]
+    lassign [route_touched_nets $out_dir/eco.drc.rpt] retried markers
+    list [dict get $change counts] [concat $rerouted $retried] $markers
 }
 
 set report $out_dir/eco.rpt
@@ -212,10 +189,7 @@ if {[info exists clock_structure_buffer]} {
             report_line $report "$design eco: clock buffers put in for slew before trim round $round on [join [dict keys $trim_loads] {, }]"
         }
         source $flow_dir/clock_trim.tcl
-        set trim_change [changed_cells $trim_state]
-        clear_touched_wires $trim_state [dict get $trim_change changed]
-        global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
-        route_touched_nets $out_dir/eco.drc.rpt
+        route_changes $trim_state
         extract_corners $out_dir/8_eco.spef
     }
 }
@@ -345,7 +319,6 @@ if {[dict size $recovered]} {
 # Only new and resized cells are legalized; the others are held where they were routed. The nets that the change
 # touched are routed again. Returns the counts of changed cells, the nets rerouted and the router's markers.
 proc legalize_and_route {state} {
-    global out_dir
     set cells_before [dict get $state cells]
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -361,13 +334,7 @@ proc legalize_and_route {state} {
         $inst setPlacementStatus PLACED
     }
     check_placement
-
-    set change [changed_cells $state]
-    clear_touched_wires $state [dict get $change changed]
-    global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
-    set rerouted [rerouted_nets $state]
-    lassign [route_touched_nets $out_dir/eco.drc.rpt] retried markers
-    list [dict get $change counts] [concat $rerouted $retried] $markers
+    route_changes $state
 }
 lassign [legalize_and_route $state] counts rerouted markers
 
