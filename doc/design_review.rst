@@ -384,7 +384,9 @@ of the release). The power check's record shows the ``idle``,
        *Row clock distribution*), and the crosstalk estimate on the bus.
        Open: the release 1.5 layout reads 0.90 with the tree builder's
        clock rules counted; layouts without them read 0.77 to 0.79 but did
-       not close (same record, section Closing on the final extraction)
+       not close (same record, section Closing on the final extraction),
+       and layout run 40, without them on the release's flow, stopped in
+       its route stage on markers over tile 3 (section After release 1.5)
    * - R25
      - With the strip's registers allowed 20 ps beyond the tiles' flops, the
        pins' share of the row's skew is spent twice: pins at 250 to 270 ps

@@ -714,3 +714,21 @@ and the fix that followed.
      - 0
      - 4,939.2, 5,095.8
      - Release 1.5
+   * - row layouts 39 and 40 after release 1.5: the tile model's setup checks guarded by 0.5 ps (39), and without the builder's rules with ICGx8DC gates (40); both stopped in the route stage on markers over tile 3's south edge; 39's route stage again with the global router's M6 and M7 capacity cut there (stopped, 138 markers)
+     - route
+     - -66.1, -64.9 (global route)
+     - -2,069.7, -520.1
+     - -15.9, -32.5
+     - 5, 1,083
+     - 56, 59 faults
+     - 5,004.2, 4,998.9
+     - Row clock distribution
+   * - clock probe 3, the route stage routing again on markers (failed: 54 markers rose to 501 and 1,062 in the further calls, extraction stopped on 92 faults)
+     - route
+     - -46.4 (global route)
+     - -988.0
+     - -54.4
+     -
+     - 92 faults
+     -
+     - Row clock distribution

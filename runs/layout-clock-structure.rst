@@ -358,4 +358,85 @@ stopped with 86 faults, so neither the ECO stage nor the comparison of the
 pins ran. The route stage, unlike the ECO stage, does not route again on
 markers. The probe stands open on ``signoff/pending``.
 
+After release 1.5
+-----------------
+
+The tile model check's 0.02 ps, the cut report and the clock probe each
+need the row laid out again. Three layouts of release 1.5's flow were run
+on the release build's synthesis and tile, each from the floorplan
+(worktrees beside the working build, six threads each):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Run
+     - Change
+     - Result
+   * - layout 39
+     - Every setup check of the tile's three timing models made 0.5 ps
+       larger (the excess of layout 31's 2.02 ps over the 2 ps that the
+       model may be kinder, rounded up to half a ps), the same guard at the
+       fast corner, which read 1.79 ps
+     - Another placement (setup +47.6 ps after placement against +56.6),
+       the tree stage +0.3 ps, the global route's repairs left -66.1 ps
+       (TNS -2,069.7 ps) on the AXI clock gate's enable with 39,582 cells
+       (layout 31: -48.4 ps, -281.3 ps, 38,410). The route stage's first
+       detailed route left 1,333 markers, and the router's later calls in
+       the stage ended with 56 faults, on which the extraction stopped
+   * - layout 40
+     - Layout 39 with no non-default rule on the builder's nets and ICGx8DC
+       for the row's clock gates (layouts 29 and 30's change for the cut
+       report)
+     - The tree stage -18.1 ps, the global route -64.9 ps (TNS -520.1 ps);
+       1,083 crowded gcells in the route stage's global route; the route
+       stage ended with 59 faults
+   * - layout 39 with the crosstalk step
+     - Layout 39 with the ECO's crosstalk step
+     - Stopped during its route stage, which is layout 39's up to the ECO
+
+In both, the markers lie at x 218 to 240 um and y 8 to 10 um, across tile
+3's south edge, 44 of 56 on M7 in layout 39, and the router gives its
+cause as wires over ``g_tile[3].u_tile``::
+
+   [WARNING DRT-9910] 89 violations are left after 6 rounds; this call does not close the route.
+   [INFO DRT-9984] Why: the count falls too slowly to reach 0. Cure: fewer wires over blocks (most over g_tile\[3\].u_tile): move or turn them so that buses go round, widen the channels, or thin out the supply straps that cross them. A further call goes on from these wires and may close the route.
+
+Counting the M7 wires at x 215 to 242 um and y 7.8 to 11 um
+(``7_route.def``): layout 39 has 163 nets whose pins all lie in the strip
+(443 um of M7 there), 134 with a pin above the strip and 35 with a tile pin;
+layout 31 has 126 (379 um), 140 and 24. The strip's own nets climb over
+tile 3 where the strip next to the gap is full, and layout 31 routed with
+about 15% fewer of them. The guard itself moves no wire: it changes the
+setup checks that the placement's and the global route's repairs see, and
+the repairs then take another course, as the 2 ps guard of release 1.4's
+first layouts did (run record *Row layout on the corrected timing views*).
+Layout 39's route stage run again on its own global route with the global
+router's capacity on M6 and M7 cut by 0.3 over x 205 to 258 um and y 7.5
+to 12 um: the global route then reported 454 crowded gcells against 5, the
+first detailed route left 38 markers against 1,333, and the next calls
+raised them to 138 at the same place (168 of the markers on M7, 58 on M6),
+so the spot's own pins and wires, not the global route's choices, fill it.
+That test was stopped there and is not in the flow. Neither layout was
+taken further, and the guard is not in the flow; the tile model check stays
+open by 0.02 ps, and the cut report at 0.90.
+
+The route stage now routes again while the router leaves markers, twice
+more at most, as the ECO stage does: the procedure moved from the ECO
+stage into the shared procedures, and the trim rounds and the
+legalize-and-route procedure of the ECO share one procedure that routes
+what changed. On layouts 39 and 40 the further calls brought the markers
+from 1,333 to 56 and from 123 to 59, not to none. On release 1.5's
+database the row's stages give the same files: the route stage on the
+release build's global route (the same ``7_route.def``, sha256 bb47ca63),
+and the tree, global route, route and ECO stages on its placement (the same
+``5_cts``, ``6_grt``, ``7_route`` and ``8_eco`` DEFs and ECO report).
+
+The clock probe ran a third time, ``make clock-probe LAYOUT_THREADS=6`` in
+a copy of the release build with this flow: placement +62.8 ps, the tree
+stage +1.9 ps, the global route -46.4 ps (TNS -988.0 ps), and the route
+stage's router calls went from 54 markers to 501 and 1,062, so the
+extraction stopped again and neither its ECO stage nor the comparison of
+the pins ran. The probe stands open.
+
 Not run: the checks' own bad-input cases beyond release 1.4's layout.

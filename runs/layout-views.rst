@@ -83,3 +83,27 @@ timing*, section Cause).
 
 Not covered: the tree builder's sensitivity was seen on these runs only;
 run 2's buffering was judged at the ECO stage and not carried further.
+
+Corners kept apart
+------------------
+
+A block's timing view written with several corners loaded can take the
+slow corner's clock-to-output at the fast one, which hides hold misses at
+the level above, and a clock generated behind a gate can mix the corners'
+latencies where the repairs load two corners at once. Both were read on
+release 1.5's build (commit aa706fe):
+
+- The tile's views are each written in a session of their own
+  (``flow/abstract.tcl``, one corner a run). The first value of
+  ``conflict_out``'s clock-to-output table reads 320.43 ps in the slow
+  view, 233.64 ps in the typical one and 187.22 ps in the fast one, so the
+  fast view holds the fast corner's delays.
+- The ECO and the repairs before it load both corners in one session. On
+  the release's ``8_eco`` database and extraction, the three worst hold
+  paths into ``clk_axi`` (the generated clock behind the AXI clock gate) at
+  the fast corner read 11.00, 11.15 and 11.21 ps with both corners loaded
+  and with the fast corner alone, and the worst setup paths at the fast
+  corner agree within 0.04 ps, so the repairs see no mixed latency there.
+
+Not covered: the second reading was made on one database, with a script
+outside the repository.

@@ -253,3 +253,12 @@ retry on markers in one procedure of the ECO stage and shares the late pin
 arrival among the clock procedures; the row's clock tree stage on the
 release's placed database and its ECO stage on the release's routed
 database gave the same DEFs and ECO report byte for byte at that commit.
+
+Commit 9db40e7 gives the route stage the router's retry on markers and
+shares two more procedures. In a worktree of it, with the release build's
+synthesis, tile and placed row copied and their stamps renewed, the row's
+tree, global route, route and ECO stages gave the release build's
+``5_cts``, ``6_grt``, ``7_route`` and ``8_eco`` DEFs and its ECO report byte
+for byte (17 min 11 s at six threads), and the tile's whole layout and views
+from its synthesis gave the release's DEFs, GDS, abstract and three timing
+models byte for byte (83 s).
