@@ -261,4 +261,5 @@ tree, global route, route and ECO stages gave the release build's
 ``5_cts``, ``6_grt``, ``7_route`` and ``8_eco`` DEFs and its ECO report byte
 for byte (17 min 11 s at six threads), and the tile's whole layout and views
 from its synthesis gave the release's DEFs, GDS, abstract and three timing
-models byte for byte (83 s).
+models byte for byte (83 s). ``bash .ci/run`` passed in a fresh clone of
+commit 172128c with an empty ``HOME``: 10 passed, 0 failed, in 9 min 38 s.
