@@ -723,6 +723,15 @@ and the fix that followed.
      - 56, 59 faults
      - 5,004.2, 4,998.9
      - Row clock distribution
+   * - row layouts 41 to 43: layout 39 with soft placement blockages over the strip's top rows under the pins of the tiles beside the gap (41), under every tile (42), and 41 without the builder's rules with ICGx8DC gates (43); all three route; 41's flavour pass stopped on a cell without a database instance, 42's ECO trims left 541 markers, 43 ends at setup -20.9 ps with the cut report (0.78) and tile model check passing but the clock check failing
+     - ECO
+     - -37.6 (41, ECO's start), -20.9 (43, ECO's end); 42 stopped in the trims
+     - -473.3 (41), -80.7 (43)
+     - -11.1 (41), +3.1 (43)
+     - 6, 0, none reported
+     - 0, 0, 0 (route); 541 (42's ECO)
+     - 4,956.6, 4,921.3, 4,939.6 (global route)
+     - Row clock distribution
    * - clock probe 3, the route stage routing again on markers (failed: 54 markers rose to 501 and 1,062 in the further calls, extraction stopped on 92 faults)
      - route
      - -46.4 (global route)

@@ -421,6 +421,60 @@ That test was stopped there and is not in the flow. Neither layout was
 taken further, and the guard is not in the flow; the tile model check stays
 open by 0.02 ps, and the cut report at 0.90.
 
+Three further layouts, on worktrees of commit 9db40e7 with the guard, put
+soft placement blockages of 46 um (the tile's pin clusters, 10 to 56 um from
+its west edge) over the strip's top six rows under the tiles, which the
+global placer keeps clear (262 cells in that box under tile 3 after
+placement in layout 31, 154 and 148 with the blockages); a blockage with
+only a density cap stopped the placement check on the taps under it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Run
+     - Change
+     - Result
+   * - layout 41
+     - Layout 39 with the blockages under tiles 3 and 4
+     - The route stage routed with no marker (route -23.3 ps, TNS
+       -982.9 ps, hold +5.3 ps); the ECO began at setup -37.6 ps and hold
+       -11.1 ps, and its threshold flavour pass stopped on a cell without a
+       database instance (``invalid command name "NULL"`` in
+       ``flow/flavour_trim.tcl``'s data path loop), after putting a clock
+       leaf 1,065.9 ps outside the tiles' flops
+   * - layout 42
+     - Layout 39 with the blockages under all eight tiles
+     - The route stage routed with no marker (route +0.7 ps, hold
+       +8.0 ps); the ECO's third trim round left 541 markers at x 220 to
+       250 um, y 2 to 9 um, and its extraction stopped: the blockages are
+       soft, so the trim rounds' new and resized cells were legalized into
+       them
+   * - layout 43
+     - Layout 41 without the builder's rules, with ICGx8DC gates
+     - The route stage and the ECO routed with no marker; the ECO ended at
+       setup -20.9 ps (TNS -80.7 ps) and hold +3.1 ps with 1,511 cells
+       added. The cut report passes (0.78 at x 250.0 um) and the tile model
+       check passes (at most 1.90 ps kinder, ``fp_rdata[7]`` hold), and so
+       does the row model check; the clock check fails (tile pins 33.1 ps
+       apart, 912 strip registers outside the tiles' flops, 66.3 ps of slew
+       at ``clock_west_branch/A``, insertion 624.1 ps, skew 117.9 ps), as
+       does flat timing (setup -20.2 ps on ``drain_ready`` into tile 0's
+       drain clock gate). The sign-off command's slack check could not read
+       its DEF: its reader rejects a placement blockage marked soft or
+       partial (``DEFPARS-6543``), so such blockages would have to go
+       before the final DEF is written
+
+The blockages take the route stage past the spot on all three placements,
+so the markers there come from the cells packed under the tiles' pins
+rather than from the wires over the tile (layout 41 has 162 strip nets on
+M7 there, as many as layout 39). They do not hold through the ECO's trims
+where these add cells there (layout 42), and no layout closed timing and
+the clock checks. Without the builder's rules the structure's west half
+came out slow again, as in layouts 29 and 30. Not in the flow; the three
+layouts show where the next attempt starts: blockages that hold through
+the ECO and leave the final DEF, and the west half's wires.
+
 The route stage now routes again while the router leaves markers, twice
 more at most, as the ECO stage does: the procedure moved from the ECO
 stage into the shared procedures, and the trim rounds and the
