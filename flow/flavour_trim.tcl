@@ -155,7 +155,9 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
         set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq "" || [dict exists $tried [get_full_name $cell]] || [kept $cell]} continue
+        # an output port's pin names the top level, which is no cell of the layout
+        if {$cell eq "" || [sta::sta_to_db_inst $cell] eq "NULL"} continue
+        if {[dict exists $tried [get_full_name $cell]] || [kept $cell]} continue
         dict set tried [get_full_name $cell] 1
         set original [get_property $cell ref_name]
         set candidates [faster_flavours $original]
