@@ -442,7 +442,12 @@ only a density cap stopped the placement check on the taps under it:
        -11.1 ps, and its threshold flavour pass stopped on a cell without a
        database instance (``invalid command name "NULL"`` in
        ``flow/flavour_trim.tcl``'s data path loop), after putting a clock
-       leaf 1,065.9 ps outside the tiles' flops
+       leaf 1,065.9 ps outside the tiles' flops. The cell was the top level,
+       which a path's output port names; the pass now goes by such points
+       (commit 4ddee88; the ECO stage on release 1.5's route gives the
+       same DEF and report byte for byte), and layout 41's ECO run again
+       with that passing by ended at setup +0.1 ps, hold +3.6 ps, with two
+       slew misses and no marker
    * - layout 42
      - Layout 39 with the blockages under all eight tiles
      - The route stage routed with no marker (route +0.7 ps, hold
@@ -471,7 +476,11 @@ rather than from the wires over the tile (layout 41 has 162 strip nets on
 M7 there, as many as layout 39). They do not hold through the ECO's trims
 where these add cells there (layout 42), and no layout closed timing and
 the clock checks. Without the builder's rules the structure's west half
-came out slow again, as in layouts 29 and 30. Not in the flow; the three
+came out slow again, as in layouts 29 and 30: in layout 43's ECO database
+the net from ``clock_west_branch`` to ``clock_west_group`` runs 16.5 um on
+M2 (layout 31's: 0.1 um), under the rule of double spacing, and the foot's
+net to the branch 16.0 um on M5 instead of 5.2 um, so the structure's wires
+are not held to their layers and lengths from one layout to the next. Not in the flow; the three
 layouts show where the next attempt starts: blockages that hold through
 the ECO and leave the final DEF, and the west half's wires.
 
