@@ -732,6 +732,15 @@ and the fix that followed.
      - 0, 0, 0 (route); 541 (42's ECO)
      - 4,956.6, 4,921.3, 4,939.6 (global route)
      - Row clock distribution
+   * - row layouts 44 to 46: the blockages only during global placement and the structure's nets held to M3 to M5, without the builder's rules (44), with them as in release 1.5 (45), and 45 with the crosstalk step (46); 44 and 45 route, 45 passes the sign-off slack check, both fail the clock check; 46's crosstalk reroute left 36 faults
+     - final
+     - -0.2 (44), +5.3 (45) sign-off slack check
+     -
+     - +3.3 (44), +0.5 (45)
+     -
+     - 0, 0 (route and ECO); 36 faults (46)
+     - 4,920.9, 4,858.4 (global route)
+     - Row clock distribution
    * - clock probe 3, the route stage routing again on markers (failed: 54 markers rose to 501 and 1,062 in the further calls, extraction stopped on 92 faults)
      - route
      - -46.4 (global route)

@@ -484,6 +484,46 @@ are not held to their layers and lengths from one layout to the next. Not in the
 layouts show where the next attempt starts: blockages that hold through
 the ECO and leave the final DEF, and the west half's wires.
 
+Three more layouts on commit 4ddee88 took the blockages away once global
+placement is done (only the global placer keeps them, so the later DEFs,
+which the sign-off command reads, hold none) and held the structure's nets
+to M3 to M5 in the global route, as layout 43 had put its west branch on M2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Run
+     - Change
+     - Result
+   * - layout 44
+     - Layout 43 with those two changes
+     - Routed with no marker; the structure's west branch on M4 and M5
+       (0.0 um on M2). The sign-off command's slack check: setup -0.2 ps
+       (``drain_ready`` into tile 0's drain clock gate), hold +3.3 ps. The
+       cut report (0.79), both model checks and the band report pass; the
+       clock check fails (104.2 ps of slew on a builder's net without its
+       rule, 592 strip registers outside the tiles' flops, the AXI clock
+       gate's enable -23.3 ps), and flat timing by 0.3 ps
+   * - layout 45
+     - Layout 44 with the builder's rules and ICGx3 gates, as in release 1.5
+     - Routed with no marker; ECO setup +1.9 ps, hold +5.2 ps; the sign-off
+       command's slack check passes (setup +5.3 ps, hold +0.5 ps). The
+       clock check fails (81.6 ps of slew on a builder's net, 650 strip
+       registers outside), flat timing by 0.5 ps, the cut report reads
+       0.87, and the tile model check fails on hold at the fast corner
+       (+2.19 ps at tile 0's ``ctx_drop[2]``), which the setup guard does
+       not cover
+   * - layout 46
+     - Layout 45 with the ECO's crosstalk step
+     - The step's reroute left markers, and the extraction stopped on 36
+       faults
+
+With the blockages and the structure's layers, every placement since
+layout 41 routed, where layouts 39 and 40 and the probe did not; closure
+then stops on the builder's leaf nets below the taps, whose slews and
+registers' arrivals moved with the strip's new placement.
+
 The route stage now routes again while the router leaves markers, twice
 more at most, as the ECO stage does: the procedure moved from the ECO
 stage into the shared procedures, and the trim rounds and the
