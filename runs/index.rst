@@ -750,3 +750,12 @@ and the fix that followed.
      - 92 faults
      -
      - Row clock distribution
+   * - clock probe 4, on layout 45's flow (failed: 16 hold buffers on one strip path at the global route, ECO stopped on 5,552 markers)
+     - ECO
+     - -354.1 (global route), -335.8 (ECO's start)
+     - -5,950.1
+     - -48.4
+     -
+     - 5,552 (ECO)
+     -
+     - Row clock distribution

@@ -524,6 +524,15 @@ layout 41 routed, where layouts 39 and 40 and the probe did not; closure
 then stops on the builder's leaf nets below the taps, whose slews and
 registers' arrivals moved with the strip's new placement.
 
+The clock probe ran a fourth time on layout 45's flow (``make clock-probe
+LAYOUT_THREADS=6`` in its worktree, 35 min 27 s). Its route stage routed,
+but its global route's repairs had put 16 hold buffers (about 580 ps) on
+``u_stream.fill_address[10]`` to tile 0's stream slice
+(``fill_queue[58]``), whose clock came late at the fast corner, which left
+setup at -354.1 ps; the ECO began at -335.8 ps and its repair's reroute
+left 5,552 markers in the strip at x 220 to 260 um, on which the
+extraction stopped. Neither the ECO nor the comparison of the pins ran.
+
 The route stage now routes again while the router leaves markers, twice
 more at most, as the ECO stage does: the procedure moved from the ECO
 stage into the shared procedures, and the trim rounds and the
