@@ -396,11 +396,11 @@ on the release build's synthesis and tile, each from the floorplan
      - Stopped during its route stage, which is layout 39's up to the ECO
 
 In both, the markers lie at x 218 to 240 um and y 8 to 10 um, across tile
-3's south edge, 44 of 56 on M7 in layout 39, and the router gives its
-cause as wires over ``g_tile[3].u_tile``::
-
-   [WARNING DRT-9910] 89 violations are left after 6 rounds; this call does not close the route.
-   [INFO DRT-9984] Why: the count falls too slowly to reach 0. Cure: fewer wires over blocks (most over g_tile\[3\].u_tile): move or turn them so that buses go round, widen the channels, or thin out the supply straps that cross them. A further call goes on from these wires and may close the route.
+3's south edge, 44 of 56 on M7 in layout 39. The router's warning says that
+its count of markers falls too slowly and gives wires over
+``g_tile[3].u_tile`` as the cause, with fewer wires over blocks, wider
+channels or thinner supply straps as the cure (its lines stand in
+``tools/README.rst``, section Layout).
 
 Counting the M7 wires at x 215 to 242 um and y 7.8 to 11 um
 (``7_route.def``): layout 39 has 163 nets whose pins all lie in the strip
@@ -440,8 +440,8 @@ only a density cap stopped the placement check on the taps under it:
      - The route stage routed with no marker (route -23.3 ps, TNS
        -982.9 ps, hold +5.3 ps); the ECO began at setup -37.6 ps and hold
        -11.1 ps, and its threshold flavour pass stopped on a cell without a
-       database instance (``invalid command name "NULL"`` in
-       ``flow/flavour_trim.tcl``'s data path loop), after putting a clock
+       database instance (in ``flow/flavour_trim.tcl``'s data path loop; the
+       router's message stands in ``tools/README.rst``), after putting a clock
        leaf 1,065.9 ps outside the tiles' flops. The cell was the top level,
        which a path's output port names; the pass now goes by such points
        (commit 4ddee88; the ECO stage on release 1.5's route gives the
