@@ -421,6 +421,24 @@ That test was stopped there and is not in the flow. Neither layout was
 taken further, and the guard is not in the flow; the tile model check stays
 open by 0.02 ps, and the cut report at 0.90.
 
+The route stage now routes again while the router leaves markers, twice
+more at most, as the ECO stage does: the procedure moved from the ECO
+stage into the shared procedures, and the trim rounds and the
+legalize-and-route procedure of the ECO share one procedure that routes
+what changed. On layouts 39 and 40 the further calls brought the markers
+from 1,333 to 56 and from 123 to 59, not to none. On release 1.5's
+database the row's stages give the same files: the route stage on the
+release build's global route (the same ``7_route.def``, sha256 bb47ca63),
+and the tree, global route, route and ECO stages on its placement (the same
+``5_cts``, ``6_grt``, ``7_route`` and ``8_eco`` DEFs and ECO report).
+
+The clock probe ran a third time, ``make clock-probe LAYOUT_THREADS=6`` in
+a copy of the release build with this flow: placement +62.8 ps, the tree
+stage +1.9 ps, the global route -46.4 ps (TNS -988.0 ps), and the route
+stage's router calls went from 54 markers to 501 and 1,062, so the
+extraction stopped again and neither its ECO stage nor the comparison of
+the pins ran.
+
 Three further layouts, on worktrees of commit 9db40e7 with the guard, put
 soft placement blockages of 46 um (the tile's pin clusters, 10 to 56 um from
 its west edge) over the strip's top six rows under the tiles, which the
@@ -480,9 +498,10 @@ came out slow again, as in layouts 29 and 30: in layout 43's ECO database
 the net from ``clock_west_branch`` to ``clock_west_group`` runs 16.5 um on
 M2 (layout 31's: 0.1 um), under the rule of double spacing, and the foot's
 net to the branch 16.0 um on M5 instead of 5.2 um, so the structure's wires
-are not held to their layers and lengths from one layout to the next. Not in the flow; the three
-layouts show where the next attempt starts: blockages that hold through
-the ECO and leave the final DEF, and the west half's wires.
+are not held to their layers and lengths from one layout to the next. Not
+in the flow; the three layouts show where the next attempt starts:
+blockages that hold through the ECO and leave the final DEF, and the west
+half's wires.
 
 Three more layouts on commit 4ddee88 took the blockages away once global
 placement is done (only the global placer keeps them, so the later DEFs,
@@ -531,24 +550,7 @@ but its global route's repairs had put 16 hold buffers (about 580 ps) on
 (``fill_queue[58]``), whose clock came late at the fast corner, which left
 setup at -354.1 ps; the ECO began at -335.8 ps and its repair's reroute
 left 5,552 markers in the strip at x 220 to 260 um, on which the
-extraction stopped. Neither the ECO nor the comparison of the pins ran.
-
-The route stage now routes again while the router leaves markers, twice
-more at most, as the ECO stage does: the procedure moved from the ECO
-stage into the shared procedures, and the trim rounds and the
-legalize-and-route procedure of the ECO share one procedure that routes
-what changed. On layouts 39 and 40 the further calls brought the markers
-from 1,333 to 56 and from 123 to 59, not to none. On release 1.5's
-database the row's stages give the same files: the route stage on the
-release build's global route (the same ``7_route.def``, sha256 bb47ca63),
-and the tree, global route, route and ECO stages on its placement (the same
-``5_cts``, ``6_grt``, ``7_route`` and ``8_eco`` DEFs and ECO report).
-
-The clock probe ran a third time, ``make clock-probe LAYOUT_THREADS=6`` in
-a copy of the release build with this flow: placement +62.8 ps, the tree
-stage +1.9 ps, the global route -46.4 ps (TNS -988.0 ps), and the route
-stage's router calls went from 54 markers to 501 and 1,062, so the
-extraction stopped again and neither its ECO stage nor the comparison of
-the pins ran. The probe stands open.
+extraction stopped. Neither the ECO nor the comparison of the pins ran,
+and the probe stands open.
 
 Not run: the checks' own bad-input cases beyond release 1.4's layout.
