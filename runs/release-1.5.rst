@@ -269,4 +269,5 @@ whose pin names the top level, on which the pass stopped in layout run 41 of
 the run record *Row clock distribution*. The row's ECO stage, run again on
 the release build's route in a worktree of that commit, gave the release's
 ``8_eco`` DEF and ECO report byte for byte (10 min 55 s). ``bash .ci/run`` passed in a fresh clone of commit
-4d4f8d7 with an empty ``HOME``: 10 passed, 0 failed, in 8 min 59 s.
+4d4f8d7 with an empty ``HOME``: 10 passed, 0 failed, in 8 min 59 s, and
+at commit bf88489 in 10 min 13 s.
