@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the saved design keeps no guides, so the global route is made again from the repaired placement
 run_hook pre_global_route
 global_route -congestion_report_file $out_dir/route.congestion.rpt
-lassign [route_touched_nets $out_dir/route.drc.rpt] rerouted markers
+route_touched_nets $out_dir/route.drc.rpt
 run_hook post_route
 
 save_stage 7_route
