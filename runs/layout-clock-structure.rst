@@ -529,7 +529,8 @@ to M3 to M5 in the global route, as layout 43 had put its west branch on M2:
      - Routed with no marker; ECO setup +1.9 ps, hold +5.2 ps; the sign-off
        command's slack check passes (setup +5.3 ps, hold +0.5 ps). The
        clock check fails (81.6 ps of slew on a builder's net, 650 strip
-       registers outside), flat timing by 0.5 ps, the cut report reads
+       registers outside, insertion 645.5 ps, skew 160.0 ps; the tile pins
+       18.3 ps apart pass), flat timing by 0.5 ps, the cut report reads
        0.87, and the tile model check fails on hold at the fast corner
        (+2.19 ps at tile 0's ``ctx_drop[2]``), which the setup guard does
        not cover
@@ -537,6 +538,26 @@ to M3 to M5 in the global route, as layout 43 had put its west branch on M2:
      - Layout 45 with the ECO's crosstalk step
      - The step's reroute left markers, and the extraction stopped on 36
        faults
+
+The sign-off command's slack check (``signoff run signoff/mcol_row.toml
+--only slack``) on layouts 44 and 45, each in its worktree's build::
+
+   figures: period_ns=0.943 setup_slack_ns=-0.000212 hold_slack_ns=0.003253   (layout 44)
+   figures: period_ns=0.943 setup_slack_ns=0.005256 hold_slack_ns=0.000466    (layout 45)
+
+and the clock check's failing lines on layout 45 (slow corner, ``func``)::
+
+   FAIL mcol_row func slow strip registers: 485.5 to 645.5 ps (g_tile[1].u_stream_slice.fill_queue[111]$_DFFE_PP_/CLK, g_tile[0].u_stream_slice.fill_queue[25]$_DFFE_PP_/CLK) within the tiles' flops at 522.3 to 578.8 ps, 650 of 5255 outside
+   FAIL mcol_row func slow: clock slew at most 81.6 ps at clkbuf_2_1_0__05664_/A over 6769 pins, 9 over the limit of 60.0
+   FAIL mcol_row func slow clk: insertion 645.5 ps at g_tile[0].u_stream_slice.fill_queue[25]$_DFFE_PP_/CLK, limit 595.0
+   FAIL mcol_row func slow clk: skew 160.0 ps over 4687 sinks, earliest 485.5 ps at g_tile[1].u_stream_slice.fill_queue[111]$_DFFE_PP_/CLK, limit 100.0
+   PASS mcol_row func slow tile clock pins: 362.4 to 380.7 ps, 18.3 ps apart (g_tile[6].u_tile/clk to g_tile[7].u_tile/clk), limit 20.0
+
+Layout 45 as ``flow/picture.tcl`` draws it from its final DEF (the
+``row-working-picture`` target's command with ``IMAGE`` set to this file):
+
+.. image:: ../doc/images/mcol_row_layout45.png
+   :width: 600
 
 With the blockages and the structure's layers, every placement since
 layout 41 routed, where layouts 39 and 40 and the probe did not; closure
