@@ -271,3 +271,9 @@ the release build's route in a worktree of that commit, gave the release's
 ``8_eco`` DEF and ECO report byte for byte (10 min 55 s). ``bash .ci/run`` passed in a fresh clone of commit
 4d4f8d7 with an empty ``HOME``: 10 passed, 0 failed, in 8 min 59 s, and
 at commit bf88489 in 10 min 13 s.
+
+Commit 3017c3f has the route stage call the shared routing procedure
+without keeping its result, which nothing read; the route stage on the
+release build's global route gave the same ``7_route.def`` (4 min 35 s).
+``bash .ci/run`` passed in a fresh clone of commit b17be73 with an empty
+``HOME``: 10 passed, 0 failed, in 10 min 51 s.
