@@ -106,6 +106,7 @@ module mcol_row_tb;
   longint group_first_cycle = -1;
   bit waits_allowed = 0;
   bit start_appends = 0;
+  int start_drops [LANES];
   bit start_ignored = 0;
   bit fill_start_ignored = 0;
   bit gap_seen [LANES];
@@ -200,6 +201,9 @@ module mcol_row_tb;
         fail($sformatf("bench: lane %0d starts from a descriptor that was never written", lane));
         continue;
       end
+      // the START's first descriptor replaces what follows the active one
+      if (running) repeat (start_drops[lane]) void'(load_expected[lane].pop_back());
+      start_drops[lane] = 0;
       model.chain(lane, list);
       if (pipeline_tracking) pipeline.load(lane, list);
       if (!running) load_only[lane] = 1;
@@ -427,20 +431,22 @@ module mcol_row_tb;
                      axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid));
   endfunction
 
-  function automatic void check_reset_outputs();
+  function automatic void check_reset_outputs(bit axi_closed);
     if (fill_ready !== 1'b0) fail($sformatf("fill_ready is %b in reset", fill_ready));
     if (drain_valid !== 1'b0) fail($sformatf("drain_valid is %b in reset", drain_valid));
     if (stall_out !== 1'b0) fail($sformatf("stall_out is %b in reset", stall_out));
     if (col_load_valid !== '0) fail($sformatf("col_load_valid is 0x%08h in reset", col_load_valid));
-    if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+    if (axi_closed && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
       fail($sformatf("AXI awready/wready/arready/bvalid/rvalid are %05b in reset",
                      {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}));
   endfunction
 
-  // The reset is registered at the strip and again in each tile, so ports are
-  // judged from the fourth cycle of reset until two cycles after it ends.
+  // Ports are closed from two cycles after rst_n falls, the third cycle of
+  // reset, and the AXI outputs from the fourth at the latest, until two
+  // cycles after it rises.
   always @(negedge clk) begin
     bit reset_window;
+    bit axi_window;
     bit axi_edge;
     bit stalled;
     cycle++;
@@ -463,10 +469,11 @@ module mcol_row_tb;
       reset_cycles = 0;
     end
     if (!rst_n && reset_cycles == 4) armed = 1;
-    reset_window = (!rst_n && reset_cycles >= 4) || (rst_n && release_cycles < 2);
+    reset_window = (!rst_n && reset_cycles >= 3) || (rst_n && release_cycles < 2);
+    axi_window = (!rst_n && reset_cycles >= 4) || (rst_n && release_cycles < 2);
     stalled = stall_out === 1'b1;
 
-    if (armed && reset_window) check_reset_outputs();
+    if (armed && reset_window) check_reset_outputs(axi_window);
     if (armed && rst_n && !reset_window) check_known();
     check_axi(reset_window, axi_edge);
 

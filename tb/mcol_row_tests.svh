@@ -712,6 +712,31 @@
     start_appends = 0;
     wait_generators_idle();
     check_stickies();
+
+    // lane 0 runs a long descriptor with the next one of its chain already in
+    // its shadow when a START selects it and the stopped lane 5: lane 0 takes
+    // the START's descriptor in place of that one, and lane 5 starts within
+    // the load latency rather than when lane 0's descriptor ends
+    put_descriptor(70, linked(linear(16'd0, 1, 8 * depth), 71));
+    put_descriptor(71, linked(linear(16'd1, 8, depth), -1));
+    put_descriptor(72, linked(linear(16'd2, 8, depth), -1));
+    put_descriptor(73, linked(linear(16'd3, 8, depth), -1));
+    foreach (pointers[lane]) pointers[lane] = 7'd70;
+    set_pointers(pointers);
+    start_generators(32'h0000_0001);
+    wait_first_word(400);
+    cycles(40);
+    pointers[0] = 7'd72;
+    pointers[5] = 7'd73;
+    set_pointers(pointers);
+    start_appends = 1;
+    start_drops[0] = depth;
+    start_generators(32'h0000_0021);
+    wait_first_word(200);
+    start_appends = 0;
+    wait_generators(4000);
+    wait_generators_idle();
+    check_stickies();
   endtask
 
   // random loads over all three loop levels in every tile, with a drain
