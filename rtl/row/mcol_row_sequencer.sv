@@ -89,8 +89,8 @@ module mcol_row_sequencer
     end
   end
 
-  // refill arbitration
-  assign request = chain & free_q & ~inflight;
+  // refill arbitration; a start's first descriptor is loaded whether or not the shadow is free
+  assign request = chain & (free_q | first) & ~inflight;
 
   mcol_row_round_robin #(
     .WIDTH(ROW_GENERATORS)

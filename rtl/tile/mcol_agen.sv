@@ -115,7 +115,8 @@ module mcol_agen #(
     end
   end
 
-  // shadow descriptor
+  // shadow descriptor: word 0 empties it, so that a start's first descriptor written over a full
+  // shadow is never promoted half written, and word 1 fills it
   always_ff @(posedge gen_clk) begin
     if (load_word0) begin
       shadow_base <= ctx_data[15:0];
@@ -137,7 +138,7 @@ module mcol_agen #(
       shadow_valid <= 1'b0;
     end else if (load_word1) begin
       shadow_valid <= 1'b1;
-    end else if (switch_now) begin
+    end else if (load_word0 || switch_now) begin
       shadow_valid <= 1'b0;
     end
   end

@@ -35,7 +35,8 @@ module mcol_fill_port #(
 
   assign in_range = fp_addr[15:3] < 13'(BANK_DEPTH);
   assign accept = fp_valid && fp_ready;
-  assign fp_ready = !full;
+  // closed while the tile's reset register is asserted, whatever the queue's full flag says
+  assign fp_ready = !full && rst_n;
 
   mcol_fifo #(
     .WIDTH(WIDTH),

@@ -58,7 +58,9 @@ module mcol_return_buffer (
     end
   end
 
-  assign lane_valid = slot_valid[pointer];
+  // the lane shows nothing while the tile's reset register is asserted, as the slot valid bits
+  // clear only at the end of its first cycle
+  assign lane_valid = slot_valid[pointer] && rst_n;
   assign lane_data = slot_word[pointer];
 
 endmodule
