@@ -18,9 +18,10 @@ SIGNOFF_OUT = build/signoff
 
 # Both levels are built to GDS and judged by the sign-off command; the own checks and make power follow. Each step
 # runs even when an earlier one failed; the target fails unless both configurations say SIGNOFF PASS, every own check
-# passes and make power holds each level's static drop to its limit. As the sign-off command treats a failure under a
-# row of its pending list, an own check that fails while its row on signoff/pending (keys under OWN_CHECK_KEYS)
-# stands is printed OPEN with that row, and the last line says OPEN instead of PASS; any other failure fails.
+# passes and make power holds each level's static drop to its limit. An own check under OWN_CHECK_KEYS is judged item
+# by item against its rows of signoff/pending (KEY:ITEM, the recorded figure first): it is printed OPEN, and the last
+# line says OPEN instead of PASS, only when every failing item has a row and measures no worse than it, and every row
+# has a result; a row whose item passes fails the target, as does any other failure.
 OWN_CHECKS = checks clock-check tile-check row-check tile-band-check row-cut-report row-band-report \
   check-flat-timing-tiles check-crosstalk check-tile-model check-row-model power
 OWN_CHECK_KEYS = check-crosstalk=checks:crosstalk_estimate row-cut-report=checks:cut_ratio check-tile-model=checks:tile_model
@@ -37,11 +38,18 @@ signoff: tile-final tile-abstract row-final row-abstract
 	done; \
 	open=0; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) -k $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then echo "PASS  $$check"; continue; fi; \
+	  $(MAKE) -k $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; result=$$?; \
 	  key=$$(for pair in $(OWN_CHECK_KEYS); do [ "$${pair%%=*}" = "$$check" ] && echo "$${pair#*=}"; done); \
-	  row=$$([ -n "$$key" ] && grep -m1 "^$$key[[:space:]]" signoff/pending); \
-	  if [ -n "$$row" ]; then echo "OPEN  $$check, see $(SIGNOFF_OUT)/$$check.log [pending: $$row]"; open=$$((open + 1)); \
-	  else echo "FAIL  $$check, see $(SIGNOFF_OUT)/$$check.log"; status=1; fi; \
+	  if [ -z "$$key" ]; then \
+	    if [ $$result = 0 ]; then echo "PASS  $$check"; else echo "FAIL  $$check, see $(SIGNOFF_OUT)/$$check.log"; status=1; fi; \
+	    continue; \
+	  fi; \
+	  if ! python3 scripts/pending_gate.py --key $$key --log $(SIGNOFF_OUT)/$$check.log --status $$result \
+	      > $(SIGNOFF_OUT)/$$check.pending.log 2>&1; then \
+	    echo "FAIL  $$check, see $(SIGNOFF_OUT)/$$check.log"; sed 's/^/      /' $(SIGNOFF_OUT)/$$check.pending.log; status=1; \
+	  elif [ $$result = 0 ]; then echo "PASS  $$check"; \
+	  else echo "OPEN  $$check, see $(SIGNOFF_OUT)/$$check.log"; sed 's/^/      /' $(SIGNOFF_OUT)/$$check.pending.log; \
+	    open=$$((open + 1)); fi; \
 	done; \
 	if [ $$status != 0 ]; then echo "make signoff: FAIL"; elif [ $$open != 0 ]; then echo "make signoff: OPEN, $$open own checks fail under rows of signoff/pending"; \
 	else echo "make signoff: PASS"; fi; \
