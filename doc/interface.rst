@@ -129,9 +129,10 @@ a fill transfer is running (``CTRL.FILL_START`` was written and fewer than
 ``FILL_COUNT`` beats have been taken). Beat *i* of a transfer (from 0) is
 written to word address ``FILL_BASE + i * FILL_STEP`` (modulo 2^16) in every
 tile. A drain transfer reads ``DRAIN_BASE + i * DRAIN_STEP`` in every tile
-and offers the eight words as beat *i*. The stall does not stop either
-stream. Fill and drain share each tile's fill port and alternate when both
-have a word ready.
+and offers the eight words as beat *i*. A transfer takes its base and count
+at its command. ``FILL_STEP`` and ``DRAIN_STEP`` must not be written while
+their stream is busy. The stall does not stop either stream. Fill and drain
+share each tile's fill port and alternate when both have a word ready.
 
 AXI4-Lite (west)
 ----------------
@@ -145,7 +146,9 @@ Inputs are sampled and outputs change at ``clk_axi`` edges only. Ports:
 ``axi_rresp[1:0]``. There is no protection input.
 
 A write needs both its address and its data, which may come in either order
-or together. One write and one read are handled at a time. The response is
+or together. One write and one read are handled at a time. A read of a
+register other than ``WIN_LO`` and ``WIN_HI`` returns its value at the
+``clk_axi`` edge that raises ``axi_rvalid``. The response is
 OKAY (``00``), or SLVERR (``10``) for an address that is not in the map, in
 which case a write changes nothing and a read returns zero. Address bits
 1:0 are ignored. Byte strobes apply to every writable field, write-1-to-clear
@@ -197,7 +200,7 @@ Registers
      - Commands, written as 1, read as 0: 0 ``START``, 1 ``FILL_START``,
        2 ``DRAIN_START``, 3 ``COUNT_CLEAR``. A stream command is ignored
        while that stream is busy, that is while beats of its transfer
-       remain to be taken (fill) or offered (drain).
+       remain to be taken.
    * - 0x08
      - ``START_MASK``
      - RW
@@ -384,15 +387,25 @@ Software writes the descriptors through the window, sets ``GEN_PTRk`` and
 descriptor of every selected generator, then starts them all in the same
 cycle. A write of ``START`` while ``STATUS.start pending`` is high is
 ignored. A selected generator that is still running does not restart; it
-takes its first descriptor as its next one.
+takes its first descriptor as its next one. That descriptor replaces
+whatever the generator's shadow register holds when its word 0 arrives,
+full or not, and the replaced descriptor does not run. If the active
+descriptor ends before that word 0 reaches the tile, the generator goes on
+to the descriptor already in its shadow, as it would without the ``START``,
+and the first descriptor follows that one. If it ends after word 0 and
+before word 1 has completed the shadow, the generator waits for word 1 and
+``WAIT_STICKY`` records it, as for a late refill, or stops if that
+descriptor has ``last`` set, and then starts with the other selected
+generators.
 
 While a generator runs, the sequencer loads the next descriptor of its chain
 (``next`` of the one it loaded last, unless that one had ``last`` set) into
 the generator's shadow register. When a descriptor ends, the next one starts
 in the following cycle with no gap if it has arrived. If it has not, a load
-generator issues nothing and a store generator drops beats until it arrives,
-and ``WAIT_STICKY`` records it. After a descriptor with ``last`` set, the
-generator stops.
+generator issues nothing and a store generator drops beats until it is
+taken, and ``WAIT_STICKY`` records it. A waiting generator takes the
+descriptor at the end of the first unstalled cycle after the cycle of its
+word 1. After a descriptor with ``last`` set, the generator stops.
 
 The sequencer refills the shadows of up to 32 generators with two SRAM reads
 each. An AXI window access waits for a refill in progress and is served
@@ -416,7 +429,10 @@ Access ordering
    * - Requests of different generators, or of a generator and a stream,
        on one word
      - Order is free. Software keeps them apart or separated by the end of
-       a descriptor.
+       a descriptor. A fill's writes can wait in the tiles after its last
+       beat is taken, for as long as generators use their banks. Software
+       starts generators on filled words once ``STATUS`` shows the fill done
+       and no generator uses those banks.
    * - Fill and drain on one word while both run
      - Order is free.
    * - Requests of different ports on one bank in one cycle
@@ -460,6 +476,9 @@ one.
    * - ``clk``, ``rst_n``
      - in
      - Clock and the row's registered reset. The tile registers it again.
+       The tile takes no input while its own reset register is asserted,
+       from the cycle after ``rst_n`` falls until the cycle after it rises,
+       so ``fp_ready`` and ``col_load_valid`` are low in those cycles.
    * - ``col_load_data[63:0]``, ``col_load_valid[3:0]``
      - out
      - Load lanes 0 to 3
@@ -483,8 +502,8 @@ one.
        and ready are both high. It depends on tile registers alone.
    * - ``fp_rdata_valid``, ``fp_rdata[15:0]``
      - out
-     - Read data of the fill port, in request order. A write has no
-       response.
+     - Read data of the fill port, in request order, two cycles after the
+       bank serves the read. A write has no response.
    * - ``fp_range``
      - out
      - One-cycle pulse: a fill port request addressed a row out of range.
@@ -498,22 +517,25 @@ one.
      - in
      - In the cycle after ``ctx_valid``: when ``ctx_load`` is high, word
        ``ctx_word`` of generator ``ctx_gen``'s shadow descriptor is
-       ``ctx_data``. Word 1 completes the shadow. The row sends word 0
-       first.
+       ``ctx_data``. Word 0 empties the shadow. Word 1 completes it at the
+       end of its cycle, so a descriptor whose last access is taken in that
+       cycle is followed after a wait. The row sends word 0 first.
    * - ``ctx_start[3:0]``
      - in
      - In the cycle after ``ctx_valid``: start each selected generator that
        is stopped and holds a shadow descriptor. The row raises it in the
        same cycle at every tile. The shadow becomes active at the end of
        that cycle, stalled or not. A load generator's first read meets the
-       arbiter two cycles later, and a store generator takes beats from the
-       next cycle.
+       arbiter in the second unstalled cycle after it, and a store generator
+       takes beats from the next cycle.
    * - ``ctx_shadow_free[3:0]``
      - out
      - Generator *g*'s shadow register is empty.
    * - ``ctx_running[3:0]``
      - out
      - Generator *g* has an active descriptor or waits for its next one.
+       It falls in the cycle after the last access of a descriptor with
+       ``last`` set enters the issue register.
    * - ``ctx_range[3:0]``, ``ctx_drop[3:0]``, ``ctx_wait[3:0]``
      - out
      - One-cycle event pulses, for ``RANGE_STICKY``, ``DROP_STICKY`` and

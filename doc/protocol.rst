@@ -130,10 +130,12 @@ Further figures from the planned pipeline:
      - at most 2 of 4 (the ``conflict queue use`` invariant)
    * - Refusals of one queue head
      - at most 1 with two generator ports, which is GENS - 1
-   * - Longest stall caused by the tile alone
-     - 3 cycles (``STALL_BOUND`` 3 passes, 2 fails)
-   * - Longest stall with other tiles' conflicts
-     - at most 4 cycles (``STALL_BOUND`` 4 passes, 3 was not run)
+   * - Longest stall caused by the tile alone, in the two-port model
+     - 3 cycles (``STALL_BOUND`` 3 passes, 2 fails). Four generators stall
+       longer, 7 cycles with all four on one bank.
+   * - Longest stall with other tiles' conflicts, in the two-port model
+     - at most 4 cycles (``STALL_BOUND`` 4 passes, 3 was not run), and
+       longer with four generators
    * - Cover: load data in a read register while its bank serves another
        port's queue head in the stall
      - reached

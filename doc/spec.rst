@@ -175,7 +175,9 @@ routing and views*, run 3).
 
 A ``ctx_start`` takes effect in a stalled cycle too, so that every generator
 selected by a common start begins in the same cycle. A generator started in
-a stalled cycle issues its first request in the first unstalled cycle.
+a stalled cycle loads its issue register in the first unstalled cycle, so
+its first read meets the arbiter in the second unstalled cycle after the
+start, as after an unstalled start.
 
 Frozen time
 ~~~~~~~~~~~
@@ -238,10 +240,10 @@ the *Interface* document, section Registers. Registers are decoded from
 address bits 7:2. An access to an offset that is not in the map (0x4C, 0x5C,
 0x6C and 0x7C to 0xFC) gets SLVERR, a write there changes nothing and a read
 returns zero. A write to a read-only register is answered OKAY and changes
-nothing. A write is executed once both its address and its data have been
-taken, and its response follows in the next ``clk_axi`` cycle, or once the
-SRAM write has been done for ``WIN_HI``. A window read is answered once the
-sequencer has read the SRAM word.
+nothing. A write is executed at the ``clk_axi`` edge after the one that takes
+the last of its address and data, and ``axi_bvalid`` rises at that edge, or
+once the SRAM write has been done for ``WIN_HI``. A window read is answered
+once the sequencer has read the SRAM word.
 
 A register written from ``clk_axi`` holds its value for a whole ``clk_axi``
 cycle, which is two ``clk`` cycles. Logic on ``clk`` acts on a register write
@@ -638,6 +640,7 @@ tiles' band*) beside release 1.0's. Release 1.2 has release 1.1's layout.
    * - Tile pitch
      -
      - 66.720 um
+     - 64.704 um
      - 64.704 um
    * - Channel between tiles
      - 10 um at most
