@@ -31,10 +31,10 @@ CHECK_ROW_NETLIST ?= $(CHECKS_DIR)/row/$(basename $(notdir $(CHECK_ROW_DEF))).v
 CHECK_ROW_SPEF ?= $(CHECKS_DIR)/row/$(basename $(notdir $(CHECK_ROW_DEF))).spef
 endif
 
-.PHONY: checks check-vt check-scan check-scan-tile check-scan-row check-reset-x check-stall check-power check-flat-timing \
-	check-row-netlist check-pointer-probe
+.PHONY: checks check-vt check-scan check-scan-tile check-scan-row check-reset-x check-tile-reset check-stall check-power \
+	check-flat-timing check-row-netlist check-pointer-probe
 
-checks: check-vt check-scan check-reset-x check-stall check-power check-flat-timing check-pointer-probe
+checks: check-vt check-scan check-reset-x check-tile-reset check-stall check-power check-flat-timing check-pointer-probe
 
 # the testbench's pointer probe, replayed in a port model with every faulty pointer rule
 check-pointer-probe:
@@ -112,6 +112,16 @@ check-reset-x:
 	@mkdir -p $(CHECKS_DIR)/reset_x
 	@$(RESET_SIM) $(CHECK_RTL_SOURCES) $(CHECK_MODEL_SOURCES) $(CHECK_HARNESS) tests/reset_x/reset_x_tb.sv > $(CHECKS_DIR)/reset_x/sim.log 2>&1; \
 	python3 scripts/check_reset_x.py --log $(CHECKS_DIR)/reset_x/sim.log --status $$?
+
+# the tile alone through two resets, with the fill port offered in the last reset cycle and the first after it
+CHECK_TILE_DESIGN ?= designs/mcol_tile.json
+CHECK_TILE_RTL_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_TILE_DESIGN)"))["files"]))') \
+  $(wildcard $(CHECK_ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+
+check-tile-reset:
+	@mkdir -p $(CHECKS_DIR)/tile_reset
+	@$(TILE_RESET_SIM) $(CHECK_TILE_RTL_SOURCES) tests/tile_reset/tile_reset_tb.sv > $(CHECKS_DIR)/tile_reset/sim.log 2>&1; \
+	python3 scripts/check_tile_reset.py --log $(CHECKS_DIR)/tile_reset/sim.log --status $$?
 
 check-stall:
 	@mkdir -p $(CHECKS_DIR)/stall
