@@ -44,6 +44,7 @@ module mcol_row_sequencer
   logic                                  sequencer_enable;
 
   logic [ROW_GENERATORS-1:0]             free_q;
+  logic [ROW_GENERATORS-1:0]             loadable;
   logic [ROW_GENERATORS-1:0]             chain;
   logic [ROW_GENERATORS-1:0][6:0]        pointer;
   logic [ROW_GENERATORS-1:0]             first;
@@ -90,7 +91,8 @@ module mcol_row_sequencer
   end
 
   // refill arbitration; a start's first descriptor is loaded whether or not the shadow is free
-  assign request = chain & (free_q | first) & ~inflight;
+  assign loadable = free_q | first;
+  assign request = chain & loadable & ~inflight;
 
   mcol_row_round_robin #(
     .WIDTH(ROW_GENERATORS)
@@ -340,7 +342,7 @@ module mcol_row_sequencer
     end
   end
 
-  assign busy = (chain & free_q) != '0
+  assign busy = (chain & loadable) != '0
              || inflight != '0
              || op != OP_NONE
              || data_op != OP_NONE
