@@ -35,6 +35,27 @@ $(SYNTH_DIR)/mcol_row/synth.v: $(SYNTH_DIR)/mcol_row/synth.stamp
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/flavours.rpt
 
+# Synthesis of the functional ECO's base, the RTL of the layout that the ECO starts from, in its own source tree
+# (flow/flow.mk) with the same relative paths, so that its netlist is that layout's netlist byte for byte.
+.PHONY: synth-base
+synth-base: $(SYNTH_DIR)/base/mcol_tile/synth.v $(SYNTH_DIR)/base/mcol_row/synth.v
+
+$(SYNTH_DIR)/base/mcol_tile/synth.stamp: tools/synth.tcl $(BASE_DIR)/source.stamp FORCE
+	$(stamp)
+$(SYNTH_DIR)/base/mcol_tile/synth.v: $(SYNTH_DIR)/base/mcol_tile/synth.stamp $(BASE_SOURCE)/applied
+	mkdir -p $(@D)
+	cd $(BASE_SOURCE) && SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(GATESYN) $(CURDIR)/tools/synth.tcl mcol_tile $(CURDIR)/$(@D) constraints/mcol_tile_func.sdc $(TILE_SOURCES) \
+	  > $(CURDIR)/$(@D)/synth.log 2>&1 || { tail -30 $(CURDIR)/$(@D)/synth.log; exit 1; }
+
+$(SYNTH_DIR)/base/mcol_row/synth.stamp: tools/synth.tcl tools/tools.mk $(BASE_DIR)/source.stamp FORCE
+	$(stamp)
+$(SYNTH_DIR)/base/mcol_row/synth.v: $(SYNTH_DIR)/base/mcol_row/synth.stamp $(BASE_SOURCE)/applied
+	mkdir -p $(@D)
+	cd $(BASE_SOURCE) && SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOX=mcol_tile SYNTH_MACRO_LIBS= \
+	  $(GATESYN) $(CURDIR)/tools/synth.tcl mcol_row $(CURDIR)/$(@D) constraints/mcol_row_func.sdc $(ROW_SOURCES) \
+	  > $(CURDIR)/$(@D)/synth.log 2>&1 || { tail -30 $(CURDIR)/$(@D)/synth.log; exit 1; }
+
 -include tools/eq/eq.mk
 
 # sizing runs at another bank depth, e.g. make synth-tile-depth24

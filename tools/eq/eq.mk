@@ -4,6 +4,7 @@ EQ_BUDGET_S ?= 1500
 EQ_TILE_NETLIST ?= $(SYNTH_DIR)/mcol_tile/synth.v
 EQ_TILE_STAGES ?= $(SYNTH_DIR)/mcol_tile/stages
 EQ_TILE_PLACED ?= build/mcol_tile/3_gpl.odb
+EQ_TILE_SOURCES ?= $(TILE_SOURCES)
 EQ_ROW_NETLIST ?= $(SYNTH_DIR)/mcol_row/synth.v
 EQ_ROW_STAGES ?= $(SYNTH_DIR)/mcol_row/stages
 ASAP7_SS_LIBS = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
@@ -46,16 +47,23 @@ define eq_job
 	  status=$$?; tail -5 run.log; exit $$status
 endef
 
-.PHONY: eq-tile eq-tile-placed eq-row
+.PHONY: eq-tile eq-tile-placed eq-tile-final eq-row
 eq-tile: $(EQ_TILE_NETLIST)
-	$(call eq_job,mcol_tile,$(EQ_TILE_NETLIST),$(EQ_TILE_STAGES),$(TILE_SOURCES))
+	$(call eq_job,mcol_tile,$(EQ_TILE_NETLIST),$(EQ_TILE_STAGES),$(EQ_TILE_SOURCES))
 
-# the placed tile, written out as a netlist
+# the placed tile, written out as a netlist: the functional ECO's base, against the base's sources
 eq-tile-placed:
 	mkdir -p $(EQ_DIR)/placed
 	ODB=$(EQ_TILE_PLACED) NETLIST=$(EQ_DIR)/placed/mcol_tile.v $(LAYPNR) -exit tools/eq/write_netlist.tcl \
 	  > $(EQ_DIR)/placed/write.log 2>&1 || { tail -20 $(EQ_DIR)/placed/write.log; exit 1; }
-	$(MAKE) --no-print-directory eq-tile EQ_TILE_NETLIST=$(EQ_DIR)/placed/mcol_tile.v
+	$(MAKE) --no-print-directory eq-tile EQ_TILE_NETLIST=$(EQ_DIR)/placed/mcol_tile.v \
+	  EQ_TILE_SOURCES="$(addprefix $(BASE_SOURCE)/,$(TILE_SOURCES))" EQ_TILE_STAGES=$(SYNTH_DIR)/base/mcol_tile/stages
+
+# the finished tile after the functional ECO, against the present sources
+eq-tile-final: build/mcol_tile/final.v $(EQ_TILE_NETLIST)
+	mkdir -p $(EQ_DIR)/final
+	cp build/mcol_tile/final.v $(EQ_DIR)/final/mcol_tile.v
+	$(MAKE) --no-print-directory eq-tile EQ_TILE_NETLIST=$(EQ_DIR)/final/mcol_tile.v
 
 # the row with every tile a black box, as synthesis has it, and the SRAM compared at its pins
 eq-row: $(EQ_ROW_NETLIST)
