@@ -3,6 +3,11 @@
 .PHONY: all signoff signoff-tile signoff-row
 all: signoff
 
+# the sources of the layout base that the functional ECO starts from (flow/flow.mk)
+BASE_DIR = build/base
+BASE_SOURCE = $(BASE_DIR)/source
+BASE_PATCH = flow/function_eco_base.patch
+
 -include tools/tools.mk
 -include protocol/model.mk
 -include tb/bench.mk
@@ -26,7 +31,7 @@ OWN_CHECKS = checks clock-check tile-check row-check tile-band-check row-cut-rep
   check-flat-timing-tiles check-crosstalk check-tile-model check-row-model power
 OWN_CHECK_KEYS = check-crosstalk=checks:crosstalk_estimate row-cut-report=checks:cut_ratio check-tile-model=checks:tile_model
 
-signoff: tile-final tile-abstract row-final row-abstract
+signoff: synth tile-final tile-abstract row-final row-abstract
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	if $(MAKE) bump-check > $(SIGNOFF_OUT)/bump-check.log 2>&1; then echo "PASS  bump-check"; \

@@ -4,7 +4,9 @@ source $flow_dir/report.tcl
 file delete $out_dir/final.rpt
 # the constraints are read once, with port budgets on the built tree's mean arrival
 set ::clock_tree_built 1
-load_stage 8_eco {slow fast}
+# the ECO stage's database, or the functional ECO's where one follows it
+set start [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "8_eco"}]
+load_stage $start {slow fast}
 set_propagated_clock [all_clocks]
 
 # every gap in the rows gets a filler; decap cells are left out, because their metal can break spacing to routed wires

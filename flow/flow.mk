@@ -7,14 +7,19 @@ OPENROAD ?= openroad
 # same layout at another count, so the count is pinned here rather than taken from the machine.
 LAYOUT_THREADS ?= 6
 
-TILE_NETLIST ?= build/synth/mcol_tile/synth.v
-ROW_NETLIST ?= build/synth/mcol_row/synth.v
+# Both levels are laid out from the RTL of release 1.5 and changed to the present RTL by a functional ECO on their
+# routed databases: stages 1 to 8 build the base, 9_function makes the change, and the tile's base views, which the
+# row's base stages read, stand in $(TILE_BASE_DIR).
+TILE_NETLIST ?= build/synth/base/mcol_tile/synth.v
+ROW_NETLIST ?= build/synth/base/mcol_row/synth.v
 TILE_DIR = build/mcol_tile
 ROW_DIR = build/mcol_row
+TILE_BASE_DIR = $(TILE_DIR)/base
 TILE_LEF = $(TILE_DIR)/mcol_tile.lef
 TILE_LIB = $(TILE_DIR)/mcol_tile_slow.lib
 TILE_FAST_LIB = $(TILE_DIR)/mcol_tile_fast.lib
 TILE_TYPICAL_LIB = $(TILE_DIR)/mcol_tile_typical.lib
+TILE_BASE_VIEWS = $(TILE_BASE_DIR)/mcol_tile.lef $(foreach corner,slow fast typical,$(TILE_BASE_DIR)/mcol_tile_$(corner).lib)
 ROW_VIEWS = $(ROW_DIR)/mcol_row.lef $(foreach corner,slow fast typical,$(ROW_DIR)/mcol_row_$(corner).lib)
 PYTHON_EXE ?= python3
 ASAP7 = $(FLOW_HOME)/platforms/asap7
@@ -68,6 +73,17 @@ row-eco: $(ROW_DIR)/8_eco.odb
 row-final: $(ROW_DIR)/final.odb $(ROW_DIR)/final.gds
 row-abstract: $(ROW_VIEWS)
 
+# the base's sources: the RTL and constraints with the base patch applied, made again when either changes
+$(BASE_DIR)/source.stamp: $(BASE_PATCH) $(sort $(TILE_SOURCES) $(ROW_SOURCES)) constraints/mcol_tile_func.sdc \
+		constraints/mcol_row_func.sdc FORCE
+	$(stamp)
+$(BASE_SOURCE)/applied: $(BASE_DIR)/source.stamp
+	rm -rf $(BASE_SOURCE)
+	mkdir -p $(BASE_SOURCE)
+	cp -r rtl constraints $(BASE_SOURCE)/
+	cd $(BASE_SOURCE) && patch -p1 --quiet < $(CURDIR)/$(BASE_PATCH)
+	touch $@
+
 # tile
 $(TILE_DIR)/1_floorplan.stamp: flow/floorplan_tile.tcl flow/mcol_tile.cfg.tcl $(FLOW_COMMON) rtl/mcol_pkg.sv \
 		$(TILE_SDC) $(TILE_NETLIST) FORCE
@@ -105,15 +121,37 @@ $(TILE_DIR)/7_route.stamp: flow/route.tcl $(TILE_DIR)/6_grt.stamp FORCE
 $(TILE_DIR)/7_route.odb: $(TILE_DIR)/7_route.stamp $(TILE_DIR)/6_grt.odb
 	$(call run_stage,mcol_tile,,flow/route.tcl)
 
-$(TILE_DIR)/8_eco.stamp: flow/eco.tcl $(TILE_DIR)/7_route.stamp FORCE
+$(TILE_DIR)/8_eco.stamp: flow/eco.tcl flow/eco_procs.tcl $(TILE_DIR)/7_route.stamp FORCE
 	$(stamp)
 $(TILE_DIR)/8_eco.odb: $(TILE_DIR)/8_eco.stamp $(TILE_DIR)/7_route.odb
 	$(call run_stage,mcol_tile,,flow/eco.tcl)
 
-$(TILE_DIR)/final.stamp: flow/finish.tcl $(TILE_DIR)/8_eco.stamp FORCE
+# the base tile finished and abstracted for the row's base stages, as release 1.5 had it
+$(TILE_BASE_DIR)/final.stamp: flow/finish.tcl $(TILE_DIR)/8_eco.stamp FORCE
 	$(stamp)
-$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/final.stamp $(TILE_DIR)/8_eco.odb
+$(TILE_BASE_DIR)/final.odb &: $(TILE_BASE_DIR)/final.stamp $(TILE_DIR)/8_eco.odb
+	@mkdir -p $(@D)
+	cp $(TILE_DIR)/8_eco.odb $(@D)/8_eco.odb
 	$(call run_stage,mcol_tile,,flow/finish.tcl)
+$(TILE_BASE_DIR)/views.stamp: flow/abstract.tcl flow/model_guard.py $(TILE_BASE_DIR)/final.stamp FORCE
+	$(stamp)
+$(TILE_BASE_DIR)/mcol_tile.lef $(TILE_BASE_DIR)/mcol_tile_slow.lib &: $(TILE_BASE_DIR)/views.stamp $(TILE_BASE_DIR)/final.odb
+	$(call run_stage,mcol_tile,,flow/abstract.tcl,slow)
+$(TILE_BASE_DIR)/mcol_tile_fast.lib: $(TILE_BASE_DIR)/views.stamp $(TILE_BASE_DIR)/final.odb
+	$(call run_stage,mcol_tile,,flow/abstract.tcl,fast)
+$(TILE_BASE_DIR)/mcol_tile_typical.lib: $(TILE_BASE_DIR)/views.stamp $(TILE_BASE_DIR)/final.odb
+	$(call run_stage,mcol_tile,,flow/abstract.tcl,typical)
+
+# the functional ECO on the routed base
+$(TILE_DIR)/9_function.stamp: flow/function_eco.tcl flow/eco_procs.tcl $(TILE_DIR)/8_eco.stamp FORCE
+	$(stamp)
+$(TILE_DIR)/9_function.odb: $(TILE_DIR)/9_function.stamp $(TILE_DIR)/8_eco.odb
+	$(call run_stage,mcol_tile,,flow/function_eco.tcl)
+
+$(TILE_DIR)/final.stamp: flow/finish.tcl $(TILE_DIR)/9_function.stamp FORCE
+	$(stamp)
+$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/final.stamp $(TILE_DIR)/9_function.odb
+	$(call run_stage,mcol_tile,,flow/finish.tcl,,FINISH_FROM=9_function)
 
 $(TILE_DIR)/final.gds: flow/gds.py $(TILE_DIR)/final.def
 	$(PYTHON_EXE) flow/gds.py --tech $(ASAP7)/KLayout/asap7.lyt --lef $(CELL_LEFS) --gds $(CELL_GDS) \
@@ -129,9 +167,12 @@ $(TILE_FAST_LIB): $(TILE_DIR)/views.stamp $(TILE_DIR)/final.odb
 $(TILE_TYPICAL_LIB): $(TILE_DIR)/views.stamp $(TILE_DIR)/final.odb
 	$(call run_stage,mcol_tile,,flow/abstract.tcl,typical)
 
-# row, on the tile's abstract and timing model
+# row, its base stages on the base tile's abstract and timing model
+ROW_BASE_STAGES = 1_floorplan 2_pdn 3_gpl 4_place 5_cts 6_grt 7_route 8_eco
+$(foreach stage,$(ROW_BASE_STAGES),$(ROW_DIR)/$(stage).odb): TILE_LEF = $(TILE_BASE_DIR)/mcol_tile.lef
+$(foreach stage,$(ROW_BASE_STAGES),$(ROW_DIR)/$(stage).odb): TILE_LIB = $(TILE_BASE_DIR)/mcol_tile_slow.lib
 $(ROW_DIR)/1_floorplan.stamp: flow/floorplan_row.tcl flow/mcol_row.cfg.tcl $(FLOW_COMMON) rtl/mcol_pkg.sv \
-		$(ROW_SDC) $(ROW_NETLIST) $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) FORCE
+		$(ROW_SDC) $(ROW_NETLIST) $(TILE_BASE_VIEWS) FORCE
 	$(stamp)
 $(ROW_DIR)/1_floorplan.odb: $(ROW_DIR)/1_floorplan.stamp
 	$(call run_stage,mcol_row,$(ROW_NETLIST),flow/floorplan_row.tcl)
@@ -166,15 +207,23 @@ $(ROW_DIR)/7_route.stamp: flow/route.tcl $(ROW_DIR)/6_grt.stamp FORCE
 $(ROW_DIR)/7_route.odb: $(ROW_DIR)/7_route.stamp $(ROW_DIR)/6_grt.odb
 	$(call run_stage,mcol_row,,flow/route.tcl)
 
-$(ROW_DIR)/8_eco.stamp: flow/eco.tcl flow/clock_trim.tcl flow/clock_procs.tcl flow/flavour_trim.tcl $(ROW_DIR)/7_route.stamp FORCE
+$(ROW_DIR)/8_eco.stamp: flow/eco.tcl flow/eco_procs.tcl flow/clock_trim.tcl flow/clock_procs.tcl flow/flavour_trim.tcl \
+		$(ROW_DIR)/7_route.stamp FORCE
 	$(stamp)
 $(ROW_DIR)/8_eco.odb: $(ROW_DIR)/8_eco.stamp $(ROW_DIR)/7_route.odb
 	$(call run_stage,mcol_row,,flow/eco.tcl)
 
-$(ROW_DIR)/final.stamp: flow/finish.tcl $(ROW_DIR)/8_eco.stamp FORCE
+# the functional ECO on the routed base, timed with the changed tile's views
+$(ROW_DIR)/9_function.stamp: flow/function_eco.tcl flow/eco_procs.tcl $(ROW_DIR)/8_eco.stamp $(TILE_LEF) $(TILE_LIB) \
+		$(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) FORCE
 	$(stamp)
-$(ROW_DIR)/final.odb $(ROW_DIR)/final.def $(ROW_DIR)/final.v $(ROW_DIR)/final.spef &: $(ROW_DIR)/final.stamp $(ROW_DIR)/8_eco.odb
-	$(call run_stage,mcol_row,,flow/finish.tcl)
+$(ROW_DIR)/9_function.odb: $(ROW_DIR)/9_function.stamp $(ROW_DIR)/8_eco.odb
+	$(call run_stage,mcol_row,,flow/function_eco.tcl)
+
+$(ROW_DIR)/final.stamp: flow/finish.tcl $(ROW_DIR)/9_function.stamp FORCE
+	$(stamp)
+$(ROW_DIR)/final.odb $(ROW_DIR)/final.def $(ROW_DIR)/final.v $(ROW_DIR)/final.spef &: $(ROW_DIR)/final.stamp $(ROW_DIR)/9_function.odb
+	$(call run_stage,mcol_row,,flow/finish.tcl,,FINISH_FROM=9_function)
 
 # the tiles' layouts come from the tile's own GDS; the SRAM ships a LEF view only and stays an abstract
 $(ROW_DIR)/final.gds: flow/gds.py $(ROW_DIR)/final.def $(TILE_DIR)/final.gds

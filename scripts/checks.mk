@@ -34,7 +34,8 @@ endif
 .PHONY: checks check-vt check-scan check-scan-tile check-scan-row check-reset-x check-tile-reset check-stall check-power \
 	check-flat-timing check-row-netlist check-pointer-probe
 
-checks: check-vt check-scan check-reset-x check-tile-reset check-stall check-power check-flat-timing check-pointer-probe
+checks: check-vt check-scan check-reset-x check-tile-reset check-stall check-power check-flat-timing check-pointer-probe \
+  eq-tile-final
 
 # the testbench's pointer probe, replayed in a port model with every faulty pointer rule
 check-pointer-probe:
