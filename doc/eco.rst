@@ -1,13 +1,91 @@
-Functional ECO of release 1.2
-=============================
+Functional ECOs
+===============
+
+Release 1.6
+-----------
+
+Release 1.6 repairs the reset window of the load lanes and of the tile's fill
+port, and loads a START's first descriptors into full shadows (run record
+*Reset window and START repairs*), as a functional ECO on the routed
+databases of release 1.5. Both levels are first laid out from release 1.5's
+RTL with the present flow, which gives release 1.5's layouts byte for byte,
+and a layout stage then changes each routed database to the present RTL.
+The repairs touch a few gates of each level, and a new placement of the row
+from the repaired RTL missed setup by 51.8 ps on the lanes and stopped in
+its ECO stage on 1,014 router markers (run record *Functional ECO of release
+1.6*), so the ECO keeps release 1.5's placement, routing and clock
+distribution.
+
+The base
+~~~~~~~~
+
+``flow/function_eco_base.patch`` turns the present RTL into release 1.5's.
+``make`` copies ``rtl`` and ``constraints`` to ``build/base/source``,
+applies the patch there and synthesizes both levels in that tree with the
+same relative paths, which gives release 1.5's netlists byte for byte.
+Stages 1 to 8 of both levels lay out these netlists. The tile's base is
+finished and abstracted once more in ``build/mcol_tile/base``, and the row's
+base stages read those views, so that the row's base is release 1.5's row.
+The present RTL is synthesized as well: sign-off compares the changed
+layouts with that netlist and with the RTL.
+
+The change
+~~~~~~~~~~
+
+``flow/function_eco.tcl`` runs as stage ``9_function`` on each level's
+``8_eco`` database and writes the changed netlist by hand. Finish, the
+abstract, the GDS and every check then start from ``9_function``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Level
+     - Change
+     - Cells
+   * - ``mcol_tile``
+     - Each ``col_load_valid`` and ``fp_ready`` is ANDed with the reset
+       register's value ahead of its output buffer, ``fp_ready`` also for
+       the fill queue's accept. The register's value comes from two
+       inverters at the register, since the reset tree reaches its far
+       leaves late in the cycle. Each ``shadow_valid``'s next state is
+       ANDed with the inverse of the word 0 load, an OR of the inverted
+       terms of ``ctx_pending``, ``ctx_load``, ``ctx_word`` and
+       ``ctx_gen``
+     - 2 inverters, 5 AND gates at the ports, 4 OR5 and 4 AND gates, and
+       one inverter of ``ctx_load``
+   * - ``mcol_row``
+     - Every gate that reads a generator's free flag, through its buffers
+       but not on the scan chain, reads the free flag ORed with the
+       generator's first flag (an AND of the two inverted register
+       outputs), for the refill request and the ``busy`` term alike
+     - 32 AND gates
+
+New cells are placed at the pins that they drive and legalized with every
+other cell held, and the nets whose pins changed are routed again by the
+same procedure as the ECO stage's. The tile's port gates take the fastest
+flavour, because the row times the tile's outputs against budgets that the
+tile does not see. A new gate on a path under the level's ECO setup margin
+takes a faster flavour of its footprint where every path through it keeps
+the hold margin at both corners. The row's change is timed with the changed
+tile's views.
+
+The sign-off configurations of both levels hold the ECO to its start with a
+``[frozen]`` section: ports, pins, pin order, outline, placement (no start
+cell moved or removed) and the clock tree stay as the ``8_eco`` database
+has them. ``make checks`` proves the finished tile equal to the present RTL
+(``eq-tile-final``); sign-off compares both levels with the present RTL and
+its synthesis.
+
+Release 1.2
+-----------
 
 This is the record of release 1.2, which builds from commit 463ec92 with the
 patch, scripts and configuration named below. From release 1.3 the counter
 change is written into the row RTL (``mcol_row_pkg``, ``mcol_row_axi``,
 ``mcol_row_status``) and the *Interface* document, both levels are laid out
 anew, and the patch, the ``mcol_row_eco1`` configuration, its frozen list and
-its checks are no longer in the repository. The row's timing ECO stage
-(``8_eco``) stays in the flow.
+its checks are no longer in the repository.
 
 Release 1.2 changes the row's three performance counters on the routed row
 of release 1.1, which stays frozen. ``STALL_COUNT``, ``ACCESS_COUNT`` and
@@ -26,7 +104,7 @@ and a layout stage replaces the changed registers' logic in the routed row.
 The result is signed off as ``mcol_row_eco1`` with the row's limits.
 
 Register changes
-----------------
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +142,7 @@ The patched *Interface* document, section *Performance counters*, is the
 reference for software and verification.
 
 RTL changes
------------
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +174,7 @@ the preset ahead of the adder kept the type too, but ran the late
 counters*).
 
 The patch
----------
+~~~~~~~~~
 
 ``eco/counters.patch`` holds the change to ``rtl/row/mcol_row_pkg.sv``,
 ``rtl/row/mcol_row_axi.sv``, ``rtl/row/mcol_row_status.sv``,
@@ -123,7 +201,7 @@ model ``CYCLE_COUNT``, which the bench judges against reference sequences of
 the same shape.
 
 Steps of the ECO
-----------------
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +253,7 @@ Steps of the ECO
        the abstract and a timing model for each corner
 
 Sign-off configuration
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/mcol_row_eco1.toml`` includes the row's locked limits unchanged
 and the row's modes, macros, scan entry and bump points, and reads the
@@ -214,7 +292,7 @@ The goals bound the ECO's size from the patched synthesis:
      - No start cell moves
 
 Results
--------
+~~~~~~~
 
 The figures are those of run E6 of the run record *Functional ECO of the
 counters*, which ``make eco-final`` built from commit 24d7d98, on the row's
