@@ -593,6 +593,40 @@ flat extraction does (``make flat-extraction``). Sign-off has no crosstalk
 analysis; the row's flat timing with every coupling counted twice for setup
 and none for hold is recorded as a bound in *Release 1.4*.
 
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's outline, pins, tile positions, power grid,
+clock distribution and register map, and changes both levels' routed
+databases by a functional ECO (the document *Functional ECOs*, section
+Release 1.6): 16 cells in each tile and 32 in the row, no other cell moved.
+For the chip it differs from release 1.5 as follows:
+
+- Reset. The load lanes are low from two cycles after ``rst_n`` falls, as
+  the *Interface* document gives it; release 1.5 left ``col_load_valid``
+  high for one more cycle with generators running, and ``stall_out`` could
+  be low in that cycle. The tile's ``fp_ready`` is low while the tile's
+  reset register is asserted, which the row never relied on.
+- START. A START that selects a running generator loads its first
+  descriptor into that generator's shadow at once, full or not, and the
+  other selected generators start within the load latency. Software that
+  restarts running generators no longer waits for their active descriptors
+  to end (*Interface*, Starting and chaining).
+- Tile views. The tile's ``col_load_valid`` and ``fp_ready`` leave through
+  one more gate: their clock-to-output at the slow corner is about 21 to
+  24 ps later than release 1.5's inside the tile, and the row's timing
+  includes it. The abstract is release 1.5's byte for byte; the timing
+  views are written again from the changed tile.
+- Row figures. The clock distribution and its arrivals are release 1.5's
+  (pins 364.8 to 382.3 ps at the slow corner, 17.6 ps apart, insertion
+  580.1 ps, skew 57.6 ps). The sign-off command reads the row's setup at +5.7 ps and hold
+  at +2.1 ps (release 1.5: +5.7 and +2.9 ps), flat timing on the extraction
+  with the tiles' metal +1.0 / +2.4 ps, the worst setup on a path through
+  the START change inside the row (``first[26]`` to ``sram_address[1]``).
+  The crosstalk estimate reads -181.1 ps of row setup and -20.2 ps of row
+  hold (``col_store_valid[9]`` into tile 2, ``shift``), against release
+  1.5's -180.6 and -19.8 ps; the advice on the lanes' hold budget stands.
+
 Release 1.5
 -----------
 
@@ -802,13 +836,16 @@ function. For the chip it differs from release 1.2 as follows:
 Open items
 ----------
 
-No item is pending in release 1.4 (there is no ``signoff/pending``). The
+In release 1.6 the crosstalk estimate (row setup -181.1 ps, row hold
+-20.2 ps, tile setup -8.6 ps and hold -2.7 ps), the cut report (0.90) and
+the tile model check (2.01 ps) stand open on ``signoff/pending``, as they
+did in release 1.5 with its figures; release 1.4 had no pending item. The
 strip utilization that releases 1.0 to 1.2 missed is 56.1% after placement.
 Sign-off has no crosstalk analysis; the row's flat timing on the extraction
 with the tiles' metal, with every coupling counted twice for setup and none
-for hold, reads -134.0 ps of setup on the sequencer's descriptor bus and
--4.6 ps of hold on a scan input into tile 2's stream slice, and stands as a
-recorded bound.
+for hold, reads -172.9 ps of setup on the sequencer's descriptor bus and
++2.2 ps of hold in release 1.6 (release 1.4: -134.0 and -4.6 ps), and
+stands as a recorded bound beside the estimate.
 
 The die area is 74,017 um2, within its goal of 76,500 um2, which release
 1.0's outline (555.714 x 149.040 um, 82,824 um2) missed. The sign-off

@@ -759,3 +759,39 @@ and the fix that followed.
      - 5,552 (ECO)
      -
      - Row clock distribution
+   * - both levels laid out from the repaired RTL at commit cb85ad2 with release 1.5's flow (failed: the row's lanes short, ECO stopped on router markers)
+     - ECO
+     - +12.8 (tile), -21.1 (row route stage), -51.8 (row ECO's start)
+     - -1,047.4 (row ECO's start)
+     - +6.6 (tile), -17.7 (row ECO's start)
+     - 0 (row global route)
+     - 1,014 (row ECO), 333 faults
+     - 4,893.5, 4,981.4 (route)
+     - Functional ECO of release 1.6
+   * - release 1.5 rebuilt at commit aa706fe on this machine (the functional ECO's base)
+     - final
+     - -3.3 (row route stage), -11.6 (row ECO's start)
+     - -45.6 (row ECO's start)
+     - +0.2 (route), -1.7 (ECO's start)
+     - 0
+     - 0
+     - 4,939.2, 5,095.8
+     - Functional ECO of release 1.6
+   * - functional ECO runs F1 to F5 on copies of the rebuilt base's 8_eco databases
+     - function
+     - -225.3 (F1 tile) to +1.0 (F5 row)
+     -
+     - +3.0 (F5 row)
+     -
+     - 0
+     - 4,940.7, 5,098.6
+     - Functional ECO of release 1.6
+   * - release build 1.6, commit 961b4c3 (release 1.5's layouts with the functional ECO), tile and row
+     - sign-off and ``--release``
+     - +21.4, +5.7
+     - 0
+     - +6.2, +2.1
+     - 0
+     - 0
+     - 4,940.7, 5,098.6
+     - Release 1.6
