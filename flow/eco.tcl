@@ -186,10 +186,6 @@ if {[hold_worst] < $hold_margin_routed} {
 # A hold or input buffer on a path that misses setup takes a faster cell where every path through it keeps the
 # hold margin at both corners: hold padding costs about three times its fast-corner delay at the slow corner.
 # One at a time, each judged on the timing that the last one left.
-proc through_slack {pin delay corner} {
-    set path [lindex [find_timing_paths -through $pin -path_delay $delay -corner $corner] 0]
-    expr {$path eq "" ? 1e9 : [get_property $path slack]}
-}
 set recovered [dict create]
 set recovery_paths [expr {[info exists hold_recovery_masters] ? [find_timing_paths -path_delay max -corner slow \
     -group_path_count 200 -endpoint_path_count 1 -slack_max 0] : {}}]

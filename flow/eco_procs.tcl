@@ -120,3 +120,9 @@ proc legalize_and_route {state} {
     check_placement
     route_changes $state
 }
+
+# worst slack of the paths through a pin, large where none passes
+proc through_slack {pin delay corner} {
+    set path [lindex [find_timing_paths -through $pin -path_delay $delay -corner $corner] 0]
+    expr {$path eq "" ? 1e9 : [get_property $path slack]}
+}

@@ -14,7 +14,6 @@ foreach corner {slow fast} {
 }
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set added {}
 
 proc timing_line {label} {
@@ -157,11 +156,10 @@ run_hook pre_global_route
 global_route -start_incremental
 
 if {$design eq "mcol_tile"} {
-    # The row times the tile's outputs against its own budgets, which the tile does not see, so the gates of the
-    # ports take the fastest flavour and keep the ports' clock-to-output near what it was.
     # The reset tree reaches its far registers after most of a cycle, so the gates of the ports take the reset
     # register's value from inverters of their own at the register, one for the lanes on the north edge and one
-    # for the fill port.
+    # for the fill port. The row times the tile's outputs against budgets that the tile does not see, so those
+    # gates take the fastest flavour and keep the ports' clock-to-output near what it was.
     set reset_output [[[find_inst {reset_n$_DFF_P_}] findITerm QN] getNet]
     set reset_point [term_point [driver_term $reset_output]]
     set lanes_reset [new_inverter $reset_output $reset_point INVx4_ASAP7_75t_R]
@@ -260,10 +258,6 @@ timing_line routed
 
 # A new gate on a path under the setup margin takes a faster flavour of its footprint where every path through it
 # keeps the hold margin at both corners. The flavours share footprint and pins, so no wire changes.
-proc through_slack {pin delay corner} {
-    set path [lindex [find_timing_paths -through $pin -path_delay $delay -corner $corner] 0]
-    expr {$path eq "" ? 1e9 : [get_property $path slack]}
-}
 set flavoured {}
 foreach name $added {
     set cell [get_cells $name]
