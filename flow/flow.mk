@@ -9,7 +9,8 @@ LAYOUT_THREADS ?= 6
 
 # Both levels are laid out from the RTL of release 1.5 and changed to the present RTL by a functional ECO on their
 # routed databases: stages 1 to 8 build the base, 9_function makes the change, and the tile's base views, which the
-# row's base stages read, stand in $(TILE_BASE_DIR).
+# row's base stages read, stand in $(TILE_BASE_DIR). The row's 10_coupling then gives cells on paths that the
+# crosstalk estimate's coupling slows other threshold flavours, without moving a cell or a wire.
 TILE_NETLIST ?= build/synth/base/mcol_tile/synth.v
 ROW_NETLIST ?= build/synth/base/mcol_row/synth.v
 TILE_DIR = build/mcol_tile
@@ -220,10 +221,16 @@ $(ROW_DIR)/9_function.stamp: flow/function_eco.tcl flow/eco_procs.tcl $(ROW_DIR)
 $(ROW_DIR)/9_function.odb: $(ROW_DIR)/9_function.stamp $(ROW_DIR)/8_eco.odb
 	$(call run_stage,mcol_row,,flow/function_eco.tcl)
 
-$(ROW_DIR)/final.stamp: flow/finish.tcl $(ROW_DIR)/9_function.stamp FORCE
+# threshold flavours against the crosstalk estimate's doubled and dropped coupling on the changed row
+$(ROW_DIR)/10_coupling.stamp: flow/coupling_eco.tcl flow/clock_coupling.py flow/eco_procs.tcl $(ROW_DIR)/9_function.stamp FORCE
 	$(stamp)
-$(ROW_DIR)/final.odb $(ROW_DIR)/final.def $(ROW_DIR)/final.v $(ROW_DIR)/final.spef &: $(ROW_DIR)/final.stamp $(ROW_DIR)/9_function.odb
-	$(call run_stage,mcol_row,,flow/finish.tcl,,FINISH_FROM=9_function)
+$(ROW_DIR)/10_coupling.odb: $(ROW_DIR)/10_coupling.stamp $(ROW_DIR)/9_function.odb
+	$(call run_stage,mcol_row,,flow/coupling_eco.tcl)
+
+$(ROW_DIR)/final.stamp: flow/finish.tcl $(ROW_DIR)/10_coupling.stamp FORCE
+	$(stamp)
+$(ROW_DIR)/final.odb $(ROW_DIR)/final.def $(ROW_DIR)/final.v $(ROW_DIR)/final.spef &: $(ROW_DIR)/final.stamp $(ROW_DIR)/10_coupling.odb
+	$(call run_stage,mcol_row,,flow/finish.tcl,,FINISH_FROM=10_coupling)
 
 # the tiles' layouts come from the tile's own GDS; the SRAM ships a LEF view only and stays an abstract
 $(ROW_DIR)/final.gds: flow/gds.py $(ROW_DIR)/final.def $(TILE_DIR)/final.gds

@@ -141,6 +141,21 @@ set hold_recovery_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_
 # ECO's hold on its final extraction read 0.2 ps under the sign-off command's on the same layout (layout run 25 of
 # the run record Row clock distribution: 5.5 against 5.7 ps).
 set flavour_hold_margin 3
+# The coupling stage (flow/coupling_eco.tcl). Setup: combinational cells on the paths that miss this target with
+# every coupling counted twice at the slow corner, the worst path of each endpoint up to the count, take faster
+# flavours where every path through them keeps coupling_hold_margin at the fast corner without coupling.
+set coupling_setup_target 0
+set coupling_setup_paths 2000
+set coupling_hold_margin 3
+# Hold: cells on the paths under this target at the fast corner without coupling take slower flavours where every
+# path through them keeps the floor of setup at the slow corner. The lane inputs trade about 4.2 ps of setup for
+# each ps of hold, and they read about 4 ps less setup here than in sign-off (col_store_valid[9] 3.4 ps here and
+# 7.3 ps in sign-off on release 1.6's layout), so the floor of -1 ps keeps about 3 ps in sign-off.
+set coupling_hold_target 0
+set coupling_hold_paths 200
+set coupling_hold_setup_floor -1
+# the stage reports the signal nets that couple onto a clock net by more than this many fF over the routed base
+set clock_coupling_threshold 0.02
 
 # views
 # Flat timing of the row extracted with the tiles' metal reads the AXI inputs' hold up to 5.0 ps worse at the slow
