@@ -15,10 +15,20 @@ class SpefError(Exception):
     pass
 
 
+def resolve(names, token, path, number):
+    """A node's net name: an index through the name map, or the name itself."""
+    if token.startswith("*"):
+        if token not in names:
+            raise SpefError(f"{path}:{number}: {token} is not in the name map")
+        return names[token]
+    return re.sub(r"\\(.)", r"\1", token)
+
+
 def couplings(path, clocks):
     """{clock net: {other net: coupling in fF}} from the net sections of a SPEF file."""
     names = {}
     found = {}
+    seen = set()
     units = None
     current = None
     in_map = False
@@ -46,13 +56,17 @@ def couplings(path, clocks):
                     continue
                 if not line.strip():
                     continue
+                if not line.startswith("*"):
+                    raise SpefError(f"{path}:{number}: unparsed name map line: {line.strip()}")
                 in_map = False
             if line.startswith("*D_NET"):
                 fields = line.split()
                 if len(fields) < 3:
                     raise SpefError(f"{path}:{number}: unparsed net line: {line.strip()}")
-                name = names.get(fields[1], fields[1])
+                name = resolve(names, fields[1], path, number)
                 current = name if name in clocks else None
+                if current is not None:
+                    seen.add(name)
                 in_cap = False
                 continue
             if current is None:
@@ -64,7 +78,7 @@ def couplings(path, clocks):
             elif in_cap and line.strip():
                 fields = line.split()
                 if len(fields) == 4:
-                    nodes = [names.get(field.split(":")[0], field.split(":")[0]) for field in fields[1:3]]
+                    nodes = [resolve(names, field.split(":")[0], path, number) for field in fields[1:3]]
                     other = nodes[1] if nodes[0] == current else nodes[0]
                     try:
                         value = float(fields[3])
@@ -78,6 +92,9 @@ def couplings(path, clocks):
         raise SpefError(f"{path}: no capacitance unit")
     if not names:
         raise SpefError(f"{path}: no name map")
+    missing = sorted(clocks - seen)
+    if missing:
+        raise SpefError(f"{path}: {len(missing)} clock nets have no parasitics, {missing[0]} the first")
     return {clock: {other: value * units for other, value in others.items()} for clock, others in found.items()}
 
 
