@@ -87,26 +87,44 @@ proc coupled_line {label} {
         [worst_slack -min -corner fast] [total_negative_slack -min -corner fast] [worst_slack -min -corner slow]]
 }
 
-proc faster_flavours {master} {
+# a master's other flavours in one direction, the nearest first; the library's names end in the flavour
+proc flavour_steps {direction master} {
     if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
         return {}
     }
     set all [lmap name {R L SL} { string cat $stem $name }]
-    lrange $all [expr {[lsearch $all $master] + 1}] end
-}
-
-# slower flavours, the nearest first
-proc slower_flavours {master} {
-    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
-        return {}
-    }
-    set all [lmap name {R L SL} { string cat $stem $name }]
-    lreverse [lrange $all 0 [expr {[lsearch $all $master] - 1}]]
+    set at [lsearch $all $master]
+    expr {$direction eq "faster" ? [lrange $all [expr {$at + 1}] end] : [lreverse [lrange $all 0 [expr {$at - 1}]]]}
 }
 
 proc kept {cell} {
     set inst [sta::sta_to_db_inst $cell]
     expr {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]}
+}
+
+# Each combinational cell on the paths, once, tries its flavours in the direction; best_master keeps the one of least
+# cost that the cost command, called with the cell's output pin, allows. Returns the cells changed with their masters.
+proc flavour_paths {paths direction cost_command} {
+    set changed {}
+    set tried [dict create]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+            set cell [get_cells -quiet -of_objects $pin]
+            # an output port's pin names the top level, which is no cell of the layout
+            if {$cell eq "" || [dict exists $tried [get_full_name $cell]] || [kept $cell]} continue
+            dict set tried [get_full_name $cell] 1
+            set original [get_property $cell ref_name]
+            set candidates [flavour_steps $direction $original]
+            if {![llength $candidates]} continue
+            set master [lindex [best_master $cell $candidates [list {*}$cost_command $pin]] 1]
+            if {$master ne $original} {
+                lappend changed "[get_full_name $cell] $master"
+            }
+        }
+    }
+    return $changed
 }
 
 plain_views
@@ -125,55 +143,19 @@ if {[write_clock_nets $out_dir/coupling.clocks] == 0} {
 report_line $report "$design coupling: [exec python3 $flow_dir/clock_coupling.py --before $out_dir/8_eco.spef \
     --after $spef --clocks $out_dir/coupling.clocks --threshold $clock_coupling_threshold --output $out_dir/coupling.nets]"
 
-set faster {}
-set tried [dict create]
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $coupling_setup_paths \
-        -endpoint_path_count 1 -slack_max $coupling_setup_target] {
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
-        set cell [get_cells -quiet -of_objects $pin]
-        # an output port's pin names the top level, which is no cell of the layout
-        if {$cell eq "" || [dict exists $tried [get_full_name $cell]] || [kept $cell]} continue
-        dict set tried [get_full_name $cell] 1
-        set original [get_property $cell ref_name]
-        set candidates [faster_flavours $original]
-        if {![llength $candidates]} continue
-        set master [lindex [best_master $cell $candidates [list apply {{pin target fast_margin slow_margin} {
-            list [expr {max(0.0, $target - [through_slack $pin max slow])}] \
-                [expr {[through_slack $pin min fast] >= $fast_margin && [through_slack $pin min slow] >= $slow_margin}]
-        }} $pin $coupling_setup_target $coupling_hold_margin $flavour_hold_margin]] 1]
-        if {$master ne $original} {
-            lappend faster "[get_full_name $cell] $master"
-        }
-    }
-}
+set faster [flavour_paths [find_timing_paths -path_delay max -corner slow -group_path_count $coupling_setup_paths \
+        -endpoint_path_count 1 -slack_max $coupling_setup_target] faster [list apply {{target fast_margin slow_margin pin} {
+    list [expr {max(0.0, $target - [through_slack $pin max slow])}] \
+        [expr {[through_slack $pin min fast] >= $fast_margin && [through_slack $pin min slow] >= $slow_margin}]
+}} $coupling_setup_target $coupling_hold_margin $flavour_hold_margin]]
 report_line $report "$design coupling: [llength $faster] cells on paths under $coupling_setup_target ps with every coupling twice given a faster flavour: [join $faster {, }]"
 
 # hold, on the plain extraction but for the fast corner's hold
 hold_views
-set slower {}
-set tried [dict create]
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count $coupling_hold_paths \
-        -endpoint_path_count 1 -slack_max $coupling_hold_target] {
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq "" || [dict exists $tried [get_full_name $cell]] || [kept $cell]} continue
-        dict set tried [get_full_name $cell] 1
-        set original [get_property $cell ref_name]
-        set candidates [slower_flavours $original]
-        if {![llength $candidates]} continue
-        set master [lindex [best_master $cell $candidates [list apply {{pin target floor} {
-            list [expr {max(0.0, $target - [through_slack $pin min fast])}] \
-                [expr {[through_slack $pin max slow] >= $floor}]
-        }} $pin $coupling_hold_target $coupling_hold_setup_floor]] 1]
-        if {$master ne $original} {
-            lappend slower "[get_full_name $cell] $master"
-        }
-    }
-}
+set slower [flavour_paths [find_timing_paths -path_delay min -corner fast -group_path_count $coupling_hold_paths \
+        -endpoint_path_count 1 -slack_max $coupling_hold_target] slower [list apply {{target floor pin} {
+    list [expr {max(0.0, $target - [through_slack $pin min fast])}] [expr {[through_slack $pin max slow] >= $floor}]
+}} $coupling_hold_target $coupling_hold_setup_floor]]
 report_line $report "$design coupling: [llength $slower] cells on paths under $coupling_hold_target ps of hold without coupling given a slower flavour: [join $slower {, }]"
 report_line $report "$design coupling: flavours R, L, SL of the standard cells: [dict values [flavour_counts]]"
 coupled_views
