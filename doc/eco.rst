@@ -33,8 +33,9 @@ The change
 ~~~~~~~~~~
 
 ``flow/function_eco.tcl`` runs as stage ``9_function`` on each level's
-``8_eco`` database and writes the changed netlist by hand. Finish, the
-abstract, the GDS and every check then start from ``9_function``.
+``8_eco`` database and writes the changed netlist by hand. The tile's
+finish, abstract, GDS and checks start from ``9_function``; the row's start
+from ``10_coupling`` (below).
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +77,32 @@ cell moved or removed) and the clock tree stay as the ``8_eco`` database
 has them. ``make checks`` proves the finished tile equal to the present RTL
 (``eq-tile-final``); sign-off compares both levels with the present RTL and
 its synthesis.
+
+Threshold flavours against coupling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The row's functional ECO routes some nets of the sequencer again beside
+clock nets of the strip, whose coupling moves clock arrivals by tenths of a
+ps: the descriptor bus launches later, and the port budgets, which count
+from the register nearest the strip's mean clock arrival, count from
+another register. Both moved the crosstalk estimate (run record *Crosstalk
+estimate of release 1.7*). Stage ``10_coupling`` (``flow/coupling_eco.tcl``)
+then gives cells of the row other threshold flavours in place, which moves
+no cell and no wire:
+
+- a combinational cell on a path that misses setup at the slow corner with
+  every coupling counted twice takes a faster flavour, where every path
+  through it keeps 3 ps of hold at the fast corner without coupling and at
+  the slow corner;
+- a combinational cell on a path that misses hold at the fast corner
+  without coupling takes a slower flavour, where every path through it
+  keeps -1 ps of setup at the slow corner in the stage's own timing, which
+  reads the lane inputs about 4 ps below sign-off.
+
+The stage's report also lists the signal nets that couple onto clock nets by
+more than 0.02 fF over the routed base. Registers, clock cells and the cells
+kept from repairs keep their flavours, and ``[frozen]`` holds the row to
+its ``8_eco`` database as before.
 
 Release 1.2
 -----------
