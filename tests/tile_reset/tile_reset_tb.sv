@@ -6,6 +6,8 @@ module tile_reset_tb;
   localparam real PERIOD = 0.944;
   localparam int RESET_CYCLES = 16;
   localparam int WAIT_LIMIT = 32;
+  // every word of every bank, word address = row * BANKS + bank
+  localparam int WORDS = mcol_pkg::BANKS * mcol_pkg::BANK_DEPTH;
 
   // two words in range for every accepted bank depth (bank 5 row 2, bank 2 row 5)
   localparam logic [15:0] REFUSED_WORD = 16'h0015;
@@ -182,6 +184,27 @@ module tile_reset_tb;
     judge($sformatf("round%0d_taken_word_reads_back (word %h)", round, TAKEN_WORD),
           responses.size() == 2 && responses[1] === taken_value,
           $sformatf("responses%s, expected 0000 then %h", response_list(), taken_value));
+    every_word_cleared(round, taken_value);
+  endtask
+
+  // Reset clears every bank word (Interface, section Clocks and reset): after the round's one write, every other
+  // word reads zero, the ones written before the reset among them.
+  task automatic every_word_cleared(input int round, input logic [15:0] taken_value);
+    int wrong = 0;
+    string first_wrong = "none";
+    responses.delete();
+    for (int address = 0; address < WORDS; address++) offer(1'b0, 16'(address), 16'h0000);
+    idle(1);
+    await_responses(WORDS);
+    foreach (responses[index]) begin
+      logic [15:0] expected = 16'(index) == TAKEN_WORD ? taken_value : 16'h0000;
+      if (responses[index] !== expected) begin
+        if (wrong == 0) first_wrong = $sformatf("word %h reads %h, expected %h", 16'(index), responses[index], expected);
+        wrong++;
+      end
+    end
+    judge($sformatf("round%0d_every_word_cleared (%0d words)", round, WORDS), responses.size() == WORDS && wrong == 0,
+          $sformatf("%0d responses of %0d, %0d of them wrong, first %s", responses.size(), WORDS, wrong, first_wrong));
   endtask
 
   // load descriptor for generator 0: bank 0, rows 0 to 15 over and over, so that its lane stays busy
@@ -230,8 +253,8 @@ module tile_reset_tb;
   end
 
   initial begin
-    #(PERIOD * 1000);
-    $display("FAIL tile_reset timeout: the run did not end after 1000 cycles");
+    #(PERIOD * 4000);
+    $display("FAIL tile_reset timeout: the run did not end after 4000 cycles");
     $finish;
   end
 
