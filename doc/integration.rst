@@ -593,6 +593,36 @@ flat extraction does (``make flat-extraction``). Sign-off has no crosstalk
 analysis; the row's flat timing with every coupling counted twice for setup
 and none for hold is recorded as a bound in *Release 1.4*.
 
+Release 1.7
+-----------
+
+Release 1.7 keeps release 1.6's function, outline, pins, tile, power grid,
+clock distribution and the row's placement and routing. Cells of the row
+take other threshold flavours in place (the document *Functional ECOs*,
+section Threshold flavours against coupling): 686 faster ones on paths that
+the crosstalk estimate's coupling slows, 16 slower ones on the lanes' and a
+few other inputs' hold paths. For the chip it differs from release 1.6 as
+follows:
+
+- Lane setup. The lanes' inputs keep less setup inside the row: sign-off
+  reads +3.1 ps on ``col_store_valid[9]`` into tile 2 against the 377 ps
+  input budget (release 1.6: +5.7 ps, on ``scan_in[205]``), flat timing with
+  the tiles' metal +0.7 ps on ``col_store_valid[16]``. Their hold gains:
+  sign-off's worst is +2.6 ps on ``col_store_valid[12]`` (release 1.6:
+  +2.1 ps). The budgets are unchanged, and the row's views carry the new
+  figures.
+- Crosstalk margin. The project's estimate reads -62.6 ps of row setup at
+  the slow corner, on a stream slice's fill address into tile 0's fill
+  queue, and -19.7 ps of row hold at the fast corner on
+  ``col_store_valid[13]`` into tile 3 (``shift``; -18.2 ps in ``func``),
+  against release 1.6's -181.1 and -20.2 ps. The advice on the lanes' hold
+  budget stands: the lanes' input delays count from the register nearest
+  the strip's mean clock arrival, which moves with any change near the
+  strip's clock nets.
+- Power. The row's SLVT share rises from 6.7% to 7.9%; sign-off's power
+  estimate reads 45.23 mW against 45.22 mW, and the idle and two-tile
+  ratios and the static drop are release 1.6's.
+
 Release 1.6
 -----------
 
@@ -836,16 +866,17 @@ function. For the chip it differs from release 1.2 as follows:
 Open items
 ----------
 
-In release 1.6 the crosstalk estimate (row setup -181.1 ps, row hold
--20.2 ps, tile setup -8.6 ps and hold -2.7 ps), the cut report (0.90) and
+In release 1.7 the crosstalk estimate (row setup -62.6 ps, row hold
+-19.7 ps, tile setup -8.6 ps and hold -2.7 ps), the cut report (0.90) and
 the tile model check (2.01 ps) stand open on ``signoff/pending``, as they
-did in release 1.5 with its figures; release 1.4 had no pending item. The
-strip utilization that releases 1.0 to 1.2 missed is 56.1% after placement.
-Sign-off has no crosstalk analysis; the row's flat timing on the extraction
-with the tiles' metal, with every coupling counted twice for setup and none
-for hold, reads -172.9 ps of setup on the sequencer's descriptor bus and
-+2.2 ps of hold in release 1.6 (release 1.4: -134.0 and -4.6 ps), and
-stands as a recorded bound beside the estimate.
+did in releases 1.5 and 1.6 with their figures; release 1.4 had no pending
+item. The strip utilization that releases 1.0 to 1.2 missed is 56.1% after
+placement. Sign-off has no crosstalk analysis; the row's flat timing on the
+extraction with the tiles' metal, with every coupling counted twice for
+setup and none for hold, reads -41.4 ps of setup on a stream slice's fill
+valid into tile 0's clock gate and +2.2 ps of hold in release 1.7 (release
+1.6: -172.9 ps on the sequencer's descriptor bus; release 1.4: -134.0 and
+-4.6 ps), and stands as a recorded bound beside the estimate.
 
 The die area is 74,017 um2, within its goal of 76,500 um2, which release
 1.0's outline (555.714 x 149.040 um, 82,824 um2) missed. The sign-off

@@ -795,3 +795,21 @@ and the fix that followed.
      - 0
      - 4,940.7, 5,098.6
      - Release 1.6
+   * - crosstalk runs C0 to C5 on copies of release 1.6's row (release 1.5's base finished again; reroute under double spacing; threshold flavours)
+     - coupling
+     - -10.7 (C3, round 4), -1.0 (C5, the stage's own timing), +3.1 (C5, sign-off)
+     -
+     - +2.6 (C5, sign-off)
+     -
+     - 0
+     - 5,098.6
+     - Crosstalk estimate of release 1.7
+   * - release build 1.7, commit 1cc8a10 (release 1.6's layouts with the row's threshold flavours), tile and row
+     - sign-off and ``--release``
+     - +21.4, +3.1
+     - 0
+     - +6.2, +2.6
+     - 0
+     - 0
+     - 4,940.7, 5,098.6
+     - Release 1.7
