@@ -12,7 +12,8 @@ It was built from commit 1cc8a10 in a clean clone of the repository with
 ``build/`` empty, by ``make signoff`` at six layout threads and eight
 sign-off threads (68 min 50 s of wall time). The rows of ``signoff/pending``
 for the row's crosstalk estimate carried release 1.5's figures there,
--180.6 and -19.8 ps (commit dc3b45f).
+-180.6 and -19.8 ps (commit dc3b45f). Every layout stage's inputs are the
+same at the later commits, so ``make`` in that build reruns none of them.
 
 Layouts
 -------
