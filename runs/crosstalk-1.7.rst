@@ -86,6 +86,13 @@ own setup at the slow corner went from +1.0 to -0.2, -3.5 and -10.7 ps. With
 one round, the reference registers stayed those of release 1.6. The stage
 now reports those nets and leaves their wires.
 
+The clock coupling reader (``flow/clock_coupling.py``) that the stage's
+report uses failed, as it should, on a missing file, on an extraction
+without its unit line, on an extraction cut after 2 MB (766 clock nets
+without parasitics), on a stray line in the name map and on an empty list
+of clock nets, and gave the same nine nets on release 1.6's row as the first
+version.
+
 C4 and C5: threshold flavours against coupling
 ----------------------------------------------
 
