@@ -137,6 +137,14 @@ aside). The two that survived the locked testbench:
   and passes its 16 items on the present RTL. ``make signoff`` at commit
   1cc8a10 ran the test's earlier 14 items.
 
+Hand-off
+--------
+
+``make handoff`` ran on the release build after the two sign-off runs, in
+the clone of commit 1cc8a10 (16 min 44 s, exit 0). It read both levels'
+views back (331 s and 369 s), every constraint comparison within 0.1 ps,
+the row's setup at the slow corner in ``func`` 4.0 ps in both.
+
 Figures against release 1.6 and 1.5
 -----------------------------------
 
