@@ -142,8 +142,8 @@ Hand-off
 
 ``make handoff`` ran on the release build after the two sign-off runs, in
 the clone of commit 1cc8a10 (16 min 44 s, exit 0). It read both levels'
-views back (331 s and 369 s), every constraint comparison within 0.1 ps,
-the row's setup at the slow corner in ``func`` 4.0 ps in both.
+views back (331 s and 369 s), with every comparison of the written
+constraints within 0.1 ps at each mode and corner.
 
 Figures against release 1.6 and 1.5
 -----------------------------------
