@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Signal nets whose coupling capacitance onto the clock nets grew from one extraction of a layout to a later one.
-
-Reads two SPEF files of the same design and the names of its clock nets, one a line, and writes the signal nets
-that couple onto some clock net by more than --threshold femtofarads over what they did before, one a line, with
-a summary line for each clock net whose coupling grew. Exits 1 on a file that it can't read or parse.
-"""
+"""Signal nets that couple onto clock nets more in a later extraction of a layout than in an earlier one."""
 
 import argparse
 import re
@@ -15,87 +10,97 @@ class SpefError(Exception):
     pass
 
 
-def resolve(names, token, path, number):
-    """A node's net name: an index through the name map, or the name itself."""
-    if token.startswith("*"):
-        if token not in names:
-            raise SpefError(f"{path}:{number}: {token} is not in the name map")
-        return names[token]
-    return re.sub(r"\\(.)", r"\1", token)
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
 
 
-def couplings(path, clocks):
-    """{clock net: {other net: coupling in fF}} from the net sections of a SPEF file."""
+def read_spef(path, clocks):
+    """Each clock net's coupling in fF, by the net on the other side. Pin nodes are taken to their nets through
+    every net's connection section, and each net section must end."""
     names = {}
-    found = {}
+    pin_nets = {}
+    index_nets = {}
+    raw = {}
+    scale = None
+    section = None
+    net = None
     seen = set()
-    units = None
-    current = None
-    in_map = False
-    in_cap = False
     try:
         handle = open(path)
     except OSError as error:
         raise SpefError(f"cannot read {path}: {error}")
     with handle:
         for number, line in enumerate(handle, 1):
-            if line.startswith("*C_UNIT"):
-                fields = line.split()
-                scale = {"PF": 1e3, "FF": 1.0}
-                if len(fields) != 3 or fields[2] not in scale:
-                    raise SpefError(f"{path}:{number}: unparsed unit line: {line.strip()}")
-                units = float(fields[1]) * scale[fields[2]]
+            fields = line.split()
+            where = f"{path}:{number}"
+            if not fields:
                 continue
-            if line.startswith("*NAME_MAP"):
-                in_map = True
-                continue
-            if in_map:
-                if line.startswith("*") and len(line) > 1 and line[1].isdigit():
-                    key, value = line.split(None, 1)
-                    names[key] = re.sub(r"\\(.)", r"\1", value.strip())
-                    continue
-                if not line.strip():
-                    continue
-                if not line.startswith("*"):
-                    raise SpefError(f"{path}:{number}: unparsed name map line: {line.strip()}")
-                in_map = False
-            if line.startswith("*D_NET"):
-                fields = line.split()
-                if len(fields) < 3:
-                    raise SpefError(f"{path}:{number}: unparsed net line: {line.strip()}")
-                name = resolve(names, fields[1], path, number)
-                current = name if name in clocks else None
-                if current is not None:
-                    seen.add(name)
-                in_cap = False
-                continue
-            if current is None:
-                continue
-            if line.startswith("*CAP"):
-                in_cap = True
-            elif line.startswith("*"):
-                in_cap = False
-            elif in_cap and line.strip():
-                fields = line.split()
-                if len(fields) == 4:
-                    nodes = [resolve(names, field.split(":")[0], path, number) for field in fields[1:3]]
-                    other = nodes[1] if nodes[0] == current else nodes[0]
-                    try:
-                        value = float(fields[3])
-                    except ValueError:
-                        raise SpefError(f"{path}:{number}: unparsed capacitor: {line.strip()}")
-                    found.setdefault(current, {})
-                    found[current][other] = found[current].get(other, 0.0) + value
-                elif len(fields) != 3:
-                    raise SpefError(f"{path}:{number}: unparsed capacitor: {line.strip()}")
-    if units is None:
+            if fields[0] == "*C_UNIT":
+                units = {"PF": 1e3, "FF": 1.0}
+                if len(fields) != 3 or fields[2] not in units:
+                    raise SpefError(f"{where}: unparsed unit line: {line.strip()}")
+                scale = float(fields[1]) * units[fields[2]]
+            elif fields[0] == "*NAME_MAP":
+                section = "map"
+            elif section == "map" and re.fullmatch(r"\*\d+", fields[0]):
+                if len(fields) != 2:
+                    raise SpefError(f"{where}: unparsed name map line: {line.strip()}")
+                names[fields[0]] = unescape(fields[1])
+            elif section == "map" and not fields[0].startswith("*"):
+                raise SpefError(f"{where}: unparsed name map line: {line.strip()}")
+            elif fields[0] == "*D_NET":
+                if net is not None:
+                    raise SpefError(f"{where}: net section of {net} does not end")
+                if len(fields) != 3 or fields[1] not in names and fields[1].startswith("*"):
+                    raise SpefError(f"{where}: unparsed net line: {line.strip()}")
+                net = names.get(fields[1], unescape(fields[1]))
+                index_nets[fields[1]] = net
+                section = "net"
+                if net in clocks:
+                    seen.add(net)
+                    raw[net] = []
+            elif net is None:
+                section = None if fields[0].startswith("*") else section
+            elif fields[0] in ("*CONN", "*CAP", "*RES"):
+                section = fields[0]
+            elif fields[0] == "*END":
+                net = None
+                section = None
+            elif section == "*CONN" and fields[0] in ("*I", "*P"):
+                pin_nets[fields[1]] = net
+            elif section == "*CAP" and net in raw and len(fields) == 4:
+                try:
+                    raw[net].append((fields[1], fields[2], float(fields[3])))
+                except ValueError:
+                    raise SpefError(f"{where}: unparsed capacitor: {line.strip()}")
+            elif section == "*CAP" and len(fields) not in (3, 4):
+                raise SpefError(f"{where}: unparsed capacitor: {line.strip()}")
+    if net is not None:
+        raise SpefError(f"{path}: net section of {net} does not end")
+    if scale is None:
         raise SpefError(f"{path}: no capacitance unit")
-    if not names:
-        raise SpefError(f"{path}: no name map")
     missing = sorted(clocks - seen)
     if missing:
         raise SpefError(f"{path}: {len(missing)} clock nets have no parasitics, {missing[0]} the first")
-    return {clock: {other: value * units for other, value in others.items()} for clock, others in found.items()}
+
+    def node_net(node):
+        prefix = node.split(":")[0]
+        if prefix in index_nets:
+            return index_nets[prefix]
+        if node in pin_nets:
+            return pin_nets[node]
+        raise SpefError(f"{path}: node {node} is on no net")
+
+    found = {}
+    for net, capacitors in raw.items():
+        others = found.setdefault(net, {})
+        for first, second, value in capacitors:
+            nets = [node_net(first), node_net(second)]
+            if net not in nets:
+                raise SpefError(f"{path}: a coupling capacitor of {net} joins {nets[0]} and {nets[1]}")
+            other = nets[1] if nets[0] == net else nets[0]
+            others[other] = others.get(other, 0.0) + value * scale
+    return found
 
 
 def main():
@@ -111,8 +116,8 @@ def main():
             clocks = {line.strip() for line in handle if line.strip()}
         if not clocks:
             raise SpefError(f"{args.clocks}: no clock net")
-        before = couplings(args.before, clocks)
-        after = couplings(args.after, clocks)
+        before = read_spef(args.before, clocks)
+        after = read_spef(args.after, clocks)
     except (OSError, SpefError) as error:
         print(f"FAIL clock_coupling: {error}")
         return 1
@@ -133,7 +138,7 @@ def main():
     with open(args.output, "w") as handle:
         for net in sorted(nets):
             handle.write(net + "\n")
-    print(f"clock_coupling: {len(nets)} signal nets couple onto clock nets by more than {args.threshold} fF over before")
+    print(f"{len(nets)} signal nets couple onto clock nets by more than {args.threshold} fF over before")
     return 0
 
 
