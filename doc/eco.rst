@@ -91,9 +91,10 @@ then gives cells of the row other threshold flavours in place, which moves
 no cell and no wire:
 
 - a combinational cell on a path that misses setup at the slow corner with
-  every coupling counted twice takes a faster flavour, where every path
-  through it keeps 3 ps of hold at the fast corner without coupling and at
-  the slow corner;
+  every coupling counted twice, clock nets' too, takes a faster flavour,
+  where every path through it keeps 3 ps of hold at the fast corner without
+  coupling and at the slow corner, whose capture clocks then read the
+  doubled coupling;
 - a combinational cell on a path that misses hold at the fast corner
   without coupling takes a slower flavour, where every path through it
   keeps -1 ps of setup at the slow corner in the stage's own timing, which

@@ -32,17 +32,24 @@ C1: where the functional ECO moved the figures
 The worst setup path is the same on both layouts, cell for cell and with the
 same data delays. Only its launch moved: the clock of
 ``u_sequencer.bus_data[18]`` arrives 0.5 ps later (619.3 to 619.8 ps in the
-estimate; 599.42 to 599.78 ps on the row's own extraction), and every
+estimate, 599.42 to 599.78 ps on the row's own extraction), and every
 ``bus_data`` path moved with it. On the row's own extraction the delay grows
-at the sequencer's clock gate: the net into its clock pin,
-``clknet_0_clock_tap_u_sequencer_u_sequencer_clock_gate_u_icg_clk5152``,
-went from 11.21 to 11.34 fF, because two nets that the ECO routed again,
-``_05150_`` and ``_05153_``, now run beside it (0.178 and 0.189 fF of
-coupling that the base does not have), and the gate's delay went from 61.03
-to 61.33 ps. Thirty-two clock nets of the strip changed capacitance, the
-largest by 0.38 fF on ``clknet_leaf_10__05679_``; the stage's report lists
-the nine signal nets that couple onto clock nets by more than 0.02 fF over
-the base.
+at the sequencer's clock gate. The extracted capacitance of the net into its
+clock pin, ``clknet_0_clock_tap_u_sequencer_u_sequencer_clock_gate_u_icg_clk5152``,
+went from 11.21 to 11.34 fF (13.21 to 13.35 fF with the pin loads in the
+timing report), because two nets that the ECO routed again, ``_05150_`` and
+``_05153_``, now run beside it with 0.178 and 0.189 fF of coupling that the
+base does not have, and the gate's delay went from 61.03 to 61.33 ps::
+
+   base:   1   13.21   15.40   33.27  422.74 ^ clkbuf_0_clock_tap_u_sequencer_u_sequencer_clock_gate_u_icg_clk5152/Y (BUFx24_ASAP7_75t_L)
+           1    8.05   48.24   61.03  483.78 ^ u_sequencer.u_sequencer_clock_gate.u_icg/GCLK (ICGx3_ASAP7_75t_R)
+   1.6:    1   13.35   15.44   33.27  422.78 ^ clkbuf_0_clock_tap_u_sequencer_u_sequencer_clock_gate_u_icg_clk5152/Y (BUFx24_ASAP7_75t_L)
+           1    8.06   48.31   61.33  484.10 ^ u_sequencer.u_sequencer_clock_gate.u_icg/GCLK (ICGx3_ASAP7_75t_R)
+
+Thirty-two nets of the clock tree whose names hold ``clk`` changed their
+extracted capacitance, the largest by 0.38 fF (``clknet_leaf_10__05679_``).
+The stage's report lists the nine signal nets that couple onto clock nets by
+more than 0.02 fF over the base.
 
 The worst hold path is also the same, with the same data and clock delays.
 Only its input delay moved, 327.6 to 327.2 ps in shift. The port budgets
@@ -79,19 +86,39 @@ C3: routing the ECO's nets away from the clock nets
 A first version of ``10_coupling`` routed every signal net that couples onto a
 clock net by more than 0.02 fF over the base again under a rule of double
 spacing, extracted, and compared once more, up to five rounds. It routed
-without router markers, but it did not converge: each round's new wires
-pushed other nets beside clock nets (9, 6, 8, 8 and 9 nets found in rounds 1
-to 5, ``clknet_leaf_10__05679_`` at +0.714 fF after round 2), and the row's
-own setup at the slow corner went from +1.0 to -0.2, -3.5 and -10.7 ps. With
-one round, the reference registers stayed those of release 1.6. The stage
-now reports those nets and leaves their wires.
+without router markers, but it did not converge. Each round's new wires
+pushed other nets beside clock nets, and the row's own setup fell. Lines of
+its report::
+
+   mcol_row coupling round 1: 9 nets routed again under double spacing, 9 rerouted in all; 0 router markers
+   mcol_row round 1 setup 1.1 ps (slow), hold 3.0 ps (fast), 27.8 ps (slow)
+   mcol_row coupling round 2: clock net clknet_leaf_10__05679_: coupling +0.714 fF, grown from _10665_ +0.280 fF, net13591 +0.378 fF, net13914 +0.101 fF
+   mcol_row round 2 setup -0.2 ps (slow), hold 3.1 ps (fast), 27.8 ps (slow)
+   mcol_row round 3 setup -3.5 ps (slow), hold 3.0 ps (fast), 27.8 ps (slow)
+   mcol_row round 4 setup -10.7 ps (slow), hold 3.1 ps (fast), 27.8 ps (slow)
+   mcol_row coupling round 5: clock_coupling: 9 signal nets couple onto clock nets by more than 0.02 fF over before
+
+With one round, the port constraints written from its netlist and extraction
+kept release 1.6's reference registers (``fill_queue[58]`` in func,
+``return_buffer[114]`` in shift). That version's script was not kept. The
+stage now reports those nets and leaves their wires.
 
 The clock coupling reader (``flow/clock_coupling.py``) that the stage's
-report uses failed, as it should, on a missing file, on an extraction
-without its unit line, on an extraction cut after 2 MB (766 clock nets
-without parasitics), on a stray line in the name map and on an empty list
-of clock nets, and gave the same nine nets on release 1.6's row as the first
-version.
+report uses fails, as it should, on bad inputs::
+
+   FAIL clock_coupling: cannot read /nonexistent.spef: [Errno 2] No such file or directory: '/nonexistent.spef'
+   FAIL clock_coupling: nounit.spef: no capacitance unit
+   FAIL clock_coupling: trunc.spef: net section of _00712_ does not end
+   FAIL clock_coupling: late.spef: net section of clock_slew28575 does not end
+   FAIL clock_coupling: bad.spef:30000: unparsed name map line: 1 bogus line here
+   FAIL clock_coupling: bare.spef:25: unparsed name map line: *77
+   FAIL clock_coupling: empty.txt: no clock net
+
+(the row's extraction cut after 2 MB and after its last clock net's section
+begins, with a stray line in its name map and with a bare index there). Its
+first version had taken a capacitor's pin node for the instance's name, so
+210 of the 1,776 pairs on release 1.6's row named a clock driver instead of
+a net; both versions find the same nine nets.
 
 C4 and C5: threshold flavours against coupling
 ----------------------------------------------
@@ -103,13 +130,30 @@ extraction with every coupling counted twice for setup at the slow corner,
 which read the worst path at -181.0 ps against the estimate's -181.1 ps, and
 with none for hold at the fast corner.
 
-C4, the setup step alone, gave 686 cells faster flavours and took that view's
-row setup from -181.0 to -36.3 ps (TNS -12.94 to -0.44 ns), with the row's
-plain setup +1.0 to +2.0 ps and hold unchanged. It did not move the lanes'
-hold. A first version of the hold step shared the setup step's list of cells
-already tried and gave one cell a slower flavour.
+C4, the setup step alone, gave 686 cells faster flavours, and its report
+read::
 
-C5 is the stage as committed: the setup step, then the hold step, which gave
+   mcol_row after   with every coupling twice setup -36.3 ps, TNS -441.7 ps (slow); without coupling hold -8.4 ps, TNS -78.5 ps (fast); hold 22.5 ps (slow)
+   mcol_row after   setup 2.0 ps (slow), hold 3.0 ps (fast), 27.8 ps (slow)
+
+It did not move the lanes' hold. A first version of the hold step shared the
+setup step's list of cells already tried and gave one cell a slower flavour
+(``_30982_ NAND2x1_ASAP7_75t_R``).
+
+The lanes' trade was read on release 1.6's row by giving the two cells of
+``col_store_valid[9]``'s path each flavour in turn, in the layout tool's
+own timing (sign-off reads that path's setup at +7.3 ps)::
+
+   SWAP lane  9 input3412 BUFx2_ASAP7_75t_R setup -8.57 hold fast 7.70
+   SWAP lane  9 input3412 BUFx2_ASAP7_75t_L setup -0.84 hold fast 5.88
+   SWAP lane  9 input3412 BUFx2_ASAP7_75t_SL setup 3.37 hold fast 4.89
+   SWAP lane  9 hold9906 BUFx2_ASAP7_75t_L setup 10.92 hold fast 3.15
+   SWAP lane  9 hold9906 BUFx2_ASAP7_75t_SL setup 15.10 hold fast 2.17
+
+Each step gives about 4.2 ps of setup at the slow corner for each ps of hold
+at the fast one, and no step of less than about 1 ps of hold exists there.
+
+C5 is the stage as built for release 1.7: the setup step, then the hold step, which gave
 16 cells slower flavours on the paths under 0 ps of hold without coupling:
 the input buffers of ``col_store_valid[9]``, ``[21]``, ``[25]`` and ``[28]``
 (``input3412`` and ``input3394`` SLVT to LVT), the hold buffers of lanes 0,
@@ -117,10 +161,10 @@ the input buffers of ``col_store_valid[9]``, ``[21]``, ``[25]`` and ``[28]``
 (``rebuffer432`` behind ``clk_axi_en`` among them). Its report::
 
    mcol_row before  setup 1.0 ps (slow), hold 3.0 ps (fast), 27.8 ps (slow)
-   mcol_row before  with every coupling twice setup -181.0 ps, TNS -12943.1 ps (slow); without coupling hold -8.4 ps, TNS -78.5 ps (fast); hold 22.5 ps (slow)
+   mcol_row before  with every coupling twice setup -181.0 ps, TNS -12943.1 ps, hold 22.5 ps (slow); without coupling hold -8.4 ps, TNS -78.5 ps (fast)
    mcol_row coupling: 686 cells on paths under 0 ps with every coupling twice given a faster flavour: ...
    mcol_row coupling: 16 cells on paths under 0 ps of hold without coupling given a slower flavour: ...
-   mcol_row after   with every coupling twice setup -36.3 ps, TNS -637.9 ps (slow); without coupling hold -7.8 ps, TNS -58.0 ps (fast); hold 22.5 ps (slow)
+   mcol_row after   with every coupling twice setup -36.3 ps, TNS -637.9 ps, hold 22.5 ps (slow); without coupling hold -7.8 ps, TNS -58.0 ps (fast)
    mcol_row after   setup -1.0 ps (slow), hold 3.7 ps (fast), 27.8 ps (slow)
 
 The finish stage, the flat extraction, ``make check-flat-timing-tiles
@@ -162,11 +206,13 @@ release 1.6's tile:
 
 C5's worst estimate setup path is a stream slice's fill address into tile
 0's fill queue (``g_tile[0].u_stream_slice.fp_addr[8]`` to
-``g_tile[0].u_tile/u_fill.u_fifo.entries[68]``), which runs into the tile
-and has no cell of the row's that the stage may change after its register;
-the worst hold path is ``col_store_valid[13]`` into tile 3, whose input
-buffer would fall to -4.2 ps of setup in the stage's view with a slower
-flavour. The lanes' hold is bought with their setup, about 4.2 ps at the
+``g_tile[0].u_tile/u_fill.u_fifo.entries[68]``). It runs into the tile, and
+the stage's view, on the row's own extraction without the tiles' metal and
+with the tile as its timing model, reads the paths through its row cells at
++2.9 ps, above the target, so ``max_length28727`` on it keeps RVT. The
+worst hold path is ``col_store_valid[13]`` into tile 3, whose input buffer
+would leave -4.2 ps of setup in the stage's view with a slower flavour
+(3.52 ps now), below the floor. The lanes' hold is bought with their setup, about 4.2 ps at the
 slow corner for each ps at the fast one: the sign-off setup went from +5.7
 to +3.1 ps and the flat timing's from +1.0 to +0.7 ps (``col_store_valid[16]``
 into tile 4, whose hold buffer took LVT). The floor of -1 ps in the stage's

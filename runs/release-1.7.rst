@@ -54,10 +54,10 @@ release 1.6's databases. The stage's report::
    mcol_row after   setup -1.0 ps (slow), hold 3.7 ps (fast), 27.8 ps (slow)
 
 The layout tool's own timing of the finished row reads -1.0 ps of setup
-(TNS -2.8 ps) on the lanes whose input buffers took slower flavours, by the
-stage's floor; the sign-off command reads +3.1 ps on the same layout, and
-the project's flat timing +2.6 ps on the row's own parasitics and +0.7 ps
-with the tiles' metal.
+(TNS -2.8 ps) on ``col_store_valid[16]`` and ``[1]``, whose hold buffers
+took slower flavours, by the stage's floor. The sign-off command reads
++3.1 ps on the same layout, and the project's flat timing +2.6 ps on the
+row's own parasitics and +0.7 ps with the tiles' metal.
 
 make signoff at commit 1cc8a10
 ------------------------------
@@ -116,10 +116,14 @@ run record and the document *Functional ECOs*::
    SIGNOFF PASS mcol_row: 31 passed; not applicable: antenna, rebuilt, faults
 
 The lock (3 items), ``frozen`` (6 items at each level, placement and clock
-tree among them), ``equiv``, ``rtl``, ``levels`` and ``record`` (22 items,
-within 2% of release 1.5's recorded figures) passed at both levels. The
-row's mutant draw caught 28 of 30 (two more were equivalent and one set
-aside). The two that survived the locked testbench:
+tree among them), ``equiv``, ``rtl`` and ``record`` (22 items, within 2% of
+release 1.5's recorded figures) passed at both levels, and ``levels`` at the
+row (it does not apply to the tile). The control draws caught 19 of 20 at
+both levels, their survivors those of the run record *Mutants at both
+levels* (99 at the row, the sequencer's clock enable held at 1, and 101 at
+the tile, a queue entry's write condition inverted). The row's draw over
+all modules caught 28 of 30 (two more were equivalent and one set aside).
+The two that survived the locked testbench:
 
 - ``g_tile[3].u_tile.reset_n`` held at 1 in a lane's return pointer reset,
   as in release 1.6's draw: the pointer's start value only swaps the names of
@@ -128,14 +132,16 @@ aside). The two that survived the locked testbench:
   inverted, new in this draw. The *Interface* says reset clears every bank
   word, and the locked testbench reads no word before writing it. The tile
   reset test (``make check-tile-reset``) now reads every word of every bank
-  after each of its two resets (commit 43a04ff, 16 items): it fails on the
-  RTL with row 4 of every bank reset to ``0008``::
+  after each of its two resets (commit 43a04ff, 16 items). The simulator run
+  of the test on a copy of the RTL with row 4 of every bank reset to
+  ``0008`` fails::
 
      FAIL tile_reset round1_every_word_cleared (384 words): 384 responses of 384, 8 of them wrong, first word 0020 reads 0008, expected 0000
      FAIL tile_reset round2_every_word_cleared (384 words): 384 responses of 384, 8 of them wrong, first word 0020 reads 0008, expected 0000
 
-  and passes its 16 items on the present RTL. ``make signoff`` at commit
-  1cc8a10 ran the test's earlier 14 items.
+  and ``make check-tile-reset`` at commit 43a04ff passes its 16 items on
+  the present RTL. ``make signoff`` at commit 1cc8a10 ran the test's
+  earlier 14 items.
 
 Hand-off
 --------
