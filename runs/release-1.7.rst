@@ -12,8 +12,11 @@ It was built from commit 1cc8a10 in a clean clone of the repository with
 ``build/`` empty, by ``make signoff`` at six layout threads and eight
 sign-off threads (68 min 50 s of wall time). The rows of ``signoff/pending``
 for the row's crosstalk estimate carried release 1.5's figures there,
--180.6 and -19.8 ps (commit dc3b45f). Every layout stage's inputs are the
-same at the later commits, so ``make`` in that build reruns none of them.
+-180.6 and -19.8 ps (commit dc3b45f). After commit 8d066a8, which mended
+the coupling stage's clock coupling reader and report lines, ``make
+signoff`` ran again in the same build (section Made again at commit
+8d066a8). Every layout stage's inputs are the same at the commits after
+8d066a8.
 
 Layouts
 -------
@@ -151,6 +154,39 @@ the clone of commit 1cc8a10 (16 min 44 s, exit 0). It read both levels'
 views back (331 s and 369 s), with every comparison of the written
 constraints within 0.1 ps at each mode and corner.
 
+Made again at commit 8d066a8
+----------------------------
+
+Commit 8d066a8 changed ``flow/coupling_eco.tcl`` and
+``flow/clock_coupling.py``: the reader takes a capacitor's pin nodes to
+their nets and fails on a net section that does not end, and the stage
+reports the reader's lines one by one. ``make signoff`` in the release
+build, in the clone moved to that commit, reran ``10_coupling`` and every
+stage after it (41 min 25 s, exit 0). The row's ``10_coupling`` DEF, final
+DEF and GDS are byte for byte those above, and the run's lines equal the
+first run's but for the rows that it judged, release 1.7's (commit 6f75224),
+and the tile reset test's 16 items in ``checks``::
+
+   SIGNOFF PASS mcol_tile: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mcol_row: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   OPEN  check-crosstalk, see build/signoff/check-crosstalk.log
+         OPEN  checks:crosstalk_estimate:row_hold measures -19.7, its row records -19.7
+         OPEN  checks:crosstalk_estimate:row_setup measures -62.6, its row records -62.6
+         OPEN  checks:crosstalk_estimate:tile_hold measures -2.7, its row records -2.7
+         OPEN  checks:crosstalk_estimate:tile_setup measures -8.6, its row records -8.6
+   make signoff: OPEN, 3 own checks fail under rows of signoff/pending
+
+``signoff run --release`` then ran on both levels again in the clone beside
+the locked limits, moved to commit f0e747f, on the same build (9 min 43 s
+and 23 min 26 s)::
+
+   SIGNOFF PASS mcol_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mcol_row: 31 passed; not applicable: antenna, rebuilt, faults
+
+with the lock, ``frozen``, ``equiv``, ``rtl`` and ``record`` passing at both
+levels and the same mutant survivors as the first run (10 and 32 over all
+modules at the row, 99 and 101 in the control draws).
+
 Figures against release 1.6 and 1.5
 -----------------------------------
 
@@ -230,5 +266,5 @@ and on release 1.6's crosstalk log::
    FAIL  checks:crosstalk_estimate:row_hold measures -20.2, worse than its row's -19.7
    FAIL  checks:crosstalk_estimate:row_setup measures -181.1, worse than its row's -62.6
 
-No layout stage or check ran again for this; ``make signoff`` in full ran at
-commit 1cc8a10 against release 1.5's rows, as above.
+No layout stage or check ran again for this. ``make signoff`` at commit
+8d066a8 (section Made again at commit 8d066a8) judged the same rows in full.
