@@ -813,3 +813,12 @@ and the fix that followed.
      - 0
      - 4,940.7, 5,098.6
      - Release 1.7
+   * - release build 1.7 made again at commit 8d066a8 (coupling stage onward), ``--release`` at commit f0e747f
+     - sign-off and ``--release``
+     - +21.4, +3.1
+     - 0
+     - +6.2, +2.6
+     - 0
+     - 0
+     - 4,940.7, 5,098.6
+     - Release 1.7
